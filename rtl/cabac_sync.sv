@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module cabac_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // Clear both stages with the receiving domain's reset so that no pointer from before the reset survives it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stage <= '0;
+      data_out <= '0;
+    end else begin
+      first_stage <= data_in;
+      data_out <= first_stage;
+    end
+  end
+
+endmodule
