@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work, against the requirements alone, from three sides:
+ordinary operation, limits and mode changes, and budgets. Each finding below stands on a case that fails under the
+first plan. Each fix is part of the specification, and each finding is covered by a testbench run, a sign-off
+check or a flow step, whose result is entered here once it has run. A later change to the architecture is reviewed
+in the same way and added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - With rows numbered afresh in every picture, lane 0 codes 12 of the 34 rows (720 CTUs). At 21,000 cycles a
+       CTU it needs 15.12 million cycles a picture against 14.28 million, which is 56.7 pictures a second.
+     - Serious
+     - Rows are numbered continuously across pictures, and the CTU interlock holds across the picture boundary.
+       The throughput figure is whole-run cycles divided by CTUs, over two pictures whose row count is not a
+       multiple of ``LANES``.
+     - workload run (``FIGURE cycles_per_ctu``, at most 7,000), and the derivation in the specification, section
+       Throughput and clock
+     - not yet run
+   * - 2
+     - With one shared set of slice settings, a packet for the next slice or picture lands while other lanes
+       still code CUs of the old one. Their bins are then coded with the wrong settings, for example ref_idx with
+       the wrong cMax, or inter_pred_idc left out.
+     - Serious
+     - Configuration packets carry a lane number and pass through that lane's CU queue, and each lane keeps its
+       own settings. Context init values are turned into states as they arrive.
+     - slices run (one-row slices of different QP, a B-to-P picture change with full CU queues, a slice that
+       starts within a row)
+     - not yet run
+   * - 3
+     - Only inter CUs had packets and markers, so cu_skip_flag and pred_mode_flag were never coded for an intra
+       CU, and the neighbour flags left intra CUs out. A skip CU above an intra CU then gave the wrong context, and
+       the decoder lost sync.
+     - Serious
+     - Every CU of every slice has a CU packet and a marker. The motion side codes cu_skip_flag and
+       pred_mode_flag, and the neighbour flags include intra.
+     - cu_layout run
+     - not yet run
+   * - 4
+     - A cheap last CTU let the next lane start early and load a snapshot that still held an older row.
+     - Serious
+     - The snapshot carries its row number. A load waits for row *r* - 1 and a complete copy, and a snapshot is
+       not overwritten before the next lane has started its row.
+     - snapshot run (a cheap last CTU and an expensive first CTU two rows down)
+     - not yet run
+   * - 5
+     - A word for a lane whose queue is full stops its link for every lane. With only a per-link order rule, lane
+       0 waits for a CU packet behind lane 1's full CU queue while lane 1 waits for bins behind lane 0's full bin
+       buffer. A sender that sends CTU by CTU also cuts throughput to about a third.
+     - Serious
+     - The four sender rules of the interface specification, section Order rules for senders, a bin word of five
+       fields, and the queue depths stated there.
+     - random_order run (rules 1 to 3 only, with a progress watchdog), and workload run (rule 4)
+     - not yet run
+   * - 6
+     - A ready from a synchronously reset flop stays high until the first edge after the reset asserts, so a word
+       is taken at that edge and lost. If the output clock stops during a core reset, the two ends of a byte FIFO
+       disagree.
+     - Serious
+     - ``cu_ready``, ``bin_ready`` and ``bs_tvalid`` are gated by the asynchronously asserted reset. Both clocks
+       must run during a reset, and after release a port accepts transfers only once both domains are out of
+       reset.
+     - core_reset and out_reset runs (each reset alone at random offsets in mid-traffic, no handshake after
+       assertion, an access in the first cycle after release)
+     - not yet run
+   * - 7
+     - The end flag and byte count crossed the clocks in a separate FIFO, through its own pointer, so the last
+       word of a row could leave with the wrong keep and no last.
+     - Serious
+     - The side bits stand in a flop array indexed by the byte FIFO's pointers, so one pointer pair crosses per
+       lane.
+     - sign-off crossings check (one pointer pair per lane), and backpressure run (substreams that end at random
+       phases of ``out_clk``)
+     - not yet run
+   * - 8
+     - Five macros are 42 um tall, and two columns in a 108 um core hold only four of them. Three stacked 33.6 um
+       macros need 106.8 um, which fails if the cells come in smaller, and four lanes need 143 um.
+     - Serious
+     - The macros stand in one row along the north edge and one along the south edge, with no column holding more
+       than two. Four lanes fit the same way at about 150 um a row.
+     - macro placement at the first floorplan, ``signoff run --early``, and the floorplan check
+     - not yet run
+   * - 9
+     - The kit's RAM models OR new data into the word, and fakeram7_256x32 ships an empty model, so the above
+       flags and the snapshots go wrong from the third row on.
+     - Minor
+     - The project keeps a model of each macro type, with writes that replace the word (in a register file, the
+       masked bits) and a stated result for a read during a write.
+     - macro model unit test (one word written twice, masks, read during write), and every run of three rows or
+       more
+     - not yet run
+   * - 10
+     - A register file's two clock pins add 50 fF to a flop leaf net, which takes its slew at the typical corner
+       to about 89 ps on BUFx8, against the 60 ps allowed.
+     - Minor
+     - Each macro is connected to the tree after it is built, on a leaf buffer of its own at the level of the flops
+       that talk to it.
+     - sign-off clocks check
+     - not yet run
+   * - 11
+     - Two contexts share a word. If a read during a write to that word returned unknown data for the whole word,
+       forwarding by context index would miss the other half.
+     - Minor
+     - The macro models return the stored word, every bit, during a write to it, and the lane forwards the newer
+       state (interface specification, section Shared resources, Context word).
+     - shared_word run (the two contexts of one word alternating, and distance-1 and distance-2 reuse)
+     - not yet run
+   * - 12
+     - M6 and M8 both run horizontally, and the grid had no layer to join them.
+     - Minor
+     - M7 straps join M6 to M8.
+     - sign-off grid and ir checks
+     - not yet run

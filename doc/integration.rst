@@ -1,0 +1,183 @@
+Integration notes
+=================
+
+The block is delivered as a hard macro named ``cabac``, one flat level on ASAP7. Its upstream links enter on the
+west edge, the bitstream leaves on the east edge, and clocks, the core reset and the test pins sit on the south
+edge. The supplies are on an M8 and M9 mesh over the whole block. The outline is a 2:1 rectangle whose size is
+set at the first full pass and frozen after it (specification, section Floorplan). The ports and everything seen
+at them are defined in the interface specification.
+
+Clocks
+------
+
+==============  =====  ===============  ==========  ======================================================
+Port            Edge   Functional       Shift       Notes
+==============  =====  ===============  ==========  ======================================================
+``core_clk``    S      1,167 ps         10 ns       tree root at the centre of the core
+``out_clk``     E      1,666 ps         10 ns       asynchronous to ``core_clk``, tree in the east strip
+==============  =====  ===============  ==========  ======================================================
+
+The block assumes no phase relation between the two clocks. Its constraints allow 35 ps of setup
+uncertainty on ``core_clk``, 50 ps on ``out_clk`` and 8 ps of hold uncertainty on both, so the jitter of the
+clocks that you supply must fit within those figures.
+
+The Liberty model carries the block's clock insertion delay. The port budgets below count from the mean clock
+arrival at the block's port registers, so balance your tree to clock the flops on your side of each link at
+that arrival.
+
+Both clocks must run whenever either reset is asserted, and for at least 8 cycles of each clock after the later
+release.
+
+Resets
+------
+
+================  =====  ============  ====================================================================
+Port              Edge   Active        Notes
+================  =====  ============  ====================================================================
+``core_rst_n``    S      low           asserted asynchronously, released through a synchronizer inside
+``out_rst_n``     E      low           asserted asynchronously, released through a synchronizer inside
+================  =====  ============  ====================================================================
+
+Either reset alone resets the whole block in both clock domains. Because assertion takes effect at once, both
+reset inputs must be free of glitches. No timing is required of the release, which the block synchronizes into
+both domains.
+
+From assertion, ``cu_ready``, ``bin_ready`` and ``bs_tvalid`` are low within a gate delay, and no transfer
+completes at the next edge. Words taken and bytes not yet sent are lost. The links accept a word no later than 16
+``core_clk`` cycles after the later release. After a reset your senders must start again as after power-up, from
+row 0, with slice settings and context init packets for every lane (interface specification, section Resets).
+
+Port timing
+-----------
+
+=====================  ======================================  =====  =========  ===========  ============
+Interface              Ports                                   Edge   Clock      Input delay  Output delay
+=====================  ======================================  =====  =========  ===========  ============
+CU decision link       ``cu_valid``, ``cu_ready``,             W      core_clk   525 ps       525 ps
+                       ``cu_data[127:0]``
+Non-motion bin link    ``bin_valid``, ``bin_ready``,           W      core_clk   760 ps       760 ps
+                       ``bin_data[63:0]``
+Bitstream              ``bs_tvalid``, ``bs_tready``,           E      out_clk    667 ps       833 ps
+                       ``bs_tdata[63:0]``, ``bs_tkeep[7:0]``,
+                       ``bs_tlast``, ``bs_tid[1:0]``
+Test pins              ``scan_en``, ``test_mode``,             S                 50% of the   50% of the
+                       ``scan_in[7:0]``, ``scan_out[7:0]``                       period       period
+=====================  ======================================  =====  =========  ===========  ============
+
+The delays are the time that your side of each link may take, outside the block. The minimum delays are 0 on
+every port. The block is timed for hold with inputs that change at the clock edge and with receiving flops that
+need no hold time, so any hold margin that your receiving flops need is for you to add.
+
+``cu_ready`` and ``bin_ready`` come from a flop through at most the reset gate, and the bitstream outputs come from
+flops at the east edge. The bin link runs unbroken from the residual binarizer across the transform partition,
+so its 760 ps outside must cover your launching flop, any logic after it and that wire. Inside, about 320 ps remain
+between the pins and the first flops (specification, section Port budgets).
+
+The block is timed with each input driven by BUFx4_ASAP7_75t_R and each output loaded with 10 fF. A weaker
+driver or a heavier load must be timed again with the block's Liberty model.
+
+Senders and receiver
+--------------------
+
+The senders on both links must keep the order rules of the interface specification, section Order rules for
+senders. Rules 1 to 3 keep the block free of deadlock for any queue depth, so they must hold at all times. Rule 4
+keeps all lanes fed, and the stated throughput holds only with it. In addition:
+
+* Each lane must receive a slice settings packet after reset and before its first CU packet or context init
+  packet (interface specification, section Slice settings).
+* A substream may start with ``sync`` = 1 only when the previous row exists since the last reset, and one with
+  ``sync`` = 0 takes the context init packets that stand before it in the lane's CU queue (section Non-motion bin
+  link).
+* Every CU packet has one CU marker in its lane's bin stream, in the same order.
+* Valid must stay high and the data stable until the transfer. The block's ready does not depend on valid.
+
+On the bitstream port you may hold ``bs_tready`` low for as long as you need. The words of one lane leave in
+order, the lanes interleave in any order, and ``bs_tlast`` ends each substream. The last word of a substream
+carries one to eight bytes in its low bytes, as ``bs_tkeep`` marks (section Bitstream).
+
+Scan
+----
+
+=========  ===========  ==============  ===============
+Chain      Clock        Input           Output
+=========  ===========  ==============  ===============
+0 to 6     core_clk     ``scan_in[i]``  ``scan_out[i]``
+7          out_clk      ``scan_in[7]``  ``scan_out[7]``
+=========  ===========  ==============  ===============
+
+In shift mode, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at 10 ns. ``test_mode`` bypasses the
+reset synchronizers, so in test the reset pins act directly on the block's resets. In functional mode both pins
+must be held at 0.
+
+Only the functional and shift modes are timed. Capture cycles with ``test_mode`` at 1 are not a timed mode, so run
+capture at the 10 ns shift period.
+
+ASAP7's scan flops have only an inverted output, so a chain may invert between its input and its output. The
+chain list that the scan step writes gives each chain's flops, length and inversion, and the chains are balanced
+within 10% of each other. Until scan is stitched, ``scan_out`` is low.
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins lie on its M8 and M9 mesh, and your grid connects to them there. Inside, the
+grid runs as follows.
+
+==========  ====================================================================================
+Layer       Use
+==========  ====================================================================================
+M1, M2      rails along every cell row
+M5          vertical straps, crossing the macros to reach their M4 supply pins
+M6          horizontal straps
+M7          vertical straps joining M6 to M8
+M8, M9      mesh with the block's supply pins
+==========  ====================================================================================
+
+Signals use M1 to M7 across the whole block and M8 and M9 carry its mesh, so route no chip signals over it.
+
+The block holds its static drop within 3% of the supply on each net, measured from its supply pins at the
+slow corner. The drop in your grid down to those pins adds to it, so leave the block's 3% out of your budget.
+The drop is computed with 2 mW charged to each of the 17 macros, 34 mW in all, and the logic is expected to take
+30 to 60 mW (an estimate). The measured power is recorded with each sign-off run in ``runs/``.
+
+Hand-off views
+--------------
+
+``make views`` builds these views of the signed-off design, and ``make eco-views`` builds the same set from the
+kit-update database. Both land under ``build/``, which is not part of the repository.
+
+=============  ======================================================================================
+View           Contents
+=============  ======================================================================================
+GDS            The layout merged with the standard cells. The platform's SRAM macros have no layout,
+               so they appear as empty cells.
+LEF            The abstract: outline, signal pins, obstructions on M1 to M7, and supply pins on M8 and
+               M9.
+Liberty        Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V,
+               0 C), each written alone, from constraints without a driving cell on the clock ports.
+Netlist        The final Verilog netlist, with scan.
+SPEF           Parasitics extracted from the final layout.
+SDC            The functional and shift modes.
+=============  ======================================================================================
+
+The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
+through a macro are therefore estimates.
+
+Kit update
+----------
+
+The kit update is planned work. It lands for yield reasons after the block signs off, and it will be taken by
+ECO on the signed-off database. The update does the following:
+
+* It bans every SLVT cell below unit drive (the xp drive strengths, such as INVxp33 and NAND2xp5).
+* It bans every four-input AND-OR-invert cell (AOI22, AOI211 and AOI31, in all threshold voltages).
+* It raises wire capacitance on M1 to M5 by 12%, in both the layer RC and the extraction rules.
+
+A script will write the updated kit from the installed kit into a copy outside the repository. The ECO script then
+replaces the banned instances, repairs timing and reroutes the changed nets on that kit. No banned instance may
+remain, and the macros, pins and outline stay where they are, so the LEF outline and pin positions do not change.
+The frozen design's RTL and scripts stay as they are, and any RTL or test change needed is kept as a patch in
+``eco/``. The ECO has its own sign-off configuration, with the same limits and a ``[frozen]`` table for the macros,
+pins and outline.
+
+Both routed databases are handed over, each with its GDS, netlist, parasitics, timing model and LEF abstract,
+together with the kit-update scripts. The run table in ``runs/`` records which of them has signed off.

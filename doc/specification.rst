@@ -1,0 +1,486 @@
+Specification
+=============
+
+Mossbunker-CABAC is the motion-syntax binarizer and CABAC encoder of an 8K60 VVC encoder chip. It follows mode
+decision. CU decisions arrive on one link at the west edge, and the residual binarizer's partition, intra and
+residual bins arrive already binarized on a second link beside it. The block binarizes the motion syntax of every
+CU, inserts those bins into the non-motion bin stream, codes all bins with CABAC and sends the coded bytes of each
+substream east on one AXI4-Stream, in a separate clock domain.
+
+The block codes ``LANES`` CTU rows at once in wavefront order, one row in each lane. ``LANES`` is 3, and may be set
+to 4 after the first synthesis if that brings the placed cell count nearer the estimate. The block is implemented
+on ASAP7 as one flat level whose top module is ``cabac``, with about 50,000 placed cells (an estimate until the
+first synthesis) and 17 SRAM macros at three lanes.
+
+The formats of packets, bin words and the bitstream, the syntax that is coded, the senders' order rules, the reset
+behaviour and the outcome wherever two requests meet on one resource are given in the interface specification.
+The chip-level view (clocks to supply, port budgets, scan, power pins and hand-off views) is in the integration
+notes.
+
+Data flow
+---------
+
+.. code-block:: none
+
+          cu_*                                                     bin_*           west edge
+            |                                                        |
+            +------------------- link input stage -------------------+             shared
+            |                                                        |
+        CU queue                                                 bin queue         in each lane
+            |                                                        |
+     motion binarizer <--> context selector <--> above-flag store    |
+            |                                    (shared)            |
+            +----------------------> merge stage <-------------------+
+                                          |
+                                  arithmetic coder <--> context store
+                                          |        <--> snapshot <--> next lane
+                                     byte packer
+                                          |
+                                      byte FIFO                                    core_clk to out_clk
+                                          |
+                                   output arbiter                                  shared, on out_clk
+                                          |
+                                        bs_*                                       east edge
+
+Each CU packet, configuration packet and bin word carries its lane number, and the link input stage steers it
+into that lane's CU queue or bin queue. In the lane, the motion binarizer pops the CU queue in order and codes
+each CU's motion syntax with context increments from the context selector. The merge stage inserts those bins into
+the non-motion stream at the CU's marker and hands the arithmetic coder one bin group a cycle. The coder's output
+bits become bytes in the byte packer, and 8-byte words enter the lane's byte FIFO. On ``out_clk`` the output
+arbiter takes words from the lanes' FIFOs and drives the bitstream port, with ``bs_tid`` naming the lane.
+
+Throughput and clock
+--------------------
+
+An 8K picture is 7,680 by 4,320 samples, which is 60 columns and 34 rows of 128x128 CTUs (the last row lies partly
+outside the picture). The core clock follows from a budget of 7,000 core cycles a CTU.
+
+========================  ===================================  ==========================
+Quantity                  Derivation                           Value
+========================  ===================================  ==========================
+CTUs a picture            60 x 34                              2,040
+CTUs a second             2,040 x 60                           122,400
+Core cycles a CTU         budget                               7,000
+Core cycles a second      122,400 x 7,000                      856.8 million
+Core clock period         1 / 856.8 MHz, rounded down          1,167 ps (856.9 MHz)
+Core cycles a picture     2,040 x 7,000                        14.28 million
+========================  ===================================  ==========================
+
+Row numbering
+~~~~~~~~~~~~~
+
+CTU rows are numbered continuously across pictures from the last reset, and row *r* is coded by lane *r* mod
+``LANES``. Because 34 is not a multiple of 3, rows numbered afresh in each picture would give lane 0 rows 0, 3,
+..., 33 of each picture, which is 12 rows or 720 CTUs, while the other lanes code 11. At 21,000 cycles a CTU in a
+lane, lane 0 would need 15.12 million cycles a picture against 14.28 million, which is 56.7 pictures a second and
+5.9% short. With continuous numbering the extra row moves from lane to lane, each lane codes 34/3 rows a picture
+on average, and the wavefront does not drain at the end of a picture, because the first row of a picture waits
+only on the CTU above it in the last row of the previous picture (interface specification, section Shared
+resources, CTU interlock).
+
+Lane budget
+~~~~~~~~~~~
+
+A lane codes one CTU in every 7,000 x ``LANES`` core cycles on average, which is 21,000 at three lanes and 28,000
+at four. Rate control holds each CTU to at most 16,000 bins. A lane codes one context-coded bin, one terminate
+bin or a group of up to four bypass bins a cycle, so a CTU at the cap needs at most 16,000 coding cycles and 5,000
+cycles remain. They pay for the following.
+
+==================================  ======================================  ==========================================
+Cost                                Cycles                                  When
+==================================  ======================================  ==========================================
+Context initialization              up to 512, one state a cycle            each substream started with ``sync`` = 0
+                                    (estimate)
+Snapshot copy                       256                                     once a row, after its first CTU, in the
+                                                                            lane that copies
+Snapshot load                       256                                     each row started with ``sync`` = 1
+Merge stage bubbles                 not yet measured                        where a word boundary or marker costs a
+                                                                            cycle
+Terminate bin and flush             a few                                   each substream end
+Output back-pressure                none while ``bs_tready`` is high        while a byte FIFO is full
+CTU interlock                       the wavefront start                     after each reset
+==================================  ======================================  ==========================================
+
+The copy and the load each take 256 cycles because the snapshot macro moves one 64-bit word a cycle and 512
+states of 32 bits fill 256 words.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The sustained workload run of the testbench prints ``FIGURE cycles_per_ctu N``. *N* is the number of core cycles
+from the first accepted input word to the last coded byte, divided by the number of CTUs coded, and the
+specification's bound on it is 7,000. The run codes two pictures of 4 rows by 5 columns (40 CTUs), a row count
+that is not a multiple of ``LANES``. Each CTU carries 16,000 bins, all context-coded except the bypass bins of the
+motion syntax. Both links keep order rule 4, and ``bs_tready`` is always high.
+
+Small pictures weigh the wavefront start, and the split of 8 rows over 3 lanes, far more than an 8K picture does.
+In a schedule of the run, each CTU takes *T* cycles in its lane and starts once the lane has finished its previous
+CTU and the CTU above has finished. A row that starts a picture first spends 512 cycles on context init, and any
+other row waits for the row above to copy its snapshot and then loads it. Each copy and load takes 256 cycles.
+This schedule gives about 0.40 *T* cycles a CTU (an estimate), so the run meets 7,000 only while a lane codes a
+16,000-bin CTU in about 17,300 cycles or fewer. That leaves about 1,300 cycles a CTU for the other costs in the
+table above. The same schedule for three 8K pictures gives 7,010 cycles a CTU at *T* = 21,000, so at full size
+the wavefront start and the snapshot stalls cost about 0.1%.
+
+Link bandwidth
+--------------
+
+Each link moves at most one word a core cycle, and the lanes together take one CTU every 7,000 cycles on average.
+
+Non-motion bin link
+   At the cap, 16,000 bins a CTU must arrive in 7,000 words, which is 2.29 bins a word on average. The motion
+   bins are made inside the lane, so this bound is conservative. A bin word holds five fields, and each field
+   carries one context-coded bin or a group of up to four bypass bins, so a word can carry five context-coded bins
+   beside its lane number. At five bins a word the cap takes 3,200 words a CTU, 46% of the link's cycles. CU
+   markers, substream starts and terminate bins take fields as well.
+
+CU decision link
+   A CTU holds at most 1,024 CUs, of 4x4 samples. The most words a CTU come from 4x4 intra CUs (one CU packet
+   each) or from 4x8 and 8x4 inter CUs (a CU packet and one MVD packet each), both 1,024 words. A full set of
+   context init packets adds 47 words (512 contexts at 11 a packet) and a slice settings packet one more, so the
+   link carries at most about 1,072 words a CTU, 15% of its cycles.
+
+Bitstream
+   At one bit a bin, a CTU at the cap gives about 2,000 bytes, which is 245 MB/s for the block (an estimate). The
+   port carries 8 bytes an ``out_clk`` cycle, 4.8 GB/s, so the output side is loaded below 6%.
+
+Units
+-----
+
+Each lane is one instance of ``cabac_lane``, at ``gen_lanes[L].u_lane``, and contains these units in data-flow
+order.
+
+======================  =====================================================================================
+Unit                    Function
+======================  =====================================================================================
+CU queue                Four 128-bit entries in flops. CU, MVD, slice settings and context init packets pass
+                        through it in arrival order, so a setting takes effect at the CU where its packet
+                        stands.
+Lane configuration      Holds the lane's slice settings, and turns each context init entry into a state with
+                        the slice QP and writes it into the context store as it arrives. No init table is
+                        stored.
+Motion binarizer        Codes cu_skip_flag and pred_mode_flag of each CU in a P or B slice, then the merge,
+                        affine, MMVD, geometric-partition and MVD syntax of an inter CU, as truncated-Rice,
+                        fixed-length and Exp-Golomb bins. Each bin is tagged context-coded, with its context
+                        index, or bypass.
+Context selector        Derives the context increments that depend on the left and above CUs' skip, intra and
+                        affine flags. Left flags and the above flags inside the CTU stay in registers. The above
+                        flags at the CTU's top edge come from the shared above-flag store. It also enforces the
+                        CTU interlock.
+Bin queue               128 bin words in a register-file macro. It delivers one word a cycle, back to back.
+Merge stage             Inserts each CU's motion bins at its marker in the non-motion stream and hands the coder
+                        one bin group a cycle: one context-coded bin, one terminate bin, or up to four bypass
+                        bins. Empty fields cost no cycle.
+Arithmetic coder        The bin loop (below), terminate bins, the flush with zero padding, substream starts from
+                        the snapshot or from init packets, and the lane's row count.
+Context store           Two register-file macros of 256 contexts each, two 32-bit states a word.
+Wavefront snapshot      A RAM macro with the 512 states after the row's first CTU, its row tag and complete flag
+                        in flops, and the copy engine and load port.
+Byte packer             Turns the coder's output bits into bytes, resolves carries over any run of outstanding
+                        bytes, and writes 8-byte words with their byte count and end flag.
+Byte FIFO               64 words in a two-clock register-file macro. The end flag and byte count of each word
+                        stand in a 64-entry flop array indexed by the FIFO's pointers, so one Gray pointer
+                        pair crosses the clocks.
+======================  =====================================================================================
+
+The shared units sit outside the lanes.
+
+======================  =====================================================================================
+Unit                    Function
+======================  =====================================================================================
+Link input stage        For both links, registers at the pins, a two-entry skid buffer and the lane steering
+                        in the next cycle. ``cu_ready`` and ``bin_ready`` come from flops.
+Above-flag store        Two RAM macros with 8 flag bits for each 4-sample column across 8,192 samples, and a
+                        round-robin arbiter between the lanes.
+Output arbiter          On ``out_clk``, round robin by word over the lanes that hold data, with registered
+                        AXI4-Stream outputs at the east edge.
+Reset control           The reset synchronizers of both domains and the gating of the ready and valid outputs.
+======================  =====================================================================================
+
+The bin loop
+------------
+
+The range update with renormalization takes one cycle, and so, separately, does the update of each context's
+state. Consecutive bins often use the same context, so the state of a context that has just been updated must
+reach the next bin without a pass through the macro. The loop is built from these steps, each of which starts and
+ends in registers.
+
+======================================  ====================================  ====================================
+Step                                    Starts from                           Ends in
+======================================  ====================================  ====================================
+Context read, two cycles before the     context index register                macro read data
+bin is coded
+State select                            macro read data, distance 1 and 2     state register
+                                        states
+Range update with renormalization       state and range registers             range register, decision register
+State update                            state register                        updated state register, macro write
+Low update, outstanding bits and carry  decision register                     low register, packer input
+======================================  ====================================  ====================================
+
+The state register takes, in this order of priority, the state that the previous bin has just updated (distance
+1), the state that the bin before it is writing (distance 2), or the macro's read data. The distance-2 path is
+needed because that write and the read share an edge, and the macro then returns the stored word. Bypass groups
+update the low register only. Because the low register's add and shift start from the registered decision of the
+range stage, they are not part of the range loop.
+
+A context state has 32 bits: pStateIdx0 in bits 9:0, pStateIdx1 in bits 23:10, shiftIdx in bits 27:24, and zero
+above. Context *c* lives in bank *c*\[8\] (``u_bank_a`` or ``u_bank_b``), word *c*\[7:1\], and half *c*\[0\] (bits
+31:0 for an even context). A write updates one half through the write mask. When a bin reads a word that an
+earlier bin is writing in the same cycle, the macro model returns the stored word, every bit, so the other half of
+the word is always current and forwarding by context index is exact.
+
+The register files return read data 218 ps after the clock edge. That figure comes from a typical-only view and is
+derated by 10% at sign-off to 240 ps (an estimate), which still leaves the state select most of the cycle.
+
+Wavefront snapshot
+------------------
+
+When a lane has finished the first CTU of row *r*, it copies its 512 context states into its snapshot macro
+and tags the snapshot with *r*. The lane of row *r* + 1 loads its contexts from that snapshot before its first CTU,
+once the tag reads *r* and the copy is complete. The lane of row *r* + ``LANES`` does not overwrite the snapshot
+before the lane of row *r* + 1 has started its row, with or without loading it. A row that starts a slice takes its
+states from context init packets instead (``sync`` = 0). Coding in the lane that copies or loads stops for the 256
+cycles that the copy or load takes.
+
+A lane does not read the above flags of CTU (*r*, *c*) until the lane of row *r* - 1 has written those of CTU
+(*r* - 1, *c*). The same wait holds across pictures, because the first row of a picture overwrites the flags that
+the last row of the previous picture wrote. Each lane publishes its progress as a row and a count of finished CTUs
+in it, and the next lane compares its position against that.
+
+Memories
+--------
+
+Every macro stands behind a wrapper module whose macro instance is named ``u_macro``. Sizes are from the macros'
+LEF in the ASAP7 platform.
+
+==================  ==================  ============  ========  ======  =========  =========  ====================
+Memory              Macro               Size (um)     Per lane  Shared  Each um2   All um2    Clocks
+==================  ==================  ============  ========  ======  =========  =========  ====================
+Context states A    fakeregfile_128x64  8.36 x 33.6   1                 280.9      842.7      core, both ports
+Context states B    fakeregfile_128x64  8.36 x 33.6   1                 280.9      842.7      core, both ports
+Bin buffer          fakeregfile_128x64  8.36 x 33.6   1                 280.9      842.7      core, both ports
+Wavefront snapshot  fakeram_256x64      16.72 x 42.0  1                 702.2      2,106.7    core
+Byte FIFO           fakeregfile_64x64   8.36 x 28.0   1                 234.1      702.2      write core, read out
+Above flags         fakeram7_256x32     8.36 x 42.0             2       351.1      702.2      core
+Three lanes                                                                        6,039.3
+==================  ==================  ============  ========  ======  =========  =========  ====================
+
+Three lanes give 15 lane macros and 2 shared ones, 17 in all, with 6,040 um2 of macro area. Four lanes give 22
+macros and 7,818 um2. The instance paths of the wrappers are these.
+
+=====================  ============================================================
+Memory                 Wrapper instance (``u_macro`` below it)
+=====================  ============================================================
+Context states A       ``gen_lanes[L].u_lane.u_context_store.u_bank_a``
+Context states B       ``gen_lanes[L].u_lane.u_context_store.u_bank_b``
+Bin buffer             ``gen_lanes[L].u_lane.u_bin_queue.u_buffer``
+Wavefront snapshot     ``gen_lanes[L].u_lane.u_snapshot.u_store``
+Byte FIFO              ``gen_lanes[L].u_lane.u_byte_fifo.u_buffer``
+Above flags            ``u_above_store.u_bank0``, ``u_above_store.u_bank1``
+=====================  ============================================================
+
+The above-flag store holds 2 x 256 words of 32 bits, which is 2,048 columns of 8 bits, one column for each 4
+samples across 8,192 samples. An 8K row of 7,680 samples fits. The CTU column's bit 5 selects the bank.
+
+The kit's simulation models cannot be used, because the register files' models have the wrong ports, the RAM models
+OR new data into the word, and fakeram7_256x32 ships an empty one. The project keeps a model for each macro type in
+``rtl/models/``. A write replaces the word, or in a register file the bits that its mask selects. A read of a word
+that is written at the same edge returns the stored word. While the read enable (register file) or the chip enable
+(RAM) is low, the read data holds, and a RAM write leaves it unchanged.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  =================================================================================
+Clock          Period       Domain
+=============  ===========  =================================================================================
+``core_clk``   1,167 ps     everything except the output side
+``out_clk``    1,666 ps     the read side of each byte FIFO, the output arbiter and the bitstream port
+=============  ===========  =================================================================================
+
+The two clocks are asynchronous to each other. The only crossings are the byte FIFOs' Gray-coded pointers and the
+resets, each through a two-flop synchronizer (``cabac_sync`` or ``cabac_reset_sync``). The end flags and byte
+counts are read under the pointers and need no synchronizer.
+
+Each reset input is asserted asynchronously and released synchronously. Each is synchronized into both domains,
+and the reset of each domain is the OR of the two, so either reset resets the whole block. ``cu_ready``,
+``bin_ready`` and ``bs_tvalid`` are gated by the asynchronously asserted reset, so they fall within a gate delay of
+assertion. After release they stay low until both domains have seen both resets released. The outcome seen at the
+ports is stated in the interface specification, section Resets.
+
+ASAP7's scan flop has no asynchronous reset. Only the reset synchronizers therefore use asynchronous-reset flops,
+and every other register is reset synchronously or not at all.
+
+======  ============  ==============  =============================================================================
+Mode    ``scan_en``   ``test_mode``   Clocks
+======  ============  ==============  =============================================================================
+func    0             0               ``core_clk`` 1,167 ps, ``out_clk`` 1,666 ps
+shift   1             1               10 ns on both clock ports
+======  ============  ==============  =============================================================================
+
+Scan is full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``out_clk`` flops,
+so no chain crosses a clock. ``test_mode`` bypasses the reset synchronizers. Clock gates are ICG cells inside
+``cabac_clock_gate``, with their test enable on ``scan_en``. Wide registers loaded by one enable are clocked
+through such a gate.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the block's registers. The tightest is the non-motion bin link,
+whose 760 ps input delay leaves this much for the path from the pin to the first flop at the slow corner.
+
+============================================================  =======  ============
+Item                                                          ps       Basis
+============================================================  =======  ============
+Core clock period                                             1,167
+Input delay of ``bin_*``                                      -760
+Setup uncertainty                                             -35
+Late derate, 5% of the path below                             -16
+Setup of the first flop (SDFHx1, LVT, SS)                     -25      Liberty
+Clock insertion difference at the first flop                  -11      estimate
+Left from the pin to the first flop, before derating          320      estimate
+============================================================  =======  ============
+
+The input delay counts from the clock pin of the register nearest the mean arrival. The insertion difference
+covers a port flop clocked earlier than that register, and the 5% early derate on the port flop's clock branch.
+It is an estimate until the clock tree is built. The RVT scan flop needs 33 to 40 ps of
+setup at the same slews, so the first flops of this link should be LVT, which costs nothing against the SLVT
+limit.
+
+The 320 ps pays for the port buffer, the wire from the pin and any hold buffers that the fast corner needs,
+since the minimum input delay is 0. The link input stage therefore puts at most one gate in front of its first
+flops, which are placed against the west edge, and loads its data flops through a clock gate rather than an enable
+multiplexer. The skid buffer and the lane steering follow in the next cycle. ``bin_ready``
+comes from a flop through at most the reset gate. The CU link is built the same way, and the bitstream outputs
+come from flops at the east edge.
+
+===========================  =========  ========  =========  =================  =================
+Interface                    Clock      Input     Output     Left inside, in    Left inside, out
+===========================  =========  ========  =========  =================  =================
+CU decision link             core_clk   525 ps    525 ps     544 ps             568 ps
+Non-motion bin link          core_clk   760 ps    760 ps     320 ps             344 ps
+Bitstream                    out_clk    667 ps    833 ps     870 ps             735 ps
+===========================  =========  ========  =========  =================  =================
+
+The figures inside are estimates, worked out as in the table above. For an output, the flop's clock-to-output time
+counts inside the figure. The setup uncertainty is 35 ps on ``core_clk`` and 50 ps on ``out_clk``, and the hold
+uncertainty is 8 ps. The other ports have half the clock period outside, and so do all ports in shift mode.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the upstream links on the west short edge. The core is sized from 6,040 um2
+of macros, about 6,500 um2 of cells (an estimate until synthesis) and a starting utilization of 53%, which counts
+the macros.
+
+.. code-block:: none
+
+   core area   = (6,040 + 6,500) / 0.53 = 23,660 um2
+   core height = sqrt(23,660 / 2)       = 109 um
+   core width  = 2 x 109                = 218 um
+
+The outline is set at the first full pass and frozen after it.
+
+Data flows west to east. Each macro has its signal pins on one vertical edge on M4, so each macro is mirrored
+where needed to face the logic that uses it, and M5 to M7 route over it. The macros stand in one row along the
+north core edge and one along the south edge, with 4 um channels on their pin sides, and the logic fills the
+middle. No column holds more than two macros, so the core height is not set by macro stacks. Lane 0's macros are
+in the north row and lane 2's in the south row, in data-flow order from west to east: bin buffer, context pair,
+snapshot, byte FIFO. Lane 1 puts its bin buffer and context pair in the north row, and its snapshot and byte FIFO
+in the south row. The two above-flag macros sit one in each row near the front ends. The logic of lane 0 fills the
+north band, lane 2's the south band and lane 1's the middle, each beside its macros.
+
+Each row holds 9 macros, 83.6 um of macro width and 36 um of channels, about 120 um of the 218 um core width. Where
+a 42 um macro in the north row stands over one in the south row, 25 um of height is left between them. At four
+lanes each row holds about 109 um of macros and 44 um of channels, so four lanes fit the same way at about 150 um a
+row.
+
+=======  ====================================================  ============
+Edge     Ports                                                 Signal pins
+=======  ====================================================  ============
+West     ``cu_*``, ``bin_*``                                   196
+East     ``bs_*``, ``out_clk``, ``out_rst_n``                  79
+South    ``core_clk``, ``core_rst_n``, ``scan_en``,            20
+         ``test_mode``, ``scan_in``, ``scan_out``
+=======  ====================================================  ============
+
+The 196 west pins on a 109 um edge stand about 0.55 um apart, more than ten M4 tracks each.
+
+The ``out_clk`` domain stays in a strip at the east edge, between the byte FIFOs. ``core_clk`` enters on the south
+edge, and its tree root sits at the centre of the core. The macros' clock pins (25 fF each) are left off the tree
+while it is built and are then connected to it, each macro on a leaf buffer of its own at the level of the flops
+that talk to it. A register file's two clock pins on a flop leaf net would take that net's slew at the typical
+corner to about 89 ps, against the 60 ps that sign-off allows at ASAP7.
+
+Power
+-----
+
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+==========  ==========  ====================================================================================
+Layer       Direction   Use
+==========  ==========  ====================================================================================
+M1, M2      rows        rails along every cell row
+M5          vertical    straps, which also cross the macros to reach their M4 supply pins
+M6          horizontal  straps
+M7          vertical    straps that join M6 to M8, since both run horizontally
+M8, M9      mesh        the block's ``VDD`` and ``VSS`` pins
+==========  ==========  ====================================================================================
+
+The static drop on each supply net must stay within 3% of the supply at the slow corner, which is 19 mV at
+0.63 V. The drop is computed from the sustained workload's activity with 2 mW charged to each SRAM macro, 34 mW for
+the 17 macros. The logic is expected to take 30 to 60 mW (an estimate). At most 28% of the cells may be SLVT.
+
+The kit update that follows sign-off is closed by ECO on the same limits, as described in the integration notes,
+section Kit update.
+
+Verification and sign-off
+-------------------------
+
+The reference model in ``model/`` is a bit-exact Python model of the lanes. It takes the two links' word streams
+and gives each lane's substreams as bytes and the expected output words. The test cases in ``tests/cases/`` are
+written by the project's generator, which checks order rules 1 to 3 of the interface specification on each
+case that it writes.
+
+The self-checking testbench in ``tb/`` is written from the interface specification. It drives both links from a
+case, receives the bitstream with several ``bs_tready`` patterns, and compares each lane's words with the model's.
+Its runs are these.
+
+================  ==================================================================================================
+Run               What it shows
+================  ==================================================================================================
+workload          Sustained throughput, the ``cycles_per_ctu`` figure, and the activity for power
+cu_layout         Skip, intra and affine CUs across CTU row and column boundaries, with neighbours available
+                  and not
+slices            One-row slices of different QP, a B-to-P picture change with the CU queues full, and a slice
+                  that starts within a row
+snapshot          A cheap last CTU and an expensive first CTU two rows down
+random_order      Senders that keep only rules 1 to 3, with random gaps and a progress watchdog
+shared_word       Alternating contexts of one context word, and distance-1 and distance-2 reuse
+mvd_syntax        Every branch of the motion syntax in I, P and B slices
+core_reset        ``core_rst_n`` alone in mid-traffic, with an access in the first cycle after release
+out_reset         ``out_rst_n`` alone in mid-traffic, with an access in the first cycle after release
+backpressure      Long ``bs_tready`` stalls, with substreams ending at random phases of ``out_clk``
+================  ==================================================================================================
+
+Sign-off is the ``signoff`` command with ``signoff/cabac.toml``, which includes the locked
+``signoff/cabac.limits.toml``. Besides the command's checks, the project's scripts cover a scan shift
+simulation through every chain, a short four-state simulation in which no control output is unknown after reset,
+and the floorplan and scan targets that the command does not measure. The block is one flat level, so no timing
+across a hierarchy is needed. What is not met yet stands in ``signoff/pending`` with its figure.
+
+``make ci`` runs on each change that lands and aims at 20 minutes. It runs, in this order:
+
+#. the reference model's tests,
+#. ``signoff run signoff/cabac.toml --only lock,design,bench``, with mutants from the first landing whose
+   testbench passes and coverage from RTL freeze on,
+#. the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing,
+   an illegal macro or an unconnected supply,
+#. the equivalence check of that flow's last netlist against the RTL,
+#. ``signoff run --early`` on the placed design,
+#. the floorplan check, which holds the placed design and the flow's settings to the utilization, keep-outs, pin
+   sides, macro orientation, scan chains and routing layers above.
+
+``make signoff`` rebuilds the block from a clean checkout to GDS, the kit-update ECO included, and runs the command
+and the project's scripts. It runs outside CI. The block is signed off when one such run ends with SIGNOFF PASS
+and those scripts pass. The runs made so far, with their figures, are listed in ``runs/``.
