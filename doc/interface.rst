@@ -63,38 +63,38 @@ CU packet
 
 Every CU of every slice has a CU packet, intra CUs and I slices included. Bits not listed are zero.
 
-=========  ==========================  ===================================================================
-Bits       Field                       Meaning
-=========  ==========================  ===================================================================
+=========  ==============================  ===================================================================
+Bits       Field                           Meaning
+=========  ==============================  ===================================================================
 127:126    ``lane``
-125:124    ``kind``                    0
-123        ``first_cu``                First CU of its CTU
-122        ``last_cu``                 Last CU of its CTU
-121        ``last_ctu``                The CTU is the last of its row (valid with ``last_cu``)
-120        ``ctu_left_avail``          The CTU to the left exists and is in the same slice
-119        ``ctu_above_avail``         The CTU above exists and is in the same slice
-118:117    ``mode_type``               0 MODE_TYPE_ALL, 1 MODE_TYPE_INTER, 2 MODE_TYPE_INTRA
-116:112    ``x0``                      Left edge within the CTU, in 4-sample units
-111:107    ``y0``                      Top edge within the CTU, in 4-sample units
-106:104    ``log2_width``              2 to 7
-103:101    ``log2_height``             2 to 7
-100:99     ``pred``                    0 intra, 1 skip, 2 inter without skip
-98         ``general_merge_flag``      Inter without skip only; a skip CU is always merged
-97:96      ``merge_type``              0 regular, 1 MMVD, 2 subblock, 3 geometric partition
-95:93      ``merge_idx``               merge_idx, merge_subblock_idx or merge_gpm_idx0, by ``merge_type``
+125:124    ``kind``                        0
+123        ``first_cu``                    First CU of its CTU
+122        ``last_cu``                     Last CU of its CTU
+121        ``last_ctu``                    The CTU is the last of its row (valid with ``last_cu``)
+120        ``ctu_left_avail``              The CTU to the left exists and is in the same slice
+119        ``ctu_above_avail``             The CTU above exists and is in the same slice
+118:117    ``mode_type``                   0 MODE_TYPE_ALL, 1 MODE_TYPE_INTER, 2 MODE_TYPE_INTRA
+116:112    ``x0``                          Left edge within the CTU, in 4-sample units
+111:107    ``y0``                          Top edge within the CTU, in 4-sample units
+106:104    ``log2_width``                  2 to 7
+103:101    ``log2_height``                 2 to 7
+100:99     ``pred``                        0 intra, 1 skip, 2 inter without skip
+98         ``general_merge_flag``          Inter without skip only; a skip CU is always merged
+97:96      ``merge_type``                  0 regular, 1 MMVD, 2 subblock, 3 geometric partition
+95:93      ``merge_idx``                   merge_idx, merge_subblock_idx or merge_gpm_idx0, by ``merge_type``
 92:90      ``merge_gpm_idx1``
 89:84      ``merge_gpm_partition_idx``
 83         ``mmvd_cand_flag``
 82:80      ``mmvd_distance_idx``
 79:78      ``mmvd_direction_idx``
-77:76      ``inter_pred_idc``          0 PRED_L0, 1 PRED_L1, 2 PRED_BI
+77:76      ``inter_pred_idc``              0 PRED_L0, 1 PRED_L1, 2 PRED_BI
 75         ``inter_affine_flag``
-74         ``cu_affine_type_flag``     0 four-parameter, 1 six-parameter model
+74         ``cu_affine_type_flag``         0 four-parameter, 1 six-parameter model
 73:70      ``ref_idx_l0``
 69:66      ``ref_idx_l1``
 65         ``mvp_l0_flag``
 64         ``mvp_l1_flag``
-=========  ==========================  ===================================================================
+=========  ==============================  ===================================================================
 
 A non-merged inter CU has *n* = *c* x *l* motion vector differences, where *c* is 1, or 2 + ``cu_affine_type_flag``
 for an affine CU, and *l* is 2 for PRED_BI and 1 otherwise. They follow the CU packet in ceil(*n* / 3) MVD packets,
@@ -159,7 +159,7 @@ Bits       Field           Meaning
 An entry holds initValue in its upper 6 bits and shiftIdx in its lower 4. Entry *i* sets context ``first`` + *i*.
 The lane turns each entry into a state with the ``slice_qp`` of its current slice settings:
 
-.. code-block:: none
+::
 
    slopeIdx    = initValue >> 3
    offsetIdx   = initValue & 7
