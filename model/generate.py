@@ -1,0 +1,555 @@
+"""Test case generator."""
+
+import argparse
+import os
+import random
+import sys
+from collections import defaultdict
+
+from .case import Case
+from .formats import (
+    MERGE_GPM, MERGE_MMVD, MERGE_REGULAR, MERGE_SUBBLOCK, MODE_TYPE_ALL, MODE_TYPE_INTER, MODE_TYPE_INTRA,
+    MVD_LIMIT, PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I, SLICE_P,
+    ContextInit, CuPacket, MvdPacket, SliceSettings, bin_word, bypass_field, context_field, filler_directive,
+    marker_field, start_field, terminate_field)
+from .motion import MotionBinarizer
+from .rules import BinLinkLabels, CuLinkLabels, check_case, need_times
+
+CTU_SIZE = 128
+NON_MOTION_CONTEXT = 32
+CODED_FLAG_CONTEXT = 40
+INTRA_CONTEXT = 41
+FILLER_CONTEXTS = range(64, 320)
+INIT_CONTEXTS = 320
+
+
+class CtuPlan:
+    def __init__(self, lane, row, column):
+        self.lane = lane
+        self.row = row
+        self.column = column
+        self.cu_items = []
+        self.bin_items = []
+        self.bins = 0
+        self.cu_count = 0
+
+
+class LaneState:
+    def __init__(self):
+        self.settings = None
+        self.pending_configs = []
+        self.fields = []
+        self.field_markers = []
+        self.ctu = None
+        self.cu_ordinal = 0
+        self.avail = (0, 0)
+
+
+class CaseBuilder:
+    """Builds each lane's two streams CTU by CTU, then interleaves the lanes on each link."""
+
+    def __init__(self, name, lanes=3, seed=1):
+        self.name = name
+        self.lanes = lanes
+        self.rng = random.Random(seed)
+        self.state = [LaneState() for _ in range(lanes)]
+        self.ctus = []
+
+    def lane_of(self, row):
+        return row % self.lanes
+
+    # configuration packets
+
+    def slice_settings(self, lane, **values):
+        settings = SliceSettings(lane=lane, **values)
+        settings.check()
+        self.state[lane].settings = settings
+        self.state[lane].pending_configs.append(settings.to_word())
+        return settings
+
+    def context_init(self, lane, table, first=0, count=INIT_CONTEXTS):
+        words = []
+        for start in range(first, first + count, ContextInit.MAX_ENTRIES):
+            entries = table[start:min(start + ContextInit.MAX_ENTRIES, first + count)]
+            words.append(ContextInit(lane=lane, first=start, entries=entries).to_word())
+        last = ContextInit.from_word(words[-1])
+        last.last = 1
+        words[-1] = last.to_word()
+        self.state[lane].pending_configs.extend(words)
+
+    def init_table(self):
+        return [(self.rng.randrange(64) << 4) | self.rng.randrange(16) for _ in range(512)]
+
+    # CTUs
+
+    def begin_ctu(self, row, column, left_avail, above_avail, start=None):
+        lane = self.lane_of(row)
+        state = self.state[lane]
+        assert state.ctu is None
+        state.ctu = CtuPlan(lane, row, column)
+        state.avail = (left_avail, above_avail)
+        if start is not None:
+            self.fields(lane, [start_field(start)])
+        return lane
+
+    def fields(self, lane, fields):
+        state = self.state[lane]
+        for field in fields:
+            state.fields.append(field)
+            kind = field >> 10
+            if kind in (0, 2):
+                state.ctu.bins += 1
+            elif kind == 1:
+                state.ctu.bins += ((field >> 8) & 3) + 1
+            if len(state.fields) == 5:
+                self.flush(lane)
+
+    def flush(self, lane):
+        state = self.state[lane]
+        if state.fields:
+            state.ctu.bin_items.append((bin_word(lane, state.fields), state.field_markers))
+            state.fields = []
+            state.field_markers = []
+
+    def filler(self, lane, count, limit=32):
+        self.flush(lane)
+        state = self.state[lane]
+        while count > 0:
+            size = min(count, limit)
+            seed = self.rng.randrange(1, 1 << 32)
+            state.ctu.bin_items.append((filler_directive(lane, size, seed), []))
+            state.ctu.bins += 5 * size
+            count -= size
+
+    def cu(self, lane, vectors=(), before=(), after=(), **fields):
+        state = self.state[lane]
+        ctu = state.ctu
+        packet = CuPacket(lane=lane, first_cu=int(ctu.cu_count == 0), ctu_left_avail=state.avail[0],
+                          ctu_above_avail=state.avail[1], **fields)
+        if packet.pred == PRED_SKIP:
+            packet.general_merge_flag = 1
+        vectors = list(vectors)
+        assert len(vectors) == packet.mvd_count(), (packet, vectors)
+        motion = MotionBinarizer(state.settings).cu_bins(packet, vectors, None, None)
+        ordinal = state.cu_ordinal
+        state.cu_ordinal += 1
+        ctu.cu_items.extend((word, None) for word in state.pending_configs)
+        state.pending_configs = []
+        ctu.cu_items.append((packet.to_word(), ordinal))
+        padded = vectors + [(0, 0)] * (-len(vectors) % 3)
+        for start in range(0, len(padded), 3):
+            ctu.cu_items.append((MvdPacket.from_vectors(lane, padded[start:start + 3]).to_word(), ordinal))
+        ctu.cu_count += 1
+
+        self.fields(lane, before)
+        state.field_markers.append(ordinal)
+        self.fields(lane, [marker_field()])
+        ctu.bins += len(motion)
+        self.fields(lane, after)
+        return packet
+
+    def end_ctu(self, lane, end_of_slice=False, last_in_row=False, separate_row_end=False):
+        """Close the lane's CTU with end_of_slice_segment_flag and, at a row end, end_of_subset_one_bit."""
+        state = self.state[lane]
+        ctu = state.ctu
+        self.patch_last_cu(ctu, last_in_row)
+        if end_of_slice:
+            self.fields(lane, [terminate_field(1, ctu_end=1, row_end=int(last_in_row))])
+        elif last_in_row:
+            self.fields(lane, [terminate_field(0, ctu_end=1)])
+            if separate_row_end:
+                self.flush(lane)
+            self.fields(lane, [terminate_field(1, row_end=1)])
+        else:
+            self.fields(lane, [terminate_field(0, ctu_end=1)])
+        self.flush(lane)
+        self.ctus.append(ctu)
+        state.ctu = None
+
+    def patch_last_cu(self, ctu, last_in_row):
+        for index in range(len(ctu.cu_items) - 1, -1, -1):
+            word, ordinal = ctu.cu_items[index]
+            if ordinal is not None and (word >> 124) & 3 == 0:
+                packet = CuPacket.from_word(word)
+                packet.last_cu = 1
+                packet.last_ctu = int(last_in_row)
+                ctu.cu_items[index] = (packet.to_word(), ordinal)
+                return
+        raise ValueError("CTU without CU packets")
+
+    # link order
+
+    def items(self):
+        cu_items = []
+        bin_items = []
+        for ctu in self.ctus:
+            for word, ordinal in ctu.cu_items:
+                cu_items.append((ctu.lane, ctu.row, ctu.column, word, ordinal))
+            for word, markers in ctu.bin_items:
+                bin_items.append((ctu.lane, ctu.row, ctu.column, word, markers))
+        return cu_items, bin_items
+
+    def assemble(self, cu_items, bin_items):
+        cu_position = {}
+        for position, (lane, _, _, _, ordinal) in enumerate(cu_items):
+            if ordinal is not None:
+                cu_position[(lane, ordinal)] = position
+        dep = 0
+        entries = []
+        for lane, _, _, word, markers in bin_items:
+            for ordinal in markers:
+                dep = max(dep, cu_position[(lane, ordinal)] + 1)
+            entries.append((dep, word))
+        return [item[3] for item in cu_items], entries
+
+    def row_order(self):
+        cu_items, bin_items = self.items()
+        key = lambda item: item[1]
+        return sorted(cu_items, key=key), sorted(bin_items, key=key)
+
+    def need_order(self):
+        """Interleave both links in the order in which the lanes will need the items (rule 4)."""
+        cu_items, bin_items = self.row_order()
+        cu_words, entries = self.assemble(cu_items, bin_items)
+        case = Case(self.name, self.lanes, cu_words, entries)
+        block = case.run()
+        cu_labels = CuLinkLabels(self.lanes, cu_words)
+        bin_labels = BinLinkLabels(self.lanes, entries, cu_labels)
+        cu_need, bin_need = need_times(self.lanes, cu_words, entries, cu_labels, bin_labels,
+                                       {lane.index: lane.marker_cycles for lane in block.lane_models})
+        order = sorted(range(len(cu_items)), key=lambda index: (cu_need[index], cu_items[index][1], index))
+        cu_items = [cu_items[index] for index in order]
+        order = sorted(range(len(bin_items)), key=lambda index: (bin_need[index], bin_items[index][1], index))
+        bin_items = [bin_items[index] for index in order]
+        return cu_items, bin_items
+
+    def burst_order(self, longest=40):
+        """Random interleave in long bursts that keeps only rules 1 to 3."""
+        cu_items, bin_items = self.items()
+        return self.bursts(cu_items, longest), self.bursts(bin_items, longest)
+
+    def bursts(self, items, longest):
+        queues = defaultdict(list)
+        remaining = defaultdict(int)
+        for item in items:
+            queues[item[0]].append(item)
+            remaining[(item[1], item[2])] += 1
+        for lane in queues:
+            queues[lane].sort(key=lambda item: item[1])
+        heads = {lane: 0 for lane in queues}
+        order = []
+
+        def ready(lane):
+            if heads[lane] >= len(queues[lane]):
+                return False
+            _, row, column, _, _ = queues[lane][heads[lane]]
+            return remaining.get((row - 1, column), 0) == 0
+
+        while len(order) < len(items):
+            candidates = [lane for lane in sorted(queues) if ready(lane)]
+            lane = self.rng.choice(candidates)
+            for _ in range(self.rng.randint(1, longest)):
+                if not ready(lane):
+                    break
+                item = queues[lane][heads[lane]]
+                heads[lane] += 1
+                remaining[(item[1], item[2])] -= 1
+                order.append(item)
+        return order
+
+    def build(self, order="need"):
+        if order == "need":
+            cu_items, bin_items = self.need_order()
+        elif order == "bursts":
+            cu_items, bin_items = self.burst_order()
+        else:
+            cu_items, bin_items = self.row_order()
+        cu_words, entries = self.assemble(cu_items, bin_items)
+        case = Case(self.name, self.lanes, cu_words, entries)
+        block = case.run()
+        check_case(self.lanes, cu_words, entries,
+                   {lane.index: lane.marker_cycles for lane in block.lane_models}, throughput=order == "need")
+        return case
+
+
+# Random content
+
+def partition(rng, x, y, width, height, split_chance, allow_quad=True):
+    """CUs of a random QT/MTT split in coding order, as (x, y, width, height) in samples."""
+    chance = split_chance(width, height)
+    options = []
+    if allow_quad and width == height and width >= 8:
+        options.append("quad")
+    if height >= 8:
+        options.append("horizontal")
+    if width >= 8:
+        options.append("vertical")
+    if height >= 16:
+        options.append("horizontal_ternary")
+    if width >= 16:
+        options.append("vertical_ternary")
+    if width > 64 or height > 64:
+        options = [option for option in options if option in ("quad", "horizontal", "vertical")]
+    if not options or rng.random() >= chance:
+        return [(x, y, width, height)]
+    split = rng.choice(options)
+    if split == "quad":
+        half = width // 2
+        parts = [(x, y, half, half), (x + half, y, half, half), (x, y + half, half, half),
+                 (x + half, y + half, half, half)]
+    elif split == "horizontal":
+        parts = [(x, y, width, height // 2), (x, y + height // 2, width, height // 2)]
+    elif split == "vertical":
+        parts = [(x, y, width // 2, height), (x + width // 2, y, width // 2, height)]
+    elif split == "horizontal_ternary":
+        quarter = height // 4
+        parts = [(x, y, width, quarter), (x, y + quarter, width, 2 * quarter), (x, y + 3 * quarter, width, quarter)]
+    else:
+        quarter = width // 4
+        parts = [(x, y, quarter, height), (x + quarter, y, 2 * quarter, height), (x + 3 * quarter, y, quarter, height)]
+    result = []
+    for part in parts:
+        result.extend(partition(rng, *part, split_chance, allow_quad and split == "quad"))
+    return result
+
+
+def log2(value):
+    return value.bit_length() - 1
+
+
+def random_vector_component(rng):
+    choice = rng.random()
+    if choice < 0.3:
+        return 0
+    if choice < 0.5:
+        return rng.choice((-1, 1))
+    if choice < 0.8:
+        return rng.randint(2, 64) * rng.choice((-1, 1))
+    if choice < 0.95:
+        return rng.randint(65, 4096) * rng.choice((-1, 1))
+    return rng.randint(-MVD_LIMIT, MVD_LIMIT - 1)
+
+
+def merge_types_allowed(settings, width, height):
+    types = [MERGE_REGULAR]
+    if settings.mmvd_enabled:
+        types.append(MERGE_MMVD)
+    if settings.max_num_subblock_merge_cand > 0 and width >= 8 and height >= 8:
+        types.append(MERGE_SUBBLOCK)
+    if (width < 128 and height < 128 and settings.gpm_enabled and settings.slice_type == SLICE_B and width >= 8
+            and height >= 8 and width < 8 * height and height < 8 * width and settings.max_num_gpm_merge_cand >= 2):
+        types.append(MERGE_GPM)
+    return types
+
+
+def merge_fields(rng, settings, merge_type):
+    fields = {"merge_type": merge_type}
+    if merge_type == MERGE_SUBBLOCK:
+        fields["merge_idx"] = rng.randrange(settings.max_num_subblock_merge_cand)
+    elif merge_type == MERGE_REGULAR:
+        fields["merge_idx"] = rng.randrange(settings.max_num_merge_cand)
+    elif merge_type == MERGE_MMVD:
+        fields["mmvd_cand_flag"] = rng.randrange(2) if settings.max_num_merge_cand > 1 else 0
+        fields["mmvd_distance_idx"] = rng.randrange(8)
+        fields["mmvd_direction_idx"] = rng.randrange(4)
+    else:
+        fields["merge_gpm_partition_idx"] = rng.randrange(64)
+        fields["merge_idx"] = rng.randrange(settings.max_num_gpm_merge_cand)
+        fields["merge_gpm_idx1"] = rng.randrange(settings.max_num_gpm_merge_cand - 1)
+    return fields
+
+
+def amvp_fields(rng, settings, width, height, direction=None, affine=None, six=None):
+    if direction is None:
+        if settings.slice_type == SLICE_P:
+            direction = PRED_L0
+        elif width + height == 12:
+            direction = rng.choice((PRED_L0, PRED_L1))
+        else:
+            direction = rng.choice((PRED_L0, PRED_L1, PRED_BI))
+    affine_allowed = settings.affine_enabled and width >= 16 and height >= 16
+    if affine is None:
+        affine = int(affine_allowed and rng.random() < 0.35)
+    if six is None:
+        six = int(affine and settings.six_param_affine_enabled and rng.random() < 0.5)
+    fields = {"pred": PRED_INTER, "general_merge_flag": 0, "inter_pred_idc": direction,
+              "inter_affine_flag": affine, "cu_affine_type_flag": six}
+    if direction != PRED_L1:
+        fields["ref_idx_l0"] = rng.randrange(settings.num_ref_idx_active_l0)
+        fields["mvp_l0_flag"] = rng.randrange(2)
+    if direction != PRED_L0:
+        fields["ref_idx_l1"] = rng.randrange(settings.num_ref_idx_active_l1)
+        fields["mvp_l1_flag"] = rng.randrange(2)
+    return fields
+
+
+def random_decision(rng, settings, width, height, weights=(1, 3, 3, 3)):
+    """Fields and motion vector differences of one random CU: weights of intra, skip, merge and AMVP."""
+    if settings.slice_type == SLICE_I or (width == 4 and height == 4):
+        mode_type = MODE_TYPE_INTRA if width * height <= 64 and rng.random() < 0.3 else MODE_TYPE_ALL
+        return {"pred": PRED_INTRA, "mode_type": mode_type}, []
+    category = rng.choices(("intra", "skip", "merge", "amvp"), weights)[0]
+    if category == "intra":
+        mode_type = MODE_TYPE_INTRA if rng.random() < 0.15 else MODE_TYPE_ALL
+        return {"pred": PRED_INTRA, "mode_type": mode_type}, []
+    mode_type = MODE_TYPE_INTER if rng.random() < 0.15 else MODE_TYPE_ALL
+    if category in ("skip", "merge"):
+        fields = merge_fields(rng, settings, rng.choice(merge_types_allowed(settings, width, height)))
+        fields["pred"] = PRED_SKIP if category == "skip" else PRED_INTER
+        fields["general_merge_flag"] = 1
+        fields["mode_type"] = mode_type
+        return fields, []
+    fields = amvp_fields(rng, settings, width, height)
+    fields["mode_type"] = mode_type
+    points = 2 + fields["cu_affine_type_flag"] if fields["inter_affine_flag"] else 1
+    lists = 2 if fields["inter_pred_idc"] == PRED_BI else 1
+    vectors = [(random_vector_component(rng), random_vector_component(rng)) for _ in range(points * lists)]
+    return fields, vectors
+
+
+def geometry(x, y, width, height):
+    return {"x0": (x % CTU_SIZE) // 4, "y0": (y % CTU_SIZE) // 4, "log2_width": log2(width),
+            "log2_height": log2(height)}
+
+
+def non_motion_bins(rng, pred, bypass):
+    """Partition bins before the marker, and the bins that resume after it."""
+    before = []
+    for _ in range(rng.randint(1, 3)):
+        context = NON_MOTION_CONTEXT + rng.randrange(8)
+        before.append(context_field(context, int(rng.random() < (context & 7) / 8 + 0.05)))
+    after = []
+    if pred == PRED_INTER:
+        after.append(context_field(CODED_FLAG_CONTEXT, int(rng.random() < 0.8)))
+    elif pred == PRED_INTRA:
+        for _ in range(rng.randint(2, 4)):
+            after.append(context_field(INTRA_CONTEXT + rng.randrange(7), rng.randrange(2)))
+        if bypass:
+            count = rng.randint(1, 4)
+            after.append(bypass_field([rng.randrange(2) for _ in range(count)]))
+    return before, after
+
+
+def explicit_residual(rng, count, bypass):
+    fields = []
+    while count > 0:
+        if bypass and count >= 2 and rng.random() < 0.2:
+            size = min(count, rng.randint(1, 4))
+            fields.append(bypass_field([rng.randrange(2) for _ in range(size)]))
+            count -= size
+        else:
+            context = FILLER_CONTEXTS[rng.randrange(len(FILLER_CONTEXTS))]
+            fields.append(context_field(context, int(rng.random() < (context & 63) / 64)))
+            count -= 1
+    return fields
+
+
+def standard_settings(slice_type=SLICE_B, qp=32, **changes):
+    values = dict(slice_type=slice_type, slice_qp=qp, num_ref_idx_active_l0=4, num_ref_idx_active_l1=4,
+                  max_num_merge_cand=6, max_num_subblock_merge_cand=5, max_num_gpm_merge_cand=6,
+                  affine_enabled=1, six_param_affine_enabled=1, mmvd_enabled=1, gpm_enabled=1)
+    values.update(changes)
+    return values
+
+
+def random_ctu(builder, lane, rng, ctu_bins=None, terminate_bins=1, split_chance=None, residual_scale=1.0,
+               bypass=False, weights=(1, 3, 3, 3), filler_limit=32):
+    """Random CUs filling one CTU. With ctu_bins given, the CTU carries exactly that many bins."""
+    if split_chance is None:
+        split_chance = lambda width, height: 0.8 if width * height >= 1024 else 0.45
+    state = builder.state[lane]
+    cus = partition(rng, state.ctu.column * CTU_SIZE, 0, CTU_SIZE, CTU_SIZE, split_chance)
+    plans = []
+    explicit = state.ctu.bins + terminate_bins
+    for x, y, width, height in cus:
+        fields, vectors = random_decision(rng, state.settings, width, height, weights)
+        before, after = non_motion_bins(rng, fields["pred"], bypass)
+        packet = CuPacket(**geometry(x, y, width, height), **fields)
+        explicit += len(MotionBinarizer(state.settings).cu_bins(packet, vectors, None, None))
+        explicit += sum(field_bins(field) for field in before + after)
+        plans.append((x, y, width, height, fields, vectors, before, after))
+    shares = [0 if plan[4]["pred"] == PRED_SKIP else plan[2] * plan[3] for plan in plans]
+    total = sum(shares) or 1
+    if ctu_bins is not None:
+        budget = (ctu_bins - explicit) // 5
+        if budget < 0:
+            raise ValueError(f"CTU needs {explicit} bins before its residual")
+        residual_words = [budget * share // total for share in shares]
+        residual_words[shares.index(max(shares))] += budget - sum(residual_words)
+    else:
+        residual_words = [int(residual_scale * share / 256) for share in shares]
+    for plan, words in zip(plans, residual_words):
+        x, y, width, height, fields, vectors, before, after = plan
+        builder.cu(lane, vectors=vectors, before=before, after=after, **geometry(x, y, width, height), **fields)
+        if words:
+            builder.filler(lane, words, filler_limit)
+    if ctu_bins is not None:
+        top_up(builder, lane, rng, ctu_bins, terminate_bins, bypass)
+    return len(plans)
+
+
+def field_bins(field):
+    kind = field >> 10
+    if kind == 1:
+        return ((field >> 8) & 3) + 1
+    return 1 if kind in (0, 2) else 0
+
+
+def top_up(builder, lane, rng, ctu_bins, terminate_bins, bypass=False):
+    """Add explicit context bins so that the CTU carries exactly ctu_bins."""
+    missing = ctu_bins - builder.state[lane].ctu.bins - terminate_bins
+    if missing < 0:
+        raise ValueError(f"CTU already holds {-missing} bins too many")
+    builder.fields(lane, explicit_residual(rng, missing, bypass))
+
+
+# Cases
+
+def case_workload():
+    builder = CaseBuilder("workload", seed=101)
+    rng = builder.rng
+    rows_per_picture = 4
+    columns = 5
+    ctu_bins = 16000
+    for picture in range(2):
+        qp = (32, 29)[picture]
+        for row_in_picture in range(rows_per_picture):
+            row = picture * rows_per_picture + row_in_picture
+            lane = builder.lane_of(row)
+            builder.slice_settings(lane, **standard_settings(SLICE_B, qp))
+            if row_in_picture == 0:
+                builder.context_init(lane, builder.init_table())
+            last_row = row_in_picture == rows_per_picture - 1
+            for column in range(columns):
+                start = None if column else int(row_in_picture > 0)
+                builder.begin_ctu(row, column, int(column > 0), int(row_in_picture > 0), start)
+                last_in_row = column == columns - 1
+                end_of_slice = last_row and last_in_row
+                random_ctu(builder, lane, rng, ctu_bins, 2 if last_in_row and not end_of_slice else 1)
+                builder.end_ctu(lane, end_of_slice=end_of_slice, last_in_row=last_in_row)
+    return builder.build("need")
+
+
+CASES = {
+    "workload": case_workload,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test cases.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args(argv)
+    names = arguments.names or list(CASES)
+    for name in names:
+        print(f"case {name}: building", flush=True)
+        case = CASES[name]()
+        case.write(os.path.join(arguments.out, name))
+        meta = case.meta()
+        print(f"case {name}: {meta[1]} CU words, {meta[2]} bin entries ({meta[5]} words), {meta[3]} output words, "
+              f"{meta[4]} CTUs, rules checked", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
