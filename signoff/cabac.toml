@@ -1,0 +1,79 @@
+# CABAC encoder sign-off configuration
+
+include = "signoff/cabac.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/cabac/results/asap7/cabac/base"
+
+# Flow results
+[files]
+synth = "build/cabac/synth/cabac.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Macros with the project's own simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cabac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cabac_shift.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lanes*.u_lane.u_byte_fifo.write_gray*", "gen_lanes*.u_lane.u_byte_fifo.read_gray*"]
+reason = "byte FIFO pointers, Gray-coded, one pair per lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_running", "u_reset_control.out_running"]
+reason = "each domain's release from reset, a level that the other domain waits for"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lanes*.u_lane.u_byte_fifo.side[*"]
+reason = "end-of-substream flag and byte count of each FIFO word, read only after the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "out_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a synchronizer in both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "out_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets synchronously to the shift clocks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "held by case analysis in each mode, and changed only between modes"
+
+# Scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,81 @@
+# Sign-off runs and the CI sequence
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/cabac.toml
+SIGNOFF_LIMITS ?= signoff/cabac.limits.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_DEV ?= build/signoff_dev
+SIGNOFF_BUILD_TARGETS ?= flow-final
+
+# Placed design of the CI flow, and the synthesis stages behind it
+PLACED_STAGE ?= 3_3_place_gp
+PLACED_ODB ?= $(FLOW_RESULTS)/$(PLACED_STAGE).odb
+PLACED_DEF ?= $(FLOW_RESULTS)/$(PLACED_STAGE).def
+SYNTH_STAGES ?= $(SYNTH_DIR)/stages
+EQUIVALENCE_DIR ?= $(SIGNOFF_DEV)/equivalence
+EQUIVALENCE_WALL_S ?= 1800
+EQUIVALENCE_THREADS ?= 2
+
+# CI steps, in order
+CI_LOGS ?= $(SIGNOFF_DEV)/ci
+CI_STEPS ?= model bench flow equivalence early floorplan
+CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+
+.PHONY: signoff signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
+  $(addprefix ci-,$(CI_STEPS))
+
+# Configuration and lock
+signoff-validate:
+	$(SIGNOFF) validate $(SIGNOFF_LIMITS)
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) lock
+
+# Sources and bench only
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+
+# Constraints and taps on the placed design
+signoff-early:
+	@test -f $(PLACED_DEF) || { echo "signoff-early: no placed DEF at $(PLACED_DEF)"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Placed netlist against the RTL
+equivalence:
+	python3 tools/equivalence/check.py --odb $(PLACED_ODB) --stages $(SYNTH_STAGES) --work $(EQUIVALENCE_DIR) \
+	  --wall $(EQUIVALENCE_WALL_S) --threads $(EQUIVALENCE_THREADS)
+
+# Whole sign-off on what is built, then from a rebuild
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
+	$(MAKE) --no-print-directory signoff-run
+
+# CI steps
+ci-model:
+	$(MAKE) --no-print-directory model-test
+
+ci-bench: signoff-ci
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci
+
+ci-equivalence: equivalence
+
+ci-early: signoff-early
+
+ci-floorplan:
+	$(CI_FLOORPLAN_CHECK)
+
+# Run every step, even after a failure, so that the log shows which parts stand
+ci:
+	@mkdir -p $(CI_LOGS); : > $(CI_LOGS)/steps.txt; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed=$$((failed + 1)); tail -n 25 $(CI_LOGS)/$$step.log | sed 's/^/    /'; fi; \
+	  echo "$$verdict $$step" >> $(CI_LOGS)/steps.txt; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s (log $(CI_LOGS)/$$step.log)"; \
+	done; \
+	test $$failed -eq 0
