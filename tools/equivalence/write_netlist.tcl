@@ -1,0 +1,4 @@
+# Netlist of a saved layout database
+
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_OUT)
