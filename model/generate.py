@@ -20,7 +20,7 @@ NON_MOTION_CONTEXT = 32
 CODED_FLAG_CONTEXT = 40
 INTRA_CONTEXT = 41
 FILLER_CONTEXTS = range(64, 320)
-INIT_CONTEXTS = 320
+INIT_CONTEXTS = 512
 
 
 class CtuPlan:
@@ -104,10 +104,10 @@ class CaseBuilder:
             if len(state.fields) == 5:
                 self.flush(lane)
 
-    def flush(self, lane):
+    def flush(self, lane, label=None):
         state = self.state[lane]
         if state.fields:
-            state.ctu.bin_items.append((bin_word(lane, state.fields), state.field_markers))
+            state.ctu.bin_items.append((bin_word(lane, state.fields), state.field_markers, label))
             state.fields = []
             state.field_markers = []
 
@@ -117,7 +117,7 @@ class CaseBuilder:
         while count > 0:
             size = min(count, limit)
             seed = self.rng.randrange(1, 1 << 32)
-            state.ctu.bin_items.append((filler_directive(lane, size, seed), []))
+            state.ctu.bin_items.append((filler_directive(lane, size, seed), [], None))
             state.ctu.bins += 5 * size
             count -= size
 
@@ -155,11 +155,16 @@ class CaseBuilder:
         self.patch_last_cu(ctu, last_in_row)
         if end_of_slice:
             self.fields(lane, [terminate_field(1, ctu_end=1, row_end=int(last_in_row))])
-        elif last_in_row:
+        elif last_in_row and separate_row_end:
+            # A word after the row's last ctu_end belongs to the lane's next CTU in the order rules
             self.fields(lane, [terminate_field(0, ctu_end=1)])
-            if separate_row_end:
-                self.flush(lane)
+            self.flush(lane)
             self.fields(lane, [terminate_field(1, row_end=1)])
+            self.flush(lane, label=(ctu.row + self.lanes, 0))
+        elif last_in_row:
+            if len(state.fields) > 3:
+                self.flush(lane)
+            self.fields(lane, [terminate_field(0, ctu_end=1), terminate_field(1, row_end=1)])
         else:
             self.fields(lane, [terminate_field(0, ctu_end=1)])
         self.flush(lane)
@@ -185,8 +190,9 @@ class CaseBuilder:
         for ctu in self.ctus:
             for word, ordinal in ctu.cu_items:
                 cu_items.append((ctu.lane, ctu.row, ctu.column, word, ordinal))
-            for word, markers in ctu.bin_items:
-                bin_items.append((ctu.lane, ctu.row, ctu.column, word, markers))
+            for word, markers, label in ctu.bin_items:
+                row, column = label or (ctu.row, ctu.column)
+                bin_items.append((ctu.lane, row, column, word, markers))
         return cu_items, bin_items
 
     def assemble(self, cu_items, bin_items):
@@ -530,8 +536,431 @@ def case_workload():
     return builder.build("need")
 
 
+def small_split(width, height):
+    return 0.6 if width * height > 1024 else 0.2
+
+
+def case_short(name, seed, qp):
+    builder = CaseBuilder(name, seed=seed)
+    rng = builder.rng
+    rows = 3
+    columns = 2
+    for row in range(rows):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **standard_settings(SLICE_B, qp))
+        if row == 0:
+            builder.context_init(lane, builder.init_table())
+        for column in range(columns):
+            builder.begin_ctu(row, column, int(column > 0), int(row > 0), None if column else int(row > 0))
+            last_in_row = column == columns - 1
+            end_of_slice = last_in_row and row == rows - 1
+            random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.5, bypass=True)
+            builder.end_ctu(lane, end_of_slice=end_of_slice, last_in_row=last_in_row)
+    return builder.build("need")
+
+
+def case_short_a():
+    return case_short("short_a", 201, 27)
+
+
+def case_short_b():
+    return case_short("short_b", 202, 35)
+
+
+def edge_partition(rng, ctu_x):
+    """A CTU dense in small CUs along its four edges, with larger CUs inside."""
+    def chance(width, height):
+        area = width * height
+        return 0.9 if area > 1024 else 0.45 if area > 64 else 0.15
+
+    cus = []
+    for x, y, width, height in partition(rng, ctu_x, 0, 128, 128, lambda w, h: 1.0 if w * h > 4096 else 0.0):
+        on_edge = (x % 128 == 0 or y == 0 or (x % 128) + width == 128 or y + height == 128)
+        if on_edge:
+            cus.extend(partition(rng, x, y, width, height, chance))
+        else:
+            cus.extend(partition(rng, x, y, width, height, lambda w, h: 0.3 if w * h > 1024 else 0.0))
+    return cus
+
+
+def flag_decision(rng, settings, width, height):
+    """A decision chosen for the neighbour flags that it leaves: skip, intra or affine, or none of them."""
+    kinds = ["skip", "intra", "merge", "amvp"]
+    if settings.max_num_subblock_merge_cand > 0 and width >= 8 and height >= 8:
+        kinds += ["skip_affine", "merge_affine"]
+    if settings.affine_enabled and width >= 16 and height >= 16:
+        kinds.append("amvp_affine")
+    if width == 4 and height == 4:
+        kinds = ["intra"]
+    kind = rng.choice(kinds)
+    if kind == "intra":
+        return {"pred": PRED_INTRA}, []
+    if kind in ("skip", "merge", "skip_affine", "merge_affine"):
+        types = merge_types_allowed(settings, width, height)
+        merge_type = MERGE_SUBBLOCK if kind.endswith("affine") else rng.choice(
+            [item for item in types if item != MERGE_SUBBLOCK])
+        fields = merge_fields(rng, settings, merge_type)
+        fields["pred"] = PRED_SKIP if kind.startswith("skip") else PRED_INTER
+        fields["general_merge_flag"] = 1
+        return fields, []
+    fields = amvp_fields(rng, settings, width, height, affine=int(kind == "amvp_affine"))
+    points = 2 + fields["cu_affine_type_flag"] if fields["inter_affine_flag"] else 1
+    lists = 2 if fields["inter_pred_idc"] == PRED_BI else 1
+    return fields, [(random_vector_component(rng), random_vector_component(rng)) for _ in range(points * lists)]
+
+
+def layout_ctu(builder, lane, rng):
+    state = builder.state[lane]
+    for x, y, width, height in edge_partition(rng, state.ctu.column * CTU_SIZE):
+        fields, vectors = flag_decision(rng, state.settings, width, height)
+        before, after = non_motion_bins(rng, fields["pred"], True)
+        builder.cu(lane, vectors=vectors, before=before, after=after, **geometry(x, y, width, height), **fields)
+
+
+def case_cu_layout():
+    """Two slices: A from (0, 0) to (1, 1), B from (1, 2) to the end, so CTU edges are available both ways."""
+    builder = CaseBuilder("cu_layout", seed=301)
+    rng = builder.rng
+    rows = 4
+    columns = 4
+    split = (1, 2)
+    settings_a = standard_settings(SLICE_B, 30)
+    settings_b = standard_settings(SLICE_B, 36, max_num_merge_cand=4, max_num_gpm_merge_cand=3)
+
+    def slice_of(row, column):
+        return "A" if (row, column) < split else "B"
+
+    for row in range(rows):
+        lane = builder.lane_of(row)
+        for column in range(columns):
+            name = slice_of(row, column)
+            new_slice = (row, column) in ((0, 0), split)
+            above_same = row > 0 and slice_of(row - 1, column) == name
+            left_same = column > 0 and slice_of(row, column - 1) == name
+            start = None
+            if column == 0:
+                builder.slice_settings(lane, **(settings_a if name == "A" else settings_b))
+                start = int(above_same)
+            if new_slice or (column == 0 and not above_same):
+                if column:
+                    builder.slice_settings(lane, **settings_b)
+                builder.context_init(lane, builder.init_table())
+                start = 0
+            builder.begin_ctu(row, column, int(left_same), int(above_same), start)
+            layout_ctu(builder, lane, rng)
+            last_in_row = column == columns - 1
+            slice_ends = (row, column + 1) == split or (last_in_row and row == rows - 1)
+            builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
+    return builder.build("need")
+
+
+def case_slices():
+    """One-row B slices of different QP, then a P picture with a slice that starts within a row."""
+    builder = CaseBuilder("slices", seed=303)
+    rng = builder.rng
+    columns = 4
+    b_slices = [standard_settings(SLICE_B, 22),
+                standard_settings(SLICE_B, 37, max_num_merge_cand=3, num_ref_idx_active_l0=2, num_ref_idx_active_l1=6),
+                standard_settings(SLICE_B, 45, max_num_merge_cand=1, max_num_gpm_merge_cand=2,
+                                  max_num_subblock_merge_cand=1)]
+    for row, settings in enumerate(b_slices):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **settings)
+        builder.context_init(lane, builder.init_table())
+        for column in range(columns):
+            builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
+            last_in_row = column == columns - 1
+            # Slow last CTUs, so that the CU queues fill with the next picture's packets
+            scale = 4.0 if last_in_row else 0.4
+            random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=scale, bypass=True)
+            builder.end_ctu(lane, end_of_slice=last_in_row, last_in_row=last_in_row)
+
+    p_first = standard_settings(SLICE_P, 30, num_ref_idx_active_l0=3, max_num_merge_cand=5)
+    p_second = standard_settings(SLICE_P, 41, num_ref_idx_active_l0=8, max_num_merge_cand=2,
+                                 max_num_subblock_merge_cand=0, six_param_affine_enabled=0)
+    split = (4, 2)
+
+    def slice_of(row, column):
+        return 1 if (row, column) < split else 2
+
+    for row in range(3, 6):
+        lane = builder.lane_of(row)
+        for column in range(columns):
+            number = slice_of(row, column)
+            above_same = row > 3 and slice_of(row - 1, column) == number
+            left_same = column > 0 and slice_of(row, column - 1) == number
+            start = None
+            if column == 0:
+                builder.slice_settings(lane, **(p_first if number == 1 else p_second))
+                start = int(above_same)
+                if not above_same:
+                    builder.context_init(lane, builder.init_table())
+            elif (row, column) == split:
+                builder.slice_settings(lane, **p_second)
+                builder.context_init(lane, builder.init_table())
+                start = 0
+            builder.begin_ctu(row, column, int(left_same), int(above_same), start)
+            random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
+            last_in_row = column == columns - 1
+            slice_ends = (row, column + 1) == split or (last_in_row and row == 5)
+            builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
+    return builder.build("need")
+
+
+def case_snapshot():
+    """Rows whose last CTU is cheap, two rows above a row whose first CTU is expensive."""
+    builder = CaseBuilder("snapshot", seed=305)
+    rng = builder.rng
+    rows = 7
+    columns = 3
+    cheap = {(1, 2), (4, 2)}
+    expensive = {(3, 0), (6, 0)}
+    builder_settings = standard_settings(SLICE_B, 33)
+    for row in range(rows):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **builder_settings)
+        if row == 0:
+            builder.context_init(lane, builder.init_table())
+        for column in range(columns):
+            builder.begin_ctu(row, column, int(column > 0), int(row > 0), None if column else int(row > 0))
+            last_in_row = column == columns - 1
+            end_of_slice = last_in_row and row == rows - 1
+            terminate_bins = 1 if end_of_slice or not last_in_row else 2
+            if (row, column) in cheap:
+                builder.cu(builder.lane_of(row), pred=PRED_SKIP, merge_type=MERGE_REGULAR, merge_idx=0,
+                           **geometry(column * CTU_SIZE, 0, 128, 128))
+            else:
+                bins = 4000 if (row, column) in expensive else 300
+                random_ctu(builder, lane, rng, ctu_bins=bins, terminate_bins=terminate_bins,
+                           split_chance=small_split, bypass=True)
+            builder.end_ctu(lane, end_of_slice=end_of_slice, last_in_row=last_in_row)
+    return builder.build("need")
+
+
+def case_random_order():
+    """Small CTUs over three pictures, sent in long random bursts that keep only rules 1 to 3."""
+    builder = CaseBuilder("random_order", seed=307)
+    rng = builder.rng
+    rows_per_picture = 10
+    columns = 10
+    pictures = [standard_settings(SLICE_I, 26), standard_settings(SLICE_P, 31), standard_settings(SLICE_B, 34)]
+    for picture, settings in enumerate(pictures):
+        for row_in_picture in range(rows_per_picture):
+            row = picture * rows_per_picture + row_in_picture
+            lane = builder.lane_of(row)
+            builder.slice_settings(lane, **settings)
+            if row_in_picture == 0:
+                builder.context_init(lane, builder.init_table())
+            for column in range(columns):
+                builder.begin_ctu(row, column, int(column > 0), int(row_in_picture > 0),
+                                  None if column else int(row_in_picture > 0))
+                last_in_row = column == columns - 1
+                end_of_slice = last_in_row and row_in_picture == rows_per_picture - 1
+                random_ctu(builder, lane, rng, split_chance=lambda w, h: 0.5 if w * h > 4096 else 0.1,
+                           residual_scale=0.02, bypass=True)
+                builder.end_ctu(lane, end_of_slice=end_of_slice, last_in_row=last_in_row,
+                                separate_row_end=rng.random() < 0.3)
+    return builder.build("bursts")
+
+
+def reuse_patterns(rng):
+    """Context bins that reuse contexts at distance 1 and 2, and alternate the halves of one word."""
+    fields = []
+    for word in rng.sample(range(256), 6):
+        even = 2 * word
+        odd = even + 1
+        other_bank = even ^ 256
+        patterns = [
+            [even, odd] * 6,
+            [even] * 5,
+            [even, odd, even, odd, odd, even, even],
+            [even, other_bank, even, other_bank, even],
+            [even, odd, other_bank, even, odd],
+            [odd, even + 2 if even + 2 < 512 else even - 2, odd],
+        ]
+        for pattern in patterns:
+            for context in pattern:
+                fields.append(context_field(context, rng.randrange(2)))
+            if rng.random() < 0.5:
+                fields.append(bypass_field([rng.randrange(2) for _ in range(rng.randint(1, 4))]))
+    return fields
+
+
+def case_shared_word():
+    builder = CaseBuilder("shared_word", seed=309)
+    rng = builder.rng
+    rows = 3
+    columns = 2
+    for row in range(rows):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **standard_settings(SLICE_B, 28))
+        if row == 0:
+            builder.context_init(lane, builder.init_table())
+        for column in range(columns):
+            builder.begin_ctu(row, column, int(column > 0), int(row > 0), None if column else int(row > 0))
+            state = builder.state[lane]
+            for x, y, width, height in partition(rng, column * CTU_SIZE, 0, 128, 128, small_split):
+                fields, vectors = random_decision(rng, state.settings, width, height, weights=(1, 1, 1, 4))
+                before, after = non_motion_bins(rng, fields["pred"], True)
+                builder.cu(lane, vectors=vectors, before=before, after=after + reuse_patterns(rng),
+                           **geometry(x, y, width, height), **fields)
+            last_in_row = column == columns - 1
+            builder.end_ctu(lane, end_of_slice=last_in_row and row == rows - 1, last_in_row=last_in_row)
+    return builder.build("need")
+
+
+def motion_specs(settings):
+    """Decisions that together take every branch of the motion syntax under one slice's settings."""
+    s = SliceSettings(**settings)
+    specs = []
+
+    def add(fits, fields, vectors=()):
+        specs.append((fits, fields, list(vectors)))
+
+    any_size = lambda width, height: not (width == 4 and height == 4)
+    if s.slice_type == SLICE_I:
+        for _ in range(6):
+            add(lambda width, height: True, {"pred": PRED_INTRA})
+        return specs
+
+    add(lambda width, height: width == 4 and height == 4, {"pred": PRED_INTRA})
+    add(any_size, {"pred": PRED_INTRA})
+    add(lambda width, height: width * height >= 64, {"pred": PRED_INTRA, "mode_type": MODE_TYPE_INTRA})
+    add(any_size, {"pred": PRED_SKIP, "merge_type": MERGE_REGULAR, "mode_type": MODE_TYPE_INTER})
+
+    for pred in (PRED_SKIP, PRED_INTER):
+        merged = {"pred": pred, "general_merge_flag": 1}
+        for index in range(s.max_num_merge_cand):
+            add(any_size, dict(merged, merge_type=MERGE_REGULAR, merge_idx=index))
+        if s.mmvd_enabled:
+            for distance in range(8):
+                add(any_size, dict(merged, merge_type=MERGE_MMVD, mmvd_distance_idx=distance,
+                                   mmvd_direction_idx=distance % 4,
+                                   mmvd_cand_flag=distance % 2 if s.max_num_merge_cand > 1 else 0))
+        for index in range(s.max_num_subblock_merge_cand):
+            add(lambda width, height: width >= 8 and height >= 8, dict(merged, merge_type=MERGE_SUBBLOCK,
+                                                                        merge_idx=index))
+        if s.gpm_enabled and s.slice_type == SLICE_B and s.max_num_gpm_merge_cand >= 2:
+            gpm_fits = lambda width, height: (8 <= width < 128 and 8 <= height < 128 and width < 8 * height
+                                              and height < 8 * width)
+            for index in range(s.max_num_gpm_merge_cand):
+                second = (index + pred) % (s.max_num_gpm_merge_cand - 1)
+                add(gpm_fits, dict(merged, merge_type=MERGE_GPM, merge_idx=index, merge_gpm_idx1=second,
+                                   merge_gpm_partition_idx=(index * 13 + second * 7 + pred * 31) % 64))
+            add(gpm_fits, dict(merged, merge_type=MERGE_GPM, merge_gpm_idx1=s.max_num_gpm_merge_cand - 2,
+                               merge_gpm_partition_idx=63))
+
+    vectors_list = [(0, 0), (1, -1), (-2, 2), (3, -3), (4, 0), (0, -5), (7, 8), (-9, 16), (17, -31), (33, 100),
+                    (MVD_LIMIT - 1, -MVD_LIMIT), (-MVD_LIMIT, MVD_LIMIT - 1), (65537, -65538), (1000, -4097)]
+    directions = [PRED_L0] if s.slice_type == SLICE_P else [PRED_L0, PRED_L1, PRED_BI]
+    counter = 0
+    for direction in directions:
+        for affine in ((0, 1) if s.affine_enabled else (0,)):
+            for six in ((0, 1) if affine and s.six_param_affine_enabled else (0,)):
+                points = 2 + six if affine else 1
+                lists = 2 if direction == PRED_BI else 1
+                references = max(s.num_ref_idx_active_l0, s.num_ref_idx_active_l1) if direction != PRED_BI \
+                    and not affine else 2
+                for reference in range(references):
+                    fields = {"pred": PRED_INTER, "inter_pred_idc": direction, "inter_affine_flag": affine,
+                              "cu_affine_type_flag": six}
+                    if direction != PRED_L1:
+                        fields["ref_idx_l0"] = reference % s.num_ref_idx_active_l0
+                        fields["mvp_l0_flag"] = reference % 2
+                    if direction != PRED_L0:
+                        fields["ref_idx_l1"] = reference % s.num_ref_idx_active_l1
+                        fields["mvp_l1_flag"] = (reference + 1) % 2
+                    vectors = []
+                    for _ in range(points * lists):
+                        vectors.append(vectors_list[counter % len(vectors_list)])
+                        counter += 1
+                    fits = (lambda width, height: width >= 16 and height >= 16) if affine else any_size
+                    if direction == PRED_BI:
+                        fits = (lambda width, height: width >= 16 and height >= 16) if affine else \
+                            (lambda width, height: width + height > 12)
+                    add(fits, fields, vectors)
+    for direction in ([PRED_L0, PRED_L1] if s.slice_type == SLICE_B else [PRED_L0]):
+        for size in ((8, 4), (4, 8)):
+            fields = {"pred": PRED_INTER, "inter_pred_idc": direction}
+            fields["ref_idx_l0" if direction == PRED_L0 else "ref_idx_l1"] = 0
+            add(lambda width, height, size=size: (width, height) == size, fields, [(5, -6)])
+    for size in ((128, 128), (128, 64), (64, 64), (64, 32), (32, 32), (32, 16), (16, 16), (16, 8), (8, 8), (16, 4)):
+        direction = PRED_L1 if s.slice_type == SLICE_B else PRED_L0
+        fields = {"pred": PRED_INTER, "inter_pred_idc": direction}
+        add(lambda width, height, size=size: (width, height) == size or (height, width) == size, fields,
+            [(size[0], -size[1])])
+    return specs
+
+
+def case_mvd_syntax():
+    """Every branch of the motion syntax, one slice of one or more rows for each set of slice settings."""
+    builder = CaseBuilder("mvd_syntax", seed=311)
+    rng = builder.rng
+    columns = 3
+    slices = [
+        standard_settings(SLICE_B, 32, num_ref_idx_active_l0=15, num_ref_idx_active_l1=15),
+        standard_settings(SLICE_B, 24, max_num_merge_cand=1, max_num_subblock_merge_cand=1, max_num_gpm_merge_cand=2,
+                          num_ref_idx_active_l0=1, num_ref_idx_active_l1=1, six_param_affine_enabled=0),
+        standard_settings(SLICE_B, 40, max_num_merge_cand=2, max_num_subblock_merge_cand=0,
+                          max_num_gpm_merge_cand=3, num_ref_idx_active_l0=2, num_ref_idx_active_l1=3,
+                          affine_enabled=0, six_param_affine_enabled=0, mmvd_enabled=0),
+        standard_settings(SLICE_P, 35, max_num_merge_cand=5, max_num_subblock_merge_cand=3,
+                          max_num_gpm_merge_cand=0, gpm_enabled=0, num_ref_idx_active_l0=15),
+        standard_settings(SLICE_B, 29, gpm_enabled=0, max_num_gpm_merge_cand=0, max_num_merge_cand=4),
+        standard_settings(SLICE_I, 27),
+    ]
+    splits = [lambda w, h: 0.85 if w * h > 256 else 0.3, lambda w, h: 0.75 if w * h > 1024 else 0.25,
+              lambda w, h: 0.6 if w * h > 64 else 0.0]
+    sizes = [(w, h) for w in (4, 8, 16, 32, 64, 128) for h in (4, 8, 16, 32, 64, 128)]
+    row = 0
+    for settings in slices:
+        specs = motion_specs(settings)
+        row_in_slice = 0
+        while specs or row_in_slice == 0:
+            lane = builder.lane_of(row)
+            builder.slice_settings(lane, **settings)
+            if row_in_slice == 0:
+                builder.context_init(lane, builder.init_table())
+            for column in range(columns):
+                builder.begin_ctu(row, column, int(column > 0), int(row_in_slice > 0),
+                                  None if column else int(row_in_slice > 0))
+                state = builder.state[lane]
+                base = rng.choice(splits)
+                wanted = {size for size in sizes if any(fits(*size) and not fits(32, 32) for fits, _, _ in specs)}
+
+                def chance(width, height, base=base, wanted=wanted):
+                    if (width, height) in wanted:
+                        return 0.6
+                    return max(base(width, height), 0.8 if width * height >= 4096 else 0.0)
+
+                for x, y, width, height in partition(rng, column * CTU_SIZE, 0, 128, 128, chance):
+                    # take the fitting decision that fits the fewest sizes
+                    fitting = [(sum(fits(*size) for size in sizes), index)
+                               for index, (fits, _, _) in enumerate(specs) if fits(width, height)]
+                    if fitting:
+                        _, fields, vectors = specs.pop(min(fitting)[1])
+                    else:
+                        fields, vectors = random_decision(rng, state.settings, width, height)
+                    before, after = non_motion_bins(rng, fields["pred"], True)
+                    builder.cu(lane, vectors=vectors, before=before, after=after, **geometry(x, y, width, height),
+                               **fields)
+                last_in_row = column == columns - 1
+                builder.end_ctu(lane, end_of_slice=last_in_row and not specs, last_in_row=last_in_row)
+            row += 1
+            row_in_slice += 1
+    return builder.build("need")
+
+
 CASES = {
     "workload": case_workload,
+    "cu_layout": case_cu_layout,
+    "slices": case_slices,
+    "snapshot": case_snapshot,
+    "random_order": case_random_order,
+    "shared_word": case_shared_word,
+    "mvd_syntax": case_mvd_syntax,
+    "short_a": case_short_a,
+    "short_b": case_short_b,
 }
 
 

@@ -18,6 +18,9 @@ Substream = namedtuple("Substream", "lane row bins data")
 # Coded bins of one CTU, and of the motion syntax within it
 CtuRecord = namedtuple("CtuRecord", "lane row column bins motion_bins cus")
 
+# Where each CU found its neighbours: "ctu", "left_ctu", "store" or None, with their flags
+CuRecord = namedtuple("CuRecord", "lane row column cu left_source left above_source above")
+
 
 class Lane:
     def __init__(self, index, block):
@@ -267,27 +270,33 @@ class Lane:
         y0 = cu.y0
         if x0 * 4 + cu.width > 128 or y0 * 4 + cu.height > 128 or cu.log2_width < 2 or cu.log2_height < 2:
             self.fail(f"CU at ({x0}, {y0}) of {cu.width}x{cu.height} leaves the CTU")
+        left_source = None
+        left = None
         if x0 > 0:
+            left_source = "ctu"
             left = self.grid[y0][x0 - 1]
             if left is None:
                 self.fail(f"left neighbour of the CU at ({x0}, {y0}) is not coded yet")
         elif cu.ctu_left_avail:
+            left_source = "left_ctu"
             left = self.left_column[y0]
-        else:
-            left = None
+        above_source = None
+        above = None
         if y0 > 0:
+            above_source = "ctu"
             above = self.grid[y0 - 1][x0]
             if above is None:
                 self.fail(f"above neighbour of the CU at ({x0}, {y0}) is not coded yet")
         elif cu.ctu_above_avail:
+            above_source = "store"
             column = self.cu_column * CTU_UNITS + x0
             if column >= ABOVE_COLUMNS:
                 self.fail("CTU column beyond the above-flag store")
             above = self.block.above[column]
             if above is None:
                 self.fail(f"above flags of column {column} were never written")
-        else:
-            above = None
+        self.block.cus.append(CuRecord(self.index, self.row, self.cu_column, cu, left_source, left, above_source,
+                                       above))
         return left, above
 
     def record(self, cu):
@@ -325,6 +334,7 @@ class Block:
         self.above = [None] * ABOVE_COLUMNS
         self.substreams = []
         self.ctus = []
+        self.cus = []
         self.rows = 0
 
     def load(self, cu_words, bin_words):
