@@ -26,7 +26,7 @@ module cabac_coder #(
   input  logic        init_last,
 
   output logic        state_read_enable,
-  output logic [8:0]  state_read_context,
+  output logic [7:0]  state_read_word,
   input  logic [63:0] state_read_data,
   output logic        state_write_enable,
   output logic [8:0]  state_write_context,
@@ -176,7 +176,7 @@ module cabac_coder #(
 
   // Read the context two cycles ahead of the range stage
   assign state_read_enable = accept && group_kind == KIND_CONTEXT;
-  assign state_read_context = group_context;
+  assign state_read_word = group_context[8:1];
 
   // Register the accepted group
   cabac_clock_gate u_accept_gate (

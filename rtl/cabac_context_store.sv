@@ -4,7 +4,7 @@ module cabac_context_store (
   input  logic        clk,
 
   input  logic        state_read_enable,
-  input  logic [8:0]  state_read_context,
+  input  logic [7:0]  state_read_word,
   input  logic        state_write_enable,
   input  logic [8:0]  state_write_context,
   input  logic [31:0] state_write_data,
@@ -31,7 +31,7 @@ module cabac_context_store (
   // Select the requester
   // The coder and the snapshot engine never overlap, so the bulk port simply takes precedence.
   assign read_enable = state_read_enable || bulk_read_enable;
-  assign read_word = bulk_read_enable ? bulk_read_word : state_read_context[8:1];
+  assign read_word = bulk_read_enable ? bulk_read_word : state_read_word;
   assign write_enable = state_write_enable || bulk_write_enable;
   assign write_word = bulk_write_enable ? bulk_write_word : state_write_context[8:1];
   assign write_data = bulk_write_enable ? bulk_write_data : {state_write_data, state_write_data};

@@ -50,7 +50,6 @@ module cabac_snapshot #(
   logic [7:0]      first_address;
   logic            second_valid;
   logic [7:0]      second_address;
-  logic [11:0]     successor_lead;
   logic            successor_moved_on;
   logic            predecessor_ready;
   logic            copy_write;
@@ -58,8 +57,7 @@ module cabac_snapshot #(
 
   // Wait until the successor has left the row that loaded the old snapshot
   // It must have started row (row - LANES + 1); rows wrap at 4096, so compare the sign of the difference.
-  assign successor_lead = successor_started_row - row + 12'(LANES - 1);
-  assign successor_moved_on = !successor_lead[11];
+  assign successor_moved_on = $signed(successor_started_row - row + 12'(LANES - 1)) >= 0;
 
   // Wait until the predecessor holds the whole snapshot of the row above
   assign predecessor_ready = predecessor_snapshot_complete && predecessor_snapshot_tag == row - 12'd1;

@@ -79,7 +79,7 @@ module coder_tb #(
     logic [31:0] init_state;
     logic        init_last;
     logic        state_read_enable;
-    logic [8:0]  state_read_context;
+    logic [7:0]  state_read_word;
     logic        state_write_enable;
     logic [8:0]  state_write_context;
     logic [31:0] state_write_data;
@@ -129,7 +129,7 @@ module coder_tb #(
       .init_state          (init_state),
       .init_last           (init_last),
       .state_read_enable   (state_read_enable),
-      .state_read_context  (state_read_context),
+      .state_read_word     (state_read_word),
       .state_read_data     (store_read_data),
       .state_write_enable  (state_write_enable),
       .state_write_context (state_write_context),
@@ -151,7 +151,7 @@ module coder_tb #(
     cabac_context_store u_context_store (
       .clk                 (clk),
       .state_read_enable   (state_read_enable),
-      .state_read_context  (state_read_context),
+      .state_read_word     (state_read_word),
       .state_write_enable  (state_write_enable),
       .state_write_context (state_write_context),
       .state_write_data    (state_write_data),

@@ -169,10 +169,15 @@ class Stream:
             self.snapshot_pending = True
             sync = row > 0 and self.rng.random() < 0.6
             self.start(sync, init_all=row < len(self.lanes))
-            for column in range(ctus_per_row):
-                last = column == ctus_per_row - 1
+            columns = self.rng.randrange(1, 3) if self.pattern == "short" else ctus_per_row
+            for column in range(columns):
+                last = column == columns - 1
                 slice_end = not last and self.rng.random() < 0.15
-                self.ctu(self.rng.randrange(ctu_size // 2, ctu_size + 1), last, slice_end)
+                if self.pattern == "short":
+                    size = self.rng.randrange(3)
+                else:
+                    size = self.rng.randrange(ctu_size // 2, ctu_size + 1)
+                self.ctu(size, last, slice_end)
                 if slice_end:
                     self.start(False)
 
@@ -191,7 +196,7 @@ class Stream:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pattern", choices=["same", "pair", "random", "carry"], required=True)
+    parser.add_argument("--pattern", choices=["same", "pair", "random", "carry", "short"], required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lanes", type=int, default=1)
     parser.add_argument("--rows", type=int, default=6)

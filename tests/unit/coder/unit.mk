@@ -17,6 +17,7 @@ CODER_UNIT_CASES = 1:same:1:20:20:0 1:same:2:0:0:0 1:same:3:50:60:0 \
   1:pair:1:20:20:0 1:pair:2:0:0:0 1:pair:3:50:60:0 \
   1:random:1:20:20:0 1:random:2:0:0:0 1:random:3:50:60:0 1:random:4:10:90:0 \
   1:carry:1:20:20:0 1:carry:2:0:0:0 1:carry:3:40:40:0 \
+  1:short:1:0:0:0 1:short:2:30:60:0 3:short:3:0:0:0 3:short:4:30:60:200 \
   3:random:11:20:20:0 3:random:12:0:0:0 3:random:13:20:20:6000 3:random:14:20:20:6000 3:random:15:20:20:6000 \
   3:pair:16:10:10:3000 3:carry:17:20:20:6000
 
@@ -30,6 +31,7 @@ coder-unit:
 	  set -- $$(echo $$unit_case | tr : ' '); \
 	  lanes=$$1; pattern=$$2; seed=$$3; gap=$$4; stall=$$5; stagger=$$6; \
 	  if [ $$lanes = 1 ]; then top=coder_tb; rows=6; else top=coder_ring_tb; rows=12; fi; \
+	  if [ $$pattern = short ]; then rows=40; fi; \
 	  stem=$(CODER_UNIT_BUILD)/$$pattern-$$lanes-$$seed; \
 	  echo "coder-unit: $$pattern seed $$seed, $$lanes lanes, gaps $$gap%, stalls $$stall%, stagger $$stagger"; \
 	  $(CODER_UNIT_PYTHON) $(CODER_UNIT_DIR)/generate.py --pattern $$pattern --seed $$seed --lanes $$lanes \
