@@ -19,7 +19,7 @@ Substream = namedtuple("Substream", "lane row bins data")
 CtuRecord = namedtuple("CtuRecord", "lane row column bins motion_bins cus")
 
 # Where each CU found its neighbours: "ctu", "left_ctu", "store" or None, with their flags
-CuRecord = namedtuple("CuRecord", "lane row column cu left_source left above_source above")
+CuRecord = namedtuple("CuRecord", "lane row column cu settings vectors left_source left above_source above")
 
 
 class Lane:
@@ -238,7 +238,9 @@ class Lane:
                 self.fail("unused motion vector difference is not zero")
         vectors = vectors[:packet.mvd_count()]
 
-        left, above = self.neighbours(packet)
+        left_source, left, above_source, above = self.neighbours(packet)
+        self.block.cus.append(CuRecord(self.index, self.row, self.cu_column, packet, self.settings, vectors,
+                                       left_source, left, above_source, above))
         bins = MotionBinarizer(self.settings).cu_bins(packet, vectors, left, above)
         for item in bins:
             self.encode(item)
@@ -295,9 +297,7 @@ class Lane:
             above = self.block.above[column]
             if above is None:
                 self.fail(f"above flags of column {column} were never written")
-        self.block.cus.append(CuRecord(self.index, self.row, self.cu_column, cu, left_source, left, above_source,
-                                       above))
-        return left, above
+        return left_source, left, above_source, above
 
     def record(self, cu):
         flags = cu_flags(cu)

@@ -1,21 +1,16 @@
 """Checks of every committed test case"""
 
-import os
 import unittest
 
-from model.case import Case, lane_words, substreams_from_words
+from model.case import lane_words, substreams_from_words
 from model.lane import expand_bin_entries
 from model.rules import check_case
+from model.tests.case_store import case_names, load, marker_cycles
 from model.tests.syntax_decoder import StreamDecoder
 
-CASE_ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 THROUGHPUT_CASES = {"workload"}
 EXPECTED_CASES = {"workload", "cu_layout", "slices", "snapshot", "random_order", "shared_word", "mvd_syntax",
                   "short_a", "short_b"}
-
-
-def case_names():
-    return sorted(name for name in os.listdir(CASE_ROOT) if os.path.isfile(os.path.join(CASE_ROOT, name, "meta.hex")))
 
 
 class CaseFilesTest(unittest.TestCase):
@@ -29,12 +24,11 @@ class CaseFilesTest(unittest.TestCase):
                 self.check_case(name)
 
     def check_case(self, name):
-        case = Case.read(os.path.join(CASE_ROOT, name))
-        block = case.run()
+        case = load(name)
+        block = case.block
         self.assertEqual(case.meta(), case.meta_read, "meta.hex disagrees with the case")
         self.assertEqual(case.expect, case.expect_read, "expect.hex disagrees with the model")
-        check_case(case.lanes, case.cu_words, case.bin_entries,
-                   {lane.index: lane.marker_cycles for lane in block.lane_models},
+        check_case(case.lanes, case.cu_words, case.bin_entries, marker_cycles(case),
                    throughput=name in THROUGHPUT_CASES)
 
         substreams = [substreams_from_words(lane_words(case.expect_read, lane)) for lane in range(case.lanes)]

@@ -1,21 +1,12 @@
 """Sender rule checks, each shown to fail on a broken case"""
 
-import os
 import unittest
 
-from model.case import Case
 from model.formats import (
     KIND_CU, CuPacket, bin_word_fields, bin_word_lane, cu_word_kind, cu_word_lane, empty_field, filler_directive,
     is_filler, marker_field)
 from model.rules import RuleError, check_case, check_rule4
-
-CASE_ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
-
-
-def load(name):
-    case = Case.read(os.path.join(CASE_ROOT, name))
-    block = case.run()
-    return case, {lane.index: lane.marker_cycles for lane in block.lane_models}
+from model.tests.case_store import load, marker_cycles
 
 
 def replace_field(word, index, field):
@@ -26,7 +17,8 @@ class RuleCheckTest(unittest.TestCase):
 
     @classmethod
     def setUpClass(cls):
-        cls.case, cls.cycles = load("short_a")
+        cls.case = load("short_a")
+        cls.cycles = marker_cycles(cls.case)
 
     def expect_rule(self, rule, cu_words, bin_entries, throughput=False):
         with self.assertRaises(RuleError) as caught:
@@ -96,7 +88,8 @@ class RuleCheckTest(unittest.TestCase):
         self.expect_rule(3, self.case.cu_words, entries)
 
     def test_rule4_random_order(self):
-        case, cycles = load("random_order")
+        case = load("random_order")
+        cycles = marker_cycles(case)
         check_case(case.lanes, case.cu_words, case.bin_entries, cycles, throughput=False)
         with self.assertRaises(RuleError) as caught:
             check_case(case.lanes, case.cu_words, case.bin_entries, cycles, throughput=True)

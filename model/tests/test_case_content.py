@@ -1,0 +1,256 @@
+"""Checks that each case holds what its purpose needs"""
+
+import os
+import unittest
+from collections import Counter
+
+from model.formats import (
+    CONTROL_START, FIELD_BYPASS, FIELD_CONTROL, FIELD_TERMINATE, KIND_INIT, KIND_SLICE, MERGE_GPM, MERGE_MMVD,
+    MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
+    SLICE_P, ContextInit, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane, is_filler)
+from model.lane import expand_bin_entries
+from model.tests.case_store import load
+
+
+def coded_bins(case):
+    return [item for substream in case.block.substreams for item in substream.bins]
+
+
+def decision_kinds(case):
+    kinds = Counter()
+    for record in case.block.cus:
+        cu = record.cu
+        if cu.pred == PRED_INTRA:
+            kinds["intra"] += 1
+        elif cu.is_merged():
+            kinds[("skip" if cu.pred == PRED_SKIP else "merge", cu.merge_type)] += 1
+        else:
+            kinds[("amvp", cu.inter_pred_idc, cu.inter_affine_flag, cu.cu_affine_type_flag)] += 1
+    return kinds
+
+
+def slice_settings(case):
+    return [(cu_word_lane(word), SliceSettings.from_word(word)) for word in case.cu_words
+            if cu_word_kind(word) == KIND_SLICE]
+
+
+class WorkloadTest(unittest.TestCase):
+
+    def test_shape(self):
+        case = load("workload")
+        rows = {record.row for record in case.block.ctus}
+        self.assertEqual(len(case.block.ctus), 40)
+        self.assertEqual(len(rows), 8)
+        self.assertNotEqual(len(rows) % case.lanes, 0)
+        self.assertEqual({record.bins for record in case.block.ctus}, {16000})
+        starts = [field & 1 for word in expand_bin_entries(case.bin_entries) for field in bin_word_fields(word)
+                  if field >> 8 == (FIELD_CONTROL << 2) | CONTROL_START]
+        self.assertEqual(starts, [0, 1, 1, 1, 0, 1, 1, 1])
+        bytes_per_substream = [len(substream.data) for substream in case.block.substreams]
+        print(f"\n  16000 bins in each of 40 CTUs, {sum(bytes_per_substream)} bytes in 8 substreams "
+              f"{bytes_per_substream}", end=" ")
+
+    def test_context_coded_apart_from_motion_bypass(self):
+        case = load("workload")
+        for word in expand_bin_entries(case.bin_entries):
+            for field in bin_word_fields(word):
+                self.assertNotEqual(field >> 10, FIELD_BYPASS)
+
+    def test_fine_interleave(self):
+        case = load("workload")
+        sizes = [(word >> 32) & 0xFFFF for _, word in case.bin_entries if is_filler(word)]
+        self.assertLessEqual(max(sizes), 32)
+
+    def test_every_merge_type_and_amvp(self):
+        kinds = decision_kinds(load("workload"))
+        for merge_type in range(4):
+            self.assertIn(("skip", merge_type), kinds)
+            self.assertIn(("merge", merge_type), kinds)
+        for direction in (PRED_L0, PRED_L1, PRED_BI):
+            self.assertIn(("amvp", direction, 0, 0), kinds)
+            self.assertIn(("amvp", direction, 1, 1), kinds)
+        self.assertIn("intra", kinds)
+
+
+class CuLayoutTest(unittest.TestCase):
+
+    def test_edges_both_ways(self):
+        case = load("cu_layout")
+        seen = Counter()
+        for record in case.block.cus:
+            if record.above_source == "store":
+                seen["above skip"] += record.above.skip
+                seen["above intra"] += record.above.intra
+                seen["above affine"] += record.above.affine
+            if record.left_source == "left_ctu":
+                seen["left skip"] += record.left.skip
+                seen["left intra"] += record.left.intra
+                seen["left affine"] += record.left.affine
+            if record.cu.y0 == 0 and record.above_source is None and record.row > 0:
+                seen["above unavailable"] += 1
+            if record.cu.x0 == 0 and record.left_source is None and record.column > 0:
+                seen["left unavailable"] += 1
+        print(f"\n  {dict(seen)}", end=" ")
+        for name in ("above skip", "above intra", "above affine", "left skip", "left intra", "left affine",
+                     "above unavailable", "left unavailable"):
+            self.assertGreater(seen[name], 2, name)
+
+    def test_every_neighbour_context(self):
+        used = {item.context for item in coded_bins(load("cu_layout")) if item.kind == "c"}
+        for context in (0, 1, 2, 3, 4, 6, 7, 8, 22, 23, 24):
+            self.assertIn(context, used)
+
+
+class SlicesTest(unittest.TestCase):
+
+    def test_slices(self):
+        case = load("slices")
+        settings = slice_settings(case)
+        self.assertGreaterEqual(len({packet.slice_qp for _, packet in settings}), 4)
+        types = [packet.slice_type for _, packet in settings]
+        self.assertIn(SLICE_B, types)
+        self.assertEqual(types[-1], SLICE_P)
+        self.assertLess(types.index(SLICE_B), types.index(SLICE_P))
+
+    def test_one_row_slices_and_a_slice_within_a_row(self):
+        case = load("slices")
+        fields_by_lane = {}
+        for word in expand_bin_entries(case.bin_entries):
+            fields_by_lane.setdefault(word >> 62, []).extend(bin_word_fields(word))
+        within_row = 0
+        row_slices = 0
+        for fields in fields_by_lane.values():
+            since_row = 0
+            for field in fields:
+                if field >> 10 == FIELD_TERMINATE and field & 2:
+                    since_row += 1
+                if field >> 10 == FIELD_TERMINATE and field & 7 == 7:
+                    row_slices += 1
+                if field >> 10 == FIELD_TERMINATE and field & 4:
+                    since_row = 0
+                if field >> 8 == (FIELD_CONTROL << 2) | CONTROL_START and since_row and not field & 1:
+                    within_row += 1
+        self.assertGreaterEqual(row_slices, 3)
+        self.assertGreaterEqual(within_row, 1)
+
+
+class SnapshotCaseTest(unittest.TestCase):
+
+    def test_wrong_snapshot_would_show(self):
+        case = load("snapshot")
+        block = case.block
+        bins = {record.row: record.bins for record in block.ctus if record.column == 0}
+        last = {record.row: record.bins for record in block.ctus if record.column == 2}
+        self.assertLessEqual(last[1], 20)
+        self.assertGreaterEqual(bins[3], 4000)
+        used = {item.context for substream in block.substreams if substream.row == 4
+                for item in substream.bins if item.kind == "c"}
+        differing = [index for index in used if block.snapshots[3][index] != block.snapshots[0][index]]
+        self.assertGreater(len(differing), 10)
+
+
+class RandomOrderTest(unittest.TestCase):
+
+    def test_size(self):
+        case = load("random_order")
+        self.assertGreaterEqual(len(case.block.ctus), 300)
+        self.assertEqual({packet.slice_type for _, packet in slice_settings(case)}, {SLICE_I, SLICE_P, SLICE_B})
+
+
+class SharedWordTest(unittest.TestCase):
+
+    def test_reuse_patterns(self):
+        counts = Counter()
+        for substream in load("shared_word").block.substreams:
+            contexts = [item.context if item.kind == "c" else None for item in substream.bins]
+            for first, second in zip(contexts, contexts[1:]):
+                if first is None or second is None:
+                    continue
+                if first == second:
+                    counts["distance 1"] += 1
+                elif first ^ 1 == second:
+                    counts["other half"] += 1
+                elif first ^ 256 == second:
+                    counts["other macro"] += 1
+            for first, middle, third in zip(contexts, contexts[1:], contexts[2:]):
+                if first is not None and first == third and middle != first:
+                    counts["distance 2"] += 1
+        print(f"\n  {dict(counts)}", end=" ")
+        for name in ("distance 1", "other half", "other macro", "distance 2"):
+            self.assertGreater(counts[name], 100, name)
+
+
+class MvdSyntaxTest(unittest.TestCase):
+
+    def test_all_motion_contexts(self):
+        used = {item.context for item in coded_bins(load("mvd_syntax")) if item.kind == "c"}
+        self.assertTrue(set(range(31)) <= used, sorted(set(range(31)) - used))
+
+    def test_branches(self):
+        case = load("mvd_syntax")
+        kinds = decision_kinds(case)
+        for merge_type in range(4):
+            self.assertIn(("skip", merge_type), kinds)
+            self.assertIn(("merge", merge_type), kinds)
+        for direction in (PRED_L0, PRED_L1, PRED_BI):
+            for affine, six in ((0, 0), (1, 0), (1, 1)):
+                self.assertIn(("amvp", direction, affine, six), kinds)
+        self.assertEqual({packet.slice_type for _, packet in slice_settings(case)}, {SLICE_I, SLICE_P, SLICE_B})
+
+        seen = Counter()
+        for record in case.block.cus:
+            cu = record.cu
+            settings = record.settings
+            if cu.pred == PRED_INTRA:
+                continue
+            if cu.is_merged():
+                seen[("merge_type", cu.merge_type, cu.merge_idx)] += 1
+                if cu.merge_type == MERGE_MMVD:
+                    seen[("distance", cu.mmvd_distance_idx)] += 1
+                    seen[("direction", cu.mmvd_direction_idx)] += 1
+                    seen[("mmvd candidates", settings.max_num_merge_cand > 1)] += 1
+                if cu.merge_type == MERGE_GPM:
+                    seen[("gpm partition", cu.merge_gpm_partition_idx)] += 1
+                    seen[("gpm candidates", settings.max_num_gpm_merge_cand)] += 1
+                continue
+            seen[("ref_idx_l0", cu.ref_idx_l0)] += cu.inter_pred_idc != PRED_L1
+            seen[("ref_idx_l1", cu.ref_idx_l1)] += cu.inter_pred_idc != PRED_L0
+            seen[("size", cu.width, cu.height)] += 1
+            for vector in record.vectors:
+                for component in vector:
+                    seen[("mvd", component)] += 1
+        for index in range(6):
+            self.assertTrue(seen[("merge_type", 0, index)], index)
+        for index in range(5):
+            self.assertTrue(seen[("merge_type", MERGE_SUBBLOCK, index)], index)
+            self.assertTrue(seen[("merge_type", MERGE_GPM, index)], index)
+        for index in range(8):
+            self.assertTrue(seen[("distance", index)], index)
+        for index in range(4):
+            self.assertTrue(seen[("direction", index)], index)
+        self.assertTrue(seen[("mmvd candidates", False)] and seen[("mmvd candidates", True)])
+        self.assertTrue(seen[("gpm partition", 0)] and seen[("gpm partition", 63)])
+        self.assertTrue(seen[("gpm candidates", 2)] and seen[("gpm candidates", 6)])
+        self.assertTrue(seen[("ref_idx_l0", 14)] and seen[("ref_idx_l1", 14)])
+        self.assertTrue(seen[("size", 8, 4)] and seen[("size", 4, 8)])
+        self.assertTrue(seen[("mvd", MVD_LIMIT - 1)] and seen[("mvd", -MVD_LIMIT)])
+        self.assertTrue(seen[("mvd", 1)] and seen[("mvd", -1)] and seen[("mvd", 0)])
+
+
+class ShortCasesTest(unittest.TestCase):
+
+    def test_short(self):
+        first = load("short_a")
+        second = load("short_b")
+        for case in (first, second):
+            bins = sum(record.bins for record in case.block.ctus)
+            self.assertLess(bins, 5000)
+            lanes_with_settings = {lane for lane, _ in slice_settings(case)}
+            self.assertEqual(lanes_with_settings, set(range(case.lanes)))
+            inits = [ContextInit.from_word(word) for word in case.cu_words if cu_word_kind(word) == KIND_INIT]
+            self.assertEqual(inits[0].lane, 0)
+        self.assertNotEqual(first.expect, second.expect)
+
+
+if __name__ == "__main__":
+    unittest.main()
