@@ -223,6 +223,7 @@ module coder_tb #(
     int     word_errors = 0;
     int     queue_errors = 0;
     int     carry_errors = 0;
+    int     snapshot_errors = 0;
     int     near_forwards = 0;
     int     far_forwards = 0;
     int     longest_run = 0;
@@ -399,6 +400,19 @@ module coder_tb #(
       end
     end
 
+    // Check that a load reads the snapshot of the row above, which no copy touches meanwhile
+    always_ff @(posedge clk) begin
+      if (!reset && u_snapshot.predecessor_snapshot_read_enable
+          && !(snapshot_complete[PREDECESSOR] && snapshot_tag[PREDECESSOR] == row - 12'd1)) begin
+        $error("coder_tb: lane %0d loads row %0d from a snapshot tagged %0d, complete %0d", lane, row - 12'd1,
+               snapshot_tag[PREDECESSOR], snapshot_complete[PREDECESSOR]);
+        snapshot_errors <= snapshot_errors + 1;
+      end else if (!reset && u_snapshot.copy_write && snapshot_read_enable[SUCCESSOR]) begin
+        $error("coder_tb: lane %0d writes its snapshot while the next lane reads it", lane);
+        snapshot_errors <= snapshot_errors + 1;
+      end
+    end
+
     // Count the forwarding, carry and snapshot cases that the stream reached
     always_ff @(posedge clk) begin
       if (u_coder.state_stage_context_bin && u_coder.forward_near) begin
@@ -423,7 +437,7 @@ module coder_tb #(
     end
 
     assign lane_done[lane] = groups.size() != 0 && word_position == words.size() && group_position == groups.size();
-    assign lane_errors[lane] = word_errors + queue_errors + carry_errors
+    assign lane_errors[lane] = word_errors + queue_errors + carry_errors + snapshot_errors
                              + (group_position != groups.size() ? 1 : 0)
                              + (init_position != inits.size() ? 1 : 0)
                              + (word_position != words.size() ? 1 : 0);
