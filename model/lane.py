@@ -5,7 +5,7 @@ from collections import deque, namedtuple
 from .engine import Context, Encoder
 from .formats import (
     CONTROL_EMPTY, CONTROL_MARKER, CONTROL_START, FIELD_BYPASS, FIELD_CONTEXT, FIELD_CONTROL, FIELD_TERMINATE,
-    KIND_CU, KIND_INIT, KIND_MVD, KIND_SLICE, NUM_CONTEXTS, ContextInit, CuPacket, MvdPacket, SliceSettings,
+    KIND_CU, KIND_MVD, KIND_SLICE, NUM_CONTEXTS, ContextInit, CuPacket, MvdPacket, SliceSettings,
     StreamError, bin_word_fields, bin_word_lane, cu_word_kind, cu_word_lane, expand_filler, is_filler)
 from .motion import Bin, MotionBinarizer, cu_flags, group_bins
 

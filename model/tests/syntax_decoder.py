@@ -2,7 +2,7 @@
 
 from model.engine import Context, Decoder
 from model.formats import (
-    CONTROL_MARKER, CONTROL_START, FIELD_BYPASS, FIELD_CONTEXT, FIELD_CONTROL, FIELD_TERMINATE, KIND_CU, KIND_INIT,
+    CONTROL_MARKER, CONTROL_START, FIELD_BYPASS, FIELD_CONTEXT, FIELD_CONTROL, KIND_CU, KIND_INIT,
     KIND_MVD, KIND_SLICE, ContextInit, CuPacket, MvdPacket, SliceSettings, bin_word_fields, bin_word_lane,
     cu_word_kind, cu_word_lane)
 

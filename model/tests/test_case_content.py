@@ -1,12 +1,11 @@
 """Checks that each case holds what its purpose needs"""
 
-import os
 import unittest
 from collections import Counter
 
 from model.formats import (
     CONTROL_START, FIELD_BYPASS, FIELD_CONTROL, FIELD_TERMINATE, KIND_INIT, KIND_SLICE, MERGE_GPM, MERGE_MMVD,
-    MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
+    MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
     SLICE_P, ContextInit, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane, is_filler)
 from model.lane import expand_bin_entries
 from model.tests.case_store import load

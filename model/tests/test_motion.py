@@ -4,7 +4,7 @@ import random
 import unittest
 
 from model.formats import (
-    MERGE_GPM, MERGE_MMVD, MERGE_REGULAR, MERGE_SUBBLOCK, MODE_TYPE_ALL, MODE_TYPE_INTER, MODE_TYPE_INTRA,
+    MERGE_GPM, MERGE_MMVD, MODE_TYPE_INTER, MODE_TYPE_INTRA,
     PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I, SLICE_P, CuPacket, SliceSettings,
     StreamError)
 from model.generate import random_decision, standard_settings
