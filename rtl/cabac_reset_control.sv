@@ -87,9 +87,10 @@ module cabac_reset_control (
   assign core_ports_enable = core_sees_out_running & !core_reset;
   assign out_ports_enable = out_sees_core_running & !out_reset;
 
-  // Drop the handshakes as soon as either pin asserts, before any edge can complete a transfer
-  assign cu_ready = cu_ready_register & core_rst_n & out_rst_n;
-  assign bin_ready = bin_ready_register & core_rst_n & out_rst_n;
-  assign bs_tvalid = bs_tvalid_register & core_rst_n & out_rst_n;
+  // Drop the handshakes as soon as either pin asserts, and hold them low until the domain leaves reset,
+  // because a pulse shorter than a clock period leaves the registers set until the next edge
+  assign cu_ready = cu_ready_register & core_rst_n & out_rst_n & !core_reset;
+  assign bin_ready = bin_ready_register & core_rst_n & out_rst_n & !core_reset;
+  assign bs_tvalid = bs_tvalid_register & core_rst_n & out_rst_n & !out_reset;
 
 endmodule
