@@ -1,0 +1,52 @@
+# Tools of the cabac flow
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOOLS_DIR)/../flow/config.mk
+
+# Synthesis runs on gatesyn, the layout on laypnr in the flow's OpenROAD scripts
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SYNTH_THREADS ?= 4
+
+# RTL and constraints
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON))
+SYNTH_SDC ?= $(FLOW_SDC)
+SYNTH_SDC_DIR ?= /opt/signoff
+LANES ?=
+
+# SS libraries of each flavour in use, macros last
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_CELL_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+SYNTH_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/cabac.v
+
+.PHONY: synth synth-ref
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/config.mk
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	@test -n "$(SYNTH_CELL_LIBS)" || { echo "synth: no SS libraries for $(ASAP7_USE_VT)"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	cd $(PROJECT_ROOT) && env SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_TOP=cabac SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
+	  SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	  SYNTH_SDC="$(SYNTH_SDC)" SYNTH_SDC_DIR="$(SYNTH_SDC_DIR)" SYNTH_PARAMETERS="$(if $(LANES),LANES=$(LANES))" \
+	  $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001|OUT-012" $(SYNTH_DIR)/synth.log || true
+	python3 $(FLOW_DIR)/cell_count.py --netlist $(SYNTH_NETLIST) --lib $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) | tee $(SYNTH_DIR)/cell_count.txt
+
+# Reference for the equivalence check, with the scan outputs taken off
+synth-ref: $(SYNTH_NETLIST)
+	cd $(PROJECT_ROOT) && $(SYNTH_EXE) ref --top cabac $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) $(if $(LANES),-G LANES=$(LANES)) --remove-port scan_out \
+	  --findings $(SYNTH_DIR)/ref.findings -o $(SYNTH_DIR)/ref.v $(RTL_FILES)
+
+# The flow's OpenROAD scripts run on the layout tool
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
