@@ -1,0 +1,55 @@
+# Flow settings for cabac
+
+ifndef FLOW_CONFIG_READ
+FLOW_CONFIG_READ := 1
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/cabac
+
+export DESIGN_NAME = cabac
+export DESIGN_NICKNAME = cabac
+export PLATFORM = asap7
+
+# Cells and corner
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+MACRO_MASTERS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list bars the smallest drives and the scan cells.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Synthesis
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/cabac.v
+FLOW_SDC ?= $(firstword $(wildcard $(PROJECT_ROOT)/constraints/cabac_flow.sdc $(PROJECT_ROOT)/constraints/cabac_func.sdc))
+export SDC_FILE ?= $(FLOW_SDC)
+
+# Floorplan
+export FLOORPLAN_PLAN = $(FLOW_BUILD)/floorplan/floorplan.tcl
+-include $(FLOW_BUILD)/floorplan/floorplan.mk
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan_chains.txt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+endif

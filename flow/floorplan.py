@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+"""Floorplan generator for the cabac block."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+# Placement grids of the ASAP7 platform (um)
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+MACRO_X_GRID = 0.432
+
+# Floorplan targets
+UTILIZATION = 0.53
+ASPECT = 2.0
+CORE_MARGIN = 2.16
+CHANNEL = 4.0
+ROW_HALO = 1.08
+MIN_ROW_FOR_TAPS = 14.0
+
+ROLES = {
+    "bin": ("fakeregfile_128x64", "gen_lanes[{lane}].u_lane.u_bin_queue.u_buffer.u_macro"),
+    "context_a": ("fakeregfile_128x64", "gen_lanes[{lane}].u_lane.u_context_store.u_bank_a.u_macro"),
+    "context_b": ("fakeregfile_128x64", "gen_lanes[{lane}].u_lane.u_context_store.u_bank_b.u_macro"),
+    "snapshot": ("fakeram_256x64", "gen_lanes[{lane}].u_lane.u_snapshot.u_store.u_macro"),
+    "byte_fifo": ("fakeregfile_64x64", "gen_lanes[{lane}].u_lane.u_byte_fifo.u_buffer.u_macro"),
+    "above": ("fakeram7_256x32", "u_above_store.u_bank{lane}.u_macro"),
+}
+
+
+def read_lef_macro(path):
+    text = Path(path).read_text()
+    name = re.search(r"^MACRO\s+(\S+)", text, re.M).group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
+    # find the edge that holds the signal pins
+    pin_x = []
+    for block in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", text, re.S):
+        if "USE SIGNAL" in block.group(2) or "USE CLOCK" in block.group(2):
+            for rect in re.finditer(r"RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+", block.group(2)):
+                pin_x.append((float(rect.group(1)) + float(rect.group(2))) / 2)
+    if not pin_x:
+        sys.exit(f"floorplan: no signal pins found in {path}")
+    if max(pin_x) < width / 2:
+        pin_edge = "west"
+    elif min(pin_x) > width / 2:
+        pin_edge = "east"
+    else:
+        sys.exit(f"floorplan: {name} has signal pins on both vertical edges")
+    return name, {"width": width, "height": height, "pin_edge": pin_edge}
+
+
+def read_cell_area(path):
+    text = Path(path).read_text()
+    match = re.search(r"^area\s+([\d.]+)", text, re.M)
+    if not match:
+        sys.exit(f"floorplan: no area line in {path}")
+    return float(match.group(1))
+
+
+def count_lanes(netlist):
+    lanes = set()
+    with open(netlist) as handle:
+        for line in handle:
+            match = re.search(r"gen_lanes\[(\d+)\]\.u_lane\.u_context_store\.u_bank_a\.u_macro", line)
+            if match:
+                lanes.add(int(match.group(1)))
+    if not lanes:
+        sys.exit(f"floorplan: no lane context macros found in {netlist}")
+    return max(lanes) + 1
+
+
+def snap(value, grid, mode="nearest"):
+    steps = value / grid
+    if mode == "up":
+        steps = math.ceil(steps - 1e-9)
+    elif mode == "down":
+        steps = math.floor(steps + 1e-9)
+    else:
+        steps = round(steps)
+    return round(steps * grid, 4)
+
+
+def row_plan(lanes):
+    """Macros of each row from west to east, with the weight of the logic gap behind each."""
+
+    def front(lane):
+        # the bin buffer feeds the merge stage, the context pair faces the bin loop between them
+        return [("bin", lane, "east", 1.0, 3), ("context_a", lane, "east", 2.0, 5), ("context_b", lane, "west", 0.0, 0)]
+
+    north_front, south_front, north_back, south_back = [0], [lanes - 1], [0], [lanes - 1]
+    for lane in range(1, lanes - 1):
+        if lane % 2:
+            north_front.append(lane)
+            south_back.insert(0, lane)
+        else:
+            south_front.append(lane)
+            north_back.insert(0, lane)
+
+    rows = {}
+    for row, bank, fronts, backs in (("north", 0, north_front, north_back), ("south", 1, south_front, south_back)):
+        items = [("above", bank, "east", 1.0, 2)]
+        for lane in fronts:
+            items += front(lane)
+        # a context bank B backs onto the next lane's bin buffer, so they abut
+        items[-1] = items[-1][:3] + (1.0, 4)
+        for lane in backs:
+            items.append(("snapshot", lane, "west", 1.0, 1))
+        for lane in backs:
+            items.append(("byte_fifo", lane, "west", 1.0, 1))
+        # the last byte FIFO backs onto the east core edge
+        items[-1] = items[-1][:3] + (0.0, 0)
+        rows[row] = items
+    return rows
+
+
+def orientation(pin_edge, facing):
+    return "R0" if pin_edge == facing else "MY"
+
+
+def build(args):
+    macros = dict(read_lef_macro(path) for path in args.lef)
+    lanes = args.lanes or count_lanes(args.netlist)
+    rows = row_plan(lanes)
+
+    macro_area = 0.0
+    for items in rows.values():
+        for role, *_ in items:
+            master = macros[ROLES[role][0]]
+            macro_area += master["width"] * master["height"]
+
+    # Size the core from cells and macros, or take the frozen outline
+    if args.die:
+        die_width, die_height = args.die
+        cell_area = None
+    else:
+        cell_area = args.cell_area if args.cell_area else read_cell_area(args.area_report)
+        # the die is 2:1, so the core is ASPECT * (height + 2 margins) - 2 margins wide
+        core_area = (macro_area + cell_area) / UTILIZATION
+        a, b = ASPECT, 2 * CORE_MARGIN * (ASPECT - 1)
+        core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
+        die_height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
+        die_width = round(ASPECT * die_height, 4)
+    core = [CORE_MARGIN, CORE_MARGIN, snap(die_width - CORE_MARGIN, SITE_WIDTH, "down"),
+            snap(die_height - CORE_MARGIN, ROW_HEIGHT, "down")]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    placed = []
+    channels = []
+    row_extent = {}
+    for row, items in rows.items():
+        widths = [macros[ROLES[item[0]][0]]["width"] + CHANNEL for item in items]
+        # the front gap carries the link stage against the west pins
+        weights = [3.0] + [item[3] for item in items]
+        priorities = [9] + [item[4] for item in items]
+        free = core_width - sum(widths) - MACRO_X_GRID * len(items)
+        minimum = MIN_ROW_FOR_TAPS - CHANNEL + 2 * ROW_HALO
+        # close the least needed gaps, so that no gap is too short for taps
+        gaps = [index for index, weight in enumerate(weights) if weight > 0]
+        while gaps and free < minimum * len(gaps):
+            dropped = min(gaps, key=lambda index: (priorities[index], -index))
+            if priorities[dropped] >= 9:
+                break
+            gaps.remove(dropped)
+        if free < minimum * len(gaps):
+            sys.exit(f"floorplan: the {row} row needs {core_width - free + minimum * len(gaps):.1f} um, "
+                     f"the core is {core_width:.1f} um wide")
+        spare = free - minimum * len(gaps)
+        total_weight = sum(weights[index] for index in gaps)
+        gap_width = [minimum + spare * weights[index] / total_weight if index in gaps else 0.0
+                     for index in range(len(weights))]
+
+        x = core[0] + gap_width[0]
+        lowest, highest = core[3], core[1]
+        for index, (role, lane, facing, _, _) in enumerate(items):
+            master_name, path = ROLES[role]
+            master = macros[master_name]
+            orient = orientation(master["pin_edge"], facing)
+            if facing == "west":
+                x += CHANNEL
+            # keep the pins on M5 tracks and the edges on the site grid
+            left = snap(x, MACRO_X_GRID, "up")
+            if index == len(items) - 1:
+                left = snap(core[2] - master["width"], MACRO_X_GRID, "down")
+            if row == "north":
+                bottom = snap(core[3] - master["height"], M4_PITCH, "down")
+            else:
+                bottom = snap(core[1], M4_PITCH, "up")
+            top = bottom + master["height"]
+            right = left + master["width"]
+            if facing == "west":
+                channels.append([round(left - CHANNEL, 4), bottom, left, top])
+            else:
+                channels.append([right, bottom, round(right + CHANNEL, 4), top])
+            placed.append({
+                "role": role, "lane": lane, "row": row, "master": master_name,
+                "instance": path.format(lane=lane), "x": left, "y": bottom,
+                "width": master["width"], "height": master["height"],
+                "orient": orient, "facing": facing,
+            })
+            lowest = min(lowest, bottom)
+            highest = max(highest, top)
+            x = right + (CHANNEL if facing == "east" else 0.0) + gap_width[index + 1]
+        if x > core[2] + 1e-6 or placed[-2]["x"] + placed[-2]["width"] > placed[-1]["x"] - CHANNEL:
+            sys.exit(f"floorplan: the {row} row overruns the east core edge")
+        row_extent[row] = [lowest, highest]
+
+    # Give the middle band between the macro rows to the east pins
+    middle = [row_extent["south"][1], row_extent["north"][0]]
+    if middle[1] - middle[0] < 10.0:
+        sys.exit(f"floorplan: the band between the macro rows is only {middle[1] - middle[0]:.1f} um tall")
+
+    return {
+        "design": "cabac",
+        "lanes": lanes,
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": core,
+        "cell_area_um2": cell_area,
+        "macro_area_um2": round(macro_area, 3),
+        "utilization_target": UTILIZATION,
+        "utilization_planned": None if cell_area is None else round((macro_area + cell_area) / (core_width * core_height), 4),
+        "channel_um": CHANNEL,
+        "row_halo_um": ROW_HALO,
+        "macros": placed,
+        "channels": channels,
+        "pin_sides": {
+            "west": ["cu_*", "bin_*"],
+            "east": ["bs_*", "out_clk", "out_rst_n"],
+            "south": ["core_clk", "core_rst_n", "scan_*", "test_mode"],
+        },
+        "east_pin_band": middle,
+    }
+
+
+def write_tcl(plan, path):
+    lines = [
+        "# Generated by flow/floorplan.py",
+        f"set floorplan_die {{{' '.join(f'{v:g}' for v in plan['die'])}}}",
+        f"set floorplan_core {{{' '.join(f'{v:g}' for v in plan['core'])}}}",
+        "set floorplan_macros {",
+    ]
+    for macro in plan["macros"]:
+        lines.append(f"  {{{macro['master']} {{{macro['instance']}}} {macro['x']:g} {macro['y']:g} {macro['orient']}}}")
+    lines.append("}")
+    lines.append("set floorplan_channels {")
+    for box in plan["channels"]:
+        lines.append(f"  {{{' '.join(f'{v:g}' for v in box)}}}")
+    lines.append("}")
+    lines.append(f"set floorplan_east_pin_band {{{plan['east_pin_band'][0]:g} {plan['east_pin_band'][1]:g}}}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_make(plan, path):
+    die = " ".join(f"{v:g}" for v in plan["die"])
+    core = " ".join(f"{v:g}" for v in plan["core"])
+    Path(path).write_text(f"export DIE_AREA = {die}\nexport CORE_AREA = {core}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
+    parser.add_argument("--netlist", help="synthesized netlist, for the lane count")
+    parser.add_argument("--lanes", type=int, help="lane count, in place of the netlist")
+    parser.add_argument("--area-report", help="synthesis area report")
+    parser.add_argument("--cell-area", type=float, help="cell area in um2, in place of the report")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="frozen outline in um")
+    parser.add_argument("--out", required=True, help="folder for floorplan.json, .tcl and .mk")
+    args = parser.parse_args()
+    if not args.die and not (args.area_report or args.cell_area):
+        parser.error("give --die, --cell-area or --area-report")
+    if not (args.lanes or args.netlist):
+        parser.error("give --lanes or --netlist")
+
+    plan = build(args)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
+    write_tcl(plan, out / "floorplan.tcl")
+    write_make(plan, out / "floorplan.mk")
+
+    die = plan["die"]
+    print(f"floorplan: {plan['lanes']} lanes, die {die[2]:g} x {die[3]:g} um, "
+          f"macros {plan['macro_area_um2']:.0f} um2, cells {plan['cell_area_um2'] or 0:.0f} um2, "
+          f"planned utilization {plan['utilization_planned'] or 0:.3f}")
+    for macro in plan["macros"]:
+        print(f"  {macro['row']:5} {macro['instance']:55} {macro['x']:8.3f} {macro['y']:8.3f} {macro['orient']}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,127 @@
+# Physical flow through placement
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+FLOW_THREADS ?= 4
+FLOORPLAN_DIE ?=
+FLOORPLAN_CELL_AREA ?=
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cabac/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cabac/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/cabac/base
+FLOW_CHECKS = $(FLOW_BUILD)/checks
+PICTURE_VIEWER ?= openroad
+
+# The stock flow redoes synthesis on every call unless its two results are marked as made.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+  $(ORFS_TOOL_ARGS) SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+
+.PHONY: floorplan-plan flow-netlist flow-floorplan flow-place-gp flow-place flow-from flow-ci \
+  flow-check flow-def flow-image flow-timing flow-clean
+
+# Floorplan from the synthesized areas, or from the frozen outline
+floorplan-plan: $(FLOW_BUILD)/floorplan/floorplan.tcl
+
+$(FLOW_BUILD)/floorplan/floorplan.tcl: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/config.mk
+	python3 $(FLOW_DIR)/floorplan.py --lef $(ADDITIONAL_LEFS) --netlist $(SYNTH_NETLIST) \
+	  $(if $(FLOORPLAN_DIE),--die $(FLOORPLAN_DIE),--cell-area $(or $(FLOORPLAN_CELL_AREA),$$(awk '/^cell_area_um2/ {print $$2}' $(SYNTH_DIR)/cell_count.txt))) \
+	  --out $(FLOW_BUILD)/floorplan
+
+# Hand the netlist to the flow, and drop every result made from an older one
+flow-netlist: $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan/floorplan.tcl
+	@test -n "$(FLOW_SDC)" || { echo "flow: no constraints file"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	if ! cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc \
+	  || [ $(FLOW_BUILD)/floorplan/floorplan.tcl -nt $(FLOW_RESULTS)/1_2_yosys.v ]; then \
+	  rm -f $(FLOW_RESULTS)/[1-6]_*; \
+	  cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+flow-floorplan: flow-netlist
+	$(ORFS) $(FLOW_RESULTS)/2_floorplan.odb
+
+flow-place-gp: flow-netlist
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place: FLOW_STAGE = 3_place
+flow-place: flow-netlist
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
+	$(run_def)
+
+# Restart from a saved database: make flow-from FROM=3_3_place_gp redoes that step and those after it
+flow-from:
+	@found=0; for step in $(FLOW_STEPS); do \
+	  if [ $$step = "$(FROM)" ]; then found=1; fi; \
+	  if [ $$found = 1 ]; then rm -f $(FLOW_RESULTS)/$$step.odb; fi; \
+	done; \
+	if [ $$found = 0 ]; then echo "flow: FROM must be one of $(FLOW_STEPS)"; exit 1; fi
+
+# CI: the flow through global placement and the checks on it
+flow-ci: FLOW_STAGE = 3_3_place_gp
+flow-ci: flow-place-gp
+	$(run_check)
+	$(run_def)
+
+FLOW_STAGE ?= 3_place
+flow-check:
+	$(run_check)
+
+flow-def:
+	$(run_def)
+
+define run_check
+mkdir -p $(FLOW_CHECKS)
+cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+  CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) FLOORPLAN_PLAN=$(FLOORPLAN_PLAN) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/check_place.tcl > $(FLOW_CHECKS)/$(FLOW_STAGE).log 2>&1 \
+  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE).log; exit 1; }
+python3 $(FLOW_DIR)/check_flow.py --log $(FLOW_CHECKS)/$(FLOW_STAGE).log --dir $(FLOW_CHECKS) \
+  --macros $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["macros"]))' $(FLOW_BUILD)/floorplan/floorplan.json)
+endef
+
+# DEF of a saved stage, for sign-off's early run and for pictures
+define run_def
+cd $(FLOW_BUILD) && env DEF_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb DEF_OUT=$(FLOW_RESULTS)/$(FLOW_STAGE).def \
+  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $(FLOW_LOGS)/$(FLOW_STAGE)_def.log 2>&1 \
+  || { tail -20 $(FLOW_LOGS)/$(FLOW_STAGE)_def.log; exit 1; }
+ln -sf $(FLOW_RESULTS)/$(FLOW_STAGE).def $(FLOW_BUILD)/$(if $(filter 3_place,$(FLOW_STAGE)),placed,global_placed).def
+@echo "flow: $(FLOW_RESULTS)/$(FLOW_STAGE).def"
+endef
+
+flow-image:
+	cd $(FLOW_BUILD) && env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_STAGE).def \
+	  IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)" \
+	  IMAGE_OUT=$(FLOW_BUILD)/$(FLOW_STAGE).png $(PICTURE_VIEWER) -exit -no_init $(FLOW_DIR)/save_image.tcl \
+	  > $(FLOW_LOGS)/$(FLOW_STAGE)_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(FLOW_STAGE)_image.log; exit 1; }
+	@test -s $(FLOW_BUILD)/$(FLOW_STAGE).png && echo "flow: $(FLOW_BUILD)/$(FLOW_STAGE).png"
+
+flow-timing:
+	cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+	  CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/report_timing.tcl > $(FLOW_CHECKS)/$(FLOW_STAGE)_timing.log 2>&1 \
+	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_timing.log; exit 1; }
+	python3 $(FLOW_DIR)/path_summary.py $(FLOW_CHECKS)/paths_*.rpt
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_CHECKS)
+
+# The floorplan check, shown failing on a small broken layout
+FLOORPLAN_BAD = $(PROJECT_ROOT)/tests/cases/floorplan_bad
+FLOORPLAN_BAD_FAULTS = "pins face west" "port cu_valid is on the east edge" "pin channel free of cells (1 inside)" \
+  "routes signals on M2 to M9" "SLVT 3 of 3" "chain 1 runs" "starting utilization"
+.PHONY: check-floorplan-test
+check-floorplan-test:
+	@output=$$(python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/placed.def \
+	  --plan $(FLOORPLAN_BAD)/floorplan.json --config $(FLOORPLAN_BAD)/config.mk 2>&1); status=$$?; \
+	echo "$$output" | grep FAIL; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-test: the check gave $$status on the broken layout"; exit 1; fi; \
+	for fault in $(FLOORPLAN_BAD_FAULTS); do \
+	  echo "$$output" | grep -qF "FAIL $$fault" || echo "$$output" | grep -F "FAIL" | grep -qF "$$fault" \
+	  || { echo "check-floorplan-test: no fault '$$fault'"; exit 1; }; \
+	done; \
+	echo "check-floorplan-test: the broken layout fails on every planted fault"

@@ -1,0 +1,4 @@
+# DEF of a saved stage
+
+read_db $::env(DEF_ODB)
+write_def $::env(DEF_OUT)

@@ -1,0 +1,504 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed cabac block."""
+
+import argparse
+import gzip
+import json
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM = FLOW_HOME / "platforms/asap7"
+RESULTS = ROOT / "build/cabac/results/asap7/cabac/base"
+
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 2.0
+CHANNEL = 4.0
+LOGIC_REACH = 20.0
+SLVT_SHARE = 0.28
+CHAINS = 8
+CORE_CHAINS = 7
+BALANCE = 0.10
+PIN_SIDES = {
+    "west": ["cu_*", "bin_*"],
+    "east": ["bs_*", "out_clk", "out_rst_n"],
+    "south": ["core_clk", "core_rst_n", "scan_*", "test_mode"],
+}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+POWER_ONLY_LAYERS = ["M8", "M9"]
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(f"check_floorplan: {'pass' if ok else 'FAIL'} {text}", flush=True)
+        if not ok:
+            self.failures += 1
+        return ok
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lef(paths):
+    """Sizes, pin directions and signal pin boxes of each LEF macro."""
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            name, body = block.group(1), block.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            macro_class = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                boxes = [tuple(map(float, rect.groups())) for rect in
+                         re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
+                pins[pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "INPUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "boxes": boxes,
+                }
+            masters[name] = {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": macro_class.group(1) if macro_class else "CORE",
+                "pins": pins,
+            }
+    return masters
+
+
+def statements(text, section):
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in re.split(r";\s*(?=-|\Z)", match.group(1)) if part.strip().startswith("-")]
+
+
+def read_def(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    pins = {}
+    for statement in statements(text, "PINS"):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        net = re.search(r"\+\s+NET\s+(\S+)", statement)
+        layers = re.findall(r"\+\s+LAYER\s+(\w+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+        pins[name] = {
+            "net": net.group(1) if net else name,
+            "direction": direction.group(1) if direction else "INPUT",
+            "special": "+ SPECIAL" in statement,
+            "layers": layers,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+        }
+
+    nets = {}
+    net_layers = {}
+    for statement in statements(text, "NETS"):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        head = statement.split("+", 1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        net_layers[name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", statement))
+
+    special_layers = defaultdict(set)
+    for statement in statements(text, "SPECIALNETS"):
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        special_layers[name] |= set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\w+)", statement))
+    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets,
+            "net_layers": net_layers, "special_layers": special_layers}
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def oriented_box(master, x, y, orient):
+    width, height = master["width"], master["height"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def pin_side(master, orient):
+    """The vertical edge that holds the macro's signal pins once placed."""
+    centres = [(box[0] + box[2]) / 2 for pin in master["pins"].values() if pin["use"] in ("SIGNAL", "CLOCK")
+               for box in pin["boxes"]]
+    if not centres:
+        return None
+    west = max(centres) < master["width"] / 2
+    east = min(centres) > master["width"] / 2
+    if not (west or east):
+        return None
+    mirrored = orient in ("FN", "S")
+    if west != mirrored:
+        return "west"
+    return "east"
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def check_outline(report, design, plan):
+    die = design["die"]
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, plan["die"])),
+                 f"die {die[2]:.3f} x {die[3]:.3f} um is the floorplan's {plan['die'][2]:.3f} x {plan['die'][3]:.3f}")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.check(abs(aspect - ASPECT) < 0.01, f"outline aspect {aspect:.3f}, target {ASPECT:.1f}")
+
+
+def check_utilization(report, design, plan, masters):
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if plan.get("cell_area_um2") is None:
+        report.check(True, "starting utilization set by the frozen outline")
+    else:
+        start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
+        report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {start:.3f} (synthesized cells and macros over the core), "
+                     f"target {UTILIZATION:.2f}")
+    placed = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            continue
+        placed += master["width"] * master["height"]
+    print(f"check_floorplan: note placed utilization {placed / core_area:.3f} (cells, taps and macros over the core)")
+
+
+def check_macros(report, design, plan, masters):
+    core = plan["core"]
+    halo = plan["row_halo_um"]
+    components = design["components"]
+    macros = {unescape(name): component for name, component in components.items()
+              if masters.get(component["master"], {}).get("class") == "BLOCK"}
+    report.check(len(macros) == len(plan["macros"]), f"{len(macros)} macros placed, the floorplan holds {len(plan['macros'])}")
+
+    cells = []
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None or master["class"] == "BLOCK" or component["x"] is None:
+            continue
+        cells.append(oriented_box(master, component["x"], component["y"], component["orient"]))
+
+    boxes = {}
+    for entry in plan["macros"]:
+        name = entry["instance"]
+        component = macros.get(name)
+        if not report.check(component is not None, f"{name} is in the layout"):
+            continue
+        master = masters[component["master"]]
+        box = oriented_box(master, component["x"], component["y"], component["orient"])
+        boxes[name] = box
+        report.check(component["status"] == "FIXED" and abs(component["x"] - entry["x"]) < 0.05
+                     and abs(component["y"] - entry["y"]) < 0.05,
+                     f"{name} fixed at the floorplan's ({entry['x']:.3f}, {entry['y']:.3f})")
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
+        report.check(inside, f"{name} inside the core")
+        if entry["row"] == "north":
+            flush = core[3] - box[3]
+        else:
+            flush = box[1] - core[1]
+        report.check(0 <= flush <= halo, f"{name} flush with the {entry['row']} core edge ({flush:.3f} um)")
+
+        # the pins face the logic: a clear channel, then cells
+        side = pin_side(master, component["orient"])
+        report.check(side == entry["facing"], f"{name} pins face {side}, the floorplan says {entry['facing']}")
+        if side == "east":
+            channel = [box[2], box[1], box[2] + CHANNEL, box[3]]
+            reach = [box[2], box[1], box[2] + CHANNEL + LOGIC_REACH, box[3]]
+        else:
+            channel = [box[0] - CHANNEL, box[1], box[0], box[3]]
+            reach = [box[0] - CHANNEL - LOGIC_REACH, box[1], box[0], box[3]]
+        in_core = channel[0] >= core[0] - 1e-6 and channel[2] <= core[2] + 1e-6
+        report.check(in_core, f"{name} pin channel of {CHANNEL:g} um lies inside the core")
+        clogged = sum(1 for cell in cells if overlaps(cell, channel))
+        report.check(clogged == 0, f"{name} pin channel free of cells ({clogged} inside)")
+        nearby = sum(1 for cell in cells if overlaps(cell, reach) and not overlaps(cell, channel))
+        report.check(nearby > 0, f"{name} pins face logic ({nearby} cells within {LOGIC_REACH:g} um of the channel)")
+        keepout = [box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01]
+        crowding = sum(1 for cell in cells if overlaps(cell, keepout))
+        report.check(crowding == 0, f"{name} keep-out of {halo:g} um free of cells ({crowding} inside)")
+
+    names = sorted(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.check(not clashes, f"macros overlap nowhere {clashes[:3] if clashes else ''}")
+    edges = sorted({box[0] for box in boxes.values()} | {box[2] for box in boxes.values()})
+    tallest = 0
+    for left, right in zip(edges, edges[1:]):
+        middle = (left + right) / 2
+        tallest = max(tallest, sum(1 for box in boxes.values() if box[0] < middle < box[2]))
+    report.check(tallest <= 2, f"no column holds more than two macros (most {tallest})")
+    return boxes
+
+
+def check_pins(report, design, plan):
+    die = design["die"]
+    band = plan.get("east_pin_band")
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        port = unescape(name)
+        wanted = [side for side, patterns in PIN_SIDES.items() if any(re.fullmatch(p.replace("*", ".*"), port) for p in patterns)]
+        if not report.check(len(wanted) == 1, f"port {port} belongs to one interface"):
+            continue
+        if pin["x"] is None:
+            report.check(False, f"port {port} is placed")
+            continue
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1],
+                     "north": die[3] - pin["y"]}
+        side = min(distances, key=distances.get)
+        if distances[side] > 1.0:
+            side = "inside"
+        ok = side == wanted[0]
+        if ok and side == "east" and band:
+            ok = band[0] - 1e-3 <= pin["y"] <= band[1] + 1e-3
+        if not ok:
+            report.check(False, f"port {port} is on the {side} edge at ({pin['x']:.2f}, {pin['y']:.2f}), wanted {wanted[0]}")
+    signal_pins = [pin for pin in design["pins"].values() if not pin["special"]]
+    print(f"check_floorplan: note {len(signal_pins)} signal ports checked against their edges")
+    report.check(bool(signal_pins), "the layout has signal ports")
+
+
+def check_layers(report, design, settings):
+    low = settings.get("MIN_ROUTING_LAYER", "")
+    high = settings.get("MAX_ROUTING_LAYER", "")
+    report.check(low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1],
+                 f"flow routes signals on {low} to {high}, allowed {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+    wrong = [unescape(name) for name, pin in design["pins"].items()
+             if not pin["special"] and set(pin["layers"]) - set(SIGNAL_LAYERS)]
+    report.check(not wrong, f"signal ports only on M1 to M7 {wrong[:5] if wrong else ''}")
+    high_nets = [name for name, layers in design["net_layers"].items() if layers & set(POWER_ONLY_LAYERS)]
+    report.check(not high_nets, f"no signal wiring on M8 or M9 {high_nets[:5] if high_nets else ''}")
+    special_high = [name for name, layers in design["special_layers"].items()
+                    if layers & set(POWER_ONLY_LAYERS) and name not in ("VDD", "VSS")]
+    report.check(not special_high, f"M8 and M9 carry VDD and VSS only {special_high[:5] if special_high else ''}")
+    supply_pins = {pin["net"]: pin["layers"] for pin in design["pins"].values() if pin["special"]}
+    for net in ("VDD", "VSS"):
+        layers = set(supply_pins.get(net, []))
+        report.check(bool(layers) and layers <= set(POWER_ONLY_LAYERS), f"{net} block pins on {sorted(layers)}, wanted M8 and M9")
+
+
+def check_flavours(report, design, masters):
+    counts = Counter()
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None or master["class"] == "BLOCK":
+            continue
+        counts[component["master"].rsplit("_", 1)[-1]] += 1
+    total = sum(counts.values())
+    share = counts["SL"] / total if total else 1.0
+    report.check(total > 0 and share <= SLVT_SHARE, f"SLVT {counts['SL']} of {total} cells ({100 * share:.1f}%), limit {100 * SLVT_SHARE:.0f}%")
+
+
+def single_input(master):
+    """The input pin of a buffer or inverter, else None."""
+    if master is None or "CLK" in master["pins"]:
+        return None
+    inputs = [name for name, info in master["pins"].items()
+              if info["direction"] == "INPUT" and info["use"] in ("SIGNAL", "CLOCK")]
+    outputs = [name for name, info in master["pins"].items() if info["direction"] == "OUTPUT"]
+    return inputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
+
+
+def check_scan(report, design, masters):
+    components = design["components"]
+    pin_net = {}
+    drivers = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                pin_net[("PIN", pin)] = net
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+                continue
+            pin_net[(inst, pin)] = net
+            master = masters.get(components.get(inst, {}).get("master"))
+            if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+    design["pin_net"] = pin_net
+
+    def output_net(inst):
+        master = masters.get(components[inst]["master"])
+        for name, info in master["pins"].items():
+            if info["direction"] == "OUTPUT":
+                return pin_net.get((inst, name))
+        return None
+
+    def sinks(net):
+        """Pins that a net reaches through buffers and inverters."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads[current]:
+                if inst != "PIN" and single_input(masters.get(components[inst]["master"])) == pin:
+                    queue.append(output_net(inst))
+                else:
+                    found.append((inst, pin))
+        return found
+
+    def source(net):
+        """The cell or port that drives a net, behind buffers and inverters."""
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver
+            pin = single_input(masters.get(components[driver[0]]["master"]))
+            if pin is None:
+                return driver
+            net = pin_net.get((driver[0], pin))
+        return None
+
+    def clock_of(inst):
+        pin = "CLK"
+        for _ in range(64):
+            driver = source(pin_net.get((inst, pin)))
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return unescape(driver[1])
+            inst = driver[0]
+            if "CLK" not in masters.get(components[inst]["master"], {"pins": {}})["pins"]:
+                return None
+        return None
+
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    sequential = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
+    others = [unescape(name) for name in sequential if not components[name]["master"].startswith("DFFASRHQN")]
+    report.check(not others, f"every flop without an asynchronous reset is a scan flop {others[:3] if others else ''}")
+    report.check(bool(scan_flops), f"{len(scan_flops)} scan flops")
+
+    clocks = {name: clock_of(name) for name in scan_flops}
+    chained = set()
+    lengths = {}
+    for chain in range(CHAINS):
+        members = []
+        ended = False
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        while net is not None and len(members) <= len(scan_flops):
+            reached = sinks(net)
+            if members and ("PIN", f"scan_out[{chain}]") in reached:
+                ended = True
+                break
+            successors = [inst for inst, pin in reached if pin == "SI" and inst in scan_flops]
+            if len(successors) != 1:
+                break
+            members.append(successors[0])
+            net = pin_net.get((successors[0], "QN"))
+        if not report.check(ended, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] ({len(members)} flops)"):
+            continue
+        lengths[chain] = len(members)
+        chained |= set(members)
+        wanted = "out_clk" if chain == CHAINS - 1 else "core_clk"
+        wrong = [unescape(inst) for inst in members if clocks[inst] != wanted]
+        report.check(not wrong, f"chain {chain} holds {wanted} flops only {wrong[:3] if wrong else ''}")
+
+        # no chain ends on a flop that samples the other clock
+        last = members[-1]
+        driver = source(pin_net.get((last, "D")))
+        first_stage = driver is not None and driver[0] in clocks and clocks[driver[0]] not in (None, clocks[last])
+        report.check(not first_stage, f"chain {chain} does not end on a synchronizer's first stage ({unescape(last)})")
+
+    missing = scan_flops - chained
+    report.check(not missing, f"every scan flop is in a chain ({len(missing)} left out)")
+    core = [lengths[chain] for chain in range(CORE_CHAINS) if chain in lengths]
+    if len(core) == CORE_CHAINS:
+        spread = (max(core) - min(core)) / (sum(core) / len(core))
+        report.check(spread <= BALANCE, f"core_clk chains balanced within {100 * BALANCE:.0f}% "
+                     f"(lengths {min(core)} to {max(core)}, spread {100 * spread:.1f}%)")
+    else:
+        report.check(False, "all seven core_clk chains are stitched")
+
+
+def newest_def():
+    candidates = [RESULTS / "3_place.def", RESULTS / "3_3_place_gp.def"]
+    present = [path for path in candidates if path.is_file()]
+    if not present:
+        return None
+    return max(present, key=lambda path: path.stat().st_mtime)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", help="placed DEF; default the newest placed stage of the flow")
+    parser.add_argument("--plan", default=str(ROOT / "build/cabac/floorplan/floorplan.json"))
+    parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
+    parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's technology, cells and macros")
+    args = parser.parse_args()
+
+    def_path = Path(args.def_path) if args.def_path else newest_def()
+    for label, path in (("DEF", def_path), ("floorplan", args.plan), ("settings", args.config)):
+        if path is None or not Path(path).is_file():
+            print(f"check_floorplan: FAIL no {label} file {path or ''}")
+            sys.exit(1)
+    lefs = args.lef or ([str(PLATFORM / "lef/asap7_tech_1x_201209.lef")]
+                        + [str(PLATFORM / f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+                        + [str(PLATFORM / f"lef/{name}.lef") for name in
+                           ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x32")])
+
+    print(f"check_floorplan: reading {def_path}", flush=True)
+    masters = read_lef(lefs)
+    design = read_def(def_path)
+    plan = json.loads(Path(args.plan).read_text())
+    settings = read_config(args.config)
+    unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
+    report = Report()
+    report.check(not unknown, f"every master has a LEF view {unknown[:5] if unknown else ''}")
+
+    check_outline(report, design, plan)
+    check_utilization(report, design, plan, masters)
+    check_macros(report, design, plan, masters)
+    check_pins(report, design, plan)
+    check_layers(report, design, settings)
+    check_flavours(report, design, masters)
+    check_scan(report, design, masters)
+
+    if report.failures:
+        print(f"check_floorplan: FAIL, {report.failures} faults")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()

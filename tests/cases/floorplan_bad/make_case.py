@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Writes a small placed layout that breaks the floorplan and scan targets."""
+
+import json
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+UNITS = 1000
+
+
+def dbu(value):
+    return int(round(value * UNITS))
+
+
+# One register file in the north row, two scan flops and one logic cell
+die = [0.0, 0.0, 100.0, 50.0]
+core = [2.16, 2.16, 97.84, 47.79]
+macro = {"role": "byte_fifo", "lane": 0, "row": "north", "master": "fakeregfile_64x64",
+         "instance": "gen_lanes[0].u_lane.u_byte_fifo.u_buffer.u_macro", "x": 60.48, "y": 19.776,
+         "width": 8.36, "height": 28.0, "orient": "MY", "facing": "east"}
+plan = {
+    "design": "cabac", "lanes": 1, "die": die, "core": core, "cell_area_um2": 600.0,
+    "macro_area_um2": 234.08, "utilization_target": 0.53, "channel_um": 4.0, "row_halo_um": 1.08,
+    "macros": [macro], "channels": [[68.84, 19.776, 72.84, 47.776]], "east_pin_band": [10.0, 19.0],
+}
+
+# Break it: the macro faces west, a cell sits in the channel, cu_valid is on the east edge,
+# every cell is SLVT, one chain of the eight is stitched and the flow routes up to M9
+components = [
+    ("gen_lanes\\[0\\].u_lane.u_byte_fifo.u_buffer.u_macro", "fakeregfile_64x64", "FIXED", 60.48, 19.776, "N"),
+    ("flop_a", "SDFHx1_ASAP7_75t_SL", "PLACED", 20.0, 10.26, "N"),
+    ("flop_b", "SDFHx1_ASAP7_75t_SL", "PLACED", 30.0, 10.26, "N"),
+    ("clogging_buffer", "BUFx2_ASAP7_75t_SL", "PLACED", 57.0, 30.24, "N"),
+]
+pins = [
+    ("core_clk", "INPUT", 40.0, 0.0), ("cu_valid", "INPUT", 100.0, 12.0),
+    ("scan_in[0]", "INPUT", 10.0, 0.0), ("scan_out[0]", "OUTPUT", 12.0, 0.0), ("scan_en", "INPUT", 14.0, 0.0),
+]
+nets = [
+    ("core_clk", [("PIN", "core_clk"), ("flop_a", "CLK"), ("flop_b", "CLK")]),
+    ("scan_en", [("PIN", "scan_en"), ("flop_a", "SE"), ("flop_b", "SE")]),
+    ("scan_in\\[0\\]", [("PIN", "scan_in[0]"), ("flop_a", "SI")]),
+    ("chain_0_1", [("flop_a", "QN"), ("flop_b", "SI"), ("clogging_buffer", "A")]),
+    ("scan_out\\[0\\]", [("PIN", "scan_out[0]"), ("flop_b", "QN")]),
+    ("cu_valid", [("PIN", "cu_valid"), ("flop_a", "D"), ("flop_b", "D")]),
+]
+
+lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN cabac ;",
+         f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(die[2])} {dbu(die[3])} ) ;", "",
+         f"COMPONENTS {len(components)} ;"]
+for name, master, status, x, y, orient in components:
+    lines.append(f"    - {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient} ;")
+lines += ["END COMPONENTS", "", f"PINS {len(pins)} ;"]
+for name, direction, x, y in pins:
+    lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+    lines.append(f"      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+lines += ["END PINS", "", f"NETS {len(nets)} ;"]
+for name, connections in nets:
+    text = " ".join(f"( {inst} {pin} )" for inst, pin in connections)
+    lines.append(f"    - {name} {text} + USE SIGNAL ;")
+lines += ["END NETS", "", "END DESIGN", ""]
+
+(HERE / "placed.def").write_text("\n".join(lines))
+(HERE / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
+(HERE / "config.mk").write_text("export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M9\n")
+print(f"wrote {HERE}/placed.def, floorplan.json and config.mk")
