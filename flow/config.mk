@@ -17,6 +17,7 @@ MACRO_MASTERS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list bars the smallest drives and the scan cells.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
