@@ -715,10 +715,10 @@ def case_snapshot():
     columns = 3
     cheap = {(1, 2), (4, 2)}
     expensive = {(3, 0), (6, 0)}
-    builder_settings = standard_settings(SLICE_B, 33)
+    settings = standard_settings(SLICE_B, 33)
     for row in range(rows):
         lane = builder.lane_of(row)
-        builder.slice_settings(lane, **builder_settings)
+        builder.slice_settings(lane, **settings)
         if row == 0:
             builder.context_init(lane, builder.init_table())
         for column in range(columns):
@@ -727,7 +727,7 @@ def case_snapshot():
             end_of_slice = last_in_row and row == rows - 1
             terminate_bins = 1 if end_of_slice or not last_in_row else 2
             if (row, column) in cheap:
-                builder.cu(builder.lane_of(row), pred=PRED_SKIP, merge_type=MERGE_REGULAR, merge_idx=0,
+                builder.cu(lane, pred=PRED_SKIP, merge_type=MERGE_REGULAR, merge_idx=0,
                            **geometry(column * CTU_SIZE, 0, 128, 128))
             else:
                 bins = 4000 if (row, column) in expensive else 300

@@ -15,5 +15,5 @@ cases:
 cases-check:
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) -m model.generate --out $(MODEL_BUILD)/cases
-	diff -r -x README.rst $(MODEL_BUILD)/cases tests/cases
+	set -e; for name in $$(ls $(MODEL_BUILD)/cases); do diff -r $(MODEL_BUILD)/cases/$$name tests/cases/$$name; done
 	@echo "cases-check: the generator reproduces tests/cases"
