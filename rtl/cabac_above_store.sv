@@ -31,6 +31,9 @@ module cabac_above_store #(
   logic [LANE_BITS-1:0] read_lane;
   logic [31:0]          bank_read_data [2];
   logic                 result_clk;
+  logic                 selected_write;
+  logic [8:0]           selected_address;
+  logic [31:0]          selected_write_data;
 
   // Grant one request a cycle, starting after the lane served last
   always_comb begin
@@ -48,7 +51,17 @@ module cabac_above_store #(
 
   always_comb begin
     above_grant = '0;
-    above_grant[chosen] = granted;
+    selected_write = 1'b0;
+    selected_address = '0;
+    selected_write_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen == LANE_BITS'(lane)) begin
+        above_grant[lane] = granted;
+        selected_write = above_write[lane];
+        selected_address = above_address[lane];
+        selected_write_data = above_write_data[lane];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -76,10 +89,10 @@ module cabac_above_store #(
   );
 
   always_ff @(posedge access_clk) begin
-    access_write <= above_write[chosen];
+    access_write <= selected_write;
     access_lane <= chosen;
-    access_address <= above_address[chosen];
-    access_write_data <= above_write_data[chosen];
+    access_address <= selected_address;
+    access_write_data <= selected_write_data;
   end
 
   // Address bit 8 selects the bank
@@ -130,8 +143,9 @@ module cabac_above_store #(
     if (reset) begin
       above_read_valid <= '0;
     end else begin
-      above_read_valid <= '0;
-      above_read_valid[read_lane] <= read_pending;
+      for (int lane = 0; lane < LANES; lane++) begin
+        above_read_valid[lane] <= read_pending && read_lane == LANE_BITS'(lane);
+      end
     end
   end
 

@@ -108,6 +108,13 @@ module cabac_bin_queue (
   end
 
   assign word_valid = (slot_count != 2'd0);
-  assign word_fields = slots[slot_read];
+  always_comb begin
+    word_fields = slots[0];
+    for (int slot = 1; slot < OUTPUT_SLOTS; slot++) begin
+      if (slot_read == 2'(slot)) begin
+        word_fields = slots[slot];
+      end
+    end
+  end
 
 endmodule

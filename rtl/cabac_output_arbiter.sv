@@ -20,12 +20,15 @@ module cabac_output_arbiter #(
   output logic [1:0]             bs_tid
 );
 
-  logic [1:0] last_served;
-  logic [1:0] chosen;
-  logic       found;
-  logic       open;
-  logic       load;
-  logic       word_clk;
+  logic [1:0]  last_served;
+  logic [1:0]  chosen;
+  logic        found;
+  logic        open;
+  logic        load;
+  logic        word_clk;
+  logic [63:0] selected_data;
+  logic [7:0]  selected_keep;
+  logic        selected_last;
 
   // Pick the next lane with a word, after the lane served last
   always_comb begin
@@ -47,7 +50,17 @@ module cabac_output_arbiter #(
 
   always_comb begin
     lane_ready = '0;
-    lane_ready[chosen] = load;
+    selected_data = '0;
+    selected_keep = '0;
+    selected_last = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen == 2'(lane)) begin
+        lane_ready[lane] = load;
+        selected_data = lane_data[lane];
+        selected_keep = lane_keep[lane];
+        selected_last = lane_last[lane];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -72,9 +85,9 @@ module cabac_output_arbiter #(
   );
 
   always_ff @(posedge word_clk) begin
-    bs_tdata <= lane_data[chosen];
-    bs_tkeep <= lane_keep[chosen];
-    bs_tlast <= lane_last[chosen];
+    bs_tdata <= selected_data;
+    bs_tkeep <= selected_keep;
+    bs_tlast <= selected_last;
     bs_tid <= chosen;
   end
 
