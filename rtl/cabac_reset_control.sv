@@ -18,42 +18,49 @@ module cabac_reset_control (
   output logic bs_tvalid
 );
 
-  logic core_reset_from_core;
-  logic core_reset_from_out;
-  logic out_reset_from_core;
-  logic out_reset_from_out;
-  logic core_running;
-  logic out_running;
-  logic core_sees_out_running;
-  logic out_sees_core_running;
+  logic       core_reset_from_core;
+  logic       core_reset_from_out;
+  logic       out_reset_from_core;
+  logic       out_reset_from_out;
+  logic [3:0] port_resets;
+  logic       core_port_reset;
+  logic       out_port_reset;
+  logic       core_running;
+  logic       out_running;
+  logic       core_sees_out_running;
+  logic       out_sees_core_running;
 
   // Synchronize each reset pin into each domain
   cabac_reset_sync u_core_from_core (
-    .clk       (core_clk),
-    .reset_n   (core_rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset_from_core)
+    .clk        (core_clk),
+    .reset_n    (core_rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_reset_from_core),
+    .port_reset (port_resets[0])
   );
 
   cabac_reset_sync u_core_from_out (
-    .clk       (core_clk),
-    .reset_n   (out_rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset_from_out)
+    .clk        (core_clk),
+    .reset_n    (out_rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_reset_from_out),
+    .port_reset (port_resets[1])
   );
 
   cabac_reset_sync u_out_from_core (
-    .clk       (out_clk),
-    .reset_n   (core_rst_n),
-    .test_mode (test_mode),
-    .reset     (out_reset_from_core)
+    .clk        (out_clk),
+    .reset_n    (core_rst_n),
+    .test_mode  (test_mode),
+    .reset      (out_reset_from_core),
+    .port_reset (port_resets[2])
   );
 
   cabac_reset_sync u_out_from_out (
-    .clk       (out_clk),
-    .reset_n   (out_rst_n),
-    .test_mode (test_mode),
-    .reset     (out_reset_from_out)
+    .clk        (out_clk),
+    .reset_n    (out_rst_n),
+    .test_mode  (test_mode),
+    .reset      (out_reset_from_out),
+    .port_reset (port_resets[3])
   );
 
   // Reset each domain from either pin
@@ -89,8 +96,10 @@ module cabac_reset_control (
 
   // Drop the handshakes as soon as either pin asserts, and hold them low until the domain leaves reset,
   // because a pulse shorter than a clock period leaves the registers set until the next edge
-  assign cu_ready = cu_ready_register & core_rst_n & out_rst_n & !core_reset;
-  assign bin_ready = bin_ready_register & core_rst_n & out_rst_n & !core_reset;
-  assign bs_tvalid = bs_tvalid_register & core_rst_n & out_rst_n & !out_reset;
+  assign core_port_reset = port_resets[0] | port_resets[1];
+  assign out_port_reset = port_resets[2] | port_resets[3];
+  assign cu_ready = cu_ready_register & core_rst_n & out_rst_n & !core_port_reset;
+  assign bin_ready = bin_ready_register & core_rst_n & out_rst_n & !core_port_reset;
+  assign bs_tvalid = bs_tvalid_register & core_rst_n & out_rst_n & !out_port_reset;
 
 endmodule

@@ -4,7 +4,8 @@ module cabac_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic port_reset
 );
 
   logic [1:0] stages;
@@ -20,5 +21,8 @@ module cabac_reset_sync (
 
   // Take the pin directly in test mode so that the tester controls the reset
   assign reset = test_mode ? !reset_n : stages[1];
+
+  // Leave test_mode off the port gates, which are timed only from the pins
+  assign port_reset = stages[1];
 
 endmodule
