@@ -14,6 +14,7 @@ from .formats import (
     marker_field, start_field, terminate_field)
 from .motion import MotionBinarizer
 from .rules import BinLinkLabels, CuLinkLabels, check_case, need_times
+from .streaming import stream
 
 CTU_SIZE = 128
 NON_MOTION_CONTEXT = 32
@@ -89,7 +90,10 @@ class CaseBuilder:
         state.ctu = CtuPlan(lane, row, column)
         state.avail = (left_avail, above_avail)
         if start is not None:
+            # Send the start in a word of its own, because rule 3 holds a word with a marker until the CU
+            # packet is taken, and the init packets ahead of that packet leave the CU queue only at the start
             self.fields(lane, [start_field(start)])
+            self.flush(lane)
         return lane
 
     def fields(self, lane, fields):
@@ -229,10 +233,50 @@ class CaseBuilder:
         bin_items = [bin_items[index] for index in order]
         return cu_items, bin_items
 
-    def burst_order(self, longest=40):
-        """Random interleave in long bursts that keeps only rules 1 to 3."""
-        cu_items, bin_items = self.items()
-        return self.bursts(cu_items, longest), self.bursts(bin_items, longest)
+    def burst_order(self, longest=40, matched=True):
+        """Random interleave in long bursts that keeps rules 1 to 3.
+
+        Rules 1 to 3 alone can deadlock the block when the CU link runs more than a CU queue ahead for one lane
+        while the bin link waits on another lane's CU packet behind it. With matched set, both links take the
+        lanes in the same order of CUs, which keeps every case streamable.
+        """
+        if not matched:
+            cu_items, bin_items = self.items()
+            return self.bursts(cu_items, longest), self.bursts(bin_items, longest)
+        order = self.bursts(self.segments(), longest)
+        return [item for segment in order for item in segment[3]], [item for segment in order for item in segment[4]]
+
+    def wavefront_order(self):
+        """Both links CTU by CTU along the wavefront diagonals, as early as rule 2 allows."""
+        order = sorted(self.segments(), key=lambda segment: (segment[1] + segment[2], segment[1]))
+        return [item for segment in order for item in segment[3]], [item for segment in order for item in segment[4]]
+
+    def segments(self):
+        """Per CU, its CU link words and the bin words up to its marker, as (lane, row, column, words, words)."""
+        segments = []
+        for ctu in self.ctus:
+            first = len(segments)
+            pending = []
+            for word, ordinal in ctu.cu_items:
+                pending.append((ctu.lane, ctu.row, ctu.column, word, ordinal))
+                if ordinal is not None and (word >> 124) & 3 == 0:
+                    segments.append((ctu.lane, ctu.row, ctu.column, pending, []))
+                    pending = []
+                elif ordinal is not None:
+                    segments[-1][3].append(pending.pop())
+            ordinals = [segment[3][-1][4] for segment in segments[first:]]
+            current = first
+            for word, markers, label in ctu.bin_items:
+                if label is not None:
+                    segments.append((ctu.lane, label[0], label[1], [], [(ctu.lane, *label, word, markers)]))
+                    continue
+                if markers:
+                    current = first + ordinals.index(markers[-1])
+                index = min(current, first + len(ordinals) - 1)
+                segments[index][4].append((ctu.lane, ctu.row, ctu.column, word, markers))
+                if markers:
+                    current += 1
+        return segments
 
     def bursts(self, items, longest):
         queues = defaultdict(list)
@@ -268,6 +312,8 @@ class CaseBuilder:
             cu_items, bin_items = self.need_order()
         elif order == "bursts":
             cu_items, bin_items = self.burst_order()
+        elif order == "wavefront":
+            cu_items, bin_items = self.wavefront_order()
         else:
             cu_items, bin_items = self.row_order()
         cu_words, entries = self.assemble(cu_items, bin_items)
@@ -275,6 +321,7 @@ class CaseBuilder:
         block = case.run()
         check_case(self.lanes, cu_words, entries,
                    {lane.index: lane.marker_cycles for lane in block.lane_models}, throughput=order == "need")
+        case.stream_cycles = stream(case)
         return case
 
 
@@ -670,9 +717,12 @@ def case_slices():
         for column in range(columns):
             builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
             last_in_row = column == columns - 1
-            # Slow last CTUs, so that the CU queues fill with the next picture's packets
-            scale = 4.0 if last_in_row else 0.4
-            random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=scale, bypass=True)
+            # End each B row with many slow CUs, so that the next picture's packets meet full CU queues
+            if last_in_row:
+                random_ctu(builder, lane, rng, split_chance=lambda w, h: 1.0 if w * h > 2048 else 0.0,
+                           residual_scale=8.0, bypass=True)
+            else:
+                random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
             builder.end_ctu(lane, end_of_slice=last_in_row, last_in_row=last_in_row)
 
     p_first = standard_settings(SLICE_P, 30, num_ref_idx_active_l0=3, max_num_merge_cand=5)
@@ -704,7 +754,7 @@ def case_slices():
             last_in_row = column == columns - 1
             slice_ends = (row, column + 1) == split or (last_in_row and row == 5)
             builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
-    return builder.build("need")
+    return builder.build("wavefront")
 
 
 def case_snapshot():
@@ -976,7 +1026,7 @@ def main(argv=None):
         case.write(os.path.join(arguments.out, name))
         meta = case.meta()
         print(f"case {name}: {meta[1]} CU words, {meta[2]} bin entries ({meta[5]} words), {meta[3]} output words, "
-              f"{meta[4]} CTUs, rules checked", flush=True)
+              f"{meta[4]} CTUs, rules checked, streams in {case.stream_cycles} cycles", flush=True)
     return 0
 
 

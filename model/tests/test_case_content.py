@@ -8,6 +8,7 @@ from model.formats import (
     MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
     SLICE_P, ContextInit, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane, is_filler)
 from model.lane import expand_bin_entries
+from model.streaming import stream
 from model.tests.case_store import load
 
 
@@ -131,6 +132,24 @@ class SlicesTest(unittest.TestCase):
                     within_row += 1
         self.assertGreaterEqual(row_slices, 3)
         self.assertGreaterEqual(within_row, 1)
+
+
+class SlicesStreamTest(unittest.TestCase):
+
+    def test_p_settings_meet_full_queues(self):
+        case = load("slices")
+        held = {}
+
+        def observe(lane, queue):
+            word = queue[-1]
+            if cu_word_kind(word) == KIND_SLICE and SliceSettings.from_word(word).slice_type == SLICE_P:
+                held.setdefault(lane, [cu_word_kind(item) for item in queue])
+
+        stream(case, observer=observe)
+        print(f"\n  CU queues as the P settings arrive: {held}", end=" ")
+        self.assertEqual(set(held), {0, 1, 2})
+        self.assertTrue(all(len(kinds) >= 3 for kinds in held.values()))
+        self.assertIn(4, [len(kinds) for kinds in held.values()])
 
 
 class SnapshotCaseTest(unittest.TestCase):

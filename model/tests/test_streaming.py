@@ -1,0 +1,67 @@
+"""Streaming estimate: every case completes with the specified queue depths"""
+
+import unittest
+
+from model.case import Case
+from model.formats import PRED_INTRA, SLICE_I, StreamError
+from model.generate import CaseBuilder, geometry, standard_settings
+from model.rules import check_case
+from model.streaming import stream
+from model.tests.case_store import case_names, load, marker_cycles
+
+
+class CaseStreamTest(unittest.TestCase):
+
+    def test_every_case_streams(self):
+        for name in case_names():
+            with self.subTest(case=name):
+                case = load(name)
+                cycles = stream(case)
+                print(f"\n  {name}: {cycles} cycles, {cycles / len(case.block.ctus):.0f} a CTU", end="", flush=True)
+                if name == "workload":
+                    self.assertLess(cycles / len(case.block.ctus), 7000)
+
+
+def run_ahead_builder():
+    """Row 0 of three one-CU CTUs, row 1 of two CTUs of four CUs each."""
+    builder = CaseBuilder("run_ahead", seed=5)
+    table = builder.init_table()
+    for row, columns in ((0, 3), (1, 2)):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **standard_settings(SLICE_I, 30))
+        if row == 0:
+            builder.context_init(lane, table)
+        for column in range(columns):
+            builder.begin_ctu(row, column, int(column > 0), row, None if column else row)
+            count = 1 if row == 0 else 4
+            for index in range(count):
+                x = column * 128 + index * (128 // count)
+                builder.cu(lane, pred=PRED_INTRA, **geometry(x, 0, 128 // count, 128))
+            builder.end_ctu(lane, end_of_slice=column == columns - 1, last_in_row=column == columns - 1)
+    return builder
+
+
+class RunAheadTest(unittest.TestCase):
+    """Rules 1 to 3 alone let the CU link run a CU queue ahead for one lane while the bin link waits on another."""
+
+    def test_rules_1_to_3_can_deadlock(self):
+        builder = run_ahead_builder()
+        cu_items, bin_items = builder.items()
+        cu_order = [(0, 0), (0, 1), (1, 0), (1, 1), (0, 2)]
+        cu_items.sort(key=lambda item: cu_order.index((item[1], item[2])))
+        bin_items.sort(key=lambda item: item[0])
+        cu_words, entries = builder.assemble(cu_items, bin_items)
+        case = Case("run_ahead", builder.lanes, cu_words, entries)
+        case.run()
+        check_case(case.lanes, cu_words, entries, marker_cycles(case))
+        with self.assertRaises(StreamError) as caught:
+            stream(case)
+        print(f"\n  {caught.exception}", end=" ")
+
+    def test_matched_order_streams(self):
+        case = run_ahead_builder().build("bursts")
+        self.assertGreater(stream(case), 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
