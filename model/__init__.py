@@ -1,1 +1,1 @@
-"""Bit-exact reference model of the CABAC lanes."""
+"""CABAC lane reference model"""

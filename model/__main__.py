@@ -1,4 +1,4 @@
-"""Case runner: recompute a case's expected words and print its figures."""
+"""Case runner"""
 
 import argparse
 import sys

@@ -1,4 +1,4 @@
-"""Test case folders: reading, writing and running them through the model."""
+"""Test case folders"""
 
 import os
 

@@ -1,4 +1,4 @@
-"""CABAC arithmetic coding engine."""
+"""CABAC arithmetic coding engine"""
 
 LOW_BITS = 10
 RANGE_INIT = 510

@@ -1,4 +1,4 @@
-"""Link word and packet formats."""
+"""Link word and packet formats"""
 
 KIND_CU = 0
 KIND_MVD = 1

@@ -1,4 +1,4 @@
-"""Test case generator."""
+"""Test case generator"""
 
 import argparse
 import os

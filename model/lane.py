@@ -1,4 +1,4 @@
-"""Lane and block model: from link words to coded substreams."""
+"""Lane and block model"""
 
 from collections import deque, namedtuple
 

@@ -1,4 +1,4 @@
-"""Motion syntax binarization and context selection."""
+"""Motion syntax binarization"""
 
 from collections import namedtuple
 

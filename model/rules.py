@@ -1,4 +1,4 @@
-"""Checks of the senders' order rules on a case's two link streams."""
+"""Sender order rule checks"""
 
 from collections import defaultdict
 

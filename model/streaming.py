@@ -1,4 +1,4 @@
-"""Cycle estimate of a case streamed into lanes with the specification's queue depths."""
+"""Streaming cycle estimate"""
 
 from collections import deque
 

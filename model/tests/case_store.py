@@ -1,4 +1,4 @@
-"""Committed test cases, each read and run through the model once per test run"""
+"""Committed case store"""
 
 import os
 

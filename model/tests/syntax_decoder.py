@@ -1,4 +1,4 @@
-"""Test decoder: parses substreams back into CU decisions and bins"""
+"""Test syntax decoder"""
 
 from model.engine import Context, Decoder
 from model.formats import (

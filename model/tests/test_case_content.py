@@ -1,4 +1,4 @@
-"""Checks that each case holds what its purpose needs"""
+"""Case content tests"""
 
 import unittest
 from collections import Counter

@@ -1,4 +1,4 @@
-"""Checks of every committed test case"""
+"""Committed case tests"""
 
 import unittest
 

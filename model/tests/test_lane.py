@@ -1,4 +1,4 @@
-"""Lane model tests against hand-coded substreams"""
+"""Lane model tests"""
 
 import unittest
 

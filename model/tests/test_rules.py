@@ -1,4 +1,4 @@
-"""Sender rule checks, each shown to fail on a broken case"""
+"""Sender rule check tests"""
 
 import unittest
 

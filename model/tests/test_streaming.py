@@ -1,4 +1,4 @@
-"""Streaming estimate: every case completes with the specified queue depths"""
+"""Streaming estimate tests"""
 
 import unittest
 
