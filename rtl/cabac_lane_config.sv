@@ -30,23 +30,23 @@ module cabac_lane_config (
   localparam logic [1:0] KIND_SETTINGS = 2'd2;
   localparam logic [1:0] KIND_INIT = 2'd3;
 
-  logic        take;
+  logic        settings_packet;
+  logic        init_packet;
   logic        take_settings;
-  logic        take_init;
   logic        settings_clk;
   logic [5:0]  slice_qp;
 
-  logic        packet_valid;
-  logic        packet_last;
-  logic [3:0]  packet_remaining;
-  logic [8:0]  packet_index;
-  logic [109:0] packet_entries;
-  logic        packet_clk;
-  logic        packet_enable;
-
+  logic [3:0]  entry_index;
+  logic        entry_last;
+  logic        output_free;
   logic        issue;
+  logic        staged_valid;
+  logic        staged_free;
+  logic        staged_clk;
+  logic [8:0]  staged_index;
+  logic [9:0]  staged_entry;
+  logic        staged_last;
   logic        output_clk;
-  logic [9:0]  entry;
   logic [5:0]  init_value;
   logic [3:0]  shift_index;
   logic signed [3:0] slope;
@@ -54,12 +54,17 @@ module cabac_lane_config (
   logic signed [10:0] product;
   logic signed [10:0] unclipped;
   logic [6:0]  pre_state;
+  logic [6:0]  init_pre_state;
+  logic [3:0]  init_shift_index;
 
-  // Accept one packet at a time
-  assign config_ready = !packet_valid;
-  assign take = config_valid && config_ready;
-  assign take_settings = take && config_data[125:124] == KIND_SETTINGS;
-  assign take_init = take && config_data[125:124] == KIND_INIT;
+  // Take settings at once and an init packet after its last entry
+  assign settings_packet = config_data[125:124] == KIND_SETTINGS;
+  assign init_packet = config_data[125:124] == KIND_INIT;
+  assign output_free = !init_valid || init_ready;
+  assign staged_free = !staged_valid || output_free;
+  assign entry_last = entry_index + 4'd1 >= config_data[113:110];
+  assign config_ready = settings_packet || (init_packet && staged_free && entry_last);
+  assign take_settings = config_valid && settings_packet;
 
   // Hold the slice settings
   cabac_clock_gate u_settings_gate (
@@ -83,44 +88,44 @@ module cabac_lane_config (
     gpm_enabled <= config_data[95];
   end
 
-  // Walk the entries of the held init packet
-  assign issue = packet_valid && (!init_valid || init_ready);
-  assign packet_enable = take_init || issue;
+  // Walk the entries of the init packet at the queue head
+  assign issue = config_valid && init_packet && staged_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      packet_valid <= 1'b0;
-    end else if (take_init) begin
-      packet_valid <= 1'b1;
-    end else if (issue && packet_remaining == 4'd1) begin
-      packet_valid <= 1'b0;
+      entry_index <= 4'd0;
+    end else if (issue) begin
+      entry_index <= entry_last ? 4'd0 : entry_index + 4'd1;
     end
   end
 
-  cabac_clock_gate u_packet_gate (
+  // Stage the entry ahead of the state arithmetic
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_valid <= 1'b0;
+    end else if (issue) begin
+      staged_valid <= 1'b1;
+    end else if (output_free) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  cabac_clock_gate u_staged_gate (
     .clk        (clk),
-    .enable     (packet_enable),
+    .enable     (issue),
     .test_enable(scan_en),
-    .gated_clk  (packet_clk)
+    .gated_clk  (staged_clk)
   );
 
-  always_ff @(posedge packet_clk) begin
-    if (take_init) begin
-      packet_last <= config_data[123];
-      packet_index <= config_data[122:114];
-      packet_remaining <= config_data[113:110];
-      packet_entries <= config_data[109:0];
-    end else begin
-      packet_index <= packet_index + 1'b1;
-      packet_remaining <= packet_remaining - 1'b1;
-      packet_entries <= {packet_entries[99:0], 10'd0};
-    end
+  always_ff @(posedge staged_clk) begin
+    staged_index <= config_data[122:114] + 9'(entry_index);
+    staged_entry <= config_data[100 - 10 * entry_index +: 10];
+    staged_last <= config_data[123] && entry_last;
   end
 
   // Turn the entry into a state with the slice QP
-  assign entry = packet_entries[109:100];
-  assign init_value = entry[9:4];
-  assign shift_index = entry[3:0];
+  assign init_value = staged_entry[9:4];
+  assign shift_index = staged_entry[3:0];
   assign slope = $signed({1'b0, init_value[5:3]}) - 4'sd4;
   assign qp_offset = $signed({1'b0, slice_qp}) - 7'sd16;
   assign product = slope * qp_offset;
@@ -140,7 +145,7 @@ module cabac_lane_config (
   always_ff @(posedge clk) begin
     if (reset) begin
       init_valid <= 1'b0;
-    end else if (issue) begin
+    end else if (staged_valid && output_free) begin
       init_valid <= 1'b1;
     end else if (init_ready) begin
       init_valid <= 1'b0;
@@ -149,15 +154,18 @@ module cabac_lane_config (
 
   cabac_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (issue),
+    .enable     (staged_valid && output_free),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    init_index <= packet_index;
-    init_state <= {4'd0, shift_index, pre_state, 7'd0, pre_state, 3'd0};
-    init_last <= packet_last && packet_remaining == 4'd1;
+    init_index <= staged_index;
+    init_pre_state <= pre_state;
+    init_shift_index <= shift_index;
+    init_last <= staged_last;
   end
+
+  assign init_state = {4'd0, init_shift_index, init_pre_state, 7'd0, init_pre_state, 3'd0};
 
 endmodule

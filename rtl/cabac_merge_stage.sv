@@ -35,23 +35,37 @@ module cabac_merge_stage (
 
   logic [59:0] words [4];
   logic [4:0]  masks [4];
+  logic [4:0]  markers [4];
+  logic [9:0]  window_markers;
+  logic [3:0]  present;
   logic [3:0]  word_clk;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
-  logic [1:0]  second_pointer;
-  logic [2:0]  count;
+  logic [59:0] head_word;
+  logic [59:0] next_word;
   logic        push;
   logic [4:0]  push_mask;
+  logic [4:0]  push_markers;
+  logic [3:0]  kept;
+  logic [3:0]  push_here;
+  logic [4:0]  kept_masks [4];
 
   logic [9:0]  candidates;
+  logic [9:0]  later_candidates;
   logic        any_candidate;
-  logic [3:0]  first;
+  logic [9:0]  first;
+  logic [9:0]  second;
+  logic [11:0] first_field;
+  logic [11:0] second_field;
+  logic        first_marker;
+  logic        second_marker;
+  logic        skip_first;
   logic [11:0] field;
-  logic        marker;
   logic        have_output;
   logic        output_free;
   logic        fire;
-  logic        consume;
+  logic        consume_first;
+  logic        consume_second;
   logic [9:0]  remaining;
   logic        pop_head;
   logic        pop_second;
@@ -63,18 +77,154 @@ module cabac_merge_stage (
   logic [1:0]  output_kind;
   logic [9:0]  output_payload;
 
-  // Buffer up to four words, marking the fields that carry something
-  assign word_ready = count != 3'd4;
-  assign push = word_valid && word_ready;
+  // Buffer up to four words, marking the fields that carry something and dropping words without any
+  assign word_ready = !present[3];
+  assign push = word_valid && word_ready && push_mask != 5'd0;
 
   always_comb begin
-    for (int index = 0; index < 5; index++) begin
-      logic [1:0] kind;
-      logic [1:0] control;
+    logic [1:0] kind;
+    logic [1:0] control;
 
+    for (int index = 0; index < 5; index++) begin
       kind = word_fields[12 * index + 10 +: 2];
       control = word_fields[12 * index + 8 +: 2];
       push_mask[index] = !(kind == KIND_CONTROL && control != CONTROL_MARKER && control != CONTROL_START);
+      push_markers[index] = kind == KIND_CONTROL && control == CONTROL_MARKER;
+    end
+  end
+
+  // Find the first two fields still to hand over in the two oldest words, as one-hot selects
+  assign candidates = {masks[1], masks[0]};
+  assign later_candidates = candidates & (candidates - 10'd1);
+  assign any_candidate = candidates != 10'd0;
+
+  function automatic logic [11:0] field_at(input logic [59:0] head, input logic [59:0] next, input logic [9:0] select);
+    logic [11:0] value;
+
+    value = '0;
+    for (int index = 0; index < 5; index++) begin
+      value = value | ({12{select[index]}} & head[12 * index +: 12]);
+      value = value | ({12{select[index + 5]}} & next[12 * index +: 12]);
+    end
+    return value;
+  endfunction
+
+  assign first = candidates & ~(candidates - 10'd1);
+  assign second = later_candidates & ~(later_candidates - 10'd1);
+  assign head_word = words[read_pointer];
+  assign next_word = words[read_pointer + 2'd1];
+  assign first_field = field_at(head_word, next_word, first);
+  assign second_field = field_at(head_word, next_word, second);
+  assign window_markers = {markers[1], markers[0]};
+  assign first_marker = (first & window_markers) != 10'd0;
+  assign second_marker = (second & window_markers) != 10'd0;
+
+  // Retire the marker of a CU without motion bins and hand over the next field in the same cycle
+  assign skip_first = any_candidate && first_marker && motion_valid && motion_empty;
+  assign field = skip_first ? second_field : first_field;
+  assign output_free = !output_valid || group_ready;
+
+  always_comb begin
+    if (skip_first) begin
+      have_output = later_candidates != 10'd0 && !second_marker;
+    end else if (first_marker) begin
+      have_output = any_candidate && motion_valid;
+    end else begin
+      have_output = any_candidate;
+    end
+  end
+
+  assign fire = have_output && output_free;
+  assign motion_ready = any_candidate && first_marker && (motion_empty || output_free);
+  assign consume_first = first_marker ? motion_valid && motion_ready && motion_last : fire;
+  assign consume_second = skip_first && fire;
+
+  always_comb begin
+    if (first_marker && !skip_first) begin
+      next_kind = {1'b0, motion_kind};
+      next_payload = motion_payload;
+    end else if (field[11:10] == KIND_CONTROL) begin
+      next_kind = KIND_CONTROL;
+      next_payload = {9'd0, field[0]};
+    end else begin
+      next_kind = field[11:10];
+      next_payload = field[9:0];
+    end
+  end
+
+  // Retire the fields handed over
+  always_comb begin
+    remaining = candidates;
+    if (consume_first) begin
+      remaining = remaining & ~first;
+    end
+    if (consume_second) begin
+      remaining = remaining & ~second;
+    end
+  end
+
+  // Pop the words that were already used up when the cycle began, which keeps the pop off the late path
+  assign pop_head = present[0] && masks[0] == 5'd0;
+  assign pop_second = pop_head && present[1] && masks[1] == 5'd0;
+  assign pops = {1'b0, pop_head} + {1'b0, pop_second};
+
+  // Shift the field masks of the remaining words down and append the new word's
+  always_comb begin
+    int source;
+
+    for (int entry = 0; entry < 4; entry++) begin
+      source = entry + int'(pops);
+      if (source == 0) begin
+        kept_masks[entry] = remaining[4:0];
+      end else if (source == 1) begin
+        kept_masks[entry] = remaining[9:5];
+      end else if (source < 4) begin
+        kept_masks[entry] = masks[source];
+      end else begin
+        kept_masks[entry] = 5'd0;
+      end
+      kept[entry] = source < 4 && present[source];
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      push_here[entry] = push && !kept[entry] && (entry == 0 || kept[entry - 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      present <= 4'd0;
+      for (int entry = 0; entry < 4; entry++) begin
+        masks[entry] <= 5'd0;
+      end
+    end else begin
+      present <= kept | push_here;
+      for (int entry = 0; entry < 4; entry++) begin
+        masks[entry] <= push_here[entry] ? push_mask : kept_masks[entry];
+      end
+    end
+  end
+
+  // Keep the marker flags beside the words, so the control path skips the field decode
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (push_here[entry]) begin
+        markers[entry] <= push_markers;
+      end else if (pops == 2'd1 && entry < 3) begin
+        markers[entry] <= markers[entry + 1];
+      end else if (pops == 2'd2 && entry < 2) begin
+        markers[entry] <= markers[entry + 2];
+      end
+    end
+  end
+
+  // Write each word once, in arrival order, and read the window through the pointer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer + 2'(push);
+      read_pointer <= read_pointer + pops;
     end
   end
 
@@ -93,87 +243,6 @@ module cabac_merge_stage (
     end
 
     assign words[entry] = stored;
-  end
-
-  // Find the first field still to hand over in the two oldest words
-  assign second_pointer = read_pointer + 2'd1;
-  assign candidates[4:0] = count != 3'd0 ? masks[read_pointer] : 5'd0;
-  assign candidates[9:5] = count > 3'd1 ? masks[second_pointer] : 5'd0;
-  assign any_candidate = candidates != 10'd0;
-
-  always_comb begin
-    first = 4'd0;
-    for (int index = 9; index >= 0; index--) begin
-      if (candidates[index]) begin
-        first = 4'(index);
-      end
-    end
-  end
-
-  always_comb begin
-    if (first < 4'd5) begin
-      field = words[read_pointer][12 * first +: 12];
-    end else begin
-      field = words[second_pointer][12 * (first - 4'd5) +: 12];
-    end
-  end
-
-  // Hand over the field, or the motion groups of the CU at its marker
-  assign marker = field[11:10] == KIND_CONTROL && field[9:8] == CONTROL_MARKER;
-  assign output_free = !output_valid || group_ready;
-  assign have_output = any_candidate && (!marker || (motion_valid && !motion_empty));
-  assign fire = have_output && output_free;
-  assign motion_ready = any_candidate && marker && (motion_empty || output_free);
-  assign consume = marker ? motion_valid && motion_ready && motion_last : fire;
-
-  always_comb begin
-    if (marker) begin
-      next_kind = {1'b0, motion_kind};
-      next_payload = motion_payload;
-    end else if (field[11:10] == KIND_CONTROL) begin
-      next_kind = KIND_CONTROL;
-      next_payload = {9'd0, field[0]};
-    end else begin
-      next_kind = field[11:10];
-      next_payload = field[9:0];
-    end
-  end
-
-  // Retire fields and the words they empty
-  always_comb begin
-    remaining = candidates;
-    if (consume) begin
-      remaining[first] = 1'b0;
-    end
-    pop_head = count != 3'd0 && remaining[4:0] == 5'd0;
-    pop_second = pop_head && count > 3'd1 && remaining[9:5] == 5'd0;
-    pops = {1'b0, pop_head} + {1'b0, pop_second};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      count <= 3'd0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      read_pointer <= read_pointer + pops;
-      count <= count + {2'd0, push} - {1'b0, pops};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (count != 3'd0) begin
-      masks[read_pointer] <= remaining[4:0];
-    end
-    if (count > 3'd1) begin
-      masks[second_pointer] <= remaining[9:5];
-    end
-    if (push) begin
-      masks[write_pointer] <= push_mask;
-    end
   end
 
   // Register the group for the coder

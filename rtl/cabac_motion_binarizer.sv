@@ -159,20 +159,12 @@ module cabac_motion_binarizer (
   localparam logic [8:0] CONTEXT_GREATER0 = 9'd29;
   localparam logic [8:0] CONTEXT_GREATER1 = 9'd30;
 
-  // Queue head
+  // Queue head, where a CU waits for its neighbour flags
   logic [1:0]  head_kind;
   cu_fields_t  head;
-  logic        head_p_or_b;
-  logic        head_amvp;
+  logic        head_cu;
   logic [2:0]  head_points;
   logic [2:0]  head_mvds;
-  logic        pipeline_idle;
-
-  // Stage 1: CU waiting for its neighbour flags
-  logic        stage1_valid;
-  cu_fields_t  stage1;
-  logic        stage1_load;
-  logic        stage1_clk;
 
   // Stage 2: CU being coded
   logic        stage2_valid;
@@ -209,7 +201,7 @@ module cabac_motion_binarizer (
   logic [1:0]  stage2_gpm1_count;
   logic [3:0]  stage2_ref_count [2];
 
-  // Plan of the CU in stage 1
+  // Plan of the CU at the queue head
   logic [SLOTS-1:0] plan_mask;
   logic        plan_p_or_b;
   logic        plan_b;
@@ -239,20 +231,15 @@ module cabac_motion_binarizer (
   logic [2:0]  plan_idc_increment;
   logic [1:0]  plan_points;
 
-  // MVD packets and preparation
+  // MVD preparation from the packet at the queue head
   logic [2:0]  mvds_owed;
-  logic        packet_load;
-  logic        packet_valid;
-  logic [1:0]  packet_slots;
-  logic [107:0] packet_data;
-  logic        packet_clk;
-  logic        packet_enable;
+  logic [1:0]  packet_slot;
+  logic        packet_done;
   logic        prepare;
   logic        next_clk;
   logic        next_valid;
   logic [17:0] prepared_abs [2];
   logic        prepared_sign [2];
-  logic [4:0]  prepared_msb [2];
   logic [17:0] next_abs [2];
   logic        next_sign [2];
   logic [4:0]  next_msb [2];
@@ -294,76 +281,52 @@ module cabac_motion_binarizer (
   // Decode the queue head
   assign head_kind = cu_data[125:124];
   assign head = cu_data[122:64];
-  assign head_p_or_b = slice_type != SLICE_I;
-  assign head_amvp = head_p_or_b && head.pred == PRED_INTER && !head.general_merge;
+  assign head_cu = cu_valid && head_kind == KIND_CU;
   assign head_points = head.affine ? (head.affine_type ? 3'd3 : 3'd2) : 3'd1;
-  assign head_mvds = !head_amvp ? 3'd0 : (slice_type == SLICE_B && head.inter_pred_idc == PRED_BI) ? {head_points[1:0], 1'b0} : head_points;
-  assign pipeline_idle = !stage1_valid && !stage2_valid;
+  assign head_mvds = !plan_p_or_b || !plan_amvp ? 3'd0 : plan_idc == PRED_BI ? {head_points[1:0], 1'b0} : head_points;
 
-  // Pop the head into stage 1, the MVD register or the lane configuration
-  assign stage1_load = cu_valid && head_kind == KIND_CU && (!stage1_valid || lookup_take);
-  assign packet_load = cu_valid && head_kind == KIND_MVD && !packet_valid && mvds_owed != 3'd0;
-  assign config_valid = cu_valid && head_kind[1] && (head_kind == KIND_INIT || pipeline_idle);
+  // Pop the head into stage 2, the MVD preparation or the lane configuration
+  assign config_valid = cu_valid && head_kind[1] && (head_kind == KIND_INIT || !stage2_valid);
   assign config_data = cu_data;
 
   always_comb begin
     unique case (head_kind)
-      KIND_CU: cu_ready = !stage1_valid || lookup_take;
-      KIND_MVD: cu_ready = !packet_valid && mvds_owed != 3'd0;
+      KIND_CU: cu_ready = lookup_ready && stage2_accept;
+      KIND_MVD: cu_ready = prepare && packet_done;
       KIND_INIT: cu_ready = config_ready;
-      default: cu_ready = config_ready && pipeline_idle;
+      default: cu_ready = config_ready && !stage2_valid;
     endcase
   end
 
-  // Track MVDs of popped CUs whose packets are still in the queue
+  // Count the MVDs of coded CUs that are not yet prepared
   always_ff @(posedge clk) begin
     if (reset) begin
       mvds_owed <= 3'd0;
-    end else if (stage1_load) begin
-      mvds_owed <= mvds_owed + head_mvds;
-    end else if (packet_load) begin
-      mvds_owed <= mvds_owed > 3'd3 ? mvds_owed - 3'd3 : 3'd0;
-    end
-  end
-
-  // Stage 1 register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage1_valid <= 1'b0;
-    end else if (stage1_load) begin
-      stage1_valid <= 1'b1;
+      packet_slot <= 2'd0;
     end else if (lookup_take) begin
-      stage1_valid <= 1'b0;
+      mvds_owed <= mvds_owed + head_mvds;
+    end else if (prepare) begin
+      mvds_owed <= mvds_owed - 3'd1;
+      packet_slot <= packet_done ? 2'd0 : packet_slot + 2'd1;
     end
   end
 
-  cabac_clock_gate u_stage1_gate (
-    .clk        (clk),
-    .enable     (stage1_load),
-    .test_enable(scan_en),
-    .gated_clk  (stage1_clk)
-  );
+  // Offer the head CU to the context selector
+  assign plan_skip = head.pred == PRED_SKIP;
+  assign plan_intra = head.pred == PRED_INTRA;
+  assign plan_inter = head.pred == PRED_INTER;
+  assign plan_merged = plan_skip || (plan_inter && head.general_merge);
+  assign plan_affine_cu = plan_merged ? head.merge_type == MERGE_SUBBLOCK : plan_inter && head.affine;
 
-  always_ff @(posedge stage1_clk) begin
-    stage1 <= head;
-  end
-
-  // Offer the stage 1 CU to the context selector
-  assign plan_skip = stage1.pred == PRED_SKIP;
-  assign plan_intra = stage1.pred == PRED_INTRA;
-  assign plan_inter = stage1.pred == PRED_INTER;
-  assign plan_merged = plan_skip || (plan_inter && stage1.general_merge);
-  assign plan_affine_cu = plan_merged ? stage1.merge_type == MERGE_SUBBLOCK : plan_inter && stage1.affine;
-
-  assign lookup_take = stage1_valid && lookup_ready && stage2_accept;
-  assign lookup_x0 = stage1.x0;
-  assign lookup_y0 = stage1.y0;
-  assign lookup_log2_width = stage1.log2_width;
-  assign lookup_log2_height = stage1.log2_height;
-  assign lookup_last_cu = stage1.last_cu;
-  assign lookup_last_ctu = stage1.last_ctu;
-  assign lookup_left_avail = stage1.left_avail;
-  assign lookup_above_avail = stage1.above_avail;
+  assign lookup_take = head_cu && lookup_ready && stage2_accept;
+  assign lookup_x0 = head.x0;
+  assign lookup_y0 = head.y0;
+  assign lookup_log2_width = head.log2_width;
+  assign lookup_log2_height = head.log2_height;
+  assign lookup_last_cu = head.last_cu;
+  assign lookup_last_ctu = head.last_ctu;
+  assign lookup_left_avail = head.left_avail;
+  assign lookup_above_avail = head.above_avail;
   assign lookup_skip = plan_skip;
   assign lookup_intra = plan_intra;
   assign lookup_affine = plan_affine_cu;
@@ -371,26 +334,26 @@ module cabac_motion_binarizer (
   // Decide which slots the CU codes
   assign plan_p_or_b = slice_type != SLICE_I;
   assign plan_b = slice_type == SLICE_B;
-  assign plan_4x4 = stage1.log2_width == 3'd2 && stage1.log2_height == 3'd2;
-  assign plan_amvp = plan_inter && !stage1.general_merge;
-  assign plan_idc = plan_b ? stage1.inter_pred_idc : PRED_L0;
-  assign plan_width8 = stage1.log2_width >= 3'd3;
-  assign plan_height8 = stage1.log2_height >= 3'd3;
-  assign plan_width16 = stage1.log2_width >= 3'd4;
-  assign plan_height16 = stage1.log2_height >= 3'd4;
-  assign plan_size_sum = {1'b0, stage1.log2_width} + {1'b0, stage1.log2_height};
-  assign plan_regular_allowed = stage1.log2_width != 3'd7 && stage1.log2_height != 3'd7 && gpm_enabled && plan_b
+  assign plan_4x4 = head.log2_width == 3'd2 && head.log2_height == 3'd2;
+  assign plan_amvp = plan_inter && !head.general_merge;
+  assign plan_idc = plan_b ? head.inter_pred_idc : PRED_L0;
+  assign plan_width8 = head.log2_width >= 3'd3;
+  assign plan_height8 = head.log2_height >= 3'd3;
+  assign plan_width16 = head.log2_width >= 3'd4;
+  assign plan_height16 = head.log2_height >= 3'd4;
+  assign plan_size_sum = {1'b0, head.log2_width} + {1'b0, head.log2_height};
+  assign plan_regular_allowed = head.log2_width != 3'd7 && head.log2_height != 3'd7 && gpm_enabled && plan_b
                               && plan_width8 && plan_height8
-                              && {1'b0, stage1.log2_width} < {1'b0, stage1.log2_height} + 4'd3
-                              && {1'b0, stage1.log2_height} < {1'b0, stage1.log2_width} + 4'd3
+                              && {1'b0, head.log2_width} < {1'b0, head.log2_height} + 4'd3
+                              && {1'b0, head.log2_height} < {1'b0, head.log2_width} + 4'd3
                               && max_num_gpm_merge_cand >= 3'd2;
   assign plan_list_used[0] = plan_amvp && plan_idc != PRED_L1;
   assign plan_list_used[1] = plan_amvp && plan_idc != PRED_L0;
   assign plan_num_ref[0] = num_ref_idx_l0;
   assign plan_num_ref[1] = num_ref_idx_l1;
-  assign plan_ref_idx[0] = stage1.ref_idx_l0;
-  assign plan_ref_idx[1] = stage1.ref_idx_l1;
-  assign plan_points = stage1.affine ? (stage1.affine_type ? 2'd3 : 2'd2) : 2'd1;
+  assign plan_ref_idx[0] = head.ref_idx_l0;
+  assign plan_ref_idx[1] = head.ref_idx_l1;
+  assign plan_points = head_points[1:0];
   assign plan_idc_increment = plan_size_sum > 4'd5 ? 3'd7 - 3'((plan_size_sum + 4'd1) >> 1) : 3'd5;
 
   // Count the bypass bins that follow the first context-coded bins
@@ -398,18 +361,18 @@ module cabac_motion_binarizer (
     logic [2:0] limit;
 
     limit = max_num_subblock_merge_cand - 3'd2;
-    plan_subblock_count = 2'(stage1.merge_idx < limit ? stage1.merge_idx : limit);
+    plan_subblock_count = 2'(head.merge_idx < limit ? head.merge_idx : limit);
 
-    plan_mmvd_count = (stage1.mmvd_distance == 3'd7 ? 4'd6 : {1'b0, stage1.mmvd_distance}) + 4'd2;
+    plan_mmvd_count = (head.mmvd_distance == 3'd7 ? 4'd6 : {1'b0, head.mmvd_distance}) + 4'd2;
 
     limit = max_num_merge_cand - 3'd2;
-    plan_merge_count = stage1.merge_idx < limit ? stage1.merge_idx : limit;
+    plan_merge_count = head.merge_idx < limit ? head.merge_idx : limit;
 
     limit = max_num_gpm_merge_cand - 3'd2;
-    plan_gpm0_count = stage1.merge_idx < limit ? stage1.merge_idx : limit;
+    plan_gpm0_count = head.merge_idx < limit ? head.merge_idx : limit;
 
     limit = max_num_gpm_merge_cand - 3'd3;
-    plan_gpm1_count = 2'(stage1.gpm_idx1 < limit ? stage1.gpm_idx1 : limit);
+    plan_gpm1_count = 2'(head.gpm_idx1 < limit ? head.gpm_idx1 : limit);
 
     for (int index = 0; index < 2; index++) begin
       if (plan_ref_idx[index] >= 4'd2 && plan_num_ref[index] >= 4'd4) begin
@@ -430,14 +393,14 @@ module cabac_motion_binarizer (
     int   base;
 
     merge_slots = plan_p_or_b && plan_merged;
-    subblock = stage1.merge_type == MERGE_SUBBLOCK;
-    mmvd = stage1.merge_type == MERGE_MMVD;
-    gpm = stage1.merge_type == MERGE_GPM;
-    regular = stage1.merge_type == MERGE_REGULAR;
+    subblock = head.merge_type == MERGE_SUBBLOCK;
+    mmvd = head.merge_type == MERGE_MMVD;
+    gpm = head.merge_type == MERGE_GPM;
+    regular = head.merge_type == MERGE_REGULAR;
 
     plan_mask = '0;
-    plan_mask[SLOT_SKIP] = plan_p_or_b && !plan_4x4 && stage1.mode_type != MODE_INTRA;
-    plan_mask[SLOT_PRED_MODE] = plan_p_or_b && !plan_skip && !plan_4x4 && stage1.mode_type == MODE_ALL;
+    plan_mask[SLOT_SKIP] = plan_p_or_b && !plan_4x4 && head.mode_type != MODE_INTRA;
+    plan_mask[SLOT_PRED_MODE] = plan_p_or_b && !plan_skip && !plan_4x4 && head.mode_type == MODE_ALL;
     plan_mask[SLOT_GENERAL_MERGE] = plan_p_or_b && plan_inter;
     plan_mask[SLOT_SUBBLOCK_FLAG] = merge_slots && max_num_subblock_merge_cand != 3'd0 && plan_width8 && plan_height8;
     plan_mask[SLOT_SUBBLOCK_IDX] = merge_slots && subblock && max_num_subblock_merge_cand > 3'd1;
@@ -459,7 +422,7 @@ module cabac_motion_binarizer (
     plan_mask[SLOT_IDC_0] = plan_p_or_b && plan_amvp && plan_b;
     plan_mask[SLOT_IDC_1] = plan_mask[SLOT_IDC_0] && plan_size_sum > 4'd5 && plan_idc != PRED_BI;
     plan_mask[SLOT_AFFINE] = plan_p_or_b && plan_amvp && affine_enabled && plan_width16 && plan_height16;
-    plan_mask[SLOT_AFFINE_TYPE] = plan_p_or_b && plan_amvp && stage1.affine && six_param_affine_enabled;
+    plan_mask[SLOT_AFFINE_TYPE] = plan_p_or_b && plan_amvp && head.affine && six_param_affine_enabled;
     for (int index = 0; index < 2; index++) begin
       used = plan_p_or_b && plan_list_used[index];
       base = index == 0 ? SLOT_LIST0 : SLOT_LIST1;
@@ -496,22 +459,22 @@ module cabac_motion_binarizer (
   always_ff @(posedge stage2_clk) begin
     stage2_skip <= plan_skip;
     stage2_intra <= plan_intra;
-    stage2_general_merge <= stage1.general_merge;
-    stage2_merge_type <= stage1.merge_type;
-    stage2_merge_idx <= stage1.merge_idx;
-    stage2_gpm_idx1 <= stage1.gpm_idx1;
-    stage2_gpm_partition <= stage1.gpm_partition;
-    stage2_mmvd_cand <= stage1.mmvd_cand;
-    stage2_mmvd_distance <= stage1.mmvd_distance;
-    stage2_mmvd_direction <= stage1.mmvd_direction;
+    stage2_general_merge <= head.general_merge;
+    stage2_merge_type <= head.merge_type;
+    stage2_merge_idx <= head.merge_idx;
+    stage2_gpm_idx1 <= head.gpm_idx1;
+    stage2_gpm_partition <= head.gpm_partition;
+    stage2_mmvd_cand <= head.mmvd_cand;
+    stage2_mmvd_distance <= head.mmvd_distance;
+    stage2_mmvd_direction <= head.mmvd_direction;
     stage2_idc <= plan_idc;
     stage2_idc_increment <= plan_idc_increment;
-    stage2_affine <= stage1.affine;
-    stage2_affine_type <= stage1.affine_type;
-    stage2_ref_idx[0] <= stage1.ref_idx_l0;
-    stage2_ref_idx[1] <= stage1.ref_idx_l1;
-    stage2_mvp[0] <= stage1.mvp_l0;
-    stage2_mvp[1] <= stage1.mvp_l1;
+    stage2_affine <= head.affine;
+    stage2_affine_type <= head.affine_type;
+    stage2_ref_idx[0] <= head.ref_idx_l0;
+    stage2_ref_idx[1] <= head.ref_idx_l1;
+    stage2_mvp[0] <= head.mvp_l0;
+    stage2_mvp[1] <= head.mvp_l1;
     stage2_points <= plan_points;
     stage2_skip_increment <= {1'b0, left_skip} + {1'b0, above_skip};
     stage2_intra_increment <= left_intra || above_intra;
@@ -525,52 +488,22 @@ module cabac_motion_binarizer (
     stage2_ref_count[1] <= plan_ref_count[1];
   end
 
-  // Load the MVD packet register and shift one difference out per preparation
-  assign prepare = packet_valid && !next_valid;
-  assign packet_enable = packet_load || prepare;
+  // Prepare one difference a cycle, popping the packet after its last used slot
+  assign prepare = cu_valid && head_kind == KIND_MVD && mvds_owed != 3'd0 && !next_valid;
+  assign packet_done = packet_slot == 2'd2 || mvds_owed == 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      packet_valid <= 1'b0;
-      packet_slots <= 2'd0;
-    end else if (packet_load) begin
-      packet_valid <= 1'b1;
-      packet_slots <= mvds_owed > 3'd3 ? 2'd3 : mvds_owed[1:0];
-    end else if (prepare) begin
-      packet_valid <= packet_slots != 2'd1;
-      packet_slots <= packet_slots - 2'd1;
-    end
-  end
-
-  cabac_clock_gate u_packet_gate (
-    .clk        (clk),
-    .enable     (packet_enable),
-    .test_enable(scan_en),
-    .gated_clk  (packet_clk)
-  );
-
-  always_ff @(posedge packet_clk) begin
-    if (packet_load) begin
-      packet_data <= cu_data[107:0];
-    end else begin
-      packet_data <= {packet_data[71:0], 36'd0};
-    end
-  end
-
-  // Take magnitude, sign and leading one of both components
+  // Take magnitude and sign of both components
   always_comb begin
     logic [17:0] value;
 
     for (int component = 0; component < 2; component++) begin
-      value = component == 0 ? packet_data[107:90] : packet_data[89:72];
+      unique case (packet_slot)
+        2'd0: value = component == 0 ? cu_data[107:90] : cu_data[89:72];
+        2'd1: value = component == 0 ? cu_data[71:54] : cu_data[53:36];
+        default: value = component == 0 ? cu_data[35:18] : cu_data[17:0];
+      endcase
       prepared_sign[component] = value[17];
       prepared_abs[component] = value[17] ? 18'(-value) : value;
-      prepared_msb[component] = 5'd0;
-      for (int bit_index = 1; bit_index < 18; bit_index++) begin
-        if (prepared_abs[component][bit_index]) begin
-          prepared_msb[component] = 5'(bit_index);
-        end
-      end
     end
   end
 
@@ -594,7 +527,18 @@ module cabac_motion_binarizer (
   always_ff @(posedge next_clk) begin
     next_abs <= prepared_abs;
     next_sign <= prepared_sign;
-    next_msb <= prepared_msb;
+  end
+
+  // Find the leading one of each magnitude
+  always_comb begin
+    for (int component = 0; component < 2; component++) begin
+      next_msb[component] = 5'd0;
+      for (int bit_index = 1; bit_index < 18; bit_index++) begin
+        if (next_abs[component][bit_index]) begin
+          next_msb[component] = 5'(bit_index);
+        end
+      end
+    end
   end
 
   // Pick the first slot still to code
@@ -791,8 +735,10 @@ module cabac_motion_binarizer (
   assign emit_valid = stage2_valid && (!mvd_slot || mvd_phase != PHASE_ZERO_X || next_valid);
   assign emit = emit_valid && push_ready;
   assign emit_empty = stage2_mask == '0;
-  assign emit_last = emit_empty || (clear_slot && remaining_mask == '0);
-  assign stage2_done = emit && emit_last;
+
+  // Finish the CU on its last slot, which is never an MVD slot because the MVP flag follows each list
+  assign emit_last = emit_empty || (stage2_mask & (stage2_mask - SLOTS'(1))) == '0;
+  assign stage2_done = stage2_valid && push_ready && emit_last;
 
   // Clear each slot once it is coded
   assign mask_enable = lookup_take || (emit && clear_slot);
