@@ -339,14 +339,20 @@ different lanes may interleave in any order.
 Order rules for senders
 -----------------------
 
-The senders upstream keep these rules. The first three keep the block free of deadlock for any queue depth, and
-the fourth keeps every lane fed.
+The senders upstream keep these rules. The first three keep the block free of deadlock at the queue depths below,
+and the fourth keeps every lane fed.
 
 1. Each link carries each lane's items in that lane's syntax order.
 2. Each link carries every item of CTU (*r*, *c*) after every item of CTU (*r* - 1, *c*).
 3. A bin word that holds a CU's marker, or follows it in that lane's stream, is sent only after that CU's packet,
-   and its MVD packets, have been accepted.
+   and its MVD packets, have been accepted. The CU link carries the CU packets of all lanes in the order in which
+   their markers stand on the bin link, and a substream start with ``sync`` = 0 stands alone in its bin word.
 4. For throughput, both links interleave the lanes in the order in which the lanes will need the items.
+
+The second and third sentences of rule 3 close two deadlocks. Without the common CU order, one lane's CU packets
+can fill the CU link while its bin words wait behind another lane's bin word, which in turn waits for a CU packet
+behind them. A start with ``sync`` = 0 in the same word as a marker would wait for a CU packet that stands behind
+the context init packets, which the lane takes only once it has reached the start.
 
 The items of a CTU are its CU and MVD packets on the CU link and, on the bin link, its bin words from the first one
 after the previous CTU's ``ctu_end`` terminate bin up to and including its own. Configuration packets belong to the
