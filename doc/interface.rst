@@ -287,9 +287,9 @@ Context indices
 
 Each lane holds 512 contexts. The motion syntax uses contexts 0 to 30. The non-motion stream may use any index.
 
-=======  ========================================  ==============================================
+=======  ========================================  =====================================================
 Index    Element                                   ctxInc
-=======  ========================================  ==============================================
+=======  ========================================  =====================================================
 0-2      cu_skip_flag                              condL + condA, cond = neighbour is skip
 3-4      pred_mode_flag                            condL or condA, cond = neighbour is intra
 5        general_merge_flag
@@ -308,7 +308,7 @@ Index    Element                                   ctxInc
 28       mvp_l0_flag, mvp_l1_flag
 29       abs_mvd_greater0_flag
 30       abs_mvd_greater1_flag
-=======  ========================================  ==============================================
+=======  ========================================  =====================================================
 
 The neighbours are the CUs that cover (x0 - 1, y0) on the left and (x0, y0 - 1) above, in sample positions. A
 neighbour counts only where it is available: inside the current CTU it always is, and across the CTU's left or top
