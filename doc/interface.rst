@@ -287,28 +287,28 @@ Context indices
 
 Each lane holds 512 contexts. The motion syntax uses contexts 0 to 30. The non-motion stream may use any index.
 
-=======  ========================================  =====================================================
-Index    Element                                   ctxInc
-=======  ========================================  =====================================================
-0-2      cu_skip_flag                              condL + condA, cond = neighbour is skip
-3-4      pred_mode_flag                            condL or condA, cond = neighbour is intra
+=======  ============================================  =====================================================
+Index    Element                                       ctxInc
+=======  ============================================  =====================================================
+0-2      cu_skip_flag                                  condL + condA, cond = neighbour is skip
+3-4      pred_mode_flag                                condL or condA, cond = neighbour is intra
 5        general_merge_flag
-6-8      merge_subblock_flag                       condL + condA, cond = neighbour is affine
+6-8      merge_subblock_flag                           condL + condA, cond = neighbour is affine
 9        merge_subblock_idx
-10-11    regular_merge_flag                        0 for a skip CU, 1 otherwise
+10-11    regular_merge_flag                            0 for a skip CU, 1 otherwise
 12       mmvd_merge_flag
 13       mmvd_cand_flag
 14       mmvd_distance_idx
 15       merge_idx, merge_gpm_idx0, merge_gpm_idx1
-16-21    inter_pred_idc                            first bin: 7 - ((1 + log2 *W* + log2 *H*) >> 1)
-                                                   when *W* + *H* > 12, else 5; second bin: 5
-22-24    inter_affine_flag                         condL + condA, cond = neighbour is affine
+16-21    inter_pred_idc                                first bin: 7 - ((1 + log2 *W* + log2 *H*) >> 1)
+                                                       when *W* + *H* > 12, else 5; second bin: 5
+22-24    inter_affine_flag                             condL + condA, cond = neighbour is affine
 25       cu_affine_type_flag
-26-27    ref_idx_l0, ref_idx_l1                    bin index
+26-27    ref_idx_l0, ref_idx_l1                        bin index
 28       mvp_l0_flag, mvp_l1_flag
 29       abs_mvd_greater0_flag
 30       abs_mvd_greater1_flag
-=======  ========================================  =====================================================
+=======  ============================================  =====================================================
 
 The neighbours are the CUs that cover (x0 - 1, y0) on the left and (x0, y0 - 1) above, in sample positions. A
 neighbour counts only where it is available: inside the current CTU it always is, and across the CTU's left or top
