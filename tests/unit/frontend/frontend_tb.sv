@@ -5,7 +5,7 @@ module frontend_tb #(
   parameter int LANE = 0
 );
 
-  localparam int LIMIT = 1 << 17;
+  localparam int LIMIT = 1 << 19;
   localparam int READ_LATENCY = 3;
 
   // Case files

@@ -16,6 +16,10 @@ FRONTEND_UNIT_CASES = 0:1:2:4:3:0.1:0.05:100 0:2:2:4:3:0.1:0.05:70 0:3:2:4:3:0.1
   0:4:3:5:4:0.0:0.0:100 0:5:2:4:3:0.4:0.3:100 0:6:2:4:3:0.4:0.3:30 0:7:1:7:5:0.1:0.05:90 \
   2:8:2:4:3:0.1:0.05:100 2:9:2:5:3:0.2:0.1:60 2:10:3:3:2:0.1:0.05:25 1:11:2:4:3:0.1:0.05:80
 
+# Committed cases, each lane at full rate and with stalls
+FRONTEND_UNIT_COMMITTED = workload cu_layout slices snapshot random_order shared_word mvd_syntax short_a short_b
+FRONTEND_UNIT_COMMITTED_READY = 100 60
+
 .PHONY: frontend-unit
 frontend-unit:
 	mkdir -p $(FRONTEND_UNIT_BUILD)
@@ -39,6 +43,22 @@ frontend-unit:
 	  else \
 	    tail -10 $$stem.log; echo "frontend-unit: FAIL lane $$1 seed $$2"; failed=$$((failed + 1)); \
 	  fi; \
+	done; \
+	for name in $(FRONTEND_UNIT_COMMITTED); do \
+	  for lane in 0 1 2; do \
+	    stem=$(FRONTEND_UNIT_BUILD)/$$name-lane$$lane; \
+	    $(FRONTEND_UNIT_PYTHON) $(FRONTEND_UNIT_DIR)/from_case.py $(FRONTEND_UNIT_ROOT)/tests/cases/$$name $$lane $$stem \
+	      || { failed=$$((failed + 1)); continue; }; \
+	    for ready in $(FRONTEND_UNIT_COMMITTED_READY); do \
+	      echo "frontend-unit: case $$name lane $$lane, ready $$ready%"; \
+	      if $(FRONTEND_UNIT_BUILD)/obj$$lane/frontend_tb +case=$$stem +seed=$$lane +ready=$$ready > $$stem-$$ready.log 2>&1 \
+	        && grep -q "^frontend: PASS" $$stem-$$ready.log; then \
+	        grep "groups, " $$stem-$$ready.log; passed=$$((passed + 1)); \
+	      else \
+	        tail -10 $$stem-$$ready.log; echo "frontend-unit: FAIL case $$name lane $$lane"; failed=$$((failed + 1)); \
+	      fi; \
+	    done; \
+	  done; \
 	done; \
 	echo "frontend-unit: corrupting one expected group, which the bench must reject"; \
 	stem=$(FRONTEND_UNIT_BUILD)/lane0-seed1; \
