@@ -250,6 +250,7 @@ module frontend_tb #(
   logic        grant_draw;
   int          store_writes;
   int          store_reads;
+  int          store_errors;
 
   always_ff @(posedge clk) begin
     grant_draw <= chance(ready_percent);
@@ -271,6 +272,7 @@ module frontend_tb #(
       read_pipe <= '0;
       store_writes <= 0;
       store_reads <= 0;
+      store_errors <= 0;
     end else begin
       read_pipe <= {read_pipe[READ_LATENCY-2:0], above_grant && !above_write};
       read_data_pipe[0] <= store[above_address];
@@ -281,7 +283,7 @@ module frontend_tb #(
         if (!interlock_allows(progress_row, above_address[8:3])) begin
           $error("frontend: above access of CTU (%0d, %0d) before the predecessor at (%0d, %0d)",
                  progress_row, above_address[8:3], previous_row, previous_columns);
-          errors <= errors + 1;
+          store_errors <= store_errors + 1;
         end
         if (above_write) begin
           store_writes <= store_writes + 1;
@@ -291,7 +293,7 @@ module frontend_tb #(
                    above_address[8:3], above_address[2:0], above_write_data,
                    above_words[(int'(progress_row) * columns + int'(above_address[8:3])) * 8
                                + int'(above_address[2:0])]);
-            errors <= errors + 1;
+            store_errors <= store_errors + 1;
           end
         end else begin
           store_reads <= store_reads + 1;
@@ -311,6 +313,8 @@ module frontend_tb #(
     if (reset) begin
       predecessor_row <= LANE == 0 ? LANES - 1 : LANE - 1;
       predecessor_column <= 0;
+    end else if (above_grant && above_write) begin
+      store[above_address] <= above_write_data;
     end else if (predecessor_row < rows && chance(ready_percent)) begin
       if (int'(progress_row) > predecessor_row - LANES + 1
           || (int'(progress_row) == predecessor_row - LANES + 1 && int'(progress_columns) > predecessor_column)) begin
@@ -327,9 +331,34 @@ module frontend_tb #(
     end
   end
 
+
+  // Check that no control output is unknown after reset, nor data while its valid is high
+  int unknown_errors;
+
   always_ff @(posedge clk) begin
-    if (above_grant && above_write) begin
-      store[above_address] <= above_write_data;
+    if (reset) begin
+      unknown_errors <= 0;
+    end else begin
+      if ($isunknown({group_valid, init_valid, word_ready, motion_valid, above_request, lookup_ready, config_valid})) begin
+        $error("frontend: a control output is unknown");
+        unknown_errors <= unknown_errors + 1;
+      end
+      if (cu_valid && $isunknown(cu_ready)) begin
+        $error("frontend: cu_ready is unknown while a word is offered");
+        unknown_errors <= unknown_errors + 1;
+      end
+      if (group_valid && $isunknown({group_kind, payload})) begin
+        $error("frontend: group %0d is unknown", group_index);
+        unknown_errors <= unknown_errors + 1;
+      end
+      if (init_valid && $isunknown({init_index, init_state, init_last})) begin
+        $error("frontend: init write %0d is unknown", init_index_seen);
+        unknown_errors <= unknown_errors + 1;
+      end
+      if (above_request && $isunknown({above_write, above_address})) begin
+        $error("frontend: above-flag request is unknown");
+        unknown_errors <= unknown_errors + 1;
+      end
     end
   end
 
@@ -369,7 +398,10 @@ module frontend_tb #(
   end
 
   // Run until every group and init write is seen
+  int final_errors;
+
   initial begin
+    final_errors = 0;
     repeat (4) @(posedge clk);
     reset = 1'b0;
     while (group_index < group_count || init_index_seen < init_count) begin
@@ -388,16 +420,17 @@ module frontend_tb #(
     if (cu_index != cu_count || word_index != word_count) begin
       $error("frontend: %0d of %0d CU-link words and %0d of %0d bin words taken", cu_index, cu_count, word_index,
              word_count);
-      errors = errors + 1;
+      final_errors = final_errors + 1;
     end
     if (group_valid) begin
       $error("frontend: a group beyond the expected stream");
-      errors = errors + 1;
+      final_errors = final_errors + 1;
     end
     $display("frontend: %0d groups, %0d init writes, %0d above writes, %0d above reads in %0d cycles, %0d bubbles",
              group_index, init_index_seen, store_writes, store_reads, cycles, bubbles);
-    if (errors != 0) begin
-      $fatal(1, "frontend: FAIL (%0d errors)", errors);
+    final_errors = final_errors + errors + store_errors + unknown_errors;
+    if (final_errors != 0) begin
+      $fatal(1, "frontend: FAIL (%0d errors)", final_errors);
     end
     $display("frontend: bubbles: %0d no field, %0d empty CU, %0d above flags, %0d binarizer busy, %0d no CU, %0d other",
              bubble_causes[0], bubble_causes[1], bubble_causes[2], bubble_causes[3], bubble_causes[4],
