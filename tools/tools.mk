@@ -12,7 +12,6 @@ SYNTH_THREADS ?= 4
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 RTL_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON))
 RTL_INCLUDES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON))
-SYNTH_SDC ?= $(FLOW_SDC)
 SYNTH_SDC_DIR ?= /opt/signoff
 LANES ?=
 
