@@ -26,6 +26,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/cabac.v
+
+# Synthesize under the functional constraints. The flow's own file leaves scan_en and test_mode
+# free, which times static test paths such as test_mode to bin_ready across both clocks.
+SYNTH_SDC ?= $(PROJECT_ROOT)/constraints/cabac_func.sdc
 FLOW_SDC ?= $(firstword $(wildcard $(PROJECT_ROOT)/constraints/cabac_flow.sdc $(PROJECT_ROOT)/constraints/cabac_func.sdc))
 export SDC_FILE ?= $(FLOW_SDC)
 

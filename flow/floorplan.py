@@ -86,12 +86,7 @@ def snap(value, grid, mode="nearest"):
 
 
 def row_plan(lanes):
-    """Macros of each row from west to east, with the weight of the logic gap behind each."""
-
-    def front(lane):
-        # the bin buffer feeds the merge stage, the context pair faces the bin loop between them
-        return [("bin", lane, "east", 1.0, 3), ("context_a", lane, "east", 2.0, 5), ("context_b", lane, "west", 0.0, 0)]
-
+    """Macros of each row from west to east, each with the side its pins face."""
     north_front, south_front, north_back, south_back = [0], [lanes - 1], [0], [lanes - 1]
     for lane in range(1, lanes - 1):
         if lane % 2:
@@ -103,19 +98,35 @@ def row_plan(lanes):
 
     rows = {}
     for row, bank, fronts, backs in (("north", 0, north_front, north_back), ("south", 1, south_front, south_back)):
-        items = [("above", bank, "east", 1.0, 2)]
-        for lane in fronts:
-            items += front(lane)
-        # a context bank B backs onto the next lane's bin buffer, so they abut
-        items[-1] = items[-1][:3] + (1.0, 4)
-        for lane in backs:
-            items.append(("snapshot", lane, "west", 1.0, 1))
-        for lane in backs:
-            items.append(("byte_fifo", lane, "west", 1.0, 1))
-        # the last byte FIFO backs onto the east core edge
-        items[-1] = items[-1][:3] + (0.0, 0)
+        # the above flags and the first bin buffer face the front end between them
+        items = [("above", bank, "east"), ("bin", fronts[0], "west")]
+        for index, lane in enumerate(fronts):
+            if index:
+                items.append(("bin", lane, "east"))
+            # the context pair faces the bin loop between its banks
+            items += [("context_a", lane, "east"), ("context_b", lane, "west")]
+        # snapshots and then byte FIFOs face each other in pairs, the last FIFO backs onto the east edge
+        back = [("snapshot", lane) for lane in backs] + [("byte_fifo", lane) for lane in backs]
+        facing = ["east", "west"] * len(back)
+        if len(back) % 2:
+            facing = facing[1:]
+        items += [(role, lane, side) for (role, lane), side in zip(back, facing)]
         rows[row] = items
     return rows
+
+
+def gap_weights(items):
+    """Weight of the logic gap before each macro and after the last; 0 where two backs abut."""
+    weights = [3.0]
+    for before, after in zip(items, items[1:]):
+        if before[2] == "west" and after[2] == "east":
+            weights.append(0.0)
+        elif before[0] == "context_a" and after[0] == "context_b":
+            weights.append(2.0)
+        else:
+            weights.append(1.0)
+    weights.append(1.0 if items[-1][2] == "east" else 0.0)
+    return weights
 
 
 def orientation(pin_edge, facing):
@@ -155,29 +166,21 @@ def build(args):
     row_extent = {}
     for row, items in rows.items():
         widths = [macros[ROLES[item[0]][0]]["width"] + CHANNEL for item in items]
-        # the front gap carries the link stage against the west pins
-        weights = [3.0] + [item[3] for item in items]
-        priorities = [9] + [item[4] for item in items]
-        free = core_width - sum(widths) - MACRO_X_GRID * len(items)
-        minimum = MIN_ROW_FOR_TAPS - CHANNEL + 2 * ROW_HALO
-        # close the least needed gaps, so that no gap is too short for taps
+        weights = gap_weights(items)
         gaps = [index for index, weight in enumerate(weights) if weight > 0]
-        while gaps and free < minimum * len(gaps):
-            dropped = min(gaps, key=lambda index: (priorities[index], -index))
-            if priorities[dropped] >= 9:
-                break
-            gaps.remove(dropped)
+        free = core_width - sum(widths) - MACRO_X_GRID * len(items)
+        # each gap must leave a row long enough for taps
+        minimum = MIN_ROW_FOR_TAPS - CHANNEL + 2 * ROW_HALO
         if free < minimum * len(gaps):
             sys.exit(f"floorplan: the {row} row needs {core_width - free + minimum * len(gaps):.1f} um, "
                      f"the core is {core_width:.1f} um wide")
         spare = free - minimum * len(gaps)
         total_weight = sum(weights[index] for index in gaps)
-        gap_width = [minimum + spare * weights[index] / total_weight if index in gaps else 0.0
-                     for index in range(len(weights))]
+        gap_width = [minimum + spare * weight / total_weight if weight > 0 else 0.0 for weight in weights]
 
         x = core[0] + gap_width[0]
         lowest, highest = core[3], core[1]
-        for index, (role, lane, facing, _, _) in enumerate(items):
+        for index, (role, lane, facing) in enumerate(items):
             master_name, path = ROLES[role]
             master = macros[master_name]
             orient = orientation(master["pin_edge"], facing)
@@ -185,7 +188,7 @@ def build(args):
                 x += CHANNEL
             # keep the pins on M5 tracks and the edges on the site grid
             left = snap(x, MACRO_X_GRID, "up")
-            if index == len(items) - 1:
+            if index == len(items) - 1 and facing == "west":
                 left = snap(core[2] - master["width"], MACRO_X_GRID, "down")
             if row == "north":
                 bottom = snap(core[3] - master["height"], M4_PITCH, "down")
@@ -206,7 +209,8 @@ def build(args):
             lowest = min(lowest, bottom)
             highest = max(highest, top)
             x = right + (CHANNEL if facing == "east" else 0.0) + gap_width[index + 1]
-        if x > core[2] + 1e-6 or placed[-2]["x"] + placed[-2]["width"] > placed[-1]["x"] - CHANNEL:
+        last, before = placed[-1], placed[-2]
+        if x > core[2] + 1e-6 or (last["facing"] == "west" and before["x"] + before["width"] > last["x"] - CHANNEL):
             sys.exit(f"floorplan: the {row} row overruns the east core edge")
         row_extent[row] = [lowest, highest]
 

@@ -48,10 +48,9 @@ flow-floorplan: flow-netlist
 flow-place-gp: flow-netlist
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
-flow-place: FLOW_STAGE = 3_place
 flow-place: flow-netlist
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
-	$(run_def)
+	$(call run_def,3_place)
 
 # Restart from a saved database: make flow-from FROM=3_3_place_gp redoes that step and those after it
 flow-from:
@@ -61,36 +60,38 @@ flow-from:
 	done; \
 	if [ $$found = 0 ]; then echo "flow: FROM must be one of $(FLOW_STEPS)"; exit 1; fi
 
-# CI: the flow through global placement and the checks on it
-flow-ci: FLOW_STAGE = 3_3_place_gp
+# CI: the flow through global placement and the checks on it, then the legal placement that
+# the floorplan check reads, since the global placer leaves cells across the channels
 flow-ci: flow-place-gp
-	$(run_check)
-	$(run_def)
+	$(call run_check,3_3_place_gp)
+	$(call run_def,3_3_place_gp)
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
+	$(call run_def,3_place)
 
 FLOW_STAGE ?= 3_place
 flow-check:
-	$(run_check)
+	$(call run_check,$(FLOW_STAGE))
 
 flow-def:
-	$(run_def)
+	$(call run_def,$(FLOW_STAGE))
 
 define run_check
 mkdir -p $(FLOW_CHECKS)
-cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(1).odb \
   CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) FLOORPLAN_PLAN=$(FLOORPLAN_PLAN) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/check_place.tcl > $(FLOW_CHECKS)/$(FLOW_STAGE).log 2>&1 \
-  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE).log; exit 1; }
-python3 $(FLOW_DIR)/check_flow.py --log $(FLOW_CHECKS)/$(FLOW_STAGE).log --dir $(FLOW_CHECKS) \
+  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/check_place.tcl > $(FLOW_CHECKS)/$(1).log 2>&1 \
+  || { tail -20 $(FLOW_CHECKS)/$(1).log; exit 1; }
+python3 $(FLOW_DIR)/check_flow.py --log $(FLOW_CHECKS)/$(1).log --dir $(FLOW_CHECKS) \
   --macros $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["macros"]))' $(FLOW_BUILD)/floorplan/floorplan.json)
 endef
 
 # DEF of a saved stage, for sign-off's early run and for pictures
 define run_def
-cd $(FLOW_BUILD) && env DEF_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb DEF_OUT=$(FLOW_RESULTS)/$(FLOW_STAGE).def \
-  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $(FLOW_LOGS)/$(FLOW_STAGE)_def.log 2>&1 \
-  || { tail -20 $(FLOW_LOGS)/$(FLOW_STAGE)_def.log; exit 1; }
-ln -sf $(FLOW_RESULTS)/$(FLOW_STAGE).def $(FLOW_BUILD)/$(if $(filter 3_place,$(FLOW_STAGE)),placed,global_placed).def
-@echo "flow: $(FLOW_RESULTS)/$(FLOW_STAGE).def"
+cd $(FLOW_BUILD) && env DEF_ODB=$(FLOW_RESULTS)/$(1).odb DEF_OUT=$(FLOW_RESULTS)/$(1).def \
+  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1 \
+  || { tail -20 $(FLOW_LOGS)/$(1)_def.log; exit 1; }
+ln -sf $(FLOW_RESULTS)/$(1).def $(FLOW_BUILD)/$(if $(filter 3_place,$(1)),placed,global_placed).def
+@echo "flow: $(FLOW_RESULTS)/$(1).def"
 endef
 
 flow-image:
@@ -101,6 +102,7 @@ flow-image:
 	@test -s $(FLOW_BUILD)/$(FLOW_STAGE).png && echo "flow: $(FLOW_BUILD)/$(FLOW_STAGE).png"
 
 flow-timing:
+	mkdir -p $(FLOW_CHECKS)
 	cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
 	  CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/report_timing.tcl > $(FLOW_CHECKS)/$(FLOW_STAGE)_timing.log 2>&1 \
@@ -113,7 +115,8 @@ flow-clean:
 # The floorplan check, shown failing on a small broken layout
 FLOORPLAN_BAD = $(PROJECT_ROOT)/tests/cases/floorplan_bad
 FLOORPLAN_BAD_FAULTS = "pins face west" "port cu_valid is on the east edge" "pin channel free of cells (1 inside)" \
-  "routes signals on M2 to M9" "SLVT 3 of 3" "chain 1 runs" "starting utilization"
+  "routes signals on M2 to M9" "SLVT 5 of 5" "chain 1 runs" "starting utilization" \
+  "chain 0 does not end on a synchronizer"
 .PHONY: check-floorplan-test
 check-floorplan-test:
 	@output=$$(python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/placed.def \

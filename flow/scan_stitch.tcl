@@ -46,35 +46,38 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Find the cell that drives a data pin, behind buffers and inverters
-proc data_source {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+# Tell whether a flop's data comes from a flop of another clock within a few cells.
+# The synchronizers clear their first stage with a synchronous reset, so a gate stands between.
+proc samples_other_clock {inst others} {
+  set queue [list [list [$inst findITerm D] 0]]
+  set visited 0
+  while {[llength $queue] && $visited < 64} {
+    lassign [lindex $queue 0] iterm depth
+    set queue [lrange $queue 1 end]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return ""
+      continue
     }
-    set driver ""
     foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-        break
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      set driver [$candidate getInst]
+      incr visited
+      if {[dict exists $others $driver]} {
+        return 1
+      }
+      if {[$driver findITerm CLK] ne "NULL" || $depth >= 4} {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [list $input [expr {$depth + 1}]]
+        }
       }
     }
-    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
-      return $driver
-    }
-    set inputs {}
-    foreach candidate [$driver getITerms] {
-      if {[$candidate isInputSignal]} {
-        lappend inputs $candidate
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return $driver
-    }
-    set iterm [lindex $inputs 0]
   }
-  return ""
+  return 0
 }
 
 # Remove the dead cone that tied a scan output low
@@ -149,7 +152,7 @@ foreach inst [$block getInsts] {
   lappend flops($clock) [list $strip $key $inst]
 }
 
-# Mark first stages of synchronizers, whose data comes from the other clock
+# Mark first stages of synchronizers, by their name in the RTL or by data from the other clock
 set first_stage [dict create]
 foreach {clock other} {core_clk out_clk out_clk core_clk} {
   set others [dict create]
@@ -158,8 +161,7 @@ foreach {clock other} {core_clk out_clk out_clk core_clk} {
   }
   foreach entry $flops($clock) {
     set inst [lindex $entry 2]
-    set source [data_source [$inst findITerm D]]
-    if {$source ne "" && [dict exists $others $source]} {
+    if {[string match "*first_stage*" [$inst getName]] || [samples_other_clock $inst $others]} {
       dict set first_stage $inst 1
     }
   }

@@ -68,3 +68,6 @@ foreach line $kept {
     error "scan swap: $line has no scan twin"
   }
 }
+
+# Read the constraints again, because those that named a swapped flop went with it
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -62,3 +62,26 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Block the channels and the macro keep-outs for the global placer, which does not go by rows.
+# They hold no rows after the cuts above, so no tap or endcap lies under them.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set boxes {}
+foreach box $floorplan_channels {
+  lappend boxes [lmap value $box {expr {round($value * $dbu)}}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+set core [$block getCoreArea]
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  odb::dbBlockage_create $block [expr {max($x1, [$core xMin])}] [expr {max($y1, [$core yMin])}] \
+    [expr {min($x2, [$core xMax])}] [expr {min($y2, [$core yMax])}]
+}
+puts "tapcell: [llength $boxes] placement blockages over channels and keep-outs"

@@ -403,6 +403,25 @@ def check_scan(report, design, masters):
                 return None
         return None
 
+    def samples_other_clock(inst):
+        """Data from a flop of another clock within four cells, as at a synchronizer."""
+        queue, visited = [(pin_net.get((inst, "D")), 0)], 0
+        while queue and visited < 64:
+            net, depth = queue.pop(0)
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                continue
+            visited += 1
+            if driver[0] in clocks and clocks[driver[0]] not in (None, clocks[inst]):
+                return True
+            master = masters.get(components[driver[0]]["master"], {"pins": {}})
+            if "CLK" in master["pins"] or depth >= 4:
+                continue
+            for name, info in master["pins"].items():
+                if info["direction"] == "INPUT" and info["use"] in ("SIGNAL", "CLOCK"):
+                    queue.append((pin_net.get((driver[0], name)), depth + 1))
+        return False
+
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
     sequential = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
     others = [unescape(name) for name in sequential if not components[name]["master"].startswith("DFFASRHQN")]
@@ -436,8 +455,7 @@ def check_scan(report, design, masters):
 
         # no chain ends on a flop that samples the other clock
         last = members[-1]
-        driver = source(pin_net.get((last, "D")))
-        first_stage = driver is not None and driver[0] in clocks and clocks[driver[0]] not in (None, clocks[last])
+        first_stage = "first_stage" in last or samples_other_clock(last)
         report.check(not first_stage, f"chain {chain} does not end on a synchronizer's first stage ({unescape(last)})")
 
     missing = scan_flops - chained

@@ -25,15 +25,18 @@ plan = {
 }
 
 # Break it: the macro faces west, a cell sits in the channel, cu_valid is on the east edge,
-# every cell is SLVT, one chain of the eight is stitched and the flow routes up to M9
+# every cell is SLVT, one chain of the eight is stitched and ends on a flop that samples the
+# output clock through a gate, and the flow routes up to M9
 components = [
     ("gen_lanes\\[0\\].u_lane.u_byte_fifo.u_buffer.u_macro", "fakeregfile_64x64", "FIXED", 60.48, 19.776, "N"),
     ("flop_a", "SDFHx1_ASAP7_75t_SL", "PLACED", 20.0, 10.26, "N"),
     ("flop_b", "SDFHx1_ASAP7_75t_SL", "PLACED", 30.0, 10.26, "N"),
     ("clogging_buffer", "BUFx2_ASAP7_75t_SL", "PLACED", 57.0, 30.24, "N"),
+    ("out_flop", "SDFHx1_ASAP7_75t_SL", "PLACED", 40.0, 10.26, "N"),
+    ("reset_gate", "AND2x2_ASAP7_75t_SL", "PLACED", 35.0, 10.26, "N"),
 ]
 pins = [
-    ("core_clk", "INPUT", 40.0, 0.0), ("cu_valid", "INPUT", 100.0, 12.0),
+    ("core_clk", "INPUT", 40.0, 0.0), ("cu_valid", "INPUT", 100.0, 12.0), ("out_clk", "INPUT", 100.0, 15.0),
     ("scan_in[0]", "INPUT", 10.0, 0.0), ("scan_out[0]", "OUTPUT", 12.0, 0.0), ("scan_en", "INPUT", 14.0, 0.0),
 ]
 nets = [
@@ -42,7 +45,10 @@ nets = [
     ("scan_in\\[0\\]", [("PIN", "scan_in[0]"), ("flop_a", "SI")]),
     ("chain_0_1", [("flop_a", "QN"), ("flop_b", "SI"), ("clogging_buffer", "A")]),
     ("scan_out\\[0\\]", [("PIN", "scan_out[0]"), ("flop_b", "QN")]),
-    ("cu_valid", [("PIN", "cu_valid"), ("flop_a", "D"), ("flop_b", "D")]),
+    ("out_clk", [("PIN", "out_clk"), ("out_flop", "CLK")]),
+    ("crossing", [("out_flop", "QN"), ("reset_gate", "A")]),
+    ("gated_crossing", [("reset_gate", "Y"), ("flop_b", "D")]),
+    ("cu_valid", [("PIN", "cu_valid"), ("flop_a", "D"), ("out_flop", "D"), ("reset_gate", "B")]),
 ]
 
 lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN cabac ;",
