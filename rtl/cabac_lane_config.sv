@@ -52,19 +52,20 @@ module cabac_lane_config (
   logic signed [3:0] slope;
   logic signed [6:0] qp_offset;
   logic signed [10:0] product;
+  logic signed [10:0] offset;
   logic signed [10:0] unclipped;
   logic [6:0]  pre_state;
   logic [6:0]  init_pre_state;
   logic [3:0]  init_shift_index;
 
-  // Take settings at once and an init packet after its last entry
+  // Take an init packet after its last entry, and settings once no staged entry waits for the slice QP
   assign settings_packet = config_data[125:124] == KIND_SETTINGS;
   assign init_packet = config_data[125:124] == KIND_INIT;
   assign output_free = !init_valid || init_ready;
   assign staged_free = !staged_valid || output_free;
   assign entry_last = entry_index + 4'd1 >= config_data[113:110];
-  assign config_ready = settings_packet || (init_packet && staged_free && entry_last);
-  assign take_settings = config_valid && settings_packet;
+  assign config_ready = (settings_packet && !staged_valid) || (init_packet && staged_free && entry_last);
+  assign take_settings = config_valid && settings_packet && !staged_valid;
 
   // Hold the slice settings
   cabac_clock_gate u_settings_gate (
@@ -129,7 +130,8 @@ module cabac_lane_config (
   assign slope = $signed({1'b0, init_value[5:3]}) - 4'sd4;
   assign qp_offset = $signed({1'b0, slice_qp}) - 7'sd16;
   assign product = slope * qp_offset;
-  assign unclipped = (product >>> 1) + $signed({4'd0, init_value[2:0], 4'd0}) + $signed({7'd0, init_value[2:0], 1'b0}) + 11'sd1;
+  assign offset = $signed({4'd0, init_value[2:0], 4'd0}) + $signed({7'd0, init_value[2:0], 1'b0}) + 11'sd1;
+  assign unclipped = (product >>> 1) + offset;
 
   always_comb begin
     if (unclipped < 11'sd1) begin

@@ -166,40 +166,40 @@ module cabac_motion_binarizer (
   logic [2:0]  head_points;
   logic [2:0]  head_mvds;
 
-  // Stage 2: CU being coded
-  logic        stage2_valid;
-  logic        stage2_accept;
-  logic        stage2_done;
-  logic        stage2_clk;
+  // CU being coded
+  logic        active_valid;
+  logic        active_accept;
+  logic        active_done;
+  logic        active_clk;
   logic        mask_clk;
   logic        mask_enable;
-  logic [SLOTS-1:0] stage2_mask;
-  logic        stage2_skip;
-  logic        stage2_intra;
-  logic        stage2_general_merge;
-  logic [1:0]  stage2_merge_type;
-  logic [2:0]  stage2_merge_idx;
-  logic [2:0]  stage2_gpm_idx1;
-  logic [5:0]  stage2_gpm_partition;
-  logic        stage2_mmvd_cand;
-  logic [2:0]  stage2_mmvd_distance;
-  logic [1:0]  stage2_mmvd_direction;
-  logic [1:0]  stage2_idc;
-  logic [2:0]  stage2_idc_increment;
-  logic        stage2_affine;
-  logic        stage2_affine_type;
-  logic [3:0]  stage2_ref_idx [2];
-  logic        stage2_mvp [2];
-  logic [1:0]  stage2_points;
-  logic [1:0]  stage2_skip_increment;
-  logic        stage2_intra_increment;
-  logic [1:0]  stage2_affine_increment;
-  logic [1:0]  stage2_subblock_count;
-  logic [3:0]  stage2_mmvd_count;
-  logic [2:0]  stage2_merge_count;
-  logic [2:0]  stage2_gpm0_count;
-  logic [1:0]  stage2_gpm1_count;
-  logic [3:0]  stage2_ref_count [2];
+  logic [SLOTS-1:0] active_mask;
+  logic        active_skip;
+  logic        active_intra;
+  logic        active_general_merge;
+  logic [1:0]  active_merge_type;
+  logic [2:0]  active_merge_idx;
+  logic [2:0]  active_gpm_idx1;
+  logic [5:0]  active_gpm_partition;
+  logic        active_mmvd_cand;
+  logic [2:0]  active_mmvd_distance;
+  logic [1:0]  active_mmvd_direction;
+  logic [1:0]  active_idc;
+  logic [2:0]  active_idc_increment;
+  logic        active_affine;
+  logic        active_affine_type;
+  logic [3:0]  active_ref_idx [2];
+  logic        active_mvp [2];
+  logic [1:0]  active_points;
+  logic [1:0]  active_skip_increment;
+  logic        active_intra_increment;
+  logic [1:0]  active_affine_increment;
+  logic [1:0]  active_subblock_count;
+  logic [3:0]  active_mmvd_count;
+  logic [2:0]  active_merge_count;
+  logic [2:0]  active_gpm0_count;
+  logic [1:0]  active_gpm1_count;
+  logic [3:0]  active_ref_count [2];
 
   // Plan of the CU at the queue head
   logic [SLOTS-1:0] plan_mask;
@@ -285,16 +285,16 @@ module cabac_motion_binarizer (
   assign head_points = head.affine ? (head.affine_type ? 3'd3 : 3'd2) : 3'd1;
   assign head_mvds = !plan_p_or_b || !plan_amvp ? 3'd0 : plan_idc == PRED_BI ? {head_points[1:0], 1'b0} : head_points;
 
-  // Pop the head into stage 2, the MVD preparation or the lane configuration
-  assign config_valid = cu_valid && head_kind[1] && (head_kind == KIND_INIT || !stage2_valid);
+  // Pop the head into the coding registers, the MVD preparation or the lane configuration
+  assign config_valid = cu_valid && head_kind[1] && (head_kind == KIND_INIT || !active_valid);
   assign config_data = cu_data;
 
   always_comb begin
     unique case (head_kind)
-      KIND_CU: cu_ready = lookup_ready && stage2_accept;
+      KIND_CU: cu_ready = lookup_ready && active_accept;
       KIND_MVD: cu_ready = prepare && packet_done;
       KIND_INIT: cu_ready = config_ready;
-      default: cu_ready = config_ready && !stage2_valid;
+      default: cu_ready = config_ready && !active_valid;
     endcase
   end
 
@@ -318,7 +318,7 @@ module cabac_motion_binarizer (
   assign plan_merged = plan_skip || (plan_inter && head.general_merge);
   assign plan_affine_cu = plan_merged ? head.merge_type == MERGE_SUBBLOCK : plan_inter && head.affine;
 
-  assign lookup_take = head_cu && lookup_ready && stage2_accept;
+  assign lookup_take = head_cu && lookup_ready && active_accept;
   assign lookup_x0 = head.x0;
   assign lookup_y0 = head.y0;
   assign lookup_log2_width = head.log2_width;
@@ -376,7 +376,9 @@ module cabac_motion_binarizer (
 
     for (int index = 0; index < 2; index++) begin
       if (plan_ref_idx[index] >= 4'd2 && plan_num_ref[index] >= 4'd4) begin
-        plan_ref_count[index] = plan_ref_idx[index] - 4'd1 < plan_num_ref[index] - 4'd3 ? plan_ref_idx[index] - 4'd1 : plan_num_ref[index] - 4'd3;
+        plan_ref_count[index] = plan_ref_idx[index] - 4'd1 < plan_num_ref[index] - 4'd3
+                              ? plan_ref_idx[index] - 4'd1
+                              : plan_num_ref[index] - 4'd3;
       end else begin
         plan_ref_count[index] = 4'd0;
       end
@@ -436,56 +438,56 @@ module cabac_motion_binarizer (
     end
   end
 
-  // Stage 2 registers
-  assign stage2_accept = !stage2_valid || stage2_done;
+  // Load the CU into the coding registers
+  assign active_accept = !active_valid || active_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage2_valid <= 1'b0;
+      active_valid <= 1'b0;
     end else if (lookup_take) begin
-      stage2_valid <= 1'b1;
-    end else if (stage2_done) begin
-      stage2_valid <= 1'b0;
+      active_valid <= 1'b1;
+    end else if (active_done) begin
+      active_valid <= 1'b0;
     end
   end
 
-  cabac_clock_gate u_stage2_gate (
+  cabac_clock_gate u_active_gate (
     .clk        (clk),
     .enable     (lookup_take),
     .test_enable(scan_en),
-    .gated_clk  (stage2_clk)
+    .gated_clk  (active_clk)
   );
 
-  always_ff @(posedge stage2_clk) begin
-    stage2_skip <= plan_skip;
-    stage2_intra <= plan_intra;
-    stage2_general_merge <= head.general_merge;
-    stage2_merge_type <= head.merge_type;
-    stage2_merge_idx <= head.merge_idx;
-    stage2_gpm_idx1 <= head.gpm_idx1;
-    stage2_gpm_partition <= head.gpm_partition;
-    stage2_mmvd_cand <= head.mmvd_cand;
-    stage2_mmvd_distance <= head.mmvd_distance;
-    stage2_mmvd_direction <= head.mmvd_direction;
-    stage2_idc <= plan_idc;
-    stage2_idc_increment <= plan_idc_increment;
-    stage2_affine <= head.affine;
-    stage2_affine_type <= head.affine_type;
-    stage2_ref_idx[0] <= head.ref_idx_l0;
-    stage2_ref_idx[1] <= head.ref_idx_l1;
-    stage2_mvp[0] <= head.mvp_l0;
-    stage2_mvp[1] <= head.mvp_l1;
-    stage2_points <= plan_points;
-    stage2_skip_increment <= {1'b0, left_skip} + {1'b0, above_skip};
-    stage2_intra_increment <= left_intra || above_intra;
-    stage2_affine_increment <= {1'b0, left_affine} + {1'b0, above_affine};
-    stage2_subblock_count <= plan_subblock_count;
-    stage2_mmvd_count <= plan_mmvd_count;
-    stage2_merge_count <= plan_merge_count;
-    stage2_gpm0_count <= plan_gpm0_count;
-    stage2_gpm1_count <= plan_gpm1_count;
-    stage2_ref_count[0] <= plan_ref_count[0];
-    stage2_ref_count[1] <= plan_ref_count[1];
+  always_ff @(posedge active_clk) begin
+    active_skip <= plan_skip;
+    active_intra <= plan_intra;
+    active_general_merge <= head.general_merge;
+    active_merge_type <= head.merge_type;
+    active_merge_idx <= head.merge_idx;
+    active_gpm_idx1 <= head.gpm_idx1;
+    active_gpm_partition <= head.gpm_partition;
+    active_mmvd_cand <= head.mmvd_cand;
+    active_mmvd_distance <= head.mmvd_distance;
+    active_mmvd_direction <= head.mmvd_direction;
+    active_idc <= plan_idc;
+    active_idc_increment <= plan_idc_increment;
+    active_affine <= head.affine;
+    active_affine_type <= head.affine_type;
+    active_ref_idx[0] <= head.ref_idx_l0;
+    active_ref_idx[1] <= head.ref_idx_l1;
+    active_mvp[0] <= head.mvp_l0;
+    active_mvp[1] <= head.mvp_l1;
+    active_points <= plan_points;
+    active_skip_increment <= {1'b0, left_skip} + {1'b0, above_skip};
+    active_intra_increment <= left_intra || above_intra;
+    active_affine_increment <= {1'b0, left_affine} + {1'b0, above_affine};
+    active_subblock_count <= plan_subblock_count;
+    active_mmvd_count <= plan_mmvd_count;
+    active_merge_count <= plan_merge_count;
+    active_gpm0_count <= plan_gpm0_count;
+    active_gpm1_count <= plan_gpm1_count;
+    active_ref_count[0] <= plan_ref_count[0];
+    active_ref_count[1] <= plan_ref_count[1];
   end
 
   // Prepare one difference a cycle, popping the packet after its last used slot
@@ -545,14 +547,14 @@ module cabac_motion_binarizer (
   always_comb begin
     slot = 6'd0;
     for (int index = SLOTS - 1; index >= 0; index--) begin
-      if (stage2_mask[index]) begin
+      if (active_mask[index]) begin
         slot = 6'(index);
       end
     end
   end
 
   assign slot_bit = SLOTS'(1) << slot;
-  assign remaining_mask = stage2_mask & ~slot_bit;
+  assign remaining_mask = active_mask & ~slot_bit;
   assign mvd_slot = slot == 6'(SLOT_LIST0 + LIST_MVD) || slot == 6'(SLOT_LIST1 + LIST_MVD);
   assign list = slot >= 6'(SLOT_LIST1);
 
@@ -620,82 +622,91 @@ module cabac_motion_binarizer (
     logic [3:0] ref_idx;
     logic [3:0] ref_count;
 
-    mmvd_prefix = stage2_mmvd_distance == 3'd7 ? 3'd6 : stage2_mmvd_distance;
+    mmvd_prefix = active_mmvd_distance == 3'd7 ? 3'd6 : active_mmvd_distance;
     for (int position = 0; position < 8; position++) begin
       if (4'(position) < {1'b0, mmvd_prefix}) begin
-        mmvd_run[7 - position] = 4'(position + 1) < {1'b0, stage2_mmvd_distance};
+        mmvd_run[7 - position] = 4'(position + 1) < {1'b0, active_mmvd_distance};
       end else if (4'(position) == {1'b0, mmvd_prefix}) begin
-        mmvd_run[7 - position] = stage2_mmvd_direction[1];
+        mmvd_run[7 - position] = active_mmvd_direction[1];
       end else if (4'(position) == {1'b0, mmvd_prefix} + 4'd1) begin
-        mmvd_run[7 - position] = stage2_mmvd_direction[0];
+        mmvd_run[7 - position] = active_mmvd_direction[0];
       end else begin
         mmvd_run[7 - position] = 1'b0;
       end
     end
 
-    ref_idx = stage2_ref_idx[list];
-    ref_count = stage2_ref_count[list];
+    ref_idx = active_ref_idx[list];
+    ref_count = active_ref_count[list];
 
     emit_kind = 1'b0;
     emit_payload = '0;
     coding_done = 1'b0;
     unique case (slot)
-      6'(SLOT_SKIP): emit_payload = context_bin(CONTEXT_SKIP + 9'(stage2_skip_increment), stage2_skip);
-      6'(SLOT_PRED_MODE): emit_payload = context_bin(CONTEXT_PRED_MODE + 9'(stage2_intra_increment), stage2_intra);
-      6'(SLOT_GENERAL_MERGE): emit_payload = context_bin(CONTEXT_GENERAL_MERGE, stage2_general_merge);
-      6'(SLOT_SUBBLOCK_FLAG): emit_payload = context_bin(CONTEXT_SUBBLOCK_FLAG + 9'(stage2_affine_increment), stage2_merge_type == MERGE_SUBBLOCK);
-      6'(SLOT_SUBBLOCK_IDX): emit_payload = context_bin(CONTEXT_SUBBLOCK_IDX, stage2_merge_idx != 3'd0);
+      6'(SLOT_SKIP): emit_payload = context_bin(CONTEXT_SKIP + 9'(active_skip_increment), active_skip);
+      6'(SLOT_PRED_MODE): emit_payload = context_bin(CONTEXT_PRED_MODE + 9'(active_intra_increment), active_intra);
+      6'(SLOT_GENERAL_MERGE): emit_payload = context_bin(CONTEXT_GENERAL_MERGE, active_general_merge);
+      6'(SLOT_SUBBLOCK_FLAG): begin
+        emit_payload = context_bin(CONTEXT_SUBBLOCK_FLAG + 9'(active_affine_increment),
+                                   active_merge_type == MERGE_SUBBLOCK);
+      end
+      6'(SLOT_SUBBLOCK_IDX): emit_payload = context_bin(CONTEXT_SUBBLOCK_IDX, active_merge_idx != 3'd0);
       6'(SLOT_SUBBLOCK_SUFFIX): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group({1'b0, stage2_subblock_count}, unary_bins({1'b0, stage2_merge_idx}, 4'd1));
+        emit_payload = bypass_group({1'b0, active_subblock_count}, unary_bins({1'b0, active_merge_idx}, 4'd1));
       end
-      6'(SLOT_REGULAR_FLAG): emit_payload = context_bin(CONTEXT_REGULAR_FLAG + 9'(!stage2_skip), stage2_merge_type != MERGE_GPM);
-      6'(SLOT_MMVD_FLAG): emit_payload = context_bin(CONTEXT_MMVD_FLAG, stage2_merge_type == MERGE_MMVD);
-      6'(SLOT_MMVD_CAND): emit_payload = context_bin(CONTEXT_MMVD_CAND, stage2_mmvd_cand);
-      6'(SLOT_MMVD_DISTANCE): emit_payload = context_bin(CONTEXT_MMVD_DISTANCE, stage2_mmvd_distance != 3'd0);
+      6'(SLOT_REGULAR_FLAG): begin
+        emit_payload = context_bin(CONTEXT_REGULAR_FLAG + 9'(!active_skip), active_merge_type != MERGE_GPM);
+      end
+      6'(SLOT_MMVD_FLAG): emit_payload = context_bin(CONTEXT_MMVD_FLAG, active_merge_type == MERGE_MMVD);
+      6'(SLOT_MMVD_CAND): emit_payload = context_bin(CONTEXT_MMVD_CAND, active_mmvd_cand);
+      6'(SLOT_MMVD_DISTANCE): emit_payload = context_bin(CONTEXT_MMVD_DISTANCE, active_mmvd_distance != 3'd0);
       6'(SLOT_MMVD_RUN_0): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group(stage2_mmvd_count > 4'd4 ? 3'd4 : stage2_mmvd_count[2:0], mmvd_run[7:4]);
+        emit_payload = bypass_group(active_mmvd_count > 4'd4 ? 3'd4 : active_mmvd_count[2:0], mmvd_run[7:4]);
       end
       6'(SLOT_MMVD_RUN_1): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group(3'(stage2_mmvd_count - 4'd4), mmvd_run[3:0]);
+        emit_payload = bypass_group(3'(active_mmvd_count - 4'd4), mmvd_run[3:0]);
       end
-      6'(SLOT_MERGE_IDX): emit_payload = context_bin(CONTEXT_MERGE_IDX, stage2_merge_idx != 3'd0);
+      6'(SLOT_MERGE_IDX): emit_payload = context_bin(CONTEXT_MERGE_IDX, active_merge_idx != 3'd0);
       6'(SLOT_MERGE_SUFFIX): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group(stage2_merge_count, unary_bins({1'b0, stage2_merge_idx}, 4'd1));
+        emit_payload = bypass_group(active_merge_count, unary_bins({1'b0, active_merge_idx}, 4'd1));
       end
       6'(SLOT_GPM_PARTITION_0): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group(3'd4, stage2_gpm_partition[5:2]);
+        emit_payload = bypass_group(3'd4, active_gpm_partition[5:2]);
       end
       6'(SLOT_GPM_PARTITION_1): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group(3'd2, {stage2_gpm_partition[1:0], 2'd0});
+        emit_payload = bypass_group(3'd2, {active_gpm_partition[1:0], 2'd0});
       end
-      6'(SLOT_GPM_IDX0): emit_payload = context_bin(CONTEXT_MERGE_IDX, stage2_merge_idx != 3'd0);
+      6'(SLOT_GPM_IDX0): emit_payload = context_bin(CONTEXT_MERGE_IDX, active_merge_idx != 3'd0);
       6'(SLOT_GPM_IDX0_SUFFIX): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group(stage2_gpm0_count, unary_bins({1'b0, stage2_merge_idx}, 4'd1));
+        emit_payload = bypass_group(active_gpm0_count, unary_bins({1'b0, active_merge_idx}, 4'd1));
       end
-      6'(SLOT_GPM_IDX1): emit_payload = context_bin(CONTEXT_MERGE_IDX, stage2_gpm_idx1 != 3'd0);
+      6'(SLOT_GPM_IDX1): emit_payload = context_bin(CONTEXT_MERGE_IDX, active_gpm_idx1 != 3'd0);
       6'(SLOT_GPM_IDX1_SUFFIX): begin
         emit_kind = 1'b1;
-        emit_payload = bypass_group({1'b0, stage2_gpm1_count}, unary_bins({1'b0, stage2_gpm_idx1}, 4'd1));
+        emit_payload = bypass_group({1'b0, active_gpm1_count}, unary_bins({1'b0, active_gpm_idx1}, 4'd1));
       end
       6'(SLOT_IDC_0): begin
-        if (stage2_idc_increment == 3'd5) begin
-          emit_payload = context_bin(CONTEXT_IDC + 9'd5, stage2_idc == PRED_L1);
+        if (active_idc_increment == 3'd5) begin
+          emit_payload = context_bin(CONTEXT_IDC + 9'd5, active_idc == PRED_L1);
         end else begin
-          emit_payload = context_bin(CONTEXT_IDC + 9'(stage2_idc_increment), stage2_idc == PRED_BI);
+          emit_payload = context_bin(CONTEXT_IDC + 9'(active_idc_increment), active_idc == PRED_BI);
         end
       end
-      6'(SLOT_IDC_1): emit_payload = context_bin(CONTEXT_IDC + 9'd5, stage2_idc == PRED_L1);
-      6'(SLOT_AFFINE): emit_payload = context_bin(CONTEXT_AFFINE + 9'(stage2_affine_increment), stage2_affine);
-      6'(SLOT_AFFINE_TYPE): emit_payload = context_bin(CONTEXT_AFFINE_TYPE, stage2_affine_type);
-      6'(SLOT_LIST0 + LIST_REF_0), 6'(SLOT_LIST1 + LIST_REF_0): emit_payload = context_bin(CONTEXT_REF_IDX, ref_idx != 4'd0);
-      6'(SLOT_LIST0 + LIST_REF_1), 6'(SLOT_LIST1 + LIST_REF_1): emit_payload = context_bin(CONTEXT_REF_IDX + 9'd1, ref_idx > 4'd1);
+      6'(SLOT_IDC_1): emit_payload = context_bin(CONTEXT_IDC + 9'd5, active_idc == PRED_L1);
+      6'(SLOT_AFFINE): emit_payload = context_bin(CONTEXT_AFFINE + 9'(active_affine_increment), active_affine);
+      6'(SLOT_AFFINE_TYPE): emit_payload = context_bin(CONTEXT_AFFINE_TYPE, active_affine_type);
+      6'(SLOT_LIST0 + LIST_REF_0), 6'(SLOT_LIST1 + LIST_REF_0): begin
+        emit_payload = context_bin(CONTEXT_REF_IDX, ref_idx != 4'd0);
+      end
+      6'(SLOT_LIST0 + LIST_REF_1), 6'(SLOT_LIST1 + LIST_REF_1): begin
+        emit_payload = context_bin(CONTEXT_REF_IDX + 9'd1, ref_idx > 4'd1);
+      end
       6'(SLOT_LIST0 + LIST_REF_SUFFIX_0), 6'(SLOT_LIST1 + LIST_REF_SUFFIX_0): begin
         emit_kind = 1'b1;
         emit_payload = bypass_group(ref_count > 4'd4 ? 3'd4 : ref_count[2:0], unary_bins(ref_idx, 4'd2));
@@ -724,7 +735,9 @@ module cabac_motion_binarizer (
           end
         endcase
       end
-      6'(SLOT_LIST0 + LIST_MVP), 6'(SLOT_LIST1 + LIST_MVP): emit_payload = context_bin(CONTEXT_MVP, stage2_mvp[list]);
+      6'(SLOT_LIST0 + LIST_MVP), 6'(SLOT_LIST1 + LIST_MVP): begin
+        emit_payload = context_bin(CONTEXT_MVP, active_mvp[list]);
+      end
       default: emit_payload = '0;
     endcase
   end
@@ -732,13 +745,13 @@ module cabac_motion_binarizer (
   // Emit one group a cycle, or the empty entry of a CU that codes nothing
   assign list_done = mvd_slot && coding_done && mvd_left == 2'd1;
   assign clear_slot = !mvd_slot || list_done;
-  assign emit_valid = stage2_valid && (!mvd_slot || mvd_phase != PHASE_ZERO_X || next_valid);
+  assign emit_valid = active_valid && (!mvd_slot || mvd_phase != PHASE_ZERO_X || next_valid);
   assign emit = emit_valid && push_ready;
-  assign emit_empty = stage2_mask == '0;
+  assign emit_empty = active_mask == '0;
 
   // Finish the CU on its last slot, which is never an MVD slot because the MVP flag follows each list
-  assign emit_last = emit_empty || (stage2_mask & (stage2_mask - SLOTS'(1))) == '0;
-  assign stage2_done = stage2_valid && push_ready && emit_last;
+  assign emit_last = emit_empty || (active_mask & (active_mask - SLOTS'(1))) == '0;
+  assign active_done = active_valid && push_ready && emit_last;
 
   // Clear each slot once it is coded
   assign mask_enable = lookup_take || (emit && clear_slot);
@@ -752,9 +765,9 @@ module cabac_motion_binarizer (
 
   always_ff @(posedge mask_clk) begin
     if (lookup_take) begin
-      stage2_mask <= plan_mask;
+      active_mask <= plan_mask;
     end else begin
-      stage2_mask <= remaining_mask;
+      active_mask <= remaining_mask;
     end
   end
 
@@ -769,7 +782,7 @@ module cabac_motion_binarizer (
     end else if (emit && mvd_slot) begin
       if (coding_done) begin
         mvd_phase <= PHASE_ZERO_X;
-        mvd_left <= list_done ? stage2_points : mvd_left - 2'd1;
+        mvd_left <= list_done ? active_points : mvd_left - 2'd1;
       end else begin
         unique case (mvd_phase)
           PHASE_ZERO_X: mvd_phase <= PHASE_ZERO_Y;

@@ -386,7 +386,7 @@ module frontend_tb #(
           bubble_causes[1] <= bubble_causes[1] + 1;
         end else if (u_merge.first_marker && !lookup_ready) begin
           bubble_causes[2] <= bubble_causes[2] + 1;
-        end else if (u_merge.first_marker && u_binarizer.stage2_valid) begin
+        end else if (u_merge.first_marker && u_binarizer.active_valid) begin
           bubble_causes[3] <= bubble_causes[3] + 1;
         end else if (u_merge.first_marker) begin
           bubble_causes[4] <= bubble_causes[4] + 1;

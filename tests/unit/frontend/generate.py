@@ -293,6 +293,9 @@ class Generator:
                     sync = int(can_sync and self.rng.random() < 0.7)
                     if not sync:
                         self.context_init(settings, self.rng.randint(1, 4), self.cu_words)
+                        if self.rng.random() < 0.3:
+                            settings.slice_qp = (settings.slice_qp + self.rng.randint(1, 63)) % 64
+                            self.cu_words.append(settings.to_word())
                     start = [start_field(sync)]
                     self.add_fields(fields_before_start + start, self.bin_fields)
                     self.expect_fields(start)
