@@ -47,6 +47,7 @@ module cabac_lane_config (
   logic [9:0]  staged_entry;
   logic        staged_last;
   logic        output_clk;
+  logic [9:0]  entry;
   logic [5:0]  init_value;
   logic [3:0]  shift_index;
   logic signed [3:0] slope;
@@ -100,6 +101,16 @@ module cabac_lane_config (
     end
   end
 
+  // Select the entry, zero past the eleventh
+  always_comb begin
+    entry = 10'd0;
+    for (int index = 0; index < 11; index++) begin
+      if (entry_index == 4'(index)) begin
+        entry = config_data[100 - 10 * index +: 10];
+      end
+    end
+  end
+
   // Stage the entry ahead of the state arithmetic
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,7 +131,7 @@ module cabac_lane_config (
 
   always_ff @(posedge staged_clk) begin
     staged_index <= config_data[122:114] + 9'(entry_index);
-    staged_entry <= config_data[100 - 10 * entry_index +: 10];
+    staged_entry <= entry;
     staged_last <= config_data[123] && entry_last;
   end
 

@@ -49,6 +49,8 @@ module cabac_merge_stage (
   logic [3:0]  kept;
   logic [3:0]  push_here;
   logic [4:0]  kept_masks [4];
+  logic [4:0]  source_masks [6];
+  logic [5:0]  source_present;
 
   logic [9:0]  candidates;
   logic [9:0]  later_candidates;
@@ -169,21 +171,25 @@ module cabac_merge_stage (
   assign pops = {1'b0, pop_head} + {1'b0, pop_second};
 
   // Shift the field masks of the remaining words down and append the new word's
-  always_comb begin
-    int source;
+  assign source_masks = '{remaining[4:0], remaining[9:5], masks[2], masks[3], 5'd0, 5'd0};
+  assign source_present = {2'b00, present};
 
+  always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      source = entry + int'(pops);
-      if (source == 0) begin
-        kept_masks[entry] = remaining[4:0];
-      end else if (source == 1) begin
-        kept_masks[entry] = remaining[9:5];
-      end else if (source < 4) begin
-        kept_masks[entry] = masks[source];
-      end else begin
-        kept_masks[entry] = 5'd0;
-      end
-      kept[entry] = source < 4 && present[source];
+      unique case (pops)
+        2'd0: begin
+          kept_masks[entry] = source_masks[entry];
+          kept[entry] = source_present[entry];
+        end
+        2'd1: begin
+          kept_masks[entry] = source_masks[entry + 1];
+          kept[entry] = source_present[entry + 1];
+        end
+        default: begin
+          kept_masks[entry] = source_masks[entry + 2];
+          kept[entry] = source_present[entry + 2];
+        end
+      endcase
     end
     for (int entry = 0; entry < 4; entry++) begin
       push_here[entry] = push && !kept[entry] && (entry == 0 || kept[entry - 1]);
