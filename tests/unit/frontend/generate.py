@@ -48,10 +48,6 @@ def random_settings(rng, slice_type):
     return settings
 
 
-def slice_settings_repr(settings):
-    return repr(settings)
-
-
 def random_mvd(rng):
     choice = rng.random()
     if choice < 0.3:
@@ -333,7 +329,7 @@ class Generator:
                     after = self.random_fields(self.rng.choice([0, 0, 1, 2, 5, 12]))
                     self.add_fields(before + [marker_field()] + after, self.bin_fields)
                     self.expect_fields(before)
-                    self.notes.append((len(self.groups), cu, vectors, slice_settings_repr(settings)))
+                    self.notes.append((len(self.groups), cu, vectors, repr(settings)))
                     for kind, item in group_bins(bins):
                         if kind == "c":
                             self.groups.append((item.context << 1) | item.value)
