@@ -78,10 +78,11 @@ set_max_delay 1167 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Clock-domain crossings
+set synchronized [get_cells {*.u_byte_fifo.write_gray* *.u_byte_fifo.read_gray* u_reset_control.core_running* u_reset_control.out_running*}]
 set synchronizer_inputs [get_pins {*.first_stage*/D}]
 # Bound each synchronized bit to one core period and skip hold, because the two-flop synchronizer absorbs the timing and the bits are Gray pointers or single levels
-set_max_delay 1167 -ignore_clock_latency -to $synchronizer_inputs
-set_false_path -hold -to $synchronizer_inputs
+set_max_delay 1167 -ignore_clock_latency -from $synchronized -to $synchronizer_inputs
+set_false_path -hold -from $synchronized -to $synchronizer_inputs
 set side_flags [get_cells {*.u_byte_fifo.side[*}]
 # Bound the side flags to one core period and skip hold, because a word's flags are written before its pointer crosses and stay until it is read
 set_max_delay 1167 -ignore_clock_latency -from $side_flags -to [get_clocks out_clk]

@@ -5,12 +5,13 @@ design = "design.json"
 
 [vars]
 results = "build/cabac/results/asap7/cabac/base"
+stage = "6_final"
 
 # Flow results
 [files]
 synth = "build/cabac/synth/cabac.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
+def = "$results/$stage.def"
+gds = "$results/$stage.gds"
 
 # Macros with the project's own simulation models
 [[macro]]

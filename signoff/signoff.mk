@@ -1,6 +1,7 @@
 # Sign-off runs and the CI sequence
 
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?=
 SIGNOFF_CONFIG ?= signoff/cabac.toml
 SIGNOFF_LIMITS ?= signoff/cabac.limits.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench
@@ -19,7 +20,7 @@ EQUIVALENCE_THREADS ?= 2
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
 CI_STEPS ?= model bench flow equivalence early floorplan
-CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 
 .PHONY: signoff signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
   $(addprefix ci-,$(CI_STEPS))
@@ -32,12 +33,12 @@ signoff-validate:
 
 # Sources and bench only
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only $(SIGNOFF_CI_CHECKS)
 
 # Constraints and taps on the placed design
 signoff-early:
 	@test -f $(PLACED_DEF) || { echo "signoff-early: no placed DEF at $(PLACED_DEF)"; exit 1; }
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --early $(PLACED_DEF)
 
 # Placed netlist against the RTL
 equivalence:
@@ -46,7 +47,7 @@ equivalence:
 
 # Whole sign-off on what is built, then from a rebuild
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
