@@ -49,3 +49,7 @@ synth-ref: $(SYNTH_NETLIST)
 
 # The flow's OpenROAD scripts run on the layout tool
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# Four-state simulation on poppy, for the bench and the unit benches
+FOUR_STATE_SIM ?= poppy sim -f {files} --top {top} --timescale {timescale}
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
