@@ -16,6 +16,7 @@ from .motion import MotionBinarizer
 from .rules import BinLinkLabels, CuLinkLabels, check_case, need_times
 from .streaming import stream
 
+LANES = 4
 CTU_SIZE = 128
 NON_MOTION_CONTEXT = 32
 CODED_FLAG_CONTEXT = 40
@@ -49,7 +50,7 @@ class LaneState:
 class CaseBuilder:
     """Builds each lane's two streams CTU by CTU, then interleaves the lanes on each link."""
 
-    def __init__(self, name, lanes=3, seed=1):
+    def __init__(self, name, lanes=LANES, seed=1):
         self.name = name
         self.lanes = lanes
         self.rng = random.Random(seed)
@@ -561,8 +562,8 @@ def top_up(builder, lane, rng, ctu_bins, terminate_bins, bypass=False):
 def case_workload():
     builder = CaseBuilder("workload", seed=101)
     rng = builder.rng
-    rows_per_picture = 4
-    columns = 5
+    rows_per_picture = 5
+    columns = 4
     ctu_bins = 16000
     for picture in range(2):
         qp = (32, 29)[picture]
@@ -590,7 +591,7 @@ def small_split(width, height):
 def case_short(name, seed, qp):
     builder = CaseBuilder(name, seed=seed)
     rng = builder.rng
-    rows = 3
+    rows = LANES
     columns = 2
     for row in range(rows):
         lane = builder.lane_of(row)
@@ -705,11 +706,12 @@ def case_slices():
     """One-row B slices of different QP, then a P picture with a slice that starts within a row."""
     builder = CaseBuilder("slices", seed=303)
     rng = builder.rng
-    columns = 4
+    columns = 5
     b_slices = [standard_settings(SLICE_B, 22),
                 standard_settings(SLICE_B, 37, max_num_merge_cand=3, num_ref_idx_active_l0=2, num_ref_idx_active_l1=6),
                 standard_settings(SLICE_B, 45, max_num_merge_cand=1, max_num_gpm_merge_cand=2,
-                                  max_num_subblock_merge_cand=1)]
+                                  max_num_subblock_merge_cand=1),
+                standard_settings(SLICE_B, 27, max_num_merge_cand=4, num_ref_idx_active_l1=3)]
     for row, settings in enumerate(b_slices):
         lane = builder.lane_of(row)
         builder.slice_settings(lane, **settings)
@@ -718,7 +720,7 @@ def case_slices():
             builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
             last_in_row = column == columns - 1
             # End each B row with many slow CUs, so that the next picture's packets meet full CU queues
-            if last_in_row:
+            if column >= columns - 2:
                 random_ctu(builder, lane, rng, split_chance=lambda w, h: 1.0 if w * h > 2048 else 0.0,
                            residual_scale=8.0, bypass=True)
             else:
@@ -728,16 +730,18 @@ def case_slices():
     p_first = standard_settings(SLICE_P, 30, num_ref_idx_active_l0=3, max_num_merge_cand=5)
     p_second = standard_settings(SLICE_P, 41, num_ref_idx_active_l0=8, max_num_merge_cand=2,
                                  max_num_subblock_merge_cand=0, six_param_affine_enabled=0)
-    split = (4, 2)
+    first_p = len(b_slices)
+    last_p = first_p + 2
+    split = (first_p + 1, 2)
 
     def slice_of(row, column):
         return 1 if (row, column) < split else 2
 
-    for row in range(3, 6):
+    for row in range(first_p, last_p + 1):
         lane = builder.lane_of(row)
         for column in range(columns):
             number = slice_of(row, column)
-            above_same = row > 3 and slice_of(row - 1, column) == number
+            above_same = row > first_p and slice_of(row - 1, column) == number
             left_same = column > 0 and slice_of(row, column - 1) == number
             start = None
             if column == 0:
@@ -752,7 +756,7 @@ def case_slices():
             builder.begin_ctu(row, column, int(left_same), int(above_same), start)
             random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
             last_in_row = column == columns - 1
-            slice_ends = (row, column + 1) == split or (last_in_row and row == 5)
+            slice_ends = (row, column + 1) == split or (last_in_row and row == last_p)
             builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
     return builder.build("wavefront")
 

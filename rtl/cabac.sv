@@ -1,7 +1,7 @@
 // CABAC encoder
 
 module cabac #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
