@@ -73,7 +73,10 @@
       "+case=shared_word",
       "+case=mvd_syntax +ready=stall +seed=4",
       "+case=short_a +reset=core +then=short_b +seed=5",
-      "+case=short_a +reset=out +then=short_b +seed=6"
+      "+case=short_a +reset=out +then=short_b +seed=6",
+      "+case=workload +ready=stall +stall=8000 +burst=400 +watchdog=40000 +words=1200 +seed=7",
+      "+case=short_a +reset=core +then=short_b +ready=stall +seed=9",
+      "+case=short_a +reset=out +then=short_b +ready=random +gaps=20 +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
