@@ -67,10 +67,11 @@ from = ["core_rst_n", "out_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets synchronously to the shift clocks"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "held by case analysis in each mode, and changed only between modes"
+# Inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["bin_data[60]", "bin_data[61]"]
+reason = "bits 61:60 of a bin word are zero by the interface specification and carry nothing"
 
 # Scan added by the layout flow
 [[inserted]]

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?=
 SIGNOFF_CONFIG ?= signoff/cabac.toml
 SIGNOFF_LIMITS ?= signoff/cabac.limits.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_DEV ?= build/signoff_dev
 SIGNOFF_BUILD_TARGETS ?= flow-final
 
