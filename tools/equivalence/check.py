@@ -107,6 +107,11 @@ def main():
     if absent:
         fail(f"RTL files missing: {', '.join(absent)}")
 
+    # Warn of RTL edited after the synthesis run, whose netlist then differs for that reason alone
+    edited = [path.name for path in sources if path.stat().st_mtime > stages.stat().st_mtime]
+    if edited:
+        say(f"note: {', '.join(edited)} changed after the synthesis stages were written")
+
     # Lay out the real work folder with the inputs one level down
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
