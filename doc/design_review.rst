@@ -7,6 +7,11 @@ first plan. Each fix is part of the specification, and each finding is covered b
 check or a flow step, whose result is entered here once it has run. A later change to the architecture is reviewed
 in the same way and added to this table.
 
+The plan was reviewed at three lanes, and it allowed four after the first synthesis. The lane count became 4
+(specification, section Lane count), and the findings whose figures depend on it are given here at four lanes.
+Findings 1 and 8 change. The others hold at any lane count. The two-lanes-a-row floorplan that four lanes need
+(finding 8) has not yet been reviewed against the requirements in the same way.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 20 8
@@ -18,15 +23,16 @@ in the same way and added to this table.
      - Covered by
      - Result
    * - 1
-     - With rows numbered afresh in every picture, lane 0 codes 12 of the 34 rows (720 CTUs). At 21,000 cycles a
-       CTU it needs 15.12 million cycles a picture against 14.28 million, which is 56.7 pictures a second.
+     - With rows numbered afresh in every picture, lanes 0 and 1 code 9 of the 34 rows each (540 CTUs). At 28,000
+       cycles a CTU they need 15.12 million cycles a picture against 14.28 million, which is 56.7 pictures a
+       second. At three lanes, lane 0 codes 12 rows at 21,000 cycles a CTU, with the same result.
      - Serious
      - Rows are numbered continuously across pictures, and the CTU interlock holds across the picture boundary.
        The throughput figure is whole-run cycles divided by CTUs, over two pictures whose row count is not a
        multiple of ``LANES``.
      - workload run (``FIGURE cycles_per_ctu``, at most 7,000), and the derivation in the specification, section
        Throughput and clock
-     - not yet run
+     - pass, 5,250 at four lanes (6,381 at three lanes on the earlier workload)
    * - 2
      - With one shared set of slice settings, a packet for the next slice or picture lands while other lanes
        still code CUs of the old one. Their bins are then coded with the wrong settings, for example ref_idx with
@@ -36,7 +42,7 @@ in the same way and added to this table.
        own settings. Context init values are turned into states as they arrive.
      - slices run (one-row slices of different QP, a B-to-P picture change with full CU queues, a slice that
        starts within a row)
-     - not yet run
+     - pass at four lanes
    * - 3
      - Only inter CUs had packets and markers, so cu_skip_flag and pred_mode_flag were never coded for an intra
        CU, and the neighbour flags left intra CUs out. A skip CU above an intra CU then gave the wrong context, and
@@ -45,14 +51,14 @@ in the same way and added to this table.
      - Every CU of every slice has a CU packet and a marker. The motion side codes cu_skip_flag and
        pred_mode_flag, and the neighbour flags include intra.
      - cu_layout run
-     - not yet run
+     - pass at four lanes
    * - 4
      - A cheap last CTU let the next lane start early and load a snapshot that still held an older row.
      - Serious
      - The snapshot carries its row number. A load waits for row *r* - 1 and a complete copy, and a snapshot is
        not overwritten before the next lane has started its row.
      - snapshot run (a cheap last CTU and an expensive first CTU two rows down)
-     - not yet run
+     - pass at four lanes
    * - 5
      - A word for a lane whose queue is full stops its link for every lane. With only a per-link order rule, lane
        0 waits for a CU packet behind lane 1's full CU queue while lane 1 waits for bins behind lane 0's full bin
@@ -61,7 +67,7 @@ in the same way and added to this table.
      - The four sender rules of the interface specification, section Order rules for senders, a bin word of five
        fields, and the queue depths stated there.
      - random_order run (rules 1 to 3 only, with a progress watchdog), and workload run (rule 4)
-     - not yet run
+     - both pass at four lanes
    * - 6
      - A ready from a synchronously reset flop stays high until the first edge after the reset asserts, so a word
        is taken at that edge and lost. If the output clock stops during a core reset, the two ends of a byte FIFO
@@ -72,7 +78,7 @@ in the same way and added to this table.
        reset.
      - core_reset and out_reset runs (each reset alone at random offsets in mid-traffic, no handshake after
        assertion, an access in the first cycle after release)
-     - not yet run
+     - both pass at four lanes
    * - 7
      - The end flag and byte count crossed the clocks in a separate FIFO, through its own pointer, so the last
        word of a row could leave with the wrong keep and no last.
@@ -84,12 +90,16 @@ in the same way and added to this table.
      - not yet run
    * - 8
      - Five macros are 42 um tall, and two columns in a 108 um core hold only four of them. Three stacked 33.6 um
-       macros need 106.8 um, which fails if the cells come in smaller, and four lanes need 143 um.
+       macros need 106.8 um, which fails if the cells come in smaller, and four lanes need 143 um. At four lanes
+       the three-lane order of macros (lane 1 split between the rows) needs a north row of 242.6 um in a 237.1 um
+       core, because every logic gap must leave a 14 um cell row for taps.
      - Serious
      - The macros stand in one row along the north edge and one along the south edge, with no column holding more
-       than two. Four lanes fit the same way at about 150 um a row.
+       than two. At four lanes lanes 0 and 1 take the north row and lanes 2 and 3 the south row, 11 macros and
+       about 153 um of macros and channels a row.
      - macro placement at the first floorplan, ``signoff run --early``, and the floorplan check
-     - not yet run
+     - Three lanes: 17 macros legal, floorplan check and early placement check pass. Four lanes: set at the first
+       four-lane pass.
    * - 9
      - The kit's RAM models OR new data into the word, and fakeram7_256x32 ships an empty model, so the above
        flags and the snapshots go wrong from the third row on.
@@ -114,7 +124,7 @@ in the same way and added to this table.
      - The macro models return the stored word, every bit, during a write to it, and the lane forwards the newer
        state (interface specification, section Shared resources, Context word).
      - shared_word run (the two contexts of one word alternating, and distance-1 and distance-2 reuse)
-     - not yet run
+     - pass at four lanes
    * - 12
      - M6 and M8 both run horizontally, and the grid had no layer to join them.
      - Minor

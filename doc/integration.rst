@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro named ``cabac``, one flat level on ASAP7. Its upstream links enter on the
-west edge, the bitstream leaves on the east edge, and clocks, the core reset and the test pins sit on the south
-edge. The supplies are on an M8 and M9 mesh over the whole block. The outline is a 2:1 rectangle whose size is
-set at the first full pass and frozen after it (specification, section Floorplan). The ports and everything seen
-at them are defined in the interface specification.
+The block is delivered as a hard macro named ``cabac``, one flat level on ASAP7 with four lanes and 22 SRAM macros.
+Its upstream links enter on the west edge, the bitstream leaves on the east edge, and clocks, the core reset and the
+test pins sit on the south edge. The supplies are on an M8 and M9 mesh over the whole block. The outline is a 2:1
+rectangle of about 241 x 121 um, whose size is set at the first four-lane pass and frozen after it (specification,
+section Floorplan). The ports and everything seen at them are defined in the interface specification.
 
 Clocks
 ------
@@ -79,9 +79,10 @@ driver or a heavier load must be timed again with the block's Liberty model.
 Senders and receiver
 --------------------
 
-The senders on both links must keep the order rules of the interface specification, section Order rules for
-senders. Rules 1 to 3 keep the block free of deadlock for any queue depth, so they must hold at all times. Rule 4
-keeps all lanes fed, and the stated throughput holds only with it. In addition:
+The block codes four CTU rows at once, and row *r* goes to lane *r* mod 4, with rows numbered continuously across
+pictures from the last reset. The senders on both links must keep the order rules of the interface specification,
+section Order rules for senders. Rules 1 to 3 keep the block free of deadlock for any queue depth, so they must hold
+at all times. Rule 4 keeps all lanes fed, and the stated throughput holds only with it. In addition:
 
 * Each lane must receive a slice settings packet after reset and before its first CU packet or context init
   packet (interface specification, section Slice settings).
@@ -91,9 +92,9 @@ keeps all lanes fed, and the stated throughput holds only with it. In addition:
 * Every CU packet has one CU marker in its lane's bin stream, in the same order.
 * Valid must stay high and the data stable until the transfer. The block's ready does not depend on valid.
 
-On the bitstream port you may hold ``bs_tready`` low for as long as you need. The words of one lane leave in
-order, the lanes interleave in any order, and ``bs_tlast`` ends each substream. The last word of a substream
-carries one to eight bytes in its low bytes, as ``bs_tkeep`` marks (section Bitstream).
+On the bitstream port you may hold ``bs_tready`` low for as long as you need. ``bs_tid`` names the lane (0 to 3).
+The words of one lane leave in order, the lanes interleave in any order, and ``bs_tlast`` ends each substream. The
+last word of a substream carries one to eight bytes in its low bytes, as ``bs_tkeep`` marks (section Bitstream).
 
 Scan
 ----
@@ -136,8 +137,8 @@ Signals use M1 to M7 across the whole block and M8 and M9 carry its mesh, so rou
 
 The block holds its static drop within 3% of the supply on each net, measured from its supply pins at the
 slow corner. The drop in your grid down to those pins adds to it, so leave the block's 3% out of your budget.
-The drop is computed with 2 mW charged to each of the 17 macros, 34 mW in all, and the logic is expected to take
-30 to 60 mW (an estimate). The measured power is recorded with each sign-off run in ``runs/``.
+The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, and the logic is expected to take
+40 to 80 mW (an estimate). The measured power is recorded with each sign-off run in ``runs/``.
 
 Hand-off views
 --------------

@@ -7,7 +7,7 @@ the packet and word formats, the syntax that the block codes, the order rules th
 behaviour, and the outcome wherever two requests meet on one resource. The reference model in ``model/`` follows
 this document bit for bit, and the testbench checks the RTL against it.
 
-``LANES`` is 3. Lane numbers run from 0 to ``LANES`` - 1. CTU rows are numbered continuously across pictures from
+``LANES`` is 4. Lane numbers run from 0 to ``LANES`` - 1. CTU rows are numbered continuously across pictures from
 the last reset, starting at 0, and row *r* is coded by lane *r* mod ``LANES``.
 
 Ports

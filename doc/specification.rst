@@ -7,10 +7,10 @@ residual bins arrive already binarized on a second link beside it. The block bin
 CU, inserts those bins into the non-motion bin stream, codes all bins with CABAC and sends the coded bytes of each
 substream east on one AXI4-Stream, in a separate clock domain.
 
-The block codes ``LANES`` CTU rows at once in wavefront order, one row in each lane. ``LANES`` is 3, and may be set
-to 4 after the first synthesis if that brings the placed cell count nearer the estimate. The block is implemented
-on ASAP7 as one flat level whose top module is ``cabac``, with about 50,000 placed cells (an estimate until the
-first synthesis) and 17 SRAM macros at three lanes.
+The block codes ``LANES`` CTU rows at once in wavefront order, one row in each lane. ``LANES`` is 4. Three lanes
+were planned, and the count was raised after the first synthesis because four come nearer the estimated size
+(section Lane count). The block is implemented on ASAP7 as one flat level whose top module is ``cabac``, with
+about 50,000 placed cells and 22 SRAM macros.
 
 The formats of packets, bin words and the bitstream, the syntax that is coded, the senders' order rules, the reset
 behaviour and the outcome wherever two requests meet on one resource are given in the interface specification.
@@ -70,21 +70,21 @@ Row numbering
 ~~~~~~~~~~~~~
 
 CTU rows are numbered continuously across pictures from the last reset, and row *r* is coded by lane *r* mod
-``LANES``. Because 34 is not a multiple of 3, rows numbered afresh in each picture would give lane 0 rows 0, 3,
-..., 33 of each picture, which is 12 rows or 720 CTUs, while the other lanes code 11. At 21,000 cycles a CTU in a
-lane, lane 0 would need 15.12 million cycles a picture against 14.28 million, which is 56.7 pictures a second and
-5.9% short. With continuous numbering the extra row moves from lane to lane, each lane codes 34/3 rows a picture
-on average, and the wavefront does not drain at the end of a picture, because the first row of a picture waits
-only on the CTU above it in the last row of the previous picture (interface specification, section Shared
-resources, CTU interlock).
+``LANES``. Because 34 is not a multiple of 4, rows numbered afresh in each picture would give lanes 0 and 1 nine
+rows each (540 CTUs) and lanes 2 and 3 eight. At 28,000 cycles a CTU in a lane, lanes 0 and 1 would need 15.12
+million cycles a picture against 14.28 million, which is 56.7 pictures a second and 5.9% short. Three lanes fail
+in the same way, with 12 rows in lane 0 at 21,000 cycles a CTU. With continuous numbering the extra rows move from
+lane to lane, each lane codes 8.5 rows a picture on average, and the wavefront does not drain at the end of a
+picture, because the first row of a picture waits only on the CTU above it in the last row of the previous
+picture (interface specification, section Shared resources, CTU interlock).
 
 Lane budget
 ~~~~~~~~~~~
 
-A lane codes one CTU in every 7,000 x ``LANES`` core cycles on average, which is 21,000 at three lanes and 28,000
-at four. Rate control holds each CTU to at most 16,000 bins. A lane codes one context-coded bin, one terminate
-bin or a group of up to four bypass bins a cycle, so a CTU at the cap needs at most 16,000 coding cycles and 5,000
-cycles remain. They pay for the following.
+A lane codes one CTU in every 7,000 x ``LANES`` core cycles on average, which is 28,000 at four lanes. Rate
+control holds each CTU to at most 16,000 bins. A lane codes one context-coded bin, one terminate bin or a group of
+up to four bypass bins a cycle, so a CTU at the cap needs at most 16,000 coding cycles and 12,000 cycles remain.
+The three lanes that were planned left 5,000. The remaining cycles pay for the following.
 
 ==================================  ======================================  ==========================================
 Cost                                Cycles                                  When
@@ -109,18 +109,22 @@ Throughput figure
 
 The sustained workload run of the testbench prints ``FIGURE cycles_per_ctu N``. *N* is the number of core cycles
 from the first accepted input word to the last coded byte, divided by the number of CTUs coded, and the
-specification's bound on it is 7,000. The run codes two pictures of 4 rows by 5 columns (40 CTUs), a row count
+specification's bound on it is 7,000. The run codes two pictures of 5 rows by 4 columns (40 CTUs), a row count
 that is not a multiple of ``LANES``. Each CTU carries 16,000 bins, all context-coded except the bypass bins of the
 motion syntax. Both links keep order rule 4, and ``bs_tready`` is always high.
 
-Small pictures weigh the wavefront start, and the split of 8 rows over 3 lanes, far more than an 8K picture does.
-In a schedule of the run, each CTU takes *T* cycles in its lane and starts once the lane has finished its previous
-CTU and the CTU above has finished. A row that starts a picture first spends 512 cycles on context init, and any
-other row waits for the row above to copy its snapshot and then loads it. Each copy and load takes 256 cycles.
-This schedule gives about 0.40 *T* cycles a CTU (an estimate), so the run meets 7,000 only while a lane codes a
-16,000-bin CTU in about 17,300 cycles or fewer. That leaves about 1,300 cycles a CTU for the other costs in the
-table above. The same schedule for three 8K pictures gives 7,010 cycles a CTU at *T* = 21,000, so at full size
-the wavefront start and the snapshot stalls cost about 0.1%.
+Small pictures weigh the wavefront start, and the split of 10 rows over 4 lanes, far more than an 8K picture
+does. In a schedule of the run, each CTU takes *T* cycles in its lane and starts once the lane has finished its
+previous CTU and the CTU above has finished. A row that starts a picture first spends 512 cycles on context init,
+and any other row waits for the row above to copy its snapshot and then loads it. Each copy and load takes 256
+cycles. This schedule gives about 0.33 *T* cycles a CTU (an estimate), so the run meets 7,000 only while a lane
+codes a 16,000-bin CTU in about 21,100 cycles or fewer. That leaves about 5,100 cycles a CTU for the other costs in
+the table above.
+
+The same schedule for two 8K pictures (68 rows, 17 in each lane) gives 7,023 cycles a CTU at *T* = 28,000, so at
+full size the wavefront start and the snapshot stalls cost about 0.3%. A run of three 8K pictures gives 7,144,
+because its 102 rows leave two lanes one row more than the others at the end of the run. Sustained coding has no
+such end.
 
 Link bandwidth
 --------------
@@ -143,6 +147,31 @@ CU decision link
 Bitstream
    At one bit a bin, a CTU at the cap gives about 2,000 bytes, which is 245 MB/s for the block (an estimate). The
    port carries 8 bytes an ``out_clk`` cycle, 4.8 GB/s, so the output side is loaded below 6%.
+
+Lane count
+----------
+
+The lane count sets most of the block's area. Three lanes were planned, and three or four are allowed after trial
+synthesis. The RTL was synthesized at both counts with the SS libraries of every threshold flavour and with every
+register kept, and the three-lane netlist was placed.
+
+===================================  ============  ==================================
+Figure                               Three lanes   Four lanes
+===================================  ============  ==================================
+Cells after synthesis                34,963        45,959
+Cell area after synthesis (um2)      5,189         6,828
+Registers                            9,293         12,142
+SLVT share of cells                  2.4%          2.5%
+Macros                               17            22
+Macro footprint (um2)                6,039         7,818
+Cells placed, without taps           36,593        set at the first four-lane pass
+Core cycles a CTU in each lane       21,000        28,000
+===================================  ============  ==================================
+
+Placement added 4.7% to the three-lane cell count, which puts four lanes at about 48,100 placed cells (an
+estimate). Four lanes therefore come nearest the estimate of 50,000, and ``LANES`` is 4. At four lanes the
+workload run gives 5,250 cycles a CTU against the bound of 7,000, and the reference model's streaming estimate of
+the same case is 5,257. The runs behind these figures are recorded in ``runs/``.
 
 Units
 -----
@@ -256,17 +285,18 @@ LEF in the ASAP7 platform.
 ==================  ==================  ============  ========  ======  =========  =========  ====================
 Memory              Macro               Size (um)     Per lane  Shared  Each um2   All um2    Clocks
 ==================  ==================  ============  ========  ======  =========  =========  ====================
-Context states A    fakeregfile_128x64  8.36 x 33.6   1                 280.9      842.7      core, both ports
-Context states B    fakeregfile_128x64  8.36 x 33.6   1                 280.9      842.7      core, both ports
-Bin buffer          fakeregfile_128x64  8.36 x 33.6   1                 280.9      842.7      core, both ports
-Wavefront snapshot  fakeram_256x64      16.72 x 42.0  1                 702.2      2,106.7    core
-Byte FIFO           fakeregfile_64x64   8.36 x 28.0   1                 234.1      702.2      write core, read out
+Context states A    fakeregfile_128x64  8.36 x 33.6   1                 280.9      1,123.6    core, both ports
+Context states B    fakeregfile_128x64  8.36 x 33.6   1                 280.9      1,123.6    core, both ports
+Bin buffer          fakeregfile_128x64  8.36 x 33.6   1                 280.9      1,123.6    core, both ports
+Wavefront snapshot  fakeram_256x64      16.72 x 42.0  1                 702.2      2,809.0    core
+Byte FIFO           fakeregfile_64x64   8.36 x 28.0   1                 234.1      936.3      write core, read out
 Above flags         fakeram7_256x32     8.36 x 42.0             2       351.1      702.2      core
-Three lanes                                                                        6,039.3
+Four lanes                                                                         7,818.3
 ==================  ==================  ============  ========  ======  =========  =========  ====================
 
-Three lanes give 15 lane macros and 2 shared ones, 17 in all, with 6,040 um2 of macro area. Four lanes give 22
-macros and 7,818 um2. The instance paths of the wrappers are these.
+Four lanes give 20 lane macros and 2 shared ones, 22 in all, with 7,818 um2 of macro footprint. Synthesis counts
+the smaller area of the macros' Liberty views, 7,659 um2. The instance paths of the wrappers are these, with *L*
+from 0 to 3.
 
 =====================  ============================================================
 Memory                 Wrapper instance (``u_macro`` below it)
@@ -369,31 +399,40 @@ uncertainty is 8 ps. The other ports have half the clock period outside, and so 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with the upstream links on the west short edge. The core is sized from 6,040 um2
-of macros, about 6,500 um2 of cells (an estimate until synthesis) and a starting utilization of 53%, which counts
-the macros.
+The outline is a 2:1 rectangle with the upstream links on the west short edge. The core is sized from 7,818 um2
+of macros, 6,828 um2 of cells from the four-lane synthesis and a starting utilization of 53%, which counts the
+macros. The die, not the core, is 2:1, and the core stands 2.16 um inside it on every side, so the core is
+2 *h* + 4.32 um wide for a core height *h*.
 
 .. code-block:: none
 
-   core area   = (6,040 + 6,500) / 0.53 = 23,660 um2
-   core height = sqrt(23,660 / 2)       = 109 um
-   core width  = 2 x 109                = 218 um
+   core area   = (7,818 + 6,828) / 0.53        = 27,634 um2
+   core height = h, from (2 h + 4.32) h = 27,634 = 116.5 um
+   die height  = 116.5 + 4.32, on the row grid  = 120.69 um
+   die width   = 2 x 120.69                     = 241.38 um
+   core        = 237.06 x 116.37 um
 
-The outline is set at the first full pass and frozen after it.
+These figures are estimates. The outline is set at the first four-lane pass, from the cell area of that pass's
+synthesis, and frozen after it.
 
 Data flows west to east. Each macro has its signal pins on one vertical edge on M4, so each macro is mirrored
 where needed to face the logic that uses it, and M5 to M7 route over it. The macros stand in one row along the
 north core edge and one along the south edge, with 4 um channels on their pin sides, and the logic fills the
-middle. No column holds more than two macros, so the core height is not set by macro stacks. Lane 0's macros are
-in the north row and lane 2's in the south row, in data-flow order from west to east: bin buffer, context pair,
-snapshot, byte FIFO. Lane 1 puts its bin buffer and context pair in the north row, and its snapshot and byte FIFO
-in the south row. The two above-flag macros sit one in each row near the front ends. The logic of lane 0 fills the
-north band, lane 2's the south band and lane 1's the middle, each beside its macros.
+middle. No column holds more than two macros, so the core height is not set by macro stacks. Lanes 0 and 1 have
+their macros in the north row, and lanes 2 and 3 in the south row. Each row runs west to east in data-flow order
+(bin buffers, context pairs, snapshots, byte FIFOs), with the two lanes' macros of each type side by side. The two
+above-flag macros sit one in each row near the front ends. Each lane's logic is drawn toward its macros, so the
+logic of lanes 0 and 1 is expected in the north half of the core and that of lanes 2 and 3 in the south half.
 
-Each row holds 9 macros, 83.6 um of macro width and 36 um of channels, about 120 um of the 218 um core width. Where
-a 42 um macro in the north row stands over one in the south row, 25 um of height is left between them. At four
-lanes each row holds about 109 um of macros and 44 um of channels, so four lanes fit the same way at about 150 um a
-row.
+Each row holds 11 macros, 108.7 um of macro width and 44 um of channels, about 153 um of the 237 um core width.
+Where a 42 um macro in the north row stands over one in the south row, about 32 um of height is left between them.
+
+The three lanes that were planned used a different order. Lane 0's macros stood in the north row and lane 2's in
+the south row, and lane 1 split its macros between the rows, 9 macros in the north row and 8 in the south. The
+first full pass placed that arrangement in a die of 212.22 x 106.11 um at a placed utilization of 0.575. Each logic
+gap between two macros must leave a cell row of at least 14 um, because a shorter row beside a macro gets no taps.
+With four lanes that arrangement needs a north row of 242.6 um in a 237.1 um core, so four lanes put two whole
+lanes in each row.
 
 =======  ====================================================  ============
 Edge     Ports                                                 Signal pins
@@ -404,7 +443,7 @@ South    ``core_clk``, ``core_rst_n``, ``scan_en``,            20
          ``test_mode``, ``scan_in``, ``scan_out``
 =======  ====================================================  ============
 
-The 196 west pins on a 109 um edge stand about 0.55 um apart, more than ten M4 tracks each.
+The 196 west pins on a west edge of about 120 um stand about 0.6 um apart, more than ten M4 tracks each.
 
 The ``out_clk`` domain stays in a strip at the east edge, between the byte FIFOs. ``core_clk`` enters on the south
 edge, and its tree root sits at the centre of the core. The macros' clock pins (25 fF each) are left off the tree
@@ -428,8 +467,9 @@ M8, M9      mesh        the block's ``VDD`` and ``VSS`` pins
 ==========  ==========  ====================================================================================
 
 The static drop on each supply net must stay within 3% of the supply at the slow corner, which is 19 mV at
-0.63 V. The drop is computed from the sustained workload's activity with 2 mW charged to each SRAM macro, 34 mW for
-the 17 macros. The logic is expected to take 30 to 60 mW (an estimate). At most 28% of the cells may be SLVT.
+0.63 V. The drop is computed from the sustained workload's activity with 2 mW charged to each SRAM macro, 44 mW for
+the 22 macros. The logic is expected to take 40 to 80 mW, an estimate that scales the three-lane plan's 30 to
+60 mW by the cell count. At most 28% of the cells may be SLVT.
 
 The kit update that follows sign-off is closed by ECO on the same limits, as described in the integration notes,
 section Kit update.

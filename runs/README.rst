@@ -1,0 +1,167 @@
+Runs
+====
+
+The block has been taken from a stub netlist through a first full pass at three lanes to the choice of four
+lanes. No run has yet built a clock tree or routed, so hold, routing overflow and DRC count are not measured, and
+the block is not signed off. Timing figures are at SS after placement repair, with ideal clocks, and a path
+through a macro rests on the macros' typical-only Liberty views, so it is an estimate. Synthesis figures are the
+synthesis tool's own estimate of the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 10 5 8 5 6 8 14 10
+
+   * - Run
+     - Stage reached
+     - WNS ``core_clk`` / ``out_clk`` (ps)
+     - TNS ``core_clk`` / ``out_clk`` (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Commit or settings
+     - Record
+   * - Flow bring-up on a stub netlist, three lanes' macros
+     - detailed placement
+     - +78.5 / +565
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 2,217
+     - 16,184 synthesized
+     - flow 6978063, planned cell area 6,500 um2
+     - ``stub_flow_bringup.rst``
+   * - CI checks on broken inputs
+     - global placement of the stub
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 2,217
+     - 16,184 synthesized
+     - one broken input each
+     - ``ci_checks_broken_inputs.rst``
+   * - First full pass, three lanes, committed flow SDC
+     - detailed placement
+     - -1,281 / -926
+     - -10,693,226 / -591,248
+     - not run
+     - 2 gcell edges over by 2 tracks (trial global route)
+     - not run
+     - 5,189
+     - 36,593 placed
+     - flow b145532, tools 0250b65
+     - ``first_full_pass.rst``
+   * - First full pass, three lanes, functional SDC
+     - detailed placement
+     - +69.2 / +465.9
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - 36,590 placed
+     - as above, ``constraints/cabac_func.sdc``
+     - ``first_full_pass.rst``
+   * - Early sign-off, three lanes
+     - global placement, sign-off FAIL on exceptions
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - 36,593 placed
+     - CI flow before commit ca17524
+     - ``early_signoff_exceptions.rst``
+   * - Early sign-off after the exception fix
+     - detailed placement, early checks pass
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - 36,593 placed
+     - commit ca17524
+     - ``early_signoff_exceptions.rst``
+   * - Flow SDC trial, false path from ``test_mode``
+     - detailed placement
+     - -1,199 / -936
+     - -9,694,882 / not recorded
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - same netlist
+     - trial SDC, not committed
+     - ``flow_sdc_trials.rst``
+   * - Flow SDC trial, test input delays removed
+     - detailed placement, CI check FAIL
+     - +76.4 / +498.4
+     - 0 / not recorded
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - same netlist
+     - trial SDC, not committed
+     - ``flow_sdc_trials.rst``
+   * - Flow SDC trial, test inputs bound by ``set_max_delay``
+     - detailed placement, CI check FAIL
+     - +50.3 / +463.3
+     - 0 / not recorded
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - same netlist
+     - trial SDC, not committed
+     - ``flow_sdc_trials.rst``
+   * - Synthesis, three lanes
+     - synthesis
+     - -11 (estimate)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 5,189
+     - 34,963
+     - RTL of the first full pass, functional SDC
+     - ``lane_count.rst``
+   * - Synthesis, four lanes
+     - synthesis
+     - -24 (estimate)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 6,828
+     - 45,959
+     - as above, ``LANES`` = 4
+     - ``lane_count.rst``
+   * - Testbench, four lanes
+     - RTL simulation, 12 of 12 runs pass, 5,250 cycles a CTU
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - commit 18f341b
+     - ``lane_count.rst``
+   * - First four-lane pass
+     - set at the first four-lane pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
