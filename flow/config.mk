@@ -34,8 +34,10 @@ FLOW_SDC ?= $(firstword $(wildcard $(PROJECT_ROOT)/constraints/cabac_flow.sdc $(
 export SDC_FILE ?= $(FLOW_SDC)
 
 # Floorplan
+# The outline is frozen from the first four-lane pass: 53% starting utilization on a 2:1 die.
+export DIE_AREA = 0 0 240.84 120.42
+export CORE_AREA = 2.16 2.16 238.68 118.26
 export FLOORPLAN_PLAN = $(FLOW_BUILD)/floorplan/floorplan.tcl
--include $(FLOW_BUILD)/floorplan/floorplan.mk
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

@@ -87,31 +87,20 @@ def snap(value, grid, mode="nearest"):
 
 def row_plan(lanes):
     """Macros of each row from west to east, each with the side its pins face."""
-    north_front, south_front, north_back, south_back = [0], [lanes - 1], [0], [lanes - 1]
-    for lane in range(1, lanes - 1):
-        if lane % 2:
-            north_front.append(lane)
-            south_back.insert(0, lane)
-        else:
-            south_front.append(lane)
-            north_back.insert(0, lane)
-
+    if lanes % 4:
+        sys.exit(f"floorplan: each macro row takes an even number of lanes, so {lanes} lanes have no plan")
+    half = lanes // 2
     rows = {}
-    for row, bank, fronts, backs in (("north", 0, north_front, north_back), ("south", 1, south_front, south_back)):
-        # the above flags and the first bin buffer face the front end between them
-        items = [("above", bank, "east"), ("bin", fronts[0], "west")]
-        for index, lane in enumerate(fronts):
-            if index:
-                items.append(("bin", lane, "east"))
-            # the context pair faces the bin loop between its banks
-            items += [("context_a", lane, "east"), ("context_b", lane, "west")]
-        # snapshots and then byte FIFOs face each other in pairs, the last FIFO backs onto the east edge
-        back = [("snapshot", lane) for lane in backs] + [("byte_fifo", lane) for lane in backs]
-        facing = ["east", "west"] * len(back)
-        if len(back) % 2:
-            facing = facing[1:]
-        items += [(role, lane, side) for (role, lane), side in zip(back, facing)]
-        rows[row] = items
+    for row, bank, row_lanes in (("north", 0, range(half)), ("south", 1, range(half, lanes))):
+        order = [("above", bank)]
+        order += [("bin", lane) for lane in row_lanes]
+        for lane in row_lanes:
+            order += [("context_a", lane), ("context_b", lane)]
+        order += [("snapshot", lane) for lane in row_lanes]
+        order += [("byte_fifo", lane) for lane in row_lanes]
+        # Alternate the pin sides from a west-facing above-flag macro. Neighbors then stand back to back
+        # in pairs with no gap, and each logic gap is shared by the two macros that face it.
+        rows[row] = [(role, lane, "west" if index % 2 == 0 else "east") for index, (role, lane) in enumerate(order)]
     return rows
 
 
@@ -145,19 +134,21 @@ def build(args):
             macro_area += master["width"] * master["height"]
 
     # Size the core from cells and macros, or take the frozen outline
+    cell_area = args.cell_area if args.cell_area else read_cell_area(args.area_report)
     if args.die:
-        die_width, die_height = args.die
-        cell_area = None
+        die = list(args.die)
+        core = list(args.core)
+        if die[0] or die[1] or not all(die[i] < core[i] < core[i + 2] < die[i + 2] for i in (0, 1)):
+            sys.exit(f"floorplan: the core {core} does not lie inside the die {die} at the origin")
     else:
-        cell_area = args.cell_area if args.cell_area else read_cell_area(args.area_report)
         # the die is 2:1, so the core is ASPECT * (height + 2 margins) - 2 margins wide
         core_area = (macro_area + cell_area) / UTILIZATION
         a, b = ASPECT, 2 * CORE_MARGIN * (ASPECT - 1)
         core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
         die_height = snap(core_height + 2 * CORE_MARGIN, ROW_HEIGHT)
-        die_width = round(ASPECT * die_height, 4)
-    core = [CORE_MARGIN, CORE_MARGIN, snap(die_width - CORE_MARGIN, SITE_WIDTH, "down"),
-            snap(die_height - CORE_MARGIN, ROW_HEIGHT, "down")]
+        die = [0.0, 0.0, round(ASPECT * die_height, 4), die_height]
+        core = [CORE_MARGIN, CORE_MARGIN, snap(die[2] - CORE_MARGIN, SITE_WIDTH, "down"),
+                snap(die[3] - CORE_MARGIN, ROW_HEIGHT, "down")]
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
@@ -175,6 +166,8 @@ def build(args):
             sys.exit(f"floorplan: the {row} row needs {core_width - free + minimum * len(gaps):.1f} um, "
                      f"the core is {core_width:.1f} um wide")
         spare = free - minimum * len(gaps)
+        print(f"floorplan: {row} row of {len(items)} macros and {len(gaps)} logic gaps needs "
+              f"{core_width - spare:.1f} um, the core is {core_width:.1f} um wide")
         total_weight = sum(weights[index] for index in gaps)
         gap_width = [minimum + spare * weight / total_weight if weight > 0 else 0.0 for weight in weights]
 
@@ -194,12 +187,13 @@ def build(args):
                 bottom = snap(core[3] - master["height"], M4_PITCH, "down")
             else:
                 bottom = snap(core[1], M4_PITCH, "up")
-            top = bottom + master["height"]
-            right = left + master["width"]
+            top = round(bottom + master["height"], 4)
+            right = round(left + master["width"], 4)
             if facing == "west":
-                channels.append([round(left - CHANNEL, 4), bottom, left, top])
+                channel = [left - CHANNEL, bottom, left, top]
             else:
-                channels.append([right, bottom, round(right + CHANNEL, 4), top])
+                channel = [right, bottom, right + CHANNEL, top]
+            channels.append([round(value, 4) for value in channel])
             placed.append({
                 "role": role, "lane": lane, "row": row, "master": master_name,
                 "instance": path.format(lane=lane), "x": left, "y": bottom,
@@ -222,12 +216,12 @@ def build(args):
     return {
         "design": "cabac",
         "lanes": lanes,
-        "die": [0.0, 0.0, die_width, die_height],
+        "die": die,
         "core": core,
         "cell_area_um2": cell_area,
         "macro_area_um2": round(macro_area, 3),
         "utilization_target": UTILIZATION,
-        "utilization_planned": None if cell_area is None else round((macro_area + cell_area) / (core_width * core_height), 4),
+        "utilization_planned": round((macro_area + cell_area) / (core_width * core_height), 4),
         "channel_um": CHANNEL,
         "row_halo_um": ROW_HALO,
         "macros": placed,
@@ -259,12 +253,6 @@ def write_tcl(plan, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_make(plan, path):
-    die = " ".join(f"{v:g}" for v in plan["die"])
-    core = " ".join(f"{v:g}" for v in plan["core"])
-    Path(path).write_text(f"export DIE_AREA = {die}\nexport CORE_AREA = {core}\n")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
@@ -272,11 +260,14 @@ def main():
     parser.add_argument("--lanes", type=int, help="lane count, in place of the netlist")
     parser.add_argument("--area-report", help="synthesis area report")
     parser.add_argument("--cell-area", type=float, help="cell area in um2, in place of the report")
-    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="frozen outline in um")
-    parser.add_argument("--out", required=True, help="folder for floorplan.json, .tcl and .mk")
+    parser.add_argument("--die", type=float, nargs=4, metavar="UM", help="frozen die: x0 y0 x1 y1")
+    parser.add_argument("--core", type=float, nargs=4, metavar="UM", help="frozen core: x0 y0 x1 y1")
+    parser.add_argument("--out", required=True, help="folder for floorplan.json and floorplan.tcl")
     args = parser.parse_args()
-    if not args.die and not (args.area_report or args.cell_area):
-        parser.error("give --die, --cell-area or --area-report")
+    if not (args.area_report or args.cell_area):
+        parser.error("give --cell-area or --area-report")
+    if bool(args.die) != bool(args.core):
+        parser.error("give --die and --core together")
     if not (args.lanes or args.netlist):
         parser.error("give --lanes or --netlist")
 
@@ -285,12 +276,12 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     (out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
     write_tcl(plan, out / "floorplan.tcl")
-    write_make(plan, out / "floorplan.mk")
 
-    die = plan["die"]
-    print(f"floorplan: {plan['lanes']} lanes, die {die[2]:g} x {die[3]:g} um, "
-          f"macros {plan['macro_area_um2']:.0f} um2, cells {plan['cell_area_um2'] or 0:.0f} um2, "
-          f"planned utilization {plan['utilization_planned'] or 0:.3f}")
+    die, core = plan["die"], plan["core"]
+    print(f"floorplan: {plan['lanes']} lanes, {'frozen' if args.die else 'derived'} die {die[2]:g} x {die[3]:g} um "
+          f"({die[2] * die[3]:.1f} um2), core {' '.join(f'{v:g}' for v in core)}")
+    print(f"floorplan: macros {plan['macro_area_um2']:.0f} um2, cells {plan['cell_area_um2']:.0f} um2, "
+          f"planned utilization {plan['utilization_planned']:.3f}")
     for macro in plan["macros"]:
         print(f"  {macro['row']:5} {macro['instance']:55} {macro['x']:8.3f} {macro['y']:8.3f} {macro['orient']}")
 

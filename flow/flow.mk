@@ -3,7 +3,6 @@
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 
 FLOW_THREADS ?= 4
-FLOORPLAN_DIE ?=
 FLOORPLAN_CELL_AREA ?=
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cabac/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/cabac/base
@@ -21,15 +20,15 @@ FLOW_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
 
 .PHONY: floorplan-plan flow-netlist flow-floorplan flow-place-gp flow-place flow-from flow-ci \
-  flow-check flow-def flow-image flow-timing flow-clean
+  flow-check flow-def flow-image flow-doc-image flow-timing flow-route-trial flow-clean
 
-# Floorplan from the synthesized areas, or from the frozen outline
+# Floorplan in the frozen outline; with DIE_AREA and CORE_AREA empty it derives one from the synthesized areas
 floorplan-plan: $(FLOW_BUILD)/floorplan/floorplan.tcl
 
 $(FLOW_BUILD)/floorplan/floorplan.tcl: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/config.mk
 	python3 $(FLOW_DIR)/floorplan.py --lef $(ADDITIONAL_LEFS) --netlist $(SYNTH_NETLIST) \
-	  $(if $(FLOORPLAN_DIE),--die $(FLOORPLAN_DIE),--cell-area $(or $(FLOORPLAN_CELL_AREA),$$(awk '/^cell_area_um2/ {print $$2}' $(SYNTH_DIR)/cell_count.txt))) \
-	  --out $(FLOW_BUILD)/floorplan
+	  --cell-area $(or $(FLOORPLAN_CELL_AREA),$$(awk '/^cell_area_um2/ {print $$2}' $(SYNTH_DIR)/cell_count.txt)) \
+	  $(if $(DIE_AREA),--die $(DIE_AREA) --core $(CORE_AREA)) --out $(FLOW_BUILD)/floorplan
 
 # Hand the netlist to the flow, and drop every result made from an older one
 flow-netlist: $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan/floorplan.tcl
@@ -94,12 +93,26 @@ ln -sf $(FLOW_RESULTS)/$(1).def $(FLOW_BUILD)/$(if $(filter 3_place,$(1)),placed
 @echo "flow: $(FLOW_RESULTS)/$(1).def"
 endef
 
+IMAGE_WIDTH ?= 2000
+IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+DOC_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_placed.png
+
+define run_image
+cd $(FLOW_BUILD) && env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_STAGE).def IMAGE_LEFS="$(IMAGE_LEFS)" \
+  IMAGE_WIDTH=$(1) IMAGE_OUT=$(2) $(PICTURE_VIEWER) -exit -no_init $(FLOW_DIR)/save_image.tcl \
+  > $(FLOW_LOGS)/$(FLOW_STAGE)_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(FLOW_STAGE)_image.log; exit 1; }
+@test -s $(2) && echo "flow: $(2)"
+endef
+
 flow-image:
-	cd $(FLOW_BUILD) && env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_STAGE).def \
-	  IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)" \
-	  IMAGE_OUT=$(FLOW_BUILD)/$(FLOW_STAGE).png $(PICTURE_VIEWER) -exit -no_init $(FLOW_DIR)/save_image.tcl \
-	  > $(FLOW_LOGS)/$(FLOW_STAGE)_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(FLOW_STAGE)_image.log; exit 1; }
-	@test -s $(FLOW_BUILD)/$(FLOW_STAGE).png && echo "flow: $(FLOW_BUILD)/$(FLOW_STAGE).png"
+	$(call run_image,$(IMAGE_WIDTH),$(FLOW_BUILD)/$(FLOW_STAGE).png)
+
+# Small copy of the placed layout for the documents, on a palette of 256 colors
+flow-doc-image:
+	$(call run_image,1100,$(FLOW_BUILD)/$(FLOW_STAGE)_doc.png)
+	mkdir -p $(dir $(DOC_IMAGE))
+	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/$(FLOW_STAGE)_doc.png $(DOC_IMAGE) --limit-kb 300
 
 flow-timing:
 	mkdir -p $(FLOW_CHECKS)
@@ -109,14 +122,23 @@ flow-timing:
 	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_timing.log; exit 1; }
 	python3 $(FLOW_DIR)/path_summary.py $(FLOW_CHECKS)/paths_*.rpt
 
+# Global route of a placed stage, for overflow only; the routed result is not kept
+flow-route-trial:
+	mkdir -p $(FLOW_CHECKS)
+	cd $(FLOW_BUILD) && env ROUTE_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb ROUTE_REPORT=$(FLOW_CHECKS)/$(FLOW_STAGE)_congestion.rpt \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/route_trial.tcl > $(FLOW_CHECKS)/$(FLOW_STAGE)_route.log 2>&1 \
+	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_route.log; exit 1; }
+	grep -E "^Total |Routed nets|Total wirelength" $(FLOW_CHECKS)/$(FLOW_STAGE)_route.log
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_CHECKS)
 
 # The floorplan check, shown failing on a small broken layout
 FLOORPLAN_BAD = $(PROJECT_ROOT)/tests/cases/floorplan_bad
 FLOORPLAN_BAD_FAULTS = "pins face west" "port cu_valid is on the east edge" "pin channel free of cells (1 inside)" \
-  "routes signals on M2 to M9" "SLVT 5 of 5" "chain 1 runs" "starting utilization" \
-  "chain 0 does not end on a synchronizer"
+  "routes signals on M2 to M9" "SLVT 5 of 6" "chain 1 runs" "starting utilization" \
+  "chain 0 does not end on a synchronizer" "DIE_AREA in the settings is 0 0 100 60" "lane 0 logic in the north half (0 of 1" \
+  "data-flow order (byte_fifo, above)"
 .PHONY: check-floorplan-test
 check-floorplan-test:
 	@output=$$(python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/placed.def \

@@ -20,6 +20,8 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.0
 CHANNEL = 4.0
 LOGIC_REACH = 20.0
+LANE_HALF_SHARE = 0.90
+ROLE_ORDER = {"above": 0, "bin": 1, "context_a": 2, "context_b": 2, "snapshot": 3, "byte_fifo": 4}
 SLVT_SHARE = 0.28
 CHAINS = 8
 CORE_CHAINS = 7
@@ -172,10 +174,19 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_outline(report, design, plan):
+def check_outline(report, design, plan, settings):
     die = design["die"]
     report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, plan["die"])),
                  f"die {die[2]:.3f} x {die[3]:.3f} um is the floorplan's {plan['die'][2]:.3f} x {plan['die'][3]:.3f}")
+    # the outline is frozen in the flow's settings, not derived afresh on each run
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", plan["core"])):
+        try:
+            frozen = [float(value) for value in settings.get(name, "").split()]
+        except ValueError:
+            frozen = []
+        report.check(len(frozen) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(frozen, box)),
+                     f"{name} in the settings is {' '.join(f'{v:g}' for v in frozen) or 'unset'}, "
+                     f"the floorplan's is {' '.join(f'{v:g}' for v in box)}")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.check(abs(aspect - ASPECT) < 0.01, f"outline aspect {aspect:.3f}, target {ASPECT:.1f}")
 
@@ -184,7 +195,7 @@ def check_utilization(report, design, plan, masters):
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if plan.get("cell_area_um2") is None:
-        report.check(True, "starting utilization set by the frozen outline")
+        report.check(False, "starting utilization: the floorplan holds no synthesized cell area")
     else:
         start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
         report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -263,6 +274,35 @@ def check_macros(report, design, plan, masters):
         tallest = max(tallest, sum(1 for box in boxes.values() if box[0] < middle < box[2]))
     report.check(tallest <= 2, f"no column holds more than two macros (most {tallest})")
     return boxes
+
+
+def check_lanes(report, design, plan, masters):
+    """Each lane's macros in one row, and its logic in that row's half of the core."""
+    rows = defaultdict(set)
+    for entry in plan["macros"]:
+        if entry["role"] != "above":
+            rows[entry["lane"]].add(entry["row"])
+    for row in sorted({entry["row"] for entry in plan["macros"]}):
+        order = [entry["role"] for entry in sorted(plan["macros"], key=lambda entry: entry["x"]) if entry["row"] == row]
+        ranks = [ROLE_ORDER.get(role, -1) for role in order]
+        report.check(min(ranks) >= 0 and ranks == sorted(ranks),
+                     f"{row} row runs west to east in data-flow order ({', '.join(order)})")
+    middle = (plan["core"][1] + plan["core"][3]) / 2
+    placed = defaultdict(list)
+    for name, component in design["components"].items():
+        match = re.match(r"gen_lanes\[(\d+)\]\.", unescape(name))
+        master = masters.get(component["master"])
+        if match and master and master["class"] != "BLOCK" and component["y"] is not None:
+            placed[int(match.group(1))].append(component["y"] + master["height"] / 2 > middle)
+    for lane in range(plan["lanes"]):
+        if not report.check(len(rows[lane]) == 1, f"lane {lane} macros stand in one row ({', '.join(sorted(rows[lane])) or 'none'})"):
+            continue
+        row = next(iter(rows[lane]))
+        cells = placed[lane]
+        inside = sum(1 for north in cells if north == (row == "north"))
+        share = inside / len(cells) if cells else 0.0
+        report.check(share >= LANE_HALF_SHARE, f"lane {lane} logic in the {row} half ({inside} of {len(cells)} named cells, "
+                     f"{100 * share:.1f}%, at least {100 * LANE_HALF_SHARE:.0f}%)")
 
 
 def check_pins(report, design, plan):
@@ -504,9 +544,10 @@ def main():
     report = Report()
     report.check(not unknown, f"every master has a LEF view {unknown[:5] if unknown else ''}")
 
-    check_outline(report, design, plan)
+    check_outline(report, design, plan, settings)
     check_utilization(report, design, plan, masters)
     check_macros(report, design, plan, masters)
+    check_lanes(report, design, plan, masters)
     check_pins(report, design, plan)
     check_layers(report, design, settings)
     check_flavours(report, design, masters)

@@ -1,2 +1,4 @@
+export DIE_AREA = 0 0 100 60
+export CORE_AREA = 2.16 2.16 97.84 47.79
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9

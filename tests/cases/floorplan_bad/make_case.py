@@ -12,28 +12,35 @@ def dbu(value):
     return int(round(value * UNITS))
 
 
-# One register file in the north row, two scan flops and one logic cell
+# Two macros in the north row, three scan flops and a few logic cells
 die = [0.0, 0.0, 100.0, 50.0]
 core = [2.16, 2.16, 97.84, 47.79]
-macro = {"role": "byte_fifo", "lane": 0, "row": "north", "master": "fakeregfile_64x64",
-         "instance": "gen_lanes[0].u_lane.u_byte_fifo.u_buffer.u_macro", "x": 60.48, "y": 19.776,
-         "width": 8.36, "height": 28.0, "orient": "MY", "facing": "east"}
+fifo = {"role": "byte_fifo", "lane": 0, "row": "north", "master": "fakeregfile_64x64",
+        "instance": "gen_lanes[0].u_lane.u_byte_fifo.u_buffer.u_macro", "x": 60.48, "y": 19.776,
+        "width": 8.36, "height": 28.0, "orient": "MY", "facing": "east"}
+above = {"role": "above", "lane": 0, "row": "north", "master": "fakeram7_256x32",
+         "instance": "u_above_store.u_bank0.u_macro", "x": 80.352, "y": 5.76,
+         "width": 8.36, "height": 42.0, "orient": "R0", "facing": "west"}
 plan = {
     "design": "cabac", "lanes": 1, "die": die, "core": core, "cell_area_um2": 600.0,
-    "macro_area_um2": 234.08, "utilization_target": 0.53, "channel_um": 4.0, "row_halo_um": 1.08,
-    "macros": [macro], "channels": [[68.84, 19.776, 72.84, 47.776]], "east_pin_band": [10.0, 19.0],
+    "macro_area_um2": 585.2, "utilization_target": 0.53, "channel_um": 4.0, "row_halo_um": 1.08,
+    "macros": [fifo, above], "channels": [[68.84, 19.776, 72.84, 47.776], [76.352, 5.76, 80.352, 47.76]],
+    "east_pin_band": [10.0, 19.0],
 }
 
-# Break it: the macro faces west, a cell sits in the channel, cu_valid is on the east edge,
-# every cell is SLVT, one chain of the eight is stitched and ends on a flop that samples the
-# output clock through a gate, and the flow routes up to M9
+# Break it: the byte FIFO faces west and stands west of the above-flag macro, a cell sits in
+# its channel, cu_valid is on the east edge, the scan cells are SLVT, one chain of the eight is
+# stitched and ends on a flop that samples the output clock through a gate, a lane 0 cell stands
+# in the south half, the settings hold another die, and the flow routes up to M9
 components = [
     ("gen_lanes\\[0\\].u_lane.u_byte_fifo.u_buffer.u_macro", "fakeregfile_64x64", "FIXED", 60.48, 19.776, "N"),
+    ("u_above_store.u_bank0.u_macro", "fakeram7_256x32", "FIXED", 80.352, 5.76, "N"),
     ("flop_a", "SDFHx1_ASAP7_75t_SL", "PLACED", 20.0, 10.26, "N"),
     ("flop_b", "SDFHx1_ASAP7_75t_SL", "PLACED", 30.0, 10.26, "N"),
     ("clogging_buffer", "BUFx2_ASAP7_75t_SL", "PLACED", 57.0, 30.24, "N"),
     ("out_flop", "SDFHx1_ASAP7_75t_SL", "PLACED", 40.0, 10.26, "N"),
     ("reset_gate", "AND2x2_ASAP7_75t_SL", "PLACED", 35.0, 10.26, "N"),
+    ("gen_lanes\\[0\\].u_lane.stray_buffer", "BUFx2_ASAP7_75t_R", "PLACED", 45.0, 10.26, "N"),
 ]
 pins = [
     ("core_clk", "INPUT", 40.0, 0.0), ("cu_valid", "INPUT", 100.0, 12.0), ("out_clk", "INPUT", 100.0, 15.0),
@@ -68,5 +75,6 @@ lines += ["END NETS", "", "END DESIGN", ""]
 
 (HERE / "placed.def").write_text("\n".join(lines))
 (HERE / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
-(HERE / "config.mk").write_text("export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M9\n")
+(HERE / "config.mk").write_text("export DIE_AREA = 0 0 100 60\nexport CORE_AREA = 2.16 2.16 97.84 47.79\n"
+                                "export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M9\n")
 print(f"wrote {HERE}/placed.def, floorplan.json and config.mk")
