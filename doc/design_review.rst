@@ -90,16 +90,17 @@ Findings 1 and 8 change. The others hold at any lane count. The two-lanes-a-row 
      - not yet run
    * - 8
      - Five macros are 42 um tall, and two columns in a 108 um core hold only four of them. Three stacked 33.6 um
-       macros need 106.8 um, which fails if the cells come in smaller, and four lanes need 143 um. At four lanes
-       the three-lane order of macros (lane 1 split between the rows) needs a north row of 242.6 um in a 237.1 um
-       core, because every logic gap must leave a 14 um cell row for taps.
+       macros need 106.8 um, which fails if the cells come in smaller, and four lanes need 143 um. The first full
+       pass then showed that the three-lane pairing of macros, carried to four lanes, leaves 7 logic gaps a row,
+       each at least 12.16 um for taps, and needs a north row of 242.6 um in a 237.1 um core.
      - Serious
      - The macros stand in one row along the north edge and one along the south edge, with no column holding more
-       than two. At four lanes lanes 0 and 1 take the north row and lanes 2 and 3 the south row, 11 macros and
-       about 153 um of macros and channels a row.
+       than two. At four lanes, lanes 0 and 1 take the north row and lanes 2 and 3 the south row. Pin sides
+       alternate along each row, so every gap is faced by two macros, and a row of 11 macros and 6 gaps needs
+       230.4 um of 236.5 um.
      - macro placement at the first floorplan, ``signoff run --early``, and the floorplan check
-     - Three lanes: 17 macros legal, floorplan check and early placement check pass. Four lanes: set at the first
-       four-lane pass.
+     - floorplan check passes at four lanes on the detailed placement, and the early run's placement check
+       passes. The CI floorplan step fails on the global placement (``runs/``).
    * - 9
      - The kit's RAM models OR new data into the word, and fakeram7_256x32 ships an empty model, so the above
        flags and the snapshots go wrong from the third row on.

@@ -4,8 +4,8 @@ Integration notes
 The block is delivered as a hard macro named ``cabac``, one flat level on ASAP7 with four lanes and 22 SRAM macros.
 Its upstream links enter on the west edge, the bitstream leaves on the east edge, and clocks, the core reset and the
 test pins sit on the south edge. The supplies are on an M8 and M9 mesh over the whole block. The outline is a 2:1
-rectangle of about 241 x 121 um, whose size is set at the first four-lane pass and frozen after it (specification,
-section Floorplan). The ports and everything seen at them are defined in the interface specification.
+rectangle of 240.84 x 120.42 um, frozen at the first four-lane pass (specification, section Floorplan). The ports
+and everything seen at them are defined in the interface specification.
 
 Clocks
 ------

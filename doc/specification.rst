@@ -153,25 +153,28 @@ Lane count
 
 The lane count sets most of the block's area. Three lanes were planned, and three or four are allowed after trial
 synthesis. The RTL was synthesized at both counts with the SS libraries of every threshold flavour and with every
-register kept, and the three-lane netlist was placed.
+register kept, and the three-lane netlist was placed. The first four-lane pass later synthesized and placed newer
+RTL.
 
-===================================  ============  ==================================
-Figure                               Three lanes   Four lanes
-===================================  ============  ==================================
-Cells after synthesis                34,963        45,959
-Cell area after synthesis (um2)      5,189         6,828
-Registers                            9,293         12,142
-SLVT share of cells                  2.4%          2.5%
-Macros                               17            22
-Macro footprint (um2)                6,039         7,818
-Cells placed, without taps           36,593        set at the first four-lane pass
-Core cycles a CTU in each lane       21,000        28,000
-===================================  ============  ==================================
+===================================  ===========  =============  ================
+Figure                               Three lanes  Four lanes,    Four lanes,
+                                                  trial          first pass
+===================================  ===========  =============  ================
+Cells after synthesis                34,963       45,959         45,059
+Cell area after synthesis (um2)      5,189        6,828          6,762
+Registers                            9,293        12,142         12,142
+SLVT share of cells                  2.4%         2.5%           2.2%
+Macros                               17           22             22
+Macro footprint (um2)                6,039        7,818          7,818
+Cells placed, without taps           36,593                      48,746
+Core cycles a CTU in each lane       21,000       28,000         28,000
+===================================  ===========  =============  ================
 
-Placement added 4.7% to the three-lane cell count, which puts four lanes at about 48,100 placed cells (an
-estimate). Four lanes therefore come nearest the estimate of 50,000, and ``LANES`` is 4. At four lanes the
-workload run gives 5,250 cycles a CTU against the bound of 7,000, and the reference model's streaming estimate of
-the same case is 5,257. The runs behind these figures are recorded in ``runs/``.
+The first two columns come from the same RTL. Placement added 4.7% to the three-lane cell count, which put four
+lanes at about 48,100 placed cells (an estimate). Four lanes therefore come nearest the estimate of 50,000, and
+``LANES`` is 4. The first four-lane pass placed 48,746 cells. At four lanes the workload run gives 5,250 cycles a
+CTU against the bound of 7,000, and the reference model's streaming estimate of the same case is 5,257. The runs
+behind these figures are recorded in ``runs/``.
 
 Units
 -----
@@ -399,40 +402,58 @@ uncertainty is 8 ps. The other ports have half the clock period outside, and so 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with the upstream links on the west short edge. The core is sized from 7,818 um2
-of macros, 6,828 um2 of cells from the four-lane synthesis and a starting utilization of 53%, which counts the
-macros. The die, not the core, is 2:1, and the core stands 2.16 um inside it on every side, so the core is
-2 *h* + 4.32 um wide for a core height *h*.
+The outline is a 2:1 rectangle with the upstream links on the west short edge. It was sized at the first four-lane
+pass from 7,818 um2 of macros, 6,762 um2 of cells from that pass's synthesis and a starting utilization of 53%,
+which counts the macros, and it is frozen. The die, not the core, is 2:1, and the core stands 2.16 um inside it on
+every side.
 
 .. code-block:: none
 
-   core area   = (7,818 + 6,828) / 0.53        = 27,634 um2
-   core height = h, from (2 h + 4.32) h = 27,634 = 116.5 um
-   die height  = 116.5 + 4.32, on the row grid  = 120.69 um
-   die width   = 2 x 120.69                     = 241.38 um
-   core        = 237.06 x 116.37 um
+   core area    = (7,818 + 6,762) / 0.53               = 27,511 um2
+   core height  = h, from (2 h + 4.32) h = 27,511       = 116.2 um
+   die height   = 116.2 + 4.32, on the 0.27 um row grid = 120.42 um
+   die width    = 2 x 120.42                           = 240.84 um
+   core         = 2.16 to 238.68 by 2.16 to 118.26 um  = 236.52 x 116.10 um
+   planned util = (7,818 + 6,762) / 27,460             = 0.531
 
-These figures are estimates. The outline is set at the first four-lane pass, from the cell area of that pass's
-synthesis, and frozen after it.
+The frozen outline stands in the flow's settings as ``DIE_AREA`` and ``CORE_AREA``, and the floorplan check fails
+when they differ from the layout's.
 
 Data flows west to east. Each macro has its signal pins on one vertical edge on M4, so each macro is mirrored
 where needed to face the logic that uses it, and M5 to M7 route over it. The macros stand in one row along the
 north core edge and one along the south edge, with 4 um channels on their pin sides, and the logic fills the
-middle. No column holds more than two macros, so the core height is not set by macro stacks. Lanes 0 and 1 have
-their macros in the north row, and lanes 2 and 3 in the south row. Each row runs west to east in data-flow order
-(bin buffers, context pairs, snapshots, byte FIFOs), with the two lanes' macros of each type side by side. The two
-above-flag macros sit one in each row near the front ends. Each lane's logic is drawn toward its macros, so the
-logic of lanes 0 and 1 is expected in the north half of the core and that of lanes 2 and 3 in the south half.
+middle. Lanes 0 and 1 have their macros in the north row, and lanes 2 and 3 in the south row. Each row runs west
+to east as above-flag macro, bin buffers, context pairs, snapshots and byte FIFOs, with the two lanes' macros of
+each type side by side. The pin sides alternate along the row, starting with a west-facing above-flag macro, so
+every macro stands back to back with one neighbour and every logic gap is faced by two macros. The north row's gaps
+hold this logic, and the south row is the same with lanes 2 and 3 and above-flag bank 1.
 
-Each row holds 11 macros, 108.7 um of macro width and 44 um of channels, about 153 um of the 237 um core width.
-Where a 42 um macro in the north row stands over one in the south row, about 32 um of height is left between them.
+==========================  ==========================================  ==========================================
+Gap, west to east           Faced by                                    Logic
+==========================  ==========================================  ==========================================
+West edge, 14.1 um          above-flag bank 0                           link input stage, above-flag store port
+13.0 um                     bin buffers of lanes 0 and 1                bin queues of lanes 0 and 1
+13.4 um                     context banks A and B of lane 0             bin loop of lane 0
+13.4 um                     context banks A and B of lane 1             bin loop of lane 1
+12.9 um                     snapshots of lanes 0 and 1                  snapshot copy and load of both lanes
+15.6 um                     byte FIFOs of lanes 0 and 1                 write and read sides of both FIFOs
+==========================  ==========================================  ==========================================
 
-The three lanes that were planned used a different order. Lane 0's macros stood in the north row and lane 2's in
-the south row, and lane 1 split its macros between the rows, 9 macros in the north row and 8 in the south. The
-first full pass placed that arrangement in a die of 212.22 x 106.11 um at a placed utilization of 0.575. Each logic
-gap between two macros must leave a cell row of at least 14 um, because a shorter row beside a macro gets no taps.
-With four lanes that arrangement needs a north row of 242.6 um in a 237.1 um core, so four lanes put two whole
-lanes in each row.
+Lane 1's byte FIFO backs onto the east core edge. Each gap must be at least 12.16 um wide, which is a 14 um cell row
+less the 4 um channel plus both 1.08 um halos, because a shorter row beside a macro gets no taps. A row of 11 macros
+and 6 gaps then needs 230.4 um of the 236.5 um core width. No column holds more than two macros, one in each row, so
+the core height is not set by macro stacks. The band between the rows, 32.1 um high (y = 44.16 to 76.22 um), takes
+the east pins and the ``out_clk`` strip beside the byte FIFOs.
+
+Each lane's logic is placed in its row's half of the core without a region constraint. The floorplan check
+requires at least 90% of each lane's named cells, which are its registers, in that half, and every row in
+data-flow order.
+
+The three lanes that were planned put lane 0's macros in the north row and lane 2's in the south row, and split
+lane 1's between them, 9 macros in the north row and 8 in the south, in a die of 212.22 x 106.11 um. That pairing
+left one gap that faced a single macro (lane 1's bin buffer faced the back of its context bank A), so at four lanes
+each row held 7 gaps and needed 242.6 um in a 237.1 um core. Narrower gaps would have left rows without taps, so
+the pairing was changed instead.
 
 =======  ====================================================  ============
 Edge     Ports                                                 Signal pins
@@ -443,7 +464,7 @@ South    ``core_clk``, ``core_rst_n``, ``scan_en``,            20
          ``test_mode``, ``scan_in``, ``scan_out``
 =======  ====================================================  ============
 
-The 196 west pins on a west edge of about 120 um stand about 0.6 um apart, more than ten M4 tracks each.
+The 196 west pins on the 120.42 um west edge stand about 0.61 um apart, more than ten M4 tracks each.
 
 The ``out_clk`` domain stays in a strip at the east edge, between the byte FIFOs. ``core_clk`` enters on the south
 edge, and its tree root sits at the centre of the core. The macros' clock pins (25 fF each) are left off the tree

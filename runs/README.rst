@@ -1,11 +1,12 @@
 Runs
 ====
 
-The block has been taken from a stub netlist through a first full pass at three lanes to the choice of four
-lanes. No run has yet built a clock tree or routed, so hold, routing overflow and DRC count are not measured, and
-the block is not signed off. Timing figures are at SS after placement repair, with ideal clocks, and a path
-through a macro rests on the macros' typical-only Liberty views, so it is an estimate. Synthesis figures are the
-synthesis tool's own estimate of the clock.
+The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
+to a first pass through placement at four lanes in a frozen outline. No run has yet built a clock tree or routed, so
+hold and DRC count are not measured, routing overflow comes only from trial global routes, and the block is not
+signed off. Timing figures are at SS after placement repair, with ideal clocks, and a path through a macro rests on
+the macros' typical-only Liberty views, so it is an estimate. Synthesis figures are the synthesis tool's own
+estimate of the clock.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ synthesis tool's own estimate of the clock.
      - not run
      - not run
      - 5,189
-     - 36,593 placed
+     - 38,832 on rows, taps included
      - CI flow before commit ca17524
      - ``early_signoff_exceptions.rst``
    * - Early sign-off after the exception fix
@@ -154,14 +155,47 @@ synthesis tool's own estimate of the clock.
      -
      - commit 18f341b
      - ``lane_count.rst``
-   * - First four-lane pass
-     - set at the first four-lane pass
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - Synthesis, four lanes, first four-lane pass
+     - synthesis
+     - -16 (estimate)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 6,762
+     - 45,059
+     - flow c4dd224, ``LANES`` = 4
+     - ``four_lane_floorplan.rst``
+   * - First four-lane pass, functional SDC
+     - detailed placement
+     - +73.5 / +527.5
+     - 0 / 0
+     - not run
+     - 0 (trial global route, 17.85% usage)
+     - not run
+     - 6,762
+     - 48,746 placed
+     - flow c4dd224, ``constraints/cabac_func.sdc``
+     - ``four_lane_placement.rst``
+   * - First four-lane pass, committed flow SDC (CI)
+     - detailed placement
+     - -1,290.4 / -975.4
+     - -14,355,724 / -813,357
+     - not run
+     - 0 (trial global route, 17.42% usage)
+     - not run
+     - 6,762
+     - not recorded
+     - flow c4dd224, committed defaults
+     - ``four_lane_placement.rst``
+   * - Early sign-off, four lanes
+     - global placement, early checks pass
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 6,762
+     - 50,753 on rows, taps included
+     - flow c4dd224, CI build
+     - ``four_lane_placement.rst``

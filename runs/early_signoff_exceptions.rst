@@ -45,4 +45,5 @@ Not checked
 
 An early run leaves out everything that needs a clock tree, parasitics or routing. The run after the fix read a
 different DEF of the same netlist (the detailed placement rather than the global one), so its placement check
-judged other cells. Whether the exceptions still match at four lanes is checked at the first four-lane pass.
+judged other cells. At four lanes the early run on the CI stage passed the exceptions check as well
+(``four_lane_placement.rst``).

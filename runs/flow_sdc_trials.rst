@@ -49,5 +49,7 @@ Not checked
 -----------
 
 The fix is open, so the committed flow SDC still gives the failing column, and no trial had a form that both meets
-timing and passes the CI check other than the functional SDC, which does not time the shift paths. Hold and the
+timing and passes the CI check other than the functional SDC, which does not time the shift paths. The first
+four-lane pass failed in the same way, by 1,290.4 ps from ``test_mode`` on ``out_clk`` into a ``core_clk`` flop
+(``four_lane_placement.rst``). Hold and the
 shift mode were not timed. The global route was a trial, not part of the flow, and no detailed route was run.
