@@ -372,7 +372,7 @@ Byte FIFO, each lane                     64      Words of 8 bytes, two-clock mac
 
 A word for a lane whose queue is full waits in the skid buffer and stops its link for every lane, so a stalled
 lane holds its queue depth plus two words of its link. The byte FIFO's two output registers hold two more words
-beyond the macro's 64. A word whose lane field is ``LANES`` or more is accepted and dropped.
+beyond the macro's 64. With fewer than four lanes, a word whose lane field is ``LANES`` or more is accepted and dropped.
 
 Shared resources
 ----------------

@@ -505,24 +505,24 @@ case that it writes.
 
 The self-checking testbench in ``tb/`` is written from the interface specification. It drives both links from a
 case, receives the bitstream with several ``bs_tready`` patterns, and compares each lane's words with the model's.
-Its runs are these.
+Its twelve runs are these, named by their arguments.
 
-================  ==================================================================================================
-Run               What it shows
-================  ==================================================================================================
-workload          Sustained throughput, the ``cycles_per_ctu`` figure, and the activity for power
-cu_layout         Skip, intra and affine CUs across CTU row and column boundaries, with neighbours available
-                  and not
-slices            One-row slices of different QP, a B-to-P picture change with the CU queues full, and a slice
-                  that starts within a row
-snapshot          A cheap last CTU and an expensive first CTU two rows down
-random_order      Senders that keep only rules 1 to 3, with random gaps and a progress watchdog
-shared_word       Alternating contexts of one context word, and distance-1 and distance-2 reuse
-mvd_syntax        Every branch of the motion syntax in I, P and B slices
-core_reset        ``core_rst_n`` alone in mid-traffic, with an access in the first cycle after release
-out_reset         ``out_rst_n`` alone in mid-traffic, with an access in the first cycle after release
-backpressure      Long ``bs_tready`` stalls, with substreams ending at random phases of ``out_clk``
-================  ==================================================================================================
+========================================================  ====================================================================================================
+Run                                                       What it shows
+========================================================  ====================================================================================================
+case=workload,figure                                      Sustained throughput, the ``cycles_per_ctu`` figure, and the activity for power
+case=cu_layout                                            Skip, intra and affine CUs across CTU row and column boundaries, with neighbours available and not
+case=slices,ready=random,seed=2                           One-row slices of different QP, a B-to-P picture change, a slice that starts within a row
+case=snapshot                                             A cheap last CTU and an expensive first CTU two rows down
+case=random_order,gaps=30,ready=random,seed=3             Lanes in long bursts, random gaps and a progress watchdog
+case=shared_word                                          Alternating contexts of one context word, and distance-1 and distance-2 reuse
+case=mvd_syntax,ready=stall,seed=4                        Every branch of the motion syntax in I, P and B slices, under output stalls
+case=short_a,reset=core,then=short_b,seed=5               ``core_rst_n`` alone in mid-traffic, an access in the first cycle after release
+case=short_a,reset=out,then=short_b,seed=6                ``out_rst_n`` alone in mid-traffic, an access in the first cycle after release
+case=workload,ready=stall,...,seed=7                      Long ``bs_tready`` stalls that fill every byte FIFO (the first 1,200 words)
+case=short_a,reset=core,...,seed=9                        ``core_rst_n`` alone with output stalled, so words wait in the byte FIFOs
+case=short_a,reset=out,...,seed=8                         ``out_rst_n`` alone with random output readiness and input gaps
+========================================================  ====================================================================================================
 
 Sign-off is the ``signoff`` command with ``signoff/cabac.toml``, which includes the locked
 ``signoff/cabac.limits.toml``. Besides the command's checks, the project's scripts cover a scan shift
