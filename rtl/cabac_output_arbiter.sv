@@ -63,13 +63,20 @@ module cabac_output_arbiter #(
     end
   end
 
+  // Reset the side signals too, so that none is unknown while no word is offered
   always_ff @(posedge clk) begin
     if (reset) begin
       bs_tvalid <= 1'b0;
+      bs_tkeep <= '0;
+      bs_tlast <= 1'b0;
+      bs_tid <= '0;
       last_served <= 2'(LANES - 1);
     end else begin
       if (load) begin
         bs_tvalid <= 1'b1;
+        bs_tkeep <= selected_keep;
+        bs_tlast <= selected_last;
+        bs_tid <= chosen;
         last_served <= chosen;
       end else if (bs_tready) begin
         bs_tvalid <= 1'b0;
@@ -86,9 +93,6 @@ module cabac_output_arbiter #(
 
   always_ff @(posedge word_clk) begin
     bs_tdata <= selected_data;
-    bs_tkeep <= selected_keep;
-    bs_tlast <= selected_last;
-    bs_tid <= chosen;
   end
 
 endmodule
