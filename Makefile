@@ -8,3 +8,7 @@ all: ci
 -include tb/bench.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
+-include scripts/checks.mk
+-include tests/unit/coder/unit.mk
+-include tests/unit/frontend/unit.mk
+-include tests/unit/shared/unit.mk
