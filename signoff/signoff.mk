@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?=
+SIGNOFF_OUT ?=
+SIGNOFF_ARGS = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 SIGNOFF_CONFIG ?= signoff/cabac.toml
 SIGNOFF_LIMITS ?= signoff/cabac.limits.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
@@ -33,12 +35,12 @@ signoff-validate:
 
 # Sources and bench only
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/checks) --only $(SIGNOFF_CI_CHECKS)
 
 # Constraints and taps on the placed design
 signoff-early:
 	@test -f $(PLACED_DEF) || { echo "signoff-early: no placed DEF at $(PLACED_DEF)"; exit 1; }
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/early) --early $(PLACED_DEF)
 
 # Placed netlist against the RTL
 equivalence:
@@ -47,7 +49,7 @@ equivalence:
 
 # Whole sign-off on what is built, then from a rebuild
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/whole)
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
