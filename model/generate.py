@@ -665,8 +665,103 @@ def layout_ctu(builder, lane, rng):
         builder.cu(lane, vectors=vectors, before=before, after=after, **geometry(x, y, width, height), **fields)
 
 
+# Vertical splits of a 64-sample strip, by width. The first four start a CU of 8 samples at every column where a
+# legal split can (all but the last column of each 64 samples), the last two leave 16x16 CUs at columns 0, 2 and 4
+# mod 8.
+SWEEP_PATTERNS = (
+    {64: "binary", 32: "binary", 16: "binary"},
+    {64: "binary", 32: "binary", 16: "ternary"},
+    {64: "binary", 32: "ternary", 16: "ternary"},
+    {64: "ternary", 32: "ternary", 16: "ternary"},
+    {64: "binary", 32: "binary"},
+    {64: "binary", 32: "ternary"},
+)
+SWEEP_COLUMNS = (0, 1, 2, 3, 32, 33)
+
+
+def split_strip(x, width, pattern):
+    """Widths of the CUs of a strip split by a sweep pattern, as (x, width) in samples, left to right."""
+    split = pattern.get(width)
+    if split == "binary":
+        half = width // 2
+        return split_strip(x, half, pattern) + split_strip(x + half, half, pattern)
+    if split == "ternary":
+        quarter = width // 4
+        return (split_strip(x, quarter, pattern) + split_strip(x + quarter, 2 * quarter, pattern)
+                + split_strip(x + 3 * quarter, quarter, pattern))
+    return [(x, width)]
+
+
+def reader_decision(rng, settings, width, height):
+    """An inter CU that is not skipped, so that it codes pred_mode_flag, and an affine flag where its size allows.
+
+    A CU of 8 samples is always merged, because only merge_subblock_flag takes an affine context below 16x16.
+    """
+    if width < 8:
+        kinds = ["merge", "amvp"]
+    elif width < 16 or height < 16:
+        kinds = ["merge", "merge_affine"]
+    else:
+        kinds = ["merge", "merge_affine", "amvp", "amvp_affine"]
+    kind = rng.choice(kinds)
+    if kind.startswith("merge"):
+        types = [item for item in merge_types_allowed(settings, width, height) if item != MERGE_SUBBLOCK]
+        fields = merge_fields(rng, settings, MERGE_SUBBLOCK if kind == "merge_affine" else rng.choice(types))
+        fields.update(pred=PRED_INTER, general_merge_flag=1)
+        return fields, []
+    fields = amvp_fields(rng, settings, width, height, affine=int(kind == "amvp_affine"))
+    points = 2 + fields["cu_affine_type_flag"] if fields["inter_affine_flag"] else 1
+    lists = 2 if fields["inter_pred_idc"] == PRED_BI else 1
+    return fields, [(random_vector_component(rng), random_vector_component(rng)) for _ in range(points * lists)]
+
+
+def sweep_partition(rng, ctu_x, top_patterns):
+    """CUs of a CTU whose top and bottom 16 rows are strips of narrow CUs, with (x, y, width, height, role)."""
+    inner = lambda width, height: 0.4 if width * height > 1024 else 0.0
+    cus = []
+    for block_x, block_y in ((0, 0), (64, 0), (0, 64), (64, 64)):
+        x = ctu_x + block_x
+        strip = [(strip_x, block_y + (0 if block_y == 0 else 48), strip_width, 16)
+                 for strip_x, strip_width in split_strip(x, 64, top_patterns[block_x // 64] if block_y == 0
+                                                         else rng.choice(SWEEP_PATTERNS[:4]))]
+        if block_y == 0:
+            cus.extend(part + ("reader",) for part in strip)
+            regions = [(x, 16, 64, 32), (x, 48, 64, 16)]
+        else:
+            regions = [(x, 64, 64, 32), (x, 96, 64, 16)]
+        for region in regions:
+            cus.extend(part + ("inner",) for part in partition(rng, *region, inner, allow_quad=False))
+        if block_y:
+            cus.extend(part + ("writer",) for part in strip)
+    return cus
+
+
+def sweep_ctu(builder, lane, rng, top_patterns):
+    state = builder.state[lane]
+    for x, y, width, height, role in sweep_partition(rng, state.ctu.column * CTU_SIZE, top_patterns):
+        if role == "reader":
+            fields, vectors = reader_decision(rng, state.settings, width, height)
+        elif role == "writer":
+            fields, vectors = flag_decision(rng, state.settings, width, height)
+        else:
+            fields, vectors = random_decision(rng, state.settings, width, height)
+        before, after = non_motion_bins(rng, fields["pred"], True)
+        builder.cu(lane, vectors=vectors, before=before, after=after, **geometry(x, y, width, height), **fields)
+
+
+def cheap_ctu(builder, lane, rng):
+    state = builder.state[lane]
+    before, _ = non_motion_bins(rng, PRED_SKIP, True)
+    builder.cu(lane, before=before, pred=PRED_SKIP, merge_type=MERGE_REGULAR,
+               merge_idx=rng.randrange(state.settings.max_num_merge_cand),
+               **geometry(state.ctu.column * CTU_SIZE, 0, CTU_SIZE, CTU_SIZE))
+
+
 def case_cu_layout():
-    """Two slices: A from (0, 0) to (1, 1), B from (1, 2) to the end, so CTU edges are available both ways."""
+    """Two slices: A from (0, 0) to (1, 1), B from (1, 2) to the end, so CTU edges are available both ways.
+
+    A second picture, 34 CTUs wide, then sweeps the above-flag store on every lane and in both of its macros.
+    """
     builder = CaseBuilder("cu_layout", seed=301)
     rng = builder.rng
     rows = 4
@@ -699,6 +794,28 @@ def case_cu_layout():
             last_in_row = column == columns - 1
             slice_ends = (row, column + 1) == split or (last_in_row and row == rows - 1)
             builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
+
+    # Add a sweep picture of five rows, so that every lane reads flags that another lane wrote
+    sweep_rows = range(rows, rows + LANES + 1)
+    sweep_width = SWEEP_COLUMNS[-1] + 1
+    settings_c = standard_settings(SLICE_B, 33)
+    for row in sweep_rows:
+        lane = builder.lane_of(row)
+        first_row = row == sweep_rows[0]
+        builder.slice_settings(lane, **settings_c)
+        if first_row:
+            builder.context_init(lane, builder.init_table())
+        for column in range(sweep_width):
+            builder.begin_ctu(row, column, int(column > 0), int(not first_row),
+                              None if column else int(not first_row))
+            if column in SWEEP_COLUMNS:
+                turn = SWEEP_COLUMNS.index(column) + row
+                count = len(SWEEP_PATTERNS)
+                sweep_ctu(builder, lane, rng, (SWEEP_PATTERNS[turn % count], SWEEP_PATTERNS[(turn + 3) % count]))
+            else:
+                cheap_ctu(builder, lane, rng)
+            last_in_row = column == sweep_width - 1
+            builder.end_ctu(lane, end_of_slice=last_in_row and row == sweep_rows[-1], last_in_row=last_in_row)
     return builder.build("need")
 
 
@@ -946,8 +1063,61 @@ def motion_specs(settings):
     return specs
 
 
+def large_vector(rng):
+    """A motion vector difference whose components take 31 to 35 bypass bins each."""
+    return tuple(rng.randrange(1 << 15, MVD_LIMIT) * rng.choice((-1, 1)) for _ in range(2))
+
+
+def heavy_ctu(builder, lane, rng, tail_bins=0):
+    """AMVP CUs of at most 1,024 samples with large motion vector differences, and bypass residual after the last."""
+    state = builder.state[lane]
+    settings = state.settings
+    cus = partition(rng, state.ctu.column * CTU_SIZE, 0, CTU_SIZE, CTU_SIZE,
+                    lambda width, height: 1.0 if width * height > 1024 else 0.0)
+    for index, (x, y, width, height) in enumerate(cus):
+        affine = settings.affine_enabled and width >= 16 and height >= 16
+        direction = PRED_BI if width + height > 12 else PRED_L0
+        fields = amvp_fields(rng, settings, width, height, direction=direction, affine=int(affine),
+                             six=int(affine and settings.six_param_affine_enabled))
+        points = 2 + fields["cu_affine_type_flag"] if affine else 1
+        lists = 2 if direction == PRED_BI else 1
+        before, after = non_motion_bins(rng, PRED_INTER, True)
+        if index == len(cus) - 1:
+            after = after + [bypass_field([rng.randrange(2) for _ in range(4)]) for _ in range(tail_bins // 4)]
+        builder.cu(lane, vectors=[large_vector(rng) for _ in range(points * lists)], before=before, after=after,
+                   **geometry(x, y, width, height), **fields)
+
+
+def burst_slice(builder, rng, first_row, columns):
+    """Rows of large motion vector differences, whose bypass bins fill every busy lane's byte FIFO while the
+    output stalls.
+
+    The slice ends on lane 1 after a cheap row on lane 0, and lane 3's row ends in a long bypass tail, so lane 3
+    holds the last words of any lane but lane 1. The round-robin arbiter then serves lane 1 alone, right after lane 3.
+    """
+    last_row = first_row + 4
+    while builder.lane_of(last_row) != 1:
+        last_row += 1
+    settings = standard_settings(SLICE_B, 24)
+    for row in range(first_row, last_row + 1):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **settings)
+        if row == first_row:
+            builder.context_init(lane, builder.init_table())
+        for column in range(columns):
+            builder.begin_ctu(row, column, int(column > 0), int(row > first_row),
+                              None if column else int(row > first_row))
+            if row == last_row - 1 or (row < last_row - 3 and column > 0):
+                cheap_ctu(builder, lane, rng)
+            else:
+                heavy_ctu(builder, lane, rng, tail_bins=1600 if row == last_row - 2 and column == columns - 1 else 0)
+            last_in_row = column == columns - 1
+            builder.end_ctu(lane, end_of_slice=last_in_row and row == last_row, last_in_row=last_in_row)
+
+
 def case_mvd_syntax():
-    """Every branch of the motion syntax, one slice of one or more rows for each set of slice settings."""
+    """Every branch of the motion syntax, one slice of one or more rows for each set of slice settings, and then a
+    slice of bursts."""
     builder = CaseBuilder("mvd_syntax", seed=311)
     rng = builder.rng
     columns = 3
@@ -1002,6 +1172,7 @@ def case_mvd_syntax():
                 builder.end_ctu(lane, end_of_slice=last_in_row and not specs, last_in_row=last_in_row)
             row += 1
             row_in_slice += 1
+    burst_slice(builder, rng, row, columns)
     return builder.build("need")
 
 

@@ -294,7 +294,7 @@ class Lane:
             column = self.cu_column * CTU_UNITS + x0
             if column >= ABOVE_COLUMNS:
                 self.fail("CTU column beyond the above-flag store")
-            above = self.block.above[column]
+            above = self.block.read_above(self.index, column)
             if above is None:
                 self.fail(f"above flags of column {column} were never written")
         return left_source, left, above_source, above
@@ -314,7 +314,7 @@ class Lane:
             base = self.cu_column * CTU_UNITS
             if base + CTU_UNITS > ABOVE_COLUMNS:
                 self.fail("CTU column beyond the above-flag store")
-            self.block.above[base:base + CTU_UNITS] = self.grid[CTU_UNITS - 1]
+            self.block.write_above(self.index, base, self.grid[CTU_UNITS - 1])
             self.left_column = [row[CTU_UNITS - 1] for row in self.grid]
             self.in_ctu = False
             self.cu_column += 1
@@ -355,6 +355,14 @@ class Block:
 
     def fail_input(self, message):
         raise StreamError(message)
+
+    # Above-flag store, one entry of flags for each 4-sample column
+
+    def read_above(self, lane, column):
+        return self.above[column]
+
+    def write_above(self, lane, base, flags):
+        self.above[base:base + len(flags)] = flags
 
     def run(self):
         while True:

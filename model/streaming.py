@@ -32,8 +32,9 @@ def stream(case, cu_depth=CU_QUEUE_DEPTH, bin_depth=BIN_QUEUE_DEPTH, skid_depth=
     """Cycles from the first word offered to the last bin coded, with one bin group a cycle in each lane.
 
     Both links offer one word a cycle in file order, a bin entry only once dep CU words are taken. A word is taken
-    into the link's skid buffer when that has room, and leaves it for its lane's queue when the queue has room. A lane waits at a CU marker for the CU's packets, at a substream start
-    for its init packets or the snapshot, and before the first CU of CTU (r, c) for the end of CTU (r - 1, c).
+    into the link's skid buffer when that has room, and leaves it for its lane's queue when the queue has room. A
+    lane waits at a CU marker for the CU's packets, at a substream start for its init packets or the snapshot, and
+    before the first CU of CTU (r, c) for the end of CTU (r - 1, c), or of row r - 1 where that row is narrower.
     StreamError is raised when nothing moves for STALL_LIMIT cycles. observer, when given, is called with the lane
     and its CU queue each time a CU link word enters the queue.
     """
@@ -49,6 +50,7 @@ def stream(case, cu_depth=CU_QUEUE_DEPTH, bin_depth=BIN_QUEUE_DEPTH, skid_depth=
     cu_skid = deque()
     bin_skid = deque()
     finished = set()
+    rows_ended = set()
     snapshot_ready = {}
     cycle = 0
     idle = 0
@@ -115,7 +117,8 @@ def stream(case, cu_depth=CU_QUEUE_DEPTH, bin_depth=BIN_QUEUE_DEPTH, skid_depth=
                             break
                         lane.init_open = False
                 elif kind == FIELD_CONTROL and sub_kind == CONTROL_MARKER:
-                    if lane.markers_in_ctu == 0 and lane.row - 1 in rows and (lane.row - 1, lane.ctu) not in finished:
+                    if (lane.markers_in_ctu == 0 and lane.row - 1 in rows and lane.row - 1 not in rows_ended
+                            and (lane.row - 1, lane.ctu) not in finished):
                         break
                     queue = lane.cu_queue
                     while queue and cu_word_kind(queue[0]) == KIND_SLICE:
@@ -139,6 +142,7 @@ def stream(case, cu_depth=CU_QUEUE_DEPTH, bin_depth=BIN_QUEUE_DEPTH, skid_depth=
                         lane.ctu += 1
                         lane.markers_in_ctu = 0
                     if field & 4:
+                        rows_ended.add(lane.row)
                         lane.row += len(lanes)
                         lane.ctu = 0
                 lane.fields.popleft()

@@ -258,6 +258,19 @@ class MvdSyntaxTest(unittest.TestCase):
         self.assertTrue(seen[("mvd", 1)] and seen[("mvd", -1)] and seen[("mvd", 0)])
 
 
+class BurstSliceTest(unittest.TestCase):
+
+    def test_byte_fifos_fill_and_lane_1_ends_after_lane_3(self):
+        byte_fifo_bytes = 64 * 8
+        rows = load("mvd_syntax").block.substreams[-4:]
+        print(f"\n  closing rows as (lane, bytes): {[(row.lane, len(row.data)) for row in rows]}", end=" ")
+        self.assertEqual([row.lane for row in rows], [2, 3, 0, 1])
+        for row in (rows[0], rows[1], rows[3]):
+            self.assertGreater(len(row.data), 4 * byte_fifo_bytes)
+        self.assertLess(len(rows[2].data), 64)
+        self.assertTrue(all(item.kind == "b" for item in rows[1].bins[-1602:-2]))
+
+
 class ShortCasesTest(unittest.TestCase):
 
     def test_short(self):

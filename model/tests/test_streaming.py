@@ -63,5 +63,23 @@ class RunAheadTest(unittest.TestCase):
         self.assertGreater(stream(case), 0)
 
 
+class WiderRowTest(unittest.TestCase):
+    """A row wider than the row above waits for the whole row above at its extra CTUs, and then runs on."""
+
+    def test_wider_row_streams(self):
+        builder = CaseBuilder("wider_row", seed=7)
+        for row, columns in ((0, 1), (1, 3)):
+            lane = builder.lane_of(row)
+            builder.slice_settings(lane, **standard_settings(SLICE_I, 30))
+            builder.context_init(lane, builder.init_table())
+            for column in range(columns):
+                builder.begin_ctu(row, column, int(column > 0), 0, None if column else 0)
+                builder.cu(lane, pred=PRED_INTRA, **geometry(column * 128, 0, 128, 128))
+                builder.end_ctu(lane, end_of_slice=column == columns - 1, last_in_row=column == columns - 1)
+        case = builder.build("row")
+        print(f"\n  {case.stream_cycles} cycles", end=" ")
+        self.assertGreater(case.stream_cycles, 0)
+
+
 if __name__ == "__main__":
     unittest.main()
