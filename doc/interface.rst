@@ -380,7 +380,8 @@ Shared resources
 CTU interlock
    A lane does not read the above flags of CTU (*r*, *c*) until the lane of row *r* - 1 has written those of CTU
    (*r* - 1, *c*), and so has finished its CU packets. The first row of a picture reads no above flags but waits in
-   the same way, because it overwrites them. After a reset, row 0 waits for nothing.
+   the same way, because it overwrites them. Where row *r* - 1 has no CTU *c* (a narrower picture above), CTU
+   (*r*, *c*) waits until row *r* - 1 has ended. After a reset, row 0 waits for nothing.
 
 Above-flag store
    When several lanes request it in one cycle, the order of service is free. The interlock keeps two lanes from
