@@ -1,16 +1,18 @@
 Design review
 =============
 
-The plan of the block was reviewed before design work, against the requirements alone, from three sides:
-ordinary operation, limits and mode changes, and budgets. Each finding below stands on a case that fails under the
-first plan. Each fix is part of the specification, and each finding is covered by a testbench run, a sign-off
+The plan of the block was reviewed before design work, against the requirements alone, from three sides: ordinary
+operation, limits and mode changes, and budgets. Each finding below stands on a case that fails under the plan that
+was reviewed. Each fix is part of the specification, and each finding is covered by a testbench run, a sign-off
 check or a flow step, whose result is entered here once it has run. A later change to the architecture is reviewed
-in the same way and added to this table.
+in the same way and added here.
+
+Three-lane plan
+---------------
 
 The plan was reviewed at three lanes, and it allowed four after the first synthesis. The lane count became 4
 (specification, section Lane count), and the findings whose figures depend on it are given here at four lanes.
-Findings 1 and 8 change. The others hold at any lane count. The two-lanes-a-row floorplan that four lanes need
-(finding 8) has not yet been reviewed against the requirements in the same way.
+Findings 1 and 8 change. The others hold at any lane count.
 
 .. list-table::
    :header-rows: 1
@@ -131,4 +133,87 @@ Findings 1 and 8 change. The others hold at any lane count. The two-lanes-a-row 
      - Minor
      - M7 straps join M6 to M8.
      - sign-off grid and ir checks
+     - not yet run
+
+Four-lane plan
+--------------
+
+The plan at four lanes, with two lanes in each macro row, was reviewed in the same way, against the requirements
+and the specification, interface specification and integration notes alone. It found one serious fault and five
+minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 13
+     - Lane 2 starts row 6 as a new slice (``sync`` = 0), and its slice settings and 47 context init packets are sent
+       ahead of CU b of lane 1, whose marker is in lane 1's next bin word. Six of them fill lane 2's CU queue and the
+       skid buffer, so CU b is never accepted and lane 1's word is never sent. Lane 2 takes its init packets only at
+       its start field, behind that word, and both links stop for every lane, although rules 1 to 3 hold. One lane
+       alone deadlocks as well: three affine, bi-predicted CUs of a ternary split have their markers in one bin word,
+       which waits for nine packets, more than the block can hold for one lane.
+     - Serious
+     - Rule 3 puts every CU-link packet in the order in which the lanes reach the point where it is used on the bin
+       link, and limits the packets used at the markers of one bin word to four CU-queue entries. A sender splits a
+       word with empty fields where they would take more. The integration notes no longer claim freedom from
+       deadlock at any queue depth.
+     - the reference model's order-rule checker and its tests of both counterexamples, and every test case, each of
+       which keeps the rule
+     - not yet run
+   * - 14
+     - In shift mode every port, the resets included, had half the 10 ns period outside. That left -35 ps for the
+       path from a south-edge reset pin through the reset gate to ``bin_ready`` on the west edge, which crosses about
+       180 um, so shift-mode timing failed by about 0.2 ns. In functional mode an ``out_rst_n`` asserted 500 ps
+       before a ``core_clk`` edge cannot lower ``bin_ready`` in time for a sender with 760 ps outside, so a word is
+       taken at that edge, against the promise that no transfer completes at the next edge.
+     - Minor
+     - The reset ports are asynchronous inputs in both modes, with no hold check, bounded by a maximum delay of one
+       core period (1,167 ps) in functional mode and one shift period in shift mode. They have their own line in the
+       port timing. A transfer at an edge that follows assertion by less than that bound plus the link's outside
+       budget may complete, and its word is lost.
+     - the reset=core and reset=out runs (no handshake after assertion at the bench's edges), and sign-off's
+       constrained and slack checks with the constraints
+     - not yet run
+   * - 15
+     - Lane 2 has sent 10 of the 40 words of row 2 when ``core_rst_n`` alone is asserted. ``bs_tvalid`` falls while
+       ``bs_tready`` is low, and the substream ends without ``bs_tlast``. After the reset lane 2 sends row 2 again on
+       ``bs_tid`` = 2, and a receiver that was not reset appends those words to the ten old ones.
+     - Minor
+     - The bitstream receiver must be in reset whenever either block reset is asserted (for example, reset by the
+       AND of ``core_rst_n`` and ``out_rst_n``), or discard each lane's unterminated substream.
+     - the reset=core runs, in which the bench treats the output before the reset as a prefix
+     - not yet run
+   * - 16
+     - Chain 7 holds only the ``out_clk`` flops, 773 at four lanes, against 1,604 in each of chains 0 to 6, so eight
+       chains balanced within 10% cannot be built.
+     - Minor
+     - The 10% balance applies to chains 0 to 6. Chain 7 holds every ``out_clk`` flop and is shorter, and the shift
+       time is set by chains 0 to 6.
+     - the floorplan check, and the scan shift simulation through every chain
+     - pass, 7 chains of 1,604 flops and one of 773
+   * - 17
+     - The floorplan gave logic gaps of 82.4 um and a smallest row of 230.4 um, but did not show how a row adds up
+       to the 236.52 um core. Counted the same way as that smallest row, the row needs 239.84 um, 3.32 um more than
+       the core. The top of the band between the macro rows, 76.22 um, was not 118.26 - 42.0 = 76.26 um.
+     - Minor
+     - The specification, section Floorplan, lists each macro's x origin, orientation and channel as the floorplan
+       generator places them, with the halos, and sums the row to 236.52 um. The band's top is 76.26 um rounded
+       down to the 0.048 um M4 grid, 76.224 um.
+     - the floorplan check, which holds each macro to the generator's origin
+     - not yet run
+   * - 18
+     - Rows are numbered continuously from the last reset, with no width or wrap rule. At 8K60 the block codes 2,040
+       rows a second, so a 12-bit row number returns to 0 after about 2 s. A lane that read "row 0 waits for
+       nothing" literally would then let that row read above flags before the row above has written them.
+     - Minor
+     - Row numbers are kept modulo 4,096 and compared as signed differences, which is exact while lanes stay fewer
+       than 2,048 rows apart. Only the first row after a reset waits for nothing.
+     - a run past 4,096 rows, which no run reaches yet
      - not yet run

@@ -42,10 +42,17 @@ Either reset alone resets the whole block in both clock domains. Because asserti
 reset inputs must be free of glitches. No timing is required of the release, which the block synchronizes into
 both domains.
 
-From assertion, ``cu_ready``, ``bin_ready`` and ``bs_tvalid`` are low within a gate delay, and no transfer
-completes at the next edge. Words taken and bytes not yet sent are lost. The links accept a word no later than 16
-``core_clk`` cycles after the later release. After a reset your senders must start again as after power-up, from
-row 0, with slice settings and context init packets for every lane (interface specification, section Resets).
+``cu_ready``, ``bin_ready`` and ``bs_tvalid`` fall within one ``core_clk`` period of assertion. A transfer at an
+edge that follows the assertion by less than that period plus the link's outside budget may still complete, and
+its word is lost, like every word taken and every byte not yet sent before the reset. The links accept a word no
+later than 16 ``core_clk`` cycles after the later release. After a reset your senders must start again as after
+power-up, from row 0, with slice settings and context init packets for every lane (interface specification,
+section Resets).
+
+Your bitstream receiver must be in reset whenever either block reset is asserted, for example by resetting it
+with the AND of ``core_rst_n`` and ``out_rst_n``. If it is not, it must discard each lane's unterminated
+substream, because ``core_rst_n`` alone drops ``bs_tvalid`` without regard to ``bs_tready`` and ends every open
+substream without ``bs_tlast``.
 
 Port timing
 -----------
@@ -62,11 +69,16 @@ Bitstream              ``bs_tvalid``, ``bs_tready``,           E      out_clk   
                        ``bs_tlast``, ``bs_tid[1:0]``
 Test pins              ``scan_en``, ``test_mode``,             S                 50% of the   50% of the
                        ``scan_in[7:0]``, ``scan_out[7:0]``                       period       period
+Resets                 ``core_rst_n``, ``out_rst_n``           S, E   none       async
 =====================  ======================================  =====  =========  ===========  ============
 
 The delays are the time that your side of each link may take, outside the block. The minimum delays are 0 on
-every port. The block is timed for hold with inputs that change at the clock edge and with receiving flops that
-need no hold time, so any hold margin that your receiving flops need is for you to add.
+every clocked port. The block is timed for hold with inputs that change at the clock edge and with receiving flops
+that need no hold time, so any hold margin that your receiving flops need is for you to add.
+
+The reset ports are asynchronous in both modes, with no input delay and no hold check. Every path from them,
+including those through the reset gate to the ready and valid outputs, is bounded to one period of the mode's
+clock (specification, section Port budgets).
 
 ``cu_ready`` and ``bin_ready`` come from a flop through at most the reset gate, and the bitstream outputs come from
 flops at the east edge. The bin link runs unbroken from the residual binarizer across the transform partition,
@@ -81,8 +93,10 @@ Senders and receiver
 
 The block codes four CTU rows at once, and row *r* goes to lane *r* mod 4, with rows numbered continuously across
 pictures from the last reset. The senders on both links must keep the order rules of the interface specification,
-section Order rules for senders. Rules 1 to 3 keep the block free of deadlock for any queue depth, so they must hold
-at all times. Rule 4 keeps all lanes fed, and the stated throughput holds only with it. In addition:
+section Order rules for senders. Rules 1 to 3 keep the block free of deadlock at its queue depths, so they must
+hold at all times. Rule 3 also orders the configuration and MVD packets, and it limits the packets used at the
+markers of one bin word to four CU-queue entries. Rule 4 keeps all lanes fed, and the stated throughput holds only
+with it. In addition:
 
 * Each lane must receive a slice settings packet after reset and before its first CU packet or context init
   packet (interface specification, section Slice settings).
@@ -114,8 +128,9 @@ Only the functional and shift modes are timed. Capture cycles with ``test_mode``
 capture at the 10 ns shift period.
 
 ASAP7's scan flops have only an inverted output, so a chain may invert between its input and its output. The
-chain list that the scan step writes gives each chain's flops, length and inversion, and the chains are balanced
-within 10% of each other. Until scan is stitched, ``scan_out`` is low.
+chain list that the scan step writes gives each chain's flops, length and inversion. Chains 0 to 6 are balanced
+within 10% of each other, with 1,604 flops each at four lanes. Chain 7 holds every ``out_clk`` flop, 773 at four
+lanes, and is shorter, so the shift time is set by chains 0 to 6. Until scan is stitched, ``scan_out`` is low.
 
 Power
 -----

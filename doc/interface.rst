@@ -8,7 +8,8 @@ behaviour, and the outcome wherever two requests meet on one resource. The refer
 this document bit for bit, and the testbench checks the RTL against it.
 
 ``LANES`` is 4. Lane numbers run from 0 to ``LANES`` - 1. CTU rows are numbered continuously across pictures from
-the last reset, starting at 0, and row *r* is coded by lane *r* mod ``LANES``.
+the last reset, starting at 0, and row *r* is coded by lane *r* mod ``LANES``. The block keeps row numbers modulo
+4,096 and compares them as signed differences, which is exact while two lanes stay fewer than 2,048 rows apart.
 
 Ports
 -----
@@ -345,14 +346,27 @@ and the fourth keeps every lane fed.
 1. Each link carries each lane's items in that lane's syntax order.
 2. Each link carries every item of CTU (*r*, *c*) after every item of CTU (*r* - 1, *c*).
 3. A bin word that holds a CU's marker, or follows it in that lane's stream, is sent only after that CU's packet,
-   and its MVD packets, have been accepted. The CU link carries the CU packets of all lanes in the order in which
-   their markers stand on the bin link, and a substream start with ``sync`` = 0 stands alone in its bin word.
+   and its MVD packets, have been accepted. Every CU-link packet, of every kind, stands in the order in which the
+   lanes reach the point where it is used on the bin link: a CU packet and its MVD packets at the CU's marker,
+   configuration packets at the substream start or marker that follows them in that lane. The packets used at the
+   markers of one bin word take at most four CU-queue entries, and a sender splits the word with empty fields
+   where they would take more. A substream start with ``sync`` = 0 stands alone in its bin word.
 4. For throughput, both links interleave the lanes in the order in which the lanes will need the items.
 
-The second and third sentences of rule 3 close two deadlocks. Without the common CU order, one lane's CU packets
-can fill the CU link while its bin words wait behind another lane's bin word, which in turn waits for a CU packet
-behind them. A start with ``sync`` = 0 in the same word as a marker would wait for a CU packet that stands behind
-the context init packets, which the lane takes only once it has reached the start.
+A lane's CU queue holds four packets and the shared skid buffer two more, and a full CU queue stops the CU link
+for every lane. Rule 3 closes four deadlocks that follow from these depths:
+
+* Without a common order, one lane's CU packets can fill the CU link while its bin words wait behind another
+  lane's bin word, which in turn waits for a CU packet behind them.
+* A start with ``sync`` = 0 in the same word as a marker would wait for a CU packet that stands behind the context
+  init packets, which the lane takes only once it has reached the start.
+* Without an order for configuration and MVD packets, a lane that starts a new slice can send its slice settings
+  packet and 47 context init packets ahead of another lane's CU packet whose marker comes first on the bin link.
+  The first six fill the lane's CU queue and the skid buffer, the CU packet is never accepted, and the bin word
+  that holds its marker is never sent.
+* One bin word may hold several markers. Three affine, bi-predicted CUs of one ternary split each take a CU packet
+  and two MVD packets, nine entries in all. That is more than the block can hold for one lane, so a word that holds
+  their three markers could never be sent.
 
 The items of a CTU are its CU and MVD packets on the CU link and, on the bin link, its bin words from the first one
 after the previous CTU's ``ctu_end`` terminate bin up to and including its own. Configuration packets belong to the
@@ -381,7 +395,8 @@ CTU interlock
    A lane does not read the above flags of CTU (*r*, *c*) until the lane of row *r* - 1 has written those of CTU
    (*r* - 1, *c*), and so has finished its CU packets. The first row of a picture reads no above flags but waits in
    the same way, because it overwrites them. Where row *r* - 1 has no CTU *c* (a narrower picture above), CTU
-   (*r*, *c*) waits until row *r* - 1 has ended. After a reset, row 0 waits for nothing.
+   (*r*, *c*) waits until row *r* - 1 has ended. The first row after a reset waits for nothing. Every later row
+   waits, including one whose number returns to 0 when the count wraps.
 
 Above-flag store
    When several lanes request it in one cycle, the order of service is free. The interlock keeps two lanes from
@@ -409,11 +424,29 @@ Resets
 Either one alone resets the whole block, in both clock domains: every queue, FIFO, setting and row count. Both
 clocks must run while a reset is asserted and for 8 cycles of each after it is released.
 
-From the assertion of either reset, ``cu_ready``, ``bin_ready`` and ``bs_tvalid`` are low within a gate delay,
-so no transfer completes at the next edge. They stay low until both domains have seen both resets released. The
-links accept a word offered in the first cycle after release no later than 16 ``core_clk`` cycles after the later
-release. Words taken and bytes not yet sent before the reset are lost. After a reset the senders start again as
-after power-up, from row 0 with slice settings and context init packets for every lane.
+``cu_ready``, ``bin_ready`` and ``bs_tvalid`` fall within 1,167 ps of the assertion of either reset at its pin,
+which is the bound that the constraints put on the reset ports. A transfer at an edge that follows the assertion by
+less than that bound plus the link's outside budget may still complete, and its word is lost, like every word taken
+before the reset.
+
+=====================  ==============  ==============================================
+Link                   Outside budget  Latest edge that may transfer, after assertion
+=====================  ==============  ==============================================
+CU decision link       525 ps          1,692 ps
+Non-motion bin link    760 ps          1,927 ps
+Bitstream              833 ps          2,000 ps
+=====================  ==============  ==============================================
+
+The three outputs stay low until both domains have seen both resets released. The links accept a word offered in
+the first cycle after release no later than 16 ``core_clk`` cycles after the later release. Bytes not yet sent
+before the reset are lost. After a reset the senders start again as after power-up, from row 0 with slice
+settings and context init packets for every lane.
+
+``core_rst_n`` alone drops ``bs_tvalid`` whether or not ``bs_tready`` is high, and it ends every open substream
+without ``bs_tlast``. The bitstream receiver must therefore be in reset whenever either block reset is asserted
+(for example, reset by the AND of ``core_rst_n`` and ``out_rst_n``), or else discard the unterminated substream of
+each lane. Otherwise a lane that codes its row again after the reset appends its words to the old, unterminated
+ones.
 
 Test pins
 ---------

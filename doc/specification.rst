@@ -20,7 +20,7 @@ notes.
 Data flow
 ---------
 
-.. code-block:: none
+::
 
           cu_*                                                     bin_*           west edge
             |                                                        |
@@ -337,9 +337,9 @@ counts are read under the pointers and need no synchronizer.
 
 Each reset input is asserted asynchronously and released synchronously. Each is synchronized into both domains,
 and the reset of each domain is the OR of the two, so either reset resets the whole block. ``cu_ready``,
-``bin_ready`` and ``bs_tvalid`` are gated by the asynchronously asserted reset, so they fall within a gate delay of
-assertion. After release they stay low until both domains have seen both resets released. The outcome seen at the
-ports is stated in the interface specification, section Resets.
+``bin_ready`` and ``bs_tvalid`` are gated by the asynchronously asserted reset, so they fall within the bound on
+the reset ports (section Port budgets) after assertion. After release they stay low until both domains have seen
+both resets released. The outcome seen at the ports is stated in the interface specification, section Resets.
 
 ASAP7's scan flop has no asynchronous reset. Only the reset synchronizers therefore use asynchronous-reset flops,
 and every other register is reset synchronously or not at all.
@@ -351,10 +351,11 @@ func    0             0               ``core_clk`` 1,167 ps, ``out_clk`` 1,666 p
 shift   1             1               10 ns on both clock ports
 ======  ============  ==============  =============================================================================
 
-Scan is full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``out_clk`` flops,
-so no chain crosses a clock. ``test_mode`` bypasses the reset synchronizers. Clock gates are ICG cells inside
-``cabac_clock_gate``, with their test enable on ``scan_en``. Wide registers loaded by one enable are clocked
-through such a gate.
+Scan is full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``out_clk`` flops, so
+no chain crosses a clock. Chains 0 to 6 are balanced within 10% of each other, and at four lanes hold 1,604 flops
+each. Chain 7 holds every ``out_clk`` flop, 773 at four lanes, and is shorter, so the shift time is set by chains 0
+to 6. ``test_mode`` bypasses the reset synchronizers. Clock gates are ICG cells inside ``cabac_clock_gate``, with
+their test enable on ``scan_en``. Wide registers loaded by one enable are clocked through such a gate.
 
 Port budgets
 ------------
@@ -393,11 +394,20 @@ Interface                    Clock      Input     Output     Left inside, in    
 CU decision link             core_clk   525 ps    525 ps     544 ps             568 ps
 Non-motion bin link          core_clk   760 ps    760 ps     320 ps             344 ps
 Bitstream                    out_clk    667 ps    833 ps     870 ps             735 ps
+Resets, functional mode      none       async                1,167 ps maximum
+Resets, shift mode           none       async                10 ns maximum
 ===========================  =========  ========  =========  =================  =================
 
 The figures inside are estimates, worked out as in the table above. For an output, the flop's clock-to-output time
 counts inside the figure. The setup uncertainty is 35 ps on ``core_clk`` and 50 ps on ``out_clk``, and the hold
-uncertainty is 8 ps. The other ports have half the clock period outside, and so do all ports in shift mode.
+uncertainty is 8 ps. The test pins have half the clock period outside, and so do all other ports in shift mode.
+
+``core_rst_n`` and ``out_rst_n`` are asynchronous inputs in both modes. Their paths get no input delay and no hold
+check, because assertion acts at once and release passes through the reset synchronizers. They are bounded
+instead by a maximum delay of one clock period: 1,167 ps in functional mode, and one 10 ns shift period in shift
+mode, where every flop takes its scan input. The bound covers the paths through the reset gate to ``cu_ready``,
+``bin_ready`` and ``bs_tvalid``, and it sets the window after assertion in which a transfer may still complete
+(interface specification, section Resets).
 
 Floorplan
 ---------
@@ -407,7 +417,7 @@ pass from 7,818 um2 of macros, 6,762 um2 of cells from that pass's synthesis and
 which counts the macros, and it is frozen. The die, not the core, is 2:1, and the core stands 2.16 um inside it on
 every side.
 
-.. code-block:: none
+::
 
    core area    = (7,818 + 6,762) / 0.53               = 27,511 um2
    core height  = h, from (2 h + 4.32) h = 27,511       = 116.2 um
@@ -425,25 +435,60 @@ north core edge and one along the south edge, with 4 um channels on their pin si
 middle. Lanes 0 and 1 have their macros in the north row, and lanes 2 and 3 in the south row. Each row runs west
 to east as above-flag macro, bin buffers, context pairs, snapshots and byte FIFOs, with the two lanes' macros of
 each type side by side. The pin sides alternate along the row, starting with a west-facing above-flag macro, so
-every macro stands back to back with one neighbour and every logic gap is faced by two macros. The north row's gaps
-hold this logic, and the south row is the same with lanes 2 and 3 and above-flag bank 1.
+every macro stands back to back with one neighbour and every logic gap is faced by two macros.
 
-==========================  ==========================================  ==========================================
-Gap, west to east           Faced by                                    Logic
-==========================  ==========================================  ==========================================
-West edge, 14.1 um          above-flag bank 0                           link input stage, above-flag store port
-13.0 um                     bin buffers of lanes 0 and 1                bin queues of lanes 0 and 1
-13.4 um                     context banks A and B of lane 0             bin loop of lane 0
-13.4 um                     context banks A and B of lane 1             bin loop of lane 1
-12.9 um                     snapshots of lanes 0 and 1                  snapshot copy and load of both lanes
-15.6 um                     byte FIFOs of lanes 0 and 1                 write and read sides of both FIFOs
-==========================  ==========================================  ==========================================
+The floorplan generator places the north row as below. The south row has the same x origins and orientations,
+with lanes 2 and 3 and above-flag bank 1. The LEF puts every macro's pins on its west edge, so R0 faces them west
+and MY east. The generator starts each origin on a 0.432 um grid and pushes the last macro against the east core
+edge. The channels hold no cell rows. Each macro also has a 1.08 um halo on every side, which lies inside its
+channel on the pin side and overlaps its neighbour's halo, or the core edge, on its back, so the halos take no
+width of their own.
 
-Lane 1's byte FIFO backs onto the east core edge. Each gap must be at least 12.16 um wide, which is a 14 um cell row
-less the 4 um channel plus both 1.08 um halos, because a shorter row beside a macro gets no taps. A row of 11 macros
-and 6 gaps then needs 230.4 um of the 236.5 um core width. No column holds more than two macros, one in each row, so
-the core height is not set by macro stacks. The band between the rows, 32.1 um high (y = 44.16 to 76.22 um), takes
-the east pins and the ``out_clk`` strip beside the byte FIFOs.
+==========================  =====  ======  ========  ==========  ===================  ================
+Macro                       Pins   Orient  x (um)    Width (um)  Channel (um)         West of it (um)
+==========================  =====  ======  ========  ==========  ===================  ================
+Above-flag bank 0           west   R0      20.304    8.36        16.304 to 20.304     14.144, logic
+Bin buffer, lane 0          east   MY      28.944    8.36        37.304 to 41.304     0.280
+Bin buffer, lane 1          west   R0      58.320    8.36        54.320 to 58.320     13.016, logic
+Context bank A, lane 0      east   MY      66.960    8.36        75.320 to 79.320     0.280
+Context bank B, lane 0      west   R0      96.768    8.36        92.768 to 96.768     13.448, logic
+Context bank A, lane 1      east   MY      105.408   8.36        113.768 to 117.768   0.280
+Context bank B, lane 1      west   R0      135.216   8.36        131.216 to 135.216   13.448, logic
+Snapshot, lane 0            east   MY      143.856   16.72       160.576 to 164.576   0.280
+Snapshot, lane 1            west   R0      181.440   16.72       177.440 to 181.440   12.864, logic
+Byte FIFO, lane 0           east   MY      198.288   8.36        206.648 to 210.648   0.128
+Byte FIFO, lane 1           west   R0      230.256   8.36        226.256 to 230.256   15.608, logic
+==========================  =====  ======  ========  ==========  ===================  ================
+
+Lane 1's byte FIFO ends at 238.616 um, 0.064 um short of the east core edge, and the row adds up to the core
+width::
+
+   macros             9 x 8.36 + 2 x 16.72                             = 108.680 um
+   channels           11 x 4.0                                         =  44.000 um
+   logic gaps         14.144 + 13.016 + 2 x 13.448 + 12.864 + 15.608   =  82.528 um
+   back to back       4 x 0.280 + 0.128                                =   1.248 um
+   east end                                                            =   0.064 um
+   row                2.16 to 238.68                                   = 236.520 um
+
+Each logic gap must be at least 12.16 um wide, because a shorter row beside a macro gets no taps. With 0.432 um of
+grid allowance for each macro, the smallest row that the generator accepts is 108.68 + 44.0 + 11 x 0.432 + 6 x
+12.16 = 230.39 um. The gaps hold this logic.
+
+====================  ==========================================  ==========================================
+Logic gap (um)        Faced by                                    Logic
+====================  ==========================================  ==========================================
+14.144, west edge     above-flag bank 0                           link input stage, above-flag store port
+13.016                bin buffers of lanes 0 and 1                bin queues of lanes 0 and 1
+13.448                context banks A and B of lane 0             bin loop of lane 0
+13.448                context banks A and B of lane 1             bin loop of lane 1
+12.864                snapshots of lanes 0 and 1                  snapshot copy and load of both lanes
+15.608                byte FIFOs of lanes 0 and 1                 write and read sides of both FIFOs
+====================  ==========================================  ==========================================
+
+No column holds more than two macros, one in each row, so the core height is not set by macro stacks. The 42 um
+macros of the north row stand at y = 76.224 um, which is 118.26 - 42.0 = 76.26 um rounded down to the 0.048 um M4
+grid, and those of the south row reach y = 44.16 um. The band between the rows, 32.064 um high, takes the east
+pins and the ``out_clk`` strip beside the byte FIFOs.
 
 Each lane's logic is placed in its row's half of the core without a region constraint. The floorplan check
 requires at least 90% of each lane's named cells, which are its registers, in that half, and every row in
