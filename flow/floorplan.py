@@ -13,6 +13,8 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 M4_PITCH = 0.048
 M5_PITCH = 0.048
+M5_OFFSET = 0.012
+PIN_COLUMN_OFFSET = 0.032
 MACRO_X_GRID = 0.432
 
 # Floorplan targets
@@ -51,7 +53,7 @@ def read_lef_macro(path):
         pin_edge = "east"
     else:
         sys.exit(f"floorplan: {name} has signal pins on both vertical edges")
-    return name, {"width": width, "height": height, "pin_edge": pin_edge}
+    return name, {"width": width, "height": height, "pin_edge": pin_edge, "pin_x": sum(pin_x) / len(pin_x)}
 
 
 def read_cell_area(path):
@@ -122,6 +124,17 @@ def orientation(pin_edge, facing):
     return "R0" if pin_edge == facing else "MY"
 
 
+def pin_column_shift(master, orient, left):
+    """Shift that puts the pin column PIN_COLUMN_OFFSET past an M5 track.
+
+    With the column on a track, the router drops a via onto every pin of the column, and the
+    register files' pins (0.144 um apart) then left over 2,000 violations at their edges.
+    """
+    pin_x = master["pin_x"] if orient == "R0" else master["width"] - master["pin_x"]
+    column = left + pin_x - M5_OFFSET
+    return round((PIN_COLUMN_OFFSET - column) % M5_PITCH, 4)
+
+
 def build(args):
     macros = dict(read_lef_macro(path) for path in args.lef)
     lanes = args.lanes or count_lanes(args.netlist)
@@ -179,10 +192,13 @@ def build(args):
             orient = orientation(master["pin_edge"], facing)
             if facing == "west":
                 x += CHANNEL
-            # keep the pins on M5 tracks and the edges on the site grid
+            # start on the site grid, then move the pin column off the M5 tracks
             left = snap(x, MACRO_X_GRID, "up")
             if index == len(items) - 1 and facing == "west":
                 left = snap(core[2] - master["width"], MACRO_X_GRID, "down")
+            left = round(left + pin_column_shift(master, orient, left), 4)
+            if left + master["width"] > core[2]:
+                left = round(left - M5_PITCH, 4)
             if row == "north":
                 bottom = snap(core[3] - master["height"], M4_PITCH, "down")
             else:
