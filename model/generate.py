@@ -10,10 +10,10 @@ from .case import Case
 from .formats import (
     MERGE_GPM, MERGE_MMVD, MERGE_REGULAR, MERGE_SUBBLOCK, MODE_TYPE_ALL, MODE_TYPE_INTER, MODE_TYPE_INTRA,
     MVD_LIMIT, PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I, SLICE_P,
-    ContextInit, CuPacket, MvdPacket, SliceSettings, bin_word, bypass_field, context_field, filler_directive,
-    marker_field, start_field, terminate_field)
+    KIND_INIT, ContextInit, CuPacket, MvdPacket, SliceSettings, bin_word, bypass_field, context_field,
+    cu_word_kind, filler_directive, marker_field, start_field, terminate_field)
 from .motion import MotionBinarizer
-from .rules import BinLinkLabels, CuLinkLabels, check_case, need_times
+from .rules import WORD_ENTRY_LIMIT, BinLinkLabels, CuLinkLabels, check_case, cu_use_points, need_times
 from .streaming import stream
 
 LANES = 4
@@ -42,6 +42,7 @@ class LaneState:
         self.pending_configs = []
         self.fields = []
         self.field_markers = []
+        self.word_entries = 0
         self.ctu = None
         self.cu_ordinal = 0
         self.avail = (0, 0)
@@ -50,9 +51,10 @@ class LaneState:
 class CaseBuilder:
     """Builds each lane's two streams CTU by CTU, then interleaves the lanes on each link."""
 
-    def __init__(self, name, lanes=LANES, seed=1):
+    def __init__(self, name, lanes=LANES, seed=1, entry_limit=WORD_ENTRY_LIMIT):
         self.name = name
         self.lanes = lanes
+        self.entry_limit = entry_limit
         self.rng = random.Random(seed)
         self.state = [LaneState() for _ in range(lanes)]
         self.ctus = []
@@ -115,6 +117,7 @@ class CaseBuilder:
             state.ctu.bin_items.append((bin_word(lane, state.fields), state.field_markers, label))
             state.fields = []
             state.field_markers = []
+            state.word_entries = 0
 
     def filler(self, lane, count, limit=32):
         self.flush(lane)
@@ -138,20 +141,33 @@ class CaseBuilder:
         motion = MotionBinarizer(state.settings).cu_bins(packet, vectors, None, None)
         ordinal = state.cu_ordinal
         state.cu_ordinal += 1
+        entries = 1 + self.settings_at_marker(state.pending_configs)
         ctu.cu_items.extend((word, None) for word in state.pending_configs)
         state.pending_configs = []
         ctu.cu_items.append((packet.to_word(), ordinal))
         padded = vectors + [(0, 0)] * (-len(vectors) % 3)
         for start in range(0, len(padded), 3):
             ctu.cu_items.append((MvdPacket.from_vectors(lane, padded[start:start + 3]).to_word(), ordinal))
+            entries += 1
         ctu.cu_count += 1
 
         self.fields(lane, before)
+
+        # Split the word where its markers would take more CU queue entries than rule 3 allows
+        if self.entry_limit is not None and state.word_entries and state.word_entries + entries > self.entry_limit:
+            self.flush(lane)
+        state.word_entries += entries
         state.field_markers.append(ordinal)
         self.fields(lane, [marker_field()])
         ctu.bins += len(motion)
         self.fields(lane, after)
         return packet
+
+    @staticmethod
+    def settings_at_marker(configs):
+        """Slice settings packets that the next marker takes, those behind the last context init packet."""
+        kinds = [cu_word_kind(word) for word in configs]
+        return len(kinds) - max((index + 1 for index, kind in enumerate(kinds) if kind == KIND_INIT), default=0)
 
     def end_ctu(self, lane, end_of_slice=False, last_in_row=False, separate_row_end=False):
         """Close the lane's CTU with end_of_slice_segment_flag and, at a row end, end_of_subset_one_bit."""
@@ -213,37 +229,37 @@ class CaseBuilder:
             entries.append((dep, word))
         return [item[3] for item in cu_items], entries
 
+    def use_order(self, cu_items, bin_items):
+        """Put the CU link in the order in which the lanes use its words at points on the bin link (rule 3)."""
+        cu_words, entries = self.assemble(cu_items, bin_items)
+        uses = cu_use_points(self.lanes, cu_words, entries)
+        order = sorted(range(len(cu_items)), key=lambda index: (uses[index][:2], index))
+        return [cu_items[index] for index in order]
+
     def row_order(self):
         cu_items, bin_items = self.items()
         key = lambda item: item[1]
         return sorted(cu_items, key=key), sorted(bin_items, key=key)
 
     def need_order(self):
-        """Interleave both links in the order in which the lanes will need the items (rule 4)."""
+        """Interleave the bin link in the order in which the lanes will need the words (rule 4).
+
+        The CU link then follows from rule 3.
+        """
         cu_items, bin_items = self.row_order()
         cu_words, entries = self.assemble(cu_items, bin_items)
         case = Case(self.name, self.lanes, cu_words, entries)
         block = case.run()
         cu_labels = CuLinkLabels(self.lanes, cu_words)
         bin_labels = BinLinkLabels(self.lanes, entries, cu_labels)
-        cu_need, bin_need = need_times(self.lanes, cu_words, entries, cu_labels, bin_labels,
-                                       {lane.index: lane.marker_cycles for lane in block.lane_models})
-        order = sorted(range(len(cu_items)), key=lambda index: (cu_need[index], cu_items[index][1], index))
-        cu_items = [cu_items[index] for index in order]
+        _, bin_need = need_times(self.lanes, cu_words, entries, cu_labels, bin_labels,
+                                 {lane.index: lane.marker_cycles for lane in block.lane_models})
         order = sorted(range(len(bin_items)), key=lambda index: (bin_need[index], bin_items[index][1], index))
         bin_items = [bin_items[index] for index in order]
         return cu_items, bin_items
 
-    def burst_order(self, longest=40, matched=True):
-        """Random interleave in long bursts that keeps rules 1 to 3.
-
-        Rules 1 to 3 alone can deadlock the block when the CU link runs more than a CU queue ahead for one lane
-        while the bin link waits on another lane's CU packet behind it. With matched set, both links take the
-        lanes in the same order of CUs, which keeps every case streamable.
-        """
-        if not matched:
-            cu_items, bin_items = self.items()
-            return self.bursts(cu_items, longest), self.bursts(bin_items, longest)
+    def burst_order(self, longest=40):
+        """Random interleave of the lanes' CUs in long bursts that keeps rules 1 to 3."""
         order = self.bursts(self.segments(), longest)
         return [item for segment in order for item in segment[3]], [item for segment in order for item in segment[4]]
 
@@ -317,6 +333,7 @@ class CaseBuilder:
             cu_items, bin_items = self.wavefront_order()
         else:
             cu_items, bin_items = self.row_order()
+        cu_items = self.use_order(cu_items, bin_items)
         cu_words, entries = self.assemble(cu_items, bin_items)
         case = Case(self.name, self.lanes, cu_words, entries)
         block = case.run()

@@ -5,7 +5,7 @@ from collections import defaultdict
 from .formats import (
     CONTROL_EMPTY, CONTROL_MARKER, CONTROL_START, FIELD_BYPASS, FIELD_CONTEXT, FIELD_CONTROL, FIELD_TERMINATE,
     KIND_CU, KIND_INIT, KIND_MVD, KIND_SLICE, ContextInit, CuPacket, StreamError, bin_word_fields, bin_word_lane,
-    cu_word_kind, cu_word_lane, is_filler)
+    cu_word_kind, cu_word_lane, is_empty_field, is_filler)
 
 CTU_UNITS = 32
 
@@ -13,6 +13,11 @@ CTU_UNITS = 32
 SNAPSHOT_CYCLES = 256
 NEED_SLACK = 256
 MAX_THROUGHPUT_FILLER = 32
+
+# CU queue entries that the markers of one bin word may use
+WORD_ENTRY_LIMIT = 4
+
+KIND_NAMES = {KIND_CU: "CU packet", KIND_MVD: "MVD packet", KIND_SLICE: "slice settings", KIND_INIT: "context init"}
 
 
 class RuleError(StreamError):
@@ -131,6 +136,7 @@ class BinLinkLabels:
         self.markers_per_ctu = defaultdict(int)
         self.ctus_per_row = defaultdict(int)
         self.sync0_starts = defaultdict(int)
+        self.points = defaultdict(list)
         row = list(range(lanes))
         ctu = [0] * lanes
         in_substream = [False] * lanes
@@ -157,7 +163,7 @@ class BinLinkLabels:
 
             ctu_ended = False
             row_ended = False
-            for field in bin_word_fields(word):
+            for index, field in enumerate(bin_word_fields(word)):
                 kind = field >> 10
                 if ctu_ended and not (kind == FIELD_CONTROL and (field >> 8) & 3 == CONTROL_EMPTY):
                     if not (kind == FIELD_TERMINATE and field & 7 == 5 and not row_ended):
@@ -188,6 +194,7 @@ class BinLinkLabels:
                         if not in_substream[lane]:
                             fail(position, lane, "CU marker outside a substream")
                         self.marker_entries[lane].append(position)
+                        self.points[lane].append((position, index, CONTROL_MARKER, 0))
                         self.markers_per_ctu[(lane, row[lane], ctu[lane])] += 1
                     elif sub_kind == CONTROL_START:
                         if in_substream[lane]:
@@ -199,6 +206,7 @@ class BinLinkLabels:
                                 fail(position, lane, "sync = 1 in row 0")
                         else:
                             self.sync0_starts[lane] += 1
+                        self.points[lane].append((position, index, CONTROL_START, field & 1))
                         in_substream[lane] = True
                         started_in_row[lane] = True
                     elif sub_kind != CONTROL_EMPTY:
@@ -237,7 +245,70 @@ def check_rule2(link, labels):
                                f"{earlier} of CTU ({row - 1}, {column})")
 
 
-def check_rule3(cu_count, bin_entries, cu_labels, bin_labels):
+def use_points(lanes, cu_words, bin_labels):
+    """The bin link point at which each CU link word leaves its lane's CU queue, as (entry, field, sub-kind).
+
+    A substream start with sync = 0 takes the configuration packets up to the context init packet with last set,
+    and a CU marker takes the slice settings ahead of its CU packet, the packet and its MVD packets.
+    """
+    positions = defaultdict(list)
+    for position, word in enumerate(cu_words):
+        positions[cu_word_lane(word)].append(position)
+    uses = [None] * len(cu_words)
+    for lane in range(lanes):
+        words = positions[lane]
+        head = 0
+
+        def head_kind():
+            return cu_word_kind(cu_words[words[head]]) if head < len(words) else None
+
+        for entry, index, sub_kind, sync in bin_labels.points[lane]:
+            point = (entry, index, sub_kind)
+            if sub_kind == CONTROL_START:
+                if sync:
+                    continue
+                while True:
+                    if head_kind() not in (KIND_SLICE, KIND_INIT):
+                        raise RuleError(1, f"bin entry {entry}, lane {lane}: substream start with sync = 0 finds no "
+                                           f"context init packet with last set")
+                    uses[words[head]] = point
+                    head += 1
+                    word = cu_words[words[head - 1]]
+                    if cu_word_kind(word) == KIND_INIT and ContextInit.from_word(word).last:
+                        break
+                continue
+
+            while head_kind() == KIND_SLICE:
+                uses[words[head]] = point
+                head += 1
+            if head_kind() != KIND_CU:
+                found = KIND_NAMES.get(head_kind(), "no packet")
+                raise RuleError(1, f"bin entry {entry}, lane {lane}: CU marker finds {found} ahead of its CU packet")
+            uses[words[head]] = point
+            head += 1
+            while head_kind() == KIND_MVD:
+                uses[words[head]] = point
+                head += 1
+        if head < len(words):
+            raise RuleError(1, f"CU link word {words[head]}, lane {lane}: "
+                               f"{KIND_NAMES[head_kind()]} is used at no marker or substream start")
+    return uses
+
+
+def cu_use_points(lanes, cu_words, bin_entries):
+    cu_labels = CuLinkLabels(lanes, cu_words)
+    return use_points(lanes, cu_words, BinLinkLabels(lanes, bin_entries, cu_labels))
+
+
+def describe(cu_words, position):
+    word = cu_words[position]
+    return f"word {position} (lane {cu_word_lane(word)} {KIND_NAMES[cu_word_kind(word)]})"
+
+
+def check_rule3(cu_words, bin_entries, cu_labels, bin_labels, uses):
+    cu_count = len(cu_words)
+
+    # Check the waits that the sender keeps
     previous = 0
     for position, (dep, _) in enumerate(bin_entries):
         if dep < previous:
@@ -251,6 +322,36 @@ def check_rule3(cu_count, bin_entries, cu_labels, bin_labels):
             if bin_entries[position][0] < needed:
                 raise RuleError(3, f"bin entry {position} holds lane {lane}'s marker of CU {ordinal} with dep "
                                    f"{bin_entries[position][0]}, but the CU's words end at word {needed - 1}")
+
+    # Check that every start with sync = 0 stands alone
+    for lane, points in bin_labels.points.items():
+        for entry, index, sub_kind, sync in points:
+            if sub_kind != CONTROL_START or sync:
+                continue
+            fields = bin_word_fields(bin_entries[entry][1])
+            if any(not is_empty_field(field) for other, field in enumerate(fields) if other != index):
+                raise RuleError(3, f"bin entry {entry}: lane {lane}'s substream start with sync = 0 shares its "
+                                   f"word with other fields")
+
+    # Check the CU link against the order of use on the bin link
+    latest = None
+    for position, use in enumerate(uses):
+        if latest is not None and use[:2] < uses[latest][:2]:
+            raise RuleError(3, f"CU link {describe(cu_words, position)} is used at bin entry {use[0]}, but stands "
+                               f"behind {describe(cu_words, latest)}, which is used later at bin entry "
+                               f"{uses[latest][0]}")
+        if latest is None or use[:2] > uses[latest][:2]:
+            latest = position
+
+    # Count the CU queue entries that the markers of each word use
+    entries = defaultdict(int)
+    for use in uses:
+        if use[2] == CONTROL_MARKER:
+            entries[use[0]] += 1
+    for entry in sorted(entries):
+        if entries[entry] > WORD_ENTRY_LIMIT:
+            raise RuleError(3, f"bin entry {entry}: its markers use {entries[entry]} CU queue entries, more than "
+                               f"{WORD_ENTRY_LIMIT}")
 
 
 def entry_cycles(word, marker_cycles):
@@ -327,9 +428,10 @@ def check_case(lanes, cu_words, bin_entries, marker_cycles=None, throughput=Fals
     cu_labels = CuLinkLabels(lanes, cu_words)
     bin_labels = BinLinkLabels(lanes, bin_entries, cu_labels)
     check_rule1(lanes, cu_labels, bin_labels)
+    uses = use_points(lanes, cu_words, bin_labels)
     check_rule2("CU", cu_labels.labels)
     check_rule2("bin", bin_labels.labels)
-    check_rule3(len(cu_words), bin_entries, cu_labels, bin_labels)
+    check_rule3(cu_words, bin_entries, cu_labels, bin_labels, uses)
     if throughput:
         cu_need, bin_need = need_times(lanes, cu_words, bin_entries, cu_labels, bin_labels, marker_cycles)
         check_filler_size(bin_entries)

@@ -2,10 +2,14 @@
 
 import unittest
 
+from model.case import Case
 from model.formats import (
-    KIND_CU, CuPacket, bin_word_fields, bin_word_lane, cu_word_kind, cu_word_lane, empty_field, filler_directive,
-    is_filler, marker_field)
-from model.rules import RuleError, check_case, check_rule4
+    CONTROL_MARKER, KIND_CU, KIND_INIT, KIND_SLICE, MERGE_REGULAR, PRED_BI, PRED_INTER, PRED_SKIP, SLICE_B,
+    CuPacket, StreamError, bin_word, bin_word_fields, bin_word_lane, context_field, cu_word_kind, cu_word_lane,
+    empty_field, filler_directive, is_filler, marker_field, start_field)
+from model.generate import CODED_FLAG_CONTEXT, CTU_SIZE, CaseBuilder, geometry, standard_settings
+from model.rules import WORD_ENTRY_LIMIT, RuleError, check_case, check_rule4, cu_use_points
+from model.streaming import stream
 from model.tests.case_store import load, marker_cycles
 
 
@@ -82,6 +86,24 @@ class RuleCheckTest(unittest.TestCase):
         lowered = [(min(d, dep - 1), w) if position <= index else (d, w) for position, (d, w) in enumerate(entries)]
         self.expect_rule(3, self.case.cu_words, lowered)
 
+    def test_rule3_sync0_start_shares_its_word(self):
+        entries = list(self.case.bin_entries)
+        index = next(index for index, (_, word) in enumerate(entries)
+                     if not is_filler(word) and start_field(0) in bin_word_fields(word))
+        dep, word = entries[index]
+        entries[index] = (dep, replace_field(word, 1, context_field(40, 1)))
+        self.expect_rule(3, self.case.cu_words, entries)
+
+    def test_rule1_init_packets_behind_the_cu_packet(self):
+        words = list(self.case.cu_words)
+        lane_zero = [index for index, word in enumerate(words) if cu_word_lane(word) == 0]
+        first_cu = next(index for index in lane_zero if cu_word_kind(words[index]) == KIND_CU)
+        inits = [index for index in lane_zero if index < first_cu and cu_word_kind(words[index]) == KIND_INIT]
+        moved = words.pop(first_cu)
+        words.insert(inits[0], moved)
+        entries = [(len(words), word) for _, word in self.case.bin_entries]
+        self.expect_rule(1, words, entries)
+
     def test_rule3_decreasing_dep(self):
         entries = list(self.case.bin_entries)
         entries[-1] = (entries[-2][0] - 1, entries[-1][1])
@@ -109,6 +131,127 @@ class RuleCheckTest(unittest.TestCase):
                 entries[index] = (dep, filler_directive(lane, 33, word & 0xFFFFFFFF))
                 break
         self.expect_rule(4, self.case.cu_words, entries, throughput=True)
+
+
+# Decisions of the CUs in the deadlock cases
+AFFINE_BI = {"pred": PRED_INTER, "inter_pred_idc": PRED_BI, "inter_affine_flag": 1, "cu_affine_type_flag": 1}
+SKIP = {"pred": PRED_SKIP, "merge_type": MERGE_REGULAR}
+
+# Vertical splits of a 64x32 node, as (x, width) within the node
+NODE_SPLITS = {"ternary": ((0, 16), (16, 32), (48, 16)), "binary": ((0, 32), (32, 32))}
+
+
+def node_ctu(builder, lane, split, decisions):
+    """Skip CUs, then the CUs of the CTU's bottom-right 64x32 node, whose markers start a new bin word."""
+    ctu_x = builder.state[lane].ctu.column * CTU_SIZE
+    for x, y, width, height in ((0, 0, 64, 64), (64, 0, 64, 64), (0, 64, 64, 64), (64, 64, 64, 32)):
+        builder.cu(lane, **geometry(ctu_x + x, y, width, height), **SKIP)
+    builder.flush(lane)
+    for (x, width), decision in zip(NODE_SPLITS[split], decisions):
+        amvp = decision is AFFINE_BI
+        builder.cu(lane, vectors=[(x + index, -width) for index in range(6)] if amvp else (),
+                   after=[context_field(CODED_FLAG_CONTEXT, 0)] if amvp else (),
+                   **geometry(ctu_x + 64 + x, 96, width, 32), **decision)
+
+
+def two_rows(name, node=None, entry_limit=WORD_ENTRY_LIMIT):
+    """Rows 0 and 1 of two CTUs on lanes 0 and 1, each row a slice of its own that starts with sync = 0.
+
+    CTU (0, 1) ends in the given node, as (split, decisions), or else is one skip CU.
+    """
+    builder = CaseBuilder(name, seed=11, entry_limit=entry_limit)
+    for row in (0, 1):
+        lane = builder.lane_of(row)
+        builder.slice_settings(lane, **standard_settings(SLICE_B, 30 + 4 * row))
+        builder.context_init(lane, builder.init_table())
+        for column in (0, 1):
+            builder.begin_ctu(row, column, column, 0, None if column else 0)
+            if node is not None and (row, column) == (0, 1):
+                node_ctu(builder, lane, *node)
+            else:
+                builder.cu(lane, **geometry(column * CTU_SIZE, 0, CTU_SIZE, CTU_SIZE), **SKIP)
+            builder.end_ctu(lane, end_of_slice=column == 1, last_in_row=column == 1)
+    return builder
+
+
+def ordered_case(builder, cu_items, bin_items):
+    cu_words, entries = builder.assemble(cu_items, bin_items)
+    case = Case(builder.name, builder.lanes, cu_words, entries)
+    case.run()
+    return case
+
+
+class OrderDeadlockTest(unittest.TestCase):
+    """Streams that keep rules 1 and 2 and the waits of rule 3, but not its order of use or its entry limit."""
+
+    def expect_deadlock(self, case, fragment):
+        with self.assertRaises(RuleError) as caught:
+            check_case(case.lanes, case.cu_words, case.bin_entries, marker_cycles(case))
+        self.assertEqual(caught.exception.rule, 3, str(caught.exception))
+        self.assertIn(fragment, str(caught.exception))
+        print(f"\n  rejected: {caught.exception}", end="")
+        with self.assertRaises(StreamError) as stalled:
+            stream(case)
+        print(f"\n  {stalled.exception}", end=" ")
+
+    def test_init_packets_ahead_of_another_lanes_cu_packet(self):
+        builder = two_rows("config_ahead")
+        cu_items, bin_items = builder.items()
+
+        # Move lane 1's slice settings and context init ahead of lane 0's CTU (0, 1)
+        rank = {(0, 0): 0, (0, 1): 2, (1, 0): 3, (1, 1): 4}
+        cu_items.sort(key=lambda item: 1 if (item[1], item[2]) == (1, 0) and item[4] is None else rank[item[1:3]])
+        case = ordered_case(builder, cu_items, bin_items)
+        configs = [index for index, word in enumerate(case.cu_words)
+                   if cu_word_lane(word) == 1 and cu_word_kind(word) in (KIND_SLICE, KIND_INIT)]
+        cu_b = next(index for index, word in enumerate(case.cu_words) if cu_word_lane(word) == 0
+                    and cu_word_kind(word) == KIND_CU and CuPacket.from_word(word).last_ctu)
+        self.assertEqual(len(configs), 48)
+        self.assertLess(configs[-1], cu_b)
+        self.expect_deadlock(case, "lane 1 slice settings")
+
+        # Put the CU link in the order of use, which streams
+        fixed = ordered_case(builder, builder.use_order(cu_items, bin_items), bin_items)
+        check_case(fixed.lanes, fixed.cu_words, fixed.bin_entries, marker_cycles(fixed))
+        print(f"\n  in the order of use: {stream(fixed)} cycles", end=" ")
+
+    def test_three_markers_of_nine_entries(self):
+        builder = CaseBuilder("three_markers", seed=13, entry_limit=None)
+        builder.slice_settings(0, **standard_settings(SLICE_B, 30))
+        builder.context_init(0, builder.init_table())
+        builder.begin_ctu(0, 0, 0, 0, 0)
+        node_ctu(builder, 0, "ternary", [AFFINE_BI] * 3)
+        builder.end_ctu(0, end_of_slice=True, last_in_row=True)
+        case = ordered_case(builder, *builder.items())
+        words = [word for _, word in case.bin_entries]
+        self.assertEqual(bin_word_fields(words[-2])[::2], [marker_field()] * 3)
+        self.expect_deadlock(case, "9 CU queue entries")
+
+        # Split the word with empty fields, which streams
+        builder = CaseBuilder("three_markers", seed=13)
+        builder.slice_settings(0, **standard_settings(SLICE_B, 30))
+        builder.context_init(0, builder.init_table())
+        builder.begin_ctu(0, 0, 0, 0, 0)
+        node_ctu(builder, 0, "ternary", [AFFINE_BI] * 3)
+        builder.end_ctu(0, end_of_slice=True, last_in_row=True)
+        split = builder.build("rows")
+        self.assertEqual(split.expect, case.expect)
+        print(f"\n  split into {len(split.bin_entries)} words from {len(case.bin_entries)}: "
+              f"{split.stream_cycles} cycles", end=" ")
+
+    def test_four_entries_with_init_packets_behind(self):
+        case = two_rows("four_entries", node=("binary", [AFFINE_BI, SKIP])).build("rows")
+        uses = cu_use_points(case.lanes, case.cu_words, case.bin_entries)
+        word = max(use[0] for use, cu_word in zip(uses, case.cu_words) if cu_word_lane(cu_word) == 0)
+        used = [position for position, use in enumerate(uses) if use[0] == word and use[2] == CONTROL_MARKER]
+        self.assertEqual(len(used), WORD_ENTRY_LIMIT)
+        self.assertEqual(bin_word_fields(case.bin_entries[word][1]).count(marker_field()), 2)
+        behind = case.cu_words[used[-1] + 1:used[-1] + 49]
+        self.assertEqual([cu_word_lane(item) for item in behind], [1] * 48)
+        self.assertEqual([cu_word_kind(item) for item in behind], [KIND_SLICE] + [KIND_INIT] * 47)
+        self.assertEqual(case.bin_entries[word + 1][1], bin_word(1, [start_field(0)]))
+        print(f"\n  bin entry {word} uses {len(used)} entries, lane 1's 48 packets follow: "
+              f"{case.stream_cycles} cycles", end=" ")
 
 
 if __name__ == "__main__":

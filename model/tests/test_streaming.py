@@ -5,7 +5,7 @@ import unittest
 from model.case import Case
 from model.formats import PRED_INTRA, SLICE_I, StreamError
 from model.generate import CaseBuilder, geometry, standard_settings
-from model.rules import check_case
+from model.rules import RuleError, check_case
 from model.streaming import stream
 from model.tests.case_store import case_names, load, marker_cycles
 
@@ -42,9 +42,9 @@ def run_ahead_builder():
 
 
 class RunAheadTest(unittest.TestCase):
-    """Rules 1 to 3 alone let the CU link run a CU queue ahead for one lane while the bin link waits on another."""
+    """A CU link that runs a CU queue ahead for one lane while the bin link waits on another lane breaks rule 3."""
 
-    def test_rules_1_to_3_can_deadlock(self):
+    def test_run_ahead_breaks_rule_3_and_stops(self):
         builder = run_ahead_builder()
         cu_items, bin_items = builder.items()
         cu_order = [(0, 0), (0, 1), (1, 0), (1, 1), (0, 2)]
@@ -53,12 +53,15 @@ class RunAheadTest(unittest.TestCase):
         cu_words, entries = builder.assemble(cu_items, bin_items)
         case = Case("run_ahead", builder.lanes, cu_words, entries)
         case.run()
-        check_case(case.lanes, cu_words, entries, marker_cycles(case))
+        with self.assertRaises(RuleError) as rejected:
+            check_case(case.lanes, cu_words, entries, marker_cycles(case))
+        self.assertEqual(rejected.exception.rule, 3, str(rejected.exception))
+        print(f"\n  rejected: {rejected.exception}", end="")
         with self.assertRaises(StreamError) as caught:
             stream(case)
         print(f"\n  {caught.exception}", end=" ")
 
-    def test_matched_order_streams(self):
+    def test_order_of_use_streams(self):
         case = run_ahead_builder().build("bursts")
         self.assertGreater(stream(case), 0)
 
