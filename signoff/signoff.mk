@@ -21,8 +21,8 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model bench flow equivalence early floorplan
-CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+CI_STEPS ?= model signoff flow equivalence early floorplan
+CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json
 
 .PHONY: signoff signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
   $(addprefix ci-,$(CI_STEPS))
@@ -59,7 +59,7 @@ signoff:
 ci-model:
 	$(MAKE) --no-print-directory model-test
 
-ci-bench: signoff-ci
+ci-signoff: signoff-ci
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
