@@ -10,8 +10,8 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_DEV ?= build/signoff_dev
 SIGNOFF_BUILD_TARGETS ?= flow-final
 
-# Placed design of the CI flow, and the synthesis stages behind it
-PLACED_STAGE ?= 3_3_place_gp
+# Last placed design of the CI flow, and the synthesis stages behind it
+PLACED_STAGE ?= 3_place
 PLACED_ODB ?= $(FLOW_RESULTS)/$(PLACED_STAGE).odb
 PLACED_DEF ?= $(FLOW_RESULTS)/$(PLACED_STAGE).def
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
