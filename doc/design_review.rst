@@ -166,7 +166,8 @@ minor ones.
        deadlock at any queue depth.
      - the reference model's order-rule checker and its tests of both counterexamples, and every test case, each of
        which keeps the rule
-     - not yet run
+     - pass: both counterexamples are rejected and stall in the streaming estimate, every case keeps the rule
+       (model tests at 0d292c7)
    * - 14
      - In shift mode every port, the resets included, had half the 10 ns period outside. That left -35 ps for the
        path from a south-edge reset pin through the reset gate to ``bin_ready`` on the west edge, which crosses about
@@ -180,7 +181,7 @@ minor ones.
        budget may complete, and its word is lost.
      - the reset=core and reset=out runs (no handshake after assertion at the bench's edges), and sign-off's
        constrained and slack checks with the constraints
-     - not yet run
+     - reset runs pass at four lanes; sign-off timing not yet run
    * - 15
      - Lane 2 has sent 10 of the 40 words of row 2 when ``core_rst_n`` alone is asserted. ``bs_tvalid`` falls while
        ``bs_tready`` is low, and the substream ends without ``bs_tlast``. After the reset lane 2 sends row 2 again on
@@ -189,7 +190,7 @@ minor ones.
      - The bitstream receiver must be in reset whenever either block reset is asserted (for example, reset by the
        AND of ``core_rst_n`` and ``out_rst_n``), or discard each lane's unterminated substream.
      - the reset=core runs, in which the bench treats the output before the reset as a prefix
-     - not yet run
+     - both pass at four lanes
    * - 16
      - Chain 7 holds only the ``out_clk`` flops, 773 at four lanes, against 1,604 in each of chains 0 to 6, so eight
        chains balanced within 10% cannot be built.
