@@ -10,14 +10,19 @@ export DESIGN_NAME = cabac
 export DESIGN_NICKNAME = cabac
 export PLATFORM = asap7
 
-# Cells and corner
+# Cells and corners
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 MACRO_MASTERS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export FLOW_DIR
+
+# Time and repair at SS and FF together. The macros have one typical view, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list bars the smallest drives and the scan cells.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -30,7 +35,10 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/cabac.v
 # Synthesize under the functional constraints. The flow's own file leaves scan_en and test_mode
 # free, which times static test paths such as test_mode to bin_ready across both clocks.
 SYNTH_SDC ?= $(PROJECT_ROOT)/constraints/cabac_func.sdc
-FLOW_SDC ?= $(firstword $(wildcard $(PROJECT_ROOT)/constraints/cabac_flow.sdc $(PROJECT_ROOT)/constraints/cabac_func.sdc))
+
+# Lay out under the functional constraints as well. The flow's own file still pairs the out_clk input
+# delay of scan_en and test_mode with core_clk registers, a cross-clock path that no repair meets.
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/cabac_func.sdc
 export SDC_FILE ?= $(FLOW_SDC)
 
 # Floorplan
@@ -59,4 +67,27 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The macros' clock pins leave the tree before it is built and come back on leaf buffers of their own.
+# Skew is bounded because the tree builder otherwise spends it on timing, and port registers must stay
+# near the mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(FLOW_SDC)
+
+# Timing repair, from the tree on
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# Detailed route and fill
+export GDS_ALLOW_EMPTY = fake.*
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 endif

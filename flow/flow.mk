@@ -13,14 +13,54 @@ PICTURE_VIEWER ?= openroad
 # The stock flow redoes synthesis on every call unless its two results are marked as made.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
-  $(ORFS_TOOL_ARGS) SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(ORFS_TOOL_ARGS) SDC_FILE=$(FLOW_SDC) FLOW_SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
+  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
 
-.PHONY: floorplan-plan flow-netlist flow-floorplan flow-place-gp flow-place flow-from flow-ci \
-  flow-check flow-def flow-image flow-doc-image flow-timing flow-route-trial flow-clean
+# Settings and scripts of each group of stages. A change drops the saved databases from the group's
+# first step on, so that make starts again where the change takes effect.
+FLOW_GROUPS = floorplan place cts grt route final
+FLOW_FIRST_floorplan = 2_1_floorplan
+FLOW_SETTINGS_floorplan = ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE DIE_AREA CORE_AREA \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOW_SCRIPTS_floorplan = $(FLOW_BUILD)/floorplan/floorplan.tcl $(addprefix $(FLOW_DIR)/,macro_place.tcl tapcell.tcl \
+  pdn.tcl pins.tcl scan_swap.tcl layer_rc.tcl)
+FLOW_FIRST_place = 3_1_place_gp_skip_io
+FLOW_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END_PERCENT
+FLOW_SCRIPTS_place = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
+FLOW_FIRST_cts = 4_1_cts
+FLOW_SETTINGS_cts = CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+FLOW_SCRIPTS_cts = $(addprefix $(FLOW_DIR)/,cts_detach.tcl cts_macros.tcl cts_finish.tcl slack_table.tcl constant_nets.tcl)
+FLOW_FIRST_grt = 5_1_grt
+FLOW_SETTINGS_grt = POST_GLOBAL_ROUTE_TCL
+FLOW_SCRIPTS_grt = $(FLOW_DIR)/grt_report.tcl
+FLOW_FIRST_route = 5_2_route
+FLOW_SETTINGS_route = DETAILED_ROUTE_END_ITERATION
+FLOW_SCRIPTS_route =
+FLOW_FIRST_final = 6_1_fill
+FLOW_SETTINGS_final = GDS_ALLOW_EMPTY POST_FINAL_REPORT_TCL
+FLOW_SCRIPTS_final = $(FLOW_DIR)/final_timing.tcl
+
+define check_group
+{ printf '%s\n' $(foreach name,$(FLOW_SETTINGS_$(1)),'$(name)=$($(name))'); \
+  $(if $(strip $(FLOW_SCRIPTS_$(1))),md5sum $(FLOW_SCRIPTS_$(1));) } > $(FLOW_BUILD)/settings/$(1).new; \
+if cmp -s $(FLOW_BUILD)/settings/$(1).new $(FLOW_BUILD)/settings/$(1).txt; then \
+  rm $(FLOW_BUILD)/settings/$(1).new; \
+else \
+  echo "flow: $(1) settings or scripts changed, starting again from $(FLOW_FIRST_$(1))"; \
+  found=0; for step in $(FLOW_STEPS); do \
+    if [ $$step = $(FLOW_FIRST_$(1)) ]; then found=1; fi; \
+    if [ $$found = 1 ]; then rm -f $(FLOW_RESULTS)/$$step.odb; fi; \
+  done; \
+  mv $(FLOW_BUILD)/settings/$(1).new $(FLOW_BUILD)/settings/$(1).txt; \
+fi;
+endef
+
+.PHONY: floorplan-plan flow-netlist flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route \
+  flow-final flow-from flow-ci flow-check flow-def flow-image flow-doc-image flow-timing flow-route-trial flow-clean
 
 # Floorplan in the frozen outline; with DIE_AREA and CORE_AREA empty it derives one from the synthesized areas
 floorplan-plan: $(FLOW_BUILD)/floorplan/floorplan.tcl
@@ -34,12 +74,13 @@ $(FLOW_BUILD)/floorplan/floorplan.tcl: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.py
 flow-netlist: $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan/floorplan.tcl
 	@test -n "$(FLOW_SDC)" || { echo "flow: no constraints file"; exit 1; }
 	mkdir -p $(FLOW_RESULTS)
-	if ! cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc \
-	  || [ $(FLOW_BUILD)/floorplan/floorplan.tcl -nt $(FLOW_RESULTS)/1_2_yosys.v ]; then \
-	  rm -f $(FLOW_RESULTS)/[1-6]_*; \
+	if ! cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	  rm -f $(FLOW_RESULTS)/[1-6]_* $(FLOW_BUILD)/settings/*.txt; \
 	  cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
 	fi
+	@mkdir -p $(FLOW_BUILD)/settings
+	@$(foreach group,$(FLOW_GROUPS),$(call check_group,$(group)))
 
 flow-floorplan: flow-netlist
 	$(ORFS) $(FLOW_RESULTS)/2_floorplan.odb
@@ -50,6 +91,19 @@ flow-place-gp: flow-netlist
 flow-place: flow-netlist
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
 	$(call run_def,3_place)
+
+flow-cts: flow-netlist
+	$(ORFS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+
+flow-grt: flow-netlist
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: flow-netlist
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+
+# Routed, filled and reported design with its DEF, netlist, parasitics and GDS
+flow-final: flow-netlist
+	$(ORFS) finish
 
 # Restart from a saved database: make flow-from FROM=3_3_place_gp redoes that step and those after it
 flow-from:
@@ -96,7 +150,7 @@ endef
 IMAGE_WIDTH ?= 2000
 IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
-DOC_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_placed.png
+DOC_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_$(if $(filter 6_final,$(FLOW_STAGE)),routed,placed).png
 
 define run_image
 cd $(FLOW_BUILD) && env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_STAGE).def IMAGE_LEFS="$(IMAGE_LEFS)" \
@@ -108,7 +162,7 @@ endef
 flow-image:
 	$(call run_image,$(IMAGE_WIDTH),$(FLOW_BUILD)/$(FLOW_STAGE).png)
 
-# Small copy of the placed layout for the documents, on a palette of 256 colors
+# Small copy of the layout for the documents, on a palette of 256 colors
 flow-doc-image:
 	$(call run_image,1100,$(FLOW_BUILD)/$(FLOW_STAGE)_doc.png)
 	mkdir -p $(dir $(DOC_IMAGE))

@@ -1,0 +1,17 @@
+# Constant nets and slack at global route
+
+# Repair slew on the nets that the constraints hold constant, now that the routes are known
+source $::env(FLOW_DIR)/constant_nets.tcl
+global_route -start_incremental
+repair_constant_nets -slew_margin 20
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Report slack and the tree
+source $::env(FLOW_DIR)/slack_table.tcl
+slack_table grt
+foreach row [cts::measure -by_clock] {
+  lassign $row clock first last skew slew
+  puts [format "clock tree: %-8s arrivals %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps" $clock $first $last $skew $slew]
+}
