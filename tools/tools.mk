@@ -23,10 +23,19 @@ SYNTH_MACRO_LIBS = $(ADDITIONAL_LIBS)
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/cabac.v
 
-.PHONY: synth synth-ref
+.PHONY: synth synth-ref synth-settings
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/config.mk
+# Settings that synthesis reads, rewritten only when one changes, so that later edits of the
+# layout settings keep the netlist
+SYNTH_SETTINGS = ASAP7_USE_VT FLOW_DONT_USE SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_SDC SYNTH_SDC_DIR LANES \
+  SYNTH_CELL_LIBS SYNTH_MACRO_LIBS
+$(SYNTH_DIR)/settings.txt: synth-settings
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(foreach name,$(SYNTH_SETTINGS),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR)/settings.txt
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@test -n "$(SYNTH_CELL_LIBS)" || { echo "synth: no SS libraries for $(ASAP7_USE_VT)"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
