@@ -40,6 +40,7 @@ SYNTH_SDC ?= $(PROJECT_ROOT)/constraints/cabac_func.sdc
 # delay of scan_en and test_mode with core_clk registers, a cross-clock path that no repair meets.
 FLOW_SDC ?= $(PROJECT_ROOT)/constraints/cabac_func.sdc
 export SDC_FILE ?= $(FLOW_SDC)
+export FLOW_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/cabac_shift.sdc
 
 # Floorplan
 # The outline is frozen from the first four-lane pass: 53% starting utilization on a 2:1 die.
@@ -79,8 +80,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(FLOW_SDC)
 
 # Timing repair, from the tree on
+# Hold at the fast corner came within 1 ps of sign-off's on the first routed layout. Shift mode keeps
+# a smaller margin because its many short scan links would otherwise take a thousand more buffers.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+export SHIFT_HOLD_SLACK_MARGIN = 5
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl

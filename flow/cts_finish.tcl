@@ -34,5 +34,14 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report slack by clock and corner
+# Repair hold in shift mode too
+source $::env(FLOW_DIR)/shift_mode.tcl
+add_shift_mode $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+slack_table shift
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# Report slack by mode, clock and corner
 slack_table cts

@@ -1,12 +1,15 @@
 # Slack on the extracted layout
 
-# Read the parasitics into each corner, since one read serves only the first at hold
+# Add the shift mode, then read the parasitics into each scene, since one read serves only the
+# first at hold
+source $::env(FLOW_DIR)/shift_mode.tcl
+add_shift_mode $::env(RESULTS_DIR)/6_1_fill.sdc
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file exists $spef]} {
   error "final timing: no parasitics at $spef"
 }
-foreach corner [lmap scene [sta::scenes] {$scene name}] {
-  read_spef -corner $corner $spef
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  read_spef -corner $scene $spef
 }
 
 source $::env(FLOW_DIR)/slack_table.tcl

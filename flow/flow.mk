@@ -32,17 +32,17 @@ FLOW_FIRST_place = 3_1_place_gp_skip_io
 FLOW_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END_PERCENT
 FLOW_SCRIPTS_place = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
 FLOW_FIRST_cts = 4_1_cts
-FLOW_SETTINGS_cts = CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-FLOW_SCRIPTS_cts = $(addprefix $(FLOW_DIR)/,cts_detach.tcl cts_macros.tcl cts_finish.tcl slack_table.tcl constant_nets.tcl)
+FLOW_SETTINGS_cts = CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_SLACK_MARGIN
+FLOW_SCRIPTS_cts = $(addprefix $(FLOW_DIR)/,cts_detach.tcl cts_macros.tcl cts_finish.tcl slack_table.tcl constant_nets.tcl shift_mode.tcl) $(FLOW_SHIFT_SDC_FILE)
 FLOW_FIRST_grt = 5_1_grt
-FLOW_SETTINGS_grt = POST_GLOBAL_ROUTE_TCL
-FLOW_SCRIPTS_grt = $(FLOW_DIR)/grt_report.tcl
+FLOW_SETTINGS_grt = POST_GLOBAL_ROUTE_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_SLACK_MARGIN
+FLOW_SCRIPTS_grt = $(FLOW_DIR)/grt_report.tcl $(FLOW_DIR)/shift_mode.tcl
 FLOW_FIRST_route = 5_2_route
 FLOW_SETTINGS_route = DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS_route =
 FLOW_FIRST_final = 6_1_fill
 FLOW_SETTINGS_final = GDS_ALLOW_EMPTY POST_FINAL_REPORT_TCL
-FLOW_SCRIPTS_final = $(FLOW_DIR)/final_timing.tcl
+FLOW_SCRIPTS_final = $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/shift_mode.tcl
 
 define check_group
 { printf '%s\n' $(foreach name,$(FLOW_SETTINGS_$(1)),'$(name)=$($(name))'); \

@@ -1,6 +1,6 @@
 # Slack by clock and corner
 
-# Slack of each failing end, or of the worst end with count 1 and no limit
+# Slack of each failing end, or of the worst end of each group with count 1 and no limit
 proc end_slacks {side scene group count limit} {
   set options [list -path_delay $side -scenes $scene -group_path_count $count -endpoint_path_count 1 -format end]
   if {$group ne "all"} {
@@ -29,8 +29,8 @@ proc slack_table {stage} {
         set worst [end_slacks $side $scene $group 1 ""]
         set failing [end_slacks $side $scene $group 1000000 0]
         set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
-        puts [format "slack: %-10s %-5s %-5s %-8s WNS %9s ps  TNS %11.1f ps  failing %d" $stage $check $scene $group \
-          [expr {[llength $worst] ? [format %.1f [lindex $worst 0]] : "none"}] $total [llength $failing]]
+        puts [format "slack: %-10s %-5s %-10s %-8s WNS %9s ps  TNS %11.1f ps  failing %d" $stage $check $scene $group \
+          [expr {[llength $worst] ? [format %.1f [tcl::mathfunc::min {*}$worst]] : "none"}] $total [llength $failing]]
       }
     }
   }
