@@ -55,12 +55,10 @@ set_input_delay {*}$out_reference -min 0 $out_inputs
 set_output_delay {*}$out_reference -max 5000 $out_outputs
 set_output_delay {*}$out_reference -min 0 $out_outputs
 
-# Resets reach both domains through the bypass
+# Reset inputs
 set reset_inputs [get_ports {core_rst_n out_rst_n}]
-set_input_delay {*}$core_reference -max 5000 $reset_inputs
-set_input_delay {*}$core_reference -min 0 $reset_inputs
-set_input_delay {*}$out_reference -max 5000 -add_delay $reset_inputs
-set_input_delay {*}$out_reference -min 0 -add_delay $reset_inputs
+# Hold both resets released, because the tester keeps them high while the chains shift; a reset during shift would clear the reset synchronizers' flops and gate the handshake outputs, which no shift pattern uses
+set_case_analysis 1 $reset_inputs
 
 # Clock-domain crossings
 set synchronized [get_cells {*.u_byte_fifo.write_gray* *.u_byte_fifo.read_gray* u_reset_control.core_running* u_reset_control.out_running*}]

@@ -76,9 +76,9 @@ The delays are the time that your side of each link may take, outside the block.
 every clocked port. The block is timed for hold with inputs that change at the clock edge and with receiving flops
 that need no hold time, so any hold margin that your receiving flops need is for you to add.
 
-The reset ports are asynchronous in both modes, with no input delay and no hold check. Every path from them,
-including those through the reset gate to the ready and valid outputs, is bounded to one period of the mode's
-clock (specification, section Port budgets).
+The reset ports are asynchronous in functional mode, with no input delay and no hold check. Every path from them,
+including those through the reset gate to the ready and valid outputs, is bounded to one core period
+(specification, section Port budgets). In shift mode your tester must hold both resets high.
 
 ``cu_ready`` and ``bin_ready`` come from a flop through at most the reset gate, and the bitstream outputs come from
 flops at the east edge. The bin link runs unbroken from the residual binarizer across the transform partition,
@@ -120,7 +120,7 @@ Chain      Clock        Input           Output
 7          out_clk      ``scan_in[7]``  ``scan_out[7]``
 =========  ===========  ==============  ===============
 
-In shift mode, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at 10 ns. ``test_mode`` bypasses the
+In shift mode, set ``scan_en`` and ``test_mode`` to 1, hold both resets high and run both clocks at 10 ns. ``test_mode`` bypasses the
 reset synchronizers, so in test the reset pins act directly on the block's resets. In functional mode both pins
 must be held at 0.
 

@@ -451,7 +451,7 @@ ones.
 Test pins
 ---------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1, each clock port carries a 100 MHz
-shift clock, and the eight scan chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
-``core_clk`` flops and chain 7 the ``out_clk`` flops. ``test_mode`` bypasses the reset synchronizers. Before scan
-insertion, ``scan_out`` is low.
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1, both resets are held high, each
+clock port carries a 100 MHz shift clock, and the eight scan chains shift from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``out_clk`` flops. ``test_mode`` bypasses the reset
+synchronizers. Before scan insertion, ``scan_out`` is low.

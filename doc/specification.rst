@@ -395,19 +395,19 @@ CU decision link             core_clk   525 ps    525 ps     544 ps             
 Non-motion bin link          core_clk   760 ps    760 ps     320 ps             344 ps
 Bitstream                    out_clk    667 ps    833 ps     870 ps             735 ps
 Resets, functional mode      none       async                1,167 ps maximum
-Resets, shift mode           none       async                10 ns maximum
+Resets, shift mode           none       fixed 1
 ===========================  =========  ========  =========  =================  =================
 
 The figures inside are estimates, worked out as in the table above. For an output, the flop's clock-to-output time
 counts inside the figure. The setup uncertainty is 35 ps on ``core_clk`` and 50 ps on ``out_clk``, and the hold
 uncertainty is 8 ps. The test pins have half the clock period outside, and so do all other ports in shift mode.
 
-``core_rst_n`` and ``out_rst_n`` are asynchronous inputs in both modes. Their paths get no input delay and no hold
-check, because assertion acts at once and release passes through the reset synchronizers. They are bounded
-instead by a maximum delay of one clock period: 1,167 ps in functional mode, and one 10 ns shift period in shift
-mode, where every flop takes its scan input. The bound covers the paths through the reset gate to ``cu_ready``,
-``bin_ready`` and ``bs_tvalid``, and it sets the window after assertion in which a transfer may still complete
-(interface specification, section Resets).
+``core_rst_n`` and ``out_rst_n`` are asynchronous inputs in functional mode. Their paths get no input delay and no
+hold check, because assertion acts at once and release passes through the reset synchronizers. They are bounded
+instead by a maximum delay of one core period, 1,167 ps, which covers the paths through the reset gate to
+``cu_ready``, ``bin_ready`` and ``bs_tvalid`` and sets the window after assertion in which a transfer may still
+complete (interface specification, section Resets). In shift mode the tester holds both resets released, so the
+shift constraints fix them at 1 by case analysis and time no path from them.
 
 Floorplan
 ---------
