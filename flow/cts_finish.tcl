@@ -14,10 +14,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Report the tree
-foreach row [cts::measure -by_clock] {
-  lassign $row clock first last skew slew
-  puts [format "clock tree: %-8s arrivals %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps" $clock $first $last $skew $slew]
-}
+tree_table
 set root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]]
 lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
 puts [format "clock tree: core_clk root %s at %.1f %.1f um" [get_full_name $root] \

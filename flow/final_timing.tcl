@@ -12,12 +12,10 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   read_spef -corner $scene $spef
 }
 
+# Report slack and the tree
 source $::env(FLOW_DIR)/slack_table.tcl
 slack_table final
-foreach row [cts::measure -by_clock] {
-  lassign $row clock first last skew slew
-  puts [format "clock tree: %-8s arrivals %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps" $clock $first $last $skew $slew]
-}
+tree_table
 report_clock_skew
 
 # Check slew and load with the case analysis lifted, as sign-off reads them in every mode

@@ -21,7 +21,4 @@ estimate_parasitics -global_routing
 # Report slack and the tree
 source $::env(FLOW_DIR)/slack_table.tcl
 slack_table grt
-foreach row [cts::measure -by_clock] {
-  lassign $row clock first last skew slew
-  puts [format "clock tree: %-8s arrivals %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps" $clock $first $last $skew $slew]
-}
+tree_table

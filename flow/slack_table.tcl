@@ -35,3 +35,11 @@ proc slack_table {stage} {
     }
   }
 }
+
+# Print each clock's arrival range, skew and largest slew at its registers
+proc tree_table {} {
+  foreach row [cts::measure -by_clock] {
+    lassign $row clock first last skew slew
+    puts [format "clock tree: %-8s arrivals %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps" $clock $first $last $skew $slew]
+  }
+}
