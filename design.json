@@ -91,7 +91,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/cabac_flow.sdc"
+      "constraints/cabac_func.sdc",
+      "constraints/cabac_shift.sdc"
     ]
   },
   "goal": {
