@@ -36,14 +36,39 @@ POWER_ONLY_LAYERS = ["M8", "M9"]
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.pending = set(pending)
+        self.failing_keys = set()
+        self.seen_keys = set()
 
-    def check(self, ok, text):
+    def check(self, ok, text, key=None):
+        if key:
+            self.seen_keys.add(key)
+        if not ok and key in self.pending:
+            self.failing_keys.add(key)
+            print(f"check_floorplan: OPEN {text} (listed as {key} in signoff/pending)", flush=True)
+            return ok
         print(f"check_floorplan: {'pass' if ok else 'FAIL'} {text}", flush=True)
         if not ok:
             self.failures += 1
         return ok
+
+    def close_pending(self):
+        # A listed item under which nothing fails is stale, as in the sign-off command's own list
+        for key in sorted(self.pending & self.seen_keys - self.failing_keys):
+            self.check(False, f"nothing fails under the pending row {key}: remove the row")
+
+
+def read_pending(path):
+    """Keys of the project's own open items: rows whose key has no colon."""
+    keys = []
+    if path and Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#") and ":" not in words[0]:
+                keys.append(words[0])
+    return keys
 
 
 def unescape(name):
@@ -302,7 +327,7 @@ def check_lanes(report, design, plan, masters):
         inside = sum(1 for north in cells if north == (row == "north"))
         share = inside / len(cells) if cells else 0.0
         report.check(share >= LANE_HALF_SHARE, f"lane {lane} logic in the {row} half ({inside} of {len(cells)} named cells, "
-                     f"{100 * share:.1f}%, at least {100 * LANE_HALF_SHARE:.0f}%)")
+                     f"{100 * share:.1f}%, at least {100 * LANE_HALF_SHARE:.0f}%)", key="floorplan-lane-halves")
 
 
 def check_pins(report, design, plan):
@@ -523,6 +548,7 @@ def main():
     parser.add_argument("--plan", default=str(ROOT / "build/cabac/floorplan/floorplan.json"))
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's technology, cells and macros")
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="open items; empty for none")
     args = parser.parse_args()
 
     def_path = Path(args.def_path) if args.def_path else newest_def()
@@ -541,7 +567,7 @@ def main():
     plan = json.loads(Path(args.plan).read_text())
     settings = read_config(args.config)
     unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
-    report = Report()
+    report = Report(read_pending(args.pending))
     report.check(not unknown, f"every master has a LEF view {unknown[:5] if unknown else ''}")
 
     check_outline(report, design, plan, settings)
@@ -552,6 +578,7 @@ def main():
     check_layers(report, design, settings)
     check_flavours(report, design, masters)
     check_scan(report, design, masters)
+    report.close_pending()
 
     if report.failures:
         print(f"check_floorplan: FAIL, {report.failures} faults")
