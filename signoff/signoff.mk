@@ -6,7 +6,7 @@ SIGNOFF_OUT ?=
 SIGNOFF_ARGS = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 SIGNOFF_CONFIG ?= signoff/cabac.toml
 SIGNOFF_LIMITS ?= signoff/cabac.limits.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_DEV ?= build/signoff_dev
 SIGNOFF_BUILD_TARGETS ?= flow-final
 
@@ -51,9 +51,21 @@ equivalence:
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/whole)
 
+# The project's own checks beside the command: scan shift, four-state reset, floorplan and scan targets
+SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
+
+signoff-floorplan:
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json
+
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
-	$(MAKE) --no-print-directory signoff-run
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	done; \
+	exit $$status
 
 # CI steps
 ci-model:
