@@ -72,6 +72,7 @@ set_output_delay {*}$out_reference -min 0 [get_ports {scan_out[7]}]
 set reset_inputs [get_ports {core_rst_n out_rst_n}]
 # Bound the asynchronous resets to one core period and skip their hold checks, because assertion is asynchronous and release passes through the reset synchronizers
 set_max_delay 1167 -ignore_clock_latency -from $reset_inputs
+# Skip hold from the resets, because assertion acts at once and release passes through the reset synchronizers
 set_false_path -hold -from $reset_inputs
 
 # Clock-domain crossings
@@ -79,8 +80,10 @@ set synchronized [get_cells {*.u_byte_fifo.write_gray* *.u_byte_fifo.read_gray* 
 set synchronizer_inputs [get_pins {*.first_stage*/D}]
 # Bound each synchronized bit to one core period and skip hold, because the two-flop synchronizer absorbs the timing and the bits are Gray pointers or single levels
 set_max_delay 1167 -ignore_clock_latency -from $synchronized -to $synchronizer_inputs
+# Skip hold into the synchronizers, because their first stage may capture either value of a changing bit
 set_false_path -hold -from $synchronized -to $synchronizer_inputs
 set side_flags [get_cells {*.u_byte_fifo.side[*}]
 # Bound the side flags to one core period and skip hold, because a word's flags are written before its pointer crosses and stay until it is read
 set_max_delay 1167 -ignore_clock_latency -from $side_flags -to [get_clocks out_clk]
+# Skip hold from the side flags, because they stay unchanged from before their pointer crosses until the word is read
 set_false_path -hold -from $side_flags -to [get_clocks out_clk]

@@ -59,14 +59,3 @@ set_output_delay {*}$out_reference -min 0 $out_outputs
 set reset_inputs [get_ports {core_rst_n out_rst_n}]
 # Hold both resets released, because the tester keeps them high while the chains shift; a reset during shift would clear the reset synchronizers' flops and gate the handshake outputs, which no shift pattern uses
 set_case_analysis 1 $reset_inputs
-
-# Clock-domain crossings
-set synchronized [get_cells {*.u_byte_fifo.write_gray* *.u_byte_fifo.read_gray* u_reset_control.core_running* u_reset_control.out_running*}]
-set synchronizer_inputs [get_pins {*.first_stage*/D}]
-# Bound each synchronized bit to one core period and skip hold, because the two-flop synchronizer absorbs the timing and the bits are Gray pointers or single levels
-set_max_delay 1167 -ignore_clock_latency -from $synchronized -to $synchronizer_inputs
-set_false_path -hold -from $synchronized -to $synchronizer_inputs
-set side_flags [get_cells {*.u_byte_fifo.side[*}]
-# Bound the side flags to one core period and skip hold, because a word's flags are written before its pointer crosses and stay until it is read
-set_max_delay 1167 -ignore_clock_latency -from $side_flags -to [get_clocks out_clk]
-set_false_path -hold -from $side_flags -to [get_clocks out_clk]

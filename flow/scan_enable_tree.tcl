@@ -73,9 +73,9 @@ foreach net $heavy {
     set ordered [serpentine $loads $strip_height]
     for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
       set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
-      set name "scan_en_tree_${buffers}"
-      set branch [odb::dbNet_create $block $name]
-      set inst [odb::dbInst_create $block $buffer $name]
+      # Name the buffer apart from its net, since a Verilog netlist may not give a cell and a wire one name
+      set branch [odb::dbNet_create $block "scan_en_tree_${buffers}"]
+      set inst [odb::dbInst_create $block $buffer "scan_en_buffer_${buffers}"]
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
