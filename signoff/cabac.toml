@@ -61,12 +61,6 @@ from = ["core_rst_n", "out_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a synchronizer in both domains"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "out_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets synchronously to the shift clocks"
-
 # Inputs that the interface leaves unused
 [[allow]]
 what = "unread_input"
