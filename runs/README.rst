@@ -2,11 +2,11 @@ Runs
 ====
 
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
-to a first pass through placement at four lanes in a frozen outline. No run has yet built a clock tree or routed, so
-hold and DRC count are not measured, routing overflow comes only from trial global routes, and the block is not
-signed off. Timing figures are at SS after placement repair, with ideal clocks, and a path through a macro rests on
-the macros' typical-only Liberty views, so it is an estimate. Synthesis figures are the synthesis tool's own
-estimate of the clock.
+to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
+trees, fill, extraction and GDS. The block is not signed off. Figures of placed runs are at SS after placement
+repair, with ideal clocks. Figures of routed runs are the flow's own final timing on the extracted design, setup at
+SS and hold at FF. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
+Synthesis figures are the synthesis tool's own estimate of the clock.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,36 @@ estimate of the clock.
      - 50,753 on rows, taps included
      - flow c4dd224, CI build
      - ``four_lane_placement.rst``
+   * - First routed trial, four lanes (r1)
+     - detailed route, stopped after 5 rounds
+     - not recorded
+     - not recorded
+     - not recorded
+     - 11 gcell edges (global route)
+     - 2,114 router violations
+     - not recorded
+     - 45,059 synthesized
+     - flow before e35e1ea, macro pin columns on M5 tracks
+     - ``first_routed_pass.rst``
+   * - First routed pass, four lanes, run 13
+     - routed, filled, extracted and GDS, shift setup -455 ps at 3 ends
+     - +113.7 / +434.9
+     - 0 / 0
+     - +10.1 ``core_clk``, +11.7 ``out_clk``, +10.1 shift
+     - 0 (global route, 18.70% usage)
+     - 0 router violations
+     - 8,536 routed
+     - 55,875 routed, no fill or taps
+     - flow 5418dc5, ``constraints/cabac_func.sdc`` and ``cabac_shift.sdc``
+     - ``first_routed_pass.rst``
+   * - First routed pass, four lanes, run 14, resets held released in shift
+     - routed, filled, extracted and GDS, shift setup met
+     - +134.6 / not recorded
+     - 0 / not recorded
+     - +9.8 ``core_clk``
+     - not recorded
+     - not recorded
+     - not recorded
+     - 55,769 routed
+     - as run 13, constraints 741a52d
+     - ``first_routed_pass.rst``
