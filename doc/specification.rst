@@ -439,35 +439,36 @@ every macro stands back to back with one neighbour and every logic gap is faced 
 
 The floorplan generator places the north row as below. The south row has the same x origins and orientations,
 with lanes 2 and 3 and above-flag bank 1. The LEF puts every macro's pins on its west edge, so R0 faces them west
-and MY east. The generator starts each origin on a 0.432 um grid and pushes the last macro against the east core
-edge. The channels hold no cell rows. Each macro also has a 1.08 um halo on every side, which lies inside its
+and MY east. The generator starts each origin on a 0.432 um grid, pushes the last macro against the east core edge, and
+then moves each macro so that its pin column lies 0.032 um past an M5 track, because pins on a track left the
+router 2,114 violations at the west-facing register files. The channels hold no cell rows. Each macro also has a 1.08 um halo on every side, which lies inside its
 channel on the pin side and overlaps its neighbour's halo, or the core edge, on its back, so the halos take no
 width of their own.
 
 ==========================  =====  ======  ========  ==========  ===================  ================
 Macro                       Pins   Orient  x (um)    Width (um)  Channel (um)         West of it (um)
 ==========================  =====  ======  ========  ==========  ===================  ================
-Above-flag bank 0           west   R0      20.304    8.36        16.304 to 20.304     14.144, logic
-Bin buffer, lane 0          east   MY      28.944    8.36        37.304 to 41.304     0.280
-Bin buffer, lane 1          west   R0      58.320    8.36        54.320 to 58.320     13.016, logic
-Context bank A, lane 0      east   MY      66.960    8.36        75.320 to 79.320     0.280
-Context bank B, lane 0      west   R0      96.768    8.36        92.768 to 96.768     13.448, logic
-Context bank A, lane 1      east   MY      105.408   8.36        113.768 to 117.768   0.280
-Context bank B, lane 1      west   R0      135.216   8.36        131.216 to 135.216   13.448, logic
-Snapshot, lane 0            east   MY      143.856   16.72       160.576 to 164.576   0.280
-Snapshot, lane 1            west   R0      181.440   16.72       177.440 to 181.440   12.864, logic
-Byte FIFO, lane 0           east   MY      198.288   8.36        206.648 to 210.648   0.128
-Byte FIFO, lane 1           west   R0      230.256   8.36        226.256 to 230.256   15.608, logic
+Above-flag bank 0           west   R0      20.336    8.36        16.336 to 20.336     14.176, logic
+Bin buffer, lane 0          east   MY      28.992    8.36        37.352 to 41.352     0.296
+Bin buffer, lane 1          west   R0      58.352    8.36        54.352 to 58.352     13.000, logic
+Context bank A, lane 0      east   MY      66.960    8.36        75.320 to 79.320     0.248
+Context bank B, lane 0      west   R0      96.800    8.36        92.800 to 96.800     13.480, logic
+Context bank A, lane 1      east   MY      105.456   8.36        113.816 to 117.816   0.296
+Context bank B, lane 1      west   R0      135.248   8.36        131.248 to 135.248   13.432, logic
+Snapshot, lane 0            east   MY      143.896   16.72       160.616 to 164.616   0.288
+Snapshot, lane 1            west   R0      181.472   16.72       177.472 to 181.472   12.856, logic
+Byte FIFO, lane 0           east   MY      198.336   8.36        206.696 to 210.696   0.144
+Byte FIFO, lane 1           west   R0      230.288   8.36        226.288 to 230.288   15.592, logic
 ==========================  =====  ======  ========  ==========  ===================  ================
 
-Lane 1's byte FIFO ends at 238.616 um, 0.064 um short of the east core edge, and the row adds up to the core
+Lane 1's byte FIFO ends at 238.648 um, 0.032 um short of the east core edge, and the row adds up to the core
 width::
 
    macros             9 x 8.36 + 2 x 16.72                             = 108.680 um
    channels           11 x 4.0                                         =  44.000 um
-   logic gaps         14.144 + 13.016 + 2 x 13.448 + 12.864 + 15.608   =  82.528 um
-   back to back       4 x 0.280 + 0.128                                =   1.248 um
-   east end                                                            =   0.064 um
+   logic gaps         14.176 + 13.000 + 13.480 + 13.432 + 12.856 + 15.592 =  82.536 um
+   back to back       2 x 0.296 + 0.248 + 0.288 + 0.144                =   1.272 um
+   east end                                                            =   0.032 um
    row                2.16 to 238.68                                   = 236.520 um
 
 Each logic gap must be at least 12.16 um wide, because a shorter row beside a macro gets no taps. With 0.432 um of
@@ -477,12 +478,12 @@ grid allowance for each macro, the smallest row that the generator accepts is 10
 ====================  ==========================================  ==========================================
 Logic gap (um)        Faced by                                    Logic
 ====================  ==========================================  ==========================================
-14.144, west edge     above-flag bank 0                           link input stage, above-flag store port
-13.016                bin buffers of lanes 0 and 1                bin queues of lanes 0 and 1
-13.448                context banks A and B of lane 0             bin loop of lane 0
-13.448                context banks A and B of lane 1             bin loop of lane 1
-12.864                snapshots of lanes 0 and 1                  snapshot copy and load of both lanes
-15.608                byte FIFOs of lanes 0 and 1                 write and read sides of both FIFOs
+14.176, west edge     above-flag bank 0                           link input stage, above-flag store port
+13.000                bin buffers of lanes 0 and 1                bin queues of lanes 0 and 1
+13.480                context banks A and B of lane 0             bin loop of lane 0
+13.432                context banks A and B of lane 1             bin loop of lane 1
+12.856                snapshots of lanes 0 and 1                  snapshot copy and load of both lanes
+15.592                byte FIFOs of lanes 0 and 1                 write and read sides of both FIFOs
 ====================  ==========================================  ==========================================
 
 No column holds more than two macros, one in each row, so the core height is not set by macro stacks. The 42 um
