@@ -73,3 +73,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Registers whose next state synthesis simplified from reset on
+[[retimed]]
+registers = ["gen_lanes*.u_lane.u_binarizer.*", "gen_lanes*.u_lane.u_coder.*", "gen_lanes*.u_lane.u_config.*", "gen_lanes*.u_lane.u_snapshot.*"]
+reason = "synthesis simplifies these registers' next state with facts that hold from reset on (the range's top bit is set after every renormalization, the group FIFO's count never passes its depth), so the register-by-register comparison from arbitrary start states differs at 276 of them; the project's equivalence job proves the placed netlist equal to the RTL from reset, and the final netlist is proved equal to the synthesized one"
