@@ -579,15 +579,22 @@ across a hierarchy is needed. What is not met yet stands in ``signoff/pending`` 
 ``make ci`` runs on each change that lands and aims at 20 minutes. It runs, in this order:
 
 #. the reference model's tests,
-#. ``signoff run signoff/cabac.toml --only lock,design,bench``, with mutants from the first landing whose
-   testbench passes and coverage from RTL freeze on,
-#. the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing,
-   an illegal macro or an unconnected supply,
+#. ``signoff run signoff/cabac.toml --only lock,design,bench,coverage,mutants``,
+#. the flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches
+   nothing, an illegal macro or an unconnected supply,
 #. the equivalence check of that flow's last netlist against the RTL,
 #. ``signoff run --early`` on the placed design,
 #. the floorplan check, which holds the placed design and the flow's settings to the utilization, keep-outs, pin
    sides, macro orientation, scan chains and routing layers above.
 
-``make signoff`` rebuilds the block from a clean checkout to GDS, the kit-update ECO included, and runs the command
-and the project's scripts. It runs outside CI. The block is signed off when one such run ends with SIGNOFF PASS
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs the command and the project's scripts
+(the scan shift simulation of the routed netlist, the four-state reset check and the floorplan check). Once the
+kit-update ECO exists, it will rebuild that too. It runs outside CI. The block is signed off when one such run ends with SIGNOFF PASS
 and those scripts pass. The runs made so far, with their figures, are listed in ``runs/``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is not frozen yet. The last change to ``rtl/`` is commit 9ebe979, and the freeze waits for the sign-off RTL
+check to pass on it with the registers that synthesis simplifies set apart. After the freeze, an RTL change will
+need a reason from a report, a review or a failing test.
