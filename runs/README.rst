@@ -232,3 +232,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 55,769 routed
      - as run 13, constraints 741a52d
      - ``first_routed_pass.rst``
+   * - First whole sign-off run, from a clean checkout
+     - routed and signed off except ir, rtl and record
+     - +130.7 (both clocks, SS)
+     - 0 / 0
+     - +9.1 at FF, shift +9.1
+     - 0
+     - 0 router markers, drc pass
+     - 8,548 routed
+     - 56,027 placed
+     - 99dbdd0, ``make signoff``
+     - ``first_routed_pass.rst``
