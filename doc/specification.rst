@@ -423,6 +423,7 @@ every side.
    core height  = h, from (2 h + 4.32) h = 27,511       = 116.2 um
    die height   = 116.2 + 4.32, on the 0.27 um row grid = 120.42 um
    die width    = 2 x 120.42                           = 240.84 um
+   die area     = 240.84 x 120.42                      = 29,002 um2 (die_area_um2)
    core         = 2.16 to 238.68 by 2.16 to 118.26 um  = 236.52 x 116.10 um
    planned util = (7,818 + 6,762) / 27,460             = 0.531
 
