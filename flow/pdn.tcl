@@ -13,8 +13,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # Vias between the layers
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,9 +28,6 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts too, which the GDS check of the kit's default array rejects.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Strap each macro on M5 at 2.16 um and tie the straps to its M4 supply pins and the M6 straps
-# Keep the straps 0.5 um inside the macro edge, clear of the M4 signal pins there.
+# Reach the M4 supply pins of each macro from the M5 straps that cross it
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
