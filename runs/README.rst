@@ -243,3 +243,25 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,027 placed
      - 99dbdd0, ``make signoff``
      - ``first_routed_pass.rst``
+   * - Power grid trial 1: M8 and M9 at 10.8 um, M5 straps on every macro
+     - routed, not kept
+     - +108.0 (flow's own, SS)
+     - 0
+     - +6.1 at FF (flow's own)
+     - 0
+     - 24 router markers
+     - not recorded
+     - not recorded
+     - 5a674c8, reverted
+     - ``ir_grid_trials.rst``
+   * - Power grid trial 2: macro straps 2 um inside the edges
+     - routed, not kept
+     - +49.2 (flow's own, SS)
+     - 0
+     - -2.9 at FF, 2 ends (flow's own)
+     - 0
+     - not finished
+     - not recorded
+     - not recorded
+     - working copy, not committed
+     - ``ir_grid_trials.rst``

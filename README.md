@@ -45,7 +45,8 @@ Figures that rest on the macros' typical-only timing views or on their Liberty p
 
 ## Open items
 
-- Static IR drop over the limit (above).
+- Static IR drop over the limit (above). Two denser grids brought it under 2% but cost router markers or hold, and
+  were not kept (runs/ir_grid_trials.rst).
 - The RTL check with the `[[retimed]]` entry has not run; the RTL freeze waits for it.
 - `runs/signoff.csv` is to be recorded from a whole run.
 - Lane 1's share of the north half in the floorplan check.
