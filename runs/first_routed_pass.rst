@@ -204,5 +204,9 @@ M8 and M9 mesh, and the macros' Liberty power comes on top of the 2 mW that the 
 check compares each register's next state from arbitrary start states, and synthesis had simplified 276 registers
 with facts that hold from reset on, such as the range's top bit, which every renormalization sets. The project's
 equivalence job proves the placed netlist equal to the RTL from reset, so those registers now stand under
-``[[retimed]]`` in the sign-off configuration. The run was made without ``--record``, so ``runs/signoff.csv`` has
-no row yet.
+``[[retimed]]`` in the sign-off configuration. With that entry, ``signoff run --only rtl`` on the same layout
+passed::
+
+   note: not a full proof: 136 of 38830 compare points rest on 20000 random cycles
+
+The run was made without ``--record``, so ``runs/signoff.csv`` has no row yet.
