@@ -260,7 +260,7 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 0
      - -2.9 at FF, 2 ends (flow's own)
      - 0
-     - not finished
+     - 0 router markers; drop 1.65% / 2.14%
      - not recorded
      - not recorded
      - working copy, not committed

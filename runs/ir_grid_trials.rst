@@ -25,20 +25,25 @@ stood 1.1 um inside the macro. By the flow's own timing, setup at SS fell from +
 from +7.9 to +6.1 ps.
 
 Trial 2 kept trial 1 but started the macro straps 2 um inside the macro, so that they clear both edges by at least
-1.7 um. The grid check passed. By the flow's own timing, setup at SS fell to +49.2 ps and hold at FF to -2.9 ps at
-two endpoints (-5.1 ps in all), so the layout no longer met hold. Its routing and drop checks had not finished when
-this was written.
+1.7 um. The grid and routing checks passed, with no router marker, and the drop fell to 1.65% on VDD and 2.14%
+on VSS::
+
+   drop/VDD 1.654 % (at most 3), 10.4 mV at gen_lanes[1].u_lane.u_byte_fifo.u_buffer.u_macro (234.468, 104.16)
+   drop/VSS 2.1405 % (at most 3), 13.5 mV at gen_lanes[1].u_lane.u_byte_fifo.u_buffer.u_macro (234.468, 104.16)
+
+By the flow's own timing, however, setup at SS fell to +49.2 ps and hold at FF to -2.9 ps at two endpoints
+(-5.1 ps in all), so the layout no longer met hold. The sign-off slack check was not run on it.
 
 ===========================  ==============  ==============  ==================
 Figure                       Whole run       Trial 1         Trial 2
 ===========================  ==============  ==============  ==================
-Drop, VDD / VSS              3.81% / 4.04%   1.62% / 1.89%   not finished
-Router markers               0               24              not finished
+Drop, VDD / VSS              3.81% / 4.04%   1.62% / 1.89%   1.65% / 2.14%
+Router markers               0               24              0
 Setup at SS (flow's own)     +128.3 ps       +108.0 ps       +49.2 ps
 Hold at FF (flow's own)      +7.9 ps         +6.1 ps         -2.9 ps, 2 ends
 ===========================  ==============  ==============  ==================
 
-Neither trial is kept: the committed grid is that of the whole run, and the drop stays open in
-``signoff/pending``. The next step is a grid that adds the east M9 strap and the denser M8 and M9 mesh, which cost
-no signal tracks, and straps the macros only where their supply pins are away from the pin edge, followed by a hold
-repair on the routed database if the layout moves again.
+Neither trial is kept yet: the committed grid is that of the whole run, and the drop stays open in
+``signoff/pending``. Trial 2 meets the drop limit and routes clean, so the next step is to adopt its grid, find
+why setup fell by 80 ps (the macro straps take M5 tracks over every macro), and close the two hold misses by a
+repair on the routed database, then run the whole sign-off again.
