@@ -204,6 +204,13 @@ A substream that starts a row takes its contexts in one of two ways:
   the next one, the last of them with ``last`` set. A substream that starts within a row (a new slice) always has
   ``sync`` = 0.
 
+The lane takes a substream start only after it has coded the previous substream's last terminate bin and its
+flush. It then loads the snapshot, or takes every init packet up to the one with ``last`` set and writes their
+states, and only then codes the substream's first bin. Init packets that reach the lane early wait at the head of
+its CU queue, and a start that reaches the lane before its init packets waits for them. Either way the relative
+timing of the two links changes nothing in the bitstream. A slice settings packet takes effect for the CU packets
+that follow it, and its ``slice_qp`` for the init packets that follow it.
+
 Every CU packet of a lane has exactly one CU marker in that lane's bin stream, in the same order. The lane codes
 the CU's motion syntax where its marker stands: after the partition bins of the CU, before cu_coded_flag for an
 inter CU or the intra bins for an intra CU.
@@ -406,7 +413,9 @@ Wavefront snapshot
    After the first CTU of row *r* the lane copies its 512 contexts into its own snapshot, tagged with *r*. The lane
    of row *r* + 1 loads it at the start of that row, only once the tag reads *r* and the copy is complete. The lane
    of row *r* + ``LANES`` does not overwrite it before the lane of row *r* + 1 has started its row, with or without
-   loading. Coding of the lane that copies or loads stops for the copy or load.
+   loading. A row that starts a slice (``sync`` = 0) has started once its last init state is written, and so
+   releases the snapshot of the row above without loading it. Coding of the lane that copies or loads stops for the
+   copy or load.
 
 Context word
    Two contexts share a 64-bit word of a context macro. When a bin reads a word that an earlier bin is writing in
@@ -420,33 +429,32 @@ Output arbiter
 Resets
 ------
 
-``core_rst_n`` and ``out_rst_n`` are each asserted asynchronously and released synchronously inside the block.
-Either one alone resets the whole block, in both clock domains: every queue, FIFO, setting and row count. Both
-clocks must run while a reset is asserted and for 8 cycles of each after it is released.
+``core_rst_n`` and ``out_rst_n`` are active low and asynchronous. Either one alone resets the whole block, in both
+clock domains: every queue, FIFO, setting and row count. A reset must stay asserted for at least 16 ``core_clk``
+cycles, and both clocks must run while it is asserted and for 8 cycles of each after it is released.
 
-``cu_ready``, ``bin_ready`` and ``bs_tvalid`` fall within 1,167 ps of the assertion of either reset at its pin,
-which is the bound that the constraints put on the reset ports. A transfer at an edge that follows the assertion by
-less than that bound plus the link's outside budget may still complete, and its word is lost, like every word taken
-before the reset.
+The block synchronizes the assertion as well as the release into each domain, so every port changes only just
+after a rising edge of its own clock:
 
-=====================  ==============  ==============================================
-Link                   Outside budget  Latest edge that may transfer, after assertion
-=====================  ==============  ==============================================
-CU decision link       525 ps          1,692 ps
-Non-motion bin link    760 ps          1,927 ps
-Bitstream              833 ps          2,000 ps
-=====================  ==============  ==============================================
-
-The three outputs stay low until both domains have seen both resets released. The links accept a word offered in
-the first cycle after release no later than 16 ``core_clk`` cycles after the later release. Bytes not yet sent
-before the reset are lost. After a reset the senders start again as after power-up, from row 0 with slice
-settings and context init packets for every lane.
+* ``cu_ready`` and ``bin_ready`` fall after the second or third rising edge of ``core_clk`` that follows the
+  assertion of either reset at its pin, and ``bs_tvalid`` after the second or third rising edge of ``out_clk``.
+* A transfer at an earlier edge completes normally, and its word is lost with the reset, like every word taken and
+  every byte not yet sent before it.
+* The logic behind each port is held in reset from the second edge of its clock after the port has closed, so no
+  port takes or offers a transfer while that logic is in reset.
+* The three outputs stay low until both domains have seen both resets released. The links accept a word offered
+  in the first cycle after release no later than 20 ``core_clk`` cycles after the later release.
 
 ``core_rst_n`` alone drops ``bs_tvalid`` whether or not ``bs_tready`` is high, and it ends every open substream
-without ``bs_tlast``. The bitstream receiver must therefore be in reset whenever either block reset is asserted
-(for example, reset by the AND of ``core_rst_n`` and ``out_rst_n``), or else discard the unterminated substream of
-each lane. Otherwise a lane that codes its row again after the reset appends its words to the old, unterminated
-ones.
+without ``bs_tlast``. The block keeps no position across a reset, so whatever is connected to it must start again
+with it. Either reset must therefore also reset both senders and the bitstream receiver, for example through the
+AND of ``core_rst_n`` and ``out_rst_n``:
+
+* After a reset the senders start again as after power-up, from row 0, with slice settings and context init
+  packets for every lane. A sender that only saw the ready fall would take the reset for back-pressure and go on in
+  mid-row, and the lanes would then pair markers with the wrong CUs.
+* The receiver discards every substream that it holds without ``bs_tlast``. Otherwise a lane that codes its row
+  again after the reset appends its words to the old, unterminated ones.
 
 Test pins
 ---------

@@ -189,7 +189,8 @@ CU queue                Four 128-bit entries in flops. CU, MVD, slice settings a
                         through it in arrival order, so a setting takes effect at the CU where its packet
                         stands.
 Lane configuration      Holds the lane's slice settings, and turns each context init entry into a state with
-                        the slice QP and writes it into the context store as it arrives. No init table is
+                        the slice QP. The coder writes the states into the context store at the substream
+                        start that follows them, after the previous substream's flush. No init table is
                         stored.
 Motion binarizer        Codes cu_skip_flag and pred_mode_flag of each CU in a P or B slice, then the merge,
                         affine, MMVD, geometric-partition and MVD syntax of an inter CU, as truncated-Rice,
@@ -335,11 +336,26 @@ The two clocks are asynchronous to each other. The only crossings are the byte F
 resets, each through a two-flop synchronizer (``cabac_sync`` or ``cabac_reset_sync``). The end flags and byte
 counts are read under the pointers and need no synchronizer.
 
-Each reset input is asserted asynchronously and released synchronously. Each is synchronized into both domains,
-and the reset of each domain is the OR of the two, so either reset resets the whole block. ``cu_ready``,
-``bin_ready`` and ``bs_tvalid`` are gated by the asynchronously asserted reset, so they fall within the bound on
-the reset ports (section Port budgets) after assertion. After release they stay low until both domains have seen
-both resets released. The outcome seen at the ports is stated in the interface specification, section Resets.
+Each reset pin is caught by a ``cabac_reset_sync`` in each domain, which sets at once and releases on the second
+edge, so even a short pulse is seen. The OR of the two in each domain passes through a ``cabac_sync`` to the port
+gate of that domain, which therefore closes and opens only on a clock edge. The domain's reset register follows
+the port gate one cycle later, and every register of the domain takes its synchronous reset from it at the next
+edge. A port thus closes two edges before the logic behind it is reset:
+
+==========================================  ============================================
+Edge of the domain's clock after assertion  Event
+==========================================  ============================================
+1                                           the synchronizer's first stage sees the reset
+2, or 3 after a metastable first stage      port gate closes, ready or valid falls
+3 or 4                                      the domain's reset register sets
+4 or 5                                      every register of the domain is reset
+==========================================  ============================================
+
+Without this, a ready that fell at the moment of assertion would reach the sender at any point of its clock
+cycle, and some of the sender's flops would see it high and others low. After release the ports stay closed until
+both domains have seen both resets released. A reset must stay asserted for 16 ``core_clk`` cycles, so that the
+two domains are in reset together and each sees the other's release only after its own entry. The outcome seen at
+the ports is stated in the interface specification, section Resets.
 
 ASAP7's scan flop has no asynchronous reset. Only the reset synchronizers therefore use asynchronous-reset flops,
 and every other register is reset synchronously or not at all.
@@ -385,7 +401,7 @@ The 320 ps pays for the port buffer, the wire from the pin and any hold buffers 
 since the minimum input delay is 0. The link input stage therefore puts at most one gate in front of its first
 flops, which are placed against the west edge, and loads its data flops through a clock gate rather than an enable
 multiplexer. The skid buffer and the lane steering follow in the next cycle. ``bin_ready``
-comes from a flop through at most the reset gate. The CU link is built the same way, and the bitstream outputs
+is the AND of two flops, its ready register and the port gate. The CU link is built the same way, and the bitstream outputs
 come from flops at the east edge.
 
 ===========================  =========  ========  =========  =================  =================
@@ -403,10 +419,9 @@ counts inside the figure. The setup uncertainty is 35 ps on ``core_clk`` and 50 
 uncertainty is 8 ps. The test pins have half the clock period outside, and so do all other ports in shift mode.
 
 ``core_rst_n`` and ``out_rst_n`` are asynchronous inputs in functional mode. Their paths get no input delay and no
-hold check, because assertion acts at once and release passes through the reset synchronizers. They are bounded
-instead by a maximum delay of one core period, 1,167 ps, which covers the paths through the reset gate to
-``cu_ready``, ``bin_ready`` and ``bs_tvalid`` and sets the window after assertion in which a transfer may still
-complete (interface specification, section Resets). In shift mode the tester holds both resets released, so the
+hold check, because they end only at the reset synchronizers' asynchronous set pins. They are bounded instead by a
+maximum delay of one core period, 1,167 ps, so that the first synchronizer stage sees an assertion by the next
+edge and the ports close after the second or third edge (interface specification, section Resets). In shift mode the tester holds both resets released, so the
 shift constraints fix them at 1 by case analysis and time no path from them.
 
 Floorplan
