@@ -18,54 +18,76 @@ module cabac_reset_control (
   output logic bs_tvalid
 );
 
-  logic       core_reset_from_core;
-  logic       core_reset_from_out;
-  logic       out_reset_from_core;
-  logic       out_reset_from_out;
-  logic [3:0] port_resets;
-  logic       core_port_reset;
-  logic       out_port_reset;
+  logic [3:0] pin_resets;
+  logic       core_request;
+  logic       out_request;
+  logic       core_port_closed;
+  logic       out_port_closed;
+  logic       core_reset_register;
+  logic       out_reset_register;
   logic       core_running;
   logic       out_running;
   logic       core_sees_out_running;
   logic       out_sees_core_running;
 
-  // Synchronize each reset pin into each domain
+  // Catch each reset pin in each domain
   cabac_reset_sync u_core_from_core (
-    .clk        (core_clk),
-    .reset_n    (core_rst_n),
-    .test_mode  (test_mode),
-    .reset      (core_reset_from_core),
-    .port_reset (port_resets[0])
+    .clk     (core_clk),
+    .reset_n (core_rst_n),
+    .reset   (pin_resets[0])
   );
 
   cabac_reset_sync u_core_from_out (
-    .clk        (core_clk),
-    .reset_n    (out_rst_n),
-    .test_mode  (test_mode),
-    .reset      (core_reset_from_out),
-    .port_reset (port_resets[1])
+    .clk     (core_clk),
+    .reset_n (out_rst_n),
+    .reset   (pin_resets[1])
   );
 
   cabac_reset_sync u_out_from_core (
-    .clk        (out_clk),
-    .reset_n    (core_rst_n),
-    .test_mode  (test_mode),
-    .reset      (out_reset_from_core),
-    .port_reset (port_resets[2])
+    .clk     (out_clk),
+    .reset_n (core_rst_n),
+    .reset   (pin_resets[2])
   );
 
   cabac_reset_sync u_out_from_out (
-    .clk        (out_clk),
-    .reset_n    (out_rst_n),
-    .test_mode  (test_mode),
-    .reset      (out_reset_from_out),
-    .port_reset (port_resets[3])
+    .clk     (out_clk),
+    .reset_n (out_rst_n),
+    .reset   (pin_resets[3])
   );
 
-  // Reset each domain from either pin
-  assign core_reset = core_reset_from_core | core_reset_from_out;
-  assign out_reset = out_reset_from_core | out_reset_from_out;
+  // Close each domain's ports on an edge of its own clock
+  // The caught reset sets between edges, so it passes a synchronizer before it reaches the port gate.
+  assign core_request = pin_resets[0] | pin_resets[1];
+  assign out_request = pin_resets[2] | pin_resets[3];
+
+  cabac_sync u_core_gate (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (core_request),
+    .data_out (core_port_closed)
+  );
+
+  cabac_sync u_out_gate (
+    .clk      (out_clk),
+    .reset    (1'b0),
+    .data_in  (out_request),
+    .data_out (out_port_closed)
+  );
+
+  // Reset each domain a cycle after its ports close
+  // A transfer at the closing edge then lands in logic that is not yet in reset, and the other domain's ports
+  // close before this domain's FIFO pointers jump back to zero.
+  always_ff @(posedge core_clk) begin
+    core_reset_register <= core_port_closed;
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_reset_register <= out_port_closed;
+  end
+
+  // Take the pins directly in test mode so that the tester controls the reset
+  assign core_reset = test_mode ? !(core_rst_n && out_rst_n) : core_reset_register;
+  assign out_reset = test_mode ? !(core_rst_n && out_rst_n) : out_reset_register;
 
   // Flag each domain's release to the other
   always_ff @(posedge core_clk) begin
@@ -94,12 +116,9 @@ module cabac_reset_control (
   assign core_ports_enable = core_sees_out_running & !core_reset;
   assign out_ports_enable = out_sees_core_running & !out_reset;
 
-  // Drop the handshakes as soon as either pin asserts, and hold them low until the domain leaves reset,
-  // because a pulse shorter than a clock period leaves the registers set until the next edge
-  assign core_port_reset = port_resets[0] | port_resets[1];
-  assign out_port_reset = port_resets[2] | port_resets[3];
-  assign cu_ready = cu_ready_register & core_rst_n & out_rst_n & !core_port_reset;
-  assign bin_ready = bin_ready_register & core_rst_n & out_rst_n & !core_port_reset;
-  assign bs_tvalid = bs_tvalid_register & core_rst_n & out_rst_n & !out_port_reset;
+  // Gate the handshakes with flops only, so that they change just after an edge of their own clock
+  assign cu_ready = cu_ready_register & !core_port_closed;
+  assign bin_ready = bin_ready_register & !core_port_closed;
+  assign bs_tvalid = bs_tvalid_register & !out_port_closed;
 
 endmodule

@@ -3,14 +3,12 @@
 module cabac_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  input  logic test_mode,
-  output logic reset,
-  output logic port_reset
+  output logic reset
 );
 
   logic [1:0] stages;
 
-  // Assert at once, release on the second edge
+  // Set at once, so that a pulse shorter than a clock period is still seen, and release on the second edge
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stages <= 2'b11;
@@ -19,10 +17,6 @@ module cabac_reset_sync (
     end
   end
 
-  // Take the pin directly in test mode so that the tester controls the reset
-  assign reset = test_mode ? !reset_n : stages[1];
-
-  // Leave test_mode off the port gates, which are timed only from the pins
-  assign port_reset = stages[1];
+  assign reset = stages[1];
 
 endmodule
