@@ -70,9 +70,9 @@ set_output_delay {*}$out_reference -min 0 [get_ports {scan_out[7]}]
 
 # Reset inputs
 set reset_inputs [get_ports {core_rst_n out_rst_n}]
-# Bound the asynchronous resets to one core period and skip their hold checks, because assertion is asynchronous and release passes through the reset synchronizers
+# Bound the asynchronous resets to one core period, so that an assertion reaches the reset synchronizers by the next edge and the ports close after the second or third
 set_max_delay 1167 -ignore_clock_latency -from $reset_inputs
-# Skip hold from the resets, because assertion acts at once and release passes through the reset synchronizers
+# Skip hold from the resets, because they end at the reset synchronizers' asynchronous set pins and pass two more flops to the port gates
 set_false_path -hold -from $reset_inputs
 
 # Clock-domain crossings

@@ -26,7 +26,7 @@ arrival at the block's port registers, so balance your tree to clock the flops o
 that arrival.
 
 Both clocks must run whenever either reset is asserted, and for at least 8 cycles of each clock after the later
-release.
+release. Hold each reset for at least 16 ``core_clk`` cycles.
 
 Resets
 ------
@@ -34,25 +34,26 @@ Resets
 ================  =====  ============  ====================================================================
 Port              Edge   Active        Notes
 ================  =====  ============  ====================================================================
-``core_rst_n``    S      low           asserted asynchronously, released through a synchronizer inside
-``out_rst_n``     E      low           asserted asynchronously, released through a synchronizer inside
+``core_rst_n``    S      low           asynchronous, synchronized inside on assertion and release
+``out_rst_n``     E      low           asynchronous, synchronized inside on assertion and release
 ================  =====  ============  ====================================================================
 
-Either reset alone resets the whole block in both clock domains. Because assertion takes effect at once, both
-reset inputs must be free of glitches. No timing is required of the release, which the block synchronizes into
-both domains.
+Either reset alone resets the whole block in both clock domains. The block catches even a short pulse, so both
+reset inputs must be free of glitches. No timing is required of either edge, because the block synchronizes the
+assertion and the release into both domains.
 
-``cu_ready``, ``bin_ready`` and ``bs_tvalid`` fall within one ``core_clk`` period of assertion. A transfer at an
-edge that follows the assertion by less than that period plus the link's outside budget may still complete, and
-its word is lost, like every word taken and every byte not yet sent before the reset. The links accept a word no
-later than 16 ``core_clk`` cycles after the later release. After a reset your senders must start again as after
-power-up, from row 0, with slice settings and context init packets for every lane (interface specification,
-section Resets).
+``cu_ready`` and ``bin_ready`` fall after the second or third ``core_clk`` edge that follows the assertion, and
+``bs_tvalid`` after the second or third ``out_clk`` edge. Each changes only just after an edge of its own clock,
+so your flops see it with their normal setup time. A transfer at an earlier edge completes, and its word is lost,
+like every word taken and every byte not yet sent before the reset. The links accept a word no later than 20
+``core_clk`` cycles after the later release.
 
-Your bitstream receiver must be in reset whenever either block reset is asserted, for example by resetting it
-with the AND of ``core_rst_n`` and ``out_rst_n``. If it is not, it must discard each lane's unterminated
-substream, because ``core_rst_n`` alone drops ``bs_tvalid`` without regard to ``bs_tready`` and ends every open
-substream without ``bs_tlast``.
+The block keeps no position across a reset, and a sender that only sees ready fall would take the reset for
+back-pressure. Either block reset must therefore also reset both senders and your bitstream receiver, for example
+through the AND of ``core_rst_n`` and ``out_rst_n``. After a reset your senders start again as after power-up,
+from row 0, with slice settings and context init packets for every lane, and the receiver discards each lane's
+unterminated substream, because ``core_rst_n`` alone drops ``bs_tvalid`` without regard to ``bs_tready`` and ends
+every open substream without ``bs_tlast`` (interface specification, section Resets).
 
 Port timing
 -----------
@@ -76,12 +77,12 @@ The delays are the time that your side of each link may take, outside the block.
 every clocked port. The block is timed for hold with inputs that change at the clock edge and with receiving flops
 that need no hold time, so any hold margin that your receiving flops need is for you to add.
 
-The reset ports are asynchronous in functional mode, with no input delay and no hold check. Every path from them,
-including those through the reset gate to the ready and valid outputs, is bounded to one core period
-(specification, section Port budgets). In shift mode your tester must hold both resets high.
+The reset ports are asynchronous in functional mode, with no input delay and no hold check. They end at the
+reset synchronizers, and every path from them is bounded to one core period (specification, section Port
+budgets). In shift mode your tester must hold both resets high.
 
-``cu_ready`` and ``bin_ready`` come from a flop through at most the reset gate, and the bitstream outputs come from
-flops at the east edge. The bin link runs unbroken from the residual binarizer across the transform partition,
+``cu_ready``, ``bin_ready`` and ``bs_tvalid`` are each the AND of two flops, and the other bitstream outputs come
+straight from flops at the east edge. The bin link runs unbroken from the residual binarizer across the transform partition,
 so its 760 ps outside must cover your launching flop, any logic after it and that wire. Inside, about 320 ps remain
 between the pins and the first flops (specification, section Port budgets).
 
