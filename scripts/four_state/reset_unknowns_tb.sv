@@ -9,6 +9,7 @@ module reset_unknowns_tb;
   localparam real OUT_PERIOD_NS = 1.666;
   localparam real DRIVE_DELAY_NS = 0.1;
   localparam int PROGRESS_INTERVAL = 500;
+  localparam int CLOSING_EDGES = 3;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -79,6 +80,8 @@ module reset_unknowns_tb;
   int           unknown_count [string];
   realtime      unknown_last [string];
   longint       reset_violations = 0;
+  longint       held_core_edges = 0;
+  longint       held_out_edges = 0;
 
   always #(CORE_PERIOD_NS / 2.0) core_clk = !core_clk;
 
@@ -101,9 +104,13 @@ module reset_unknowns_tb;
   endfunction
 
   // Check every control output at an edge of either clock
+  // The ports close on the second or third edge of their own clock, so in reset each is checked from the fourth.
   task automatic check_edge(string clock, longint cycle);
+    logic ports_closed;
+
+    ports_closed = (clock == "core_clk") ? (cu_ready === 1'b0 && bin_ready === 1'b0) : (bs_tvalid === 1'b0);
     if (!core_rst_n || !out_rst_n) begin
-      if (cu_ready !== 1'b0 || bin_ready !== 1'b0 || bs_tvalid !== 1'b0) begin
+      if (cycle > CLOSING_EDGES && !ports_closed) begin
         reset_violations++;
         if (reset_violations <= MAX_REPORTS) begin
           $display("four state: IN RESET cu_ready = %b, bin_ready = %b, bs_tvalid = %b at %s edge %0d (%0t)",
@@ -123,6 +130,9 @@ module reset_unknowns_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     check_edge("core_clk", core_cycle);
+    if (!core_rst_n && !out_rst_n) begin
+      held_core_edges++;
+    end
     if (core_rst_n && out_rst_n) begin
       core_edges_checked++;
     end
@@ -132,6 +142,9 @@ module reset_unknowns_tb;
   always @(posedge out_clk) begin
     out_cycle++;
     check_edge("out_clk", out_cycle);
+    if (!core_rst_n && !out_rst_n) begin
+      held_out_edges++;
+    end
     if (core_rst_n && out_rst_n) begin
       out_edges_checked++;
       if (bs_tvalid === 1'b1 && bs_tready) begin
@@ -184,6 +197,9 @@ module reset_unknowns_tb;
     // Hold both resets with both clocks running, then release core_rst_n and later out_rst_n
     $display("four state: both resets asserted for %0d core_clk cycles", reset_cycles);
     repeat (reset_cycles) @(negedge core_clk);
+    $display("four state: both resets held for %0d core_clk and %0d out_clk edges", held_core_edges, held_out_edges);
+    $display("four state: at the release core_reset = %b, out_reset = %b", dut.u_reset_control.core_reset,
+             dut.u_reset_control.out_reset);
     core_rst_n = 1'b1;
     $display("four state: core_rst_n released at %0t", $realtime);
     repeat (3) @(negedge out_clk);

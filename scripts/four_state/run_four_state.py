@@ -14,6 +14,10 @@ import time
 
 CONTROL_OUTPUTS = ["cu_ready", "bin_ready", "bs_tvalid", "bs_tlast", "bs_tkeep", "bs_tid"]
 MASK_32 = 0xFFFFFFFF
+MIN_RESET_CYCLES = 16
+
+# The specification's reset table puts a domain's reset on the fourth or fifth edge of its own clock
+MIN_OUT_RESET_EDGES = 5
 
 
 class CheckError(Exception):
@@ -254,6 +258,16 @@ def main():
     checked = [match for match in checked if match]
     if not checked or min(int(checked[0].group(1)), int(checked[0].group(2))) < options.idle_cycles:
         faults.append("fewer edges were checked than the idle cycles")
+    held = [re.match(r"four state: both resets held for (\d+) core_clk and (\d+) out_clk edges", line)
+            for line in lines]
+    held = [match for match in held if match]
+    if not held:
+        faults.append("the bench gave no length of the reset")
+    elif int(held[0].group(1)) < MIN_RESET_CYCLES or int(held[0].group(2)) < MIN_OUT_RESET_EDGES:
+        faults.append("both resets were held for only %s core_clk and %s out_clk edges, against %d and %d"
+                      % (held[0].group(1), held[0].group(2), MIN_RESET_CYCLES, MIN_OUT_RESET_EDGES))
+    if "four state: at the release core_reset = 1, out_reset = 1" not in lines:
+        faults.append("a domain was not in reset when the reset pins were released")
     in_reset = [re.match(r"four state: (\d+) edges with a handshake not low in reset", line) for line in lines]
     in_reset = [match for match in in_reset if match]
     if not in_reset:

@@ -7,6 +7,11 @@ module shared_path_tb;
   localparam int LANES = 3;
   localparam int CORE_PS = 1167;
   localparam int OUT_PS = 1666;
+  localparam int CORE_FIRST_EDGE_PS = 584;
+  localparam int OUT_FIRST_EDGE_PS = 1210;
+  localparam int MIN_RESET_CYCLES = 16;
+  localparam int OPEN_CYCLES = 20;
+  localparam int ROUNDS = 3;
 
   logic core_clk = 1'b0;
   logic out_clk = 1'b0;
@@ -225,6 +230,31 @@ module shared_path_tb;
     end
   end
 
+  // Clear the expected words of every lane
+  task automatic forget_words();
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (lane)
+        0: gen_producer[0].expected.delete();
+        1: gen_producer[1].expected.delete();
+        default: gen_producer[2].expected.delete();
+      endcase
+    end
+  endtask
+
+  // Drop the expected words once both domains are in reset
+  // A word sent before the output port closes is still checked, and one written after it is lost with the reset.
+  always @(posedge core_clk) begin
+    if (core_reset && out_reset) begin
+      forget_words();
+    end
+  end
+
+  always @(posedge out_clk) begin
+    if (core_reset && out_reset) begin
+      forget_words();
+    end
+  end
+
   // Bitstream checks: lane order, contents and the valid rule
   int          words_out = 0;
   int          lane_switches = 0;
@@ -237,7 +267,8 @@ module shared_path_tb;
   end
 
   always @(posedge out_clk) begin
-    if (held && !(bs_tvalid && {bs_tid, bs_tlast, bs_tkeep, bs_tdata} == held_word) && !out_reset) begin
+    if (held && !(bs_tvalid && {bs_tid, bs_tlast, bs_tkeep, bs_tdata} == held_word)
+        && core_rst_n && out_rst_n && !out_reset) begin
       $display("FAIL bs_tvalid dropped or the word changed before the transfer");
       errors++;
     end
@@ -275,103 +306,270 @@ module shared_path_tb;
     end
   endtask
 
-  // No handshake may complete while either reset pin is low
+  // Rising edges of both clocks, as the generators above place them
+  function automatic bit on_rising_edge(longint at);
+    return (at >= CORE_FIRST_EDGE_PS && (at - CORE_FIRST_EDGE_PS) % CORE_PS == 0)
+        || (at >= OUT_FIRST_EDGE_PS && (at - OUT_FIRST_EDGE_PS) % OUT_PS == 0);
+  endfunction
+
+  // Record the time step of each rising edge
+  time core_edge_time = 0;
+  time out_edge_time = 0;
+  int  port_changes = 0;
+
   always @(posedge core_clk) begin
-    if ((!core_rst_n || !out_rst_n) && (cu_ready || bin_ready)) begin
-      $display("FAIL a link is ready at a core edge during reset");
-      errors++;
+    core_edge_time = $time;
+    if (!on_rising_edge($time)) begin
+      $fatal(1, "core_clk rose at %0t ps, which the bench does not count as an edge", $time);
     end
   end
 
   always @(posedge out_clk) begin
-    if ((!core_rst_n || !out_rst_n) && bs_tvalid) begin
-      $display("FAIL bs_tvalid is high at an output edge during reset");
-      errors++;
+    out_edge_time = $time;
+    if (!on_rising_edge($time)) begin
+      $fatal(1, "out_clk rose at %0t ps, which the bench does not count as an edge", $time);
     end
   end
 
-  // Ports stay closed until both domains are out of reset
-  always @(posedge core_clk) begin
-    if ((core_reset || out_reset) && (cu_ready || bin_ready)) begin
-      $display("FAIL a link is ready while a domain is still in reset");
+  // Require each port to change only in the time step of a rising edge of its own clock
+  // A change between edges reaches the sender at an arbitrary point of its cycle, where it can miss setup.
+  task automatic check_change(string name, time edge_time, string clock);
+    port_changes++;
+    if ($time != 0 && $time != edge_time) begin
+      $display("FAIL %s changed at %0t ps, between %s edges (the last at %0t ps)", name, $time, clock, edge_time);
       errors++;
-    end
-  end
-
-  task automatic forget_words();
-    for (int lane = 0; lane < LANES; lane++) begin
-      case (lane)
-        0: gen_producer[0].expected.delete();
-        1: gen_producer[1].expected.delete();
-        default: gen_producer[2].expected.delete();
-      endcase
     end
   endtask
 
-  // Assert one or both resets at an odd time, check the ports at once, release, and time the first transfer
-  task automatic pulse_reset(bit core_pin, bit out_pin, int hold_ps, int gap_ps);
+  always @(cu_ready) check_change("cu_ready", core_edge_time, "core_clk");
+  always @(bin_ready) check_change("bin_ready", core_edge_time, "core_clk");
+  always @(bs_tvalid) check_change("bs_tvalid", out_edge_time, "out_clk");
+
+  // Port closing and domain reset, counted in edges of each port's own clock from the assertion
+  logic tracking = 1'b0;
+  int   core_edges_after = 0;
+  int   out_edges_after = 0;
+  int   core_reset_edge = 0;
+  int   out_reset_edge = 0;
+  logic core_ports_were_open = 1'b0;
+  logic out_port_was_open = 1'b0;
+  int   closing_link_transfers = 0;
+  int   closing_bitstream_words = 0;
+
+  // Values are sampled at the edge, before it updates them, so edge k shows the port as edge k - 1 left it.
+  task automatic check_closing(string name, logic port, logic port_register, int edge_index, string clock);
+    if (edge_index <= 2 && port !== port_register) begin
+      $display("FAIL %s closed before the second %s edge after the assertion (seen at edge %0d)", name, clock,
+               edge_index);
+      errors++;
+    end
+    if (edge_index >= 4 && port !== 1'b0) begin
+      $display("FAIL %s open at %s edge %0d after the assertion, later than the second or third edge", name, clock,
+               edge_index);
+      errors++;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_reset && (cu_ready || bin_ready)) begin
+      $display("FAIL cu_ready %b, bin_ready %b at a core_clk edge where core_reset is high", cu_ready, bin_ready);
+      errors++;
+    end
+    if (core_rst_n && out_rst_n && out_reset && (cu_ready || bin_ready)) begin
+      $display("FAIL a link is ready after the release while out_reset is still high");
+      errors++;
+    end
+    if (tracking) begin
+      core_edges_after++;
+      check_closing("cu_ready", cu_ready, cu_ready_register, core_edges_after, "core_clk");
+      check_closing("bin_ready", bin_ready, bin_ready_register, core_edges_after, "core_clk");
+      if (core_edges_after <= 3) begin
+        closing_link_transfers += int'(cu_valid && cu_ready) + int'(bin_valid && bin_ready);
+      end
+      if (core_reset && core_reset_edge == 0) begin
+        core_reset_edge = core_edges_after;
+        if (core_reset_edge < 4 || core_reset_edge > 5) begin
+          $display("FAIL core_reset applied at core_clk edge %0d after the assertion, not the fourth or fifth",
+                   core_reset_edge);
+          errors++;
+        end
+        if (core_reset_edge == 1 || core_ports_were_open) begin
+          $display("FAIL the links were open at the core_clk edge before core_reset was applied");
+          errors++;
+        end
+      end
+      core_ports_were_open = cu_ready || bin_ready;
+    end
+  end
+
+  always @(posedge out_clk) begin
+    if (out_reset && bs_tvalid) begin
+      $display("FAIL bs_tvalid high at an out_clk edge where out_reset is high");
+      errors++;
+    end
+    if (core_rst_n && out_rst_n && core_reset && bs_tvalid) begin
+      $display("FAIL bs_tvalid high after the release while core_reset is still high");
+      errors++;
+    end
+    if (tracking) begin
+      out_edges_after++;
+      check_closing("bs_tvalid", bs_tvalid, bs_tvalid_register, out_edges_after, "out_clk");
+      if (out_edges_after <= 3 && bs_tvalid && bs_tready) begin
+        closing_bitstream_words++;
+      end
+      if (out_reset && out_reset_edge == 0) begin
+        out_reset_edge = out_edges_after;
+        if (out_reset_edge < 4 || out_reset_edge > 5) begin
+          $display("FAIL out_reset applied at out_clk edge %0d after the assertion, not the fourth or fifth",
+                   out_reset_edge);
+          errors++;
+        end
+        if (out_reset_edge == 1 || out_port_was_open) begin
+          $display("FAIL bs_tvalid was high at the out_clk edge before out_reset was applied");
+          errors++;
+        end
+      end
+      out_port_was_open = bs_tvalid;
+    end
+  end
+
+  // Move to an assertion point, never in the time step of a rising edge, where the order of events is a race
+  string placement_names [5] = '{"at a random point", "1 ps after a core_clk edge", "1 ps before a core_clk edge",
+                                 "1 ps after an out_clk edge", "1 ps before an out_clk edge"};
+
+  task automatic move_to_assertion(int placement);
+    case (placement)
+      0: #($urandom_range(CORE_PS * 7, 1));
+      1: begin
+        @(posedge core_clk);
+        #1;
+      end
+      2: begin
+        @(posedge core_clk);
+        #(CORE_PS - 1);
+      end
+      3: begin
+        @(posedge out_clk);
+        #1;
+      end
+      default: begin
+        @(posedge out_clk);
+        #(OUT_PS - 1);
+      end
+    endcase
+    while (on_rising_edge($time)) begin
+      #1;
+    end
+  endtask
+
+  // Assert one or both resets now, release each after its hold, and time the first transfer
+  int resets_checked = 0;
+
+  task automatic pulse_reset(bit core_pin, bit out_pin, int core_hold_ps, int out_hold_ps);
     int accepted_before;
     int cycles;
 
-    #($urandom_range(CORE_PS * 7));
+    if ((core_pin && core_hold_ps < MIN_RESET_CYCLES * CORE_PS)
+        || (out_pin && out_hold_ps < MIN_RESET_CYCLES * CORE_PS)) begin
+      $fatal(1, "a reset pulse shorter than %0d core_clk cycles breaks the specification's minimum",
+             MIN_RESET_CYCLES);
+    end
+
+    // Count edges from the assertion
+    core_edges_after = 0;
+    out_edges_after = 0;
+    core_reset_edge = 0;
+    out_reset_edge = 0;
+    core_ports_were_open = 1'b0;
+    out_port_was_open = 1'b0;
+    tracking = 1'b1;
     if (core_pin) begin
       core_rst_n = 1'b0;
     end
     if (out_pin) begin
       out_rst_n = 1'b0;
     end
-    #1;
-    if (cu_ready || bin_ready || bs_tvalid) begin
-      $display("FAIL ready or valid still high 1 ps after the reset asserted");
+
+    fork
+      begin
+        if (core_pin) begin
+          #(core_hold_ps);
+          core_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (out_pin) begin
+          #(out_hold_ps);
+          out_rst_n = 1'b1;
+        end
+      end
+    join
+    tracking = 1'b0;
+    resets_checked++;
+    if (core_reset_edge == 0 || out_reset_edge == 0) begin
+      $display("FAIL a domain was not in reset by the release (core_reset edge %0d, out_reset edge %0d)",
+               core_reset_edge, out_reset_edge);
       errors++;
     end
-    forget_words();
-    #(hold_ps);
-    if (core_pin) begin
-      core_rst_n = 1'b1;
-    end
-    #(gap_ps);
-    if (out_pin) begin
-      out_rst_n = 1'b1;
-    end
+
+    // Wait for the first transfer on either link
     accepted_before = cu_accepted + bin_accepted;
     cycles = 0;
-    while (cu_accepted + bin_accepted == accepted_before && cycles < 40) begin
+    while (cu_accepted + bin_accepted == accepted_before && cycles < OPEN_CYCLES * 2) begin
       @(posedge core_clk);
       cycles++;
     end
-    $display("  first transfer %0d core cycles after the later release", cycles);
-    if (cycles > 16) begin
-      $display("FAIL the links took more than 16 cycles to open");
+    $display("  core_reset at core_clk edge %0d, out_reset at out_clk edge %0d, first transfer %0d cycles later",
+             core_reset_edge, out_reset_edge, cycles);
+    if (cycles > OPEN_CYCLES) begin
+      $display("FAIL the links took more than %0d cycles to open", OPEN_CYCLES);
       errors++;
     end
   endtask
 
   initial begin
+    int expected_resets;
+
     if ($test$plusargs("seed")) begin
       int seed;
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
     end
 
-    $display("power-up: core reset released first");
-    pulse_reset(1'b1, 1'b1, 5000, 3000);
+    // Power-up: both pins low from time 0, core_rst_n released first
+    $display("power-up: both resets held, core_rst_n released after 20 core_clk cycles and out_rst_n after 24");
+    pulse_reset(1'b1, 1'b1, 20 * CORE_PS, 24 * CORE_PS);
     repeat (3000) @(posedge core_clk);
     $display("  %0d words on the bitstream, %0d lane changes", words_out, lane_switches);
+    expected_resets = 1;
 
-    for (int round = 0; round < 6; round++) begin
-      $display("core reset alone in mid-traffic, round %0d", round);
-      pulse_reset(1'b1, 1'b0, $urandom_range(20000, 1), 0);
-      repeat ($urandom_range(3000, 500)) @(posedge core_clk);
+    // Each reset alone and both together, at each assertion point, in mid-traffic
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int placement = 0; placement < 5; placement++) begin
+        for (int pins = 1; pins <= 3; pins++) begin
+          int core_hold;
+          int out_hold;
 
-      $display("output reset alone in mid-traffic, round %0d", round);
-      pulse_reset(1'b0, 1'b1, 0, $urandom_range(20000, 1));
-      repeat ($urandom_range(3000, 500)) @(posedge core_clk);
+          // Hold the minimum at the second placement, and random longer pulses elsewhere
+          core_hold = (placement == 2) ? MIN_RESET_CYCLES * CORE_PS
+                                       : $urandom_range(40 * CORE_PS, MIN_RESET_CYCLES * CORE_PS);
+          out_hold = (placement == 2) ? MIN_RESET_CYCLES * CORE_PS
+                                      : $urandom_range(40 * CORE_PS, MIN_RESET_CYCLES * CORE_PS);
+          move_to_assertion(placement);
+          case (pins)
+            1: $display("round %0d: core_rst_n alone %s at %0t ps, held %0d ps", round, placement_names[placement],
+                        $time, core_hold);
+            2: $display("round %0d: out_rst_n alone %s at %0t ps, held %0d ps", round, placement_names[placement],
+                        $time, out_hold);
+            default: $display("round %0d: both resets %s at %0t ps, held %0d ps (core) and %0d ps (out)", round,
+                              placement_names[placement], $time, core_hold, out_hold);
+          endcase
+          pulse_reset(pins[0], pins[1], core_hold, out_hold);
+          expected_resets++;
+          repeat ($urandom_range(1500, 300)) @(posedge core_clk);
+        end
+      end
     end
-
-    $display("both resets for 1 ps");
-    pulse_reset(1'b1, 1'b1, 0, 0);
-    repeat (3000) @(posedge core_clk);
 
     $display("drain");
     wait (fifo_valid == '0);
@@ -390,8 +588,14 @@ module shared_path_tb;
     end
     $display("  %0d CU words and %0d bin words taken, %0d bitstream words checked, %0d lane changes",
              cu_accepted, bin_accepted, words_out, lane_switches);
+    $display("  %0d resets checked, %0d port changes timed, %0d link and %0d bitstream transfers before closing",
+             resets_checked, port_changes, closing_link_transfers, closing_bitstream_words);
     if (words_out < 1000 || lane_switches < words_out / 2) begin
       $display("FAIL too little traffic, or the arbiter did not rotate between lanes");
+      errors++;
+    end
+    if (resets_checked != expected_resets || closing_link_transfers == 0 || closing_bitstream_words == 0) begin
+      $display("FAIL the resets did not meet traffic on both links and the bitstream");
       errors++;
     end
     if (errors == 0) begin

@@ -20,6 +20,7 @@ unit-shared: unit-macro-models unit-link-queues unit-byte-fifo unit-above-store 
 # build BENCH, FILES
 define bench
 $(UNIT_BUILD)/$(1)/V$(1)_tb: tests/unit/shared/$(1)_tb.sv $(2) $(MODELS)
+	@mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module $(1)_tb -Mdir $(UNIT_BUILD)/$(1) $$^ > $(UNIT_BUILD)/$(1).build.log 2>&1 \
 	  || (tail -20 $(UNIT_BUILD)/$(1).build.log; false)
 endef
