@@ -7,9 +7,9 @@ from model.formats import (
     CONTROL_MARKER, KIND_CU, KIND_INIT, KIND_SLICE, MERGE_REGULAR, PRED_BI, PRED_INTER, PRED_SKIP, SLICE_B,
     CuPacket, StreamError, bin_word, bin_word_fields, bin_word_lane, context_field, cu_word_kind, cu_word_lane,
     empty_field, filler_directive, is_filler, marker_field, start_field)
-from model.generate import CODED_FLAG_CONTEXT, CTU_SIZE, CaseBuilder, geometry, standard_settings
-from model.rules import WORD_ENTRY_LIMIT, RuleError, check_case, check_rule4, cu_use_points
-from model.streaming import stream
+from model.generate import CODED_FLAG_CONTEXT, CTU_SIZE, NON_MOTION_CONTEXT, CaseBuilder, geometry, standard_settings
+from model.rules import WORD_ENTRY_LIMIT, CuLinkLabels, RuleError, check_case, check_rule4, cu_use_points
+from model.streaming import BIN_QUEUE_DEPTH, CU_QUEUE_DEPTH, SKID_DEPTH, StreamEstimate, stream
 from model.tests.case_store import load, marker_cycles
 
 
@@ -214,6 +214,64 @@ class OrderDeadlockTest(unittest.TestCase):
         fixed = ordered_case(builder, builder.use_order(cu_items, bin_items), bin_items)
         check_case(fixed.lanes, fixed.cu_words, fixed.bin_entries, marker_cycles(fixed))
         print(f"\n  in the order of use: {stream(fixed)} cycles", end=" ")
+
+    def test_cu_link_row_by_row(self):
+        # Build two rows of eight one-CU CTUs, one slice, so that row 0 alone can fill lane 0's CU queue and the skid
+        columns = 8
+        builder = CaseBuilder("row_by_row", seed=17)
+        for row in (0, 1):
+            lane = builder.lane_of(row)
+            builder.slice_settings(lane, **standard_settings(SLICE_B, 30))
+            if row == 0:
+                builder.context_init(lane, builder.init_table())
+            for column in range(columns):
+                builder.begin_ctu(row, column, int(column > 0), row, None if column else row)
+                builder.cu(lane, before=[context_field(NON_MOTION_CONTEXT, column & 1)],
+                           **geometry(column * CTU_SIZE, 0, CTU_SIZE, CTU_SIZE), **SKIP)
+                builder.end_ctu(lane, end_of_slice=row == 1 and column == columns - 1,
+                                last_in_row=column == columns - 1)
+        self.assertEqual((CU_QUEUE_DEPTH, SKID_DEPTH, BIN_QUEUE_DEPTH), (4, 2, 128))
+
+        # Send the CU link row by row and the bin link as (0, 0), (1, 0), (0, 1), (1, 1) and so on
+        cu_items, bin_items = builder.items()
+        cu_items.sort(key=lambda item: item[1])
+        bin_items.sort(key=lambda item: (item[2], item[1]))
+        case = ordered_case(builder, cu_items, bin_items)
+        labels = CuLinkLabels(case.lanes, case.cu_words).labels
+        lane_one = next(index for index, label in enumerate(labels) if label[0] == 1)
+        self.assertTrue(all(label[1] == 0 for label in labels[:lane_one]))
+        with self.assertRaises(RuleError) as caught:
+            check_case(case.lanes, case.cu_words, case.bin_entries, marker_cycles(case))
+        self.assertEqual(caught.exception.rule, 3, str(caught.exception))
+        self.assertIn("(lane 1 slice settings) is used at bin entry", str(caught.exception))
+        print(f"\n  rejected: {caught.exception}", end="")
+
+        # Stream it and look at where it stands
+        estimate = StreamEstimate(case)
+        with self.assertRaises(StreamError) as stalled:
+            estimate.run()
+        print(f"\n  {stalled.exception}", end="")
+        queued = estimate.cu_taken - len(estimate.cu_skid) - CU_QUEUE_DEPTH
+        held = labels[queued:estimate.cu_taken]
+        self.assertEqual(len(estimate.lanes[0].cu_queue), CU_QUEUE_DEPTH)
+        self.assertEqual(len(estimate.cu_skid), SKID_DEPTH)
+        self.assertTrue(all(label[:2] == (0, 0) and label[2] >= 1 for label in held), held)
+        self.assertTrue(all(label[0] == 0 for label in labels[estimate.cu_taken:lane_one]))
+        waiting_dep, waiting_word = estimate.bin_words[estimate.bin_taken]
+        self.assertEqual(bin_word_lane(waiting_word), 1)
+        self.assertIn(marker_field(), bin_word_fields(waiting_word))
+        self.assertGreater(waiting_dep, lane_one)
+        self.assertFalse(estimate.lanes[0].bin_queue or estimate.lanes[0].fields)
+        print(f"\n  lane 0's CU queue and the skid hold the CU packets of CTUs "
+              f"({held[0][1]}, {held[0][2]}) to ({held[-1][1]}, {held[-1][2]}), lane 1's first packet is CU link word "
+              f"{lane_one} with {estimate.cu_taken} taken, and bin word {estimate.bin_taken} (lane 1, marker) waits "
+              f"for dep {waiting_dep}", end="")
+
+        # Keep the bin order and put the CU link in the order of use, which streams
+        fixed = ordered_case(builder, builder.use_order(cu_items, bin_items), bin_items)
+        self.assertEqual(fixed.expect, case.expect)
+        check_case(fixed.lanes, fixed.cu_words, fixed.bin_entries, marker_cycles(fixed))
+        print(f"\n  same bin order, CU link in the order of use: {stream(fixed)} cycles", end=" ")
 
     def test_three_markers_of_nine_entries(self):
         builder = CaseBuilder("three_markers", seed=13, entry_limit=None)

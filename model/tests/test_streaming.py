@@ -6,7 +6,7 @@ from model.case import Case
 from model.formats import PRED_INTRA, SLICE_I, StreamError
 from model.generate import CaseBuilder, geometry, standard_settings
 from model.rules import RuleError, check_case
-from model.streaming import stream
+from model.streaming import StreamEstimate, stream
 from model.tests.case_store import case_names, load, marker_cycles
 
 
@@ -16,8 +16,15 @@ class CaseStreamTest(unittest.TestCase):
         for name in case_names():
             with self.subTest(case=name):
                 case = load(name)
-                cycles = stream(case)
-                print(f"\n  {name}: {cycles} cycles, {cycles / len(case.block.ctus):.0f} a CTU", end="", flush=True)
+                estimate = StreamEstimate(case)
+                cycles = estimate.run()
+                copies = [event for event in estimate.events if event.kind == "copy"]
+                print(f"\n  {name}: {cycles} cycles, {cycles / len(case.block.ctus):.0f} a CTU, "
+                      f"{len(copies)} snapshot copies", end="", flush=True)
+
+                # Check that no copy waits, since the CTU interlock starts row r + 1 before row r + LANES ends its
+                # first CTU
+                self.assertEqual([event for event in estimate.events if event.kind == "copy_wait"], [])
                 if name == "workload":
                     self.assertLess(cycles / len(case.block.ctus), 7000)
 
