@@ -65,9 +65,9 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload +figure",
-      "+case=cu_layout",
-      "+case=slices +ready=random +seed=2",
+      "+case=workload +figure +expect_early_init",
+      "+case=cu_layout +cu_gaps=60 +expect_late_init",
+      "+case=slices +ready=random +cu_gaps=60 +expect_late_init +seed=2",
       "+case=snapshot",
       "+case=random_order +gaps=30 +ready=random +seed=3",
       "+case=shared_word",
