@@ -178,7 +178,8 @@ minor ones.
      - The reset ports are asynchronous inputs in both modes, with no hold check, bounded by a maximum delay of one
        core period (1,167 ps) in functional mode and one shift period in shift mode. They have their own line in the
        port timing. A transfer at an edge that follows assertion by less than that bound plus the link's outside
-       budget may complete, and its word is lost.
+       budget may complete, and its word is lost. Finding 21 later synchronized the assertion, so the ports now
+       close on an edge of their own clock.
      - the reset=core and reset=out runs (no handshake after assertion at the bench's edges), and sign-off's
        constrained and slack checks with the constraints
      - reset runs pass at four lanes; sign-off timing not yet run
@@ -218,3 +219,83 @@ minor ones.
        than 2,048 rows apart. Only the first row after a reset waits for nothing.
      - a run past 4,096 rows, which no run reaches yet
      - not yet run
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements alone and worked five more cases through it. Each held for the
+plan as it was written. Where the specification had already moved on, the table says so, and each case has a test
+that shows it on the design as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 19
+     - With one-deep CU queues, the CU link sends all of row 0 and then row 1, while the bin link sends CTU (0, 0),
+       then (1, 0), then (0, 1). Lane 0's queue fills with CUs of (0, 1), the first CU packet of (1, 0) stands behind
+       them, and the bin word that holds its marker waits for it. Both links keep rules 1 to 3 as the plan stated
+       them, and only rule 4, stated for throughput, excluded the case.
+     - Serious
+     - Already closed by the fix of finding 13. Rule 3 puts every CU-link packet in the order in which the lanes use
+       it on the bin link, so both links follow one common order.
+     - the reference model's order-rule checker on this schedule at the specification's depths, and the streaming
+       estimate on it and on the same bin order with the CU link in the order of use
+     - pass: rejected under rule 3, stalls from cycle 568, and streams in 880 cycles in the order of use
+       (model tests at d506804)
+   * - 20
+     - The plan wrote context init values into the states as they arrived. A row that starts a picture on a lane
+       whose previous row still has residual bins to code would have those bins coded with the new states. With
+       the CU link late instead, the row's first bins could arrive before its init packets and be coded with old
+       states.
+     - Serious
+     - The lane applies init packets only at the substream start with ``sync`` = 0 that follows them, after the
+       previous substream's flush, and a start waits until the packet with ``last`` is written (interface
+       specification, section Non-motion bin link). The design already worked this way, and the specification
+       now says so.
+     - model tests of both orders, including a lane that writes the states on arrival and must fail, and bench
+       runs that count both orders at the ports and fail when a run meant to show one never sees it
+     - pass: model tests at d506804 (the arrival variant changes 68 of 68 bytes of a row), and the bench at
+       d41d695, where the workload run sees an early order and the cu_layout and slices runs, with the CU link
+       held back, see late ones
+   * - 21
+     - ``cu_ready``, ``bin_ready`` and ``bs_tvalid`` were gated by the reset pins. An ``out_rst_n`` asserted in the
+       last 760 ps of a ``core_clk`` cycle lowered ``bin_ready`` too late for the sender's setup time, so some of its
+       flops saw ready high and others low. Zero-delay simulation did not show it, and timing analysis does not
+       time a reset assertion against these clocks.
+     - Serious
+     - Reset assertion is synchronized too. A port gate in each domain closes after the second or third edge of
+       the port's clock, and the domain's reset follows two edges later. A reset must last 16 ``core_clk`` cycles.
+     - the bench's and the shared-path unit test's checks that each handshake output changes only at an edge of
+       its own clock, that the port closes on time, and that it is closed before its domain's reset
+     - pass: unit test at d1b1007 and the four reset runs at d41d695 (ports close after the second edge). Both
+       fail on the earlier reset control, on a ready that changes between edges
+   * - 22
+     - After one reset alone the block has lost every queue and row position, but the senders see only a ready
+       that is low for a while, take it for back-pressure and go on in mid-row. The lanes then pair markers with
+       the wrong CUs. After ``core_rst_n`` alone a receiver that was not reset appends a lane's new substream to its
+       unterminated one.
+     - Serious
+     - Either reset must also reset both senders and the bitstream receiver. The senders start again from row 0
+       and the receiver discards unterminated substreams (interface specification, section Resets). The block has
+       no port to tell a sender of the reset, so this stays a rule for the system.
+     - the four reset runs, whose senders start again from row 0 and whose receiver checks the output before the
+       reset as a prefix
+     - pass at d41d695, with 2 CU and 1 or 2 bin words taken between assertion and closing, and lost
+   * - 23
+     - With three lanes and 34 rows a picture, row 34 starts the next picture's slice and never loads row 33's
+       snapshot. Under the plan, lane 0 could not overwrite its snapshot until the next lane had loaded it, so it
+       stopped after the first CTU of row 36, and the whole encoder hung.
+     - Serious
+     - A row releases the snapshot of the row above when it starts, with or without loading it (interface
+       specification, section Shared resources). The design already worked this way.
+     - the slices run (every row a slice of its own) and the workload run (a picture change at a row that is not a
+       multiple of ``LANES``), and model tests in which the streaming estimate completes, and stalls when it
+       releases only on a load
+     - pass: model tests at d506804, slices and workload runs at d41d695

@@ -572,15 +572,15 @@ Its twelve runs are these, named by their arguments.
 ========================================================  ====================================================================================================
 Run                                                       What it shows
 ========================================================  ====================================================================================================
-case=workload,figure                                      Sustained throughput, the ``cycles_per_ctu`` figure, and the activity for power
-case=cu_layout                                            Skip, intra and affine CUs across CTU row and column boundaries, with neighbours available and not
-case=slices,ready=random,seed=2                           One-row slices of different QP, a B-to-P picture change, a slice that starts within a row
+case=workload,figure,expect_early_init                    Sustained throughput, the ``cycles_per_ctu`` figure, the activity for power, and init packets taken before the previous substream ends
+case=cu_layout,cu_gaps=60,expect_late_init                Skip, intra and affine CUs across CTU row and column boundaries, with neighbours available and not, and a start that arrives before its init packets
+case=slices,...,cu_gaps=60,expect_late_init,seed=2        One-row slices of different QP, a B-to-P picture change, a slice that starts within a row, with the CU link held back
 case=snapshot                                             A cheap last CTU and an expensive first CTU two rows down
 case=random_order,gaps=30,ready=random,seed=3             Lanes in long bursts, random gaps and a progress watchdog
 case=shared_word                                          Alternating contexts of one context word, and distance-1 and distance-2 reuse
 case=mvd_syntax,ready=stall,seed=4                        Every branch of the motion syntax in I, P and B slices, under output stalls
-case=short_a,reset=core,then=short_b,seed=5               ``core_rst_n`` alone in mid-traffic, an access in the first cycle after release
-case=short_a,reset=out,then=short_b,seed=6                ``out_rst_n`` alone in mid-traffic, an access in the first cycle after release
+case=short_a,reset=core,then=short_b,seed=5               ``core_rst_n`` alone in mid-traffic, the ports closing on their own clock edges, an access in the first cycle after release
+case=short_a,reset=out,then=short_b,seed=6                ``out_rst_n`` alone in mid-traffic, the ports closing on their own clock edges, an access in the first cycle after release
 case=workload,ready=stall,...,seed=7                      Long ``bs_tready`` stalls that fill every byte FIFO (the first 1,200 words)
 case=short_a,reset=core,...,seed=9                        ``core_rst_n`` alone with output stalled, so words wait in the byte FIFOs
 case=short_a,reset=out,...,seed=8                         ``out_rst_n`` alone with random output readiness and input gaps
