@@ -89,7 +89,7 @@ Findings 1 and 8 change. The others hold at any lane count.
        lane.
      - sign-off crossings check (one pointer pair per lane), and backpressure run (substreams that end at random
        phases of ``out_clk``)
-     - not yet run
+     - pass: crossings check (6 of 6) and backpressure run in the whole run at f1d24b0
    * - 8
      - Five macros are 42 um tall, and two columns in a 108 um core hold only four of them. Three stacked 33.6 um
        macros need 106.8 um, which fails if the cells come in smaller, and four lanes need 143 um. The first full
@@ -111,7 +111,7 @@ Findings 1 and 8 change. The others hold at any lane count.
        masked bits) and a stated result for a read during a write.
      - macro model unit test (one word written twice, masks, read during write), and every run of three rows or
        more
-     - not yet run
+     - pass: macro model unit test, and every run of three rows or more, at f1d24b0
    * - 10
      - A register file's two clock pins add 50 fF to a flop leaf net, which takes its slew at the typical corner
        to about 89 ps on BUFx8, against the 60 ps allowed.
@@ -119,7 +119,7 @@ Findings 1 and 8 change. The others hold at any lane count.
      - Each macro is connected to the tree after it is built, on a leaf buffer of its own at the level of the flops
        that talk to it.
      - sign-off clocks check
-     - not yet run
+     - pass: clock slew 34.5 ps at TT in the whole run at f1d24b0
    * - 11
      - Two contexts share a word. If a read during a write to that word returned unknown data for the whole word,
        forwarding by context index would miss the other half.
@@ -133,7 +133,7 @@ Findings 1 and 8 change. The others hold at any lane count.
      - Minor
      - M7 straps join M6 to M8.
      - sign-off grid and ir checks
-     - not yet run
+     - grid check passes; ir open at 4.05% in the whole run at f1d24b0
 
 Four-lane plan
 --------------
@@ -182,7 +182,7 @@ minor ones.
        close on an edge of their own clock.
      - the reset=core and reset=out runs (no handshake after assertion at the bench's edges), and sign-off's
        constrained and slack checks with the constraints
-     - reset runs pass at four lanes; sign-off timing not yet run
+     - pass: reset runs, and sign-off timing in the whole run at f1d24b0
    * - 15
      - Lane 2 has sent 10 of the 40 words of row 2 when ``core_rst_n`` alone is asserted. ``bs_tvalid`` falls while
        ``bs_tready`` is low, and the substream ends without ``bs_tlast``. After the reset lane 2 sends row 2 again on
@@ -209,7 +209,7 @@ minor ones.
        generator places them, with the halos, and sums the row to 236.52 um. The band's top is 76.26 um rounded
        down to the 0.048 um M4 grid, 76.224 um.
      - the floorplan check, which holds each macro to the generator's origin
-     - not yet run
+     - pass: floorplan check on the routed design at f1d24b0
    * - 18
      - Rows are numbered continuously from the last reset, with no width or wrap rule. At 8K60 the block codes 2,040
        rows a second, so a 12-bit row number returns to 0 after about 2 s. A lane that read "row 0 waits for

@@ -130,8 +130,8 @@ capture at the 10 ns shift period.
 
 ASAP7's scan flops have only an inverted output, so a chain may invert between its input and its output. The
 chain list that the scan step writes gives each chain's flops, length and inversion. Chains 0 to 6 are balanced
-within 10% of each other, with 1,604 flops each at four lanes. Chain 7 holds every ``out_clk`` flop, 773 at four
-lanes, and is shorter, so the shift time is set by chains 0 to 6. Until scan is stitched, ``scan_out`` is low.
+within 10% of each other, with 1,604 or 1,605 flops each at four lanes. Chain 7 holds every ``out_clk``
+flop, 776 at four lanes, and is shorter, so the shift time is set by chains 0 to 6. Until scan is stitched, ``scan_out`` is low.
 
 Power
 -----

@@ -368,9 +368,9 @@ shift   1             1               10 ns on both clock ports
 ======  ============  ==============  =============================================================================
 
 Scan is full scan with eight chains. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``out_clk`` flops, so
-no chain crosses a clock. Chains 0 to 6 are balanced within 10% of each other, and at four lanes hold 1,604 flops
-each. Chain 7 holds every ``out_clk`` flop, 773 at four lanes, and is shorter, so the shift time is set by chains 0
-to 6. ``test_mode`` bypasses the reset synchronizers. Clock gates are ICG cells inside ``cabac_clock_gate``, with
+no chain crosses a clock. Chains 0 to 6 are balanced within 10% of each other, and at four lanes hold 1,604 or
+1,605 flops each. Chain 7 holds every ``out_clk`` flop, 776 at four lanes, and is shorter, so the shift time is
+set by chains 0 to 6. ``test_mode`` bypasses the reset synchronizers. Clock gates are ICG cells inside ``cabac_clock_gate``, with
 their test enable on ``scan_en``. Wide registers loaded by one enable are clocked through such a gate.
 
 Port budgets

@@ -8,6 +8,9 @@ repair, with ideal clocks. Figures of routed runs are the flow's own final timin
 SS and hold at FF. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
 
+``signoff.csv`` holds the main figures of the last whole run. It is written by ``signoff run --record`` (through
+``make signoff SIGNOFF_ARGS=--record``), and the sign-off's record check compares each later run with it.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 9 9 10 5 8 5 6 8 14 10
@@ -265,3 +268,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - not recorded
      - working copy, not committed
      - ``ir_grid_trials.rst``
+   * - Whole sign-off run with the reset port gates on their own clock
+     - routed and signed off except ir
+     - +103.3 (both clocks, SS)
+     - 0 / 0
+     - +8.7 at FF, shift +8.7
+     - 0
+     - 0 router markers, drc pass
+     - 8,553 routed
+     - 55,560 placed
+     - f1d24b0, ``make signoff``
+     - ``reset_port_gates.rst``

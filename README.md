@@ -10,49 +10,51 @@ with 22 SRAM macros at four lanes.
 
 ## State
 
-The block has been taken through its first full pass: full-size RTL, a testbench that passes every run, and a
-routed, filled and extracted layout with GDS on the frozen outline. The RTL is frozen at 9ebe979. `make signoff` from a clean checkout at
-99dbdd0 rebuilt it and ran the whole sign-off, which ended in **SIGNOFF FAIL: the block is not signed off**. Every
-check passed except these, which stand in `signoff/pending` with their figures:
+The block has full-size RTL, a testbench that passes every run, and a routed, filled and extracted layout with GDS
+on the frozen outline. The RTL was frozen at 9ebe979. One change followed, at edda3cf, called for by a review
+case: the reset assertion is now synchronized, so that the ready and valid outputs change only on their own clock
+edge (doc/design_review.rst, finding 21). `make signoff SIGNOFF_ARGS=--record` at f1d24b0 rebuilt the layout from
+synthesis and ran the whole sign-off, which ended in **SIGNOFF FAIL: the block is not signed off**. Every check
+passed except these:
 
-- **ir**: static drop 4.04% on VSS and 3.81% on VDD against 3%, at the byte FIFO macros beside the east core edge.
-- **rtl**: 276 registers whose next state synthesis simplified from reset on differed when compared from arbitrary
-  start states. With them set apart under `[[retimed]]`, the check then passed on the same layout (38,830 compare
-  points, 136 of them on 20,000 random cycles), so it is closed.
-- **record**: no row in `runs/signoff.csv` yet.
-- **floorplan-lane-halves** (the project's own floorplan check): 88.6% of lane 1's cells in the north half
-  against 90%.
+- **ir** (open in `signoff/pending`): static drop 4.05% on VSS and 3.80% on VDD against 3%, at the byte FIFO macros
+  beside the east core edge.
+- **record**: its pending row was stale once the run had written `runs/signoff.csv`, and has been removed.
 
-The other checks of that run passed apart from their own pending rows, which have since been removed as stale.
-Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates.
+The project's own checks of that run passed: the scan shift simulation, the four-state reset check and the
+floorplan check, apart from the floorplan check's pending row for lane 1's share of the north half, which was stale
+and has been removed. Figures that rest on the macros' typical-only timing views or on their Liberty power are
+estimates. All figures below come from that run unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +130.7 ps at SS, hold +9.1 ps at FF (estimate for macro paths) | whole run, 99dbdd0 |
-| Output clock | 1,666 ps | met in the same run | whole run, 99dbdd0 |
-| Shift mode | 10 ns | setup +4.48 ns, hold +9.1 ps | whole run, 99dbdd0 |
+| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +103.3 ps at SS, hold +8.7 ps at FF (estimate for macro paths) | whole run, f1d24b0 |
+| Output clock | 1,666 ps | met in the same run | whole run, f1d24b0 |
+| Shift mode | 10 ns | setup +4.55 ns, hold +8.7 ps | whole run, f1d24b0 |
 | Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | bench, workload run |
-| Size | about 50,000 placed cells | 45,208 synthesized, 56,027 placed | whole run, 99dbdd0 |
+| Size | about 50,000 placed cells | 45,144 synthesized, 55,560 placed | whole run, f1d24b0 |
 | Outline | 2:1, 53% starting utilization | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.1% routed | flow/config.mk, whole run |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 366,937 um, nothing above M7 | whole run, 99dbdd0 |
-| Clocks | slew at most 60 ps at TT | 27.3 ps; skew 35.0 ps; port registers within 14.0 ps of the mean | whole run, 99dbdd0 |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 370,010 um, nothing above M7 | whole run, f1d24b0 |
+| Clocks | slew at most 60 ps at TT | 34.5 ps; skew 44.7 ps; port registers within 29.8 ps of the mean | whole run, f1d24b0 |
 | SLVT share | at most 28% of cells | 3.5% | runs/first_routed_pass.rst |
-| Static IR drop | 3% per rail at SS, 2 mW a macro | 4.04% (VSS), 3.81% (VDD): **open** | whole run, 99dbdd0 |
-| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, 99dbdd0 |
-| Scan | full scan, 8 chains, one clock each | 7 x 1,604 core_clk flops, 773 out_clk flops; shift simulation passes | `make scan-shift` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | whole run, 99dbdd0 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3%, 95.0% | whole run, 99dbdd0 |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, 99dbdd0 |
+| Static IR drop | 3% per rail at SS, 2 mW a macro | 4.05% (VSS), 3.80% (VDD): **open** | whole run, f1d24b0 |
+| Power | | 141.6 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, f1d24b0 |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, f1d24b0 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches | whole run, f1d24b0 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 95.0% | whole run, f1d24b0 |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, f1d24b0 |
 
 ## Open items
 
 - Static IR drop over the limit (above). Two denser grids brought it under 2% but cost router markers or hold, and
   were not kept (runs/ir_grid_trials.rst).
-- `runs/signoff.csv` is to be recorded from a whole run.
-- Lane 1's share of the north half in the floorplan check.
 - At four lanes the `slices` case no longer meets full CU queues at its picture change; the model's test of that
   stays as an expected failure.
 - No bench run reaches a row-number wrap (4,096 rows).
+- Two mutants survive without a catching test: a clock inversion at a bin buffer macro's write clock, and an
+  inverted term of the byte packer's output handshake.
+- The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
+  of its clock, which the specification allows, is accepted by the checks but never occurs in them.
 - The kit-update ECO has not started.
 
 ## Using the repository
