@@ -539,15 +539,19 @@ Power
 
 Signals route on M1 to M7, and M8 and M9 carry power only.
 
-==========  ==========  ====================================================================================
-Layer       Direction   Use
-==========  ==========  ====================================================================================
-M1, M2      rows        rails along every cell row
-M5          vertical    straps, which also cross the macros to reach their M4 supply pins
-M6          horizontal  straps
-M7          vertical    straps that join M6 to M8, since both run horizontally
-M8, M9      mesh        the block's ``VDD`` and ``VSS`` pins
-==========  ==========  ====================================================================================
+==========  ==========  ==========  ========================================================================
+Layer       Direction   Pitch (um)  Use
+==========  ==========  ==========  ========================================================================
+M1, M2      rows        0.27        rails along every cell row
+M5          vertical    5.4         straps, which also cross the macros to reach their M4 supply pins
+M6          horizontal  5.4         straps
+M7          vertical    10.8        straps that join M6 to M8, since both run horizontally
+M8, M9      mesh        10.8        the block's ``VDD`` and ``VSS`` pins, 22 a net on M9
+==========  ==========  ==========  ========================================================================
+
+The macros draw most of the current, and the byte FIFOs against the east core edge are the farthest from the pins.
+At a mesh pitch of 21.6 um they lay beyond the last M9 strap and their drop reached 4.05%. At 10.8 um a pair of
+straps crosses them (runs/ir_grid_trials.rst).
 
 The static drop on each supply net must stay within 3% of the supply at the slow corner, which is 19 mV at
 0.63 V. The drop is computed from the sustained workload's activity with 2 mW charged to each SRAM macro, 44 mW for
