@@ -133,7 +133,7 @@ Findings 1 and 8 change. The others hold at any lane count.
      - Minor
      - M7 straps join M6 to M8.
      - sign-off grid and ir checks
-     - grid check passes; ir open at 4.05% in the whole run at f1d24b0
+     - pass: grid and ir checks (2.94% on VSS) in the whole run at fe68c48
 
 Four-lane plan
 --------------

@@ -3,9 +3,9 @@ Runs
 
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
 to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
-trees, fill, extraction and GDS. The block is not signed off. Figures of placed runs are at SS after placement
-repair, with ideal clocks. Figures of routed runs are the flow's own final timing on the extracted design, setup at
-SS and hold at FF. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
+trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. Figures of placed
+runs are at SS after placement repair, with ideal clocks. Figures of routed runs are the flow's own final timing on
+the extracted design, setup at SS and hold at FF, and those of whole runs are the sign-off's. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
 
 ``signoff.csv`` holds the main figures of the last whole run. It is written by ``signoff run --record`` (through
@@ -279,3 +279,36 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 55,560 placed
      - f1d24b0, ``make signoff``
      - ``reset_port_gates.rst``
+   * - Power grid trial 3: trial 2's grid on the netlist of edda3cf
+     - detailed route, 31 router markers, extraction stopped on 3 shorts
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 31 router markers
+     - not recorded
+     - not recorded
+     - working copy, not committed
+     - ``ir_grid_trials.rst``
+   * - Power grid trial 4: M8 and M9 at 10.8 um alone
+     - routed, drop 2.84% / 2.94%
+     - +77.3 / +512.5 (flow's own, SS)
+     - 0 / 0
+     - +10.3 at FF (flow's own)
+     - 0
+     - 0 router markers
+     - 8,500 routed
+     - 54,854 placed
+     - fe68c48
+     - ``ir_grid_trials.rst``
+   * - Whole sign-off run with the finer mesh
+     - SIGNOFF PASS
+     - +82.0 (both clocks, SS)
+     - 0 / 0
+     - +9.6 at FF, shift +9.6
+     - 0
+     - 0 router markers, drc pass
+     - 8,500 routed
+     - 54,854 placed
+     - fe68c48, ``make signoff``
+     - ``ir_grid_trials.rst``

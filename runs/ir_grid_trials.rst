@@ -43,7 +43,46 @@ Setup at SS (flow's own)     +128.3 ps       +108.0 ps       +49.2 ps
 Hold at FF (flow's own)      +7.9 ps         +6.1 ps         -2.9 ps, 2 ends
 ===========================  ==============  ==============  ==================
 
-Neither trial is kept yet: the committed grid is that of the whole run, and the drop stays open in
-``signoff/pending``. Trial 2 meets the drop limit and routes clean, so the next step is to adopt its grid, find
-why setup fell by 80 ps (the macro straps take M5 tracks over every macro), and close the two hold misses by a
-repair on the routed database, then run the whole sign-off again.
+Neither trial was kept then, and the drop stayed open in ``signoff/pending``.
+
+After the reset change (RTL edda3cf) the whole run at f1d24b0 gave 3.80% on VDD and 4.05% on VSS on the old grid.
+Its drop map, binned over the die, showed every macro at 17 to 25 mV and the cells at 3 to 12 mV, with the worst
+cells again beside the east edge.
+
+Trial 3 took trial 2's grid onto the new netlist. The router ended with 31 M4 markers (end-of-line and metal
+spacing, three shorts) at the pin edges of the bin buffers of lanes 0 and 2 and the context macros of lanes 1 and
+3, which it reported as pins hemmed in by obstructions or supply wires, and extraction stopped on the three
+shorts::
+
+   Violations left: 17 Metal Spacing on M4, 10 Lef58SpacingEndOfLine on M4, 3 Short on M4, 1 Lef58EolKeepOut on M4.
+   [ERROR RCX-0577] 3 faults of the layout; no parasitics are kept.
+
+The macro straps therefore stay out. Trial 4 kept only the finer M8 and M9 mesh of trials 1 and 2, which touches
+no routing layer. It routed with no marker and met the limit, though with little to spare::
+
+   drop/VDD 2.8402 % (at most 3), 17.9 mV at gen_lanes[3].u_lane.u_byte_fifo.u_buffer.u_macro (234.468, 16.08)
+   drop/VSS 2.9435 % (at most 3), 18.5 mV at gen_lanes[1].u_lane.u_byte_fifo.u_buffer.u_macro (234.468, 104.16)
+
+===========================  ==============  ==============  ==================
+Figure (netlist of edda3cf)  Whole run       Trial 3         Trial 4
+===========================  ==============  ==============  ==================
+Drop, VDD / VSS              3.80% / 4.05%   not extracted   2.84% / 2.94%
+Router markers               0               31              0
+Setup at SS (flow's own)     +102.4 ps       not reported    +77.3 ps
+Hold at FF (flow's own)      +5.1 ps         not reported    +10.3 ps
+===========================  ==============  ==============  ==================
+
+Trial 4's grid is kept (fe68c48). The setup at SS fell by 25 ps with the new placement. The 0.06% left on VSS is
+small, so a later change that adds current near the east byte FIFOs should be checked for the drop first.
+
+The whole run at fe68c48 (``make signoff SIGNOFF_ARGS=--record``) rebuilt the layout with this grid and passed
+every check::
+
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS cabac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It gave setup +82.0 ps at SS and hold +9.6 ps at FF, against +103.3 ps and +8.7 ps at f1d24b0. The scan shift
+simulation, the four-state reset check and the floorplan check passed as well.

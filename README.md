@@ -10,44 +10,39 @@ with 22 SRAM macros at four lanes.
 
 ## State
 
-The block has full-size RTL, a testbench that passes every run, and a routed, filled and extracted layout with GDS
-on the frozen outline. The RTL was frozen at 9ebe979. One change followed, at edda3cf, called for by a review
-case: the reset assertion is now synchronized, so that the ready and valid outputs change only on their own clock
-edge (doc/design_review.rst, finding 21). `make signoff SIGNOFF_ARGS=--record` at f1d24b0 rebuilt the layout from
-synthesis and ran the whole sign-off, which ended in **SIGNOFF FAIL: the block is not signed off**. Every check
-passed except these:
+The block is signed off before the kit update. `make signoff SIGNOFF_ARGS=--record` at fe68c48 rebuilt the
+layout from synthesis and ran the whole sign-off, which ended in **SIGNOFF PASS**, and the project's own checks
+passed with it: the scan shift simulation, the four-state reset check and the floorplan check. `signoff/pending`
+is empty. Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates, and
+the macros have no layout, so DRC and LVS treat them as black boxes.
 
-- **ir** (open in `signoff/pending`): static drop 4.05% on VSS and 3.80% on VDD against 3%, at the byte FIFO macros
-  beside the east core edge.
-- **record**: its pending row was stale once the run had written `runs/signoff.csv`, and has been removed.
-
-The project's own checks of that run passed: the scan shift simulation, the four-state reset check and the
-floorplan check, apart from the floorplan check's pending row for lane 1's share of the north half, which was stale
-and has been removed. Figures that rest on the macros' typical-only timing views or on their Liberty power are
-estimates. All figures below come from that run unless the source says otherwise.
+The RTL was frozen at 9ebe979. One change followed, at edda3cf, called for by a review case: the reset assertion
+is now synchronized, so that the ready and valid outputs change only on their own clock edge
+(doc/design_review.rst, finding 21). The last open item, the static drop, was closed at fe68c48 by halving the
+pitch of the M8 and M9 mesh (runs/ir_grid_trials.rst). All figures below come from the whole run at fe68c48 unless
+the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +103.3 ps at SS, hold +8.7 ps at FF (estimate for macro paths) | whole run, f1d24b0 |
-| Output clock | 1,666 ps | met in the same run | whole run, f1d24b0 |
-| Shift mode | 10 ns | setup +4.55 ns, hold +8.7 ps | whole run, f1d24b0 |
+| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +82.0 ps at SS, hold +9.6 ps at FF (estimate for macro paths) | whole run, fe68c48 |
+| Output clock | 1,666 ps | met in the same run | whole run, fe68c48 |
+| Shift mode | 10 ns | setup +4.51 ns, hold +9.6 ps | whole run, fe68c48 |
 | Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | bench, workload run |
-| Size | about 50,000 placed cells | 45,144 synthesized, 55,560 placed | whole run, f1d24b0 |
-| Outline | 2:1, 53% starting utilization | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.1% routed | flow/config.mk, whole run |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 370,010 um, nothing above M7 | whole run, f1d24b0 |
-| Clocks | slew at most 60 ps at TT | 34.5 ps; skew 44.7 ps; port registers within 29.8 ps of the mean | whole run, f1d24b0 |
-| SLVT share | at most 28% of cells | 3.5% | runs/first_routed_pass.rst |
-| Static IR drop | 3% per rail at SS, 2 mW a macro | 4.05% (VSS), 3.80% (VDD): **open** | whole run, f1d24b0 |
-| Power | | 141.6 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, f1d24b0 |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, f1d24b0 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches | whole run, f1d24b0 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 95.0% | whole run, f1d24b0 |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, f1d24b0 |
+| Size | about 50,000 placed cells | 45,144 synthesized, 54,854 placed | whole run, fe68c48 |
+| Outline | 2:1, 53% starting utilization | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 59.9% routed | flow/config.mk, whole run |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 368,882 um, nothing above M7 | whole run, fe68c48 |
+| Clocks | slew at most 60 ps at TT | 35.5 ps; skew 35.8 ps; port registers within 21.7 ps of the mean | whole run, fe68c48 |
+| SLVT share | at most 28% of cells | 2,357 cells, 4.3% of the placed cells (2.0% with fill) | floorplan check, fe68c48 |
+| Static IR drop | 3% per rail at SS, 2 mW a macro | 2.94% (VSS), 2.84% (VDD), estimate | whole run, fe68c48 |
+| Power | | 141.5 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, fe68c48 |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, fe68c48 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches | whole run, fe68c48 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 95.0% | whole run, fe68c48 |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, fe68c48 |
 
 ## Open items
 
-- Static IR drop over the limit (above). Two denser grids brought it under 2% but cost router markers or hold, and
-  were not kept (runs/ir_grid_trials.rst).
+- The static drop passes with 0.06% to spare on VSS, at the byte FIFOs against the east edge.
 - At four lanes the `slices` case no longer meets full CU queues at its picture change; the model's test of that
   stays as an expected failure.
 - No bench run reaches a row-number wrap (4,096 rows).
@@ -55,7 +50,7 @@ estimates. All figures below come from that run unless the source says otherwise
   inverted term of the byte packer's output handshake.
 - The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
   of its clock, which the specification allows, is accepted by the checks but never occurs in them.
-- The kit-update ECO has not started.
+- The kit-update ECO and the hand-off views (LEF abstract, timing model) have not started.
 
 ## Using the repository
 
