@@ -609,8 +609,9 @@ across a hierarchy is needed. What is not met yet stands in ``signoff/pending`` 
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the command and the project's scripts
 (the scan shift simulation of the routed netlist, the four-state reset check and the floorplan check). Once the
-kit-update ECO exists, it will rebuild that too. It runs outside CI. The block is signed off when one such run ends with SIGNOFF PASS
-and those scripts pass. The runs made so far, with their figures, are listed in ``runs/``.
+kit-update ECO exists, it will rebuild that too. It runs outside CI. The block is signed off when one such run
+ends with SIGNOFF PASS and those scripts pass, which was first the case at fe68c48. The runs made so far, with their
+figures, are listed in ``runs/``.
 
 RTL freeze
 ~~~~~~~~~~
@@ -620,3 +621,7 @@ passes every bench run, coverage and mutants, and the routed layout built from i
 (38,830 compare points, 136 of them on 20,000 random cycles) with the registers that synthesis simplifies from
 reset on set apart under ``[[retimed]]``. After the freeze, an RTL change needs a reason from a report, a review or
 a failing test, and that reason goes into its commit message.
+
+One change followed. Commit edda3cf synchronizes the reset assertion to close the ports on their own clock edge,
+for finding 21 of the design review. Its synthesis gives 45,144 cells. The routed layout built from it passed the
+whole sign-off at fe68c48, with the RTL check and the equivalence check among the rest.
