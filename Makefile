@@ -7,6 +7,7 @@ all: ci
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include tests/unit/coder/unit.mk
