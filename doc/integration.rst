@@ -159,25 +159,96 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-``make views`` builds these views of the signed-off design, and ``make eco-views`` builds the same set from the
-kit-update database. Both land under ``build/``, which is not part of the repository.
+``make views`` writes the views of the signed-off layout into ``build/views/``, which is not part of the
+repository. It runs ``make flow-final`` first, so a clean checkout builds the layout from synthesis (about
+6 minutes with ``FLOW_THREADS=4``). The views and their checks then take about a minute, and their logs stay in
+``build/views_work/``.
 
-=============  ======================================================================================
-View           Contents
-=============  ======================================================================================
-GDS            The layout merged with the standard cells. The platform's SRAM macros have no layout,
-               so they appear as empty cells.
-LEF            The abstract: outline, signal pins, obstructions on M1 to M7, and supply pins on M8 and
-               M9.
-Liberty        Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V,
-               0 C), each written alone, from constraints without a driving cell on the clock ports.
-Netlist        The final Verilog netlist, with scan.
-SPEF           Parasitics extracted from the final layout.
-SDC            The functional and shift modes.
-=============  ======================================================================================
+==========  ===================================  ==================================================================
+View        File                                 Contents
+==========  ===================================  ==================================================================
+GDS         ``cabac.gds``                        The final layout merged with the standard cells. The platform's
+                                                 SRAM macros have no layout, so they appear as empty cells.
+LEF         ``cabac.lef``                        The abstract: the 240.84 x 120.42 um outline, 295 signal pins on
+                                                 M4 (west and east edges) and M5 (south edge), the ``VDD`` and
+                                                 ``VSS`` pins on the M8 and M9 mesh, and obstructions over the
+                                                 whole outline on M1 to M9 and the threshold-voltage layers.
+Liberty     ``cabac_ss.lib``, ``cabac_ff.lib``   Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast
+                                                 corner (FF, 0.77 V, 0 C) in the functional mode.
+Netlist     ``cabac.v``                          The final Verilog netlist, with scan and without physical-only
+                                                 cells.
+SPEF        ``cabac_ss.spef``,                   Parasitics of the final layout, one file for each model.
+            ``cabac_ff.spef``
+SDC         ``cabac_func.sdc``,                  The functional and shift modes, as signed off.
+            ``cabac_shift.sdc``
+==========  ===================================  ==================================================================
+
+Each model is written in a session of its own that loads only that corner's libraries, because with both
+corners loaded the fast model takes the slow corner's delays. The session extracts the routed wires with the
+platform's extraction rules, as the flow's final report does, and writes the SPEF that the model is timed with.
+Those rules hold a single corner, so both SPEF files carry the same values as the flow's own ``6_final.spef``
+(56,864 nets, 60.82 pF in all). The models are written from the functional constraints without a driving cell
+on the clock ports, because ``write_timing_model`` can count a clock port's driver into every arc of that clock,
+which your tree would then add again. With the present layout tool the models came out the same with and
+without those drivers.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Time the block with propagated clocks once your tree is built. The model's setup and hold checks refer to the
+clock edge at the block's clock pin, and they already include the block's clock insertion delay and its 5% OCV.
+The clock-to-output arcs include the insertion delay but no derate, so derate cell delays at the top by the
+specification's 5%, as the checks below do. The clock pins also carry the insertion delay as clock-tree-path
+arcs, which are listed below at zero input slew.
+
+==========  ===============  ===============
+Clock       SS               FF
+==========  ===============  ===============
+core_clk    217 to 270 ps    121 to 152 ps
+out_clk     130 to 172 ps    69 to 90 ps
+==========  ===============  ===============
+
+With ideal clocks, as before your tree is built, the model takes its insertion delay out of its arcs, so its
+registers are timed as if they were ideally clocked like yours. The models cover the functional mode only.
+``scan_en`` and ``test_mode`` are held at 0 and have no arcs, and the shift mode has no model, so time shift at
+the top with the netlist, the SPEF and ``cabac_shift.sdc``. The area in the Liberty cell (16,160 um2) is the area
+of the cells, so take the block's area from the LEF outline (29,002 um2).
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with these checks and fails if any view is missing or fails one of them.
+
+* The abstract is read on the kit's technology LEF. Its outline must equal the die, its signal pins must match
+  the netlist's port bits by name and direction, each on M1 to M7 and reaching the outline, ``VDD`` and ``VSS``
+  must lie on M8 and M9 only, and M1 to M7 must be obstructed.
+* Each model is read alone in a fresh session and instanced in a wrapper with the netlist's ports. A few port
+  figures are timed through it and, flat, through the routed layout with the same corner's libraries and SPEF.
+  Each model figure must be within 2 ps of the flat one, and the FF model's clock-to-output must be shorter than
+  the SS model's.
+
+Both sides are timed from the clock edge at the block's pin, with ``BUFx4_ASAP7_75t_R`` driving the inputs,
+10 fF on the outputs, 5% OCV and no clock uncertainty. The bin_data figures are those of its worst bit. The
+flat side uses the functional constraints with the port delays set to 0.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure (ps)                            SS model    SS flat     FF model    FF flat
+=====================================  ==========  ==========  ==========  ==========
+``bs_tvalid`` clock to output, late    338.50      338.18      171.52      171.41
+``bs_tvalid`` clock to output, early   271.74      271.80      142.22      142.31
+``bin_data`` setup                     6.75        6.53        -22.51      -22.64
+``bin_data`` hold                      120.27      120.39      89.75       89.83
+=====================================  ==========  ==========  ==========  ==========
+
+The models agree with the flat timing within 0.32 ps. Without the top's derate the late clock-to-output would
+read 322.38 ps at SS, 15.8 ps short of the flat figure. The hold figure means that ``bin_data`` must stay for
+120 ps after the edge at the block's pin, which your flops meet when they are clocked at the block's mean
+arrival as described in section Clocks. ``make views-check-test`` shows both checks failing on an abstract
+with a shortened outline and a missing pin, and on an FF model that carries the SS delays.
 
 The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
-through a macro are therefore estimates.
+through a macro are therefore estimates. No port arc passes through one, but the model's minimum period does.
+The abstract has not been tried in a top-level route.
 
 Kit update
 ----------

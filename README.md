@@ -76,6 +76,7 @@ targets:
 | `make synth` | synthesis of `cabac` |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
+| `make views` | the hand-off views in build/views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make signoff` | rebuilds the layout and runs the whole sign-off and the project's own checks |
 
