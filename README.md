@@ -50,7 +50,8 @@ the source says otherwise.
   inverted term of the byte packer's output handshake.
 - The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
   of its clock, which the specification allows, is accepted by the checks but never occurs in them.
-- The kit-update ECO and the hand-off views (LEF abstract, timing model) have not started.
+- The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
+  only, and was run on a rebuild of fe68c48's scripts rather than on that run's own database.
 
 ## Using the repository
 
