@@ -46,8 +46,14 @@ the source says otherwise.
 - At four lanes the `slices` case no longer meets full CU queues at its picture change; the model's test of that
   stays as an expected failure.
 - No bench run reaches a row-number wrap (4,096 rows).
-- Two mutants survive without a catching test: a clock inversion at a bin buffer macro's write clock, and an
-  inverted term of the byte packer's output handshake.
+- Two of the 30 mutants of the whole run survive, though the mutants check passes:
+  - The bin buffer macro written on the falling clock edge (`wclk` inverted) cannot be told apart at the ports.
+    The queue never reads the word that it writes at the same edge, and reads a word one cycle after its write
+    at the earliest. A probe over all 12 runs saw 37,932 pushes in a cycle with a read, never to the same address.
+  - The byte packer overwriting a word that waits for a full byte FIFO (`!fifo_valid` inverted in lane 2) shows
+    only when a substream ends in a one-byte word as the FIFO fills and the same lane starts its next substream
+    before a slot frees. No committed case has that for lane 2. A case built for it caught the mutant under
+    sparse `bs_tready` (3 of 12 seeds), but it is not among the bench's 12 runs.
 - The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
   of its clock, which the specification allows, is accepted by the checks but never occurs in them.
 - The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
