@@ -67,7 +67,7 @@
     "plusargs": [
       "+case=workload +figure +expect_early_init",
       "+case=cu_layout +cu_gaps=60 +expect_late_init",
-      "+case=slices +ready=random +cu_gaps=60 +expect_late_init +seed=2",
+      "+case=slices +ready=random +ready_percent=1 +cu_gaps=60 +expect_late_init +seed=2",
       "+case=snapshot",
       "+case=random_order +gaps=30 +ready=random +seed=3",
       "+case=shared_word",

@@ -10,8 +10,10 @@ from .case import Case
 from .formats import (
     MERGE_GPM, MERGE_MMVD, MERGE_REGULAR, MERGE_SUBBLOCK, MODE_TYPE_ALL, MODE_TYPE_INTER, MODE_TYPE_INTRA,
     MVD_LIMIT, PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I, SLICE_P,
-    KIND_INIT, ContextInit, CuPacket, MvdPacket, SliceSettings, bin_word, bypass_field, context_field,
-    cu_word_kind, filler_directive, marker_field, start_field, terminate_field)
+    CONTROL_START, FIELD_CONTROL, KIND_INIT, ContextInit, CuPacket, MvdPacket, SliceSettings, bin_word,
+    bin_word_fields, bin_word_lane, bypass_field, context_field, cu_word_kind, cu_word_lane, filler_directive,
+    marker_field, start_field, terminate_field)
+from .lane import expand_bin_entries
 from .motion import MotionBinarizer
 from .rules import WORD_ENTRY_LIMIT, BinLinkLabels, CuLinkLabels, check_case, cu_use_points, need_times
 from .streaming import stream
@@ -23,6 +25,11 @@ CODED_FLAG_CONTEXT = 40
 INTRA_CONTEXT = 41
 FILLER_CONTEXTS = range(64, 320)
 INIT_CONTEXTS = 512
+
+# Byte FIFO depth in words, and the lane whose packer must hold a word while its byte FIFO is full
+BYTE_FIFO_WORDS = 64
+WAITING_WORD_LANE = 2
+HEAVY_TAIL_BINS = 4800
 
 
 class CtuPlan:
@@ -837,7 +844,21 @@ def case_cu_layout():
 
 
 def case_slices():
-    """One-row B slices of different QP, then a P picture with a slice that starts within a row."""
+    """One-row B slices of different QP, then a P picture with slices that start within a row.
+
+    The case is built twice: once to measure the substream that must end in a one-byte word, and once more with
+    the bypass bins that put its end there.
+    """
+    probe = build_slices(0)
+    first, _ = same_row_substreams(probe.block, WAITING_WORD_LANE)[0]
+    case = build_slices(bins_to_one_byte_word(first.data))
+    first, second = check_waiting_word(case, WAITING_WORD_LANE)
+    print(f"case slices: lane {WAITING_WORD_LANE} ends a substream of {len(first.data)} bytes in a one-byte word, "
+          f"and a slice of {len(second.data)} bytes follows in row {second.row}", flush=True)
+    return case
+
+
+def build_slices(align_bins):
     builder = CaseBuilder("slices", seed=303)
     rng = builder.rng
     columns = 5
@@ -861,15 +882,23 @@ def case_slices():
                 random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
             builder.end_ctu(lane, end_of_slice=last_in_row, last_in_row=last_in_row)
 
-    p_first = standard_settings(SLICE_P, 30, num_ref_idx_active_l0=3, max_num_merge_cand=5)
-    p_second = standard_settings(SLICE_P, 41, num_ref_idx_active_l0=8, max_num_merge_cand=2,
-                                 max_num_subblock_merge_cand=0, six_param_affine_enabled=0)
+    p_settings = [standard_settings(SLICE_P, 30, num_ref_idx_active_l0=3, max_num_merge_cand=5),
+                  standard_settings(SLICE_P, 41, num_ref_idx_active_l0=8, max_num_merge_cand=2,
+                                    max_num_subblock_merge_cand=0, six_param_affine_enabled=0),
+                  standard_settings(SLICE_P, 34, num_ref_idx_active_l0=5, max_num_merge_cand=4,
+                                    mmvd_enabled=0)]
     first_p = len(b_slices)
     last_p = first_p + 2
-    split = (first_p + 1, 2)
+    assert builder.lane_of(last_p) == WAITING_WORD_LANE
+
+    # Start the third slice two CTUs into the last row, after a CTU of large motion vector differences whose
+    # substream fills the byte FIFO and ends in a one-byte word. The snapshot copy after the row's first CTU
+    # then stops the lane before that CTU and not between the two slices.
+    splits = [(first_p + 1, 2), (last_p, 2)]
+    heavy = (last_p, 1)
 
     def slice_of(row, column):
-        return 1 if (row, column) < split else 2
+        return sum((row, column) >= split for split in splits)
 
     for row in range(first_p, last_p + 1):
         lane = builder.lane_of(row)
@@ -879,20 +908,99 @@ def case_slices():
             left_same = column > 0 and slice_of(row, column - 1) == number
             start = None
             if column == 0:
-                builder.slice_settings(lane, **(p_first if number == 1 else p_second))
+                builder.slice_settings(lane, **p_settings[number])
                 start = int(above_same)
                 if not above_same:
                     builder.context_init(lane, builder.init_table())
-            elif (row, column) == split:
-                builder.slice_settings(lane, **p_second)
+            elif (row, column) == splits[0]:
+                builder.slice_settings(lane, **p_settings[number])
                 builder.context_init(lane, builder.init_table())
                 start = 0
+            elif (row, column) == splits[1]:
+                # Initialize one packet of contexts only, so that the lane starts coding at once and the
+                # others keep the states of the slice before
+                builder.slice_settings(lane, **p_settings[number])
+                builder.context_init(lane, builder.init_table(), count=ContextInit.MAX_ENTRIES)
+                start = 0
             builder.begin_ctu(row, column, int(left_same), int(above_same), start)
-            random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
+            if (row, column) == heavy:
+                heavy_ctu(builder, lane, rng, tail_bins=HEAVY_TAIL_BINS)
+                builder.fields(lane, alignment_bins(rng, align_bins))
+            elif (row, column) == splits[1]:
+                heavy_ctu(builder, lane, rng)
+            else:
+                random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
             last_in_row = column == columns - 1
-            slice_ends = (row, column + 1) == split or (last_in_row and row == last_p)
+            slice_ends = (row, column + 1) in splits or (last_in_row and row == last_p)
             builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
     return builder.build("wavefront")
+
+
+def alignment_bins(rng, count):
+    """Bypass fields of count bins in all."""
+    fields = []
+    while count > 0:
+        size = min(count, 4)
+        fields.append(bypass_field([rng.randrange(2) for _ in range(size)]))
+        count -= size
+    return fields
+
+
+def bins_to_one_byte_word(data):
+    """Bypass bins that, put in just before a substream's last terminate bin, make it end in a one-byte word.
+
+    Each bypass bin adds exactly one bit ahead of the flush, and the stop bit is the last 1 in the data.
+    """
+    last = data[-1]
+    bits = 8 * len(data) - ((last & -last).bit_length() - 1)
+    count = 0
+    while -(-(bits + count) // 8) % 8 != 1:
+        count += 1
+    return count
+
+
+def same_row_substreams(block, lane):
+    """Pairs of a lane's consecutive substreams in one row, where the second starts a slice within the row."""
+    substreams = block.substreams_of(lane)
+    return [(first, second) for first, second in zip(substreams, substreams[1:]) if first.row == second.row]
+
+
+def start_init_packets(case, lane):
+    """Context init packets that each substream start of the lane takes, none at a start with sync = 1."""
+    groups = []
+    count = 0
+    for word in case.cu_words:
+        if cu_word_lane(word) == lane and cu_word_kind(word) == KIND_INIT:
+            count += 1
+            if ContextInit.from_word(word).last:
+                groups.append(count)
+                count = 0
+    syncs = [field & 1 for word in expand_bin_entries(case.bin_entries) if bin_word_lane(word) == lane
+             for field in bin_word_fields(word) if field >> 8 == (FIELD_CONTROL << 2) | CONTROL_START]
+    if len(groups) != syncs.count(0):
+        raise ValueError(f"{case.name}: lane {lane} has {len(groups)} init groups for {syncs.count(0)} starts")
+    groups = iter(groups)
+    return [0 if sync else next(groups) for sync in syncs]
+
+
+def check_waiting_word(case, lane):
+    """Find a substream of the lane that is longer than its byte FIFO holds and ends in a one-byte word, followed
+    in its row by a slice that takes one init packet and codes more than one word.
+
+    When the output stalls, that last word waits in the packer's output register while the FIFO is full, and the
+    lane fills the next slice's first word behind it within a few cycles.
+    """
+    substreams = case.block.substreams_of(lane)
+    init_packets = start_init_packets(case, lane)
+    for index in range(1, len(substreams)):
+        first = substreams[index - 1]
+        second = substreams[index]
+        if (first.row == second.row and len(first.data) > 8 * (BYTE_FIFO_WORDS + 2) and len(first.data) % 8 == 1
+                and init_packets[index] == 1 and len(second.data) > 8):
+            return first, second
+    raise ValueError(f"{case.name}: no substream of lane {lane} ends in a one-byte word after more than "
+                     f"{BYTE_FIFO_WORDS + 2} words with a slice of one init packet and more than 8 bytes behind "
+                     "it in its row")
 
 
 def case_snapshot():
@@ -1093,7 +1201,7 @@ def heavy_ctu(builder, lane, rng, tail_bins=0):
                     lambda width, height: 1.0 if width * height > 1024 else 0.0)
     for index, (x, y, width, height) in enumerate(cus):
         affine = settings.affine_enabled and width >= 16 and height >= 16
-        direction = PRED_BI if width + height > 12 else PRED_L0
+        direction = PRED_BI if width + height > 12 and settings.slice_type == SLICE_B else PRED_L0
         fields = amvp_fields(rng, settings, width, height, direction=direction, affine=int(affine),
                              six=int(affine and settings.six_param_affine_enabled))
         points = 2 + fields["cu_affine_type_flag"] if affine else 1

@@ -1,12 +1,17 @@
 """Case content tests"""
 
+import random
 import unittest
 from collections import Counter
 
+from model.case import lane_words
+from model.engine import Context, Encoder
 from model.formats import (
     CONTROL_START, FIELD_BYPASS, FIELD_CONTROL, FIELD_TERMINATE, KIND_INIT, KIND_SLICE, MERGE_GPM, MERGE_MMVD,
     MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
     SLICE_P, ContextInit, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane, is_filler)
+from model.generate import (
+    BYTE_FIFO_WORDS, WAITING_WORD_LANE, bins_to_one_byte_word, build_slices, check_waiting_word, same_row_substreams)
 from model.lane import expand_bin_entries
 from model.streaming import stream
 from model.tests.case_store import load
@@ -153,6 +158,73 @@ class SlicesStreamTest(unittest.TestCase):
         self.assertEqual(set(held), {0, 1, 2})  # the P rows 4 to 6
         self.assertTrue(all(len(kinds) >= 3 for kinds in held.values()))
         self.assertIn(4, [len(kinds) for kinds in held.values()])
+
+
+class WaitingWordTest(unittest.TestCase):
+
+    def test_slices_ends_lane_2_in_a_one_byte_word(self):
+        case = load("slices")
+        first, second = check_waiting_word(case, WAITING_WORD_LANE)
+        print(f"\n  lane {WAITING_WORD_LANE}, row {first.row}: {len(first.data)} bytes, then a slice of "
+              f"{len(second.data)} bytes", end=" ")
+        self.assertEqual(first.lane, WAITING_WORD_LANE)
+        self.assertEqual(first.row, second.row)
+        self.assertEqual(len(first.data) % 8, 1)
+        self.assertGreater(len(first.data), 8 * (BYTE_FIFO_WORDS + 2))
+
+        # Find the substream's words in expect.hex
+        words = lane_words(case.expect_read, WAITING_WORD_LANE)
+        ends = [index for index, word in enumerate(words) if word[0]]
+        position = [substream is first for substream in case.block.substreams_of(WAITING_WORD_LANE)].index(True)
+        begin = ends[position - 1] + 1 if position else 0
+        self.assertEqual(ends[position] - begin + 1, (len(first.data) + 7) // 8)
+        self.assertEqual(words[ends[position]][2], 0x01)
+
+    def test_check_rejects_other_ends(self):
+        for name, lane in (("slices", 1), ("short_a", WAITING_WORD_LANE), ("mvd_syntax", WAITING_WORD_LANE)):
+            with self.subTest(case=name, lane=lane), self.assertRaises(ValueError) as caught:
+                check_waiting_word(load(name), lane)
+            print(f"\n  rejected: {caught.exception}", end=" ")
+
+    def test_check_rejects_a_two_byte_last_word(self):
+        aligned = load("slices")
+        first, _ = check_waiting_word(aligned, WAITING_WORD_LANE)
+
+        # Rebuild with eight bypass bins more than the aligned count, which adds exactly one byte
+        probe = build_slices(0)
+        count = bins_to_one_byte_word(same_row_substreams(probe.block, WAITING_WORD_LANE)[0][0].data)
+        longer = build_slices(count + 8)
+        longer_first, _ = same_row_substreams(longer.block, WAITING_WORD_LANE)[0]
+        self.assertEqual(len(longer_first.data), len(first.data) + 1)
+        with self.assertRaises(ValueError) as caught:
+            check_waiting_word(longer, WAITING_WORD_LANE)
+        print(f"\n  rejected: {caught.exception}", end=" ")
+
+    def test_bypass_bins_add_one_bit_each(self):
+        rng = random.Random(17)
+        for trial in range(40):
+            contexts = [Context.from_init(rng.randrange(64), rng.randrange(16), 32) for _ in range(8)]
+            bins = [(rng.randrange(9), rng.randrange(2)) for _ in range(rng.randint(1, 400))]
+
+            def encode(extra):
+                encoder = Encoder()
+                states = [context.copy() for context in contexts]
+                for index, value in bins:
+                    if index == 8:
+                        encoder.encode_bypass(value)
+                    else:
+                        encoder.encode_decision(states[index], value)
+                for _ in range(extra):
+                    encoder.encode_bypass(rng.randrange(2))
+                encoder.encode_terminate(1)
+                return encoder.data()
+
+            count = bins_to_one_byte_word(encode(0))
+            with self.subTest(trial=trial):
+                self.assertLess(count, 64)
+                self.assertEqual(len(encode(count)) % 8, 1)
+                if count:
+                    self.assertNotEqual(len(encode(count - 1)) % 8, 1)
 
 
 class SnapshotCaseTest(unittest.TestCase):
