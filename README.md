@@ -36,8 +36,8 @@ the source says otherwise.
 | Static IR drop | 3% per rail at SS, 2 mW a macro | 2.94% (VSS), 2.84% (VDD), estimate | whole run, fe68c48 |
 | Power | | 141.5 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, fe68c48 |
 | Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, fe68c48 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches | whole run, fe68c48 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 95.0% | whole run, fe68c48 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `--only coverage,mutants` after the slices case change |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | the same run (95.0% in the whole run at fe68c48) |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, fe68c48 |
 
 ## Open items
@@ -46,14 +46,12 @@ the source says otherwise.
 - At four lanes the `slices` case no longer meets full CU queues at its picture change; the model's test of that
   stays as an expected failure.
 - No bench run reaches a row-number wrap (4,096 rows).
-- Two of the 30 mutants of the whole run survive, though the mutants check passes:
-  - The bin buffer macro written on the falling clock edge (`wclk` inverted) cannot be told apart at the ports.
-    The queue never reads the word that it writes at the same edge, and reads a word one cycle after its write
-    at the earliest. A probe over all 12 runs saw 37,932 pushes in a cycle with a read, never to the same address.
-  - The byte packer overwriting a word that waits for a full byte FIFO (`!fifo_valid` inverted in lane 2) shows
-    only when a substream ends in a one-byte word as the FIFO fills and the same lane starts its next substream
-    before a slot frees. No committed case has that for lane 2. A case built for it caught the mutant under
-    sparse `bs_tready` (3 of 12 seeds), but it is not among the bench's 12 runs.
+- One mutant of the whole run survives, though the mutants check passes: the bin buffer macro written on the
+  falling clock edge (`wclk` inverted) cannot be told apart at the ports. The queue never reads the word that it
+  writes at the same edge, and reads a word one cycle after its write at the earliest. A probe over all 12 runs
+  saw 37,932 pushes in a cycle with a read, never to the same address.
+- The slices run catches the byte packer overwriting a word that waits for a full byte FIFO in lane 2 only, and
+  on 58 of 60 seeds. The same fault in the other lanes is not caught.
 - The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
   of its clock, which the specification allows, is accepted by the checks but never occurs in them.
 - The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
