@@ -36,7 +36,7 @@ the source says otherwise.
 | Static IR drop | 3% per rail at SS, 2 mW a macro | 2.94% (VSS), 2.84% (VDD), estimate | whole run, fe68c48 |
 | Power | | 141.5 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, fe68c48 |
 | Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, fe68c48 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `--only coverage,mutants` after the slices case change |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 5e4b528 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | the same run (95.0% in the whole run at fe68c48) |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, fe68c48 |
 
