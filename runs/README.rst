@@ -312,3 +312,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 54,854 placed
      - fe68c48, ``make signoff``
      - ``ir_grid_trials.rst``
+   * - Whole sign-off run after the slices case change
+     - SIGNOFF PASS, record within 2%
+     - +82.0 (both clocks, SS)
+     - 0 / 0
+     - +9.6 at FF, shift +9.6
+     - 0
+     - 0 router markers, drc pass
+     - 8,500 routed
+     - 54,854 placed
+     - 0329b18, ``make signoff``
+     - ``ir_grid_trials.rst``

@@ -13,7 +13,8 @@ with 22 SRAM macros at four lanes.
 The block is signed off before the kit update. `make signoff SIGNOFF_ARGS=--record` at fe68c48 rebuilt the
 layout from synthesis and ran the whole sign-off, which ended in **SIGNOFF PASS**, and the project's own checks
 passed with it: the scan shift simulation, the four-state reset check and the floorplan check. `signoff/pending`
-is empty. Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates, and
+is empty. A second whole run at 0329b18, after the slices case change, gave SIGNOFF PASS again with its
+figures within 2% of `runs/signoff.csv`. Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates, and
 the macros have no layout, so DRC and LVS treat them as black boxes.
 
 The RTL was frozen at 9ebe979. One change followed, at edda3cf, called for by a review case: the reset assertion
