@@ -10,6 +10,7 @@ all: ci
 -include flow/views.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
+-include eco/kit_update.mk
 -include tests/unit/coder/unit.mk
 -include tests/unit/frontend/unit.mk
 -include tests/unit/shared/unit.mk
