@@ -62,3 +62,9 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 # Four-state simulation on poppy, for the bench and the unit benches
 FOUR_STATE_SIM ?= poppy sim -f {files} --top {top} --timescale {timescale}
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Repair options of the layout tool that keep the kit-update ECO small. Before detailed routing its
+# setup repair resizes cells on paths that met as well (RSZ-9969), unless -few_cells is given, and its
+# hold repair pads ends that meet the margin narrowly (RSZ-9495), unless -hold_missed_only is given.
+ECO_SETUP_REPAIR_ARGS = -few_cells
+ECO_HOLD_REPAIR_ARGS = -hold_missed_only
