@@ -11,6 +11,7 @@ all: ci
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include eco/kit_update.mk
+-include eco/eco.mk
 -include tests/unit/coder/unit.mk
 -include tests/unit/frontend/unit.mk
 -include tests/unit/shared/unit.mk
