@@ -100,7 +100,7 @@ ECO_DROP_4_repair = $(foreach step,4_repair 5_route 6_final,$(ECO_PRODUCT_$(step
 ECO_DROP_5_route = $(foreach step,5_route 6_final,$(ECO_PRODUCT_$(step)))
 ECO_DROP_6_final = $(ECO_PRODUCT_6_final)
 
-.PHONY: eco eco-frozen-except eco-check eco-timing eco-count eco-replace eco-repair eco-route eco-final eco-gds eco-clean
+.PHONY: eco eco-frozen-except eco-checks eco-check eco-timing eco-count eco-replace eco-repair eco-route eco-final eco-gds eco-clean
 
 eco-check: $(ECO_KIT)
 	@test -f $(ECO_START) || { echo "eco: no frozen layout at $(ECO_START); run make flow-final"; exit 1; }
@@ -182,3 +182,14 @@ eco-clean:
 # Sign-off's exceptions to the frozen placement, rewritten from the last ECO run and committed with it
 eco-frozen-except: $(ECO_RESULTS)/4_repair_moved.txt
 	python3 $(ECO_DIR)/frozen_except.py --moved $< --out $(PROJECT_ROOT)/signoff/cabac_eco_moved.toml
+
+# The project's own checks on the ECO's layout: no banned instance, the macros in place, every scan
+# chain shifting, and the floorplan and scan targets
+ECO_CHECKS_BUILD ?= $(PROJECT_ROOT)/build/scansim_eco
+eco-checks:
+	$(MAKE) --no-print-directory check-banned-cells BANNED_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  BANNED_CHECK_DEF=$(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory check-macros MACRO_CHECK_DEF=$(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_BUILD=$(ECO_CHECKS_BUILD)
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def \
+	  --plan $(FLOW_BUILD)/floorplan/floorplan.json
