@@ -60,7 +60,8 @@ fi;
 endef
 
 .PHONY: floorplan-plan flow-netlist flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route \
-  flow-final flow-from flow-ci flow-check flow-def flow-image flow-doc-image flow-timing flow-route-trial flow-clean
+  flow-final flow-from flow-ci flow-check flow-def flow-image flow-doc-image flow-doc-plan-image \
+  flow-timing flow-route-trial flow-clean
 
 # Floorplan in the frozen outline; with DIE_AREA and CORE_AREA empty it derives one from the synthesized areas
 floorplan-plan: $(FLOW_BUILD)/floorplan/floorplan.tcl
@@ -167,6 +168,18 @@ flow-doc-image:
 	$(call run_image,1100,$(FLOW_BUILD)/$(FLOW_STAGE)_doc.png)
 	mkdir -p $(dir $(DOC_IMAGE))
 	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/$(FLOW_STAGE)_doc.png $(DOC_IMAGE) --limit-kb 300
+
+# Floorplan picture of the routed layout: macros named by lane and role, cells colored by lane and
+# clock domain, no wires. KLayout's Python module draws it.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLAN_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_plan.png
+
+flow-doc-plan-image:
+	cd $(FLOW_BUILD) && $(KLAYOUT_PYTHON) $(FLOW_DIR)/plan_image.py --def $(FLOW_RESULTS)/6_final.def \
+	  --lef $(IMAGE_LEFS) --plan $(FLOW_BUILD)/floorplan/floorplan.json --width 1100 --out $(FLOW_BUILD)/6_final_plan.png \
+	  2> $(FLOW_LOGS)/6_final_plan_image.log || { tail -20 $(FLOW_LOGS)/6_final_plan_image.log; exit 1; }
+	mkdir -p $(dir $(PLAN_IMAGE))
+	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/6_final_plan.png $(PLAN_IMAGE) --limit-kb 300
 
 flow-timing:
 	mkdir -p $(FLOW_CHECKS)
