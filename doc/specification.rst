@@ -511,6 +511,19 @@ Each lane's logic is placed in its row's half of the core without a region const
 requires at least 90% of each lane's named cells, which are its registers, in that half, and every row in
 data-flow order.
 
+.. figure:: images/cabac_plan.png
+   :alt: Floorplan of the routed layout with the macros named and the cells coloured by lane and clock domain
+
+   Floorplan of the routed layout, drawn by ``make flow-doc-plan-image`` from the final DEF of ``make flow-final``
+   at 2ae6253.
+
+The picture colours each cell by its hierarchy name. Synthesis keeps the names of registers, clock gates and tie
+cells only, so the lanes' other logic is grey, together with the link input, the above-flag store and the buffers
+that the flow inserts. Fill, decap and tap cells and all wires are left out. The ``out_clk`` domain is the output
+arbiter, the read side of each byte FIFO (read pointer, write pointer synchronizer and output slots), the
+``out_clk`` half of the reset control and the clock buffers named after ``out_clk``. The layout with its wires is
+drawn by ``make flow-doc-image FLOW_STAGE=6_final`` (`routed layout <images/cabac_routed.png>`_).
+
 The three lanes that were planned put lane 0's macros in the north row and lane 2's in the south row, and split
 lane 1's between them, 9 macros in the north row and 8 in the south, in a die of 212.22 x 106.11 um. That pairing
 left one gap that faced a single macro (lane 1's bin buffer faced the back of its context bank A), so at four lanes

@@ -6,7 +6,12 @@ of every CU, codes four CTU rows at once in wavefront order (one row a lane), an
 substream east as one AXI4-Stream on its own clock. It is one flat level, `cabac`, on the ASAP7 PDK at 857 MHz,
 with 22 SRAM macros at four lanes.
 
-![Routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the links on the west edge and the bitstream on the east](doc/images/cabac_routed.png)
+![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
+
+The macros and the registers of each lane have the lane's colour, and the `out_clk` domain is red. The links enter on
+the west edge and the bitstream leaves on the east edge. `make flow-doc-plan-image` drew the picture from the routed
+layout of `make flow-final` at 2ae6253, and [the routed layout with its wires](doc/images/cabac_routed.png) is kept
+beside it.
 
 ## State
 
@@ -82,6 +87,7 @@ targets:
 | `make synth` | synthesis of `cabac` |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
+| `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
 | `make views` | the hand-off views in build/views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make signoff` | rebuilds the layout and runs the whole sign-off and the project's own checks |
