@@ -275,7 +275,8 @@ that shows it on the design as it now stands.
      - the bench's and the shared-path unit test's checks that each handshake output changes only at an edge of
        its own clock, that the port closes on time, and that it is closed before its domain's reset
      - pass: unit test at d1b1007 and the four reset runs at d41d695 (ports close after the second edge). Both
-       fail on the earlier reset control, on a ready that changes between edges
+       fail on the earlier reset control, on a ready that changes between edges. The late synchronizer runs at
+       640021e also close ports after the third edge and pass (specification, section Late synchronizers)
    * - 22
      - After one reset alone the block has lost every queue and row position, but the senders see only a ready
        that is low for a while, take it for back-pressure and go on in mid-row. The lanes then pair markers with

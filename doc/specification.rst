@@ -613,6 +613,63 @@ kit-update ECO exists, it will rebuild that too. It runs outside CI. The block i
 ends with SIGNOFF PASS and those scripts pass, which was first the case at fe68c48. The runs made so far, with their
 figures, are listed in ``runs/``.
 
+Late synchronizers
+~~~~~~~~~~~~~~~~~~
+
+A zero-delay simulation never makes a synchronizer metastable, so the runs above never see a port that closes after
+the third edge or a Gray pointer that arrives a cycle late. ``tb/cabac_late_sync.sv`` models both. It is bound into
+every ``cabac_sync`` and ``cabac_reset_sync`` instance, and neither synthesis nor sign-off reads it. With
+``+late_sync=P`` it forces each first stage to a copy that keeps a changed bit at its old value for one more edge of
+the destination clock, with a probability of *P* percent. A reset synchronizer can be late only at its release. The
+draws come from the run's ``+seed`` and the instance path, so a run repeats exactly.
+
+Only the bits of the input's latest change can be late, because only those can still be settling at the edge. A
+Gray pointer that moved twice between two edges therefore arrives one step behind, and never as a code that it did
+not hold.
+
+At the end of each run the model prints its counts after the verdict:
+
+* late closes, where a port gate stays open for one more edge and closes after the third,
+* late pointer bits, each a byte FIFO pointer bit held for one more edge,
+* other late changes: a port gate that opens late, a running flag, or a reset synchronizer's release.
+
+A run with no late close or no late pointer bit fails, because it then shows nothing that the zero-delay runs do
+not. Apart from that, the runs are held to the same checks as every run, including the byte-for-byte comparison and
+the bounds of the interface specification, section Resets: each port closed from the fourth edge after assertion,
+and a word offered at release taken within 20 ``core_clk`` cycles of the later release.
+
+``make bench`` runs the two workload runs and the four reset runs with the model at 75% after the twelve runs
+above, and ``make bench-4state`` does the same in the four-state simulator. They are not in ``design.json``, since
+sign-off's bench takes at most twelve runs, must not reach inside the design, and is also run on netlists, which have
+no synchronizer instances to bind to. At 50% the ``out_rst_n`` run with seed 6 drew no late close, so 75% is used.
+You can run them alone with ``make bench-late-sync``, and ``make bench-late-sync-fault`` builds the model in with the
+option off and passes only if every run fails its count check.
+
+The runs at 640021e gave these counts in Verilator. The closing edge of a port is the last edge of the mid-traffic
+reset at which it was high, for ``cu_ready``, ``bin_ready`` and ``bs_tvalid`` in that order. A port that was already
+low, because of back-pressure or an empty FIFO, shows an earlier edge or none. The first access is counted in core
+cycles after the power-up release, then after the mid-traffic release.
+
+==========================  ======  =============  ======  ==============  ============
+Run                         Late    Late pointer   Other   Closing edges   First access
+                            closes  bits           late
+==========================  ======  =============  ======  ==============  ============
+workload                    1       11,868         8                       15
+workload, stalls, seed=7    2       2,094          4                       16
+reset=core, seed=5          3       91             14      2, 2, 1         17, 15
+reset=out, seed=6           2       96             13      3, 3, 2         17, 14
+reset=core, stalls, seed=9  4       86             9       3, 3, 3         15, 13
+reset=out, seed=8           3       64             11      2, 3, none      17, 15
+==========================  ======  =============  ======  ==============  ============
+
+The zero-delay runs take the first word 11 to 13 cycles after a release, and the workload run's ``cycles_per_ctu``
+stays at 5,250. The four-state simulator gave the same late closes, 0 to 22 more late pointer bits and up to 3 fewer
+other late changes. There, pointer bits also change from an unknown value at power-up, which adds draws (17 to 21
+late bits in each run but the first) and moves the later ones.
+
+With every change late (``make bench-late-sync BENCH_LATE_SYNC_PERCENT=100``) the six runs pass as well, at
+640021e, with the first word taken at most 17 cycles after a release and ``cycles_per_ctu`` at 5,251.
+
 RTL freeze
 ~~~~~~~~~~
 

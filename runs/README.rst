@@ -323,3 +323,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 54,854 placed
      - 0329b18, ``make signoff``
      - ``ir_grid_trials.rst``
+   * - Late synchronizer runs, 75%
+     - RTL simulation, 6 of 6 runs pass in both simulators, 5,250 cycles a CTU
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - 640021e, ``make bench``
+     - ``late_synchronizers.rst``

@@ -53,8 +53,9 @@ the source says otherwise.
   saw 37,932 pushes in a cycle with a read, never to the same address.
 - The slices run catches the byte packer overwriting a word that waits for a full byte FIFO in lane 2 only, and
   on 58 of 60 seeds. The same fault in the other lanes is not caught.
-- The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
-  of its clock, which the specification allows, is accepted by the checks but never occurs in them.
+- Late synchronizers are simulated only by the bench's late synchronizer model, which holds a first stage for one
+  extra edge at random. `make bench` runs the reset and workload runs under it, but sign-off's bench, coverage and
+  mutants do not, since the model binds into the design (specification, section Late synchronizers).
 - The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
   only, and was run on a rebuild of fe68c48's scripts rather than on that run's own database.
 
@@ -77,8 +78,9 @@ targets:
 |---|---|
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates tests/cases from the model |
-| `make bench` | every bench run in Verilator |
-| `make bench-4state` | every bench run in the four-state simulator |
+| `make bench` | every bench run in Verilator, then the reset and workload runs with late synchronizers |
+| `make bench-4state` | the same in the four-state simulator |
+| `make bench-late-sync` | the late synchronizer runs alone |
 | `make synth` | synthesis of `cabac` |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
