@@ -323,3 +323,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 54,854 placed
      - 0329b18, ``make signoff``
      - ``ir_grid_trials.rst``
+   * - Kit update written, banned cells counted in the signed-off layout
+     - routed layout of the signed-off scripts, unchanged
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 54,876 in the final netlist, 131 of them banned
+     - scripts 7c8bed5, layout of 2ae6253's scripts
+     - ``kit_update_scripts.rst``
