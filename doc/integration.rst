@@ -260,8 +260,11 @@ ECO on the signed-off database. The update does the following:
 * It bans every four-input AND-OR-invert cell (AOI22, AOI211 and AOI31, in all threshold voltages).
 * It raises wire capacitance on M1 to M5 by 12%, in both the layer RC and the extraction rules.
 
-A script will write the updated kit from the installed kit into a copy outside the repository. The ECO script then
-replaces the banned instances, repairs timing and reroutes the changed nets on that kit. No banned instance may
+``make kit-update`` writes the updated kit from the installed kit into ``build/kit_update``: the list of banned
+masters with their rule, dont-use patterns, the layer RC and the extraction rules. Nothing of the kit is kept in the
+repository. The ECO script then replaces the banned instances, repairs timing and reroutes the changed nets on that
+kit. ``make check-banned-cells`` and ``make check-macros`` (with ``MACRO_CHECK_DEF`` set to the ECO's DEF) check its
+result for banned instances and for macros that moved. No banned instance may
 remain, and the macros, pins and outline stay where they are, so the LEF outline and pin positions do not change.
 The frozen design's RTL and scripts stay as they are, and any RTL or test change needed is kept as a patch in
 ``eco/``. The ECO has its own sign-off configuration, with the same limits and a ``[frozen]`` table for the macros,
