@@ -82,9 +82,9 @@ def main():
             lines += kit_commands(args.kit, args.layers, args.factor, counts)
             sourced += 1
             continue
-        match = LAYER_RC.match(text)
-        if match and match.group("layer") in args.layers and match.group("capacitance") is not None:
-            raise ParseError(f"{args.project}:{number}: the flow sets the capacitance of {match.group('layer')} itself")
+        layer = re.search(r"-layer\s+(\S+)", text)
+        if text.startswith("set_layer_rc") and layer and layer.group(1) in args.layers and "-capacitance" in text:
+            raise ParseError(f"{args.project}:{number}: the flow sets the capacitance of {layer.group(1)} itself")
         if text.startswith("set_wire_rc") and "-capacitance" in text:
             raise ParseError(f"{args.project}:{number}: the flow sets a wire capacitance itself")
         if text and not text.startswith("#") and not re.match(r"^set_(layer|wire)_rc\s", text):
