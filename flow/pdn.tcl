@@ -12,7 +12,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+
+# Put an M7 strap pair over every M5 pair, so that a macro's supply current rises straight from the M5 strap
+# that crosses it. At 10.8 um the byte FIFOs' current ran up to 4 um along M6 to the nearest M7 strap, through
+# two-cut V5 arrays, and the east byte FIFOs dropped 2.94% of the supply.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 0.3
 
 # Keep the top mesh at 10.8 um, so that a strap pair crosses the byte FIFOs against the east edge. At 21.6 um they
 # lay beyond the last M9 strap and dropped 4% of the supply.
