@@ -86,3 +86,63 @@ every check::
 
 It gave setup +82.0 ps at SS and hold +9.6 ps at FF, against +103.3 ps and +8.7 ps at f1d24b0. The scan shift
 simulation, the four-state reset check and the floorplan check passed as well.
+
+Room for the kit update
+-----------------------
+
+The kit update raises the wire capacitance of M1 to M5 by 12%, and its ECO adds replacement cells and repair
+buffers, so the drop of the signed-off grid (2.94% on VSS) was estimated against that growth first. In the power
+check of a rebuild of the signed-off scripts, the standard cells took 9.66 mW of the 141.5 mW workload power
+(6.03 mW internal, 3.42 mW switching, 0.20 mW leakage), and the macros the rest (87.8 mW from their Liberty views
+and 2 mW each from the limits). Only the switching power follows the wire capacitance. The kit update's
+extraction rules raise the routed layout's total wire capacitance by 9.1% (``kit_update_scripts.rst``), and pin
+capacitance does not change, so the switching power grows by less than that, about 0.3 mW. A bound of 10% on all
+standard-cell power, which also covers slower slews and the ECO's added cells, is about 1 mW, or 0.7% of the
+workload power. The macros' current does not change.
+
+The current map of the rebuild located the cause of the east peak. The byte FIFO macro of lane 1 draws 9.7 mA
+from VSS. Its 18 M4 supply pins feed the one VSS M5 strap that crosses the 8.36 um macro through two-cut V4
+arrays (up to 0.87 mA each). The strap reaches the M6 straps through two-cut V5 arrays carrying up to 1.7 mA each,
+and the current then ran about 3.7 um along each 0.288 um M6 strap to the nearest M7 strap, since M7 stood at a
+10.8 um pitch on an offset that put it beside the macro, not over its M5 strap. The M6 run and the V5 arrays
+held most of the 18.5 mV.
+
+Trial 5 puts an M7 strap pair over every M5 pair, at 5.4 um with the M5 straps' offset, so that the current goes
+up the via stack at the M5 strap. It adds no shape on M4 or M5 and none near a macro's pin edge. The trial was
+judged first by re-running the sign-off drop analysis on the signed-off placement with only the grid rebuilt
+(scratch runs, not kept):
+
+=================================  ==============  ==============
+Grid change (same placement)       VDD             VSS
+=================================  ==============  ==============
+None                               2.84%           2.94%
+M6 straps doubled to 0.576 um      2.54%           2.35%
+M7 at 5.4 um, old offset           2.06%           2.00%
+M7 at 7.2 um, old offset           2.03%           2.21%
+M7 at 5.4 um over the M5 pairs     1.88%           1.70%
+=================================  ==============  ==============
+
+The last row was kept (bcec0d0). ``make flow-final`` then routed with 0 router markers, and global routing lost
+14% of the M7 resources to the straps, with M7 still 10% used. ``signoff run signoff/cabac.toml --only
+power,ir,grid,routing,slack,electrical,clocks`` on that layout passed all seven checks::
+
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=141.89 setup_slack_ns=0.10363 hold_slack_ns=0.007526 ir_drop_pct=1.885
+
+The analysis was then repeated on that layout with every standard cell's power raised by 10% and by 25%, the
+macros' unchanged. The peak stays at the byte FIFO macros and does not move by 0.01 point. The worst standard cell,
+a macro clock buffer, rises from 4.41 to 5.48 mV (0.87%) at 25%:
+
+==========================  ==============  ==============  ==============
+Standard-cell power         x 1.00          x 1.10          x 1.25
+==========================  ==============  ==============  ==============
+Drop, VDD                   1.885%          1.885%          1.885%
+Drop, VSS                   1.698%          1.698%          1.699%
+Worst cell, VDD             4.41 mV         4.84 mV         5.48 mV
+==========================  ==============  ==============  ==============
+
+The drop therefore leaves 1.1 points for the ECO. The cost is in hold: the sign-off hold slack at FF fell from
++9.6 ps to +7.5 ps with the new placement, while setup at SS rose from +82.0 to +103.6 ps. Clock skew rose from
+35.8 to 47.6 ps, within its limit.
