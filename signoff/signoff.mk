@@ -21,7 +21,7 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model signoff flow equivalence early floorplan
+CI_STEPS ?= model signoff flow equivalence early floorplan checks
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json
 
 .PHONY: signoff signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
@@ -82,6 +82,11 @@ ci-early: signoff-early
 
 ci-floorplan:
 	$(CI_FLOORPLAN_CHECK)
+
+# The project's own checks on their broken inputs, and the late synchronizer runs
+CI_CHECK_TARGETS ?= check-floorplan-test check-banned-cells-test check-macros-test bench-late-sync
+ci-checks:
+	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
 # Run every step, even after a failure, so that the log shows which parts stand
 ci:
