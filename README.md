@@ -6,7 +6,12 @@ of every CU, codes four CTU rows at once in wavefront order (one row a lane), an
 substream east as one AXI4-Stream on its own clock. It is one flat level, `cabac`, on the ASAP7 PDK at 857 MHz,
 with 22 SRAM macros at four lanes.
 
-![Routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the links on the west edge and the bitstream on the east](doc/images/cabac_routed.png)
+![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
+
+The macros and the registers of each lane have the lane's colour, and the `out_clk` domain is red. The links enter on
+the west edge and the bitstream leaves on the east edge. `make flow-doc-plan-image` drew the picture from the routed
+layout of `make flow-final` at 2ae6253, and [the routed layout with its wires](doc/images/cabac_routed.png) is kept
+beside it.
 
 ## State
 
@@ -53,8 +58,9 @@ the source says otherwise.
   saw 37,932 pushes in a cycle with a read, never to the same address.
 - The slices run catches the byte packer overwriting a word that waits for a full byte FIFO in lane 2 only, and
   on 58 of 60 seeds. The same fault in the other lanes is not caught.
-- The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
-  of its clock, which the specification allows, is accepted by the checks but never occurs in them.
+- Late synchronizers are simulated only by the bench's late synchronizer model, which holds a first stage for one
+  extra edge at random. `make bench` runs the reset and workload runs under it, but sign-off's bench, coverage and
+  mutants do not, since the model binds into the design (specification, section Late synchronizers).
 - The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
   only, and was run on a rebuild of fe68c48's scripts rather than on that run's own database.
 
@@ -77,11 +83,13 @@ targets:
 |---|---|
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates tests/cases from the model |
-| `make bench` | every bench run in Verilator |
-| `make bench-4state` | every bench run in the four-state simulator |
+| `make bench` | every bench run in Verilator, then the reset and workload runs with late synchronizers |
+| `make bench-4state` | the same in the four-state simulator |
+| `make bench-late-sync` | the late synchronizer runs alone |
 | `make synth` | synthesis of `cabac` |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
+| `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
 | `make views` | the hand-off views in build/views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make signoff` | rebuilds the layout and runs the whole sign-off and the project's own checks |
