@@ -100,7 +100,7 @@ ECO_DROP_4_repair = $(foreach step,4_repair 5_route 6_final,$(ECO_PRODUCT_$(step
 ECO_DROP_5_route = $(foreach step,5_route 6_final,$(ECO_PRODUCT_$(step)))
 ECO_DROP_6_final = $(ECO_PRODUCT_6_final)
 
-.PHONY: eco eco-frozen-except eco-checks eco-check eco-timing eco-count eco-replace eco-repair eco-route eco-final eco-gds eco-clean
+.PHONY: eco eco-frozen-except eco-checks eco-views eco-check eco-timing eco-count eco-replace eco-repair eco-route eco-final eco-gds eco-clean
 
 eco-check: $(ECO_KIT)
 	@test -f $(ECO_START) || { echo "eco: no frozen layout at $(ECO_START); run make flow-final"; exit 1; }
@@ -193,3 +193,10 @@ eco-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_BUILD=$(ECO_CHECKS_BUILD)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def \
 	  --plan $(FLOW_BUILD)/floorplan/floorplan.json
+
+# Hand-off views of the ECO's layout, made and checked as those of the frozen design, with the
+# updated extraction rules
+ECO_VIEWS_DIR ?= $(PROJECT_ROOT)/build/views_eco
+eco-views:
+	+$(MAKE) --no-print-directory views-files views-check VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  VIEWS_RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules

@@ -3,53 +3,54 @@
 
 [frozen]
 except = [
-  'remap4240',
-  'remap4257',
-  'remap4259',
-  'remap4304',
-  'remap4348',
-  'remap4354',
-  'remap4367',
-  'remap4410',
-  'remap4418',
-  'remap4435',
-  'remap4465',
-  'remap4470',
-  'remap4475',
-  'remap4518',
-  'remap4524',
-  'remap4528',
-  'remap4549',
-  'remap4554',
-  'remap4555',
-  'remap4569',
-  'remap4576',
-  'remap4578',
-  'remap4590',
-  'remap4625',
-  'remap4648',
-  'remap4674',
-  'remap4713',
-  'remap4725',
-  'remap4726',
-  'remap4727',
-  'remap4728',
-  'remap4747',
-  'remap4772',
-  'remap4810',
-  'remap4894',
-  'remap4895',
-  'remap4900',
-  'remap4901',
-  'remap4990',
-  'remap5031',
-  'remap5036',
-  'remap5083',
-  'remap5097',
-  'remap5101',
-  'remap5103',
-  'remap5116',
-  'remap5136',
-  'remap5143',
-  'remap5195',
+  'remap4278',
+  'remap4293',
+  'remap4295',
+  'remap4297',
+  'remap4298',
+  'remap4332',
+  'remap4333',
+  'remap4377',
+  'remap4399',
+  'remap4440',
+  'remap4449',
+  'remap4500',
+  'remap4556',
+  'remap4567',
+  'remap4604',
+  'remap4611',
+  'remap4627',
+  'remap4658',
+  'remap4660',
+  'remap4665',
+  'remap4691',
+  'remap4755',
+  'remap4758',
+  'remap4759',
+  'remap4774',
+  'remap4776',
+  'remap4778',
+  'remap4788',
+  'remap4795',
+  'remap4831',
+  'remap4848',
+  'remap4853',
+  'remap4872',
+  'remap4942',
+  'remap4943',
+  'remap4951',
+  'remap4978',
+  'remap4981',
+  'remap5014',
+  'remap5022',
+  'remap5084',
+  'remap5087',
+  'remap5092',
+  'remap5098',
+  'remap5108',
+  'remap5109',
+  'remap5133',
+  'remap5150',
+  'remap5189',
+  'remap5192',
 ]
