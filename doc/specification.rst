@@ -621,8 +621,9 @@ across a hierarchy is needed. What is not met yet stands in ``signoff/pending`` 
    sides, macro orientation, scan chains and routing layers above.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the command and the project's scripts
-(the scan shift simulation of the routed netlist, the four-state reset check and the floorplan check). Once the
-kit-update ECO exists, it will rebuild that too. It runs outside CI. The block is signed off when one such run
+(the scan shift simulation of the routed netlist, the four-state reset check and the floorplan check). It then
+runs the kit-update ECO on that layout, the command with ``signoff/cabac_eco.toml`` and the ECO's own checks
+(integration notes, section Kit update). It runs outside CI. The block is signed off when one such run
 ends with SIGNOFF PASS and those scripts pass, which was first the case at fe68c48. The runs made so far, with their
 figures, are listed in ``runs/``.
 

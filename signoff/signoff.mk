@@ -8,7 +8,8 @@ SIGNOFF_CONFIG ?= signoff/cabac.toml
 SIGNOFF_LIMITS ?= signoff/cabac.limits.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_DEV ?= build/signoff_dev
-SIGNOFF_BUILD_TARGETS ?= flow-final
+SIGNOFF_BUILD_TARGETS ?= flow-final eco
+SIGNOFF_ECO_CONFIG ?= signoff/cabac_eco.toml
 
 # Last placed design of the CI flow, and the synthesis stages behind it
 PLACED_STAGE ?= 3_place
@@ -57,6 +58,7 @@ SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json
 
+# The kit-update ECO follows the frozen design, with its own configuration and checks
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
 	status=0; \
@@ -65,6 +67,10 @@ signoff:
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	done; \
+	echo "signoff: kit-update ECO"; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) \
+	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/eco) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # CI steps
