@@ -253,8 +253,8 @@ The abstract has not been tried in a top-level route.
 Kit update
 ----------
 
-The kit update is planned work. It lands for yield reasons after the block signs off, and it will be taken by
-ECO on the signed-off database. The update does the following:
+The kit update lands for yield reasons after the block signs off, and it is taken by ECO on the frozen design's
+routed database. The update does the following:
 
 * It bans every SLVT cell below unit drive (the xp drive strengths, such as INVxp33 and NAND2xp5).
 * It bans every four-input AND-OR-invert cell (AOI22, AOI211 and AOI31, in all threshold voltages).
@@ -262,13 +262,42 @@ ECO on the signed-off database. The update does the following:
 
 ``make kit-update`` writes the updated kit from the installed kit into ``build/kit_update``: the list of banned
 masters with their rule, dont-use patterns, the layer RC and the extraction rules. Nothing of the kit is kept in the
-repository. The ECO script then replaces the banned instances, repairs timing and reroutes the changed nets on that
-kit. ``make check-banned-cells`` and ``make check-macros`` (with ``MACRO_CHECK_DEF`` set to the ECO's DEF) check its
-result for banned instances and for macros that moved. No banned instance may
-remain, and the macros, pins and outline stay where they are, so the LEF outline and pin positions do not change.
-The frozen design's RTL and scripts stay as they are, and any RTL or test change needed is kept as a patch in
-``eco/``. The ECO has its own sign-off configuration, with the same limits and a ``[frozen]`` table for the macros,
-pins and outline.
+repository.
+
+``make eco`` then runs the ECO in ``build/cabac_eco`` on a copy of ``6_final.odb`` of ``make flow-final``. The frozen
+design's RTL, constraints and scripts are not changed. Each step saves its result, and make starts again at the
+first step whose script, settings or inputs changed, or from the start when the frozen database changed.
+
+=====================  ==================================================================================
+Step                   What it does
+=====================  ==================================================================================
+``1_frozen.spef``      Times the frozen layout unchanged under the updated extraction rules, at SS and FF
+                       in both modes
+``2_banned_before``    Counts the banned instances by rule, master and part of the layout
+``3_replace.odb``      Replaces every banned instance by allowed cells of the same function
+``4_repair.odb``       Legalizes the changed cells with all others locked, repairs slew, load, setup and
+                       hold under the updated layer RC with the banned cells barred, and routes the changed
+                       nets globally
+``5_route.odb``        Routes the changed nets in detail, the other wires kept
+``6_final.odb``        Fills, extracts with the updated rules, times both modes at SS and FF, counts the
+                       banned instances again, and writes the DEF, the netlist with and without physical
+                       cells (``6_final.v``, ``6_final_physical.v``), a SPEF for each corner and the GDS
+=====================  ==================================================================================
+
+``eco/replace.tcl`` holds the replacement of each banned master with its reason. An SLVT cell below unit drive
+takes the SLVT cell of the same function at unit drive where the kit has one, and otherwise the LVT cell of the
+same size, which keeps its place and wires. A four-input AND-OR-invert cell is split into an AOI21x1 and a
+two-input AND or OR gate, with the inputs of least slack on the AOI21. The ECO stops if a banned cell is left after
+its repairs.
+
+``make eco-checks`` checks the result for banned instances and moved macros, shifts every scan chain of its netlist
+and runs the floorplan check. ``make eco-views`` writes and checks the ECO's hand-off views in ``build/views_eco``,
+as ``make views`` does for the frozen design. The macros, pins and outline stay where they are, so the LEF outline
+and pin positions do not change. The ECO's sign-off configuration, ``signoff/cabac_eco.toml``, has the same limits,
+extracts at every corner with the updated rules, and holds a ``[frozen]`` table for the placement, pins, pin order
+and outline. The frozen cells that the ECO moves are listed in ``signoff/cabac_eco_moved.toml``, which
+``make eco-frozen-except`` writes from the ECO's run. You must write it again and commit it whenever the frozen
+layout is rebuilt differently.
 
 Both routed databases are handed over, each with its GDS, netlist, parasitics, timing model and LEF abstract,
 together with the kit-update scripts. The run table in ``runs/`` records which of them has signed off.
