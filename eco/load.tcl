@@ -20,6 +20,8 @@ proc eco_load {database} {
 
   # Take wire estimates from the updated layer RC
   source $::env(KIT_UPDATE_DIR)/layer_rc.tcl
+
+  # Route on the flow's layers with the platform's global route adjustment
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set banned [eco_banned]
 
 # SLVT families that the kit offers at unit drive keep SLVT, the speed that the path was given it for,
-# at their smallest unit size. Only the driver ahead sees more load, 1.3 to 2 times the pin capacitance.
+# at their smallest unit size. Only the driver ahead sees more load, 1.3 to 3 times the pin capacitance.
 set unit_drive {
   INV INVx1 NAND2 NAND2x1 NOR2 NOR2x1 NAND3 NAND3x1 NOR3 NOR3x1
   AOI21 AOI21x1 OAI21 OAI21x1 OAI22 OAI22x1 XOR2 XOR2x1 XNOR2 XNOR2x1
@@ -15,7 +15,7 @@ set unit_drive {
 
 # The other SLVT families exist only below unit drive (A2O1A1I, MAJI, NAND4, NAND5, OAI211, OAI32 and the
 # rest). They take the LVT cell of the same name and size, whose LEF has the same outline, pins and
-# obstructions, so the cell keeps its place and its wires and is about a fifth slower.
+# obstructions, so the cell keeps its place and its wires and loses only the speed of its threshold.
 set same_size_flavour L
 
 # Four-input AND-OR-invert cells are split into an AOI21x1 and one two-input gate, both of the original
