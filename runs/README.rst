@@ -345,3 +345,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 54,876 in the final netlist, 131 of them banned
      - scripts 7c8bed5, layout of 2ae6253's scripts
      - ``kit_update_scripts.rst``
+   * - Whole sign-off run after the M7 strap change
+     - SIGNOFF PASS, drop 1.89% (VDD) and 1.70% (VSS)
+     - +103.6 (both clocks, SS)
+     - 0 / 0
+     - +7.5 at FF, shift +7.5
+     - 0
+     - 0 router markers, drc pass
+     - 8,654 routed
+     - 56,298 placed
+     - 5f0609b, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+     - ``ir_grid_trials.rst``
