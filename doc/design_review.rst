@@ -42,9 +42,10 @@ Findings 1 and 8 change. The others hold at any lane count.
      - Serious
      - Configuration packets carry a lane number and pass through that lane's CU queue, and each lane keeps its
        own settings. Context init values are turned into states as they arrive.
-     - slices run (one-row slices of different QP, a B-to-P picture change with full CU queues, a slice that
-       starts within a row)
-     - pass at four lanes
+     - slices run (one-row slices of different QP, a B-to-P picture change with full CU queues, slices that
+       start within a row)
+     - pass at four lanes, where the model's streaming estimate finds every lane's CU queue full as the P
+       settings arrive
    * - 3
      - Only inter CUs had packets and markers, so cu_skip_flag and pred_mode_flag were never coded for an intra
        CU, and the neighbour flags left intra CUs out. A skip CU above an intra CU then gave the wrong context, and
@@ -295,7 +296,7 @@ that shows it on the design as it now stands.
      - Serious
      - A row releases the snapshot of the row above when it starts, with or without loading it (interface
        specification, section Shared resources). The design already worked this way.
-     - the slices run (every row a slice of its own) and the workload run (a picture change at a row that is not a
-       multiple of ``LANES``), and model tests in which the streaming estimate completes, and stalls when it
-       releases only on a load
+     - the slices run (rows that start with ``sync`` = 0 below a row of another slice) and the workload run (a
+       picture change at a row that is not a multiple of ``LANES``), and model tests in which the streaming
+       estimate completes, and stalls when it releases only on a load
      - pass: model tests at d506804, slices and workload runs at d41d695

@@ -578,7 +578,7 @@ Run                                                       What it shows
 ========================================================  ====================================================================================================
 case=workload,figure,expect_early_init                    Sustained throughput, the ``cycles_per_ctu`` figure, the activity for power, and init packets taken before the previous substream ends
 case=cu_layout,cu_gaps=60,expect_late_init                Skip, intra and affine CUs across CTU row and column boundaries, with neighbours available and not, and a start that arrives before its init packets
-case=slices,...,cu_gaps=60,expect_late_init,seed=2        One-row slices of different QP, a B-to-P picture change, a slice that starts within a row, with the CU link held back, and a last word that waits in a full byte FIFO under sparse ``bs_tready``
+case=slices,...,cu_gaps=60,expect_late_init,seed=2        One-row slices of different QP, a B-to-P picture change that meets full CU queues, slices that start within a row, with the CU link held back, and in every lane a last word that waits in a full byte FIFO under sparse ``bs_tready``
 case=snapshot                                             A cheap last CTU and an expensive first CTU two rows down
 case=random_order,gaps=30,ready=random,seed=3             Lanes in long bursts, random gaps and a progress watchdog
 case=shared_word                                          Alternating contexts of one context word, and distance-1 and distance-2 reuse

@@ -26,10 +26,14 @@ INTRA_CONTEXT = 41
 FILLER_CONTEXTS = range(64, 320)
 INIT_CONTEXTS = 512
 
-# Byte FIFO depth in words, and the lane whose packer must hold a word while its byte FIFO is full
+# Byte FIFO depth in words, bypass bins at the end of each waiting word's substream, and the seed of the bins
+# that align that end
 BYTE_FIFO_WORDS = 64
-WAITING_WORD_LANE = 2
 HEAVY_TAIL_BINS = 4800
+ALIGN_SEED = 404
+
+# Filler words ahead of the CU whose packets fill the CU queue at the picture change
+QUEUE_TAIL_WORDS = 64
 
 
 class CtuPlan:
@@ -271,8 +275,23 @@ class CaseBuilder:
         return [item for segment in order for item in segment[3]], [item for segment in order for item in segment[4]]
 
     def wavefront_order(self):
-        """Both links CTU by CTU along the wavefront diagonals, as early as rule 2 allows."""
-        order = sorted(self.segments(), key=lambda segment: (segment[1] + segment[2], segment[1]))
+        """Both links CTU by CTU along the wavefront diagonals, as early as rule 2 allows.
+
+        The rows of a diagonal go in order, but a row's first CTU follows its lane's previous row at once where that
+        row ends on the same diagonal, as a lane goes on to its next row.
+        """
+        last_column = defaultdict(int)
+        for ctu in self.ctus:
+            last_column[ctu.row] = max(last_column[ctu.row], ctu.column)
+
+        def key(segment):
+            _, row, column = segment[:3]
+            previous = row - self.lanes
+            if column == 0 and previous in last_column and previous + last_column[previous] == row:
+                return row, previous, 1
+            return row + column, row, 0
+
+        order = sorted(self.segments(), key=key)
         return [item for segment in order for item in segment[3]], [item for segment in order for item in segment[4]]
 
     def segments(self):
@@ -844,21 +863,24 @@ def case_cu_layout():
 
 
 def case_slices():
-    """One-row B slices of different QP, then a P picture with slices that start within a row.
+    """One-row B slices of different QP, then a P picture in which every lane starts a slice within a row.
 
-    The case is built twice: once to measure the substream that must end in a one-byte word, and once more with
-    the bypass bins that put its end there.
+    The case is built twice: once to measure the substreams that must end in a one-byte word, and once more with
+    the bypass bins that put their ends there.
     """
-    probe = build_slices(0)
-    first, _ = same_row_substreams(probe.block, WAITING_WORD_LANE)[0]
-    case = build_slices(bins_to_one_byte_word(first.data))
-    first, second = check_waiting_word(case, WAITING_WORD_LANE)
-    print(f"case slices: lane {WAITING_WORD_LANE} ends a substream of {len(first.data)} bytes in a one-byte word, "
-          f"and a slice of {len(second.data)} bytes follows in row {second.row}", flush=True)
+    probe = build_slices({})
+    align = {first.row: bins_to_one_byte_word(first.data) for lane in range(LANES)
+             for first, _ in same_row_substreams(probe.block, lane)}
+    case = build_slices(align)
+    for lane in range(LANES):
+        first, second = check_waiting_word(case, lane)
+        print(f"case slices: lane {lane} ends a substream of {len(first.data)} bytes in a one-byte word, "
+              f"and a slice of {len(second.data)} bytes follows in row {second.row}", flush=True)
     return case
 
 
 def build_slices(align_bins):
+    """The slices case, with align_bins bypass bins by row ahead of the end of each waiting word."""
     builder = CaseBuilder("slices", seed=303)
     rng = builder.rng
     columns = 5
@@ -874,10 +896,10 @@ def build_slices(align_bins):
         for column in range(columns):
             builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
             last_in_row = column == columns - 1
-            # End each B row with many slow CUs, so that the next picture's packets meet full CU queues
-            if column >= columns - 2:
-                random_ctu(builder, lane, rng, split_chance=lambda w, h: 1.0 if w * h > 2048 else 0.0,
-                           residual_scale=8.0, bypass=True)
+
+            # End each B row with a CU whose packets wait in the CU queue as the lane's P row begins
+            if last_in_row:
+                queue_tail_ctu(builder, lane, rng, QUEUE_TAIL_WORDS)
             else:
                 random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
             builder.end_ctu(lane, end_of_slice=last_in_row, last_in_row=last_in_row)
@@ -888,14 +910,12 @@ def build_slices(align_bins):
                   standard_settings(SLICE_P, 34, num_ref_idx_active_l0=5, max_num_merge_cand=4,
                                     mmvd_enabled=0)]
     first_p = len(b_slices)
-    last_p = first_p + 2
-    assert builder.lane_of(last_p) == WAITING_WORD_LANE
+    last_p = first_p + LANES + 1
 
-    # Start the third slice two CTUs into the last row, after a CTU of large motion vector differences whose
-    # substream fills the byte FIFO and ends in a one-byte word. The snapshot copy after the row's first CTU
-    # then stops the lane before that CTU and not between the two slices.
-    splits = [(first_p + 1, 2), (last_p, 2)]
-    heavy = (last_p, 1)
+    # Start a slice in the last CTU of every P row but the first, after a CTU of large motion vector differences
+    # whose substream fills the byte FIFO and ends in a one-byte word. Lane 1 ends the first of these words, when
+    # no other lane holds output to share the sparse bs_tready with it, so its second row does the same.
+    splits = [(row, columns - 1) for row in range(first_p + 1, last_p + 1)]
 
     def slice_of(row, column):
         return sum((row, column) >= split for split in splits)
@@ -906,27 +926,24 @@ def build_slices(align_bins):
             number = slice_of(row, column)
             above_same = row > first_p and slice_of(row - 1, column) == number
             left_same = column > 0 and slice_of(row, column - 1) == number
+            settings = p_settings[number % len(p_settings)]
             start = None
             if column == 0:
-                builder.slice_settings(lane, **p_settings[number])
+                builder.slice_settings(lane, **settings)
                 start = int(above_same)
                 if not above_same:
                     builder.context_init(lane, builder.init_table())
-            elif (row, column) == splits[0]:
-                builder.slice_settings(lane, **p_settings[number])
-                builder.context_init(lane, builder.init_table())
-                start = 0
-            elif (row, column) == splits[1]:
+            elif (row, column) in splits:
                 # Initialize one packet of contexts only, so that the lane starts coding at once and the
                 # others keep the states of the slice before
-                builder.slice_settings(lane, **p_settings[number])
+                builder.slice_settings(lane, **settings)
                 builder.context_init(lane, builder.init_table(), count=ContextInit.MAX_ENTRIES)
                 start = 0
             builder.begin_ctu(row, column, int(left_same), int(above_same), start)
-            if (row, column) == heavy:
+            if (row, column + 1) in splits:
                 heavy_ctu(builder, lane, rng, tail_bins=HEAVY_TAIL_BINS)
-                builder.fields(lane, alignment_bins(rng, align_bins))
-            elif (row, column) == splits[1]:
+                builder.fields(lane, alignment_bins(random.Random(ALIGN_SEED + row), align_bins.get(row, 0)))
+            elif (row, column) in splits:
                 heavy_ctu(builder, lane, rng)
             else:
                 random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.4, bypass=True)
@@ -934,6 +951,20 @@ def build_slices(align_bins):
             slice_ends = (row, column + 1) in splits or (last_in_row and row == last_p)
             builder.end_ctu(lane, end_of_slice=slice_ends, last_in_row=last_in_row)
     return builder.build("wavefront")
+
+
+def queue_tail_ctu(builder, lane, rng, head_words):
+    """A slow CU followed by a bi-predicted affine CU, whose packet and two MVD packets wait in the CU queue
+    while the lane codes the first CU's residual."""
+    state = builder.state[lane]
+    x = state.ctu.column * CTU_SIZE
+    before, after = non_motion_bins(rng, PRED_INTRA, True)
+    builder.cu(lane, before=before, after=after, pred=PRED_INTRA, **geometry(x, 0, CTU_SIZE, 64))
+    builder.filler(lane, head_words)
+    fields = amvp_fields(rng, state.settings, CTU_SIZE, 64, direction=PRED_BI, affine=1, six=1)
+    before, after = non_motion_bins(rng, PRED_INTER, True)
+    builder.cu(lane, vectors=[(random_vector_component(rng), random_vector_component(rng)) for _ in range(6)],
+               before=before, after=after, **geometry(x, 64, CTU_SIZE, 64), **fields)
 
 
 def alignment_bins(rng, count):

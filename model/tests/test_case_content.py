@@ -7,11 +7,11 @@ from collections import Counter
 from model.case import lane_words
 from model.engine import Context, Encoder
 from model.formats import (
-    CONTROL_START, FIELD_BYPASS, FIELD_CONTROL, FIELD_TERMINATE, KIND_INIT, KIND_SLICE, MERGE_GPM, MERGE_MMVD,
-    MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
+    CONTROL_START, FIELD_BYPASS, FIELD_CONTROL, FIELD_TERMINATE, KIND_CU, KIND_INIT, KIND_MVD, KIND_SLICE, MERGE_GPM,
+    MERGE_MMVD, MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
     SLICE_P, ContextInit, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane, is_filler)
 from model.generate import (
-    BYTE_FIFO_WORDS, WAITING_WORD_LANE, bins_to_one_byte_word, build_slices, check_waiting_word, same_row_substreams)
+    BYTE_FIFO_WORDS, LANES, bins_to_one_byte_word, build_slices, check_waiting_word, same_row_substreams)
 from model.lane import expand_bin_entries
 from model.streaming import stream
 from model.tests.case_store import load
@@ -141,9 +141,6 @@ class SlicesTest(unittest.TestCase):
 
 class SlicesStreamTest(unittest.TestCase):
 
-    # Listed miss: at four lanes the wavefront order sends the P rows' packets only after three other rows' CTUs,
-    # by which time the lanes' CU queues have drained, so the case no longer meets full queues at the boundary
-    @unittest.expectedFailure
     def test_p_settings_meet_full_queues(self):
         case = load("slices")
         held = {}
@@ -155,50 +152,56 @@ class SlicesStreamTest(unittest.TestCase):
 
         stream(case, observer=observe)
         print(f"\n  CU queues as the P settings arrive: {held}", end=" ")
-        self.assertEqual(set(held), {0, 1, 2})  # the P rows 4 to 6
-        self.assertTrue(all(len(kinds) >= 3 for kinds in held.values()))
-        self.assertIn(4, [len(kinds) for kinds in held.values()])
+        self.assertEqual(set(held), set(range(LANES)))
+        for lane, kinds in held.items():
+            self.assertEqual(kinds, [KIND_CU, KIND_MVD, KIND_MVD, KIND_SLICE], lane)
 
 
 class WaitingWordTest(unittest.TestCase):
 
-    def test_slices_ends_lane_2_in_a_one_byte_word(self):
+    def test_slices_ends_every_lane_in_a_one_byte_word(self):
         case = load("slices")
-        first, second = check_waiting_word(case, WAITING_WORD_LANE)
-        print(f"\n  lane {WAITING_WORD_LANE}, row {first.row}: {len(first.data)} bytes, then a slice of "
-              f"{len(second.data)} bytes", end=" ")
-        self.assertEqual(first.lane, WAITING_WORD_LANE)
-        self.assertEqual(first.row, second.row)
-        self.assertEqual(len(first.data) % 8, 1)
-        self.assertGreater(len(first.data), 8 * (BYTE_FIFO_WORDS + 2))
+        for lane in range(LANES):
+            with self.subTest(lane=lane):
+                first, second = check_waiting_word(case, lane)
+                print(f"\n  lane {lane}, row {first.row}: {len(first.data)} bytes, then a slice of "
+                      f"{len(second.data)} bytes", end=" ")
+                self.assertEqual(first.lane, lane)
+                self.assertEqual(first.row, second.row)
+                self.assertEqual(len(first.data) % 8, 1)
+                self.assertGreater(len(first.data), 8 * (BYTE_FIFO_WORDS + 2))
 
-        # Find the substream's words in expect.hex
-        words = lane_words(case.expect_read, WAITING_WORD_LANE)
-        ends = [index for index, word in enumerate(words) if word[0]]
-        position = [substream is first for substream in case.block.substreams_of(WAITING_WORD_LANE)].index(True)
-        begin = ends[position - 1] + 1 if position else 0
-        self.assertEqual(ends[position] - begin + 1, (len(first.data) + 7) // 8)
-        self.assertEqual(words[ends[position]][2], 0x01)
+                # Find the substream's words in expect.hex
+                words = lane_words(case.expect_read, lane)
+                ends = [index for index, word in enumerate(words) if word[0]]
+                position = [substream is first for substream in case.block.substreams_of(lane)].index(True)
+                begin = ends[position - 1] + 1 if position else 0
+                self.assertEqual(ends[position] - begin + 1, (len(first.data) + 7) // 8)
+                self.assertEqual(words[ends[position]][2], 0x01)
 
     def test_check_rejects_other_ends(self):
-        for name, lane in (("slices", 1), ("short_a", WAITING_WORD_LANE), ("mvd_syntax", WAITING_WORD_LANE)):
-            with self.subTest(case=name, lane=lane), self.assertRaises(ValueError) as caught:
-                check_waiting_word(load(name), lane)
-            print(f"\n  rejected: {caught.exception}", end=" ")
+        for name in ("short_a", "mvd_syntax"):
+            for lane in range(LANES):
+                with self.subTest(case=name, lane=lane), self.assertRaises(ValueError) as caught:
+                    check_waiting_word(load(name), lane)
+                print(f"\n  rejected: {caught.exception}", end=" ")
 
     def test_check_rejects_a_two_byte_last_word(self):
         aligned = load("slices")
-        first, _ = check_waiting_word(aligned, WAITING_WORD_LANE)
 
-        # Rebuild with eight bypass bins more than the aligned count, which adds exactly one byte
-        probe = build_slices(0)
-        count = bins_to_one_byte_word(same_row_substreams(probe.block, WAITING_WORD_LANE)[0][0].data)
-        longer = build_slices(count + 8)
-        longer_first, _ = same_row_substreams(longer.block, WAITING_WORD_LANE)[0]
-        self.assertEqual(len(longer_first.data), len(first.data) + 1)
-        with self.assertRaises(ValueError) as caught:
-            check_waiting_word(longer, WAITING_WORD_LANE)
-        print(f"\n  rejected: {caught.exception}", end=" ")
+        # Rebuild with eight bypass bins more than the aligned count in every lane, which adds exactly one byte
+        probe = build_slices({})
+        counts = {first.row: bins_to_one_byte_word(first.data) for lane in range(LANES)
+                  for first, _ in same_row_substreams(probe.block, lane)}
+        longer = build_slices({row: count + 8 for row, count in counts.items()})
+        for lane in range(LANES):
+            with self.subTest(lane=lane):
+                first, _ = check_waiting_word(aligned, lane)
+                longer_first, _ = same_row_substreams(longer.block, lane)[0]
+                self.assertEqual(len(longer_first.data), len(first.data) + 1)
+                with self.assertRaises(ValueError) as caught:
+                    check_waiting_word(longer, lane)
+                print(f"\n  rejected: {caught.exception}", end=" ")
 
     def test_bypass_bins_add_one_bit_each(self):
         rng = random.Random(17)

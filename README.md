@@ -44,15 +44,11 @@ the source says otherwise.
 ## Open items
 
 - The static drop passes with 0.06% to spare on VSS, at the byte FIFOs against the east edge.
-- At four lanes the `slices` case no longer meets full CU queues at its picture change; the model's test of that
-  stays as an expected failure.
 - No bench run reaches a row-number wrap (4,096 rows).
 - One mutant of the whole run survives, though the mutants check passes: the bin buffer macro written on the
   falling clock edge (`wclk` inverted) cannot be told apart at the ports. The queue never reads the word that it
   writes at the same edge, and reads a word one cycle after its write at the earliest. A probe over all 12 runs
   saw 37,932 pushes in a cycle with a read, never to the same address.
-- The slices run catches the byte packer overwriting a word that waits for a full byte FIFO in lane 2 only, and
-  on 58 of 60 seeds. The same fault in the other lanes is not caught.
 - The zero-delay simulations never make a synchronizer metastable, so a port that closes after the third edge
   of its clock, which the specification allows, is accepted by the checks but never occurs in them.
 - The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
@@ -79,6 +75,7 @@ targets:
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | every bench run in Verilator |
 | `make bench-4state` | every bench run in the four-state simulator |
+| `make packer-probe` | the bench on copies of the RTL whose byte packer loads a word over a waiting one, in each lane in turn |
 | `make synth` | synthesis of `cabac` |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
