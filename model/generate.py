@@ -35,6 +35,12 @@ ALIGN_SEED = 404
 # Filler words ahead of the CU whose packets fill the CU queue at the picture change
 QUEUE_TAIL_WORDS = 64
 
+# Row numbers wrap at 4,096, and the picture that spans the wrap
+ROW_WRAP = 4096
+WRAP_PICTURE_ROWS = 16
+ROWS_AFTER_WRAP_PICTURE = 8
+SETTINGS_ROWS = 256
+
 
 class CtuPlan:
     def __init__(self, lane, row, column):
@@ -1090,6 +1096,63 @@ def case_random_order():
     return builder.build("bursts")
 
 
+def case_row_wrap():
+    """Pictures one or two CTUs wide over the 4,096-row wrap of the row number.
+
+    Most pictures are one CTU row tall, so that every row starts with sync = 0 from one init packet and the lanes
+    run side by side. The picture around the wrap is WRAP_PICTURE_ROWS rows tall, so that rows on both sides of
+    the wrap load the snapshot of the row above and wait for its CTUs.
+    """
+    builder = CaseBuilder("row_wrap", seed=313)
+    rng = builder.rng
+    settings = [standard_settings(SLICE_B, 32), standard_settings(SLICE_P, 38, num_ref_idx_active_l0=3),
+                standard_settings(SLICE_B, 26, max_num_merge_cand=3, max_num_gpm_merge_cand=3),
+                standard_settings(SLICE_P, 44, max_num_merge_cand=2, mmvd_enabled=0)]
+    wrap_first = ROW_WRAP - WRAP_PICTURE_ROWS // 2
+
+    # Pictures as (first row, rows, columns): one that gives every lane all its states, one-row pictures up to
+    # the wrap picture, and one-row pictures after it
+    pictures = [(0, LANES, 2)]
+    row = LANES
+    while row < wrap_first:
+        pictures.append((row, 1, 1))
+        row += 1
+    pictures.append((row, WRAP_PICTURE_ROWS, 2))
+    row += WRAP_PICTURE_ROWS
+    for _ in range(ROWS_AFTER_WRAP_PICTURE):
+        pictures.append((row, 1, 1))
+        row += 1
+
+    lane_settings = [None] * LANES
+    for index, (first_row, rows, columns) in enumerate(pictures):
+        picture_settings = settings[(first_row // SETTINGS_ROWS) % len(settings)]
+        for row in range(first_row, first_row + rows):
+            lane = builder.lane_of(row)
+            if lane_settings[lane] is not picture_settings:
+                builder.slice_settings(lane, **picture_settings)
+                lane_settings[lane] = picture_settings
+            first = row == first_row
+            if first:
+                # Initialize all contexts once, and one packet of them at every later picture
+                if index == 0:
+                    builder.context_init(lane, builder.init_table())
+                else:
+                    builder.context_init(lane, builder.init_table(), first=(11 * index) % (INIT_CONTEXTS - 10),
+                                         count=ContextInit.MAX_ENTRIES)
+            for column in range(columns):
+                start = None if column else int(not first)
+                builder.begin_ctu(row, column, int(column > 0), int(not first), start)
+                if rows == 1:
+                    random_ctu(builder, lane, rng, split_chance=lambda width, height: 0.0, residual_scale=0.01,
+                               bypass=True, weights=(1, 4, 3, 1))
+                else:
+                    random_ctu(builder, lane, rng, split_chance=small_split, residual_scale=0.05, bypass=True)
+                last_in_row = column == columns - 1
+                end_of_slice = last_in_row and row == first_row + rows - 1
+                builder.end_ctu(lane, end_of_slice=end_of_slice, last_in_row=last_in_row)
+    return builder.build("wavefront")
+
+
 def reuse_patterns(rng):
     """Context bins that reuse contexts at distance 1 and 2, and alternate the halves of one word."""
     fields = []
@@ -1342,6 +1405,7 @@ CASES = {
     "mvd_syntax": case_mvd_syntax,
     "short_a": case_short_a,
     "short_b": case_short_b,
+    "row_wrap": case_row_wrap,
 }
 
 

@@ -11,7 +11,8 @@ from model.formats import (
     MERGE_MMVD, MERGE_SUBBLOCK, MVD_LIMIT, PRED_BI, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
     SLICE_P, ContextInit, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane, is_filler)
 from model.generate import (
-    BYTE_FIFO_WORDS, LANES, bins_to_one_byte_word, build_slices, check_waiting_word, same_row_substreams)
+    BYTE_FIFO_WORDS, LANES, ROW_WRAP, WRAP_PICTURE_ROWS, bins_to_one_byte_word, build_slices, check_waiting_word,
+    same_row_substreams)
 from model.lane import expand_bin_entries
 from model.streaming import stream
 from model.tests.case_store import load
@@ -243,6 +244,49 @@ class SnapshotCaseTest(unittest.TestCase):
                 for item in substream.bins if item.kind == "c"}
         differing = [index for index in used if block.snapshots[3][index] != block.snapshots[0][index]]
         self.assertGreater(len(differing), 10)
+
+
+class RowWrapTest(unittest.TestCase):
+
+    def row_syncs(self, case):
+        """The sync of each row's first substream, from each lane's starts in order."""
+        syncs = {}
+        for lane in range(case.lanes):
+            starts = [field & 1 for word in expand_bin_entries(case.bin_entries) if word >> 62 == lane
+                      for field in bin_word_fields(word) if field >> 8 == (FIELD_CONTROL << 2) | CONTROL_START]
+            substreams = case.block.substreams_of(lane)
+            self.assertEqual(len(starts), len(substreams))
+            for sync, substream in zip(starts, substreams):
+                syncs.setdefault(substream.row, sync)
+        return syncs
+
+    def test_every_lane_passes_the_wrap(self):
+        case = load("row_wrap")
+        rows = sorted({record.row for record in case.block.ctus})
+        print(f"\n  rows 0 to {rows[-1]}, {len(case.block.ctus)} CTUs", end=" ")
+        self.assertEqual(rows, list(range(len(rows))))
+        self.assertGreaterEqual(rows[-1], ROW_WRAP + case.lanes)
+
+    def test_rows_across_the_wrap_load_and_read_above(self):
+        case = load("row_wrap")
+        syncs = self.row_syncs(case)
+        wrap_picture = range(ROW_WRAP - WRAP_PICTURE_ROWS // 2, ROW_WRAP + WRAP_PICTURE_ROWS // 2)
+        self.assertEqual([syncs[row] for row in wrap_picture], [0] + [1] * (len(wrap_picture) - 1))
+        self.assertEqual({syncs[row] for row in range(case.lanes, wrap_picture[0])}, {0})
+        crossing = range(ROW_WRAP - case.lanes, ROW_WRAP + case.lanes)
+        readers = {record.row for record in case.block.cus if record.above_source == "store"}
+        self.assertTrue(set(crossing) <= readers, sorted(set(crossing) - readers))
+
+    def test_wrong_snapshot_would_show(self):
+        # A load that matched the wrong tag would take the lane's older snapshot, four rows up
+        block = load("row_wrap").block
+        for row in range(ROW_WRAP, ROW_WRAP + LANES):
+            with self.subTest(row=row):
+                used = {item.context for substream in block.substreams if substream.row == row
+                        for item in substream.bins if item.kind == "c"}
+                differing = [index for index in used
+                             if block.snapshots[row - 1][index] != block.snapshots[row - 1 - LANES][index]]
+                self.assertGreater(len(differing), 5)
 
 
 class RandomOrderTest(unittest.TestCase):

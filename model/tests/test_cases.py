@@ -10,7 +10,7 @@ from model.tests.syntax_decoder import StreamDecoder
 
 THROUGHPUT_CASES = {"workload"}
 EXPECTED_CASES = {"workload", "cu_layout", "slices", "snapshot", "random_order", "shared_word", "mvd_syntax",
-                  "short_a", "short_b"}
+                  "short_a", "short_b", "row_wrap"}
 
 
 class CaseFilesTest(unittest.TestCase):
