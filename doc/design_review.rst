@@ -218,8 +218,9 @@ minor ones.
      - Minor
      - Row numbers are kept modulo 4,096 and compared as signed differences, which is exact while lanes stay fewer
        than 2,048 rows apart. Only the first row after a reset waits for nothing.
-     - a run past 4,096 rows, which no run reaches yet
-     - not yet run
+     - the row_wrap run of ``make bench``, whose rows 4,092 to 4,099 load the snapshot above and read its above
+       flags across the wrap
+     - pass at 43438a2
 
 Second review of the plan
 -------------------------

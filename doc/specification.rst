@@ -590,6 +590,10 @@ case=short_a,reset=core,...,seed=9                        ``core_rst_n`` alone w
 case=short_a,reset=out,...,seed=8                         ``out_rst_n`` alone with random output readiness and input gaps
 ========================================================  ====================================================================================================
 
+``make bench`` adds a thirteenth run, ``case=row_wrap``, which codes rows 0 to 4,111 in pictures one or two CTUs
+wide and so crosses the 4,096-row wrap of the row number in every lane. Sign-off's bench takes at most twelve
+runs, so sign-off does not run it.
+
 Sign-off is the ``signoff`` command with ``signoff/cabac.toml``, which includes the locked
 ``signoff/cabac.limits.toml``. Besides the command's checks, the project's scripts cover a scan shift
 simulation through every chain, a short four-state simulation in which no control output is unknown after reset,

@@ -37,14 +37,13 @@ the source says otherwise.
 | Static IR drop | 3% per rail at SS, 2 mW a macro | 2.94% (VSS), 2.84% (VDD), estimate | whole run, fe68c48 |
 | Power | | 141.5 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, fe68c48 |
 | Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, fe68c48 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 5e4b528 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 43438a2 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | the same run (95.0% in the whole run at fe68c48) |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, fe68c48 |
 
 ## Open items
 
 - The static drop passes with 0.06% to spare on VSS, at the byte FIFOs against the east edge.
-- No bench run reaches a row-number wrap (4,096 rows).
 - One mutant of the whole run survives, though the mutants check passes: the bin buffer macro written on the
   falling clock edge (`wclk` inverted) cannot be told apart at the ports. The queue never reads the word that it
   writes at the same edge, and reads a word one cycle after its write at the earliest. A probe over all 12 runs
@@ -73,8 +72,8 @@ targets:
 |---|---|
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates tests/cases from the model |
-| `make bench` | every bench run in Verilator |
-| `make bench-4state` | every bench run in the four-state simulator |
+| `make bench` | sign-off's twelve bench runs in Verilator, and the row_wrap run past the 4,096-row wrap (4 to 6 s of about 15 s in all) |
+| `make bench-4state` | sign-off's twelve bench runs in the four-state simulator |
 | `make packer-probe` | the bench on copies of the RTL whose byte packer loads a word over a waiting one, in each lane in turn |
 | `make synth` | synthesis of `cabac` |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
