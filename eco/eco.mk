@@ -12,6 +12,10 @@ ECO_SETTINGS = $(ECO_BUILD)/settings
 ECO_THREADS ?= $(FLOW_THREADS)
 KIT_UPDATE_DIR ?= $(PROJECT_ROOT)/build/kit_update
 
+# Extraction rules of the ECO's timing. The kit's own rules in their place time the frozen layout as
+# the reference for the update's effect, in a build folder of its own.
+ECO_RCX_RULES ?= $(KIT_UPDATE_DIR)/rcx_patterns.rules
+
 # The frozen design's routed database, as make flow-final rebuilds it
 ECO_START ?= $(FLOW_BUILD)/results/asap7/cabac/base/6_final.odb
 
@@ -35,7 +39,7 @@ ECO_ENV = env ECO_DIR=$(ECO_DIR) FLOW_DIR=$(FLOW_DIR) KIT_UPDATE_DIR=$(KIT_UPDAT
   SLOW_LIB_FILES="$(VIEWS_LIBS_ss)" FAST_LIB_FILES="$(VIEWS_LIBS_ff)" ECO_SDC=$(ECO_SDC) \
   FLOW_SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_FILE) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-  MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_ROUTING_LAYER) ECO_RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
+  MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_ROUTING_LAYER) ECO_RCX_RULES=$(ECO_RCX_RULES)
 ECO_KIT = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt layer_rc.tcl rcx_patterns.rules)
 
 # Run one step's script in the layout tool, with its log
@@ -62,7 +66,7 @@ ECO_FIRST_start = 0_start
 ECO_INPUTS_start = $(ECO_START) $(ECO_DIR)/load.tcl $(FLOW_DIR)/shift_mode.tcl $(FLOW_DIR)/slack_table.tcl $(ECO_SDC) \
   $(FLOW_SHIFT_SDC_FILE)
 ECO_FIRST_timing = 1_frozen_timing
-ECO_INPUTS_timing = $(ECO_DIR)/frozen_timing.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules
+ECO_INPUTS_timing = $(ECO_DIR)/frozen_timing.tcl $(ECO_RCX_RULES)
 ECO_FIRST_count = 2_banned_before
 ECO_INPUTS_count = $(ECO_DIR)/count_banned.tcl $(KIT_UPDATE_DIR)/banned_cells.txt
 ECO_FIRST_replace = 3_replace
@@ -75,7 +79,7 @@ ECO_SETTINGS_repair = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN ECO
 ECO_FIRST_route = 5_route
 ECO_INPUTS_route = $(ECO_DIR)/route.tcl
 ECO_FIRST_final = 6_final
-ECO_INPUTS_final = $(ECO_DIR)/final.tcl $(ECO_DIR)/count_banned.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules
+ECO_INPUTS_final = $(ECO_DIR)/final.tcl $(ECO_DIR)/count_banned.tcl $(ECO_RCX_RULES)
 ECO_SETTINGS_final = ECO_FILL_CELLS GDS_ALLOW_EMPTY
 
 define eco_check_group
@@ -199,4 +203,4 @@ eco-checks:
 ECO_VIEWS_DIR ?= $(PROJECT_ROOT)/build/views_eco
 eco-views:
 	+$(MAKE) --no-print-directory views-files views-check VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-	  VIEWS_RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
+	  VIEWS_RCX_RULES=$(ECO_RCX_RULES)
