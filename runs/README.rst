@@ -356,3 +356,36 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 placed
      - 5f0609b, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
      - ``ir_grid_trials.rst``
+   * - Frozen layout under the updated extraction rules, M7 at 5.4 um
+     - routed layout of 5f0609b's scripts, unchanged, extracted with the update's rules
+     - +99.8 / +439.8 (ECO's own timing, SS)
+     - 0 / 0
+     - +7.5 at FF, shift +7.5
+     - not run
+     - not run
+     - 8,654 routed
+     - 56,298 placed, 128 of them banned
+     - ``make eco-timing`` at 410e1ac
+     - ``kit_update_eco.rst``
+   * - Kit-update ECO on the layout with M7 at 10.8 um
+     - routed, filled, extracted and GDS; slack, electrical, frozen, ir and routing pass
+     - +79.2 (both clocks, SS)
+     - 0 / 0
+     - +9.7 at FF
+     - 0
+     - 0 router markers; drop 2.84% / 2.94%
+     - not recorded
+     - 131 replaced, 72 added
+     - ECO b99725a on the layout of 2ae6253's scripts
+     - ``kit_update_eco.rst``
+   * - Kit-update ECO on the layout with M7 at 5.4 um, whole sign-off
+     - SIGNOFF PASS (``--record``, after a first run that failed record alone); drop 1.89% (VDD) and 1.70% (VSS)
+     - +102.4 (both clocks, SS)
+     - 0 / 0
+     - +8.7 at FF, shift +8.7
+     - 0
+     - 0 router markers, drc pass
+     - 8,662 routed
+     - 56,368 placed, 128 replaced, 70 added
+     - ECO 410e1ac on the layout of bcec0d0's scripts, ``signoff run signoff/cabac_eco.toml --record`` at 3552c08
+     - ``kit_update_eco.rst``

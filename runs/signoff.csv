@@ -13,3 +13,17 @@ cabac,setup_slack_ns,0.103626
 cabac,synth_cells,45144
 cabac,timed_endpoints,52738
 cabac,wire_length_um,371525
+cabac_eco,bench_cycles_per_ctu,5250
+cabac_eco,cell_area_um2,8661.98
+cabac_eco,core_area_um2,27460
+cabac_eco,die_area_um2,29002
+cabac_eco,excepted_endpoints,168
+cabac_eco,exceptions,11
+cabac_eco,hold_slack_ns,0.008725
+cabac_eco,max_delays_ns,1.167
+cabac_eco,period_ns,1.167
+cabac_eco,power_mw,141.985
+cabac_eco,setup_slack_ns,0.102418
+cabac_eco,synth_cells,45144
+cabac_eco,timed_endpoints,52738
+cabac_eco,wire_length_um,371618

@@ -28,6 +28,12 @@ is now synchronized, so that the ready and valid outputs change only on their ow
 pitch of the M8 and M9 mesh (runs/ir_grid_trials.rst). All figures below come from the whole run at fe68c48 unless
 the source says otherwise.
 
+The kit update is closed by ECO. `make eco` replaces the 128 banned instances of the routed layout of the frozen
+scripts, repairs, reroutes the changed nets and writes the ECO's views in `build/cabac_eco`, with the frozen
+design's RTL and scripts unchanged (doc/integration.rst, section Kit update). Its whole sign-off with
+`signoff/cabac_eco.toml --record` at 3552c08 ended in **SIGNOFF PASS** and wrote the ECO's rows into
+`runs/signoff.csv` (runs/kit_update_eco.rst).
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +82.0 ps at SS, hold +9.6 ps at FF (estimate for macro paths) | whole run, fe68c48 |
@@ -45,6 +51,7 @@ the source says otherwise.
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 43438a2 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | the same run (95.0% in the whole run at fe68c48) |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, fe68c48 |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 0 of 128 left; setup +102.4 ps at SS, hold +8.7 ps at FF, drop 1.89% (VDD); frozen check passes | ECO whole run, 3552c08 |
 
 ## Open items
 
@@ -56,8 +63,10 @@ the source says otherwise.
 - Late synchronizers are simulated only by the bench's late synchronizer model, which holds a first stage for one
   extra edge at random. `make bench` runs the reset and workload runs under it, but sign-off's bench, coverage and
   mutants do not, since the model binds into the design (specification, section Late synchronizers).
-- The kit-update ECO has not started. `make views` builds and checks the hand-off views of the signed-off layout
-  only, and was run on a rebuild of fe68c48's scripts rather than on that run's own database.
+- `make views` was run on a rebuild of fe68c48's scripts rather than on that run's own database.
+- The ECO's list of moved frozen cells (`signoff/cabac_eco_moved.toml`) must be written again with
+  `make eco-frozen-except` whenever the frozen layout is rebuilt differently. `make signoff` now builds and signs
+  off the ECO after the frozen design, and has not yet been run in that form.
 
 ## Using the repository
 
@@ -88,7 +97,11 @@ targets:
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
 | `make views` | the hand-off views in build/views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
-| `make signoff` | rebuilds the layout and runs the whole sign-off and the project's own checks |
+| `make kit-update` | the updated kit in build/kit_update: banned cells, layer RC, extraction rules |
+| `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
+| `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
+| `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
+| `make signoff` | rebuilds the layout and the ECO, and runs the whole sign-off of both and the project's own checks |
 
 ## Documents
 
