@@ -618,10 +618,16 @@ RTL freeze
 
 The RTL is frozen at commit 9ebe979, the last commit that changed ``rtl/``. Its synthesis gives 45,208 cells, it
 passes every bench run, coverage and mutants, and the routed layout built from it passes the sign-off RTL check
-(38,830 compare points, 136 of them on 20,000 random cycles) with the registers that synthesis simplifies from
-reset on set apart under ``[[retimed]]``. After the freeze, an RTL change needs a reason from a report, a review or
-a failing test, and that reason goes into its commit message.
+(38,830 compare points, 136 of them on 20,000 random cycles) with four whole units of each lane set apart under
+``[[retimed]]``. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and that
+reason goes into its commit message.
 
 One change followed. Commit edda3cf synchronizes the reset assertion to close the ports on their own clock edge,
 for finding 21 of the design review. Its synthesis gives 45,144 cells. The routed layout built from it passed the
 whole sign-off at fe68c48, with the RTL check and the equivalence check among the rest.
+
+The RTL check now sets apart only the 16 MVD sign registers (``next_sign`` and ``current_sign`` of each lane).
+Synthesis keeps them as written, but the check reads these one-bit unpacked arrays with element 0 on the top bit,
+while the netlist names element 0 ``[0]``, so it would pair the x and y signs crosswise. With that entry the check
+proves all 12,015 registers of the rebuilt layout, and nothing rests on random cycles (``runs/``, the record of the
+RTL check on the sign registers).

@@ -323,3 +323,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 54,854 placed
      - 0329b18, ``make signoff``
      - ``ir_grid_trials.rst``
+   * - RTL check with only the MVD sign registers set apart
+     - final layout rebuilt, rtl and equiv PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - 45,144 synthesized
+     - layout at 2ae6253, configuration 9c0be91
+     - ``rtl_check_sign_registers.rst``

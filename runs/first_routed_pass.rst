@@ -209,4 +209,7 @@ passed::
 
    note: not a full proof: 136 of 38830 compare points rest on 20000 random cycles
 
+That diagnosis was wrong. A later run found that synthesis keeps those registers as written, and that the check
+pairs the x and y signs of each MVD crosswise (``rtl_check_sign_registers.rst``).
+
 The run was made without ``--record``, so ``runs/signoff.csv`` has no row yet.
