@@ -356,3 +356,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 placed
      - 5f0609b, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
      - ``ir_grid_trials.rst``
+   * - RTL check with only the MVD sign registers set apart
+     - final layout rebuilt, rtl and equiv PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - 45,144 synthesized
+     - layout at 2ae6253, configuration 9c0be91
+     - ``rtl_check_sign_registers.rst``
