@@ -98,7 +98,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Registers whose next state synthesis simplified from reset on
+# Registers that the RTL check pairs with the wrong bits
 [[retimed]]
-registers = ["gen_lanes*.u_lane.u_binarizer.*", "gen_lanes*.u_lane.u_coder.*", "gen_lanes*.u_lane.u_config.*", "gen_lanes*.u_lane.u_snapshot.*"]
-reason = "synthesis simplifies these registers' next state with facts that hold from reset on (the range's top bit is set after every renormalization, the group FIFO's count never passes its depth), so the register-by-register comparison from arbitrary start states differs at 276 of them; the project's equivalence job proves the placed netlist equal to the RTL from reset, and the final netlist is proved equal to the synthesized one"
+registers = ["gen_lanes*.u_lane.u_binarizer.next_sign*"]
+reason = "synthesis keeps these 8 registers with the RTL's next state, but the RTL check reads the one-bit unpacked array next_sign [2] as a vector with element 0 on bit 1, while the netlist names element 0 next_sign[0]. Paired by name, the x and y signs of each lane swap, and without this entry all 8 differ."
+
+[[retimed]]
+registers = ["gen_lanes*.u_lane.u_binarizer.current_sign*"]
+reason = "current_sign [2] is read in the same reversed order. Its own next state still pairs, because it copies next_sign, but an MVD bypass run carries the sign into bits 3:0 of the group FIFO words and head, so without this entry 265 of those 272 bits differ and 7 are undecided. With both entries the check proves every register."
