@@ -98,7 +98,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Registers that the RTL check pairs with the wrong bits
+# MVD sign registers
 [[retimed]]
 registers = ["gen_lanes*.u_lane.u_binarizer.next_sign*"]
 reason = "synthesis keeps these 8 registers with the RTL's next state, but the RTL check reads the one-bit unpacked array next_sign [2] as a vector with element 0 on bit 1, while the netlist names element 0 next_sign[0]. Paired by name, the x and y signs of each lane swap, and without this entry all 8 differ."
