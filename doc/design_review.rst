@@ -302,3 +302,85 @@ that shows it on the design as it now stands.
        picture change at a row that is not a multiple of ``LANES``), and model tests in which the streaming
        estimate completes, and stalls when it releases only on a load
      - pass: model tests at d506804, slices and workload runs at d41d695
+
+Review of the signed-off block
+------------------------------
+
+The block as signed off at fe68c48 was read once more before the kit update, for what its sign-off left thin. Each
+case below is a margin or a check that could pass while a fault stood, not a fault of the design's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 24
+     - The static drop passed at 2.94% on VSS against 3%, at the byte FIFO macros against the east edge. The kit
+       update raises the wire capacitance of M1 to M5 and its ECO adds cells, so the ECO's drop check was likely
+       to fail on the same grid. The macros' supply current ran through two-cut V5 arrays and up to 4 um along
+       M6 to the nearest M7 strap.
+     - Serious
+     - M7 straps at 5.4 um, over every M5 strap pair (``runs/ir_grid_trials.rst``). The growth under the kit
+       update was estimated from the power check's split and bounded by a drop analysis with all standard-cell
+       power raised by 25%, which moved the peak by less than 0.01 point.
+     - the whole sign-off run, drop check
+     - pass at 5f0609b: 1.89% on VDD, 1.70% on VSS, setup +103.6 ps, hold +7.5 ps (2.1 ps less than at fe68c48)
+   * - 25
+     - The RTL check set apart every register of the binarizer, coder, configuration and snapshot units of every
+       lane (3,396 registers), so that none of them was compared register by register. The reason given, that
+       synthesis simplifies 276 of them from reset-on facts, was never shown register by register.
+     - Minor
+     - A run with no entry found 273 registers that differ, all MVD sign bits: ``next_sign`` and bits 3:0 of the
+       group FIFO words and head, which carry ``current_sign``. The netlist computes them as the RTL does. The
+       check reads the unpacked ``next_sign [2]`` with element 0 on the top bit, so it pairs the x and y signs
+       crosswise. Only ``next_sign`` and ``current_sign`` (16 registers) stay set apart, each with that reason
+       (``runs/rtl_check_sign_registers.rst``).
+     - the sign-off's rtl and equiv checks
+     - pass: all 12,015 registers proved, none left to random runs
+   * - 26
+     - At four lanes the ``slices`` case no longer filled the CU queues at its picture change, so the settings
+       packet of the new picture never waited behind CUs of the old one, and the model's test of it was an
+       expected failure.
+     - Minor
+     - Each B row ends with a slow intra CU and a bi-predicted affine CU, whose packets wait in the CU queue while
+       the lane codes the filler. The expected failure is removed.
+     - model test of the slices case (every lane's queue full as the P settings arrive), slices run
+     - pass at 43438a2, on 16 generator seeds of 16
+   * - 27
+     - No run crossed the 4,096-row wrap of the row number, so the signed comparison of row numbers (finding 18)
+       was never exercised.
+     - Minor
+     - A ``row_wrap`` case codes rows 0 to 4,111 in pictures one or two CTUs wide, in wavefront order, with a
+       snapshot load and above flags across the wrap.
+     - ``make bench`` (not sign-off's bench, which takes twelve runs)
+     - pass at 43438a2 in 4 to 6 s. A probe whose snapshot tag compared 13 bits hung at the wrap and passed the
+       twelve sign-off runs
+   * - 28
+     - A byte packer that loads a word over one that waits for a full byte FIFO was caught in lane 2 only, on 58
+       of 60 seeds.
+     - Minor
+     - The slices case ends a substream of every lane in a one-byte word that waits in a full byte FIFO.
+     - ``make packer-probe``, which injects the fault in one lane at a time, and ``make packer-probe-miss``, which
+       must miss on a run without such a word
+     - pass at 43438a2: every lane caught by the slices run at its CI seed, and on 40 seeds of 40
+   * - 29
+     - Zero-delay simulation never makes a synchronizer late, so a port that closes after the third edge and a
+       Gray pointer that arrives a cycle late never occurred in any check.
+     - Minor
+     - A bench model bound into every synchronizer holds its first stage one more edge at random under
+       ``+late_sync``. The RTL is unchanged. A run whose late counts stay at zero fails.
+     - ``make bench-late-sync`` in CI, and ``make bench-late-sync-fault``, in which every run must fail its count
+     - pass at 640021e: 6 of 6 runs, 1 to 4 late closes and 64 to 11,868 late pointer bits a run
+   * - 30
+     - The README's layout picture showed mostly wires, so the macros, the rows, the lanes and the ``out_clk``
+       strip could not be told apart.
+     - Minor
+     - ``make flow-doc-plan-image`` draws the macros outlined and named, each lane's cells in a colour and no
+       routing.
+     - the picture at the head of the README
+     - drawn from the final DEF
