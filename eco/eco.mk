@@ -204,3 +204,7 @@ ECO_VIEWS_DIR ?= $(PROJECT_ROOT)/build/views_eco
 eco-views:
 	+$(MAKE) --no-print-directory views-files views-check VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 	  VIEWS_RCX_RULES=$(ECO_RCX_RULES)
+	mkdir -p $(ECO_VIEWS_DIR)/kit_update
+	cp $(ECO_DIR)/kit_update.mk $(ECO_DIR)/banned_cells.py $(ECO_DIR)/layer_rc.py $(ECO_DIR)/rcx_rules.py \
+	  $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt dont_use.txt layer_rc.tcl rcx_patterns.rules) $(ECO_VIEWS_DIR)/kit_update/
+	@ls -l $(ECO_VIEWS_DIR)/kit_update

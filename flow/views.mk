@@ -26,9 +26,11 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,cabac.gds cabac.lef cabac.v cabac_func.s
 
 .PHONY: views views-files views-check views-check-test views-clean
 
-# Views of the final layout, each shown to load before the target ends
-views: flow-final
+# Views of both routed layouts, the frozen design's and the ECO's, each built from its own database and
+# shown to load before the target ends. The ECO's folder also takes the kit-update scripts and what they derived.
+views: flow-final eco
 	+$(MAKE) --no-print-directory views-files views-check
+	+$(MAKE) --no-print-directory eco-views
 
 views-files: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
