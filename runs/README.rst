@@ -389,3 +389,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,368 placed, 128 replaced, 70 added
      - ECO 410e1ac on the layout of bcec0d0's scripts, ``signoff run signoff/cabac_eco.toml --record`` at 3552c08
      - ``kit_update_eco.rst``
+   * - RTL check with only the MVD sign registers set apart
+     - final layout rebuilt, rtl and equiv PASS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - 45,144 synthesized
+     - layout at 2ae6253, configuration 9c0be91
+     - ``rtl_check_sign_registers.rst``
