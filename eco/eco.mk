@@ -104,7 +104,7 @@ ECO_DROP_4_repair = $(foreach step,4_repair 5_route 6_final,$(ECO_PRODUCT_$(step
 ECO_DROP_5_route = $(foreach step,5_route 6_final,$(ECO_PRODUCT_$(step)))
 ECO_DROP_6_final = $(ECO_PRODUCT_6_final)
 
-.PHONY: eco eco-frozen-except eco-checks eco-views eco-check eco-timing eco-count eco-replace eco-repair eco-route eco-final eco-gds eco-clean
+.PHONY: eco eco-frozen-except eco-checks eco-views eco-check eco-timing eco-count eco-replace eco-repair eco-route eco-final eco-clean
 
 eco-check: $(ECO_KIT)
 	@test -f $(ECO_START) || { echo "eco: no frozen layout at $(ECO_START); run make flow-final"; exit 1; }
