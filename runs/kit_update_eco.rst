@@ -134,6 +134,8 @@ Hold at FF rises by 1.2 ps, mostly because the update's capacitance slows the sh
 gives the unchanged layout 0.7 ps of it, above. The drop does not move, since the macros draw 131.8 of the 142 mW and the ECO adds
 0.09 mW, so the grid needs no more metal. The equivalence check proved the final netlist equal to the synthesized one at every register, output
 and macro input, and the RTL check, the gate simulation, LVS and the crossings passed as for the frozen design.
+After the configuration set apart only the MVD sign registers (866fa83), ``signoff run signoff/cabac_eco.toml --only
+rtl`` proved all 12,015 registers, 78 outputs and 2,714 macro inputs of the ECO's netlist equal to the RTL.
 
 ``make eco-checks`` found no banned instance in the final netlist and DEF, all 22 macros in place with their
 orientation, all eight scan chains shifting (12,007 flops) and the floorplan check passing. ``make eco-views`` wrote
