@@ -159,10 +159,18 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed-off layout into ``build/views/``, which is not part of the
-repository. It runs ``make flow-final`` first, so a clean checkout builds the layout from synthesis (about
-6 minutes with ``FLOW_THREADS=4``). The views and their checks then take about a minute, and their logs stay in
-``build/views_work/``.
+Two routed databases are handed over. The frozen design (level ``cabac``) is the layout that signed off on the
+installed kit. The ECO (level ``cabac_eco``) is the same layout after the kit update, and it goes with the updated
+kit only: its cells avoid the banned masters, and its parasitics and timing models come from the updated
+extraction rules. Use the ECO's views for a chip on the updated kit, and the frozen design's for one on the
+installed kit.
+
+``make views`` writes the views of both into ``build/views/`` (frozen design) and ``build/views_eco/`` (ECO),
+which are not part of the repository. It runs ``make flow-final`` and ``make eco`` first, so a clean checkout
+builds both layouts from synthesis (about 7 minutes with ``FLOW_THREADS=4``), and then writes each database's
+views from that database and checks them, in about two minutes. Their logs stay in ``build/views_work/`` and
+``build/views_eco_work/``. ``build/views_eco/kit_update/`` also holds the kit-update scripts and what they derived
+from the installed kit: the banned masters, the dont-use patterns, the layer RC and the extraction rules.
 
 ==========  ===================================  ==================================================================
 View        File                                 Contents
@@ -172,25 +180,25 @@ GDS         ``cabac.gds``                        The final layout merged with th
 LEF         ``cabac.lef``                        The abstract: the 240.84 x 120.42 um outline, 295 signal pins on
                                                  M4 (west and east edges) and M5 (south edge), the ``VDD`` and
                                                  ``VSS`` pins on the M8 and M9 mesh, and obstructions over the
-                                                 whole outline on M1 to M9 and the threshold-voltage layers.
+                                                 whole outline on M1 to M9 and the threshold-voltage layers. The
+                                                 ECO keeps the outline and every pin, so both abstracts agree.
 Liberty     ``cabac_ss.lib``, ``cabac_ff.lib``   Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast
                                                  corner (FF, 0.77 V, 0 C) in the functional mode.
 Netlist     ``cabac.v``                          The final Verilog netlist, with scan and without physical-only
                                                  cells.
-SPEF        ``cabac_ss.spef``,                   Parasitics of the final layout, one file for each model.
+SPEF        ``cabac_ss.spef``,                   Parasitics of the final layout, one file for each corner.
             ``cabac_ff.spef``
-SDC         ``cabac_func.sdc``,                  The functional and shift modes, as signed off.
-            ``cabac_shift.sdc``
+SDC         ``cabac_func.sdc``,                  The functional and shift modes, as signed off. Both levels share
+            ``cabac_shift.sdc``                  them.
 ==========  ===================================  ==================================================================
 
 Each model is written in a session of its own that loads only that corner's libraries, because with both
 corners loaded the fast model takes the slow corner's delays. The session extracts the routed wires with the
-platform's extraction rules, as the flow's final report does, and writes the SPEF that the model is timed with.
-Those rules hold a single corner, so both SPEF files carry the same values as the flow's own ``6_final.spef``
-(56,864 nets, 60.82 pF in all). The models are written from the functional constraints without a driving cell
+database's extraction rules (the platform's for the frozen design, the updated ones for the ECO) and writes the
+SPEF that the model is timed with. Those rules hold a single process corner, so the SS and FF SPEF files of one
+database carry the same values. The models are written from the functional constraints without a driving cell
 on the clock ports, because ``write_timing_model`` can count a clock port's driver into every arc of that clock,
-which your tree would then add again. With the present layout tool the models came out the same with and
-without those drivers.
+which your tree would then add again.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
