@@ -209,17 +209,17 @@ The clock-to-output arcs include the insertion delay but no derate, so derate ce
 specification's 5%, as the checks below do. The clock pins also carry the insertion delay as clock-tree-path
 arcs, which are listed below at zero input slew.
 
-==========  ===============  ===============
-Clock       SS               FF
-==========  ===============  ===============
-core_clk    217 to 270 ps    121 to 152 ps
-out_clk     130 to 172 ps    69 to 90 ps
-==========  ===============  ===============
+==========  ===============  ===============  ===============  ===============
+Clock       SS, frozen       FF, frozen       SS, ECO          FF, ECO
+==========  ===============  ===============  ===============  ===============
+core_clk    262 to 324 ps    143 to 178 ps    264 to 325 ps    144 to 179 ps
+out_clk     135 to 197 ps    73 to 100 ps     136 to 201 ps    75 to 102 ps
+==========  ===============  ===============  ===============  ===============
 
 With ideal clocks, as before your tree is built, the model takes its insertion delay out of its arcs, so its
 registers are timed as if they were ideally clocked like yours. The models cover the functional mode only.
 ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, and the shift mode has no model, so time shift at
-the top with the netlist, the SPEF and ``cabac_shift.sdc``. The area in the Liberty cell (16,160 um2) is the area
+the top with the netlist, the SPEF and ``cabac_shift.sdc``. The area in the Liberty cell (16,313 um2, 16,321 um2 for the ECO) is the area
 of the cells, so take the block's area from the LEF outline (29,002 um2).
 
 Checks of the views
@@ -239,18 +239,21 @@ Both sides are timed from the clock edge at the block's pin, with ``BUFx4_ASAP7_
 10 fF on the outputs, 5% OCV and no clock uncertainty. The bin_data figures are those of its worst bit. The
 flat side uses the functional constraints with the port delays set to 0.
 
-=====================================  ==========  ==========  ==========  ==========
-Figure (ps)                            SS model    SS flat     FF model    FF flat
-=====================================  ==========  ==========  ==========  ==========
-``bs_tvalid`` clock to output, late    338.50      338.18      171.52      171.41
-``bs_tvalid`` clock to output, early   271.74      271.80      142.22      142.31
-``bin_data`` setup                     6.75        6.53        -22.51      -22.64
-``bin_data`` hold                      120.27      120.39      89.75       89.83
-=====================================  ==========  ==========  ==========  ==========
+=====================================  =========  =========  =========  =========  =========  =========  =========  =========
+Figure (ps)                            SS model   SS flat    FF model   FF flat    SS model   SS flat    FF model   FF flat
+                                       frozen     frozen     frozen     frozen     ECO        ECO        ECO        ECO
+=====================================  =========  =========  =========  =========  =========  =========  =========  =========
+``bs_tvalid`` clock to output, late    382.62     382.38     191.20     191.11     386.62     386.43     193.22     193.14
+``bs_tvalid`` clock to output, early   310.68     310.84     161.55     161.57     314.25     314.42     163.31     163.35
+``bin_data`` setup                     -40.66     -41.16     -41.94     -42.24     -40.72     -41.22     -41.83     -42.14
+``bin_data`` hold                      169.49     169.66     109.86     109.96     170.56     170.75     110.60     110.70
+=====================================  =========  =========  =========  =========  =========  =========  =========  =========
 
-The models agree with the flat timing within 0.32 ps. Without the top's derate the late clock-to-output would
-read 322.38 ps at SS, 15.8 ps short of the flat figure. The hold figure means that ``bin_data`` must stay for
-120 ps after the edge at the block's pin, which your flops meet when they are clocked at the block's mean
+The figures come from ``make views`` on the layouts of the release 1.0 run (cb1a2f2). The models agree with the
+flat timing within 0.50 ps at both levels. Without the top's derate the late clock-to-output of the frozen design
+would read 364.40 ps at SS, 18.0 ps short of the flat figure. A negative setup figure means that ``bin_data`` may
+arrive up to 40 ps after the edge at the block's pin. The hold figure means that ``bin_data`` must stay for
+170 ps after that edge at SS, which your flops meet when they are clocked at the block's mean
 arrival as described in section Clocks. ``make views-check-test`` shows both checks failing on an abstract
 with a shortened outline and a missing pin, and on an FF model that carries the SS delays.
 
