@@ -145,7 +145,7 @@ Layer       Use
 M1, M2      rails along every cell row
 M5          vertical straps, crossing the macros to reach their M4 supply pins
 M6          horizontal straps
-M7          vertical straps joining M6 to M8
+M7          vertical straps joining M6 to M8, at 5.4 um over each M5 pair
 M8, M9      mesh with the block's supply pins
 ==========  ====================================================================================
 

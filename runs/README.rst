@@ -400,3 +400,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 45,144 synthesized
      - layout at 2ae6253, configuration 9c0be91
      - ``rtl_check_sign_registers.rst``
+   * - Release 1.0: both levels, release bars, from a clean checkout
+     - SIGNOFF PASS at both levels, drop 1.89%
+     - +103.6 / ECO +102.4 (SS)
+     - 0 / 0
+     - +7.5 / ECO +8.7 at FF
+     - 0
+     - 0 router markers, drc pass at both
+     - 8,654 / ECO 8,662
+     - 56,298 / ECO 56,368 placed
+     - cb1a2f2, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_0.rst``
