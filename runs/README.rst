@@ -402,7 +402,7 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - ``rtl_check_sign_registers.rst``
    * - Release 1.0: both levels, release bars, from a clean checkout
      - SIGNOFF PASS at both levels, drop 1.89%
-     - +103.6 / ECO +102.4 (SS)
+     - +103.6 (both clocks, SS); ECO +102.4
      - 0 / 0
      - +7.5 / ECO +8.7 at FF
      - 0
