@@ -4,69 +4,84 @@ Mossbunker-CABAC is the motion-syntax binarizer and CABAC encoder of an 8K60 VVC
 decisions and pre-binarized non-motion bins on two valid/ready links at its west edge, binarizes the motion syntax
 of every CU, codes four CTU rows at once in wavefront order (one row a lane), and sends the coded bytes of every
 substream east as one AXI4-Stream on its own clock. It is one flat level, `cabac`, on the ASAP7 PDK at 857 MHz,
-with 22 SRAM macros at four lanes.
+with 22 SRAM macros at four lanes. After sign-off the kit update was taken by ECO, as the level `cabac_eco`.
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
 The macros and the registers of each lane have the lane's colour, and the `out_clk` domain is red. The links enter on
 the west edge and the bitstream leaves on the east edge. `make flow-doc-plan-image` drew the picture from the routed
-layout of `make flow-final` at 2ae6253, and [the routed layout with its wires](doc/images/cabac_routed.png) is kept
-beside it.
+layout of `make flow-final` at cb1a2f2, the release commit, and [the routed layout with its wires](doc/images/cabac_routed.png)
+is kept beside it.
 
-## State
+## Release 1.0
 
-The block is signed off before the kit update. `make signoff SIGNOFF_ARGS=--record` at fe68c48 rebuilt the
-layout from synthesis and ran the whole sign-off, which ended in **SIGNOFF PASS**, and the project's own checks
-passed with it: the scan shift simulation, the four-state reset check and the floorplan check. `signoff/pending`
-is empty. A second whole run at 0329b18, after the slices case change, gave SIGNOFF PASS again with its
-figures within 2% of `runs/signoff.csv`. Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates, and
-the macros have no layout, so DRC and LVS treat them as black boxes.
+Release 1.0 is commit cb1a2f2. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
+rebuilt both levels from synthesis, the frozen design first and the ECO on its routed database, and ran the whole
+sign-off of each with the release bars, which allow no open item. Both ended in **SIGNOFF PASS**, and the
+project's own checks passed: the scan shift simulation and the floorplan check on both layouts, the four-state
+reset check on the RTL, and the banned-cell and macro checks on the ECO. `signoff/pending` is empty. The table gives that run's figures
+(runs/release_1_0.rst).
 
-The RTL was frozen at 9ebe979. One change followed, at edda3cf, called for by a review case: the reset assertion
-is now synchronized, so that the ready and valid outputs change only on their own clock edge
-(doc/design_review.rst, finding 21). The last open item, the static drop, was closed at fe68c48 by halving the
-pitch of the M8 and M9 mesh (runs/ir_grid_trials.rst). All figures below come from the whole run at fe68c48 unless
-the source says otherwise.
+Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
+have no layout, so DRC and LVS treat them as black boxes.
 
-The kit update is closed by ECO. `make eco` replaces the 128 banned instances of the routed layout of the frozen
-scripts, repairs, reroutes the changed nets and writes the ECO's views in `build/cabac_eco`, with the frozen
-design's RTL and scripts unchanged (doc/integration.rst, section Kit update). Its whole sign-off with
-`signoff/cabac_eco.toml --record` at 3552c08 ended in **SIGNOFF PASS** and wrote the ECO's rows into
-`runs/signoff.csv` (runs/kit_update_eco.rst).
-
-| Target | Specification | Measured | Source |
+| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) |
 |---|---|---|---|
-| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +82.0 ps at SS, hold +9.6 ps at FF (estimate for macro paths) | whole run, fe68c48 |
-| Output clock | 1,666 ps | met in the same run | whole run, fe68c48 |
-| Shift mode | 10 ns | setup +4.51 ns, hold +9.6 ps | whole run, fe68c48 |
-| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | bench, workload run |
-| Size | about 50,000 placed cells | 45,144 synthesized, 54,854 placed | whole run, fe68c48 |
-| Outline | 2:1, 53% starting utilization | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 59.9% routed | flow/config.mk, whole run |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 368,882 um, nothing above M7 | whole run, fe68c48 |
-| Clocks | slew at most 60 ps at TT | 35.5 ps; skew 35.8 ps; port registers within 21.7 ps of the mean | whole run, fe68c48 |
-| SLVT share | at most 28% of cells | 2,357 cells, 4.3% of the placed cells (2.0% with fill) | floorplan check, fe68c48 |
-| Static IR drop | 3% per rail at SS, 2 mW a macro | 2.94% (VSS), 2.84% (VDD), estimate | whole run, fe68c48 |
-| Power | | 141.5 mW on the workload, 131.8 mW of it in the macros (estimate) | whole run, fe68c48 |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 core_clk flops, 776 out_clk flops; shift simulation passes | whole run, fe68c48 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 43438a2 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | the same run (95.0% in the whole run at fe68c48) |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | whole run, fe68c48 |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 0 of 128 left; setup +102.4 ps at SS, hold +8.7 ps at FF, drop 1.89% (VDD); frozen check passes | ECO whole run, 3552c08 |
+| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps |
+| Output clock | 1,666 ps | met (slack of both clocks above) | met |
+| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps |
+| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL |
+| Size | about 50,000 placed cells | 45,144 synthesized, 56,298 placed | 56,368 placed |
+| Outline | 2:1, 53% starting utilization, die at most 29,002 um2 | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted |
+| Clocks | slew at most 60 ps at TT | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps |
+| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% (2.2% with fill) | 1,553, 2.8% |
+| Static IR drop | 3% per rail at SS, 2 mW a macro | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate |
+| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes (70 cells added, 130 resized, 50 moved) |
 
-## Open items
+Every figure comes from the release run at cb1a2f2 (runs/release_1_0.rst) except the SLVT counts, which were
+read off that run's final DEFs. The run table and the records of every run that decided something are in
+[runs/README.rst](runs/README.rst).
 
-- The static drop passes with 0.06% to spare on VSS, at the byte FIFOs against the east edge.
-- One mutant of the whole run survives, though the mutants check passes: the bin buffer macro written on the
-  falling clock edge (`wclk` inverted) cannot be told apart at the ports. The queue never reads the word that it
-  writes at the same edge, and reads a word one cycle after its write at the earliest. A probe over all 12 runs
-  saw 37,932 pushes in a cycle with a read, never to the same address.
-- Late synchronizers are simulated only by the bench's late synchronizer model, which holds a first stage for one
-  extra edge at random. `make bench` runs the reset and workload runs under it, but sign-off's bench, coverage and
-  mutants do not, since the model binds into the design (specification, section Late synchronizers).
-- `make views` was run on a rebuild of fe68c48's scripts rather than on that run's own database.
-- The ECO's list of moved frozen cells (`signoff/cabac_eco_moved.toml`) must be written again with
-  `make eco-frozen-except` whenever the frozen layout is rebuilt differently. `make signoff` now builds and signs
-  off the ECO after the frozen design, and has not yet been run in that form.
+## Closed and open
+
+Closed since the first sign-off at fe68c48:
+
+- The static drop, which passed with 0.06% to spare, now leaves 1.1 points. M7 straps at 5.4 um over every M5
+  pair take the byte FIFO macros' current straight up, and the kit update moved the drop by less than 0.01 point
+  (runs/ir_grid_trials.rst). Hold at FF fell from +9.6 to +7.5 ps with the new placement.
+- The RTL check compares every register. Only the 16 MVD sign registers stay set apart, because the check reads
+  their unpacked arrays in reverse bit order and pairs the x and y signs crosswise
+  (runs/rtl_check_sign_registers.rst).
+- The `slices` case fills every lane's CU queue at its picture change, and ends a substream of every lane in a
+  one-byte word that waits for a full byte FIFO, so the byte packer fault is caught in each lane
+  (`make packer-probe`). The `row_wrap` run of `make bench` crosses the 4,096-row wrap. A late synchronizer
+  model closes ports after the third edge and delays Gray pointers in `make bench` and CI
+  (runs/late_synchronizers.rst).
+- The kit update is closed by ECO, with its own sign-off, checks and views (runs/kit_update_eco.rst).
+
+Open:
+
+- One mutant survives, though the mutants check passes: the bin buffer macro written on the falling clock edge
+  (`wclk` inverted) cannot be told apart at the ports. The queue never reads the word that it writes at the same
+  edge, and reads a word one cycle after its write at the earliest.
+- The late synchronizer model binds into the design, so sign-off's bench, coverage and mutants do not run it,
+  and the `row_wrap` run is not among sign-off's bench runs, which are limited to twelve.
+- At CI's seed the slices run catches the packer fault in lane 1 only with its second waiting word.
+- The sign-off's RTL check pairs the MVD sign registers crosswise, so they rest on its random runs and on the
+  equivalence checks rather than on its register-by-register comparison.
+- Hold at FF is +7.5 ps in the frozen design and +8.7 ps in the ECO, under the flow's 10 ps repair margin, because
+  global-route estimates read hold about 4 ps better than extraction.
+- The frozen layout holds about 3,000 cells below unit drive of every flavour, placed by the floorplan's first
+  repair before the flow's dont-use list applies. Only the SLVT ones are banned by the kit update.
+- `signoff/cabac_eco_moved.toml` lists the frozen cells that the ECO moved. It must be written again with
+  `make eco-frozen-except` whenever the frozen layout is rebuilt differently.
+- The macros have typical-only timing views and no layout, so macro paths, power and drop are estimates.
 
 ## Using the repository
 
@@ -80,8 +95,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
-sign-off run on the placed design, and the floorplan check. It took 14 minutes from a clean checkout. Other
-targets:
+sign-off run on the placed design, the floorplan check, and a last step that shows the floorplan, banned-cell and
+macro checks failing on their broken inputs and runs the late synchronizer runs. It took 9 minutes from a clean
+checkout at cb1a2f2. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -95,13 +111,13 @@ targets:
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
-| `make views` | the hand-off views in build/views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked |
+| `make views` | the hand-off views of both layouts in build/views and build/views_eco (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make kit-update` | the updated kit in build/kit_update: banned cells, layer RC, extraction rules |
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
-| `make signoff` | rebuilds the layout and the ECO, and runs the whole sign-off of both and the project's own checks |
+| `make signoff` | rebuilds the layout and the ECO, and runs the whole sign-off of both and the project's own checks (30 minutes; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
