@@ -134,7 +134,7 @@ Findings 1 and 8 change. The others hold at any lane count.
      - Minor
      - M7 straps join M6 to M8.
      - sign-off grid and ir checks
-     - pass: grid and ir checks (2.94% on VSS) in the whole run at fe68c48
+     - pass: grid and ir checks in the release run at cb1a2f2 (1.89% on VDD), with M7 straps at 5.4 um (finding 24)
 
 Four-lane plan
 --------------

@@ -558,13 +558,14 @@ Layer       Direction   Pitch (um)  Use
 M1, M2      rows        0.27        rails along every cell row
 M5          vertical    5.4         straps, which also cross the macros to reach their M4 supply pins
 M6          horizontal  5.4         straps
-M7          vertical    10.8        straps that join M6 to M8, since both run horizontally
+M7          vertical    5.4         straps over each M5 pair that join M6 to M8, since both run horizontally
 M8, M9      mesh        10.8        the block's ``VDD`` and ``VSS`` pins, 22 a net on M9
 ==========  ==========  ==========  ========================================================================
 
 The macros draw most of the current, and the byte FIFOs against the east core edge are the farthest from the pins.
 At a mesh pitch of 21.6 um they lay beyond the last M9 strap and their drop reached 4.05%. At 10.8 um a pair of
-straps crosses them (runs/ir_grid_trials.rst).
+straps crosses them. With M7 at 10.8 um their current still ran up to 4 um along M6 to an M7 strap, and the drop
+was 2.94%. M7 straps over every M5 pair take it straight up, and the drop is 1.89% (runs/ir_grid_trials.rst).
 
 The static drop on each supply net must stay within 3% of the supply at the slow corner, which is 19 mV at
 0.63 V. The drop is computed from the sustained workload's activity with 2 mW charged to each SRAM macro, 44 mW for
