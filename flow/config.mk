@@ -4,7 +4,8 @@ ifndef FLOW_CONFIG_READ
 FLOW_CONFIG_READ := 1
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
-FLOW_BUILD ?= $(PROJECT_ROOT)/build/cabac
+FLOW_LEVEL ?= cabac
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/$(FLOW_LEVEL)
 
 export DESIGN_NAME = cabac
 export DESIGN_NICKNAME = cabac
@@ -94,4 +95,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# Speed grades, each with its own settings over these
+ifneq ($(FLOW_LEVEL),cabac)
+include $(FLOW_DIR)/$(FLOW_LEVEL).mk
+endif
 endif

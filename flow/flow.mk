@@ -12,7 +12,7 @@ PICTURE_VIEWER ?= openroad
 
 # The stock flow redoes synthesis on every call unless its two results are marked as made.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_LEVEL=$(FLOW_LEVEL) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
   $(ORFS_TOOL_ARGS) SDC_FILE=$(FLOW_SDC) FLOW_SDC_FILE=$(FLOW_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
