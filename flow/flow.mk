@@ -185,6 +185,7 @@ flow-timing:
 	mkdir -p $(FLOW_CHECKS)
 	cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
 	  CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  TIMING_LAYER_RC=$(if $(filter-out cabac,$(FLOW_LEVEL)),$(LAYER_PARASITICS_FILE)) \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/report_timing.tcl > $(FLOW_CHECKS)/$(FLOW_STAGE)_timing.log 2>&1 \
 	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_timing.log; exit 1; }
 	python3 $(FLOW_DIR)/path_summary.py $(FLOW_CHECKS)/paths_*.rpt
@@ -217,3 +218,21 @@ check-floorplan-test:
 	  || { echo "check-floorplan-test: no fault '$$fault'"; exit 1; }; \
 	done; \
 	echo "check-floorplan-test: the broken layout fails on every planted fault"
+
+# Slack of the link ports at SS (setup) and FF (hold), each corner in a session of its own
+WINDOW_LIBS_SS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+WINDOW_LIBS_FF = $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) $(SYNTH_MACRO_LIBS)
+WINDOW_PROPAGATED ?= 0
+.PHONY: flow-port-window
+flow-port-window:
+	mkdir -p $(FLOW_CHECKS)
+	for corner in SS FF; do \
+	  libs="$(WINDOW_LIBS_SS)"; [ $$corner = FF ] && libs="$(WINDOW_LIBS_FF)"; \
+	  (cd $(FLOW_BUILD) && env WINDOW_LIBS="$$libs" WINDOW_CORNER=$$corner WINDOW_PROPAGATED=$(WINDOW_PROPAGATED) \
+	    CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) \
+	    LAYER_PARASITICS_FILE=$(LAYER_PARASITICS_FILE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/port_window.tcl \
+	    > $(FLOW_CHECKS)/$(FLOW_STAGE)_port_window_$$corner.log 2>&1) \
+	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_port_window_$$corner.log; exit 1; }; \
+	done
+	python3 $(FLOW_DIR)/port_window.py --ss $(FLOW_CHECKS)/port_window_SS.tsv --ff $(FLOW_CHECKS)/port_window_FF.tsv

@@ -6,7 +6,11 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(TIMING_LAYER_RC)] && $::env(TIMING_LAYER_RC) != ""} {
+  source $::env(TIMING_LAYER_RC)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Worst paths of each clock
