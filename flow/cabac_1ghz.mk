@@ -11,3 +11,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_KIT_DIR)/layer_rc.tcl
 # Synthesis and layout under the speed grade's functional constraints
 SYNTH_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
 FLOW_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
+
+# Repair after the tree and at global route, with the link inputs padded for hold by SLVT buffers
+export POST_CTS_TCL = $(FLOW_DIR)/speed_grade_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/speed_grade_grt.tcl
+
+# Scripts whose changes restart their stage group
+FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl
+FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
+FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl

@@ -8,9 +8,15 @@ foreach lib $::env(WINDOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHECK_ODB)
+
+# Count port delays from the mean arrival once the tree is built, as sign-off does
+set propagated [expr {[info exists ::env(WINDOW_PROPAGATED)] && $::env(WINDOW_PROPAGATED)}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-if {[info exists ::env(WINDOW_PROPAGATED)] && $::env(WINDOW_PROPAGATED)} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
