@@ -15,3 +15,4 @@ all: ci
 -include tests/unit/coder/unit.mk
 -include tests/unit/frontend/unit.mk
 -include tests/unit/shared/unit.mk
+-include flow/speed_grade.mk
