@@ -707,3 +707,55 @@ Synthesis keeps them as written, but the check reads these one-bit unpacked arra
 while the netlist names element 0 ``[0]``, so it would pair the x and y signs crosswise. With that entry the check
 proves all 12,015 registers of the rebuilt layout, and nothing rests on random cycles (``runs/``, the record of the
 RTL check on the sign registers).
+
+Speed grade budgets
+-------------------
+
+The speed grade ``cabac_1ghz`` runs ``core_clk`` at 1,000 ps on the updated kit. ``out_clk`` keeps its 1,666 ps
+period and the bitstream keeps its budgets, so only the core clock's loops and the two upstream links are derived
+again here. The figures measured come from the released ECO layout timed at 1,000 ps with the updated extraction,
+SS for setup and FF for hold, by ``make speed-grade-timing`` at commit 0e112f1 (``runs/``, the record of the
+released layout at 1 GHz).
+
+The two single-cycle loops of the bin loop keep their structure. Each starts and ends in registers, so it gets the
+whole period less the uncertainty and the flop's setup.
+
+==============================================  ============  ===========  ===========================
+Item                                            857 MHz (ps)  1 GHz (ps)   Basis
+==============================================  ============  ===========  ===========================
+Core clock period                               1,167         1,000
+Setup uncertainty                               -35           -35
+Setup of the capturing flop                     -25           -25          Liberty, about
+Left for each loop, before derating             1,107         940
+Register file clock-to-output, derated 10%      240           240          estimate, typical view
+Left for the state select after the read        867           700
+==============================================  ============  ===========  ===========================
+
+On the released layout the context state update, with the state read's bank select, misses 1,000 ps by up to
+45.8 ps, and the range update with renormalization, counting the low update into the byte packer, by up to
+40.9 ps. Both loops therefore need about 50 ps from the implementation (threshold mix, placement and repair)
+before an RTL change is considered.
+
+The link budgets stay in picoseconds, because the neighbours' wires do not get faster with the clock. Inside the
+block an input is left the period less the input delay, the uncertainty, the flop's setup and the clock
+arrival difference at the port register, divided by 1.05 for the late derate. An output is left the same without
+the setup.
+
+======================  =========  =========  ==============  ==============  ==============
+Interface               Input      Output     In, 857 MHz     In, 1 GHz       Out, 1 GHz
+======================  =========  =========  ==============  ==============  ==============
+Non-motion bin link     760 ps     760 ps     320 ps          161 ps          185 ps
+CU decision link        525 ps     525 ps     544 ps          385 ps          409 ps
+======================  =========  =========  ==============  ==============  ==============
+
+These use 11 ps of clock arrival difference. As timed on the released layout, the reference register's late
+arrival leads the bin port registers' early arrival by 54 ps at SS, and the register that drives ``bin_ready``
+arrives 63 ps after the reference, because no reconvergence credit is given between a port's reference pin and its
+register and the 5% derates act on the whole tree. The estimate is therefore short by more than 40 ps at both ends
+of the link. The released bin input path takes 192 ps from the pin to its port register (about 34 ps of input
+buffer and 157 ps of five hold buffers) against 161 ps, and misses by 63.5 ps. The CU link meets with 169 ps left.
+
+The speed grade must therefore bound the port registers' clock arrival against the reference, and keep the hold
+delay on the bin inputs small. The minimum input delay is 0 ps, and at FF the port registers are clocked about
+26 ps after the reference, so each bin input needs some delay for hold, and every FF hold buffer costs about 30 ps
+at SS. The window between SS setup and FF hold on these paths is stated in the hold margin record of ``runs/``.
