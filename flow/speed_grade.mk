@@ -24,6 +24,7 @@ speed-grade-timing: $(SPEED_DIR)/ss/setup_ends.rpt $(SPEED_DIR)/ff/hold_ends.rpt
 $(SPEED_DIR)/%/setup_ends.rpt $(SPEED_DIR)/%/hold_ends.rpt: $(SPEED_LAYOUT) $(SPEED_SDC) $(FLOW_DIR)/speed_grade_timing.tcl
 	@test -f $(SPEED_LAYOUT) || { echo "speed grade: no layout at $(SPEED_LAYOUT)"; exit 1; }
 	@test -n "$(SPEED_SPEF)" || test -f $(SPEED_RCX_RULES) || { echo "speed grade: no rules at $(SPEED_RCX_RULES)"; exit 1; }
+	@test -n "$(PNR_EXE)" -a -n "$(VIEWS_LIBS_$*)" || { echo "speed grade: run from the top Makefile, which names the layout tool and the libraries"; exit 1; }
 	@for lib in $(VIEWS_LIBS_$*); do test -f $$lib || { echo "speed grade: no library $$lib"; exit 1; }; done
 	mkdir -p $(SPEED_DIR)/$*
 	cd $(SPEED_DIR) && env SPEED_CORNER=$* SPEED_LIBS="$(VIEWS_LIBS_$*)" SPEED_ODB=$(SPEED_LAYOUT) \
@@ -45,7 +46,7 @@ HOLD_ENV = env SLOW_LIB_FILES="$(VIEWS_LIBS_ss)" FAST_LIB_FILES="$(VIEWS_LIBS_ff
   HOLD_SDC=$(FLOW_SDC) FLOW_DIR=$(FLOW_DIR) FLOW_SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC_FILE) \
   LAYER_PARASITICS_FILE=$(LAYER_PARASITICS_FILE)
 
-.PHONY: hold-difference
+.PHONY: hold-difference hold-difference-check
 
 $(HOLD_DIR)/grt/hold_ends_fast.rpt: $(HOLD_RESULTS)/5_1_grt.odb $(FLOW_DIR)/flow_hold_timing.tcl
 	mkdir -p $(HOLD_DIR)/grt
@@ -58,6 +59,11 @@ $(HOLD_DIR)/final/hold_ends_fast.rpt: $(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS
 	cd $(HOLD_DIR) && $(HOLD_ENV) HOLD_ODB=$< HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef HOLD_OUT_DIR=$(HOLD_DIR)/final \
 	  $(PNR_EXE) -exit -no_init -threads $(SPEED_THREADS) $(FLOW_DIR)/flow_hold_timing.tcl > $(HOLD_DIR)/final.log 2>&1 \
 	  || { tail -30 $(HOLD_DIR)/final.log; exit 1; }
+
+$(HOLD_DIR)/grt/hold_ends_fast.rpt $(HOLD_DIR)/final/hold_ends_fast.rpt: | hold-difference-check
+
+hold-difference-check:
+	@test -n "$(PNR_EXE)" -a -n "$(VIEWS_LIBS_ss)" -a -n "$(VIEWS_LIBS_ff)" || { echo "hold difference: run from the top Makefile, which names the layout tool and the libraries"; exit 1; }
 
 hold-difference: $(HOLD_DIR)/grt/hold_ends_fast.rpt $(HOLD_DIR)/final/hold_ends_fast.rpt
 	@test -f $(HOLD_SIGNOFF_FACTS) || { echo "hold difference: no sign-off facts at $(HOLD_SIGNOFF_FACTS)"; exit 1; }
