@@ -20,3 +20,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/speed_grade_grt.tcl
 FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl
 FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl
+
+# Hand-off views with the updated extraction rules
+VIEWS_DIR = $(PROJECT_ROOT)/build/views_1ghz
+VIEWS_RCX_RULES = $(FLOW_KIT_DIR)/rcx_patterns.rules
+VIEWS_FUNC_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
+
+# Own checks in folders of their own
+CHECKS_BUILD = $(PROJECT_ROOT)/build/scansim_1ghz
+FOUR_STATE_DESIGN = design_cabac_1ghz.json
+
+# Timing repair, from the tree on
+# Global-route estimates read hold up to 6 ps better than sign-off's extraction on the release layout, and a
+# block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
+export HOLD_SLACK_MARGIN = 12

@@ -10,6 +10,7 @@ VIEWS_TECH_LEF ?= $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 VIEWS_DIE ?= $(DIE_AREA)
 VIEWS_CORNERS = ss ff
 VIEWS_THREADS ?= $(FLOW_THREADS)
+VIEWS_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/cabac_func.sdc
 
 # Each corner's cell libraries, the same files as the flow's corner lists, with the macros' typical views
 VIEWS_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -26,11 +27,13 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,cabac.gds cabac.lef cabac.v cabac_func.s
 
 .PHONY: views views-files views-check views-check-test views-clean
 
-# Views of both routed layouts, the frozen design's and the ECO's, each built from its own database and
-# shown to load before the target ends. The ECO's folder also takes the kit-update scripts and what they derived.
+# Views of the three routed layouts, the frozen design's, the ECO's and the speed grade's, each built from its
+# own database and shown to load before the target ends. The ECO's folder also takes the kit-update scripts and what they derived.
 views: flow-final eco
 	+$(MAKE) --no-print-directory views-files views-check
 	+$(MAKE) --no-print-directory eco-views
+	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
+	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz views-files views-check
 
 views-files: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
@@ -38,7 +41,7 @@ views-files: $(VIEWS_FILES)
 # Copy the layout, netlist and constraints
 $(VIEWS_DIR)/cabac.gds: $(VIEWS_RESULTS)/6_final.gds
 $(VIEWS_DIR)/cabac.v: $(VIEWS_RESULTS)/6_final.v
-$(VIEWS_DIR)/cabac_func.sdc: $(PROJECT_ROOT)/constraints/cabac_func.sdc
+$(VIEWS_DIR)/cabac_func.sdc: $(VIEWS_FUNC_SDC)
 $(VIEWS_DIR)/cabac_shift.sdc: $(PROJECT_ROOT)/constraints/cabac_shift.sdc
 $(VIEWS_DIR)/cabac.gds $(VIEWS_DIR)/cabac.v $(VIEWS_DIR)/cabac_func.sdc $(VIEWS_DIR)/cabac_shift.sdc:
 	@test -s $< || { echo "views: $< is missing or empty"; exit 1; }
@@ -47,7 +50,7 @@ $(VIEWS_DIR)/cabac.gds $(VIEWS_DIR)/cabac.v $(VIEWS_DIR)/cabac_func.sdc $(VIEWS_
 
 # Take the drivers off the clock ports for the model, because write_timing_model may count a clock port's
 # driving cell into every arc of that clock, where the top then adds its own tree
-$(VIEWS_WORK)/cabac_func_model.sdc: $(PROJECT_ROOT)/constraints/cabac_func.sdc
+$(VIEWS_WORK)/cabac_func_model.sdc: $(VIEWS_FUNC_SDC)
 	mkdir -p $(VIEWS_WORK)
 	@test $$(grep -c '^set_driving_cell .*\[all_inputs\]$$' $<) -eq 1 \
 	  || { echo "views: $< must drive the inputs in exactly one set_driving_cell line"; exit 1; }

@@ -5,6 +5,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../flow/config.mk
 CHECKS_DIR := $(PROJECT_ROOT)/scripts
 CHECKS_BUILD ?= $(PROJECT_ROOT)/build/scansim
 CHECK_THREADS ?= 2
+FOUR_STATE_DESIGN ?= design.json
 CHECK_MODELS = $(wildcard $(PROJECT_ROOT)/rtl/models/*.sv)
 
 # Placed design and its chain list, as the flow leaves them
@@ -37,7 +38,7 @@ $(SCAN_ODB):
 # Both drivers take the simulator's command with {files}, {top} and {timescale} in it
 SCAN_SHIFT_RUN = python3 $(CHECKS_DIR)/scan_shift/run_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
   --libraries $(SCAN_CELL_LIBS) --models $(CHECK_MODELS) --simulator '$(FOUR_STATE_SIM)' --threads $(CHECK_THREADS)
-FOUR_STATE_RUN = cd $(PROJECT_ROOT) && python3 $(CHECKS_DIR)/four_state/run_four_state.py --design design.json \
+FOUR_STATE_RUN = cd $(PROJECT_ROOT) && python3 $(CHECKS_DIR)/four_state/run_four_state.py --design $(FOUR_STATE_DESIGN) \
   --models $(CHECK_MODELS) --simulator '$(FOUR_STATE_SIM)' --threads $(CHECK_THREADS)
 
 define check_inputs

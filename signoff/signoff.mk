@@ -22,10 +22,11 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model signoff flow equivalence early floorplan checks
-CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json
+CI_STEPS ?= model signoff flow equivalence early floorplan checks speed
+CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+  $(SIGNOFF_FLOORPLAN_ARGS)
 
-.PHONY: signoff signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
+.PHONY: signoff signoff-speed-grade signoff-floorplan signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
   $(addprefix ci-,$(CI_STEPS))
 
 # Configuration and lock
@@ -55,12 +56,19 @@ signoff-run:
 # The project's own checks beside the command: scan shift, four-state reset, floorplan and scan targets
 SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 
-signoff-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json
+# The kit-update ECO follows the frozen design, and the speed grade is built on its own, each with its
+# own configuration and checks
+SIGNOFF_SPEED_CONFIG ?= signoff/cabac_1ghz.toml
+SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells
+SIGNOFF_FLOORPLAN_ARGS ?=
 
-# The kit-update ECO follows the frozen design, with its own configuration and checks
+signoff-floorplan:
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+	  $(SIGNOFF_FLOORPLAN_ARGS)
+
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -71,6 +79,20 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) \
 	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/eco) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	echo "signoff: speed grade"; \
+	$(MAKE) --no-print-directory signoff-speed-grade || status=1; \
+	exit $$status
+
+# The speed grade's sign-off and own checks on its built layout
+signoff-speed-grade:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) \
+	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/speed_grade) || status=1; \
+	for check in $(SIGNOFF_SPEED_CHECKS); do \
+	  echo "signoff: speed grade $$check"; \
+	  $(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz $$check \
+	    SCAN_ODB=$(PROJECT_ROOT)/build/cabac_1ghz/results/asap7/cabac/base/6_final.odb || status=1; \
+	done; \
 	exit $$status
 
 # CI steps
@@ -88,6 +110,17 @@ ci-early: signoff-early
 
 ci-floorplan:
 	$(CI_FLOORPLAN_CHECK)
+
+# The speed grade: its description and bench, its flow to a legal placement with the checks on it, the
+# early sign-off run and the floorplan check with the level's bound
+CI_SPEED_CHECKS ?= design,bench
+ci-speed:
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) SIGNOFF_CI_CHECKS=$(CI_SPEED_CHECKS) \
+	  SIGNOFF_OUT=$(SIGNOFF_DEV)/speed
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-ci
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz signoff-early SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) \
+	  SIGNOFF_OUT=$(SIGNOFF_DEV)/speed
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz ci-floorplan
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
 CI_CHECK_TARGETS ?= check-floorplan-test check-banned-cells-test check-macros-test bench-late-sync
