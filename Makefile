@@ -8,6 +8,7 @@ all: ci
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/barred.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include eco/kit_update.mk
