@@ -27,10 +27,10 @@ FLOW_FIRST_floorplan = 2_1_floorplan
 FLOW_SETTINGS_floorplan = ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE DIE_AREA CORE_AREA \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOW_SCRIPTS_floorplan = $(FLOW_BUILD)/floorplan/floorplan.tcl $(addprefix $(FLOW_DIR)/,macro_place.tcl tapcell.tcl \
-  pdn.tcl pins.tcl scan_swap.tcl layer_rc.tcl)
+  pdn.tcl pins.tcl scan_swap.tcl layer_rc.tcl) $(FLOW_LEVEL_SCRIPTS_floorplan)
 FLOW_FIRST_place = 3_1_place_gp_skip_io
 FLOW_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END_PERCENT
-FLOW_SCRIPTS_place = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
+FLOW_SCRIPTS_place = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl) $(FLOW_LEVEL_SCRIPTS_place)
 FLOW_FIRST_cts = 4_1_cts
 FLOW_SETTINGS_cts = CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_SLACK_MARGIN
 FLOW_SCRIPTS_cts = $(addprefix $(FLOW_DIR)/,cts_detach.tcl cts_macros.tcl cts_finish.tcl slack_table.tcl constant_nets.tcl shift_mode.tcl) $(FLOW_SHIFT_SDC_FILE)
