@@ -8,24 +8,28 @@ FLOW_KIT_DONT_USE = $(if $(wildcard $(FLOW_KIT_DIR)/dont_use.txt),$(shell grep -
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* $(FLOW_KIT_DONT_USE)
 export LAYER_PARASITICS_FILE = $(FLOW_KIT_DIR)/layer_rc.tcl
 
+# Synthesis and layout under the speed grade's functional constraints
+SYNTH_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
+FLOW_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
+
 # Floorplan and placement
 # Bar the masters before the floorplan repair and the setup repair after detailed placement, which run
 # in stages whose own scripts set no list
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
-FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_DIR)/dont_use.tcl
-FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl
 
-# Synthesis and layout under the speed grade's functional constraints
-SYNTH_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
-FLOW_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
+# Timing repair, from the tree on
+# Global-route estimates read hold up to 6 ps better than sign-off's extraction on the release layout, and a
+# block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
+export HOLD_SLACK_MARGIN = 12
 
 # Repair after the tree and at global route, with the link inputs padded for hold by SLVT buffers
 export POST_CTS_TCL = $(FLOW_DIR)/speed_grade_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/speed_grade_grt.tcl
 
 # Scripts whose changes restart their stage group
-FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl
+FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl $(FLOW_DIR)/dont_use.tcl
+FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl
 FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl
 
@@ -37,8 +41,3 @@ VIEWS_FUNC_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
 # Own checks in folders of their own
 CHECKS_BUILD = $(PROJECT_ROOT)/build/scansim_1ghz
 FOUR_STATE_DESIGN = design_cabac_1ghz.json
-
-# Timing repair, from the tree on
-# Global-route estimates read hold up to 6 ps better than sign-off's extraction on the release layout, and a
-# block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
-export HOLD_SLACK_MARGIN = 12

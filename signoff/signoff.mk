@@ -59,7 +59,7 @@ SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 # The kit-update ECO follows the frozen design, and the speed grade is built on its own, each with its
 # own configuration and checks
 SIGNOFF_SPEED_CONFIG ?= signoff/cabac_1ghz.toml
-SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells
+SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages
 SIGNOFF_FLOORPLAN_ARGS ?=
 
 signoff-floorplan:
@@ -121,9 +121,10 @@ ci-speed:
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz signoff-early SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) \
 	  SIGNOFF_OUT=$(SIGNOFF_DEV)/speed
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz ci-floorplan
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz check-barred-stages
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
-CI_CHECK_TARGETS ?= check-floorplan-test check-banned-cells-test check-macros-test bench-late-sync
+CI_CHECK_TARGETS ?= check-floorplan-test check-banned-cells-test check-macros-test check-barred-stages-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
