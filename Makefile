@@ -10,6 +10,7 @@ all: ci
 -include flow/views.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
+-include scripts/level_checks.mk
 -include eco/kit_update.mk
 -include eco/eco.mk
 -include tests/unit/coder/unit.mk

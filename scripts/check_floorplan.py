@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
-RESULTS = ROOT / "build/cabac/results/asap7/cabac/base"
+LEVEL = "cabac"
 
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
@@ -163,12 +163,77 @@ def read_def(path):
             "net_layers": net_layers, "special_layers": special_layers}
 
 
-def read_config(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+def expand(value, settings):
+    """Value with $(NAME) and ${NAME} replaced; make's functions stay as they are."""
+    for _ in range(16):
+        expanded = re.sub(r"\$[({](\w+)[)}]", lambda match: settings.get(match.group(1), ""), value)
+        if expanded == value:
+            break
+        value = expanded
+    return value
+
+
+def condition_holds(line, settings):
+    words = line.split(None, 1)
+    if words[0] in ("ifdef", "ifndef"):
+        defined = bool(settings.get(words[1].strip()))
+        return defined if words[0] == "ifdef" else not defined
+    match = re.match(r"\((.*),(.*)\)$", words[1].strip())
+    if not match:
+        raise ValueError(f"unread condition: {line}")
+    same = expand(match.group(1), settings).strip() == expand(match.group(2), settings).strip()
+    return same if words[0] == "ifeq" else not same
+
+
+def read_config(path, overrides=None, settings=None):
+    """Flow settings as make reads them, through conditions and includes, with overrides as on make's
+    command line. Values stay as written but for immediate assignments."""
+    overrides = dict(overrides or {})
+    settings = dict(overrides) if settings is None else settings
+    path = Path(path)
+    folder = str(path.resolve().parent)
+    # the flow finds its own folder from the file that make is reading
+    here = re.compile(r"\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)|\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)")
+    active = []
+    for line in re.sub(r"\\\n\s*", " ", path.read_text()).splitlines():
+        line = here.sub(folder, re.split(r"(?<!\\)#", line, maxsplit=1)[0]).rstrip()
+        word = line.split(None, 1)[0] if line.strip() else ""
+        if word in ("ifeq", "ifneq", "ifdef", "ifndef"):
+            active.append(all(active) and condition_holds(line.strip(), settings))
+            continue
+        if word == "else":
+            if not active:
+                raise ValueError(f"{path}: else without a condition")
+            active[-1] = not active[-1] and all(active[:-1])
+            continue
+        if word == "endif":
+            if not active:
+                raise ValueError(f"{path}: endif without a condition")
+            active.pop()
+            continue
+        if not all(active) or not word:
+            continue
+        if word in ("include", "-include"):
+            for name in expand(line.split(None, 1)[1], settings).split():
+                included = Path(name) if Path(name).is_absolute() else path.parent / name
+                if included.is_file():
+                    read_config(included, overrides, settings)
+                elif word == "include":
+                    raise FileNotFoundError(f"{path} includes {included}, which does not exist")
+            continue
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*)", line)
+        if not match or match.group(1) in overrides:
+            continue
+        name, kind, value = match.group(1), match.group(2), match.group(3).strip()
+        if kind == "?" and name in settings:
+            continue
+        if kind == ":":
+            value = expand(value, settings)
+        if kind == "+" and settings.get(name):
+            value = f"{settings[name]} {value}"
+        settings[name] = value
+    if active:
+        raise ValueError(f"{path}: a condition has no endif")
     return settings
 
 
@@ -216,16 +281,32 @@ def check_outline(report, design, plan, settings):
     report.check(abs(aspect - ASPECT) < 0.01, f"outline aspect {aspect:.3f}, target {ASPECT:.1f}")
 
 
-def check_utilization(report, design, plan, masters):
+def check_utilization(report, design, plan, masters, settings, allowance=None):
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if plan.get("cell_area_um2") is None:
         report.check(False, "starting utilization: the floorplan holds no synthesized cell area")
-    else:
+    elif allowance is None:
         start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
         report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"starting utilization {start:.3f} (synthesized cells and macros over the core), "
                      f"target {UTILIZATION:.2f}")
+    else:
+        # a level in the fixed outline is bounded by the density that placement may reach
+        start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
+        try:
+            density = float(settings.get("PLACE_DENSITY", ""))
+        except ValueError:
+            density = None
+        if density is None:
+            report.check(False, f"starting utilization {start:.3f}: PLACE_DENSITY in the settings is "
+                         f"{settings.get('PLACE_DENSITY') or 'unset'}, not a number")
+        else:
+            bound = density - allowance
+            report.check(start <= bound + 1e-9,
+                         f"starting utilization {start:.3f} (synthesized cells and macros over the core), "
+                         f"at most {bound:.3f}: PLACE_DENSITY {density:.2f} less {allowance:.3f} for taps, "
+                         f"tree and repair")
     placed = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
@@ -534,8 +615,9 @@ def check_scan(report, design, masters):
         report.check(False, "all seven core_clk chains are stitched")
 
 
-def newest_def():
-    candidates = [RESULTS / "3_place.def", RESULTS / "3_3_place_gp.def"]
+def newest_def(level):
+    results = ROOT / f"build/{level}/results/asap7/cabac/base"
+    candidates = [results / "3_place.def", results / "3_3_place_gp.def"]
     present = [path for path in candidates if path.is_file()]
     if not present:
         return None
@@ -545,14 +627,23 @@ def newest_def():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="placed DEF; default the newest placed stage of the flow")
-    parser.add_argument("--plan", default=str(ROOT / "build/cabac/floorplan/floorplan.json"))
+    parser.add_argument("--plan", help="floorplan data; default the level's own")
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
+    parser.add_argument("--level", help="flow level: FLOW_LEVEL in the settings, and the build folder of the default DEF and "
+                        "floorplan; default cabac")
+    parser.add_argument("--density-allowance", type=float,
+                        help="share of the core kept below PLACE_DENSITY for taps, tree and repair; with it the "
+                             f"starting utilization is bounded by PLACE_DENSITY less this, not the {UTILIZATION:.2f} target")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the platform's technology, cells and macros")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="open items; empty for none")
     args = parser.parse_args()
+    if args.density_allowance is not None and not 0 <= args.density_allowance < 1:
+        parser.error("--density-allowance must lie between 0 and 1")
 
-    def_path = Path(args.def_path) if args.def_path else newest_def()
-    for label, path in (("DEF", def_path), ("floorplan", args.plan), ("settings", args.config)):
+    level = args.level or LEVEL
+    plan_path = args.plan or str(ROOT / f"build/{level}/floorplan/floorplan.json")
+    def_path = Path(args.def_path) if args.def_path else newest_def(level)
+    for label, path in (("DEF", def_path), ("floorplan", plan_path), ("settings", args.config)):
         if path is None or not Path(path).is_file():
             print(f"check_floorplan: FAIL no {label} file {path or ''}")
             sys.exit(1)
@@ -564,14 +655,18 @@ def main():
     print(f"check_floorplan: reading {def_path}", flush=True)
     masters = read_lef(lefs)
     design = read_def(def_path)
-    plan = json.loads(Path(args.plan).read_text())
-    settings = read_config(args.config)
+    plan = json.loads(Path(plan_path).read_text())
+    try:
+        settings = read_config(args.config, {"FLOW_LEVEL": args.level} if args.level else None)
+    except (OSError, ValueError) as error:
+        print(f"check_floorplan: FAIL settings: {error}")
+        sys.exit(1)
     unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
     report = Report(read_pending(args.pending))
     report.check(not unknown, f"every master has a LEF view {unknown[:5] if unknown else ''}")
 
     check_outline(report, design, plan, settings)
-    check_utilization(report, design, plan, masters)
+    check_utilization(report, design, plan, masters, settings, args.density_allowance)
     check_macros(report, design, plan, masters)
     check_lanes(report, design, plan, masters)
     check_pins(report, design, plan)

@@ -90,7 +90,7 @@ ci-floorplan:
 	$(CI_FLOORPLAN_CHECK)
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
-CI_CHECK_TARGETS ?= check-floorplan-test check-banned-cells-test check-macros-test bench-late-sync
+CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-banned-cells-test check-macros-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 

@@ -1,0 +1,46 @@
+# Floorplan checks of each flow level
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../flow/config.mk
+
+# A speed grade keeps the fixed outline, so its starting utilization is bounded by the placement density
+# less this share of the core. Release 1.0 grew by 30% of its synthesized cell area on the way to the routed
+# layout (scan flops, sizing, hold and repair buffers, clock tree and taps, 0.074 of the core), and the same
+# growth from a starting utilization of 0.56 takes 0.083 of the core, so 0.09 is kept.
+LEVEL_DENSITY_ALLOWANCE_cabac_1ghz = 0.09
+LEVEL_DENSITY_ALLOWANCE = $(LEVEL_DENSITY_ALLOWANCE_$(FLOW_LEVEL))
+LEVEL_CHECK_STAGE ?= 3_place
+LEVEL_CHECK_DEF ?= $(FLOW_BUILD)/results/asap7/cabac/base/$(LEVEL_CHECK_STAGE).def
+
+.PHONY: check-floorplan-level check-floorplan-level-test
+
+# Check the level's placed design, with its own utilization bound where it states one
+check-floorplan-level:
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(FLOW_LEVEL) --def $(LEVEL_CHECK_DEF) \
+	  --plan $(FLOW_BUILD)/floorplan/floorplan.json --config $(FLOW_DIR)/config.mk \
+	  $(if $(LEVEL_DENSITY_ALLOWANCE),--density-allowance $(LEVEL_DENSITY_ALLOWANCE))
+
+# The speed grade's bound, shown failing on a plan at 0.59 whose level settings lower PLACE_DENSITY to 0.65.
+# The same plan must pass on the base settings alone, so the failure comes from the included level file.
+LEVEL_BAD = $(PROJECT_ROOT)/tests/cases/floorplan_level_bad
+LEVEL_BAD_RUN = python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PROJECT_ROOT)/tests/cases/floorplan_bad/placed.def \
+  --plan $(LEVEL_BAD)/floorplan.json --density-allowance $(LEVEL_DENSITY_ALLOWANCE_cabac_1ghz)
+
+check-floorplan-level-test:
+	@echo "check-floorplan-level-test: speed grade settings"; \
+	output=$$($(LEVEL_BAD_RUN) --level cabac_1ghz --config $(LEVEL_BAD)/config.mk 2>&1); status=$$?; \
+	echo "$$output" | grep "starting utilization"; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-level-test: the check gave $$status on the broken plan"; exit 1; fi; \
+	echo "$$output" | grep -q "^check_floorplan: FAIL starting utilization 0.590 .* PLACE_DENSITY 0.65 less" \
+	  || { echo "check-floorplan-level-test: the plan at 0.590 did not fail the level's bound"; exit 1; }
+	@echo "check-floorplan-level-test: base settings"; \
+	output=$$($(LEVEL_BAD_RUN) --config $(LEVEL_BAD)/config.mk 2>&1); \
+	echo "$$output" | grep "starting utilization"; \
+	echo "$$output" | grep -q "^check_floorplan: pass starting utilization 0.590 .* PLACE_DENSITY 0.70 less" \
+	  || { echo "check-floorplan-level-test: the plan at 0.590 did not pass the base settings' bound"; exit 1; }
+	@echo "check-floorplan-level-test: settings without PLACE_DENSITY"; \
+	output=$$($(LEVEL_BAD_RUN) --config $(PROJECT_ROOT)/tests/cases/floorplan_bad/config.mk 2>&1); status=$$?; \
+	echo "$$output" | grep "starting utilization"; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-level-test: the check gave $$status without a density"; exit 1; fi; \
+	echo "$$output" | grep -q "^check_floorplan: FAIL starting utilization .*PLACE_DENSITY in the settings is unset" \
+	  || { echo "check-floorplan-level-test: a missing PLACE_DENSITY did not fail"; exit 1; }
+	@echo "check-floorplan-level-test: the level's bound fails the broken plan, and only with the level's settings"
