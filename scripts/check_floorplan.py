@@ -83,7 +83,7 @@ def read_lef(paths):
         for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
             name, body = block.group(1), block.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            macro_class = re.search(r"CLASS\s+(\w+)", body)
+            macro_class = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
             pins = {}
             for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
@@ -99,6 +99,7 @@ def read_lef(paths):
                 "width": float(size.group(1)) if size else 0.0,
                 "height": float(size.group(2)) if size else 0.0,
                 "class": macro_class.group(1) if macro_class else "CORE",
+                "subclass": macro_class.group(2) if macro_class else None,
                 "pins": pins,
             }
     return masters
@@ -464,10 +465,14 @@ def check_flavours(report, design, masters):
         master = masters.get(component["master"])
         if master is None or master["class"] == "BLOCK":
             continue
+        # leave out fill, decap and taps, which would halve the share on a routed layout
+        if master["subclass"] in ("SPACER", "WELLTAP"):
+            continue
         counts[component["master"].rsplit("_", 1)[-1]] += 1
     total = sum(counts.values())
     share = counts["SL"] / total if total else 1.0
-    report.check(total > 0 and share <= SLVT_SHARE, f"SLVT {counts['SL']} of {total} cells ({100 * share:.1f}%), limit {100 * SLVT_SHARE:.0f}%")
+    report.check(total > 0 and share <= SLVT_SHARE, f"SLVT {counts['SL']} of {total} cells ({100 * share:.1f}%, without fill "
+                 f"and taps), limit {100 * SLVT_SHARE:.0f}%")
 
 
 def single_input(master):

@@ -42,6 +42,14 @@ components = [
     ("reset_gate", "AND2x2_ASAP7_75t_SL", "PLACED", 35.0, 10.26, "N"),
     ("gen_lanes\\[0\\].u_lane.stray_buffer", "BUFx2_ASAP7_75t_R", "PLACED", 45.0, 10.26, "N"),
 ]
+
+# Fill, decap and a tap, which the SLVT share must not count
+components += [
+    ("FILLER_0_1", "FILLER_ASAP7_75t_R", "PLACED", 5.0, 40.5, "N"),
+    ("FILLER_0_2", "FILLERxp5_ASAP7_75t_SL", "PLACED", 5.216, 40.5, "N"),
+    ("DECAP_0_3", "DECAPx1_ASAP7_75t_R", "PLACED", 5.324, 40.5, "N"),
+    ("TAP_0", "TAPCELL_ASAP7_75t_R", "FIXED", 6.0, 40.5, "N"),
+]
 pins = [
     ("core_clk", "INPUT", 40.0, 0.0), ("cu_valid", "INPUT", 100.0, 12.0), ("out_clk", "INPUT", 100.0, 15.0),
     ("scan_in[0]", "INPUT", 10.0, 0.0), ("scan_out[0]", "OUTPUT", 12.0, 0.0), ("scan_en", "INPUT", 14.0, 0.0),

@@ -5,7 +5,7 @@ DESIGN cabac ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 50000 ) ;
 
-COMPONENTS 8 ;
+COMPONENTS 12 ;
     - gen_lanes\[0\].u_lane.u_byte_fifo.u_buffer.u_macro fakeregfile_64x64 + FIXED ( 60480 19776 ) N ;
     - u_above_store.u_bank0.u_macro fakeram7_256x32 + FIXED ( 80352 5760 ) N ;
     - flop_a SDFHx1_ASAP7_75t_SL + PLACED ( 20000 10260 ) N ;
@@ -14,6 +14,10 @@ COMPONENTS 8 ;
     - out_flop SDFHx1_ASAP7_75t_SL + PLACED ( 40000 10260 ) N ;
     - reset_gate AND2x2_ASAP7_75t_SL + PLACED ( 35000 10260 ) N ;
     - gen_lanes\[0\].u_lane.stray_buffer BUFx2_ASAP7_75t_R + PLACED ( 45000 10260 ) N ;
+    - FILLER_0_1 FILLER_ASAP7_75t_R + PLACED ( 5000 40500 ) N ;
+    - FILLER_0_2 FILLERxp5_ASAP7_75t_SL + PLACED ( 5216 40500 ) N ;
+    - DECAP_0_3 DECAPx1_ASAP7_75t_R + PLACED ( 5324 40500 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 6000 40500 ) N ;
 END COMPONENTS
 
 PINS 6 ;
