@@ -34,7 +34,7 @@ rcx = "$kit/rcx_patterns.rules"
 # the replaced cells that grew into a neighbour, legalized with every other cell locked.
 [frozen]
 start = "build/cabac/results/asap7/cabac/base/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "replaced cells that outgrew their place in the row moved to the nearest free sites, every other cell locked"
 
 # Macros with the project's own simulation models
