@@ -8,6 +8,8 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../flow/config.mk
 # growth from a starting utilization of 0.56 takes 0.083 of the core, so 0.09 is kept.
 LEVEL_DENSITY_ALLOWANCE_cabac_1ghz = 0.09
 LEVEL_DENSITY_ALLOWANCE = $(LEVEL_DENSITY_ALLOWANCE_$(FLOW_LEVEL))
+LEVEL_FLOORPLAN_ARGS = --level $(FLOW_LEVEL) --config $(FLOW_DIR)/config.mk \
+  $(if $(LEVEL_DENSITY_ALLOWANCE),--density-allowance $(LEVEL_DENSITY_ALLOWANCE))
 LEVEL_CHECK_STAGE ?= 3_place
 LEVEL_CHECK_DEF ?= $(FLOW_BUILD)/results/asap7/cabac/base/$(LEVEL_CHECK_STAGE).def
 
@@ -15,9 +17,8 @@ LEVEL_CHECK_DEF ?= $(FLOW_BUILD)/results/asap7/cabac/base/$(LEVEL_CHECK_STAGE).d
 
 # Check the level's placed design, with its own utilization bound where it states one
 check-floorplan-level:
-	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(FLOW_LEVEL) --def $(LEVEL_CHECK_DEF) \
-	  --plan $(FLOW_BUILD)/floorplan/floorplan.json --config $(FLOW_DIR)/config.mk \
-	  $(if $(LEVEL_DENSITY_ALLOWANCE),--density-allowance $(LEVEL_DENSITY_ALLOWANCE))
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(LEVEL_CHECK_DEF) \
+	  --plan $(FLOW_BUILD)/floorplan/floorplan.json $(LEVEL_FLOORPLAN_ARGS)
 
 # The speed grade's bound, shown failing on a plan at 0.59 whose level settings lower PLACE_DENSITY to 0.65.
 # The same plan must pass on the base settings alone, so the failure comes from the included level file.

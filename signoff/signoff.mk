@@ -23,7 +23,8 @@ EQUIVALENCE_THREADS ?= 2
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
 CI_STEPS ?= model signoff flow equivalence early floorplan checks
-CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json
+CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+  $(LEVEL_FLOORPLAN_ARGS)
 
 .PHONY: signoff signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
   $(addprefix ci-,$(CI_STEPS))
@@ -56,7 +57,8 @@ signoff-run:
 SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 
 signoff-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+	  $(LEVEL_FLOORPLAN_ARGS)
 
 # The kit-update ECO follows the frozen design, with its own configuration and checks
 signoff:
