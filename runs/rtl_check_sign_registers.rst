@@ -91,6 +91,39 @@ Points on random cycles          136                      none run            0
 Run time                         442 s                    1,094 s             240 s
 ===============================  =======================  ==================  ======================
 
+Retry on the release layout
+---------------------------
+
+The check was run again without the entries, to see whether the tool now pairs the sign registers. A copy of
+``signoff/cabac.toml`` without the two ``[[retimed]]`` entries was run with signoff 1.6d on the frozen layout of the
+release run at cb1a2f2 (``signoff run ... -j 4 --only rtl``):
+
+.. code-block:: none
+
+   FAIL  rtl          5 of 6 items passed, 927 s
+           fail registers: 275 of 12015 registers' next states differ from the RTL:
+           gen_lanes[0].u_lane.u_binarizer.next_sign[0], gen_lanes[0].u_lane.u_binarizer.next_sign[1], ...
+
+The list of points that were not proved holds the same groups as the first run, summed over the four lanes.
+
+==================================================  =========  =========  =========  =========
+Registers                                           Different  Undecided  Different  Undecided
+                                                    2ae6253    2ae6253    cb1a2f2    cb1a2f2
+==================================================  =========  =========  =========  =========
+``u_binarizer.next_sign[1:0]``                      8          0          8          0
+``u_binarizer.u_group_fifo.entries[*][3:0]``        250        6          251        5
+``u_binarizer.u_group_fifo.head[3:0]``              15         1          16         0
+``u_coder.range[7:4]``                              0          16         0          16
+``u_coder.decision_addend[11:4]``                   0          32         0          32
+``u_config.init_pre_state``                         0          1          0          2
+``u_snapshot.snapshot_complete``                    0          3          0          3
+==================================================  =========  =========  =========  =========
+
+The x and y signs still pair crosswise, and only bits 3:0 of the group FIFO differ, so the cause above still
+holds. The reports of the release run and of the first runs of this record name signoff 1.6d as well, so the tool
+has not changed since the diagnosis. Both ``[[retimed]]`` entries stay in ``signoff/cabac.toml`` and ``signoff/cabac_eco.toml``.
+The ECO's configuration was not retried, since its netlist keeps the frozen design's registers.
+
 Not checked
 -----------
 
