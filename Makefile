@@ -11,6 +11,7 @@ all: ci
 -include flow/barred.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
+-include scripts/level_checks.mk
 -include eco/kit_update.mk
 -include eco/eco.mk
 -include tests/unit/coder/unit.mk

@@ -24,7 +24,7 @@ EQUIVALENCE_THREADS ?= 2
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
 CI_STEPS ?= model signoff flow equivalence early floorplan checks speed
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-  $(SIGNOFF_FLOORPLAN_ARGS)
+  $(LEVEL_FLOORPLAN_ARGS)
 
 .PHONY: signoff signoff-speed-grade signoff-floorplan signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
   $(addprefix ci-,$(CI_STEPS))
@@ -60,11 +60,9 @@ SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 # own configuration and checks
 SIGNOFF_SPEED_CONFIG ?= signoff/cabac_1ghz.toml
 SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages
-SIGNOFF_FLOORPLAN_ARGS ?=
-
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-	  $(SIGNOFF_FLOORPLAN_ARGS)
+	  $(LEVEL_FLOORPLAN_ARGS)
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
@@ -124,7 +122,8 @@ ci-speed:
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz check-barred-stages
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
-CI_CHECK_TARGETS ?= check-floorplan-test check-banned-cells-test check-macros-test check-barred-stages-test bench-late-sync
+CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-banned-cells-test check-macros-test \
+  check-barred-stages-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
