@@ -23,6 +23,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
 export HOLD_SLACK_MARGIN = 12
 
+# The link inputs read 1.6 ps more hold at sign-off than at global route on the first routed layout, and every
+# picosecond of hold there costs about 1.65 ps of setup at SS, so their own margin keeps only the 6 ps for the
+# top's flat timing and 2 ps beside it.
+export PORT_HOLD_SLACK_MARGIN = 8
+
 # Repair after the tree and at global route, with the link inputs padded for hold by SLVT buffers
 export POST_CTS_TCL = $(FLOW_DIR)/speed_grade_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/speed_grade_grt.tcl
@@ -32,6 +37,8 @@ FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl $(FLOW_DIR)/dont_use
 FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl
 FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl
+FLOW_LEVEL_SETTINGS_cts = PORT_HOLD_SLACK_MARGIN
+FLOW_LEVEL_SETTINGS_grt = PORT_HOLD_SLACK_MARGIN
 
 # Hand-off views with the updated extraction rules
 VIEWS_DIR = $(PROJECT_ROOT)/build/views_1ghz
