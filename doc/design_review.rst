@@ -384,3 +384,58 @@ case below is a margin or a check that could pass while a fault stood, not a fau
        routing.
      - the picture at the head of the README
      - drawn from the final DEF
+
+Speed grade review
+------------------
+
+The plan of the 1 GHz speed grade had one review round against its budgets. The reviewer read the requirements,
+the plan's speed grade section, the speed grade's limits and the released design's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 31
+     - The plan left the bin link 240 ps inside the block, taking only the 760 ps delay off the period. With 35 ps
+       uncertainty, about 25 ps of setup, about 11 ps of clock arrival and 5% OCV, 161 ps are left for an input
+       and 185 ps for an output. The released worst setup path, a bin input into its port register at +103.6 ps,
+       would miss by about 64 ps at 1,000 ps, and its five hold buffers are most of it.
+     - Serious
+     - The specification states the link budgets (section Speed grade budgets). The bin and CU inputs are padded
+       for hold with SLVT buffers after the general repair, so that the window between setup at SS and hold at
+       FF is shared between both (``runs/speed_grade_trials.rst``). The 760 ps stay, since they are the
+       requirements' figure.
+     - ``make flow-port-window`` on the first placed trial and at global route, and sign-off's timing
+     - placed trial: bin inputs +104.9 ps setup at SS, +3.3 ps hold at FF, ideal clocks. Sign-off at 92a48db:
+       bin inputs +11.7 ps setup, port registers +10.5 ps hold
+   * - 32
+     - The ``cells`` setting could be read as the cell count itself, which would bar a synthesis over 100,000.
+     - Minor
+     - None. It is the planned size, twice the 50,000-cell estimate as for ``cabac``, and synthesized cells are
+       barred at 1.5 times it (150,000). The comment in the speed grade's limits calls it the planned size.
+     - sign-off's design and size checks
+     - 44,919 cells synthesized at 4dcbadd
+   * - 33
+     - The locked pending row ``*`` matches rows of every level, so ``cabac`` or ``cabac_eco`` could list a miss
+       and still pass the lock.
+     - Minor
+     - None. Both released levels must keep SIGNOFF PASS in ``make signoff``, and release 1.1 runs
+       ``--release`` at every level, which allows no open row.
+     - the release 1.1 run, every level with ``--release``
+     - see ``runs/release_1_1.rst``
+   * - 34
+     - The floorplan check holds the starting utilization to 0.53 plus or minus 0.01, which leaves about 4% of
+       cell area above 1.0's synthesis in the fixed outline. A synthesis at a 14% shorter period, without the
+       four-input AOI cells, could pass that bound.
+     - Minor (serious if synthesis grows)
+     - The speed grade's starting utilization follows from the outline, and its bound is the placement density
+       (0.65) less 0.09 for taps, tree and repair, which release 1.0 took from its synthesis to its routed layout.
+     - the floorplan check with ``--level cabac_1ghz`` (``make check-floorplan-level``, CI's speed step), shown
+       failing on a plan at 0.590 by ``make check-floorplan-level-test``
+     - 0.531 against 0.56
