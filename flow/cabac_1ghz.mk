@@ -18,6 +18,10 @@ FLOW_SDC = $(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
+# Fix every signal pin where the 857 MHz design's routed layout has it, so that the speed grade drops into the
+# same chip floorplan. The pin placer then finds no pin left to place.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cabac_pins.tcl
+
 # Timing repair, from the tree on
 # Global-route estimates read hold up to 6 ps better than sign-off's extraction on the release layout, and a
 # block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
@@ -34,7 +38,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/speed_grade_grt.tcl
 
 # Scripts whose changes restart their stage group
 FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl $(FLOW_DIR)/dont_use.tcl
-FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl
+FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl $(FLOW_DIR)/cabac_pins.tcl
 FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SETTINGS_cts = PORT_HOLD_SLACK_MARGIN

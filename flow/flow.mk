@@ -184,6 +184,13 @@ flow-doc-plan-image:
 	mkdir -p $(dir $(PLAN_IMAGE))
 	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/6_final_plan.png $(PLAN_IMAGE) --limit-kb 300
 
+# Signal pins of the 857 MHz design's routed layout, which the speed grade keeps; the file is committed
+PIN_COPY_DEF ?= $(PROJECT_ROOT)/build/cabac/results/asap7/cabac/base/6_final.def
+.PHONY: flow-pin-copy
+flow-pin-copy:
+	@test -f $(PIN_COPY_DEF) || { echo "flow-pin-copy: no routed DEF $(PIN_COPY_DEF); run make flow-final"; exit 1; }
+	python3 $(FLOW_DIR)/pin_copy.py --def $(PIN_COPY_DEF) --out $(FLOW_DIR)/cabac_pins.tcl
+
 flow-timing:
 	mkdir -p $(FLOW_CHECKS)
 	cd $(FLOW_BUILD) && env CHECK_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
