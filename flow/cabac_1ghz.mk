@@ -36,11 +36,18 @@ export PORT_HOLD_SLACK_MARGIN = 8
 export POST_CTS_TCL = $(FLOW_DIR)/speed_grade_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/speed_grade_grt.tcl
 
+# Detailed route
+# Route the nets that the router left with markers again, ahead of the others. Two of five trials left 18 and
+# 19 markers at macro pins on M4 one track from the macros' supply stripes, and routing those nets first
+# cleared them.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
 # Scripts whose changes restart their stage group
 FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl $(FLOW_DIR)/dont_use.tcl
 FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl $(FLOW_DIR)/cabac_pins.tcl
 FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl
+FLOW_LEVEL_SCRIPTS_route = $(FLOW_DIR)/route_repair.tcl
 FLOW_LEVEL_SETTINGS_cts = PORT_HOLD_SLACK_MARGIN
 FLOW_LEVEL_SETTINGS_grt = PORT_HOLD_SLACK_MARGIN
 
