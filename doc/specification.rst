@@ -755,7 +755,43 @@ register and the 5% derates act on the whole tree. The estimate is therefore sho
 of the link. The released bin input path takes 192 ps from the pin to its port register (about 34 ps of input
 buffer and 157 ps of five hold buffers) against 161 ps, and misses by 63.5 ps. The CU link meets with 169 ps left.
 
-The speed grade must therefore bound the port registers' clock arrival against the reference, and keep the hold
-delay on the bin inputs small. The minimum input delay is 0 ps, and at FF the port registers are clocked about
-26 ps after the reference, so each bin input needs some delay for hold, and every FF hold buffer costs about 30 ps
-at SS. The window between SS setup and FF hold on these paths is stated in the hold margin record of ``runs/``.
+The speed grade must therefore keep the hold delay on the bin inputs small. The minimum input delay is 0 ps, and at
+FF the port registers are clocked after the reference, so each bin input needs some delay for hold.
+
+Port register window
+~~~~~~~~~~~~~~~~~~~~
+
+Both ends of a link input's window are set by the same path, from the pin to its port register. With ``d`` the
+path's delay, the register's clock arrival counted from the reference register's and both taken with their 5%
+derates, the path must meet these two bounds.
+
+=======================  ==========================================================  =========================
+Check                    Bound on ``d``                                              Bin inputs, signed off
+=======================  ==========================================================  =========================
+Setup at SS              at most 1,000 - 760 - 35 - setup + arrival, in ps           137.8 ps left, 129.3 used
+Hold at FF               at least arrival + 8 + hold, in ps                          met by 10.6 ps
+=======================  ==========================================================  =========================
+
+On the signed-off layout the bin port registers are clocked 48.8 ps before the reference at SS, with 18.4 ps of
+setup, which leaves 137.8 ps. At FF they are clocked after it, as the CU port registers are (20.7 ps at
+``cu_data[63]``). Every picosecond of hold delay added at FF costs about 1.65 ps at SS in SLVT buffers and 1.9 ps
+in RVT buffers, so the layout flow pads the link inputs for hold with SLVT buffers alone, to 8 ps at global route
+(``flow/port_hold.tcl``). The worst bin input then carries its input buffer, its gate and four SLVT hold buffers,
+129.3 ps at SS, and meets setup by 8.4 ps. The CU inputs have 385 ps, so their window binds only at FF, where the
+worst meets hold by 6.7 ps with no pad. These figures come from the sign-off run of the speed grade at 88225b5.
+
+Floorplan and cells
+~~~~~~~~~~~~~~~~~~~
+
+The speed grade keeps the outline, floorplan, power grid and macro placement of ``cabac``, and its 295 signal pins
+are fixed where the routed layout of ``cabac`` has them (``flow/cabac_pins.tcl``, written by
+``make flow-pin-copy``). Synthesis at 1,000 ps gives 44,919 cells of 6,769 um2 with the macros' 7,659 um2, so the
+fixed core of 27,460 um2 starts at 0.531 utilization. Placement may reach the density of 0.65, and release 1.0 grew
+by 30% of its synthesized cell area from synthesis to its routed layout (scan, sizing, hold and repair buffers,
+clock tree and taps), which takes 0.083 of the core from a start of 0.56. The floorplan check therefore holds the
+speed grade's starting utilization to 0.56, the placement density less 0.09.
+
+Every step that picks a cell master bars the kit update's banned masters and the project's own list, and the flow
+counts barred instances in every saved stage (``make check-barred-stages``). Hold is repaired to 12 ps at global
+route, 6 ps for the top's flat timing and 6 ps that global-route estimates read better than extraction on the
+release layout (``runs/``, the record of the hold margin difference).
