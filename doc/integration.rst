@@ -159,16 +159,29 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-Two routed databases are handed over. The frozen design (level ``cabac``) is the layout that signed off on the
-installed kit. The ECO (level ``cabac_eco``) is the same layout after the kit update, and it goes with the updated
-kit only: its cells avoid the banned masters, and its parasitics and timing models come from the updated
-extraction rules. Use the ECO's views for a chip on the updated kit, and the frozen design's for one on the
-installed kit.
+Three routed databases are handed over, one for each speed grade and kit.
 
-``make views`` writes the views of both into ``build/views/`` (frozen design) and ``build/views_eco/`` (ECO),
-which are not part of the repository. It runs ``make flow-final`` and ``make eco`` first, so a clean checkout
-builds both layouts from synthesis (about 7 minutes with ``FLOW_THREADS=4``), and then writes each database's
-views from that database and checks them, in about two minutes. Their logs stay in ``build/views_work/`` and
+=================  ===========  ==============  ========================  ======================================
+Level              Core clock   Kit             Database                  Views
+=================  ===========  ==============  ========================  ======================================
+``cabac``          857 MHz      installed kit   ``build/cabac``           ``build/views/``
+``cabac_eco``      857 MHz      updated kit     ``build/cabac_eco``       ``build/views_eco/``
+``cabac_1ghz``     1 GHz        updated kit     ``build/cabac_1ghz``      ``build/views_1ghz/``
+=================  ===========  ==============  ========================  ======================================
+
+The frozen design (level ``cabac``) is the layout that signed off on the installed kit. The ECO (level
+``cabac_eco``) is the same layout after the kit update, and it goes with the updated kit only: its cells avoid the
+banned masters, and its parasitics and timing models come from the updated extraction rules. The speed grade
+(level ``cabac_1ghz``) is built afresh from synthesis on the updated kit for a chip that runs the encoder at 8K70,
+in the same outline and with every pin where ``cabac`` has it, so it drops into the same chip floorplan. Use the
+speed grade's views for a 1 GHz chip, the ECO's for an 857 MHz chip on the updated kit, and the frozen design's for
+one on the installed kit. The speed grade keeps the port budgets in picoseconds (section Port timing), so your
+side of each link is the same as at 857 MHz.
+
+``make views`` writes the views of all three, which are not part of the repository. It runs ``make flow-final``,
+``make eco`` and ``make FLOW_LEVEL=cabac_1ghz flow-final`` first, so a clean checkout builds the three layouts
+from synthesis (about 12 minutes with ``FLOW_THREADS=4``), and then writes each database's views from that
+database and checks them, in about two minutes a database. Their logs stay in ``build/views_work/`` and
 ``build/views_eco_work/``. ``build/views_eco/kit_update/`` also holds the kit-update scripts and what they derived
 from the installed kit: the banned masters, the dont-use patterns, the layer RC and the extraction rules.
 
@@ -188,8 +201,9 @@ Netlist     ``cabac.v``                          The final Verilog netlist, with
                                                  cells.
 SPEF        ``cabac_ss.spef``,                   Parasitics of the final layout, one file for each corner.
             ``cabac_ff.spef``
-SDC         ``cabac_func.sdc``,                  The functional and shift modes, as signed off. Both levels share
-            ``cabac_shift.sdc``                  them.
+SDC         ``cabac_func.sdc``,                  The functional and shift modes, as signed off. The two 857 MHz
+            ``cabac_shift.sdc``                  levels share them, and the speed grade's functional file is
+                                                 ``constraints/cabac_1ghz_func.sdc``.
 ==========  ===================================  ==================================================================
 
 Each model is written in a session of its own that loads only that corner's libraries, because with both
@@ -215,6 +229,9 @@ Clock       SS, frozen       FF, frozen       SS, ECO          FF, ECO
 core_clk    262 to 324 ps    143 to 178 ps    264 to 325 ps    144 to 179 ps
 out_clk     135 to 197 ps    73 to 100 ps     136 to 201 ps    75 to 102 ps
 ==========  ===============  ===============  ===============  ===============
+
+The speed grade's models carry 251 to 318 ps on ``core_clk`` and 144 to 197 ps on ``out_clk`` at SS, and 141 to
+179 ps and 78 to 103 ps at FF (VIEWS_RUN_PLACEHOLDER).
 
 With ideal clocks, as before your tree is built, the model takes its insertion delay out of its arcs, so its
 registers are timed as if they were ideally clocked like yours. The models cover the functional mode only.
@@ -256,6 +273,21 @@ arrive up to 40 ps after the edge at the block's pin. The hold figure means that
 170 ps after that edge at SS, which your flops meet when they are clocked at the block's mean
 arrival as described in section Clocks. ``make views-check-test`` shows both checks failing on an abstract
 with a shortened outline and a missing pin, and on an FF model that carries the SS delays.
+
+The speed grade's views pass the same checks. Its figures are these.
+
+=====================================  =========  =========  =========  =========
+Figure (ps), speed grade               SS model   SS flat    FF model   FF flat
+=====================================  =========  =========  =========  =========
+``bs_tvalid`` clock to output, late    375.67     375.44     190.03     189.78
+``bs_tvalid`` clock to output, early   309.84     310.02     160.11     160.12
+``bin_data`` setup                     -110.39    -110.61    -60.49     -60.53
+``bin_data`` hold                      211.18     211.32     123.62     123.65
+=====================================  =========  =========  =========  =========
+
+They come from ``make views`` on the speed grade's layout (VIEWS_RUN_PLACEHOLDER), and agree within 0.25 ps. The
+bin inputs may arrive up to 110 ps after the edge at the block's pin at SS, and must stay for 211 ps after it, which
+your flops meet when they are clocked at the block's mean arrival (307 ps at SS), as at 857 MHz.
 
 The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
 through a macro are therefore estimates. No port arc passes through one, but the model's minimum period does.

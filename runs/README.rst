@@ -411,3 +411,113 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 / ECO 56,368 placed
      - cb1a2f2, ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_0.rst``
+   * - Released ECO layout timed at 1,000 ps, one corner a session
+     - routed (release build)
+     - -63.5 / +452.9
+     - -5,301.9 / 0
+     - +8.0 at FF
+     - not run
+     - not run
+     - 8,662
+     - 56,368 placed
+     - release cb1a2f2, scripts 0e112f1, sign-off's extraction
+     - ``speed_grade_released_timing.rst``
+   * - Hold estimate difference, release build
+     - routed (release build)
+     - not timed
+     - not timed
+     - +11.5 global route, +6.8 final, +7.5 sign-off (FF)
+     - not run
+     - not run
+     - 8,654
+     - 56,298 placed
+     - release cb1a2f2, scripts 0e112f1
+     - ``hold_margin_difference.rst``
+   * - RTL check retried without the sign register entries
+     - rtl FAIL, 275 of 12,015 registers differ
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - release layout
+     - layout of cb1a2f2, ``--only rtl`` on a copy without ``[[retimed]]``
+     - ``rtl_check_sign_registers.rst``
+   * - ECO frozen check with the clock tree kept
+     - frozen PASS, 6 of 6, no clock tree change
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - release layout
+     - layouts of cb1a2f2, ``--only frozen`` at acc49e8
+     - ``kit_update_eco.rst``
+   * - Hand-off views rebuilt, one corner a session
+     - views-check PASS at both levels
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - release layouts
+     - layouts of cb1a2f2, ``make views`` at 861b21b
+     - ``views_per_corner.rst``
+   * - Speed grade, first synthesis and placed trial at 1,000 ps
+     - placement, ideal clocks
+     - +30.3 / +427.3
+     - 0 / 0
+     - bin inputs +3.3 at FF (ideal clocks)
+     - not run
+     - not run
+     - 6,769 synthesized
+     - 44,919 synthesized
+     - 4dcbadd, ``make FLOW_LEVEL=cabac_1ghz flow-place``
+     - ``speed_grade_trials.rst``
+   * - Speed grade, link inputs padded for hold by SLVT buffers
+     - global route
+     - +1.6 / +455.2
+     - 0 / 0
+     - +10.6 at FF, bin inputs +9.9
+     - 1 track on 1 edge
+     - 19 router markers at macro pins
+     - not measured
+     - not counted
+     - 20f1d15
+     - ``speed_grade_trials.rst``
+   * - Speed grade, barred masters at every step
+     - final layout, no barred master in 20 stages
+     - +0.1 / +426.8 (global route)
+     - 0 / 0
+     - +3.6 at FF (global route)
+     - 1 track on 1 edge
+     - 19 router markers on M4
+     - 8,575
+     - 55,160 placed
+     - 8524466, ``make FLOW_LEVEL=cabac_1ghz flow-final``
+     - ``barred_cells_by_step.rst``
+   * - Speed grade, routed trials with hold margins of 12 ps and 8 ps at the ports
+     - routed, sign-off timing PASS
+     - +7.0, +12.2, +11.7 (sign-off, SS)
+     - 0 / 0
+     - +10.5, +8.4, +9.9 at FF
+     - 1 track on 1 edge
+     - 0 router markers
+     - not measured
+     - not counted
+     - bdf6c49, 95c1399, 92a48db, ``--only timing``
+     - ``speed_grade_trials.rst``
+   * - Speed grade with the pins of ``cabac`` and the route repair, whole run with ``--record``
+     - SIGNOFF PASS, 29 checks, drop 2.11%
+     - +8.4 / met (SS)
+     - 0 / 0
+     - +6.7 at FF
+     - 1 track on 1 edge
+     - 0 router markers after one repair round (18 before), drc pass
+     - 8,776
+     - 57,451 placed
+     - 88225b5, ``signoff run signoff/cabac_1ghz.toml --record``
+     - ``speed_grade_trials.rst``

@@ -95,9 +95,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
-sign-off run on the placed design, the floorplan check, and a last step that shows the floorplan, banned-cell and
-macro checks failing on their broken inputs and runs the late synchronizer runs. It took 9 minutes from a clean
-checkout at cb1a2f2. Other targets:
+sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
+barred-stage checks failing on their broken inputs and runs the late synchronizer runs, and a last step for the
+speed grade: its design and bench checks, its flow through placement, its early sign-off run, its floorplan check
+with its own bound and the barred-master count of every stage. CI_TIME_PLACEHOLDER Other targets:
 
 | Target | What it does |
 |---|---|
@@ -107,17 +108,21 @@ checkout at cb1a2f2. Other targets:
 | `make bench-4state` | sign-off's twelve runs and the late synchronizer runs in the four-state simulator |
 | `make bench-late-sync` | the late synchronizer runs alone |
 | `make packer-probe` | the bench on copies of the RTL whose byte packer loads a word over a waiting one, in each lane in turn |
-| `make synth` | synthesis of `cabac` |
+| `make synth` | synthesis of `cabac`; add `FLOW_LEVEL=cabac_1ghz` to this and the flow targets below for the speed grade, built in build/cabac_1ghz |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
-| `make views` | the hand-off views of both layouts in build/views and build/views_eco (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
+| `make views` | the hand-off views of the three layouts in build/views, build/views_eco and build/views_1ghz (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
+| `make flow-port-window FLOW_LEVEL=cabac_1ghz` | setup at SS and hold at FF of the link ports at a saved stage, each corner in a session of its own |
+| `make check-barred-stages FLOW_LEVEL=cabac_1ghz` | counts banned and barred masters in every saved stage of a level |
+| `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
+| `make flow-pin-copy` | rewrites flow/cabac_pins.tcl, the speed grade's fixed pins, from the routed DEF of `cabac` |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make kit-update` | the updated kit in build/kit_update: banned cells, layer RC, extraction rules |
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
-| `make signoff` | rebuilds the layout and the ECO, and runs the whole sign-off of both and the project's own checks (30 minutes; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO and the speed grade, and runs the whole sign-off of all three and the project's own checks (RELEASE_TIME_PLACEHOLDER; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
