@@ -89,6 +89,51 @@ inputs the less hold delay to carry. The worst register-to-register setup of tha
 The last trial was built at 6 threads and again at 4 threads, the default. The two final DEFs and netlists are
 equal byte for byte.
 
+Pins of ``cabac`` and the route repair
+--------------------------------------
+
+A whole sign-off run of the last trial passed every check but two. The record check had no rows yet for the
+level, and the frozen check found the pins and the pin order changed against the routed DEF of ``cabac``
+(outline unchanged)::
+
+   FAIL  frozen       1 of 3 items passed, 240 s
+   SIGNOFF FAIL cabac_1ghz (not signed off): 28 passed; failed: frozen, record
+
+The pin placer orders the pins of each edge by the netlist's connections, so a new synthesis moves them. The
+speed grade now fixes every signal pin where the routed layout of ``cabac`` has it, from ``flow/cabac_pins.tcl``,
+which ``make flow-pin-copy`` writes from that DEF, and the pin placer finds none left to place. A test on the
+placement of the last trial gave back the copied pins exactly.
+
+The new placement routed with 18 markers at three bin queue and three context store macro pins on M4, the same
+kind as in the first routed trial. Each such pin is 24 nm square and one track from a supply stripe of the macro,
+on the edge strip that the macro's M4 obstruction leaves free, and the router had let other nets take the way in
+first. Taking up the six nets and routing them again ahead of all others (``detailed_route -first_nets``) cleared
+every marker in one round, so ``flow/route_repair.tcl`` now does that after detailed routing, for up to three
+rounds. It logged one round with six nets.
+
+The whole run at 88225b5 with ``--record`` then passed::
+
+   PASS  frozen       3 of 3 items passed, 195 s
+   PASS  slack        39 of 39 items passed, 245 s
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS cabac_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=======================================  ==========================  ==========================
+Figure                                   Port margin 8 ps (92a48db)  Pins and repair (88225b5)
+=======================================  ==========================  ==========================
+Setup, SS (ps)                           +11.7                       +8.4 (``bin_valid``)
+Hold, FF (ps)                            +9.9                        +6.7 (``cu_data[63]``)
+Register to register setup, SS (ps)      +45.5                       +32.8
+Placed cells                             not counted                 57,451
+Cell area (um2)                          not measured                8,776
+Wire (um)                                357,932 (flow)              362,076
+Static drop, VDD / VSS                   not run                     2.11% / 1.90%
+Power on the workload at 1,000 ps        not run                     164.6 mW, 152.4 of it in the macros
+=======================================  ==========================  ==========================
+
+The worst hold end of the last run, ``cu_data[63]``, carries no hold buffer: global route estimated it above the
+8 ps port margin, and sign-off reads it at +6.7 ps, above the 6 ps kept for the top's flat timing.
+
 Not checked
 -----------
 
