@@ -109,10 +109,11 @@ ci-early: signoff-early
 ci-floorplan:
 	$(CI_FLOORPLAN_CHECK)
 
-# The speed grade: its description and bench, its flow to a legal placement with the checks on it, the
+# The speed grade, on the updated kit: its description and bench, its flow to a legal placement with the checks on it, the
 # early sign-off run and the floorplan check with the level's bound
 CI_SPEED_CHECKS ?= design,bench
 ci-speed:
+	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) SIGNOFF_CI_CHECKS=$(CI_SPEED_CHECKS) \
 	  SIGNOFF_OUT=$(SIGNOFF_DEV)/speed
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-ci
