@@ -68,3 +68,7 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # hold repair pads ends that meet the margin narrowly (RSZ-9495), unless -hold_missed_only is given.
 ECO_SETUP_REPAIR_ARGS = -few_cells
 ECO_HOLD_REPAIR_ARGS = -hold_missed_only
+
+# Nets that the speed grade's route repair takes up are routed again ahead of all others with this option of the
+# layout tool's router. Without it they are only routed again.
+export ROUTE_REPAIR_PRIORITY = -first_nets
