@@ -1,7 +1,8 @@
 # Nets left with router markers, routed again first
 
 # A few macro pins on M4 sit one track from the macro's own supply stripes, and the router can leave them hemmed
-# in when other nets took their way in first. Their nets are taken up and routed again ahead of all others.
+# in when other nets took their way in first. Their nets are taken up and routed again, ahead of all others where
+# the router has an option for that (ROUTE_REPAIR_PRIORITY, set with the tools).
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
@@ -33,5 +34,9 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -first_nets $names
+  set options [list -output_drc $report -droute_end_iter 64 -verbose 1]
+  if {[info exists ::env(ROUTE_REPAIR_PRIORITY)] && $::env(ROUTE_REPAIR_PRIORITY) ne ""} {
+    lappend options {*}$::env(ROUTE_REPAIR_PRIORITY) $names
+  }
+  detailed_route {*}$options
 }

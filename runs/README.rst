@@ -3,7 +3,8 @@ Runs
 
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
 to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
-trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. Figures of placed
+trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. The kit update followed
+by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. Figures of placed
 runs are at SS after placement repair, with ideal clocks. Figures of routed runs are the flow's own final timing on
 the extracted design, setup at SS and hold at FF, and those of whole runs are the sign-off's. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
@@ -521,3 +522,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 57,451 placed
      - 88225b5, ``signoff run signoff/cabac_1ghz.toml --record``
      - ``speed_grade_trials.rst``
+   * - Release 1.1: all three levels, release bars, from a clean checkout
+     - SIGNOFF PASS at every level, drop 1.89%, 1.89% and 2.11%
+     - +103.6 / ECO +102.4 / speed grade +8.4 (SS)
+     - 0 / 0
+     - +7.5 / ECO +8.7 / speed grade +6.7 at FF
+     - 0
+     - 0 router markers, drc pass at every level
+     - 8,654 / 8,662 / 8,776
+     - 56,298 / 56,368 / 57,451 placed
+     - 8f31dcc, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_1.rst``

@@ -13,10 +13,7 @@ Synthesis
 Synthesis at 1,000 ps with the kit's barred masters gave 44,919 cells (6,769 um2, 12,015 registers), against
 45,144 cells at 857 MHz, with 3.7% SLVT. Its own estimate missed the clock by 51 ps on one path only, from the
 ``link_ready`` register of the bin channel to ``bin_ready``, an output port whose budget it counts without the
-tree::
-
-   Note: [FLOW-040] 44941 cells, 12015 of them registers, area 14428.5; the clock of 1000 ps is missed by 51 ps
-   Note: [FLOW-046] the latest path runs from u_link_input.u_bin_channel.link_ready$_DFF_P_/QN to bin_ready
+tree (the synthesis log lines are in ``tools/logs/synthesis.txt``).
 
 The register-to-register paths met the estimate with less than 3 ps to spare, on the range update with
 renormalization and the binarizer's group FIFO writes.
@@ -75,7 +72,7 @@ Port hold margin 8 (92a48db)                       0         +11.7      +9.9    
 
 Setup and hold are sign-off's, from ``--only timing``, which passed every item of the timing group on the last
 three trials. The first routed trial ended with 19 router markers on M4 at the pins of two bin queue and one
-context store macro ("pins or wires hemmed in by obstructions or supply wires"), one of them a short to VDD, and
+context store macro, which the router reported as hemmed in by obstructions or supply wires, one of them a short to VDD, and
 extraction refused the layout. With the hold margin at 12 ps, as ``hold_margin_difference.rst`` derives it, the
 same macros routed clean. The run with the barred masters fixed changed the placement from the floorplan on and
 routed clean as well.
@@ -107,9 +104,10 @@ placement of the last trial gave back the copied pins exactly.
 The new placement routed with 18 markers at three bin queue and three context store macro pins on M4, the same
 kind as in the first routed trial. Each such pin is 24 nm square and one track from a supply stripe of the macro,
 on the edge strip that the macro's M4 obstruction leaves free, and the router had let other nets take the way in
-first. Taking up the six nets and routing them again ahead of all others (``detailed_route -first_nets``) cleared
+first. Taking up the six nets and routing them again ahead of all others, with the router's priority option, cleared
 every marker in one round, so ``flow/route_repair.tcl`` now does that after detailed routing, for up to three
-rounds. It logged one round with six nets.
+rounds (log lines in ``tools/logs/layout.txt``). It logged one round with six nets, and a rebuild whose route
+repair takes the option from the tools' settings gave the same final DEF byte for byte.
 
 The whole run at 88225b5 with ``--record`` then passed::
 

@@ -4,83 +4,97 @@ Mossbunker-CABAC is the motion-syntax binarizer and CABAC encoder of an 8K60 VVC
 decisions and pre-binarized non-motion bins on two valid/ready links at its west edge, binarizes the motion syntax
 of every CU, codes four CTU rows at once in wavefront order (one row a lane), and sends the coded bytes of every
 substream east as one AXI4-Stream on its own clock. It is one flat level, `cabac`, on the ASAP7 PDK at 857 MHz,
-with 22 SRAM macros at four lanes. After sign-off the kit update was taken by ECO, as the level `cabac_eco`.
+with 22 SRAM macros at four lanes. After sign-off the kit update was taken by ECO, as the level `cabac_eco`. The
+speed grade `cabac_1ghz` runs the same RTL at 1 GHz for an 8K70 chip, built afresh from synthesis on the updated
+kit in the same outline and with the same pins.
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
 The macros and the registers of each lane have the lane's colour, and the `out_clk` domain is red. The links enter on
 the west edge and the bitstream leaves on the east edge. `make flow-doc-plan-image` drew the picture from the routed
-layout of `make flow-final` at cb1a2f2, the release commit, and [the routed layout with its wires](doc/images/cabac_routed.png)
-is kept beside it.
+layout of `make flow-final` at cb1a2f2, the release 1.0 commit, which release 1.1 rebuilds unchanged, and
+[the routed layout with its wires](doc/images/cabac_routed.png) is kept beside it. The speed grade has the same
+floorplan and macro placement.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit cb1a2f2. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
-rebuilt both levels from synthesis, the frozen design first and the ECO on its routed database, and ran the whole
-sign-off of each with the release bars, which allow no open item. Both ended in **SIGNOFF PASS**, and the
-project's own checks passed: the scan shift simulation and the floorplan check on both layouts, the four-state
-reset check on the RTL, and the banned-cell and macro checks on the ECO. `signoff/pending` is empty. The table gives that run's figures
-(runs/release_1_0.rst).
+Release 1.1 is commit 8f31dcc. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
+the three levels from synthesis, the frozen design first, the ECO on its routed database and the speed grade on its
+own, and ran the whole sign-off of each with the release bars, which allow no open item. All three ended in
+**SIGNOFF PASS**, and the project's own checks passed: the scan shift simulation, the floorplan check and the
+four-state reset check at every level, the banned-cell and macro checks on the ECO, and the banned-cell check and
+the barred-master count of every stage on the speed grade. `signoff/pending` is empty. `cabac` and `cabac_eco`
+came out with the same figures as in release 1.0 (cb1a2f2, runs/release_1_0.rst). The table gives that run's figures (runs/release_1_1.rst).
 
 Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
 have no layout, so DRC and LVS treat them as black boxes.
 
-| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) |
-|---|---|---|---|
-| Core clock | 1,167 ps at SS, 5% OCV, 35 ps uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps |
-| Output clock | 1,666 ps | met (slack of both clocks above) | met |
-| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps |
-| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL |
-| Size | about 50,000 placed cells | 45,144 synthesized, 56,298 placed | 56,368 placed |
-| Outline | 2:1, 53% starting utilization, die at most 29,002 um2 | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted |
-| Clocks | slew at most 60 ps at TT | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps |
-| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% (2.2% with fill) | 1,553, 2.8% |
-| Static IR drop | 3% per rail at SS, 2 mW a macro | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate |
-| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes (70 cells added, 130 resized, 50 moved) |
+| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade) |
+|---|---|---|---|---|
+| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +8.4 ps, hold +6.7 ps |
+| Output clock | 1,666 ps | met (slack of both clocks above) | met | met |
+| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.525 ns, hold +6.7 ps |
+| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; bin inputs +8.4 ps setup and +10.6 ps hold, CU inputs hold +6.7 ps |
+| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps |
+| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 57,451 placed |
+| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.531 at the start, 60.9% routed |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 362,076 um, nothing above M7 |
+| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.2 ps, skew 45.7 ps, port skew 7.9 ps on `core_clk` and 33.3 ps on `out_clk` |
+| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,904 of 57,451, 8.5% |
+| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate |
+| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.6 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains; shift simulation passes |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF, and no banned or barred master in any of the 20 saved stages |
 
-Every figure comes from the release run at cb1a2f2 (runs/release_1_0.rst) except the SLVT counts, which were
-read off that run's final DEFs. The run table and the records of every run that decided something are in
-[runs/README.rst](runs/README.rst).
+Every figure comes from the release run at 8f31dcc (runs/release_1_1.rst) except the SLVT counts, which the
+floorplan check read off that run's final DEFs without fill and taps. The run table and the records of every run
+that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
 
-Closed since the first sign-off at fe68c48:
+Closed since release 1.0:
 
-- The static drop, which passed with 0.06% to spare, now leaves 1.1 points. M7 straps at 5.4 um over every M5
-  pair take the byte FIFO macros' current straight up, and the kit update moved the drop by less than 0.01 point
-  (runs/ir_grid_trials.rst). Hold at FF fell from +9.6 to +7.5 ps with the new placement.
-- The RTL check compares every register. Only the 16 MVD sign registers stay set apart, because the check reads
-  their unpacked arrays in reverse bit order and pairs the x and y signs crosswise
-  (runs/rtl_check_sign_registers.rst).
-- The `slices` case fills every lane's CU queue at its picture change, and ends a substream of every lane in a
-  one-byte word that waits for a full byte FIFO, so the byte packer fault is caught in each lane
-  (`make packer-probe`). The `row_wrap` run of `make bench` crosses the 4,096-row wrap. A late synchronizer
-  model closes ports after the third edge and delays Gray pointers in `make bench` and CI
-  (runs/late_synchronizers.rst).
-- The kit update is closed by ECO, with its own sign-off, checks and views (runs/kit_update_eco.rst).
+- The speed grade `cabac_1ghz` signs off at 1,000 ps on the updated kit by implementation alone, with no RTL
+  change. Its link inputs are padded for hold with SLVT buffers after the general repair, which shares the narrow
+  window between setup at SS and hold at FF on the bin link (runs/speed_grade_trials.rst, and the specification's
+  section Speed grade budgets). Its pins are copied from the routed layout of `cabac`, and sign-off's frozen check
+  compares pins, pin order and outline with it.
+- The released layout was timed at 1,000 ps before any change, and its failing ends sorted by class
+  (runs/speed_grade_released_timing.rst). The hold margin of the speed grade, 12 ps, comes from the measured
+  difference between global-route estimates and extraction (runs/hold_margin_difference.rst).
+- The cause of the about 2,900 cells below unit drive in `cabac` is named: the floorplan repair and the setup
+  repair after detailed placement run in stages whose scripts set no dont-use list. The speed grade bars its
+  masters before both, and a count of every saved stage shows none (runs/barred_cells_by_step.rst). Release 1.0's
+  levels keep those cells. They break only the project's own list, which exists for pin access, and both levels
+  route and pass DRC with them. The kit update bans only the SLVT ones, which the ECO replaced.
+- The ECO's frozen check keeps the clock tree too, with no change (runs/kit_update_eco.rst).
+- Each corner's timing model is written in a session of its own at every level (runs/views_per_corner.rst).
+- The floorplan check counts the SLVT share without fill and taps, and bounds the speed grade's starting
+  utilization by the placement density less 0.09.
 
 Open:
 
+- The speed grade's hold at FF is +6.7 ps on `cu_data[63]` and its setup at SS +8.4 ps on `bin_valid`. Both rest
+  on the bin and CU port registers' clock arrival against the reference, and a top that times the block flat may
+  read hold 4 to 6 ps worse.
+- The router leaves a few markers at macro pins beside the macros' supply stripes in some placements. The speed
+  grade routes those nets again first after detailed routing (one round of six nets in the release run), and the
+  released levels never needed it.
 - One mutant survives, though the mutants check passes: the bin buffer macro written on the falling clock edge
-  (`wclk` inverted) cannot be told apart at the ports. The queue never reads the word that it writes at the same
-  edge, and reads a word one cycle after its write at the earliest.
+  (`wclk` inverted) cannot be told apart at the ports.
 - The late synchronizer model binds into the design, so sign-off's bench, coverage and mutants do not run it,
   and the `row_wrap` run is not among sign-off's bench runs, which are limited to twelve.
 - At CI's seed the slices run catches the packer fault in lane 1 only with its second waiting word.
-- The sign-off's RTL check pairs the MVD sign registers crosswise, so they rest on its random runs and on the
-  equivalence checks rather than on its register-by-register comparison.
-- Hold at FF is +7.5 ps in the frozen design and +8.7 ps in the ECO, under the flow's 10 ps repair margin, because
-  global-route estimates read hold about 4 ps better than extraction.
-- The frozen layout holds about 3,000 cells below unit drive of every flavour, placed by the floorplan's first
-  repair before the flow's dont-use list applies. Only the SLVT ones are banned by the kit update.
-- `signoff/cabac_eco_moved.toml` lists the frozen cells that the ECO moved. It must be written again with
-  `make eco-frozen-except` whenever the frozen layout is rebuilt differently.
+- The sign-off's RTL check pairs the MVD sign registers crosswise. A retry with signoff 1.6d still found 275
+  registers different without the set-apart entries, so the 16 registers stay set apart and rest on its random
+  runs and on the equivalence checks (runs/rtl_check_sign_registers.rst).
+- Hold at FF is +7.5 ps in the frozen design and +8.7 ps in the ECO, under the flow's 10 ps repair margin.
+- `signoff/cabac_eco_moved.toml` lists the frozen cells that the ECO moved, and `flow/cabac_pins.tcl` the pins
+  that the speed grade copies. Both must be written again (`make eco-frozen-except`, `make flow-pin-copy`)
+  whenever the frozen layout is rebuilt differently.
 - The macros have typical-only timing views and no layout, so macro paths, power and drop are estimates.
 
 ## Using the repository
@@ -122,7 +136,7 @@ with its own bound and the barred-master count of every stage. CI_TIME_PLACEHOLD
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
-| `make signoff` | rebuilds the layout, the ECO and the speed grade, and runs the whole sign-off of all three and the project's own checks (RELEASE_TIME_PLACEHOLDER; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO and the speed grade, and runs the whole sign-off of all three and the project's own checks (50 minutes; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
