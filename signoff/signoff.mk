@@ -111,7 +111,7 @@ ci-floorplan:
 
 # The speed grade, on the updated kit: its description and bench, its flow to a legal placement with the checks on it, the
 # early sign-off run and the floorplan check with the level's bound
-CI_SPEED_CHECKS ?= design,bench
+CI_SPEED_CHECKS ?= lock,design,bench
 ci-speed:
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) SIGNOFF_CI_CHECKS=$(CI_SPEED_CHECKS) \

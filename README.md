@@ -111,7 +111,7 @@ It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
 barred-stage checks failing on their broken inputs and runs the late synchronizer runs, and a last step for the
-speed grade: its design and bench checks, its flow through placement, its early sign-off run, its floorplan check
+speed grade: its lock, design and bench checks, its flow through placement, its early sign-off run, its floorplan check
 with its own bound and the barred-master count of every stage. CI_TIME_PLACEHOLDER Other targets:
 
 | Target | What it does |
