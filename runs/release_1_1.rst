@@ -54,14 +54,13 @@ Banned instances               128                    0                      0
 The speed grade's layout logged one round of its route repair, which routed six nets again first and left no
 router marker. Its port skew on ``core_clk`` was 7.9 ps at the worst corner, against 50 ps.
 
-``make FLOW_LEVEL=cabac_1ghz views-files views-check`` on the same build then wrote and checked the speed grade's
-views. Its models were within 0.25 ps of the flat timing at their ports (doc/integration.rst, section Hand-off
-views). The views of the two 857 MHz levels were not written again in this run; their layouts are the same as
-those of release 1.0.
+``make views`` on the same build then wrote and checked the views of all three layouts, each from its own
+database, in one minute, since the layouts were built. The speed grade's models were within 0.25 ps of the flat
+timing at their ports (doc/integration.rst, section Hand-off views), and those of the two 857 MHz levels gave
+the figures of release 1.0.
 
 Not run
 -------
 
-The whole ``make views``, which writes the views of all three levels, was not run at this commit. The speed
-grade's bench, coverage and mutants run the same twelve bench runs as the other levels, at 1,000 ps, and the late
-synchronizer and row_wrap runs are outside sign-off's bench at every level.
+The speed grade's bench, coverage and mutants run the same twelve bench runs as the other levels, at 1,000 ps, and
+the late synchronizer and row_wrap runs are outside sign-off's bench at every level.

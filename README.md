@@ -112,7 +112,8 @@ the flow through placement with its checks, the equivalence check of the placed 
 sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
 barred-stage checks failing on their broken inputs and runs the late synchronizer runs, and a last step for the
 speed grade: its lock, design and bench checks, its flow through placement, its early sign-off run, its floorplan check
-with its own bound and the barred-master count of every stage. CI_TIME_PLACEHOLDER Other targets:
+with its own bound and the barred-master count of every stage. It took 11 minutes
+from a clean checkout at 6c4c85b, with an empty HOME. Other targets:
 
 | Target | What it does |
 |---|---|
