@@ -33,16 +33,16 @@ Single corner, sign-off extraction   0.0     0.0     0.0     +0.1    -4.4    +0.
 Sign-off                                                                             +7.5
 ===================================  ======  ======  ======  ======  ======  ======  ===========
 
-=========================================================  ========  ===========  =======
-End                                                        Sign-off  Global route Final
-=========================================================  ========  ===========  =======
-``u_link_input.u_cu_channel.pin_word[125]/D``              +7.5      +13.5        +6.8
-``u_binarizer.active_general_merge/SI`` (lane 2)           +8.9      +13.2        +9.6
-``u_binarizer.active_ref_count[0][2]/SI`` (lane 2)         +9.6      +14.7        +10.7
-``u_binarizer.run_remaining[0][3]/SI`` (lane 2)            +9.7      +13.9        +10.2
-``u_cu_queue.gen_entry[2].stored[118]/SI`` (lane 2)        +9.9      +13.2        +9.8
-``u_bin_queue.u_buffer.u_macro/wdata_in[44]`` (lane 0)     +11.6     +30.3        +8.1
-=========================================================  ========  ===========  =======
+=========================================================  ========  ============  =======
+End                                                        Sign-off  Global route  Final
+=========================================================  ========  ============  =======
+``u_link_input.u_cu_channel.pin_word[125]/D``              +7.5      +13.5         +6.8
+``u_binarizer.active_general_merge/SI`` (lane 2)           +8.9      +13.2         +9.6
+``u_binarizer.active_ref_count[0][2]/SI`` (lane 2)         +9.6      +14.7         +10.7
+``u_binarizer.run_remaining[0][3]/SI`` (lane 2)            +9.7      +13.9         +10.2
+``u_cu_queue.gen_entry[2].stored[118]/SI`` (lane 2)        +9.9      +13.2         +9.8
+``u_bin_queue.u_buffer.u_macro/wdata_in[44]`` (lane 0)     +11.6     +30.3         +8.1
+=========================================================  ========  ============  =======
 
 The difference at the worst end is 6.0 ps, and worst slack to worst slack it is 4.0 ps (+11.5 against +7.5). Six
 of the 200 ends read 4 to 6 ps better at global route. Two write-data ends of the lane-0 bin queue macro read 16 to
