@@ -412,8 +412,8 @@ the plan's speed grade section, the speed grade's limits and the released design
        FF is shared between both (``runs/speed_grade_trials.rst``). The 760 ps stay, since they are the
        requirements' figure.
      - ``make flow-port-window`` on the first placed trial and at global route, and sign-off's timing
-     - placed trial: bin inputs +104.9 ps setup at SS, +3.3 ps hold at FF, ideal clocks. Sign-off at 92a48db:
-       bin inputs +11.7 ps setup, port registers +10.5 ps hold
+     - placed trial at 4dcbadd: bin inputs +104.9 ps setup at SS, +3.3 ps hold at FF, ideal clocks. Release 1.1
+       run: bin inputs +8.4 ps setup and +10.6 ps hold, CU inputs +6.7 ps hold
    * - 32
      - The ``cells`` setting could be read as the cell count itself, which would bar a synthesis over 100,000.
      - Minor
@@ -428,7 +428,7 @@ the plan's speed grade section, the speed grade's limits and the released design
      - None. Both released levels must keep SIGNOFF PASS in ``make signoff``, and release 1.1 runs
        ``--release`` at every level, which allows no open row.
      - the release 1.1 run, every level with ``--release``
-     - see ``runs/release_1_1.rst``
+     - SIGNOFF PASS at all three levels with ``--release`` (``runs/release_1_1.rst``)
    * - 34
      - The floorplan check holds the starting utilization to 0.53 plus or minus 0.01, which leaves about 4% of
        cell area above 1.0's synthesis in the fixed outline. A synthesis at a 14% shorter period, without the
@@ -438,4 +438,4 @@ the plan's speed grade section, the speed grade's limits and the released design
        (0.65) less 0.09 for taps, tree and repair, which release 1.0 took from its synthesis to its routed layout.
      - the floorplan check with ``--level cabac_1ghz`` (``make check-floorplan-level``, CI's speed step), shown
        failing on a plan at 0.590 by ``make check-floorplan-level-test``
-     - 0.531 against 0.56
+     - 0.531 against 0.56 in the release 1.1 run

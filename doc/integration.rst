@@ -231,7 +231,7 @@ out_clk     135 to 197 ps    73 to 100 ps     136 to 201 ps    75 to 102 ps
 ==========  ===============  ===============  ===============  ===============
 
 The speed grade's models carry 251 to 318 ps on ``core_clk`` and 144 to 197 ps on ``out_clk`` at SS, and 141 to
-179 ps and 78 to 103 ps at FF (from ``make FLOW_LEVEL=cabac_1ghz views-files views-check``, the speed grade's part of ``make views``, on the layout of the release 1.1 run at 8f31dcc).
+179 ps and 78 to 103 ps at FF (from ``make FLOW_LEVEL=cabac_1ghz views-files views-check``, the speed grade's part of ``make views``, on the layout of the release 1.1 rebuild at 8f31dcc, the same as at 5a3608e).
 
 With ideal clocks, as before your tree is built, the model takes its insertion delay out of its arcs, so its
 registers are timed as if they were ideally clocked like yours. The models cover the functional mode only.
@@ -285,7 +285,7 @@ Figure (ps), speed grade               SS model   SS flat    FF model   FF flat
 ``bin_data`` hold                      211.18     211.32     123.62     123.65
 =====================================  =========  =========  =========  =========
 
-They come from the speed grade's views (``make FLOW_LEVEL=cabac_1ghz views-files views-check``, the speed grade's part of ``make views``, on the layout of the release 1.1 run at 8f31dcc), and agree within 0.25 ps. The
+They come from the speed grade's views (``make FLOW_LEVEL=cabac_1ghz views-files views-check``, the speed grade's part of ``make views``, on the layout of the release 1.1 rebuild at 8f31dcc, the same as at 5a3608e), and agree within 0.25 ps. The
 bin inputs may arrive up to 110 ps after the edge at the block's pin at SS, and must stay for 211 ps after it, which
 your flops meet when they are clocked at the block's mean arrival (307 ps at SS), as at 857 MHz.
 

@@ -531,5 +531,5 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 0 router markers, drc pass at every level
      - 8,654 / 8,662 / 8,776
      - 56,298 / 56,368 / 57,451 placed
-     - 8f31dcc, ``make signoff SIGNOFF_ARGS=--release``
+     - 5a3608e (and 8f31dcc, the same layouts), ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_1.rst``

@@ -1,10 +1,10 @@
 Release 1.1 run
 ===============
 
-Release 1.1 is commit 8f31dcc. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
+Release 1.1 is commit 5a3608e. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit
 rebuilt the three levels from synthesis: the frozen design, the kit-update ECO on its routed database, and the
 1 GHz speed grade on its own. It signed off each with the release bars, which allow no open item and compare the
-record, and ran the project's own checks after each. It took 50 minutes on this machine, run alone::
+record, and ran the project's own checks after each. It took 52 minutes on this machine, run alone::
 
    SIGNOFF PASS cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SCAN SHIFT PASS: 8 chains, 12007 flops
@@ -26,6 +26,10 @@ The record check compared every level with ``runs/signoff.csv`` (written at 5f06
 ``cabac_eco`` and 88225b5 for ``cabac_1ghz``) and passed 16 of 16 figures at each. The ECO's frozen check now keeps
 the clock tree as well, and found no change in it. The speed grade's frozen check compares its pins, pin order and
 outline with the routed DEF of ``cabac`` and found no change.
+
+A first release run at 8f31dcc had passed the same way in 50 minutes. The commits after it moved the route
+repair's router option into the tools' settings, added the lock check to CI's speed grade step and brought the
+records up to date. Both runs gave the same final DEF at every level, byte for byte.
 
 The two 857 MHz levels came out with the figures of release 1.0 (``release_1_0.rst``). The speed grade's final DEF
 is the same, byte for byte, as that of its whole run at 88225b5 (``speed_grade_trials.rst``).
@@ -54,7 +58,7 @@ Banned instances               128                    0                      0
 The speed grade's layout logged one round of its route repair, which routed six nets again first and left no
 router marker. Its port skew on ``core_clk`` was 7.9 ps at the worst corner, against 50 ps.
 
-``make views`` on the same build then wrote and checked the views of all three layouts, each from its own
+``make views`` on the build of the run at 8f31dcc then wrote and checked the views of all three layouts, each from its own
 database, in one minute, since the layouts were built. The speed grade's models were within 0.25 ps of the flat
 timing at their ports (doc/integration.rst, section Hand-off views), and those of the two 857 MHz levels gave
 the figures of release 1.0.

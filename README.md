@@ -18,7 +18,7 @@ floorplan and macro placement.
 
 ## Release 1.1
 
-Release 1.1 is commit 8f31dcc. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
+Release 1.1 is commit 5a3608e. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
 the three levels from synthesis, the frozen design first, the ECO on its routed database and the speed grade on its
 own, and ran the whole sign-off of each with the release bars, which allow no open item. All three ended in
 **SIGNOFF PASS**, and the project's own checks passed: the scan shift simulation, the floorplan check and the
@@ -49,7 +49,7 @@ have no layout, so DRC and LVS treat them as black boxes.
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass |
 | Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF, and no banned or barred master in any of the 20 saved stages |
 
-Every figure comes from the release run at 8f31dcc (runs/release_1_1.rst) except the SLVT counts, which the
+Every figure comes from the release run at 5a3608e (runs/release_1_1.rst) except the SLVT counts, which the
 floorplan check read off that run's final DEFs without fill and taps. The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
@@ -137,7 +137,7 @@ from a clean checkout at 6c4c85b, with an empty HOME. Other targets:
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
-| `make signoff` | rebuilds the layout, the ECO and the speed grade, and runs the whole sign-off of all three and the project's own checks (50 minutes; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO and the speed grade, and runs the whole sign-off of all three and the project's own checks (52 minutes; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
