@@ -388,8 +388,8 @@ case below is a margin or a check that could pass while a fault stood, not a fau
 Speed grade review
 ------------------
 
-The plan of the 1 GHz speed grade had one review round against its budgets. The reviewer read the requirements,
-the plan's speed grade section, the speed grade's limits and the released design's records.
+The plan of the 1 GHz speed grade was reviewed once against its budgets, from the requirements, the plan's speed
+grade section, the speed grade's limits and the released design's records.
 
 .. list-table::
    :header-rows: 1
