@@ -22,6 +22,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # same chip floorplan. The pin placer then finds no pin left to place.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cabac_pins.tcl
 
+# Spare cells for metal-only changes (flow/spare_cells.tcl): one flop a group before the scan stitch, so
+# that it joins its region's chain and the tree, and the group's gates after global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/speed_grade_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/speed_grade_place.tcl
+
 # Timing repair, from the tree on
 # Global-route estimates read hold up to 6 ps better than sign-off's extraction on the release layout, and a
 # block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
@@ -44,7 +49,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # Scripts whose changes restart their stage group
 FLOW_LEVEL_SCRIPTS_floorplan = $(FLOW_KIT_DIR)/layer_rc.tcl $(FLOW_DIR)/dont_use.tcl
-FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl $(FLOW_DIR)/cabac_pins.tcl
+FLOW_LEVEL_SCRIPTS_place = $(FLOW_DIR)/dont_use.tcl $(FLOW_DIR)/cabac_pins.tcl $(FLOW_DIR)/spare_cells.tcl \
+  $(FLOW_DIR)/speed_grade_stitch.tcl $(FLOW_DIR)/speed_grade_place.tcl
 FLOW_LEVEL_SCRIPTS_cts = $(FLOW_DIR)/speed_grade_cts.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_grt = $(FLOW_DIR)/speed_grade_grt.tcl $(FLOW_DIR)/port_hold.tcl
 FLOW_LEVEL_SCRIPTS_route = $(FLOW_DIR)/route_repair.tcl

@@ -35,8 +35,15 @@ proc repair_port_hold {stage margin} {
     remove_buffers {*}$names
   }
 
-  # Pad them again with SLVT buffers only
-  set others [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+  # Pad them again with SLVT buffers only. Bar the RVT and LVT buffers that are still free, and free
+  # again only those, so that a buffer barred before this stage stays barred.
+  set others {}
+  foreach cell [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}] {
+    if {![get_property $cell dont_use]} {
+      lappend others $cell
+    }
+  }
+  puts "port hold: $stage, [llength $others] RVT and LVT buffers barred for the repair"
   set_dont_use $others
   repair_timing -hold -hold_margin $margin
   unset_dont_use $others
