@@ -285,16 +285,27 @@ def check_outline(report, design, plan, settings):
 def check_utilization(report, design, plan, masters, settings, allowance=None):
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # Spare cells stand in the layout from the start, beside the synthesized cells
+    spares = 0.0
+    spare_count = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if name.startswith("spare_") and master is not None:
+            spares += master["width"] * master["height"]
+            spare_count += 1
+    if spare_count:
+        print(f"check_floorplan: note {spare_count} spare cells, {spares:.1f} um2, counted in the starting utilization")
     if plan.get("cell_area_um2") is None:
         report.check(False, "starting utilization: the floorplan holds no synthesized cell area")
     elif allowance is None:
-        start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
+        start = (plan["cell_area_um2"] + spares + plan["macro_area_um2"]) / core_area
         report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"starting utilization {start:.3f} (synthesized cells and macros over the core), "
+                     f"starting utilization {start:.3f} (synthesized cells{', spares' if spare_count else ''} and macros over the core), "
                      f"target {UTILIZATION:.2f}")
     else:
         # a level in the fixed outline is bounded by the density that placement may reach
-        start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
+        start = (plan["cell_area_um2"] + spares + plan["macro_area_um2"]) / core_area
         try:
             density = float(settings.get("PLACE_DENSITY", ""))
         except ValueError:
@@ -305,7 +316,7 @@ def check_utilization(report, design, plan, masters, settings, allowance=None):
         else:
             bound = density - allowance
             report.check(start <= bound + 1e-9,
-                         f"starting utilization {start:.3f} (synthesized cells and macros over the core), "
+                         f"starting utilization {start:.3f} (synthesized cells{', spares' if spare_count else ''} and macros over the core), "
                          f"at most {bound:.3f}: PLACE_DENSITY {density:.2f} less {allowance:.3f} for taps, "
                          f"tree and repair")
     placed = 0.0
