@@ -1,0 +1,125 @@
+# Metal-only change of the speed grade: ph_mvd_l1_zero_flag on the spare cells of cabac_1ghz
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../flow/config.mk
+
+METAL_LAYOUT_DIR := $(PROJECT_ROOT)/eco/metal
+METAL_LAYOUT_SRC ?= $(PROJECT_ROOT)/build/metal_eco/src
+METAL_LAYOUT_BUILD ?= $(PROJECT_ROOT)/build/cabac_1ghz_metal_eco
+METAL_LAYOUT_VARIANT = metal_eco
+METAL_LAYOUT_RESULTS = $(METAL_LAYOUT_BUILD)/results/asap7/cabac/$(METAL_LAYOUT_VARIANT)
+METAL_LAYOUT_LOGS = $(METAL_LAYOUT_BUILD)/logs/asap7/cabac/$(METAL_LAYOUT_VARIANT)
+METAL_LAYOUT_SUMS = $(METAL_LAYOUT_BUILD)/sums
+METAL_LAYOUT_DESIGN = design_cabac_1ghz_metal_eco.json
+METAL_LAYOUT_THREADS ?= 4
+
+# The base: the speed grade's routed database, with its spare cells
+METAL_LAYOUT_BASE ?= $(PROJECT_ROOT)/build/cabac_1ghz/results/asap7/cabac/base
+
+# The changed nets are routed below M6, so that M6 to M9 keep the base's wires
+METAL_LAYOUT_ROUTING_LAYERS ?= M2-M5
+METAL_LAYOUT_TOP_LEVEL ?= 5
+
+METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
+
+.PHONY: metal-eco-rtl metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean
+
+# Patched copy of the RTL
+metal-eco-rtl:
+	rm -rf $(METAL_LAYOUT_SRC)/rtl $(METAL_LAYOUT_SRC)/rtl.new
+	mkdir -p $(METAL_LAYOUT_SRC)/rtl.new
+	cp -r $(PROJECT_ROOT)/rtl $(METAL_LAYOUT_SRC)/rtl.new/
+	cd $(METAL_LAYOUT_SRC)/rtl.new && patch -p1 --dry-run --no-backup-if-mismatch -F 0 < $(METAL_LAYOUT_DIR)/rtl.patch > /dev/null \
+	  && patch -p1 --no-backup-if-mismatch -F 0 < $(METAL_LAYOUT_DIR)/rtl.patch
+	mv $(METAL_LAYOUT_SRC)/rtl.new/rtl $(METAL_LAYOUT_SRC)/rtl
+	rmdir $(METAL_LAYOUT_SRC)/rtl.new
+
+# Synthesis of the patched RTL, with the speed grade's settings; sign-off proves the layout equal to it
+metal-eco-synth: metal-eco-rtl
+	+$(MAKE) --no-print-directory synth FLOW_LEVEL=cabac_1ghz FLOW_BUILD=$(METAL_LAYOUT_BUILD) DESIGN_JSON=$(PROJECT_ROOT)/$(METAL_LAYOUT_DESIGN)
+
+# Write a step's input sums, touched only when their content changes
+define metal_layout_sum
+@mkdir -p $(METAL_LAYOUT_SUMS)
+@md5sum $(2) > $(METAL_LAYOUT_SUMS)/$(1).new
+@if cmp -s $(METAL_LAYOUT_SUMS)/$(1).new $(METAL_LAYOUT_SUMS)/$(1).sum; then rm $(METAL_LAYOUT_SUMS)/$(1).new; \
+  else mv $(METAL_LAYOUT_SUMS)/$(1).new $(METAL_LAYOUT_SUMS)/$(1).sum; fi
+endef
+
+define metal_layout_run
+@mkdir -p $(METAL_LAYOUT_RESULTS) $(METAL_LAYOUT_LOGS)
+@echo "metal eco: $(1), log $(METAL_LAYOUT_LOGS)/$(2).log"
+@cd $(METAL_LAYOUT_BUILD) && $(3) > $(METAL_LAYOUT_LOGS)/$(2).log 2>&1 || { tail -30 $(METAL_LAYOUT_LOGS)/$(2).log; exit 1; }
+endef
+
+METAL_LAYOUT_INPUTS_points = $(METAL_LAYOUT_BASE)/6_final.v $(METAL_LAYOUT_DIR)/patch_points.py
+METAL_LAYOUT_INPUTS_patch = $(METAL_LAYOUT_BASE)/6_final.odb $(METAL_LAYOUT_DIR)/patch.tcl
+METAL_LAYOUT_INPUTS_route = $(METAL_LAYOUT_DIR)/route.tcl $(METAL_LAYOUT_DIR)/splice_def.py
+METAL_LAYOUT_INPUTS_final = $(METAL_LAYOUT_DIR)/final.tcl
+
+metal-eco-sums:
+	@test -f $(METAL_LAYOUT_BASE)/6_final.odb || { echo "metal eco: no base at $(METAL_LAYOUT_BASE); run make FLOW_LEVEL=cabac_1ghz flow-final"; exit 1; }
+	$(call metal_layout_sum,points,$(METAL_LAYOUT_INPUTS_points))
+	$(call metal_layout_sum,patch,$(METAL_LAYOUT_INPUTS_patch))
+	$(call metal_layout_sum,route,$(METAL_LAYOUT_INPUTS_route))
+	$(call metal_layout_sum,final,$(METAL_LAYOUT_INPUTS_final))
+
+# 1. Patch points in the base's routed netlist
+$(METAL_LAYOUT_RESULTS)/1_points.tcl: $(METAL_LAYOUT_SUMS)/points.sum
+	$(call metal_layout_run,patch points,1_points,python3 $(METAL_LAYOUT_DIR)/patch_points.py \
+	  --netlist $(METAL_LAYOUT_BASE)/6_final.v --liberty $(METAL_LAYOUT_LIBS) --out $@)
+	@grep -E "cut of|FAIL" $(METAL_LAYOUT_LOGS)/1_points.log
+
+# 2. Spares wired in place of their ties, changed nets unrouted
+$(METAL_LAYOUT_RESULTS)/2_patch.def: $(METAL_LAYOUT_RESULTS)/1_points.tcl $(METAL_LAYOUT_SUMS)/patch.sum
+	$(call metal_layout_run,patch,2_patch,env METAL_IN_DB=$(METAL_LAYOUT_BASE)/6_final.odb METAL_POINTS=$< \
+	  METAL_OUT_NETS=$(METAL_LAYOUT_RESULTS)/2_patch_nets.txt METAL_OUT_SPARES=$(METAL_LAYOUT_RESULTS)/2_patch_spares.txt \
+	  METAL_OUT_DB=$(METAL_LAYOUT_RESULTS)/2_patch.odb METAL_OUT_DEF=$@ METAL_TOP_LEVEL=$(METAL_LAYOUT_TOP_LEVEL) \
+	  $(PNR_EXE) -exit -no_init $(METAL_LAYOUT_DIR)/patch.tcl)
+	@grep -E "^metal patch: [0-9]+ spares" $(METAL_LAYOUT_LOGS)/2_patch.log
+
+# 3. Route of the changed nets in a session of their own, spliced into the patched DEF
+$(METAL_LAYOUT_RESULTS)/3_splice.def: $(METAL_LAYOUT_RESULTS)/2_patch.def $(METAL_LAYOUT_SUMS)/route.sum
+	$(call metal_layout_run,route of the changed nets,3_route,env METAL_LEFS="$(METAL_LAYOUT_LEFS)" METAL_IN_DEF=$< \
+	  METAL_IN_NETS=$(METAL_LAYOUT_RESULTS)/2_patch_nets.txt METAL_ROUTING_LAYERS=$(METAL_LAYOUT_ROUTING_LAYERS) \
+	  METAL_OUT_DIR=$(METAL_LAYOUT_RESULTS) METAL_OUT_DEF=$(METAL_LAYOUT_RESULTS)/3_route.def \
+	  $(PNR_EXE) -exit -no_init -threads $(METAL_LAYOUT_THREADS) $(METAL_LAYOUT_DIR)/route.tcl)
+	@grep -E "^metal route:|Number of violations" $(METAL_LAYOUT_LOGS)/3_route.log | tail -2
+	python3 $(METAL_LAYOUT_DIR)/splice_def.py --patched $< --routed $(METAL_LAYOUT_RESULTS)/3_route.def \
+	  --nets $(METAL_LAYOUT_RESULTS)/2_patch_nets.txt --out $@
+
+# 4. Database, DEF and netlist of the spliced layout
+$(METAL_LAYOUT_RESULTS)/6_final.odb: $(METAL_LAYOUT_RESULTS)/3_splice.def $(METAL_LAYOUT_SUMS)/final.sum
+	$(call metal_layout_run,final,6_final,env METAL_LEFS="$(METAL_LAYOUT_LEFS)" METAL_IN_DEF=$< \
+	  METAL_OUT_DIR=$(METAL_LAYOUT_RESULTS) $(PNR_EXE) -exit -no_init $(METAL_LAYOUT_DIR)/final.tcl)
+	@grep -E "^metal final:" $(METAL_LAYOUT_LOGS)/6_final.log
+
+# GDS by the flow's own merge step, on the ECO's DEF
+METAL_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(METAL_LAYOUT_BUILD) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_LEVEL=cabac_1ghz WORK_HOME=$(METAL_LAYOUT_BUILD) \
+  FLOW_VARIANT=$(METAL_LAYOUT_VARIANT) $(ORFS_TOOL_ARGS)
+$(METAL_LAYOUT_RESULTS)/6_final.gds: $(METAL_LAYOUT_RESULTS)/6_final.odb
+	rm -f $@
+	$(METAL_LAYOUT_ORFS) do-gds > $(METAL_LAYOUT_LOGS)/6_gds.log 2>&1 || { tail -20 $(METAL_LAYOUT_LOGS)/6_gds.log; exit 1; }
+	@test -s $@ && echo "metal eco: $@"
+
+metal-eco-layout: metal-eco-sums
+	+$(MAKE) --no-print-directory $(METAL_LAYOUT_RESULTS)/6_final.gds
+
+# Setup at SS and hold at FF of the ECO's layout, each corner in a session of its own
+metal-eco-timing:
+	+$(MAKE) --no-print-directory speed-grade-timing SPEED_LAYOUT=$(METAL_LAYOUT_RESULTS)/6_final.odb \
+	  SPEED_DIR=$(METAL_LAYOUT_BUILD)/timing
+
+metal-eco-clean:
+	rm -rf $(METAL_LAYOUT_BUILD)/results $(METAL_LAYOUT_BUILD)/logs $(METAL_LAYOUT_SUMS)
+
+# Slack of the ends and nets that the change reaches, in the base's sign-off timing
+METAL_LAYOUT_BASE_SPEF ?= $(PROJECT_ROOT)/build/signoff/cabac_1ghz/parasitics/SS.spef
+metal-eco-candidates: $(METAL_LAYOUT_RESULTS)/1_points.tcl
+	@test -f $(METAL_LAYOUT_BASE_SPEF) || { echo "metal eco: no sign-off extraction at $(METAL_LAYOUT_BASE_SPEF)"; exit 1; }
+	$(call metal_layout_run,candidate slack,1_candidates,env SLACK_LIBS="$(METAL_LAYOUT_LIBS)" \
+	  SLACK_ODB=$(METAL_LAYOUT_BASE)/6_final.odb SLACK_SDC=$(PROJECT_ROOT)/constraints/cabac_1ghz_func.sdc \
+	  SLACK_SPEF=$(METAL_LAYOUT_BASE_SPEF) SLACK_POINTS=$< SLACK_OUT=$(METAL_LAYOUT_RESULTS)/1_candidates.txt \
+	  $(PNR_EXE) -exit -no_init -threads $(METAL_LAYOUT_THREADS) $(METAL_LAYOUT_DIR)/candidate_slack.tcl)
+	@cat $(METAL_LAYOUT_RESULTS)/1_candidates.txt
