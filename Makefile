@@ -18,3 +18,4 @@ all: ci
 -include tests/unit/frontend/unit.mk
 -include tests/unit/shared/unit.mk
 -include flow/speed_grade.mk
+-include eco/metal.mk
