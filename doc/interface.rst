@@ -99,7 +99,9 @@ Bits       Field                           Meaning
 
 A non-merged inter CU has *n* = *c* x *l* motion vector differences, where *c* is 1, or 2 + ``cu_affine_type_flag``
 for an affine CU, and *l* is 2 for PRED_BI and 1 otherwise. They follow the CU packet in ceil(*n* / 3) MVD packets,
-in coding order: list 0 control points 0, 1, 2, then list 1 control points 0, 1, 2.
+in coding order: list 0 control points 0, 1, 2, then list 1 control points 0, 1, 2. While ``mvd_l1_zero_flag`` is
+set, *l* is 1 for PRED_BI as well, so a non-merged PRED_BI CU has *n* = *c* differences, all of list 0, in one MVD
+packet.
 
 MVD packet
 ~~~~~~~~~~
@@ -122,9 +124,9 @@ Unused differences in the last packet are zero.
 Slice settings
 ~~~~~~~~~~~~~~
 
-=========  ===============================  ===========================================
+=========  ===============================  ====================================================
 Bits       Field                            Meaning
-=========  ===============================  ===========================================
+=========  ===============================  ====================================================
 127:126    ``lane``
 125:124    ``kind``                         2
 123:122    ``slice_type``                   0 B, 1 P, 2 I
@@ -138,10 +140,18 @@ Bits       Field                            Meaning
 97         ``six_param_affine_enabled``     sps_6param_affine_enabled_flag
 96         ``mmvd_enabled``                 sps_mmvd_enabled_flag
 95         ``gpm_enabled``                  sps_gpm_enabled_flag
-=========  ===============================  ===========================================
+94         ``mvd_l1_zero_flag``             ph_mvd_l1_zero_flag, ``cabac_1ghz_metal_eco`` only
+=========  ===============================  ====================================================
 
-Every lane must receive a slice settings packet after reset and before its first CU packet or context init
-packet. CIIP, SMVD, AMVR, BCW, IBC and palette are off, so their syntax is never coded.
+Bits not listed are zero. Every lane must receive a slice settings packet after reset and before its first CU
+packet or context init packet. CIIP, SMVD, AMVR, BCW, IBC and palette are off, so their syntax is never coded.
+
+``mvd_l1_zero_flag`` is taken by the level ``cabac_1ghz_metal_eco`` alone. Like every setting it is held for each
+lane and takes effect at the CU where its packet stands, and after a reset it is what the lane's next slice
+settings packet gives. It changes only non-merged PRED_BI CUs, which then code no list 1 motion vector differences
+(below). The released levels ``cabac``, ``cabac_eco`` and ``cabac_1ghz`` ignore bit 94 and still expect both lists'
+differences, so you must leave it clear for them. With the bit clear, ``cabac_1ghz_metal_eco`` codes exactly as
+release 1.1 does for a sender that keeps every unlisted bit zero.
 
 Context init
 ~~~~~~~~~~~~
@@ -273,9 +283,13 @@ ref_idx_l0                              not PRED_L1, ``num_ref_idx_active_l0`` >
 mvd_coding, list 0, each control point  not PRED_L1
 mvp_l0_flag                             not PRED_L1                                           FL 1, ctx
 ref_idx_l1                              not PRED_L0, ``num_ref_idx_active_l1`` > 1            TR, 2 ctx
-mvd_coding, list 1, each control point  not PRED_L0
+mvd_coding, list 1, each control point  not PRED_L0, not PRED_BI with
+                                        ``mvd_l1_zero_flag``
 mvp_l1_flag                             not PRED_L0                                           FL 1, ctx
 ======================================  ====================================================  ==========
+
+A PRED_BI CU with ``mvd_l1_zero_flag`` set still codes ref_idx_l1 and mvp_l1_flag in their usual places. This is
+the coding unit syntax of VVC, in which MvdL1 is then zero and mvd_coding is not called for list 1.
 
 In a P slice inter_pred_idc is PRED_L0. inter_pred_idc is coded as ``1`` for PRED_BI, ``00`` for PRED_L0 and
 ``01`` for PRED_L1 when *W* + *H* > 12, and as one bin (0 for PRED_L0, 1 for PRED_L1) when *W* + *H* = 12, where

@@ -795,3 +795,53 @@ Every step that picks a cell master bars the kit update's banned masters and the
 counts barred instances in every saved stage (``make check-barred-stages``). Hold is repaired to 12 ps at global
 route, 6 ps for the top's flat timing and 6 ps that global-route estimates read better than extraction on the
 release layout (``runs/``, the record of the hold margin difference).
+
+Metal-only change
+-----------------
+
+The level ``cabac_1ghz_metal_eco`` takes one functional change in metal alone, on the routed layout of
+``cabac_1ghz``. It adds ``mvd_l1_zero_flag``, bit 94 of the slice settings packet (interface specification, section
+Slice settings), which low-delay B configurations set. The released levels keep their RTL, model, cases and
+testbench as they are and ignore the bit.
+
+Each lane's configuration holds the flag in one more settings register, which is loaded with the other settings
+whenever the lane takes a slice settings packet, at a substream start or at a CU marker, and cleared by a reset.
+The motion binarizer reads it in two places. The MVD count of a CU tells the lane how many MVD packets follow the
+CU packet, and the list 1 MVD slot of a PRED_BI CU holds the differences that it codes after ref_idx_l1. While the
+flag is set, a non-merged PRED_BI CU counts *n* = *c* differences (*c* control points, 1 to 3), which arrive in one
+MVD packet, and its list 1 slot is empty. ref_idx_l1 and mvp_l1_flag are still coded, and every other CU is coded
+as before. A CU must be counted and coded with the flag of the settings that its own marker takes, including a
+settings packet right ahead of its CU packet, and never with that of a settings packet queued behind it.
+
+The change to the model and the cases is a pair of patches in ``eco/metal/``, which make applies to a copy under
+``build/metal_eco/src``. The flag's cases go into copies of four existing case folders, so the twelve bench runs
+stay as they are.
+
+================================  ===================================================================================
+Command                           Result
+================================  ===================================================================================
+``make metal-eco-model``          Copies ``model/`` and applies ``model.patch`` and ``cases.patch``, and stops on a
+                                  reject, an offset or fuzz
+``make metal-eco-cases``          Writes the flag's cases into copies of their folders beside copies of all the
+                                  others, writes every case again with the flag clear, and requires the released
+                                  bytes from that and from every folder without the flag's cases
+``make metal-eco-cases-test``     Plants three faults in copies of those folders and requires the comparison to
+                                  report each
+``make metal-eco-model-test``     Runs the patched model's tests over the patched folders
+``make metal-eco-bench-release``  Runs the released RTL on the patched folders, where every run of a folder with the
+                                  flag's cases must fail and every other run must pass
+================================  ===================================================================================
+
+==============  =====================================================================================================
+Folder          Flag's cases
+==============  =====================================================================================================
+``mvd_syntax``  Set in the first two B slices, the P slice and the last B slice, which code PRED_L0, PRED_L1 and
+                PRED_BI with 1, 2 and 3 control points and every merge type with it. A settings packet right ahead
+                of a PRED_BI CU sets it in lane 2 (row 2) and clears it in lanes 2 and 3 (rows 14 and 15). The third
+                B slice and the slice of bursts keep it clear.
+``slices``      Set in the B rows of lanes 0 and 2 and in the P rows of lanes 1 and 3, so that every lane's flag
+                changes at the picture change while the B row's last PRED_BI CU is still queued.
+``short_a``     Set in every lane, so that the reset runs reset the block with the flag set.
+``short_b``     Clear in lanes 0 and 1 and set in lanes 2 and 3, so that the first PRED_BI CUs after the reset are
+                coded with the flag cleared (lane 1) and set (lane 3).
+==============  =====================================================================================================
