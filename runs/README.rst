@@ -533,3 +533,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 / 56,368 / 57,451 placed
      - 5a3608e (and 8f31dcc, the same layouts), ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_1.rst``
+   * - ``mvd_l1_zero_flag`` cases of the metal-only change, released RTL
+     - model and RTL simulation, 109 model tests pass, 6 of 12 runs fail as they must
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - 9b78d10, ``make metal-eco-bench-release``
+     - ``metal_eco_cases.rst``
