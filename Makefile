@@ -19,3 +19,4 @@ all: ci
 -include tests/unit/shared/unit.mk
 -include flow/speed_grade.mk
 -include eco/metal_eco.mk
+-include eco/metal.mk
