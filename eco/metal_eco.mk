@@ -22,7 +22,7 @@ METAL_LAYOUT_TOP_LEVEL ?= 5
 METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
-.PHONY: metal-eco-rtl metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean
+.PHONY: metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean
 
 # Patched copy of the RTL
 metal-eco-rtl:
@@ -123,3 +123,13 @@ metal-eco-candidates: $(METAL_LAYOUT_RESULTS)/1_points.tcl
 	  SLACK_SPEF=$(METAL_LAYOUT_BASE_SPEF) SLACK_POINTS=$< SLACK_OUT=$(METAL_LAYOUT_RESULTS)/1_candidates.txt \
 	  $(PNR_EXE) -exit -no_init -threads $(METAL_LAYOUT_THREADS) $(METAL_LAYOUT_DIR)/candidate_slack.tcl)
 	@cat $(METAL_LAYOUT_RESULTS)/1_candidates.txt
+
+# The patched RTL on the released cases, in which every settings packet leaves bit 94 clear: every run must give
+# release 1.1's bytes
+METAL_LAYOUT_CLEAR_DESIGN = $(METAL_LAYOUT_SRC)/../design_clear.json
+metal-eco-bench-clear: metal-eco-rtl
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f.replace("rtl/", sys.argv[2] + "/rtl/", 1) for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' design_cabac_1ghz.json $(METAL_LAYOUT_SRC) $(METAL_LAYOUT_CLEAR_DESIGN)
+	python3 tb/run_bench.py --design $(METAL_LAYOUT_CLEAR_DESIGN) --build $(METAL_LAYOUT_SRC)/../bench_clear \
+	  --threads $(BENCH_THREADS) --models $(BENCH_MODELS)
