@@ -796,6 +796,58 @@ counts barred instances in every saved stage (``make check-barred-stages``). Hol
 route, 6 ps for the top's flat timing and 6 ps that global-route estimates read better than extraction on the
 release layout (``runs/``, the record of the hold margin difference).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the speed grade carries spare cells, so that a late functional change can be taken in metal
+alone. The scheme is generic. It is derived from what a change of the motion syntax usually needs, and no end of
+the layout is given slack for any particular change.
+
+A typical change of the syntax adds a setting or a state bit and a few terms of decode. A register needs an enable
+in logic, because a spare flop hangs on an ungated leaf of the clock tree, which takes a two-input gate, an AOI21
+and an inverter. A decode term takes a NAND2 or NOR2 with an inverter, a mask takes an AOI21 or OAI21, and a count
+or a parity takes an XOR2. Buffers mend a long hop. Each group therefore holds these cells, all RVT at unit drive,
+which neither the kit update nor the project's list bars.
+
+===========  ===================  =====  ==========================================
+Role         Master               Count  Use
+===========  ===================  =====  ==========================================
+``inv``      INVx1_ASAP7_75t_R    2      inversions, the enable's output
+``nand2``    NAND2x1_ASAP7_75t_R  1      decode
+``nor2``     NOR2x1_ASAP7_75t_R   1      decode, the enable's hold term
+``aoi21``    AOI21x1_ASAP7_75t_R  1      enable multiplexer, masks
+``oai21``    OAI21x1_ASAP7_75t_R  1      masks
+``xor2``     XOR2x1_ASAP7_75t_R   1      counts and parity
+``buf``      BUFx2_ASAP7_75t_R    2      long hops
+``ff``       SDFHx1_ASAP7_75t_R   1      a setting or state bit
+``tie``      TIELOx1_ASAP7_75t_R  1      holds every input of the group low
+===========  ===================  =====  ==========================================
+
+A group stands in every tile of 20 um by about 20 um of the core, at the free point nearest the tile's center on a
+grid of five by five, and a tile that lies under the macros and their halo gets none. Over each lane's motion
+binarizer and configuration, the middle 80% of their registers in x and in y, the tiles are 10 um. Every point of
+the core is then within about 14 um of a group, and every point of the motion logic within about 7 um. A
+change of one lane needs about nine gates and a flop, so it finds them in the two or three groups nearest to it
+(design review, finding M2).
+
+===================================  ===========  =====================================================
+Item                                 Value        Basis
+===================================  ===========  =====================================================
+Groups over the whole core           66           72 tiles of 20 um, six under the macros
+Groups over the lanes' motion logic  7, 8, 7, 9   10 um tiles over lanes 0 to 3
+Spare cells                          970          97 groups of nine gates and a flop
+Tie cells                            97           one a group
+Area                                 118.8 um2    0.43% of the core
+Starting utilization                 0.536        0.531 without spares, against the bound of 0.56
+===================================  ===========  =====================================================
+
+The gates are created after global placement, at their tile, with their inputs tied low, their outputs open and
+dont_touch set, and detailed placement legalizes them. The flops are created before the scan stitch, with their
+clock on ``core_clk``, their scan enable on ``scan_en`` and their data input tied, and are left free. The stitch
+then puts each in its region's chain, and the tree builder hangs each on an ungated leaf. Because the project's
+list bars scan flops from synthesis only, the spare flops are placed by name, as the scan swap's flops are
+(``flow/spare_cells.tcl``). The floorplan check counts the spares in the starting utilization.
+
 Metal-only change
 -----------------
 
@@ -805,7 +857,8 @@ Slice settings), which low-delay B configurations set. The released levels keep 
 testbench as they are and ignore the bit.
 
 Each lane's configuration holds the flag in one more settings register, which is loaded with the other settings
-whenever the lane takes a slice settings packet, at a substream start or at a CU marker, and cleared by a reset.
+whenever the lane takes a slice settings packet, at a substream start or at a CU marker. Like the other settings
+registers it has no reset, and every lane receives a slice settings packet after a reset before its first CU.
 The motion binarizer reads it in two places. The MVD count of a CU tells the lane how many MVD packets follow the
 CU packet, and the list 1 MVD slot of a PRED_BI CU holds the differences that it codes after ref_idx_l1. While the
 flag is set, a non-merged PRED_BI CU counts *n* = *c* differences (*c* control points, 1 to 3), which arrive in one

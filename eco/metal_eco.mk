@@ -53,7 +53,7 @@ define metal_layout_run
 endef
 
 METAL_LAYOUT_INPUTS_points = $(METAL_LAYOUT_BASE)/6_final.v $(METAL_LAYOUT_DIR)/patch_points.py
-METAL_LAYOUT_INPUTS_patch = $(METAL_LAYOUT_BASE)/6_final.odb $(METAL_LAYOUT_DIR)/patch.tcl
+METAL_LAYOUT_INPUTS_patch = $(METAL_LAYOUT_BASE)/6_final.odb $(METAL_LAYOUT_DIR)/patch.tcl $(METAL_LAYOUT_DIR)/prune_def.py
 METAL_LAYOUT_INPUTS_route = $(METAL_LAYOUT_DIR)/route.tcl $(METAL_LAYOUT_DIR)/splice_def.py
 METAL_LAYOUT_INPUTS_final = $(METAL_LAYOUT_DIR)/final.tcl
 
@@ -73,19 +73,25 @@ $(METAL_LAYOUT_RESULTS)/1_points.tcl: $(METAL_LAYOUT_SUMS)/points.sum
 # 2. Spares wired in place of their ties, changed nets unrouted
 $(METAL_LAYOUT_RESULTS)/2_patch.def: $(METAL_LAYOUT_RESULTS)/1_points.tcl $(METAL_LAYOUT_SUMS)/patch.sum
 	$(call metal_layout_run,patch,2_patch,env METAL_IN_DB=$(METAL_LAYOUT_BASE)/6_final.odb METAL_POINTS=$< \
-	  METAL_OUT_NETS=$(METAL_LAYOUT_RESULTS)/2_patch_nets.txt METAL_OUT_SPARES=$(METAL_LAYOUT_RESULTS)/2_patch_spares.txt \
+	  METAL_OUT_NETS=$(METAL_LAYOUT_RESULTS)/2_patch_nets.txt METAL_OUT_PRUNED=$(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt \
+	  METAL_OUT_SPARES=$(METAL_LAYOUT_RESULTS)/2_patch_spares.txt \
 	  METAL_OUT_DB=$(METAL_LAYOUT_RESULTS)/2_patch.odb METAL_OUT_DEF=$@ METAL_TOP_LEVEL=$(METAL_LAYOUT_TOP_LEVEL) \
 	  $(PNR_EXE) -exit -no_init $(METAL_LAYOUT_DIR)/patch.tcl)
 	@grep -E "^metal patch: [0-9]+ spares" $(METAL_LAYOUT_LOGS)/2_patch.log
+	python3 $(METAL_LAYOUT_DIR)/prune_def.py --def $@ --nets $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt \
+	  --lef $(METAL_LAYOUT_LEFS) --out $(METAL_LAYOUT_RESULTS)/2_prune.def > $(METAL_LAYOUT_LOGS)/2_prune.log 2>&1 \
+	  || { tail -5 $(METAL_LAYOUT_LOGS)/2_prune.log; exit 1; }
+	@tail -1 $(METAL_LAYOUT_LOGS)/2_prune.log
 
 # 3. Route of the changed nets in a session of their own, spliced into the patched DEF
 $(METAL_LAYOUT_RESULTS)/3_splice.def: $(METAL_LAYOUT_RESULTS)/2_patch.def $(METAL_LAYOUT_SUMS)/route.sum
-	$(call metal_layout_run,route of the changed nets,3_route,env METAL_LEFS="$(METAL_LAYOUT_LEFS)" METAL_IN_DEF=$< \
+	$(call metal_layout_run,route of the changed nets,3_route,env METAL_LEFS="$(METAL_LAYOUT_LEFS)" \
+	  METAL_IN_DEF=$(METAL_LAYOUT_RESULTS)/2_prune.def \
 	  METAL_IN_NETS=$(METAL_LAYOUT_RESULTS)/2_patch_nets.txt METAL_ROUTING_LAYERS=$(METAL_LAYOUT_ROUTING_LAYERS) \
 	  METAL_OUT_DIR=$(METAL_LAYOUT_RESULTS) METAL_OUT_DEF=$(METAL_LAYOUT_RESULTS)/3_route.def \
 	  $(PNR_EXE) -exit -no_init -threads $(METAL_LAYOUT_THREADS) $(METAL_LAYOUT_DIR)/route.tcl)
 	@grep -E "^metal route:|Number of violations" $(METAL_LAYOUT_LOGS)/3_route.log | tail -2
-	python3 $(METAL_LAYOUT_DIR)/splice_def.py --patched $< --routed $(METAL_LAYOUT_RESULTS)/3_route.def \
+	python3 $(METAL_LAYOUT_DIR)/splice_def.py --patched $(METAL_LAYOUT_RESULTS)/2_prune.def --routed $(METAL_LAYOUT_RESULTS)/3_route.def \
 	  --nets $(METAL_LAYOUT_RESULTS)/2_patch_nets.txt --out $@
 
 # 4. Database, DEF and netlist of the spliced layout

@@ -8,9 +8,12 @@
 #   flop D    = INV (next_n)                                flag_n is the flop's QN
 #   bi_kept_n = NAND2 (bi, flag_n)                          the MVD count sees PRED_BI only while the flag is clear
 #   bi_kept   = INV (bi_kept_n)
-#   drop      = NOR2 (bi_n, flag_n)                          PRED_BI with the flag set
-#   mask_n    = INV (mask_next)
-#   mask D    = AOI21 (lookup_take, drop, mask_n)            clear the list-1 MVD slot as the CU loads
+#   keep_n    = NAND2 (lookup_take, bi)                      a PRED_BI CU loads
+#   mask_n    = OAI21 (keep_n, flag_n, mask_next)
+#   mask D    = INV (mask_n)                                clear the list-1 MVD slot as it loads with the flag set
+#
+# A net that only loses pins and reaches above the change's layers keeps the base's wires that still join its
+# other pins (eco/metal/prune_def.py). Every other changed net is routed again.
 
 read_db $::env(METAL_IN_DB)
 source $::env(METAL_POINTS)
@@ -133,10 +136,11 @@ proc take_spare {role anchors} {
   return $best
 }
 
-# Nets whose pins change, for the route
+# Nets whose pins change, and those that gain a pin
 set changed {}
+set gained {}
 proc rewire {iterm net} {
-  global changed
+  global changed gained
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
@@ -145,6 +149,7 @@ proc rewire {iterm net} {
   }
   $iterm connect $net
   dict set changed [$net getName] 1
+  dict set gained [$net getName] 1
 }
 
 proc point_net {name} {
@@ -208,7 +213,7 @@ proc driver_instance {net} {
 # Gate with its inputs wired and its output on a new net
 proc gate {role name inputs anchors} {
   set inst [take_spare $role $anchors]
-  set pins [dict get {inv {A} nand2 {A B} nor2 {A B} aoi21 {A1 A2 B}} $role]
+  set pins [dict get {inv {A} nand2 {A B} nor2 {A B} aoi21 {A1 A2 B} oai21 {A1 A2 B}} $role]
   foreach pin $pins net $inputs {
     rewire [$inst findITerm $pin] $net
   }
@@ -230,8 +235,7 @@ dict for {lane points} $::metal_points {
   set setting [tap_net [dict get $points setting_copies] [list $config $mask_register]]
   set lookup_take [tap_net [dict get $points lookup_take_copies] [list $mask_register]]
   set bi [tap_net [dict get $points bi_copies] [list $mask_register]]
-  set bi_n [tap_net [dict get $points bi_inverse_copies] [list $mask_register]]
-  puts "metal patch: lane $lane taps [lmap net [list $take_settings $setting $lookup_take $bi $bi_n] {$net getName}]"
+  puts "metal patch: lane $lane taps [lmap net [list $take_settings $setting $lookup_take $bi] {$net getName}]"
   set count_loads {}
   foreach load [dict get $points count_loads] {
     lassign $load inst_name pin polarity
@@ -276,9 +280,9 @@ dict for {lane points} $::metal_points {
   }
 
   # List-1 MVD slot cleared as a PRED_BI CU loads with the flag set
-  lassign [gate nor2 eco_lane${lane}_drop [list $bi_n $flag_n] [list [driver_instance $bi_n] $flop $mask_register]] g6 drop
-  lassign [gate inv eco_lane${lane}_mask_n [list $mask_next] [list [driver_instance $mask_next] $mask_register]] g7 mask_n
-  lassign [gate aoi21 eco_lane${lane}_mask [list $lookup_take $drop $mask_n] [list $mask_register $g6 $g7 [driver_instance $lookup_take]]] g8 mask
+  lassign [gate nand2 eco_lane${lane}_keep_n [list $lookup_take $bi] [list [driver_instance $lookup_take] $mask_register]] g6 keep_n
+  lassign [gate oai21 eco_lane${lane}_mask_n [list $keep_n $flag_n $mask_next] [list $g6 $flop $mask_register]] g7 mask_n
+  lassign [gate inv eco_lane${lane}_mask [list $mask_n] [list $g7 $mask_register]] g8 mask
   rewire [$mask_register findITerm D] $mask
 
   foreach inst [list $g1 $g2 $g3 $g4 $g6 $g7 $g8] {
@@ -289,16 +293,23 @@ dict for {lane points} $::metal_points {
   }
 }
 
-# Take the wires off every changed net, for the route of its own
-set file [open $::env(METAL_OUT_NETS) w]
+# Take the wires off every changed net, for the route of its own. A net that only loses pins and has wires
+# above the change's layers keeps them here instead, and the DEF is pruned afterwards.
+set routed [open $::env(METAL_OUT_NETS) w]
+set pruned [open $::env(METAL_OUT_PRUNED) w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[dict exists $gained $name] || [top_level $net] <= $::metal_top_level} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $routed $name
+  } else {
+    puts $pruned $name
   }
-  puts $file $name
 }
-close $file
+close $routed
+close $pruned
 set file [open $::env(METAL_OUT_SPARES) w]
 foreach inst $used {
   puts $file "[$inst getName] [[$inst getMaster] getName]"
