@@ -377,8 +377,25 @@ def main():
             for key in ("take_settings", "setting", "lookup_take", "mask_register", "mask_next", "bi", "bi_inverse"):
                 print(f"patch points: lane {lane} {key} {points[key]}", flush=True)
                 lines.append(f"dict set ::metal_points {lane} {key} {tcl_word(points[key])}")
-            for key in ("take_settings", "setting", "lookup_take", "bi", "bi_inverse"):
-                copies = netlist.copies(points[key])
+            # A copy behind a load of the cut carries the changed decode once the patch is in, so it is no tap
+            behind = set()
+            for load, _, _ in points["count_loads"]:
+                master, pins = netlist.instances[load]
+                behind |= {net for pin, net in pins.items() if netlist.cells[master].get(pin, (None,))[0] == "output"}
+            stack = list(behind)
+            while stack:
+                for load, _ in netlist.loads[stack.pop()]:
+                    master, pins = netlist.instances[load]
+                    if netlist.sequential(load) or len(pins) != 2:
+                        continue
+                    for pin, net in pins.items():
+                        if netlist.cells[master].get(pin, (None,))[0] == "output" and net not in behind:
+                            behind.add(net)
+                            stack.append(net)
+            for key in ("take_settings", "setting", "lookup_take", "bi"):
+                copies = [net for net in netlist.copies(points[key]) if net not in behind]
+                if not copies:
+                    raise PointError(f"lane {lane}: no copy of {key} stands apart from the cut")
                 print(f"patch points: lane {lane} {key} copies {' '.join(copies)}", flush=True)
                 lines.append(f"dict set ::metal_points {lane} {key}_copies [list {' '.join(tcl_word(c) for c in copies)}]")
             loads = " ".join("{" + " ".join(tcl_word(item) for item in load) + "}" for load in points["count_loads"])
