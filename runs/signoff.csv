@@ -14,19 +14,33 @@ cabac,synth_cells,45144
 cabac,timed_endpoints,52738
 cabac,wire_length_um,371525
 cabac_1ghz,bench_cycles_per_ctu,5250
-cabac_1ghz,cell_area_um2,8775.95
+cabac_1ghz,cell_area_um2,8910.35
 cabac_1ghz,core_area_um2,27460
 cabac_1ghz,die_area_um2,29002
 cabac_1ghz,excepted_endpoints,168
 cabac_1ghz,exceptions,11
-cabac_1ghz,hold_slack_ns,0.006702
+cabac_1ghz,hold_slack_ns,0.003381
 cabac_1ghz,max_delays_ns,1
 cabac_1ghz,period_ns,1
-cabac_1ghz,power_mw,164.629
-cabac_1ghz,setup_slack_ns,0.008402
+cabac_1ghz,power_mw,164.855
+cabac_1ghz,setup_slack_ns,0.012097
 cabac_1ghz,synth_cells,44919
-cabac_1ghz,timed_endpoints,52738
-cabac_1ghz,wire_length_um,362076
+cabac_1ghz,timed_endpoints,52932
+cabac_1ghz,wire_length_um,369753
+cabac_1ghz_metal_eco,bench_cycles_per_ctu,5250
+cabac_1ghz_metal_eco,cell_area_um2,8910.35
+cabac_1ghz_metal_eco,core_area_um2,27460
+cabac_1ghz_metal_eco,die_area_um2,29002
+cabac_1ghz_metal_eco,excepted_endpoints,168
+cabac_1ghz_metal_eco,exceptions,11
+cabac_1ghz_metal_eco,hold_slack_ns,0.003873
+cabac_1ghz_metal_eco,max_delays_ns,1
+cabac_1ghz_metal_eco,period_ns,1
+cabac_1ghz_metal_eco,power_mw,164.856
+cabac_1ghz_metal_eco,setup_slack_ns,0.014159
+cabac_1ghz_metal_eco,synth_cells,45070
+cabac_1ghz_metal_eco,timed_endpoints,52940
+cabac_1ghz_metal_eco,wire_length_um,370153
 cabac_eco,bench_cycles_per_ctu,5250
 cabac_eco,cell_area_um2,8661.98
 cabac_eco,core_area_um2,27460
