@@ -439,3 +439,76 @@ grade section, the speed grade's limits and the released design's records.
      - the floorplan check with ``--level cabac_1ghz`` (``make check-floorplan-level``, CI's speed step), shown
        failing on a plan at 0.590 by ``make check-floorplan-level-test``
      - 0.531 against 0.56 in the release 1.1 run
+
+Metal-only change review
+------------------------
+
+The plan's section on spare cells and metal-only changes was reviewed once, from the requirements, the interface, the
+lane configuration and motion binarizer RTL, the speed grade's configuration and flow settings, and the sign-off
+command's help on frozen layouts. The findings carry the letter M.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - Rerouting the touched nets changes the kept layers. A touched net that used M6 or M7 in the base lands on
+       other tracks, and the router also moves neighbouring wires and clock trunks whatever their wire type, so
+       the frozen check fails on those layers, while a moved trunk passes the clock-tree keep and shifts skew on a
+       base with +6.7 ps of hold.
+     - Serious
+     - The changed nets are routed in a session of their own from the DEF, below M6, with every other net held as
+       special wiring, and their wiring is spliced into the patched DEF. Taps and spare groups whose base wires
+       reach above M5 are passed over, and a net that only loses pins keeps the base's wires that still join its
+       other pins. Setup, hold and skew are read after the route.
+     - the level's frozen check with M6 to M9 and their vias in ``layers``, and its timing at SS and FF
+       (``runs/metal_eco_layout.rst``)
+     - sign-off run of the change at 47ee99c: frozen 12 of 12 with M6 to M9 and V6 to V8 kept, clock skew
+       37.8 ps (37.7 in the base), setup +14.2 ps, hold +3.9 ps. Two earlier attempts changed M6 and M7
+   * - M2
+     - At 1 GHz a spare stage with a 20 um hop takes about 45 ps at SS, so a two-stage patch needs about 100 ps at
+       the ends that it reaches, from at least three groups in a lane.
+     - Minor
+     - The specification states the figure (section Gate-level patch), the base reserves nothing for the change, and
+       the slack of every candidate end and tapped net is read from the base's sign-off timing before the patch is
+       written (``make metal-eco-candidates``).
+     - the slack table of the candidate ends in the base, and the level's sign-off timing
+     - least slack 124.8 ps in the base, at lane 2's list 1 MVD slot; 64.8 ps there after the patch
+   * - M3
+     - Spare flops created after global placement with their clock on a leaf miss the stitch, which runs after
+       global placement and stops on a flop whose clock does not trace to a port, and a dont_touch flop stops the
+       tree builder.
+     - Minor
+     - The spare flops are created before the stitch with their clock on ``core_clk``, left free, and placed by
+       name. Their scan enable is connected where they are created, which the first layout with spares lacked.
+     - the floorplan check's chain items and the scan shift simulation on the base with spares and on the change
+     - chains pass the floorplan check, and the scan shift simulation passes 12,104 flops in 8 chains on the
+       base and on the change. The first layout with spares failed sign-off's structure check (97 open scan
+       enables)
+   * - M4
+     - The interface said that unlisted bits are zero only for the CU packet. A sender that leaves bit 94 of a
+       settings packet high sends four differences for a four-parameter affine PRED_BI CU while the block owes two.
+       The second MVD packet then stands at the queue head with nothing owed, and the shared CU link stops for
+       every lane.
+     - Minor
+     - The interface states that every unlisted bit of a settings packet is zero, and limits the claim of unchanged
+       coding to senders that keep it.
+     - the patched RTL on the released cases (``make metal-eco-bench-clear``), and the patched bench with the bit
+       set against the patched model
+     - 12 of 12 runs of the patched RTL on the released cases, and the 12 runs with the flag's cases in the
+       change's sign-off
+   * - M5
+     - The speed grade's design file already has the twelve bench runs that the design check accepts, so the flag's
+       cases cannot each get a run.
+     - Minor
+     - The cases go into patched copies of four existing case folders, and the runs read them with ``+cases``.
+     - the patched bench's runs with the flag set and clear, a flag change between slices with CUs queued, a
+       settings packet just before a PRED_BI CU, and a reset with the flag set
+     - the change's sign-off bench passes its 12 runs. Few flagged CUs are coded before the reset in the
+       reset runs (``runs/metal_eco_cases.rst``)

@@ -898,3 +898,44 @@ Folder          Flag's cases
 ``short_b``     Clear in lanes 0 and 1 and set in lanes 2 and 3, so that the first PRED_BI CUs after the reset are
                 coded with the flag cleared (lane 1) and set (lane 3).
 ==============  =====================================================================================================
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+The RTL change (``eco/metal/rtl.patch``) adds the settings register ``mvd_l1_zero`` to each lane's configuration
+and two terms to the binarizer. The MVD count doubles the control points of a PRED_BI CU only while the flag is
+clear, and the list 1 MVD slot of such a CU is cleared as it loads while the flag is set. The layout takes the same
+change on the spare cells of ``cabac_1ghz`` in each lane. No cell is added, moved or resized.
+
+=============  ====================  ====================================================================
+Net            Spare                 Function
+=============  ====================  ====================================================================
+flag           ``ff``                the register, on an ungated leaf, so that its output QN is the flag
+                                     inverted
+hold           ``nor2``              the flag while no settings packet is taken
+next_n         ``aoi21``             the register's next state inverted: bit 94 when a packet is taken,
+                                     else the flag
+next           ``inv``               the register's data input
+bi_kept_n      ``nand2``             PRED_BI and not the flag, inverted
+bi_kept        ``inv``               PRED_BI and not the flag, for the MVD count
+keep_n         ``nand2``             a PRED_BI CU loads, inverted
+mask_n         ``oai21``             the list 1 MVD slot's next state inverted, cleared while the flag is set
+mask           ``inv``               the slot register's data input
+=============  ====================  ====================================================================
+
+The patch points are found in the routed netlist by function, since synthesis keeps the names of registers alone
+(``eco/metal/patch_points.py``). Random states of every register are simulated through the netlist, and a net is
+taken as the settings bit, the PRED_BI decode or the load of a CU when its value matches that of the RTL on
+2,048 patterns. The MVD count reads the decode through a few gate inputs. Those whose fan-out reaches the three
+``mvds_owed`` registers alone are moved to the changed decode, and the script checks the cut by simulating the
+count with the flag set and clear against the count with bit 77 of every queue entry cleared. The enable of the
+flag and the slot come from nets that the layout already has (the settings clock gate's enable, the bit 94 of the
+head word and the enable of the CU load's clock gate).
+
+Each group's spares are wired where the nets they join are nearest, and a tap or a spare group whose wires reach
+above M5 in the base is passed over. The changed nets are routed in a session of their own below M6, with every
+other net held as special wiring, and their wiring is spliced into the patched DEF (design review, finding M1).
+A net that only loses pins and reaches above M5 keeps the base's wires that still join its other pins
+(``eco/metal/prune_def.py``). The setup slack of every end and net that the patch reaches was read in the base's
+sign-off timing before the patch was written. The least was 124.8 ps at SS, at the list 1 MVD slot of lane 2,
+against about 100 ps for two spare stages with 20 um hops (design review, finding M2).
