@@ -510,5 +510,5 @@ command's help on frozen layouts. The findings carry the letter M.
      - The cases go into patched copies of four existing case folders, and the runs read them with ``+cases``.
      - the patched bench's runs with the flag set and clear, a flag change between slices with CUs queued, a
        settings packet just before a PRED_BI CU, and a reset with the flag set
-     - the change's sign-off bench passes its 12 runs. Few flagged CUs are coded before the reset in the
-       reset runs (``runs/metal_eco_cases.rst``)
+     - the change's sign-off bench passes its 12 runs. In the reset runs the flag is set in lanes 0 and 1 when
+       the reset comes, but no PRED_BI CU has been coded with it yet (``runs/metal_eco_cases.rst``)
