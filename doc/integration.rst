@@ -159,15 +159,16 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-Three routed databases are handed over, one for each speed grade and kit.
+Four routed databases are handed over, one for each speed grade, kit and function.
 
-=================  ===========  ==============  ========================  ======================================
-Level              Core clock   Kit             Database                  Views
-=================  ===========  ==============  ========================  ======================================
-``cabac``          857 MHz      installed kit   ``build/cabac``           ``build/views/``
-``cabac_eco``      857 MHz      updated kit     ``build/cabac_eco``       ``build/views_eco/``
-``cabac_1ghz``     1 GHz        updated kit     ``build/cabac_1ghz``      ``build/views_1ghz/``
-=================  ===========  ==============  ========================  ======================================
+========================  ===========  ==============  ===============================  ===========================
+Level                     Core clock   Kit             Database                         Views
+========================  ===========  ==============  ===============================  ===========================
+``cabac``                 857 MHz      installed kit   ``build/cabac``                  ``build/views/``
+``cabac_eco``             857 MHz      updated kit     ``build/cabac_eco``              ``build/views_eco/``
+``cabac_1ghz``            1 GHz        updated kit     ``build/cabac_1ghz``             ``build/views_1ghz/``
+``cabac_1ghz_metal_eco``  1 GHz        updated kit     ``build/cabac_1ghz_metal_eco``   ``build/views_metal_eco/``
+========================  ===========  ==============  ===============================  ===========================
 
 The frozen design (level ``cabac``) is the layout that signed off on the installed kit. The ECO (level
 ``cabac_eco``) is the same layout after the kit update, and it goes with the updated kit only: its cells avoid the
@@ -177,6 +178,16 @@ in the same outline and with every pin where ``cabac`` has it, so it drops into 
 speed grade's views for a 1 GHz chip, the ECO's for an 857 MHz chip on the updated kit, and the frozen design's for
 one on the installed kit. The speed grade keeps the port budgets in picoseconds (section Port timing), so your
 side of each link is the same as at 857 MHz.
+
+The speed grade carries 970 spare cells in 97 groups for later changes in metal alone (specification, section Spare
+cells). The level ``cabac_1ghz_metal_eco`` is the first such change, taken on the speed grade's routed database: it
+codes ``mvd_l1_zero_flag``, bit 94 of the slice settings packet, which every other level ignores (interface
+specification, section Slice settings). Its base layers, clock tree, pins and outline, and every wire on M6 to M9,
+are those of ``cabac_1ghz``, so the two share one set of masks below the first metal that the change routes, and
+its abstract, pins and port budgets are the same. Use its views for a chip that sends the flag. The change rewired
+70 nets on M2 to M5 and their vias (V1 to V4) and used 36 spares, nine in each lane (a flop, two NAND2, a NOR2, an
+AOI21, an OAI21 and three inverters). It leaves 934 spares for later changes: 182 inverters, 89 NAND2, 93 NOR2, 93
+AOI21, 93 OAI21, 97 XOR2, 194 buffers and 93 scan flops (``runs/metal_eco_layout.rst``).
 
 ``make views`` writes the views of all three, which are not part of the repository. It runs ``make flow-final``,
 ``make eco`` and ``make FLOW_LEVEL=cabac_1ghz flow-final`` first, so a clean checkout builds the three layouts
