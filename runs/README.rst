@@ -544,3 +544,47 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      -
      - 9b78d10, ``make metal-eco-bench-release``
      - ``metal_eco_cases.rst``
+   * - Speed grade with spares, first whole run
+     - SIGNOFF FAIL: structure and constrained, 97 spare flops with the scan enable open
+     - +7.7 / met (SS)
+     - 0 / 0
+     - +6.9 at FF
+     - 1 track on 1 edge
+     - 0 router markers, drc pass
+     - 8,679
+     - 56,283 placed
+     - flow before 3527a81, ``signoff run signoff/cabac_1ghz.toml``
+     - ``spare_cells_speed_grade.rst``
+   * - Speed grade with spares, scan enable connected, whole run with ``--record``
+     - SIGNOFF PASS, 29 checks, drop 2.11% (the run before it failed only ``record`` on the wire length)
+     - +12.1 / met (SS)
+     - 0 / 0
+     - +3.4 at FF
+     - 1 track on 1 edge
+     - 0 router markers, drc pass
+     - 8,910
+     - 58,713 placed, 970 of them spares
+     - 3527a81, ``signoff run signoff/cabac_1ghz.toml --record``
+     - ``spare_cells_speed_grade.rst``
+   * - Metal-only change, upper wires of one net rerouted, whole run
+     - SIGNOFF FAIL: frozen (M6, M7 and V6 of one net) and equiv (lane 2's list 1 MVD slot)
+     - met (SS)
+     - 0 / 0
+     - met
+     - not changed
+     - 0 router violations
+     - 8,910
+     - 0 cells added
+     - uncommitted stage between dc808cd and 25aa2e5, ``signoff run signoff/cabac_1ghz_metal_eco.toml``
+     - ``metal_eco_layout.rst``
+   * - Metal-only change, pruned upper wires, whole run with ``--record``
+     - SIGNOFF PASS, 29 checks, drop 2.11%, M6 to M9 kept
+     - +14.2 / met (SS)
+     - 0 / 0
+     - +3.9 at FF
+     - not changed
+     - 0 router violations, drc pass
+     - 8,910
+     - 0 cells added, removed, resized or moved; 36 spares used
+     - 47ee99c, ``signoff run signoff/cabac_1ghz_metal_eco.toml --record``
+     - ``metal_eco_layout.rst``
