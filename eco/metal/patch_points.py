@@ -13,10 +13,13 @@ WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 LANES = 4
 SLICE_I = 2
+SLICE_B = 0
+KIND_CU = 0
 PRED_INTER = 2
 PRED_BI = 2
 
 # Bits of the CU link word that the change reads (lane configuration and motion binarizer)
+BIT_KIND = (125, 124)
 BIT_SETTING = 94
 BIT_PRED = (100, 99)
 BIT_GENERAL_MERGE = 98
@@ -235,7 +238,7 @@ def evaluate(function, inputs):
     return eval(expression, {"inputs": inputs}) & MASK
 
 
-def lane_points(netlist, lane):
+def lane_points(netlist, lane, drop_load=False):
     """Nets and load pins that the change of one lane connects to."""
     prefix = f"gen_lanes[{lane}].u_lane."
 
@@ -295,8 +298,8 @@ def lane_points(netlist, lane):
 
     # The PRED_BI decode in the fan-in of the MVD count, in both polarities
     cone = netlist.cone(owed_d)
-    same = sorted(net for net in cone if netlist.value(net) == bi)
-    inverse = sorted(net for net in cone if netlist.value(net) == ~bi & MASK)
+    same = [net for net in sorted(cone) if netlist.value(net) == bi]
+    inverse = [net for net in sorted(cone) if netlist.value(net) == ~bi & MASK]
     if not same or not inverse:
         raise PointError(f"lane {lane}: PRED_BI decode {len(same)} nets, its inverse {len(inverse)}")
     points["bi"] = same[0]
@@ -324,33 +327,58 @@ def lane_points(netlist, lane):
                 raise PointError(f"lane {lane}: {load}/{pin} reaches the MVD count and {sorted(reached - owed_pins)[:3]}")
     if not loads:
         raise PointError(f"lane {lane}: no load of the PRED_BI decode reaches the MVD count alone")
+    if drop_load:
+        load, pin, polarity = loads.pop(0)
+        print(f"patch points: lane {lane} cut without its load {load}/{pin} ({polarity}), to see the check fail", flush=True)
     points["count_loads"] = loads
 
     # Check the cut by simulation: with the setting set the MVD count must read no PRED_BI, as when
-    # bit 77 of every entry is clear, and with it clear nothing may change
+    # bit 77 of every entry is clear, and with it clear nothing may change. Random states alone seldom hold a
+    # PRED_BI AMVP CU at the head of a B slice's queue (the flag changed lane 0's count in 3 of 65,536), so
+    # every queue entry holds one in half of the states.
     flag = netlist.random.getrandbits(WIDTH)
-    changed = bi & ~flag & MASK
+    held = random.Random(lane).getrandbits(WIDTH)
+    fields = {bit: KIND_CU >> index & 1 for index, bit in enumerate(reversed(BIT_KIND))}
+    fields.update({bit: PRED_INTER >> index & 1 for index, bit in enumerate(reversed(BIT_PRED))})
+    fields.update({bit: PRED_BI >> index & 1 for index, bit in enumerate(reversed(BIT_IDC))})
+    fields[BIT_GENERAL_MERGE] = 0
+    levels = {netlist.find(prefix + f"u_cu_queue.gen_entry[{slot}].stored[{bit}]"): level
+              for slot in range(4) for bit, level in fields.items()}
+    levels.update({netlist.find(prefix + f"u_config.slice_type[{bit}]"): SLICE_B >> bit & 1 for bit in range(2)})
+    for name in levels:
+        netlist.state(name)
+    states = dict(netlist.states)
+    for name, level in levels.items():
+        states[name] = states[name] | held if level else states[name] & ~held & MASK
+
+    changed = value_from(netlist, states, points["bi"]) & ~flag & MASK
     given = {"changed": changed, "changed_inverse": ~changed & MASK}
     overrides = {(load, pin): "changed" if polarity == "same" else "changed_inverse" for load, pin, polarity in loads}
-    patched = [netlist.value(net, overrides, given) for net in owed_d]
-    original = [netlist.value(net) for net in owed_d]
-    forced = dict(netlist.states)
+    patched = [value_from(netlist, states, net, overrides, given) for net in owed_d]
+    original = [value_from(netlist, states, net) for net in owed_d]
+    forced = dict(states)
     for slot in range(4):
         name = netlist.find(prefix + f"u_cu_queue.gen_entry[{slot}].stored[{BIT_IDC[0]}]")
-        forced[name] = netlist.states[name] & ~flag & MASK
+        forced[name] = states[name] & ~flag & MASK
     reference = [value_from(netlist, forced, net) for net in owed_d]
+    effect = 0
+    for bit in range(3):
+        effect |= (reference[bit] ^ original[bit]) & flag
+    if not effect:
+        raise PointError(f"lane {lane}: the flag changes the MVD count in none of {WIDTH} states, so the cut is unchecked")
     for bit in range(3):
         if (patched[bit] ^ reference[bit]) & flag or (patched[bit] ^ original[bit]) & ~flag & MASK:
             raise PointError(f"lane {lane}: the cut gives a wrong MVD count, bit {bit}")
-    print(f"patch points: lane {lane} cut of {len(loads)} loads checked on {WIDTH} random states", flush=True)
+    print(f"patch points: lane {lane} cut of {len(loads)} loads checked on {WIDTH} states, in {effect.bit_count()} of "
+          "which the flag changes the MVD count", flush=True)
     return points
 
 
-def value_from(netlist, states, net):
+def value_from(netlist, states, net, overrides=None, given=None):
     saved_states, saved_values = netlist.states, netlist.values
     netlist.states, netlist.values = states, {}
     try:
-        return netlist.value(net)
+        return netlist.value(net, overrides, given)
     finally:
         netlist.states, netlist.values = saved_states, saved_values
 
@@ -364,6 +392,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the routed netlist")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in it")
     parser.add_argument("--out", required=True, type=Path, help="Tcl file of the points")
+    parser.add_argument("--test-drop-lane0-load", action="store_true",
+                        help="for the check's own test: leave the first load out of lane 0's cut before it is simulated")
     args = parser.parse_args()
 
     try:
@@ -373,7 +403,7 @@ def main():
         print(f"patch points: {len(netlist.instances)} instances in {args.netlist}", flush=True)
         lines = ["# Patch points of the metal-only change, written by eco/metal/patch_points.py", ""]
         for lane in range(LANES):
-            points = lane_points(netlist, lane)
+            points = lane_points(netlist, lane, args.test_drop_lane0_load and lane == 0)
             for key in ("take_settings", "setting", "lookup_take", "mask_register", "mask_next", "bi", "bi_inverse"):
                 print(f"patch points: lane {lane} {key} {points[key]}", flush=True)
                 lines.append(f"dict set ::metal_points {lane} {key} {tcl_word(points[key])}")
