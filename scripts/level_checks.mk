@@ -13,7 +13,7 @@ LEVEL_FLOORPLAN_ARGS = --level $(FLOW_LEVEL) --config $(FLOW_DIR)/config.mk \
 LEVEL_CHECK_STAGE ?= 3_place
 LEVEL_CHECK_DEF ?= $(FLOW_BUILD)/results/asap7/cabac/base/$(LEVEL_CHECK_STAGE).def
 
-.PHONY: check-floorplan-level check-floorplan-level-test
+.PHONY: check-floorplan-level check-floorplan-level-test check-floorplan-spares-test
 
 # Check the level's placed design, with its own utilization bound where it states one
 check-floorplan-level:
@@ -45,3 +45,26 @@ check-floorplan-level-test:
 	echo "$$output" | grep -q "^check_floorplan: FAIL starting utilization .*PLACE_DENSITY in the settings is unset" \
 	  || { echo "check-floorplan-level-test: a missing PLACE_DENSITY did not fail"; exit 1; }
 	@echo "check-floorplan-level-test: the level's bound fails the broken plan, and only with the level's settings"
+
+# Spare cells in the speed grade's bound: eight groups take a plan at 0.558 to 0.561, over the level's 0.560, and
+# the same plan on the layout without spares must pass
+SPARES_BAD = $(PROJECT_ROOT)/tests/cases/floorplan_spares_bad
+SPARES_BAD_RUN = python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --plan $(SPARES_BAD)/floorplan.json \
+  --config $(LEVEL_BAD)/config.mk --level cabac_1ghz --density-allowance $(LEVEL_DENSITY_ALLOWANCE_cabac_1ghz)
+
+check-floorplan-spares-test:
+	@echo "check-floorplan-spares-test: layout with spare cells"; \
+	output=$$($(SPARES_BAD_RUN) --def $(SPARES_BAD)/placed.def 2>&1); status=$$?; \
+	echo "$$output" | grep -E "spare cells|starting utilization"; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-spares-test: the check gave $$status on the layout with spares"; exit 1; fi; \
+	echo "$$output" | grep -q "^check_floorplan: note 88 spare cells, 9.8 um2, counted in the starting utilization" \
+	  || { echo "check-floorplan-spares-test: the 88 spare cells were not noted"; exit 1; }; \
+	echo "$$output" | grep -q "^check_floorplan: FAIL starting utilization 0.561 (synthesized cells, spares and macros over the core), at most 0.560" \
+	  || { echo "check-floorplan-spares-test: the plan with spares did not fail the level's bound"; exit 1; }
+	@echo "check-floorplan-spares-test: the same layout without spare cells"; \
+	output=$$($(SPARES_BAD_RUN) --def $(PROJECT_ROOT)/tests/cases/floorplan_bad/placed.def 2>&1); \
+	echo "$$output" | grep "starting utilization"; \
+	if echo "$$output" | grep -q "spare cells"; then echo "check-floorplan-spares-test: spares noted on a layout without them"; exit 1; fi; \
+	echo "$$output" | grep -q "^check_floorplan: pass starting utilization 0.558 (synthesized cells and macros over the core), at most 0.560" \
+	  || { echo "check-floorplan-spares-test: the plan without spares did not pass the level's bound"; exit 1; }
+	@echo "check-floorplan-spares-test: the spare cells take the plan over the level's bound"
