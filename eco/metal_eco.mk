@@ -22,7 +22,8 @@ METAL_LAYOUT_TOP_LEVEL ?= 5
 METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
-.PHONY: metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean
+.PHONY: metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
+  metal-eco-design-check metal-eco-points-test metal-eco-views spare-report spare-report-test
 
 # Patched copy of the RTL
 metal-eco-rtl:
@@ -120,8 +121,10 @@ metal-eco-timing:
 metal-eco-clean:
 	rm -rf $(METAL_LAYOUT_BUILD)/results $(METAL_LAYOUT_BUILD)/logs $(METAL_LAYOUT_SUMS)
 
-# Slack of the ends and nets that the change reaches, in the base's sign-off timing
-METAL_LAYOUT_BASE_SPEF ?= $(PROJECT_ROOT)/build/signoff/cabac_1ghz/parasitics/SS.spef
+# Slack of the ends and nets that the change reaches, in the base's sign-off timing. Under make signoff, which
+# gives SIGNOFF_OUT, the speed grade's whole run extracts into its own folder there.
+METAL_LAYOUT_BASE_SIGNOFF = $(if $(SIGNOFF_OUT),$(abspath $(SIGNOFF_OUT))/speed_grade/whole,$(PROJECT_ROOT)/build/signoff/cabac_1ghz)
+METAL_LAYOUT_BASE_SPEF ?= $(METAL_LAYOUT_BASE_SIGNOFF)/parasitics/SS.spef
 metal-eco-candidates: $(METAL_LAYOUT_RESULTS)/1_points.tcl
 	@test -f $(METAL_LAYOUT_BASE_SPEF) || { echo "metal eco: no sign-off extraction at $(METAL_LAYOUT_BASE_SPEF)"; exit 1; }
 	$(call metal_layout_run,candidate slack,1_candidates,env SLACK_LIBS="$(METAL_LAYOUT_LIBS)" \
@@ -139,3 +142,82 @@ metal-eco-bench-clear: metal-eco-rtl
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' design_cabac_1ghz.json $(METAL_LAYOUT_SRC) $(METAL_LAYOUT_CLEAR_DESIGN)
 	python3 tb/run_bench.py --design $(METAL_LAYOUT_CLEAR_DESIGN) --build $(METAL_LAYOUT_SRC)/../bench_clear \
 	  --threads $(BENCH_THREADS) --models $(BENCH_MODELS)
+
+# The level's design file must list the patched copy of every released RTL file, and the copy must hold the change
+METAL_LAYOUT_RTL_CHANGE = mvd_l1_zero <= config_data[94];
+metal-eco-design-check: metal-eco-rtl
+	cd $(PROJECT_ROOT) && python3 -c 'import json, os, sys; \
+	  patched = json.load(open(sys.argv[1]))["files"]; released = json.load(open(sys.argv[2]))["files"]; \
+	  outside = [f for f in patched if os.path.dirname(os.path.abspath(f)) != sys.argv[3] or not os.path.isfile(f)]; \
+	  names = sorted(map(os.path.basename, patched)) == sorted(map(os.path.basename, released)); \
+	  print(f"metal eco: {sys.argv[1]} lists {len(patched)} RTL files, {len(outside)} outside {sys.argv[3]} or missing, " \
+	    + ("the same names as " if names else "other names than ") + sys.argv[2]); \
+	  sys.exit(0 if patched and names and not outside else 1)' \
+	  $(METAL_LAYOUT_DESIGN) design_cabac_1ghz.json $(METAL_LAYOUT_SRC)/rtl
+	@grep -qF '$(METAL_LAYOUT_RTL_CHANGE)' $(METAL_LAYOUT_SRC)/rtl/cabac_lane_config.sv \
+	  || { echo "metal eco: the RTL copy holds no '$(METAL_LAYOUT_RTL_CHANGE)'"; exit 1; }
+	@echo "metal eco: the RTL copy holds '$(METAL_LAYOUT_RTL_CHANGE)'"
+
+# Spare cells of the base, and with SPARE_REPORT_ECO what the change used and rewired
+SPARE_REPORT = python3 $(METAL_LAYOUT_DIR)/spare_report.py
+SPARE_REPORT_BASE ?= $(METAL_LAYOUT_BASE)/6_final.def
+SPARE_REPORT_ECO ?=
+spare-report:
+	$(SPARE_REPORT) --base $(SPARE_REPORT_BASE) $(if $(SPARE_REPORT_ECO),--eco $(SPARE_REPORT_ECO))
+
+# The report, shown failing on a change with planted faults and passing on a clean one
+SPARE_BAD = $(PROJECT_ROOT)/tests/cases/spare_report_bad
+SPARE_BAD_FAULTS = "spare spare_lane0_001_nand2 is used with B still tied" \
+  "spare spare_lane1_002_inv0 is used with its output open" "1 cells added, 0 removed" \
+  "1 cells resized or moved, such as u_logic_b"
+spare-report-test:
+	@echo "spare-report-test: change with planted faults"; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base.def --eco $(SPARE_BAD)/eco.def 2>&1); status=$$?; \
+	echo "$$output" | grep FAIL; \
+	if [ $$status -ne 1 ]; then echo "spare-report-test: the report gave $$status on the planted faults"; exit 1; fi; \
+	for fault in $(SPARE_BAD_FAULTS); do \
+	  echo "$$output" | grep -qxF "spare report: FAIL $$fault" || { echo "spare-report-test: no fault '$$fault'"; exit 1; }; \
+	done; \
+	count=$$(echo "$$output" | grep -c "^spare report: FAIL ."); \
+	if [ $$count -ne 4 ]; then echo "spare-report-test: $$count faults reported, 4 planted"; exit 1; fi
+	@echo "spare-report-test: clean change"; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base.def --eco $(SPARE_BAD)/eco_clean.def 2>&1); status=$$?; \
+	echo "$$output" | grep -E "used|changed|PASS|FAIL"; \
+	if [ $$status -ne 0 ]; then echo "spare-report-test: the report gave $$status on the clean change"; exit 1; fi; \
+	echo "$$output" | grep -q "^spare report: 4 spares used, 8 left" \
+	  || { echo "spare-report-test: the clean change did not count 4 spares used and 8 left"; exit 1; }
+	@echo "spare-report-test: base alone, and a wired layout given as the base"; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base.def 2>&1); status=$$?; \
+	echo "$$output" | grep -E "placed cells|PASS|FAIL"; \
+	if [ $$status -ne 0 ]; then echo "spare-report-test: the report gave $$status on the base"; exit 1; fi; \
+	echo "$$output" | grep -q "^spare report: placed cells 19: logic 4, spares 12 and their 3 tie cells in 3 groups" \
+	  || { echo "spare-report-test: the base's cells were not counted as 4 logic, 12 spares and 3 tie cells"; exit 1; }; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/eco_clean.def 2>&1); status=$$?; \
+	echo "$$output" | grep FAIL; \
+	if [ $$status -ne 1 ]; then echo "spare-report-test: the report gave $$status on a wired base"; exit 1; fi; \
+	echo "$$output" | grep -q "^spare report: FAIL 4 spares of the base are wired already" \
+	  || { echo "spare-report-test: the wired base did not fail on its 4 wired spares"; exit 1; }
+	@echo "spare-report-test: the report fails on every planted fault and passes the clean change"
+
+# The cut check of the patch points, shown failing on the base's routed netlist when one load is left out of
+# lane 0's cut. It reads the whole netlist, so it stays out of CI, which routes nothing.
+METAL_POINTS_TEST_NETLIST ?= $(METAL_LAYOUT_BASE)/6_final.v
+METAL_POINTS_TEST_DIR = $(METAL_LAYOUT_BUILD)/points_test
+metal-eco-points-test:
+	@test -f $(METAL_POINTS_TEST_NETLIST) || { echo "metal-eco-points-test: no netlist $(METAL_POINTS_TEST_NETLIST)"; exit 1; }
+	@mkdir -p $(METAL_POINTS_TEST_DIR); \
+	output=$$(python3 $(METAL_LAYOUT_DIR)/patch_points.py --netlist $(METAL_POINTS_TEST_NETLIST) --liberty $(METAL_LAYOUT_LIBS) \
+	  --out $(METAL_POINTS_TEST_DIR)/1_points.tcl --test-drop-lane0-load 2>&1); status=$$?; \
+	echo "$$output" > $(METAL_POINTS_TEST_DIR)/1_points.log; \
+	echo "$$output" | grep -E "instances|without|FAIL"; \
+	if [ $$status -ne 1 ]; then echo "metal-eco-points-test: the check gave $$status on the cut without a load"; exit 1; fi; \
+	echo "$$output" | grep -qx "patch points: FAIL lane 0: the cut gives a wrong MVD count, bit [0-2]" \
+	  || { echo "metal-eco-points-test: lane 0's cut without a load did not fail the simulation"; exit 1; }; \
+	echo "metal-eco-points-test: lane 0's cut without one load gives a wrong MVD count, and the check fails"
+
+# Hand-off views of the change's layout, from its own database, with the updated extraction rules and the
+# speed grade's functional constraints that its level settings give
+METAL_VIEWS_DIR ?= $(PROJECT_ROOT)/build/views_metal_eco
+metal-eco-views:
+	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz views-files views-check VIEWS_RESULTS=$(METAL_LAYOUT_RESULTS) \
+	  VIEWS_DIR=$(METAL_VIEWS_DIR)

@@ -27,13 +27,16 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,cabac.gds cabac.lef cabac.v cabac_func.s
 
 .PHONY: views views-files views-check views-check-test views-clean
 
-# Views of the three routed layouts, the frozen design's, the ECO's and the speed grade's, each built from its
-# own database and shown to load before the target ends. The ECO's folder also takes the kit-update scripts and what they derived.
+# Views of the four routed layouts, the frozen design's, the ECO's, the speed grade's and its metal-only change's,
+# each built from its own database and shown to load before the target ends. The ECO's folder also takes the
+# kit-update scripts and what they derived.
 views: flow-final eco
 	+$(MAKE) --no-print-directory views-files views-check
 	+$(MAKE) --no-print-directory eco-views
 	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
 	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz views-files views-check
+	+$(MAKE) --no-print-directory metal-eco-layout
+	+$(MAKE) --no-print-directory metal-eco-views
 
 views-files: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)

@@ -22,12 +22,12 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model signoff flow equivalence early floorplan checks speed
+CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
   $(LEVEL_FLOORPLAN_ARGS)
 
-.PHONY: signoff signoff-speed-grade signoff-floorplan signoff-run signoff-validate signoff-ci signoff-early equivalence ci \
-  $(addprefix ci-,$(CI_STEPS))
+.PHONY: signoff signoff-speed-grade signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
+  signoff-ci signoff-early equivalence ci $(addprefix ci-,$(CI_STEPS))
 
 # Configuration and lock
 signoff-validate:
@@ -59,15 +59,33 @@ SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 # The kit-update ECO follows the frozen design, and the speed grade is built on its own, each with its
 # own configuration and checks
 SIGNOFF_SPEED_CONFIG ?= signoff/cabac_1ghz.toml
-SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages
+SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages spare-report
+SIGNOFF_SPEED_OUT = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/speed_grade)
+FLOORPLAN_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
 signoff-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
 	  $(LEVEL_FLOORPLAN_ARGS)
 
+# The metal-only change is built on the speed grade's routed database. Its own checks run with the speed grade's
+# settings, which hold its floorplan, scan chains, SLVT share and utilization bound, on the change's layout.
+SIGNOFF_METAL_CONFIG ?= signoff/cabac_1ghz_metal_eco.toml
+SIGNOFF_METAL_BUILD_TARGETS ?= metal-eco-cases metal-eco-synth metal-eco-layout
+SIGNOFF_METAL_CHECKS ?= scan-shift metal-eco-design-check four-state check-banned-cells signoff-floorplan spare-report \
+  metal-eco-points-test
+SIGNOFF_METAL_ARGS = FLOW_LEVEL=cabac_1ghz SCAN_ODB=$(METAL_LAYOUT_RESULTS)/6_final.odb \
+  CHECKS_BUILD=$(PROJECT_ROOT)/build/scansim_metal_eco FOUR_STATE_DESIGN=$(METAL_LAYOUT_DESIGN) \
+  BANNED_CHECK_NETLIST=$(METAL_LAYOUT_RESULTS)/6_final.v BANNED_CHECK_DEF=$(METAL_LAYOUT_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(METAL_LAYOUT_RESULTS)/6_final.def SPARE_REPORT_ECO=$(METAL_LAYOUT_RESULTS)/6_final.def
+
+# A metal-only change that fails to build is a failure of the run, and the other levels are still signed off
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
-	status=0; \
+	status=0; metal=built; \
+	for target in $(SIGNOFF_METAL_BUILD_TARGETS); do \
+	  echo "signoff: metal-only change $$target"; \
+	  $(MAKE) --no-print-directory $$target || { metal=failed; status=1; break; }; \
+	done; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
@@ -79,17 +97,40 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	echo "signoff: speed grade"; \
 	$(MAKE) --no-print-directory signoff-speed-grade || status=1; \
+	echo "signoff: candidate slack of the metal-only change in the speed grade's sign-off timing"; \
+	$(MAKE) --no-print-directory metal-eco-candidates || status=1; \
+	if [ $$metal = built ]; then \
+	  echo "signoff: metal-only change"; \
+	  $(MAKE) --no-print-directory signoff-metal-eco || status=1; \
+	else \
+	  echo "signoff: FAIL the metal-only change did not build, so its sign-off and own checks did not run"; \
+	fi; \
 	exit $$status
 
 # The speed grade's sign-off and own checks on its built layout
 signoff-speed-grade:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) \
-	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/speed_grade) || status=1; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_SPEED_CONFIG) SIGNOFF_OUT=$(SIGNOFF_SPEED_OUT) || status=1; \
 	for check in $(SIGNOFF_SPEED_CHECKS); do \
 	  echo "signoff: speed grade $$check"; \
 	  $(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz $$check \
 	    SCAN_ODB=$(PROJECT_ROOT)/build/cabac_1ghz/results/asap7/cabac/base/6_final.odb || status=1; \
+	done; \
+	exit $$status
+
+# The metal-only change's sign-off and own checks on its built layout
+signoff-metal-eco:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_METAL_CONFIG) \
+	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/metal_eco) || status=1; \
+	$(MAKE) --no-print-directory signoff-metal-eco-checks || status=1; \
+	exit $$status
+
+signoff-metal-eco-checks:
+	status=0; \
+	for check in $(SIGNOFF_METAL_CHECKS); do \
+	  echo "signoff: metal-only change $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_METAL_ARGS) || status=1; \
 	done; \
 	exit $$status
 
@@ -123,10 +164,27 @@ ci-speed:
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz check-barred-stages
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
-CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-banned-cells-test check-macros-test \
-  check-barred-stages-test bench-late-sync
+CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test check-banned-cells-test \
+  check-macros-test check-barred-stages-test spare-report-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
+
+# The metal-only change: its patches applied and refused on broken copies, the patched model's tests and cases,
+# the level's description and bench, and the patched RTL on the released cases. Every part runs after a failure.
+CI_METAL_CHECKS ?= lock,design,bench
+CI_METAL_TARGETS ?= metal-eco-apply-test metal-eco-rtl metal-eco-model-test metal-eco-cases-test
+ci-metal:
+	status=0; \
+	for target in $(CI_METAL_TARGETS); do \
+	  echo "ci: metal $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	echo "ci: metal sign-off $(CI_METAL_CHECKS)"; \
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_METAL_CONFIG) SIGNOFF_CI_CHECKS=$(CI_METAL_CHECKS) \
+	  SIGNOFF_OUT=$(SIGNOFF_DEV)/metal || status=1; \
+	echo "ci: metal metal-eco-bench-clear"; \
+	$(MAKE) --no-print-directory metal-eco-bench-clear || status=1; \
+	exit $$status
 
 # Run every step, even after a failure, so that the log shows which parts stand
 ci:
