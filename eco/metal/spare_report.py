@@ -153,7 +153,8 @@ def main():
         print(f"spare report: change {args.eco}")
         table = Counter((spare[3], spare[0]) for spare in used.values())
         for lane in sorted({key[0] for key in table}, key=lambda lane: -1 if lane is None else lane):
-            row = ", ".join(f"{master} {number}" for (owner, master), number in sorted(table.items()) if owner == lane)
+            row = ", ".join(f"{master} {number}" for master, number in
+                            sorted((master, number) for (owner, master), number in table.items() if owner == lane))
             print(f"spare report: used by lane {lane}: {row}")
         left = Counter(spare[0] for name, spare in after.items() if name not in used)
         print(f"spare report: {len(used)} spares used, {sum(left.values())} left: "
