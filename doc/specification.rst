@@ -623,12 +623,18 @@ across a hierarchy is needed. What is not met yet stands in ``signoff/pending`` 
 #. the equivalence check of that flow's last netlist against the RTL,
 #. ``signoff run --early`` on the placed design,
 #. the floorplan check, which holds the placed design and the flow's settings to the utilization, keep-outs, pin
-   sides, macro orientation, scan chains and routing layers above.
+   sides, macro orientation, scan chains and routing layers above,
+#. the project's own checks on their broken inputs (``tests/cases``) and the late synchronizer runs,
+#. the speed grade's description and bench, its flow through placement with its early run, floorplan check and
+   barred-master count,
+#. the metal-only change's patches, model tests and cases, its description and bench, and the patched RTL on the
+   released cases (section Metal-only change).
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the command and the project's scripts
 (the scan shift simulation of the routed netlist, the four-state reset check and the floorplan check). It then
 runs the kit-update ECO on that layout, the command with ``signoff/cabac_eco.toml`` and the ECO's own checks
-(integration notes, section Kit update). It runs outside CI. The block is signed off when one such run
+(integration notes, section Kit update), then the speed grade and the metal-only change on the speed grade's
+routed database, each with its own configuration and checks. It runs outside CI. The block is signed off when one such run
 ends with SIGNOFF PASS and those scripts pass, which was first the case at fe68c48. The runs made so far, with their
 figures, are listed in ``runs/``.
 
@@ -939,3 +945,55 @@ A net that only loses pins and reaches above M5 keeps the base's wires that stil
 (``eco/metal/prune_def.py``). The setup slack of every end and net that the patch reaches was read in the base's
 sign-off timing before the patch was written. The least was 124.8 ps at SS, at the list 1 MVD slot of lane 2,
 against about 100 ps for two spare stages with 20 um hops (design review, finding M2).
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Besides its sign-off configuration, ``signoff/cabac_1ghz_metal_eco.toml``, the level has the project's own checks,
+which ``make signoff-metal-eco-checks`` runs on its layout in ``build/cabac_1ghz_metal_eco``. They use the speed
+grade's settings, because the change keeps the speed grade's floorplan, chains and cells.
+
+==============================  ======================================================================================
+Check                           What must hold
+==============================  ======================================================================================
+Scan shift                      Every chain of the change's netlist shifts, the used spare flops among its flops
+Design file                     ``design_cabac_1ghz_metal_eco.json`` lists the patched copy of every RTL file, and the
+                                copy holds the flag's settings register
+Four-state reset                No control output is unknown after reset in the patched RTL
+Banned cells                    No banned instance in the netlist or the DEF
+Floorplan check                 The floorplan and scan targets, with the speed grade's starting-utilization bound,
+                                which counts the spares
+Spare report                    No spare is used with an input still tied or its output open, or wired to no lane's
+                                change, and no cell is added, removed, moved or resized against the base
+==============================  ======================================================================================
+
+The spare report also lists the layers whose wiring changed and the spares used by type and lane, and the speed
+grade's own checks run it on the base alone, which gives the placed cells as logic and spares apart. Before the
+patch is written, ``make metal-eco-candidates`` reads the setup slack of every end and net that the change reaches
+from the speed grade's sign-off extraction. Under ``make signoff`` it reads that run's extraction, and a missing
+extraction fails it.
+
+Plain random states seldom put a PRED_BI AMVP CU of a B slice at the head of a lane's queue, so the flag would
+change the MVD count in hardly any of them, and the simulation of the cut (section Gate-level patch) would pass any
+cut. Half of its 2,048 states therefore hold such a CU in every queue entry, and the check fails if the flag changes
+the count in none of them.
+
+Each check above that the project wrote for this level is shown failing on a bad input. The scan shift and
+four-state checks have their own broken cases (``make scan-shift-fault``, ``make four-state-fault``).
+
+======================================  ==============================================================================
+Command                                 Bad input
+======================================  ==============================================================================
+``make spare-report-test``              ``tests/cases/spare_report_bad`` (Test cases, section Broken inputs of the
+                                        project's checks)
+``make check-floorplan-spares-test``    ``tests/cases/floorplan_spares_bad``, whose spares take a plan over the
+                                        level's bound
+``make metal-eco-design-check-test``    The speed grade's design file, which lists the released RTL, and a copy of
+                                        the patched RTL without the flag's settings register
+``make metal-eco-points-test``          The base's routed netlist, with one load left out of lane 0's cut. It needs
+                                        the routed speed grade, so it runs in ``make signoff`` and not in CI.
+======================================  ==============================================================================
+
+``make metal-eco-views`` writes and checks the change's hand-off views in ``build/views_metal_eco`` from its own
+database, with the updated extraction rules and the speed grade's functional constraints, and ``make views`` makes
+them after those of the other three levels.

@@ -23,7 +23,7 @@ METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
 .PHONY: metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
-  metal-eco-design-check metal-eco-points-test metal-eco-views spare-report spare-report-test
+  metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test
 
 # Patched copy of the RTL
 metal-eco-rtl:
@@ -145,18 +145,46 @@ metal-eco-bench-clear: metal-eco-rtl
 
 # The level's design file must list the patched copy of every released RTL file, and the copy must hold the change
 METAL_LAYOUT_RTL_CHANGE = mvd_l1_zero <= config_data[94];
+define metal_design_check
+cd $(PROJECT_ROOT) && python3 -c 'import json, os, sys; \
+  patched = json.load(open(sys.argv[1]))["files"]; released = json.load(open(sys.argv[2]))["files"]; \
+  outside = [f for f in patched if os.path.dirname(os.path.abspath(f)) != sys.argv[3] or not os.path.isfile(f)]; \
+  names = sorted(map(os.path.basename, patched)) == sorted(map(os.path.basename, released)); \
+  good = bool(patched) and names and not outside; verdict = "pass" if good else "FAIL"; \
+  print(f"metal eco: {verdict} {sys.argv[1]} lists {len(patched)} RTL files, {len(outside)} outside " \
+    f"{sys.argv[3]} or missing, " + ("the same names as " if names else "other names than ") + sys.argv[2]); \
+  sys.exit(0 if good else 1)' $(1) design_cabac_1ghz.json $(2) && \
+if grep -qF '$(METAL_LAYOUT_RTL_CHANGE)' $(2)/cabac_lane_config.sv; then \
+  echo "metal eco: pass the RTL copy holds '$(METAL_LAYOUT_RTL_CHANGE)'"; \
+else echo "metal eco: FAIL the RTL copy $(2) holds no '$(METAL_LAYOUT_RTL_CHANGE)'"; exit 1; fi
+endef
+
 metal-eco-design-check: metal-eco-rtl
-	cd $(PROJECT_ROOT) && python3 -c 'import json, os, sys; \
-	  patched = json.load(open(sys.argv[1]))["files"]; released = json.load(open(sys.argv[2]))["files"]; \
-	  outside = [f for f in patched if os.path.dirname(os.path.abspath(f)) != sys.argv[3] or not os.path.isfile(f)]; \
-	  names = sorted(map(os.path.basename, patched)) == sorted(map(os.path.basename, released)); \
-	  print(f"metal eco: {sys.argv[1]} lists {len(patched)} RTL files, {len(outside)} outside {sys.argv[3]} or missing, " \
-	    + ("the same names as " if names else "other names than ") + sys.argv[2]); \
-	  sys.exit(0 if patched and names and not outside else 1)' \
-	  $(METAL_LAYOUT_DESIGN) design_cabac_1ghz.json $(METAL_LAYOUT_SRC)/rtl
-	@grep -qF '$(METAL_LAYOUT_RTL_CHANGE)' $(METAL_LAYOUT_SRC)/rtl/cabac_lane_config.sv \
-	  || { echo "metal eco: the RTL copy holds no '$(METAL_LAYOUT_RTL_CHANGE)'"; exit 1; }
-	@echo "metal eco: the RTL copy holds '$(METAL_LAYOUT_RTL_CHANGE)'"
+	@$(call metal_design_check,$(METAL_LAYOUT_DESIGN),$(METAL_LAYOUT_SRC)/rtl)
+
+# The check, shown failing on the speed grade's design file, which lists the released RTL, and on a design file
+# of a copy without the change
+METAL_DESIGN_BAD = $(METAL_LAYOUT_BUILD)/design_check_bad
+metal-eco-design-check-test: metal-eco-rtl
+	rm -rf $(METAL_DESIGN_BAD)
+	mkdir -p $(METAL_DESIGN_BAD)
+	cp -r $(METAL_LAYOUT_SRC)/rtl $(METAL_DESIGN_BAD)/rtl
+	sed -i '/$(subst [,\[,$(subst ],\],$(METAL_LAYOUT_RTL_CHANGE)))/d' $(METAL_DESIGN_BAD)/rtl/cabac_lane_config.sv
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f.replace(sys.argv[2], sys.argv[3], 1) for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(METAL_LAYOUT_DESIGN) build/metal_eco/src/rtl $(METAL_DESIGN_BAD)/rtl \
+	  $(METAL_DESIGN_BAD)/design.json
+	@output=$$( ($(call metal_design_check,design_cabac_1ghz.json,$(METAL_LAYOUT_SRC)/rtl)) 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "metal-eco-design-check-test: the released design file passed"; exit 1; fi; \
+	echo "$$output" | grep -q "^metal eco: FAIL design_cabac_1ghz.json lists 27 RTL files, 27 outside" \
+	  || { echo "metal-eco-design-check-test: the released RTL files were not found outside the copy"; exit 1; }
+	@output=$$( ($(call metal_design_check,$(METAL_DESIGN_BAD)/design.json,$(METAL_DESIGN_BAD)/rtl)) 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "metal-eco-design-check-test: the copy without the change passed"; exit 1; fi; \
+	echo "$$output" | grep -q "^metal eco: FAIL the RTL copy .* holds no" \
+	  || { echo "metal-eco-design-check-test: the copy without the change was not caught"; exit 1; }
+	@echo "metal-eco-design-check-test: the released design file and a copy without the change both fail"
 
 # Spare cells of the base, and with SPARE_REPORT_ECO what the change used and rewired
 SPARE_REPORT = python3 $(METAL_LAYOUT_DIR)/spare_report.py
@@ -168,8 +196,8 @@ spare-report:
 # The report, shown failing on a change with planted faults and passing on a clean one
 SPARE_BAD = $(PROJECT_ROOT)/tests/cases/spare_report_bad
 SPARE_BAD_FAULTS = "spare spare_lane0_001_nand2 is used with B still tied" \
-  "spare spare_lane1_002_inv0 is used with its output open" "1 cells added, 0 removed" \
-  "1 cells resized or moved, such as u_logic_b"
+  "spare spare_lane1_002_inv0 is used with its output open" "spare spare_core_000_inv0 is wired but not to a lane's change" \
+  "1 cells added, 1 removed" "1 cells resized or moved, such as u_logic_b"
 spare-report-test:
 	@echo "spare-report-test: change with planted faults"; \
 	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base.def --eco $(SPARE_BAD)/eco.def 2>&1); status=$$?; \
@@ -179,7 +207,7 @@ spare-report-test:
 	  echo "$$output" | grep -qxF "spare report: FAIL $$fault" || { echo "spare-report-test: no fault '$$fault'"; exit 1; }; \
 	done; \
 	count=$$(echo "$$output" | grep -c "^spare report: FAIL ."); \
-	if [ $$count -ne 4 ]; then echo "spare-report-test: $$count faults reported, 4 planted"; exit 1; fi
+	if [ $$count -ne 5 ]; then echo "spare-report-test: $$count faults reported, 5 planted"; exit 1; fi
 	@echo "spare-report-test: clean change"; \
 	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base.def --eco $(SPARE_BAD)/eco_clean.def 2>&1); status=$$?; \
 	echo "$$output" | grep -E "used|changed|PASS|FAIL"; \

@@ -165,20 +165,19 @@ ci-speed:
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
 CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test check-banned-cells-test \
-  check-macros-test check-barred-stages-test spare-report-test bench-late-sync
+  check-macros-test check-barred-stages-test spare-report-test metal-eco-design-check-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
 # The metal-only change: its patches applied and refused on broken copies, the patched model's tests and cases,
-# the level's description and bench, and the patched RTL on the released cases. Every part runs after a failure.
+# the level's description and bench, and the patched RTL on the released cases. Every part runs after a failure,
+# and the targets share one call so that the cases are written once.
 CI_METAL_CHECKS ?= lock,design,bench
 CI_METAL_TARGETS ?= metal-eco-apply-test metal-eco-rtl metal-eco-model-test metal-eco-cases-test
 ci-metal:
 	status=0; \
-	for target in $(CI_METAL_TARGETS); do \
-	  echo "ci: metal $$target"; \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	echo "ci: metal $(CI_METAL_TARGETS)"; \
+	$(MAKE) --no-print-directory -k $(CI_METAL_TARGETS) || status=1; \
 	echo "ci: metal sign-off $(CI_METAL_CHECKS)"; \
 	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_METAL_CONFIG) SIGNOFF_CI_CHECKS=$(CI_METAL_CHECKS) \
 	  SIGNOFF_OUT=$(SIGNOFF_DEV)/metal || status=1; \

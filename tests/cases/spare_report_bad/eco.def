@@ -5,13 +5,12 @@ DESIGN cabac ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 20000 ) ;
 
-COMPONENTS 22 ;
+COMPONENTS 21 ;
     - u_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 4000 2160 ) N ;
     - u_logic_a NAND2x1_ASAP7_75t_R + PLACED ( 8000 2160 ) N ;
     - u_logic_b INVx1_ASAP7_75t_R + PLACED ( 9054 2160 ) N ;
     - u_logic_c BUFx2_ASAP7_75t_R + PLACED ( 10000 2160 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1000 2160 ) N ;
-    - FILLER_0_0 FILLER_ASAP7_75t_R + PLACED ( 1500 2160 ) N ;
     - spare_core_000_tie TIELOx1_ASAP7_75t_R + PLACED ( 20000 10260 ) N ;
     - spare_core_000_ff SDFHx1_ASAP7_75t_R + PLACED ( 20500 10260 ) N ;
     - spare_core_000_inv0 INVx1_ASAP7_75t_R + PLACED ( 25000 10260 ) N ;
@@ -41,7 +40,7 @@ PINS 4 ;
       + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 26000 0 ) N ;
 END PINS
 
-NETS 14 ;
+NETS 15 ;
     - core_clk ( PIN core_clk ) ( u_reg CLK ) ( spare_core_000_ff CLK ) ( spare_lane0_001_ff CLK ) ( spare_lane1_002_ff CLK )
       + USE CLOCK ;
     - scan_en ( PIN scan_en ) ( spare_core_000_ff SE ) ( spare_lane0_001_ff SE ) ( spare_lane1_002_ff SE ) + USE SIGNAL ;
@@ -53,7 +52,7 @@ NETS 14 ;
       + ROUTED M2 ( 4500 2295 ) ( 8100 * )
       NEW M3 ( 8100 2295 ) ( * 10395 ) M2_M3
       NEW M2 ( 8100 10395 ) ( 10600 * ) ;
-    - n2 ( u_logic_a Y ) ( u_logic_b A ) ( u_logic_c A ) + USE SIGNAL
+    - n2 ( u_logic_a Y ) ( u_logic_b A ) ( u_logic_c A ) ( spare_core_000_inv0 A ) + USE SIGNAL
       + ROUTED M2 ( 8200 2295 ) ( 10100 * ) ;
     - n3 ( u_logic_b Y ) ( u_reg D ) ( spare_lane1_002_buf0 A ) + USE SIGNAL
       + ROUTED M3 ( 9100 2295 ) ( * 3000 ) M2_M3
@@ -66,7 +65,8 @@ NETS 14 ;
       + ROUTED M2 ( 5600 10395 ) ( 10050 * ) ;
     - eco_lane1_in ( spare_lane1_002_buf0 Y ) ( spare_lane1_002_inv0 A ) + USE SIGNAL
       + ROUTED M2 ( 10100 15255 ) ( 10600 * ) ;
-    - spare_core_000_low ( spare_core_000_tie L ) ( spare_core_000_ff D ) ( spare_core_000_inv0 A )
+    - stray_copy ( spare_core_000_inv0 Y ) + USE SIGNAL ;
+    - spare_core_000_low ( spare_core_000_tie L ) ( spare_core_000_ff D )
       ( spare_core_000_nand2 A ) ( spare_core_000_nand2 B ) ( spare_core_000_aoi21 A1 ) ( spare_core_000_aoi21 A2 )
       ( spare_core_000_aoi21 B ) + USE SIGNAL
       + ROUTED M2 ( 20100 10395 ) ( 26100 * ) ;
