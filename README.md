@@ -110,10 +110,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
-barred-stage checks failing on their broken inputs and runs the late synchronizer runs, and a last step for the
-speed grade: its lock, design and bench checks, its flow through placement, its early sign-off run, its floorplan check
-with its own bound and the barred-master count of every stage. It took 11 minutes
-from a clean checkout at 6c4c85b, with an empty HOME. Other targets:
+barred-stage checks failing on their broken inputs, with the spare report and the metal-only change's design file
+check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
+through placement, its early sign-off run, its floorplan check with its own bound and the barred-master count of every
+stage) and a last step for the metal-only change (its patches applied and refused on broken copies, the patched
+model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases). It took 11 minutes
+from a clean checkout at 6c4c85b, with an empty HOME, before the metal-only change's step was added. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -127,7 +129,7 @@ from a clean checkout at 6c4c85b, with an empty HOME. Other targets:
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
-| `make views` | the hand-off views of the three layouts in build/views, build/views_eco and build/views_1ghz (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
+| `make views` | the hand-off views of the four layouts in build/views, build/views_eco, build/views_1ghz and build/views_metal_eco (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
 | `make flow-port-window FLOW_LEVEL=cabac_1ghz` | setup at SS and hold at FF of the link ports at a saved stage, each corner in a session of its own |
 | `make check-barred-stages FLOW_LEVEL=cabac_1ghz` | counts banned and barred masters in every saved stage of a level |
 | `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
@@ -137,7 +139,11 @@ from a clean checkout at 6c4c85b, with an empty HOME. Other targets:
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
-| `make signoff` | rebuilds the layout, the ECO and the speed grade, and runs the whole sign-off of all three and the project's own checks (52 minutes; run it alone, since two at once ran out of memory) |
+| `make metal-eco-cases`, `make metal-eco-synth`, `make metal-eco-layout` | the metal-only change's model and cases, the synthesis of its patched RTL, and its layout on the speed grade's routed database, in build/cabac_1ghz_metal_eco |
+| `make signoff-metal-eco-checks`, `make metal-eco-views` | the project's own checks on the metal-only change's layout, and its hand-off views in build/views_metal_eco |
+| `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed |
+| `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
+| `make signoff` | rebuilds the layout, the ECO, the speed grade and the metal-only change, and runs the whole sign-off of all four and the project's own checks (52 minutes for the first three; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
