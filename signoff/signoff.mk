@@ -170,12 +170,14 @@ ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
 # The metal-only change: its patches applied and refused on broken copies, the patched model's tests and cases,
-# the level's description and bench, and the patched RTL on the released cases. Every part runs after a failure,
-# and the targets share one call so that the cases are written once.
+# the level's description and bench, whose corners read the updated kit's extraction rules, and the patched RTL on
+# the released cases. Every part runs after a failure, and the targets share one call so that the cases are written
+# once.
 CI_METAL_CHECKS ?= lock,design,bench
 CI_METAL_TARGETS ?= metal-eco-apply-test metal-eco-rtl metal-eco-model-test metal-eco-cases-test
 ci-metal:
 	status=0; \
+	$(MAKE) --no-print-directory kit-update || status=1; \
 	echo "ci: metal $(CI_METAL_TARGETS)"; \
 	$(MAKE) --no-print-directory -k $(CI_METAL_TARGETS) || status=1; \
 	echo "ci: metal sign-off $(CI_METAL_CHECKS)"; \
