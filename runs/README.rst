@@ -544,3 +544,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      -
      - 9b78d10, ``make metal-eco-bench-release``
      - ``metal_eco_cases.rst``
+   * - Own checks, views and CI step of the metal-only change
+     - routed change, own checks pass, each new check fails on its bad input
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 0 router markers in the change's route
+     - not measured
+     - 58,735 placed, 970 spares, 36 used
+     - 67158a2, ``make signoff-metal-eco-checks``, ``make metal-eco-views``, ``.ci/run`` under ``env -i``
+     - ``metal_eco_checks.rst``
