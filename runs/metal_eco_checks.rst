@@ -5,8 +5,9 @@ The level ``cabac_1ghz_metal_eco`` got the project's own checks, its views and a
 Checks of the change). Each new check was run once on a bad input, and one of them, the simulation of the patch
 points' cut, could not fail as it was written. The speed grade and the change were built in one build folder with
 ``make kit-update``, ``make FLOW_LEVEL=cabac_1ghz flow-final``, ``make metal-eco-cases``, ``make metal-eco-synth`` and
-``make metal-eco-layout``, at 4 threads, while the machine ran other sign-off runs. Every figure below comes from
-that build and the commits named.
+``make metal-eco-layout``, at 4 threads, while the machine ran other sign-off runs. The speed grade took 4 min 46 s
+with the kit update, and the change's cases, synthesis and layout 21 s, 19 s and 113 s. The change was built
+first with the layout scripts of ca1ade1 and again with those of a665768, which keep the base's upper wires.
 
 Cut check of the patch points
 -----------------------------
@@ -29,7 +30,7 @@ name order, so that a run repeats whatever Python's hash seed is. The patch poin
 byte those of the first build.
 
 =====================================================  ============================  ============================
-Lane 0, 2,048 states                                   Before                        After (2eeeb11 and later)
+Lane 0, 2,048 states                                   Before                        After (a1fab36 and later)
 =====================================================  ============================  ============================
 States in which the flag changes the MVD count         0                             17 (lanes 1 to 3: 24, 21, 24)
 Cut without ``_072381_/B2``                            pass                          FAIL, bit 1
@@ -45,7 +46,7 @@ Tests on broken inputs
 
 ``make spare-report-test`` first stopped with a Python error on the change whose spare is wired to no lane's
 change, because the report sorted its rows with that spare's lane as None. It now sorts by master within a lane
-(d666f1f), and the report gives every planted fault::
+(32510fd), and the report gives every planted fault::
 
    spare report: FAIL spare spare_core_000_inv0 is wired but not to a lane's change
    spare report: FAIL spare spare_lane0_001_nand2 is used with B still tied
@@ -62,7 +63,7 @@ floorplan check with one rule taken out, made in ``/tmp`` and not kept, each fai
 The level's own checks
 ----------------------
 
-``make signoff-metal-eco-checks`` passed at 67158a2 in 91 s.
+``make signoff-metal-eco-checks`` passed in 98 s on the change built with a665768's layout scripts.
 
 ===================  ===================================================================================================
 Check                Result
@@ -73,22 +74,21 @@ Four-state reset     pass, all 38 words of ``short_b`` as the case gives them
 Banned cells         0 in the netlist and the DEF
 Floorplan check      pass, starting utilization 0.536 with 1,067 spare and tie cells (118.8 um2), bound 0.560, SLVT
                      4,243 of 58,713 cells (7.2%)
-Spare report         pass, 36 spares used (9 a lane: 2 AOI21, 3 INV, 1 NAND2, 2 NOR2, 1 scan flop), 934 left, 69
-                     nets rewired
+Spare report         pass, 36 spares used (9 a lane: 1 AOI21, 1 OAI21, 3 INV, 2 NAND2, 1 NOR2, 1 scan flop), 934
+                     left, 70 nets rewired on M2 to M5
 Cut check test       FAIL as required, lane 0's cut without ``_072381_/B2``, bit 1
 ===================  ===================================================================================================
 
 The spare report of the base alone gives 58,735 placed cells: 57,668 logic, 970 spares and 97 tie cells in 97
-groups. Its list of changed layers on the change reads::
+groups. On the change built with ca1ade1's scripts, its list of changed layers showed the upper metal touched::
 
    spare report: layer M6: 3 statements removed, 0 added
    spare report: layer M7: 1 statements removed, 0 added
    spare report: layers changed: M2 M3 M4 M5 M6 M7 via VIA12 via VIA23 via VIA34 via VIA45 via VIA56 via VIA67
 
-The M6 and M7 wires, and the VIA56 and VIA67 cuts, belong to one net, ``_039438_``, lane 3's inverted PRED_BI
-decode, whose loads the patch moves. Its base wiring reached M7, and the route of the changed nets on M2 to M5
-replaced it. The sign-off configuration keeps M6 to M9 and V6 to V8 in its frozen check, which this record did not
-run.
+Those wires and cuts belonged to one net, ``_039438_``, lane 3's inverted PRED_BI decode, whose loads the patch
+moved and whose base wiring reached M7. With a665768's scripts, which prune such a net to the wires that join its
+other pins, the list reads ``M2 M3 M4 M5 via VIA12 via VIA23 via VIA34 via VIA45``.
 
 ``make metal-eco-candidates`` was run with its extraction at the SS extraction of a whole sign-off run of the same
 base layout (the DEF is byte for byte the same). The least setup slack of an end or net that the change reaches is
@@ -100,7 +100,7 @@ Views
 -----
 
 ``make metal-eco-views`` wrote ``cabac.gds``, ``cabac.lef``, ``cabac.v``, ``cabac_func.sdc``, ``cabac_shift.sdc``
-and a Liberty model and SPEF at SS and FF in ``build/views_metal_eco`` in 25 s. The abstract check passed (block
+and a Liberty model and SPEF at SS and FF in ``build/views_metal_eco`` in 23 s. The abstract check passed (block
 240.84 x 120.42 um, 295 signal pins on M4 and M5, VDD and VSS on M8 and M9, obstructions on M1 to M7), and each
 model was within 2.0 ps of the layout. The speed grade's own views were made beside them for comparison.
 
@@ -109,15 +109,15 @@ Figure at SS (ps), layout                     ``cabac_1ghz``      Change        
 ============================================  ==================  ==================  ============================
 ``bs_tvalid`` clock to output, late           412.77              416.35              416.35
 ``bs_tvalid`` clock to output, early          340.18              342.88              342.88
-``bin_data`` setup                            -98.76              -102.02             -101.96
-``bin_data`` hold                             201.66              206.38              206.32
+``bin_data`` setup                            -98.76              -101.98             -101.96
+``bin_data`` hold                             201.66              206.34              206.32
 ============================================  ==================  ==================  ============================
 
 The change's figures differ from the speed grade's by up to 4.7 ps, but the speed grade's own layout, read back
-from its DEF as the change's final step reads the spliced DEF, gives the same figures to 0.06 ps. The difference
+from its DEF as the change's final step reads the spliced DEF, gives the same figures to 0.02 ps. The difference
 therefore comes from reading the layout from DEF, and not from the change. Its ``bs_tvalid`` path shows a clock
 latency 2.85 ps longer and a port wire 1.38 ps slower after the read. The layout probes list 1,002 unannotated
-drivers in the speed grade and 970 in the change, 32 fewer, which matches the 32 spare gates that the change wires.
+drivers in the speed grade and 971 in the change.
 
 CI
 --
