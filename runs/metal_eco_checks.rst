@@ -26,8 +26,8 @@ seldom give. The check therefore compared equal counts and would have passed any
 
 The check now holds a PRED_BI AMVP CU of a B slice in every queue entry in half of the states, chosen by a random
 mask of its own, and fails when the flag changes the count in none of them. It also walks the count's cone in
-name order, so that a run repeats whatever Python's hash seed is. The patch points that it writes are byte for
-byte those of the first build.
+name order, so that a run repeats whatever Python's hash seed is. With ca1ade1's scripts, the patch points that it
+wrote were byte for byte those written before the check changed, under two hash seeds.
 
 =====================================================  ============================  ============================
 Lane 0, 2,048 states                                   Before                        After (a1fab36 and later)
@@ -126,16 +126,17 @@ The metal-only change's step took 88 s alone. A run of ``.ci/run`` under ``env -
 clone first failed in synthesis, because FLOW_HOME was unset and the libraries' paths began at
 ``/platforms``, and the change's sign-off bench then lacked the updated kit's extraction rules. ``.ci/run`` now
 takes the machine's FLOW_HOME and PDK_ROOT where none is given, and the step writes the updated kit first
-(67158a2). The next run passed all eleven verdicts in 939 s:
+(9ddda5a). A fresh clone of 96fec3f, run the same way beside other sign-off runs, passed all eleven verdicts in
+868 s (an earlier clone of the same changes on ca1ade1 took 939 s):
 
 =============  ========  =============  ========
 Step           Time (s)  Step           Time (s)
 =============  ========  =============  ========
-model          24        floorplan      4
-signoff        113       checks         76
-flow           107       speed          298
-equivalence    27        metal          128
-early          162
+model          21        floorplan      4
+signoff        81        checks         70
+flow           96        speed          308
+equivalence    28        metal          128
+early          132
 =============  ========  =============  ========
 
 Not run
