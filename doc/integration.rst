@@ -189,10 +189,11 @@ its abstract, pins and port budgets are the same. Use its views for a chip that 
 AOI21, an OAI21 and three inverters). It leaves 934 spares for later changes: 182 inverters, 89 NAND2, 93 NOR2, 93
 AOI21, 93 OAI21, 97 XOR2, 194 buffers and 93 scan flops (``runs/metal_eco_layout.rst``).
 
-``make views`` writes the views of all three, which are not part of the repository. It runs ``make flow-final``,
-``make eco`` and ``make FLOW_LEVEL=cabac_1ghz flow-final`` first, so a clean checkout builds the three layouts
-from synthesis (about 12 minutes with ``FLOW_THREADS=4``), and then writes each database's views from that
-database and checks them, in about two minutes a database. Their logs stay in ``build/views_work/`` and
+``make views`` writes the views of all four, which are not part of the repository. It runs ``make flow-final``,
+``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final`` and ``make metal-eco-layout`` first, so a clean checkout
+builds the four layouts (about 12 minutes with ``FLOW_THREADS=4`` for the first three, and about two more for the
+metal-only change on the speed grade's database), and then writes each database's views from that database and
+checks them, in about two minutes a database. Their logs stay in ``build/views_work/`` and
 ``build/views_eco_work/``. ``build/views_eco/kit_update/`` also holds the kit-update scripts and what they derived
 from the installed kit: the banned masters, the dont-use patterns, the layer RC and the extraction rules.
 

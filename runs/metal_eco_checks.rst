@@ -30,7 +30,7 @@ name order, so that a run repeats whatever Python's hash seed is. With ca1ade1's
 wrote were byte for byte those written before the check changed, under two hash seeds.
 
 =====================================================  ============================  ============================
-Lane 0, 2,048 states                                   Before                        After (a1fab36 and later)
+Lane 0, 2,048 states                                   Before                        After (d4d9d04 and later)
 =====================================================  ============================  ============================
 States in which the flag changes the MVD count         0                             17 (lanes 1 to 3: 24, 21, 24)
 Cut without ``_072381_/B2``                            pass                          FAIL, bit 1
@@ -46,7 +46,7 @@ Tests on broken inputs
 
 ``make spare-report-test`` first stopped with a Python error on the change whose spare is wired to no lane's
 change, because the report sorted its rows with that spare's lane as None. It now sorts by master within a lane
-(32510fd), and the report gives every planted fault::
+(ba15a63), and the report gives every planted fault::
 
    spare report: FAIL spare spare_core_000_inv0 is wired but not to a lane's change
    spare report: FAIL spare spare_lane0_001_nand2 is used with B still tied
@@ -126,7 +126,7 @@ The metal-only change's step took 88 s alone. A run of ``.ci/run`` under ``env -
 clone first failed in synthesis, because FLOW_HOME was unset and the libraries' paths began at
 ``/platforms``, and the change's sign-off bench then lacked the updated kit's extraction rules. ``.ci/run`` now
 takes the machine's FLOW_HOME and PDK_ROOT where none is given, and the step writes the updated kit first
-(9ddda5a). A fresh clone of 96fec3f, run the same way beside other sign-off runs, passed all eleven verdicts in
+(54e5188). A fresh clone of 96fec3f, run the same way beside other sign-off runs, passed all eleven verdicts in
 868 s (an earlier clone of the same changes on ca1ade1 took 939 s):
 
 =============  ========  =============  ========
