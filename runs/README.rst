@@ -588,3 +588,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 0 cells added, removed, resized or moved; 36 spares used
      - 47ee99c, ``signoff run signoff/cabac_1ghz_metal_eco.toml --record``
      - ``metal_eco_layout.rst``
+   * - Own checks, views and CI step of the metal-only change
+     - routed change, own checks pass, each new check fails on its bad input
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 0 router markers in the change's route
+     - not measured
+     - 58,735 placed, 970 spares, 36 used
+     - 96fec3f, ``make signoff-metal-eco-checks``, ``make metal-eco-views``, ``.ci/run`` under ``env -i``
+     - ``metal_eco_checks.rst``
