@@ -6,7 +6,10 @@ of every CU, codes four CTU rows at once in wavefront order (one row a lane), an
 substream east as one AXI4-Stream on its own clock. It is one flat level, `cabac`, on the ASAP7 PDK at 857 MHz,
 with 22 SRAM macros at four lanes. After sign-off the kit update was taken by ECO, as the level `cabac_eco`. The
 speed grade `cabac_1ghz` runs the same RTL at 1 GHz for an 8K70 chip, built afresh from synthesis on the updated
-kit in the same outline and with the same pins.
+kit in the same outline and with the same pins. From release 1.2 the speed grade carries 970 spare cells, and the
+level `cabac_1ghz_metal_eco` takes one late functional change on its routed database in metal alone:
+`mvd_l1_zero_flag` (ph_mvd_l1_zero_flag), bit 94 of the slice settings packet, with which a bi-predicted CU codes
+no list 1 motion vector differences.
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
@@ -16,73 +19,79 @@ layout of `make flow-final` at cb1a2f2, the release 1.0 commit, which release 1.
 [the routed layout with its wires](doc/images/cabac_routed.png) is kept beside it. The speed grade has the same
 floorplan and macro placement.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5a3608e. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
-the three levels from synthesis, the frozen design first, the ECO on its routed database and the speed grade on its
-own, and ran the whole sign-off of each with the release bars, which allow no open item. All three ended in
-**SIGNOFF PASS**, and the project's own checks passed: the scan shift simulation, the floorplan check and the
-four-state reset check at every level, the banned-cell and macro checks on the ECO, and the banned-cell check and
-the barred-master count of every stage on the speed grade. `signoff/pending` is empty. `cabac` and `cabac_eco`
-came out with the same figures as in release 1.0 (cb1a2f2, runs/release_1_0.rst). The table gives that run's figures (runs/release_1_1.rst).
+Release 1.2 adds the spare cells to `cabac_1ghz` and the level `cabac_1ghz_metal_eco`. `cabac` and `cabac_eco`
+stay as released in 1.1 (5a3608e, runs/release_1_1.rst), whose figures the table keeps. The speed grade with spares
+signed off in a whole run with `--record` on the layout of 3527a81, and the metal-only change in one on the layout
+of 47ee99c, both with **SIGNOFF PASS** and with the project's own checks passing (runs/spare_cells_speed_grade.rst,
+runs/metal_eco_layout.rst, runs/metal_eco_checks.rst). The release run of all four levels from a clean checkout,
+`make signoff SIGNOFF_ARGS=--release`, has not been run yet at this commit.
 
 Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
 have no layout, so DRC and LVS treat them as black boxes.
 
-| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade) |
-|---|---|---|---|---|
-| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +8.4 ps, hold +6.7 ps |
-| Output clock | 1,666 ps | met (slack of both clocks above) | met | met |
-| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.525 ns, hold +6.7 ps |
-| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; bin inputs +8.4 ps setup and +10.6 ps hold, CU inputs hold +6.7 ps |
-| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps |
-| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 57,451 placed |
-| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.531 at the start, 60.9% routed |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 362,076 um, nothing above M7 |
-| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.2 ps, skew 45.7 ps, port skew 7.9 ps on `core_clk` and 33.3 ps on `out_clk` |
-| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,904 of 57,451, 8.5% |
-| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate |
-| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.6 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains; shift simulation passes |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF, and no banned or barred master in any of the 20 saved stages |
+| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) |
+|---|---|---|---|---|---|
+| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps |
+| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met |
+| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps |
+| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold |
+| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases |
+| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used |
+| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 |
+| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps |
+| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% |
+| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate |
+| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned |
+| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left; equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted |
 
-Every figure comes from the release run at 5a3608e (runs/release_1_1.rst) except the SLVT counts, which the
-floorplan check read off that run's final DEFs without fill and taps. The run table and the records of every run
+The figures of `cabac` and `cabac_eco` come from the release 1.1 run at 5a3608e (runs/release_1_1.rst), except the
+SLVT counts, which the floorplan check read off that run's final DEFs without fill and taps. Those of
+`cabac_1ghz` come from its whole sign-off run with `--record` on the layout of 3527a81, and those of
+`cabac_1ghz_metal_eco` from its run on the layout of 47ee99c, with the SLVT counts from the floorplan check on the
+same DEFs. The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
 
-Closed since release 1.0:
+Closed in release 1.2:
 
-- The speed grade `cabac_1ghz` signs off at 1,000 ps on the updated kit by implementation alone, with no RTL
-  change. Its link inputs are padded for hold with SLVT buffers after the general repair, which shares the narrow
-  window between setup at SS and hold at FF on the bin link (runs/speed_grade_trials.rst, and the specification's
-  section Speed grade budgets). Its pins are copied from the routed layout of `cabac`, and sign-off's frozen check
-  compares pins, pin order and outline with it.
-- The released layout was timed at 1,000 ps before any change, and its failing ends sorted by class
-  (runs/speed_grade_released_timing.rst). The hold margin of the speed grade, 12 ps, comes from the measured
-  difference between global-route estimates and extraction (runs/hold_margin_difference.rst).
-- The cause of the about 2,900 cells below unit drive in `cabac` is named: the floorplan repair and the setup
-  repair after detailed placement run in stages whose scripts set no dont-use list. The speed grade bars its
-  masters before both, and a count of every saved stage shows none (runs/barred_cells_by_step.rst). Release 1.0's
-  levels keep those cells. They break only the project's own list, which exists for pin access, and both levels
-  route and pass DRC with them. The kit update bans only the SLVT ones, which the ECO replaced.
-- The ECO's frozen check keeps the clock tree too, with no change (runs/kit_update_eco.rst).
-- Each corner's timing model is written in a session of its own at every level (runs/views_per_corner.rst).
-- The floorplan check counts the SLVT share without fill and taps, and bounds the speed grade's starting
-  utilization by the placement density less 0.09.
+- The speed grade carries spare cells: a group of nine gates and a scan flop in every 20 um tile of the core and in
+  10 um tiles over each lane's motion binarizer and configuration, 97 groups in all (specification, section Spare
+  cells). Its floorplan check counts them in the starting utilization, 0.536 against 0.56, and it signs off again
+  with them (runs/spare_cells_speed_grade.rst).
+- `cabac_1ghz_metal_eco` takes `mvd_l1_zero_flag` on the speed grade's routed database in metal alone, with the
+  RTL, model and cases changed by patches in eco/ on copies. Its sign-off passes under the speed grade's locked
+  limits with no cell added, removed, resized or moved, the base layers, clock tree, pins and outline kept, and M6
+  to M9 unchanged, and the routed netlist is proved equal to the patched RTL's synthesis (runs/metal_eco_layout.rst).
+  The patched bench matches the patched model with the flag set and clear, and the patched RTL gives release 1.1's
+  bytes on the released cases, in which the bit is clear.
+- The port hold repair of the speed grade frees only the buffers that it barred, so that a buffer barred before
+  the stage stays barred.
+- The closed items of release 1.1 stand.
 
 Open:
 
-- The speed grade's hold at FF is +6.7 ps on `cu_data[63]` and its setup at SS +8.4 ps on `bin_valid`. Both rest
-  on the bin and CU port registers' clock arrival against the reference, and a top that times the block flat may
-  read hold 4 to 6 ps worse.
+- Hold at FF is thin at both 1 GHz levels: +3.4 ps on `cu_data[34]` in the speed grade and +3.9 ps in the
+  metal-only change, where release 1.1 had +6.7 ps. The CU link inputs are padded for hold to 8 ps at global
+  route, and extraction reads them a few picoseconds worse, so the 6 ps that a top's flat timing may take is not
+  left on them. Setup is +12.1 ps and +14.2 ps on `bin_valid`.
+- The metal-only change's patch points are found by function on random states of the routed netlist, and its cut
+  is checked by simulation, not proved; sign-off's equivalence check is the proof. An earlier mask patch took a tap
+  that the cut itself had changed, which only equivalence caught (runs/metal_eco_layout.rst).
+- Keeping M6 to M9 needed one net of lane 3 pruned to its base wires, since it only lost pins. Another base may
+  route other nets above M5 where a change must reroute them.
+- In the reset runs, the flag is set in lanes 0 and 1 when the reset comes, but no PRED_BI CU has yet been coded
+  with it, and no lane's first CU after the reset is bi-predicted (runs/metal_eco_cases.rst).
 - The router leaves a few markers at macro pins beside the macros' supply stripes in some placements. The speed
-  grade routes those nets again first after detailed routing (one round of six nets in the release run), and the
-  released levels never needed it.
+  grade routes those nets again first after detailed routing, and the released levels never needed it.
 - One mutant survives, though the mutants check passes: the bin buffer macro written on the falling clock edge
   (`wclk` inverted) cannot be told apart at the ports.
 - The late synchronizer model binds into the design, so sign-off's bench, coverage and mutants do not run it,
