@@ -553,5 +553,5 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 0 router markers in the change's route
      - not measured
      - 58,735 placed, 970 spares, 36 used
-     - 96fec3f, ``make signoff-metal-eco-checks``, ``make metal-eco-views``, ``.ci/run`` under ``env -i``
+     - 1c0fe4f, ``make signoff-metal-eco-checks``, ``make metal-eco-views``, ``.ci/run`` under ``env -i``
      - ``metal_eco_checks.rst``

@@ -122,21 +122,21 @@ drivers in the speed grade and 971 in the change.
 CI
 --
 
-The metal-only change's step took 88 s alone. A run of ``.ci/run`` under ``env -i`` with an empty HOME in a fresh
+The metal-only change's step took 88 s in a built clone. A run of ``.ci/run`` under ``env -i`` with an empty HOME in a fresh
 clone first failed in synthesis, because FLOW_HOME was unset and the libraries' paths began at
 ``/platforms``, and the change's sign-off bench then lacked the updated kit's extraction rules. ``.ci/run`` now
 takes the machine's FLOW_HOME and PDK_ROOT where none is given, and the step writes the updated kit first
-(54e5188). A fresh clone of 96fec3f, run the same way beside other sign-off runs, passed all eleven verdicts in
-868 s (an earlier clone of the same changes on ca1ade1 took 939 s):
+(54e5188). A fresh clone of 1c0fe4f, run the same way beside other sign-off runs, passed all eleven verdicts in
+708 s (earlier clones of the same changes took 939 s and 868 s while the machine was busier):
 
 =============  ========  =============  ========
 Step           Time (s)  Step           Time (s)
 =============  ========  =============  ========
-model          21        floorplan      4
-signoff        81        checks         70
-flow           96        speed          308
-equivalence    28        metal          128
-early          132
+model          25        floorplan      4
+signoff        77        checks         80
+flow           70        speed          226
+equivalence    20        metal          88
+early          118
 =============  ========  =============  ========
 
 Not run
