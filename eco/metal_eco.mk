@@ -22,7 +22,7 @@ METAL_LAYOUT_TOP_LEVEL ?= 5
 METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
-.PHONY: metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
+.PHONY: metal-eco-doc-image metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
   metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test
 
 # Patched copy of the RTL
@@ -249,3 +249,13 @@ METAL_VIEWS_DIR ?= $(PROJECT_ROOT)/build/views_metal_eco
 metal-eco-views:
 	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz views-files views-check VIEWS_RESULTS=$(METAL_LAYOUT_RESULTS) \
 	  VIEWS_DIR=$(METAL_VIEWS_DIR)
+
+# Floorplan picture of the change with every spare cell marked, and those that it wired in red
+METAL_LAYOUT_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_1ghz_metal_eco_spares.png
+metal-eco-doc-image:
+	cd $(METAL_LAYOUT_BUILD) && $(KLAYOUT_PYTHON) $(FLOW_DIR)/plan_image.py --def $(METAL_LAYOUT_RESULTS)/6_final.def \
+	  --lef $(IMAGE_LEFS) --plan $(PROJECT_ROOT)/build/cabac_1ghz/floorplan/floorplan.json --width 1100 --spares \
+	  --used $(METAL_LAYOUT_RESULTS)/2_patch_spares.txt --out $(METAL_LAYOUT_BUILD)/6_final_spares.png \
+	  2> $(METAL_LAYOUT_LOGS)/6_final_spares_image.log || { tail -20 $(METAL_LAYOUT_LOGS)/6_final_spares_image.log; exit 1; }
+	mkdir -p $(dir $(METAL_LAYOUT_IMAGE))
+	python3 $(FLOW_DIR)/image_palette.py $(METAL_LAYOUT_BUILD)/6_final_spares.png $(METAL_LAYOUT_IMAGE) --limit-kb 300

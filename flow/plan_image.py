@@ -14,6 +14,8 @@ import klayout.tl as tl
 LANE_COLORS = [0x2b6cc4, 0xe8871e, 0x2e9e44, 0x9b59b6]
 OUT_CLK_COLOR = 0xd7263d
 OTHER_COLOR = 0xa8a8a8
+SPARE_COLOR = 0x202020
+SPARE_USED_COLOR = 0xffd400
 CORE_COLOR = 0xf1f1f1
 INK = 0x202020
 TEXT_HEIGHT = 2.4
@@ -43,6 +45,10 @@ OUT_CLK_NAMES = re.compile(
     r"|^clkbuf_.*_out_clk$")
 LANE_NAMES = re.compile(r"^gen_lanes\[(\d+)\]\.")
 PHYSICAL_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE_NAMES = re.compile(r"^spare_")
+
+# Spare cells are drawn larger than they are, so that each group shows at the picture's scale
+SPARE_MARK_UM = 1.4
 
 
 def tint(color, share):
@@ -115,7 +121,12 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan.json of the floorplan generator")
     parser.add_argument("--width", type=int, default=1100, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="PNG file to write")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells apart from the logic")
+    parser.add_argument("--used", help="spare cells that a change wired, one name a line, marked in red")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in Path(args.used).read_text().splitlines() if line.strip()}
 
     plan = json.loads(Path(args.plan).read_text())
     lanes = plan["lanes"]
@@ -134,6 +145,8 @@ def main():
     groups = [f"lane {lane}" for lane in range(lanes)] + ["out_clk", "other"]
     boxes = {group: db.Region() for group in groups}
     counts = dict.fromkeys(groups, 0)
+    spares = {"spare": db.Region(), "spare used": db.Region()}
+    spare_counts = dict.fromkeys(spares, 0)
     macros = []
     for instance in top.each_inst():
         name = instance.property("name")
@@ -150,6 +163,13 @@ def main():
                 sys.exit(f"plan_image: macro {name} is not in the floorplan")
             macros.append((roles.pop(name), box.to_dtype(dbu)))
             continue
+        if args.spares and SPARE_NAMES.match(name):
+            kind = "spare used" if name in used else "spare"
+            half = round(SPARE_MARK_UM / 2 / dbu)
+            centre = box.center()
+            spares[kind].insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            spare_counts[kind] += 1
+            continue
         group = group_of(name, master)
         if group not in (None, *groups):
             sys.exit(f"plan_image: {name} belongs to {group}, beyond the plan's {lanes} lanes")
@@ -163,6 +183,10 @@ def main():
         sys.exit(f"plan_image: no cells named for {', '.join(empty)}")
     print("plan_image: cells " + ", ".join(f"{group} {counts[group]}" for group in groups)
           + f", {len(macros)} macros", flush=True)
+    if args.spares:
+        print(f"plan_image: {spare_counts['spare']} spares, {spare_counts['spare used']} of them wired", flush=True)
+        if used and spare_counts["spare used"] != len(used):
+            sys.exit(f"plan_image: {len(used)} spares listed as used and {spare_counts['spare used']} found")
 
     # Draw into a layout of the picture's own, one layer a style
     layout = db.Layout()
@@ -174,6 +198,8 @@ def main():
         styles[f"lane {lane}"] = (LANE_COLORS[lane], LANE_COLORS[lane], 0)
         styles[f"macro {lane}"] = (tint(LANE_COLORS[lane], 0.15), LANE_COLORS[lane], 2)
     styles["macro shared"] = (tint(INK, 0.08), INK, 2)
+    styles["spare"] = (SPARE_COLOR, SPARE_COLOR, 0)
+    styles["spare used"] = (SPARE_USED_COLOR, INK, 1)
     styles["die"] = (None, INK, 1)
     styles["text"] = (INK, INK, 0)
     layers = {name: layout.layer(index + 1, 0, name) for index, name in enumerate(styles)}
@@ -183,6 +209,8 @@ def main():
     cell.shapes(layers["core"]).insert(db.DBox(*plan["core"]))
     for group, region in boxes.items():
         cell.shapes(layers[group]).insert(region.merged())
+    for kind, region in spares.items():
+        cell.shapes(layers[kind]).insert(region.merged())
 
     # Outline and name the macros, each lane's in its color and the shared above-flag banks in grey
     for macro, box in macros:
@@ -196,10 +224,16 @@ def main():
     # Add the legend under the die
     legend = [(f"lane {lane}", f"lane {lane}") for lane in range(lanes)]
     legend += [("out_clk", "out_clk domain"), ("other", "other cells"), ("macro shared", "SRAM macro")]
+    if args.spares:
+        legend += [("spare", "spare cell")] + ([("spare used", "spare used")] if used else [])
     swatch = 3.0
     legend_top = die.bottom - 3.0
     x = die.left
     for style, text in legend:
+        # Start a second row where the first would run past the die
+        if x + swatch + 1.2 + len(text) * TEXT_ADVANCE > die.right:
+            x = die.left
+            legend_top -= swatch + 2.0
         box = db.DBox(x, legend_top - swatch, x + swatch, legend_top)
         cell.shapes(layers[style]).insert(box)
         words = label(text, db.DPoint(x + swatch + 1.2, box.center().y), False)
