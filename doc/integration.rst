@@ -242,8 +242,10 @@ core_clk    262 to 324 ps    143 to 178 ps    264 to 325 ps    144 to 179 ps
 out_clk     135 to 197 ps    73 to 100 ps     136 to 201 ps    75 to 102 ps
 ==========  ===============  ===============  ===============  ===============
 
-The speed grade's models carry 251 to 318 ps on ``core_clk`` and 144 to 197 ps on ``out_clk`` at SS, and 141 to
-179 ps and 78 to 103 ps at FF (from ``make FLOW_LEVEL=cabac_1ghz views-files views-check``, the speed grade's part of ``make views``, on the layout of the release 1.1 rebuild at 8f31dcc, the same as at 5a3608e).
+The speed grade's models carry 243 to 299 ps on ``core_clk`` and 149 to 200 ps on ``out_clk`` at SS, and 133 to
+174 ps and 83 to 108 ps at FF. The metal-only change's carry 248 to 305 ps and 152 to 204 ps at SS, and 137 to
+183 ps and 86 to 112 ps at FF. Both come from their parts of ``make views`` on the layouts of the release 1.2 run
+(6de15e9).
 
 With ideal clocks, as before your tree is built, the model takes its insertion delay out of its arcs, so its
 registers are timed as if they were ideally clocked like yours. The models cover the functional mode only.
@@ -286,20 +288,26 @@ arrive up to 40 ps after the edge at the block's pin. The hold figure means that
 arrival as described in section Clocks. ``make views-check-test`` shows both checks failing on an abstract
 with a shortened outline and a missing pin, and on an FF model that carries the SS delays.
 
-The speed grade's views pass the same checks. Its figures are these.
+The views of the speed grade and of the metal-only change pass the same checks. Their figures are these.
 
-=====================================  =========  =========  =========  =========
-Figure (ps), speed grade               SS model   SS flat    FF model   FF flat
-=====================================  =========  =========  =========  =========
-``bs_tvalid`` clock to output, late    375.67     375.44     190.03     189.78
-``bs_tvalid`` clock to output, early   309.84     310.02     160.11     160.12
-``bin_data`` setup                     -110.39    -110.61    -60.49     -60.53
-``bin_data`` hold                      211.18     211.32     123.62     123.65
-=====================================  =========  =========  =========  =========
+=====================================  =========  =========  =========  =========  =========  =========  =========  =========
+Figure (ps)                            SS model   SS flat    FF model   FF flat    SS model   SS flat    FF model   FF flat
+                                       1 GHz      1 GHz      1 GHz      1 GHz      change     change     change     change
+=====================================  =========  =========  =========  =========  =========  =========  =========  =========
+``bs_tvalid`` clock to output, late    413.08     412.77     205.03     204.78     416.69     416.35     208.74     208.51
+``bs_tvalid`` clock to output, early   339.97     340.18     172.99     173.04     342.69     342.88     175.81     175.85
+``bin_data`` setup                     -98.66     -98.76     -54.19     -54.24     -101.87    -101.98    -57.66     -57.71
+``bin_data`` hold                      201.60     201.66     116.26     116.31     206.27     206.34     121.47     121.52
+=====================================  =========  =========  =========  =========  =========  =========  =========  =========
 
-They come from the speed grade's views (``make FLOW_LEVEL=cabac_1ghz views-files views-check``, the speed grade's part of ``make views``, on the layout of the release 1.1 rebuild at 8f31dcc, the same as at 5a3608e), and agree within 0.25 ps. The
-bin inputs may arrive up to 110 ps after the edge at the block's pin at SS, and must stay for 211 ps after it, which
-your flops meet when they are clocked at the block's mean arrival (307 ps at SS), as at 857 MHz.
+They come from ``make FLOW_LEVEL=cabac_1ghz views-files views-check`` and ``make metal-eco-views``, the two levels'
+parts of ``make views``, on the layouts of the release 1.2 run (6de15e9), and each model agrees with its layout's
+flat timing within 0.35 ps. The change's figures differ from the speed grade's by 2.7 to 5.2 ps, although its route
+touched neither the bitstream port nor the bin link. Its database is read from its spliced DEF, and the speed
+grade's own layout read back from its DEF gives the change's figures within 0.02 ps (``runs/metal_eco_checks.rst``),
+so the difference comes from reading the DEF and not from the change. Which of the two agrees better with
+sign-off was not measured. The speed grade with spares was placed afresh, and the late clock to output of
+``bs_tvalid`` at SS is now 413.08 ps, against 375.67 ps in release 1.1, within the port's 833 ps.
 
 The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
 through a macro are therefore estimates. No port arc passes through one, but the model's minimum period does.
