@@ -307,7 +307,7 @@ touched neither the bitstream port nor the bin link. Its database is read from i
 grade's own layout read back from its DEF gives the change's figures within 0.02 ps (``runs/metal_eco_checks.rst``),
 so the difference comes from reading the DEF and not from the change. Which of the two agrees better with
 sign-off was not measured. The speed grade with spares was placed afresh, and the late clock to output of
-``bs_tvalid`` at SS is now 413.08 ps, against 375.67 ps in release 1.1, within the port's 833 ps.
+``bs_tvalid`` at SS is now 413.08 ps, against 375.67 ps in release 1.1. Sign-off's port timing still passes.
 
 The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
 through a macro are therefore estimates. No port arc passes through one, but the model's minimum period does.
