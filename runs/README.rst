@@ -599,3 +599,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 58,735 placed, 970 spares, 36 used
      - 1c0fe4f, ``make signoff-metal-eco-checks``, ``make metal-eco-views``, ``.ci/run`` under ``env -i``
      - ``metal_eco_checks.rst``
+   * - Release 1.2: all four levels, release bars, from a clean checkout
+     - SIGNOFF PASS at every level, drop 1.89%, 1.89%, 2.11% and 2.11%
+     - +103.6 / ECO +102.4 / speed grade +12.1 / change +14.2 (SS)
+     - 0 / 0
+     - +7.5 / +8.7 / +3.4 / +3.9 at FF
+     - 0
+     - 0 router markers, drc pass at every level
+     - 8,654 / 8,662 / 8,910 / 8,910
+     - 56,298 / 56,368 / 58,713 / 58,713 placed
+     - 6de15e9, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_2.rst``

@@ -21,12 +21,21 @@ floorplan and macro placement.
 
 ## Release 1.2
 
-Release 1.2 adds the spare cells to `cabac_1ghz` and the level `cabac_1ghz_metal_eco`. `cabac` and `cabac_eco`
-stay as released in 1.1 (5a3608e, runs/release_1_1.rst), whose figures the table keeps. The speed grade with spares
-signed off in a whole run with `--record` on the layout of 3527a81, and the metal-only change in one on the layout
-of 47ee99c, both with **SIGNOFF PASS** and with the project's own checks passing (runs/spare_cells_speed_grade.rst,
-runs/metal_eco_layout.rst, runs/metal_eco_checks.rst). The release run of all four levels from a clean checkout,
-`make signoff SIGNOFF_ARGS=--release`, has not been run yet at this commit.
+Release 1.2 is commit 6de15e9. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
+the four levels from synthesis, the frozen design first, the ECO on its routed database, the speed grade with its
+spare cells, and the metal-only change on the speed grade's routed database, and ran the whole sign-off of each with
+the release bars, which allow no open item. All four ended in **SIGNOFF PASS**, and the project's own checks passed:
+the scan shift simulation, the floorplan check and the four-state reset check at every level, the banned-cell and
+macro checks on the ECO, the banned-cell check, the barred-master count of every stage and the spare report on the
+speed grade, and the banned-cell check, the design file check, the spare report and the patch points' cut test on
+the metal-only change. It took 68 minutes, run alone (runs/release_1_2.rst). `signoff/pending` is empty. `cabac` and
+`cabac_eco` came out byte for byte as in release 1.1 (5a3608e), and the two 1 GHz levels as in their recorded runs.
+
+![Floorplan of the metal-only change: every spare cell in black, the 36 that the change wired in yellow, over the lanes' logic in their colours](doc/images/cabac_1ghz_metal_eco_spares.png)
+
+`make metal-eco-doc-image` drew the spare cells of the metal-only change from the layout of the release run
+(the same DEF as at 47ee99c), with the groups over each lane's motion logic and the nine spares of each lane's
+patch.
 
 Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
 have no layout, so DRC and LVS treat them as black boxes.
@@ -52,11 +61,9 @@ have no layout, so DRC and LVS treat them as black boxes.
 | Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned |
 | Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left; equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted |
 
-The figures of `cabac` and `cabac_eco` come from the release 1.1 run at 5a3608e (runs/release_1_1.rst), except the
-SLVT counts, which the floorplan check read off that run's final DEFs without fill and taps. Those of
-`cabac_1ghz` come from its whole sign-off run with `--record` on the layout of 3527a81, and those of
-`cabac_1ghz_metal_eco` from its run on the layout of 47ee99c, with the SLVT counts from the floorplan check on the
-same DEFs. The run table and the records of every run
+Every figure comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose layouts are the same, byte
+for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the recorded runs at 3527a81 and
+47ee99c for the two 1 GHz levels. The SLVT counts are the floorplan check's on the final DEFs without fill and taps. The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
