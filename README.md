@@ -130,9 +130,9 @@ barred-stage checks failing on their broken inputs, with the spare report and th
 check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
 through placement, its early sign-off run, its floorplan check with its own bound and the barred-master count of every
 stage) and a last step for the metal-only change (its patches applied and refused on broken copies, the patched
-model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases). It took 12
-minutes (708 s, 88 s of them in the last step) from a clean checkout at 1c0fe4f under `env -i` with an empty HOME,
-while other runs loaded the machine (runs/metal_eco_checks.rst). Other targets:
+model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases). It took 14
+minutes (829 s, 109 s of them in the last step) from a clean checkout at 42f5f3f under `env -i` with an empty
+HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst). Other targets:
 
 | Target | What it does |
 |---|---|
