@@ -22,7 +22,7 @@ METAL_LAYOUT_TOP_LEVEL ?= 5
 METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
-.PHONY: metal-eco-doc-image metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
+.PHONY: metal-eco-doc-image metal-eco-prune-test metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
   metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test
 
 # Patched copy of the RTL
@@ -259,3 +259,22 @@ metal-eco-doc-image:
 	  2> $(METAL_LAYOUT_LOGS)/6_final_spares_image.log || { tail -20 $(METAL_LAYOUT_LOGS)/6_final_spares_image.log; exit 1; }
 	mkdir -p $(dir $(METAL_LAYOUT_IMAGE))
 	python3 $(FLOW_DIR)/image_palette.py $(METAL_LAYOUT_BUILD)/6_final_spares.png $(METAL_LAYOUT_IMAGE) --limit-kb 300
+
+# The pruning, shown failing on a copy of the patched DEF whose pruned nets lost their M6 wires, so that the wires
+# left no longer join their pins
+METAL_LAYOUT_PRUNE_BAD = $(METAL_LAYOUT_BUILD)/prune_bad
+metal-eco-prune-test:
+	@test -s $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt || { echo "metal-eco-prune-test: no pruned net; run make metal-eco-layout"; exit 1; }
+	rm -rf $(METAL_LAYOUT_PRUNE_BAD)
+	mkdir -p $(METAL_LAYOUT_PRUNE_BAD)
+	awk 'NR == FNR { pruned[$$1] = 1; next } $$1 == "-" { inside = ($$2 in pruned) } \
+	  !(inside && $$1 == "NEW" && $$2 == "M6" && $$7 == "(") { print }' \
+	  $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt $(METAL_LAYOUT_RESULTS)/2_patch.def > $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def
+	@echo "metal-eco-prune-test: $$(( $$(wc -l < $(METAL_LAYOUT_RESULTS)/2_patch.def) - $$(wc -l < $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def) )) M6 wires taken off the pruned nets"
+	@output=$$(python3 $(METAL_LAYOUT_DIR)/prune_def.py --def $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def \
+	  --nets $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt --lef $(METAL_LAYOUT_LEFS) --out $(METAL_LAYOUT_PRUNE_BAD)/2_prune.def 2>&1); \
+	status=$$?; echo "$$output" | tail -2; \
+	if [ $$status -ne 1 ]; then echo "metal-eco-prune-test: the pruning gave $$status on wires that no longer join"; exit 1; fi; \
+	echo "$$output" | grep -q "^prune: FAIL net .*: the wires left do not join its pins" \
+	  || { echo "metal-eco-prune-test: no FAIL line for the broken nets"; exit 1; }; \
+	echo "metal-eco-prune-test: the pruning fails where the wires left do not join the pins"

@@ -77,6 +77,12 @@ found it at ``gen_lanes[2].u_lane.u_binarizer.active_mask[36]``, and a simulatio
 tap differing from the decode on 74 of 2,048 patterns. The patch points now leave out every copy that stands behind
 a load of the cut, and the mask patch no longer needs the inverted decode.
 
+After the release run, ``make metal-eco-prune-test`` took the M6 wires off the pruned net in a copy of the
+patched DEF. The pruning then dropped all 36 of its statements and passed, because its check that the pins left
+stay joined ran only on the wires that it kept. The check now fails a net with two or more pins left that its kept
+wires do not join, and on the copy it prints ``prune: FAIL net _039438_: the wires left do not join its pins``. The
+layout of the change came out the same, byte for byte, with the corrected check.
+
 The first pruning joined wires and vias that merely lay near each other, so it kept the vias of pins that had left
 the net, and the router stopped on four spare pins without access (DRT-0073). The pruning now works on the wires'
 nodes, cuts a wire at its last junction, and drops a via only when it leads nowhere. On lane 3's decode it kept 27

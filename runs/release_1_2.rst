@@ -67,3 +67,7 @@ Frozen check                   not judged       70 added,        pins, pin order
 
 After the run, ``make FLOW_LEVEL=cabac_1ghz views-files views-check`` and ``make metal-eco-views`` wrote and checked
 the two 1 GHz levels' hand-off views from the release run's databases (integration notes, section Hand-off views).
+
+After the run, the pruning of nets that only lose pins was shown to pass a net whose kept wires join none of its
+pins, and its check was corrected (``metal_eco_layout.rst``). The corrected script writes the same DEF, byte for
+byte, and ``make signoff`` now runs its test with the change's own checks.

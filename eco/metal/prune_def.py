@@ -138,6 +138,7 @@ def prune(name, pins, statements, components, widths, sizes, dbu):
 
     # Pins left: nodes on M1 or M2 inside a pin still on the net
     terminals = set()
+    pin_nodes = []
     for instance, pin in pins:
         if instance == "PIN":
             raise PruneError(f"net {name} reaches a port; it is not pruned")
@@ -150,6 +151,7 @@ def prune(name, pins, statements, components, widths, sizes, dbu):
         if not found and len(pins) > 1:
             raise PruneError(f"net {name}: no wire reaches {instance}/{pin}")
         terminals |= found
+        pin_nodes.append(found)
 
     # Drop dangling edges until only paths between the pins left stay
     kept = set(range(len(edges)))
@@ -167,14 +169,14 @@ def prune(name, pins, statements, components, widths, sizes, dbu):
     if len(pins) <= 1:
         kept = set()
 
-    # The pins left must still be joined
-    if kept:
+    # The pins left must still be joined, every one of them by the same wires
+    if len(pins) > 1:
         links = {}
         for edge in kept:
             first, second = edges[edge][1:]
             links.setdefault(first, set()).add(second)
             links.setdefault(second, set()).add(first)
-        start = next(iter(terminals))
+        start = min(pin_nodes[0])
         reached = {start}
         stack = [start]
         while stack:
@@ -182,7 +184,7 @@ def prune(name, pins, statements, components, widths, sizes, dbu):
                 if node not in reached:
                     reached.add(node)
                     stack.append(node)
-        if not terminals <= reached:
+        if not kept or any(not nodes & reached for nodes in pin_nodes):
             raise PruneError(f"net {name}: the wires left do not join its pins")
 
     # Write vias whole, wires as the pieces kept, and patches on a node kept
