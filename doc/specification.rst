@@ -994,6 +994,8 @@ Command                                 Bad input
                                         the routed speed grade, so it runs in ``make signoff`` and not in CI.
 ``make metal-eco-prune-test``           A copy of the patched DEF whose pruned nets lost their M6 wires, so that the
                                         wires left do not join their pins. It runs in ``make signoff`` as well.
+``make metal-eco-splice-test``          A copy of the route's DEF in which the first changed net has no wiring. It
+                                        runs in ``make signoff`` as well.
 ======================================  ==============================================================================
 
 ``make metal-eco-views`` writes and checks the change's hand-off views in ``build/views_metal_eco`` from its own

@@ -22,7 +22,7 @@ METAL_LAYOUT_TOP_LEVEL ?= 5
 METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
-.PHONY: metal-eco-doc-image metal-eco-prune-test metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
+.PHONY: metal-eco-doc-image metal-eco-prune-test metal-eco-splice-test metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
   metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test
 
 # Patched copy of the RTL
@@ -278,3 +278,19 @@ metal-eco-prune-test:
 	echo "$$output" | grep -q "^prune: FAIL net .*: the wires left do not join its pins" \
 	  || { echo "metal-eco-prune-test: no FAIL line for the broken nets"; exit 1; }; \
 	echo "metal-eco-prune-test: the pruning fails where the wires left do not join the pins"
+
+# The splice, shown failing on a copy of the route's DEF in which the first changed net lost its wiring
+metal-eco-splice-test:
+	@test -s $(METAL_LAYOUT_RESULTS)/3_route.def || { echo "metal-eco-splice-test: no route; run make metal-eco-layout"; exit 1; }
+	rm -rf $(METAL_LAYOUT_PRUNE_BAD)/splice
+	mkdir -p $(METAL_LAYOUT_PRUNE_BAD)/splice
+	net=$$(head -1 $(METAL_LAYOUT_RESULTS)/2_patch_nets.txt); \
+	awk -v net="$$net" '$$1 == "-" { inside = ($$2 == net) } \
+	  inside && ($$1 == "+" && $$2 == "ROUTED" || $$1 == "NEW") { if ($$NF == ";") print "      ;"; next } { print }' \
+	  $(METAL_LAYOUT_RESULTS)/3_route.def > $(METAL_LAYOUT_PRUNE_BAD)/splice/3_route.def; \
+	output=$$(python3 $(METAL_LAYOUT_DIR)/splice_def.py --patched $(METAL_LAYOUT_RESULTS)/2_prune.def \
+	  --routed $(METAL_LAYOUT_PRUNE_BAD)/splice/3_route.def --nets $(METAL_LAYOUT_RESULTS)/2_patch_nets.txt \
+	  --out $(METAL_LAYOUT_PRUNE_BAD)/splice/3_splice.def 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "metal-eco-splice-test: the splice gave $$status without the wiring of $$net"; exit 1; fi; \
+	echo "$$output" | grep -qF "splice: FAIL net $$net has" || { echo "metal-eco-splice-test: no FAIL line for $$net"; exit 1; }; \
+	echo "metal-eco-splice-test: the splice fails on a changed net without wiring"

@@ -71,7 +71,7 @@ signoff-floorplan:
 SIGNOFF_METAL_CONFIG ?= signoff/cabac_1ghz_metal_eco.toml
 SIGNOFF_METAL_BUILD_TARGETS ?= metal-eco-cases metal-eco-synth metal-eco-layout
 SIGNOFF_METAL_CHECKS ?= scan-shift metal-eco-design-check four-state check-banned-cells signoff-floorplan spare-report \
-  metal-eco-points-test metal-eco-prune-test
+  metal-eco-points-test metal-eco-prune-test metal-eco-splice-test
 SIGNOFF_METAL_ARGS = FLOW_LEVEL=cabac_1ghz SCAN_ODB=$(METAL_LAYOUT_RESULTS)/6_final.odb \
   CHECKS_BUILD=$(PROJECT_ROOT)/build/scansim_metal_eco FOUR_STATE_DESIGN=$(METAL_LAYOUT_DESIGN) \
   BANNED_CHECK_NETLIST=$(METAL_LAYOUT_RESULTS)/6_final.v BANNED_CHECK_DEF=$(METAL_LAYOUT_RESULTS)/6_final.def \
