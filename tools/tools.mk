@@ -6,6 +6,9 @@ include $(TOOLS_DIR)/../flow/config.mk
 # Synthesis runs on gatesyn, the layout on laypnr in the flow's OpenROAD scripts
 SYNTH_EXE ?= /usr/local/bin/gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
+
+# Hook that holds the spare cells' nets to their layers with the layout tool's own net routing command
+export SPARE_NET_LAYERS_TCL = $(TOOLS_DIR)/spare_net_layers.tcl
 SYNTH_THREADS ?= 4
 
 # RTL and constraints
