@@ -32,7 +32,9 @@ $(SCAN_NETLIST): $(SCAN_ODB) $(CHECKS_DIR)/scan_shift/write_netlist.tcl
 	  || { tail -20 $(CHECKS_BUILD)/netlist.log; exit 1; }
 	mv $@.part $@
 
-$(SCAN_ODB):
+# Stop on a missing database. The rule is a pattern so that a stage's own rule for the same file (the ECO's or the
+# metal-only change's final database) takes precedence and no recipe is overridden.
+$(dir $(SCAN_ODB))%.odb:
 	@echo "scan-shift: no placed database $@; run the flow through placement first"; exit 1
 
 # Both drivers take the simulator's command with {files}, {top} and {timescale} in it
