@@ -160,7 +160,7 @@ HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst
 | `make signoff-metal-eco-checks`, `make metal-eco-views` | the project's own checks on the metal-only change's layout, and its hand-off views in build/views_metal_eco |
 | `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed |
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
-| `make signoff` | rebuilds the layout, the ECO, the speed grade and the metal-only change, and runs the whole sign-off of all four and the project's own checks (52 minutes for the first three; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO, the speed grade and the metal-only change, and runs the whole sign-off of all four and the project's own checks (68 minutes for all four in the release 1.2 run at 6de15e9, runs/release_1_2.rst; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
