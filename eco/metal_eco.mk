@@ -23,7 +23,8 @@ METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
 .PHONY: metal-eco-doc-image metal-eco-prune-test metal-eco-splice-test metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
-  metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test
+  metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test \
+  spare-report-upper-test
 
 # Patched copy of the RTL
 metal-eco-rtl:
@@ -186,12 +187,15 @@ metal-eco-design-check-test: metal-eco-rtl
 	  || { echo "metal-eco-design-check-test: the copy without the change was not caught"; exit 1; }
 	@echo "metal-eco-design-check-test: the released design file and a copy without the change both fail"
 
-# Spare cells of the base, and with SPARE_REPORT_ECO what the change used and rewired
+# Spare cells of the base, and with SPARE_REPORT_ECO what the change used and rewired. The groups wired above the
+# change's top layer are listed, and with SPARE_REPORT_EXPECT_NO_UPPER set any such group fails the report.
 SPARE_REPORT = python3 $(METAL_LAYOUT_DIR)/spare_report.py
 SPARE_REPORT_BASE ?= $(METAL_LAYOUT_BASE)/6_final.def
 SPARE_REPORT_ECO ?=
+SPARE_REPORT_EXPECT_NO_UPPER ?=
 spare-report:
-	$(SPARE_REPORT) --base $(SPARE_REPORT_BASE) $(if $(SPARE_REPORT_ECO),--eco $(SPARE_REPORT_ECO))
+	$(SPARE_REPORT) --base $(SPARE_REPORT_BASE) $(if $(SPARE_REPORT_ECO),--eco $(SPARE_REPORT_ECO)) \
+	  --top-layer $(METAL_LAYOUT_TOP_LEVEL) $(if $(SPARE_REPORT_EXPECT_NO_UPPER),--expect-no-upper)
 
 # The report, shown failing on a change with planted faults and passing on a clean one
 SPARE_BAD = $(PROJECT_ROOT)/tests/cases/spare_report_bad
@@ -225,7 +229,34 @@ spare-report-test:
 	if [ $$status -ne 1 ]; then echo "spare-report-test: the report gave $$status on a wired base"; exit 1; fi; \
 	echo "$$output" | grep -q "^spare report: FAIL 4 spares of the base are wired already" \
 	  || { echo "spare-report-test: the wired base did not fail on its 4 wired spares"; exit 1; }
+	@echo "spare-report-test: no group wired above M5, then a tie net on M7 and a scan output on M6"; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base.def --expect-no-upper 2>&1); status=$$?; \
+	echo "$$output" | grep -E "or above|PASS|FAIL"; \
+	if [ $$status -ne 0 ]; then echo "spare-report-test: the report gave $$status on a base wired below M6"; exit 1; fi; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_BAD)/base_upper.def --expect-no-upper 2>&1); status=$$?; \
+	echo "$$output" | grep -E "or above|FAIL"; \
+	if [ $$status -ne 1 ]; then echo "spare-report-test: the report gave $$status on a base wired above M5"; exit 1; fi; \
+	echo "$$output" | grep -qxF "spare report: on M6 or above: spare_core_000 (4 left): spare_core_000_low M7" \
+	  && echo "$$output" | grep -qxF "spare report: on M6 or above: spare_lane0_001 (4 left): chain_0_2 M6" \
+	  && echo "$$output" | grep -q "^spare report: FAIL 2 groups have wiring on M6 or above" \
+	  || { echo "spare-report-test: the two groups wired above M5 were not listed and failed"; exit 1; }; \
+	if echo "$$output" | grep -q "or above: spare_lane1_002"; then \
+	  echo "spare-report-test: spare_lane1_002 was listed for its scan input, which a change does not rewire"; exit 1; fi
 	@echo "spare-report-test: the report fails on every planted fault and passes the clean change"
+
+# The bar on wiring above the change's top layer, shown failing on the speed grade's routed DEF, in which some tie
+# nets and scan outputs reach M6. It reads the whole DEF, so it stays out of CI, which routes nothing.
+spare-report-upper-test:
+	@test -f $(SPARE_REPORT_BASE) || { echo "spare-report-upper-test: no DEF $(SPARE_REPORT_BASE)"; exit 1; }
+	@echo "spare-report-upper-test: $(SPARE_REPORT_BASE) with --expect-no-upper"; \
+	output=$$($(SPARE_REPORT) --base $(SPARE_REPORT_BASE) --top-layer $(METAL_LAYOUT_TOP_LEVEL) --expect-no-upper 2>&1); \
+	status=$$?; \
+	echo "$$output" | grep -E "or above in|left in groups|FAIL"; \
+	if [ $$status -ne 1 ]; then echo "spare-report-upper-test: the report gave $$status"; exit 1; fi; \
+	listed=$$(echo "$$output" | grep -c "^spare report: on M[0-9]* or above: "); \
+	if [ $$listed -eq 0 ] || ! echo "$$output" | grep -q "^spare report: FAIL $$listed groups have wiring on M[0-9]* or above"; then \
+	  echo "spare-report-upper-test: the failure does not name the $$listed groups listed"; exit 1; fi
+	@echo "spare-report-upper-test: the report fails on the groups wired above the change's top layer"
 
 # The cut check of the patch points, shown failing on the base's routed netlist when one load is left out of
 # lane 0's cut. It reads the whole netlist, so it stays out of CI, which routes nothing.

@@ -59,7 +59,8 @@ SIGNOFF_OWN_CHECKS ?= scan-shift four-state signoff-floorplan
 # The kit-update ECO follows the frozen design, and the speed grade is built on its own, each with its
 # own configuration and checks
 SIGNOFF_SPEED_CONFIG ?= signoff/cabac_1ghz.toml
-SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages spare-report
+SIGNOFF_SPEED_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages spare-report \
+  spare-report-upper-test
 SIGNOFF_SPEED_OUT = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/speed_grade)
 FLOORPLAN_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
 signoff-floorplan:

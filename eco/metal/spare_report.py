@@ -11,6 +11,8 @@ SPARE = re.compile(r"^spare_(core|lane\d)_(\d+)_([a-z]+\d*)$")
 USE = re.compile(r"^eco_lane(\d)_")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SCAN_PINS = {"CLK", "SE", "SI", "QN"}
+METAL = re.compile(r"^M(\d+)$")
+VIA_NAMES = (re.compile(r"^VIA(\d)(\d)"), re.compile(r"^M(\d+)_M(\d+)"), re.compile(r"^via(\d+)_(\d+)_"))
 
 
 class ReportError(Exception):
@@ -18,17 +20,18 @@ class ReportError(Exception):
 
 
 def read_def(path):
-    """Components, net connections and routing statements of a DEF."""
+    """Components, net connections, routing statements and via layers of a DEF."""
     lines = Path(path).read_text(encoding="utf-8").splitlines()
     components = {}
     nets = {}
+    vias = {}
     section = None
     entry = []
     for number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
             continue
-        if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and section is None:
+        if words[0] in ("VIAS", "COMPONENTS", "NETS", "SPECIALNETS") and section is None:
             section = words[0]
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -49,10 +52,26 @@ def read_def(path):
             components[entry[1]] = (entry[2], location)
         elif section == "NETS":
             nets[entry[1]] = net_entry(entry, path)
+        elif section == "VIAS":
+            vias[entry[1]] = via_metals(entry, path)
         entry = []
     if not components or not nets:
         raise ReportError(f"{path}: no COMPONENTS or NETS section")
-    return components, nets
+    return components, nets, vias
+
+
+def via_metals(words, path):
+    """Metal layers of one VIAS entry, from its LAYERS or its RECT shapes."""
+    names = []
+    for index, word in enumerate(words):
+        if word == "LAYERS":
+            names.extend(words[index + 1:index + 4])
+        elif word in ("RECT", "POLYGON"):
+            names.append(words[index + 1])
+    metals = {int(METAL.match(name).group(1)) for name in names if METAL.match(name)}
+    if not metals:
+        raise ReportError(f"{path}: via {words[1]} has no metal layer")
+    return metals
 
 
 def net_entry(words, path):
@@ -92,12 +111,78 @@ def layer_keys(statement):
     return keys
 
 
-def spare_use(components, nets):
-    """Spares by group, with the lane that uses each one, or None."""
+def metal_levels(statement, vias):
+    """Metal layers that a routing statement reaches, with the landings of its vias."""
+    levels = set()
+    for word in statement.split():
+        match = METAL.match(word)
+        if match:
+            levels.add(int(match.group(1)))
+        elif word in vias:
+            levels.update(vias[word])
+        elif word.upper().startswith("VIA") or re.match(r"^M\d+_M\d+", word):
+            match = next((pattern.match(word) for pattern in VIA_NAMES if pattern.match(word)), None)
+            if match is None:
+                raise ReportError(f"via {word} is neither in the VIAS section nor named by its layers")
+            levels.update(int(group) for group in match.groups())
+    if not levels:
+        raise ReportError(f"routing statement without a metal layer: {statement[:60]!r}")
+    return levels
+
+
+def pin_nets(nets):
+    """Net on each pin, by instance."""
     by_instance = defaultdict(dict)
     for name, (pins, _) in nets.items():
         for instance, pin in pins:
             by_instance[instance][pin] = name
+    return by_instance
+
+
+def upper_wiring(components, nets, vias, top_layer):
+    """Groups whose own nets, the tie net and the spare flop's scan output, have wiring above top_layer.
+
+    The flop's scan input is left out: it is the previous flop's output net, which a change that uses the spare
+    does not rewire.
+    """
+    by_instance = pin_nets(nets)
+    groups = sorted({name.rsplit("_", 1)[0] for name in components if SPARE.match(name)})
+    upper = {}
+    for group in groups:
+        own = [f"{group}_low", by_instance.get(f"{group}_ff", {}).get("QN")]
+        for net in own:
+            if net is None or net not in nets:
+                continue
+            pins, statements = nets[net]
+            if net.endswith("_low") and len(pins) > 1 and not statements:
+                raise ReportError(f"tie net {net} has no routing")
+            highest = max((max(metal_levels(statement, vias)) for statement in statements), default=0)
+            if highest > top_layer:
+                upper.setdefault(group, []).append((net, highest))
+    return groups, upper
+
+
+def report_upper(components, nets, vias, spares, used, top_layer, expect_none, failures):
+    """List the groups wired above the change's top layer, and count the spares left outside them."""
+    groups, upper = upper_wiring(components, nets, vias, top_layer)
+    left = Counter(name.rsplit("_", 1)[0] for name in spares if name not in used)
+    tied = sum(1 for wires in upper.values() if any(net.endswith("_low") for net, _ in wires))
+    print(f"spare report: wiring on M{top_layer + 1} or above in {len(upper)} of {len(groups)} groups ({tied} by the "
+          f"tie net, {len(upper) - tied} by the spare flop's scan output alone), {sum(left[group] for group in upper)} "
+          f"spares left in them")
+    for group, wires in sorted(upper.items()):
+        print(f"spare report: on M{top_layer + 1} or above: {group} ({left[group]} left): "
+              + ", ".join(f"{net} M{highest}" for net, highest in wires))
+    usable = sum(number for group, number in left.items() if group not in upper)
+    print(f"spare report: {usable} spares left in groups wired on M{top_layer} and below, "
+          f"for a change that keeps M{top_layer + 1} and above")
+    if expect_none and upper:
+        failures.append(f"{len(upper)} groups have wiring on M{top_layer + 1} or above, such as {min(upper)}")
+
+
+def spare_use(components, nets):
+    """Spares by group, with the lane that uses each one, or None."""
+    by_instance = pin_nets(nets)
     spares = {}
     for name, (master, _) in components.items():
         match = SPARE.match(name)
@@ -122,11 +207,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", type=Path, required=True, help="the base layout's DEF")
     parser.add_argument("--eco", type=Path, help="the changed layout's DEF")
+    parser.add_argument("--top-layer", type=int, default=5, help="the highest metal layer that a change may rewire")
+    parser.add_argument("--expect-no-upper", action="store_true",
+                        help="fail when a group has wiring above the top layer")
     args = parser.parse_args()
 
     failures = []
     try:
-        base_components, base_nets = read_def(args.base)
+        base_components, base_nets, base_vias = read_def(args.base)
         spares = spare_use(base_components, base_nets)
 
         # Cells of the base, logic and spares apart
@@ -144,10 +232,12 @@ def main():
         if already:
             failures.append(f"{len(already)} spares of the base are wired already, such as {already[0]}")
         if args.eco is None:
+            report_upper(base_components, base_nets, base_vias, spares, set(), args.top_layer, args.expect_no_upper,
+                         failures)
             raise SystemExit(finish(failures))
 
         # Spares that the change wired, by type and lane
-        eco_components, eco_nets = read_def(args.eco)
+        eco_components, eco_nets, eco_vias = read_def(args.eco)
         after = spare_use(eco_components, eco_nets)
         used = {name: spare for name, spare in after.items() if spare[5]}
         print(f"spare report: change {args.eco}")
@@ -196,6 +286,9 @@ def main():
         for layer in sorted(set(removed) | set(added)):
             print(f"spare report: layer {layer}: {removed[layer]} statements removed, {added[layer]} added")
         print("spare report: layers changed: " + " ".join(sorted(set(removed) | set(added))))
+
+        # Groups that a change kept below the top layer can still use
+        report_upper(eco_components, eco_nets, eco_vias, after, used, args.top_layer, args.expect_no_upper, failures)
     except (ReportError, OSError) as error:
         print(f"spare report: FAIL cannot run: {error}")
         return 1
