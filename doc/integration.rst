@@ -189,6 +189,16 @@ its abstract, pins and port budgets are the same. Use its views for a chip that 
 AOI21, an OAI21 and three inverters). It leaves 934 spares for later changes: 182 inverters, 89 NAND2, 93 NOR2, 93
 AOI21, 93 OAI21, 97 XOR2, 194 buffers and 93 scan flops (``runs/metal_eco_layout.rst``).
 
+Not all of these serve a change that keeps M6 to M9 as this one did. In 20 of the speed grade's 97 spare groups the
+tie net is routed on M6 (on M7 in three of them), and in 2 more the spare flop's scan output is, so the 220 spares of
+these 22 groups serve only a change that may rewire M6. A change that keeps M6 to M9 can use the other 714: 138
+inverters, 67 NAND2, 71 NOR2, 71 AOI21, 71 OAI21, 75 XOR2, 150 buffers and 71 scan flops. Nineteen of the 22 groups
+are in the 20 um tiles of the core, and one each over the motion logic of lanes 0, 2 and 3. The flop's scan input is
+not counted, because it is the previous flop's output, which a change that uses the spare does not rewire. These
+figures are ``make spare-report`` on the final DEFs of the speed grade and of the metal-only change from the release
+1.2 run (6de15e9), which lists each such group with its nets and their highest layer. For a new level whose spares
+must all stay below M6, set ``SPARE_REPORT_EXPECT_NO_UPPER=1``, and the report fails on any such group.
+
 ``make views`` writes the views of all four, which are not part of the repository. It runs ``make flow-final``,
 ``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final`` and ``make metal-eco-layout`` first, so a clean checkout
 builds the four layouts (about 12 minutes with ``FLOW_THREADS=4`` for the first three, and about two more for the

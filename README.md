@@ -59,11 +59,13 @@ have no layout, so DRC and LVS treat them as black boxes.
 | Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass |
 | Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned |
-| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left; equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted |
+| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted |
 
 Every figure comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose layouts are the same, byte
 for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the recorded runs at 3527a81 and
-47ee99c for the two 1 GHz levels. The SLVT counts are the floorplan check's on the final DEFs without fill and taps. The run table and the records of every run
+47ee99c for the two 1 GHz levels. The SLVT counts are the floorplan check's on the final DEFs without fill and taps, and the 714 spares for a change that
+keeps M6 to M9 are the spare report's count on the final DEFs of the two 1 GHz levels (integration notes, section
+Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
@@ -158,7 +160,8 @@ HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
 | `make metal-eco-cases`, `make metal-eco-synth`, `make metal-eco-layout` | the metal-only change's model and cases, the synthesis of its patched RTL, and its layout on the speed grade's routed database, in build/cabac_1ghz_metal_eco |
 | `make signoff-metal-eco-checks`, `make metal-eco-views` | the project's own checks on the metal-only change's layout, and its hand-off views in build/views_metal_eco |
-| `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed |
+| `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed; in either case the groups whose tie net or spare flop's scan output is wired on M6 or above, and the spares left outside them; with `SPARE_REPORT_EXPECT_NO_UPPER=1` any such group fails it |
+| `make spare-report-upper-test` | the spare report with `--expect-no-upper` on the speed grade's layout, which must fail and name every group that it lists (22 groups on the release 1.2 layout) |
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
 | `make signoff` | rebuilds the layout, the ECO, the speed grade and the metal-only change, and runs the whole sign-off of all four and the project's own checks (68 minutes for all four in the release 1.2 run at 6de15e9, runs/release_1_2.rst; run it alone, since two at once ran out of memory) |
 
