@@ -43,6 +43,43 @@ All three interfaces use the valid/ready rule of AXI: a transfer happens at a ri
 and ready are high, and a sender must not drop valid or change the data before the transfer. ``cu_ready`` and
 ``bin_ready`` do not depend on ``cu_valid`` or ``bin_valid``.
 
+Pin order of the tall outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``cabac_tall`` has the same ports in a die of 120.42 by 240.84 um, and its pins are written by
+``flow/pin_plan.py`` from the table above. Every bus is one run of pins in bit order, bit 0 at the south end of the
+west and east edges and at the west end of the south edge. The other ports of an interface stand directly beside its
+bus, in this order along the edge:
+
+* bin link: ``bin_data``, ``bin_valid``, ``bin_ready``
+* CU link: ``cu_ready``, ``cu_valid``, ``cu_data``
+* bitstream: ``bs_tdata``, ``bs_tkeep``, ``bs_tid``, ``bs_tlast``, ``bs_tvalid``, ``bs_tready``, ``out_clk``,
+  ``out_rst_n``
+* south edge: ``scan_in``, ``scan_en``, then ``test_mode``, ``core_rst_n``, ``core_clk``, then ``scan_out``
+
+West and east pins are on M4 and south pins on M5, each on a routing track, four tracks apart within a run and
+1.92 um apart between runs. The buses of each edge are centred on the middle of the edge to within half a track
+(the CU and bin links together about y = 120.42 on the west edge), and ``core_clk`` stands within 0.3 um of the
+middle of the south edge.
+``python3 flow/pin_plan.py --interface doc/interface.rst --die 0 0 120.42 240.84 --table`` prints this table.
+
+=====  ===========  ==============================  ===============================  ==========
+Edge   Run          First pin (um)                  Last pin (um)                    Pitch (um)
+=====  ===========  ==============================  ===============================  ==========
+west   bin link     ``bin_data[0]`` at y = 100.716  ``bin_ready`` at y = 113.196     0.192
+west   CU link      ``cu_ready`` at y = 115.308     ``cu_data[127]`` at y = 140.076  0.192
+east   bitstream    ``bs_tdata[0]`` at y = 114.348  ``out_rst_n`` at y = 129.324     0.192
+south  scan input   ``scan_in[0]`` at x = 56.46     ``scan_en`` at x = 57.996        0.192
+south  core clock   ``test_mode`` at x = 60.108     ``core_clk`` at x = 60.492       0.192
+south  scan output  ``scan_out[0]`` at x = 62.604   ``scan_out[7]`` at x = 63.948    0.192
+=====  ===========  ==============================  ===============================  ==========
+
+``make check-pin-order`` checks a placed or routed DEF (``PIN_ORDER_DEF``) against these runs. Every port must stand
+on its edge, layer and track, no other pin may stand between the bits of a bus, the bits must follow each other in
+bit order, every other port of a run must reach its bus through pins of the same run with no gap over 1 um, and the
+centre of each edge's buses must lie within 5 um of the middle of the edge. The released levels keep the edges of the
+table above but not this order.
+
 CU decision link
 ----------------
 
