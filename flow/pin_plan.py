@@ -2,6 +2,7 @@
 """Pin plan of the tall outline, written from the port table of the interface specification."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -9,6 +10,7 @@ from pathlib import Path
 # Pin layers by edge, with the track offset and pitch that the platform gives each layer (um)
 EDGE_LAYERS = {"W": "M4", "E": "M4", "S": "M5", "N": "M5"}
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
+SPACING = {"M4": 0.024, "M5": 0.024}
 EDGE_NAMES = {"W": "west", "E": "east", "S": "south", "N": "north"}
 
 # Pin shape, as the released layouts have it
@@ -173,7 +175,40 @@ def edge_extent(edge, die):
     return (y0, y1) if edge in ("W", "E") else (x0, x1)
 
 
-def plan_pins(ports, die):
+def blocked(position, layer, keep_outs):
+    """True where a pin wire on this track would overlap a keep-out band or come closer than the layer's spacing."""
+    half_wire = PIN_WIDTH / 2
+    clearance = SPACING[layer]
+    for band_layer, first, band_pitch, width in keep_outs:
+        if band_layer != layer:
+            continue
+        start = first + math.floor((position - first) / band_pitch) * band_pitch
+        for band_low in (start - band_pitch, start, start + band_pitch):
+            if position + half_wire > band_low - clearance + 1e-6 and \
+                    position - half_wire < band_low + width + clearance - 1e-6:
+                return True
+    return False
+
+
+def lay_out(edge_runs, layer, low, high, first_track, keep_outs):
+    """Tracks of every pin from the first, each pin on the next free track; None if they pass the end of the edge."""
+    offset, pitch = TRACKS[layer]
+    slots = []
+    track = first_track
+    for number, run in enumerate(edge_runs):
+        for index, port in enumerate(run["ports"]):
+            for bit in port.bits():
+                if slots:
+                    track += GAP_TRACKS if number and not index and bit == port.bits()[0] else PITCH_TRACKS
+                while blocked(low + offset + track * pitch, layer, keep_outs):
+                    track += 1
+                    if low + offset + track * pitch > high:
+                        return None
+                slots.append((bit, port, run, track))
+    return slots
+
+
+def plan_pins(ports, die, keep_outs=()):
     """Every pin with its place: each edge's runs as one group, whose main buses are centred on the edge."""
     x0, y0, x1, y1 = die
     if x1 <= x0 or y1 <= y0:
@@ -186,34 +221,30 @@ def plan_pins(ports, die):
             continue
         layer = EDGE_LAYERS[edge]
         offset, pitch = TRACKS[layer]
-
-        # Lay out the group in tracks, from 0
-        slots = []
-        measured = []
-        track = 0
-        for number, run in enumerate(edge_runs):
-            if number:
-                track += GAP_TRACKS
-            for port in run["ports"]:
-                for bit in port.bits():
-                    slots.append((bit, port, run["title"], track))
-                    if run["main"] in (None, port.name):
-                        measured.append(track)
-                    track += PITCH_TRACKS
-        span = slots[-1][3]
-
-        # Centre the main buses of the group on the edge, on a track
         low, high = edge_extent(edge, die)
         middle = (low + high) / 2
-        first_track = round((middle - low - offset) / pitch - (measured[0] + measured[-1]) / 2)
-        first = low + offset + first_track * pitch
-        last = first + span * pitch
+
+        # Centre the main buses of the group on the edge. Steps over keep-outs move the centre, so try every
+        # start within 200 tracks of the estimate and keep the nearest.
+        def centre(slots):
+            measured = [track for _, port, run, track in slots if run["main"] in (None, port.name)]
+            return low + offset + (measured[0] + measured[-1]) / 2 * pitch
+
+        estimate = lay_out(edge_runs, layer, low, math.inf, 0, ())
+        guess = round((middle - centre(estimate)) / pitch)
+        trials = [lay_out(edge_runs, layer, low, high, start, keep_outs) for start in range(guess - 200, guess + 201)]
+        trials = [trial for trial in trials if trial]
+        if not trials:
+            raise PlanError(f"the {EDGE_NAMES[edge]} runs find too few free {layer} tracks between the keep-outs")
+        slots = min(trials, key=lambda trial: (round(abs(centre(trial) - middle), 6), trial[0][3]))
+        first = low + offset + slots[0][3] * pitch
+        last = low + offset + slots[-1][3] * pitch
         if first < low + EDGE_MARGIN or last > high - EDGE_MARGIN:
-            raise PlanError(f"the {EDGE_NAMES[edge]} runs need {span * pitch:.3f} um from {first:.3f} to {last:.3f}, "
+            raise PlanError(f"the {EDGE_NAMES[edge]} runs need {last - first:.3f} um from {first:.3f} to {last:.3f}, "
                             f"more than the edge holds between {low + EDGE_MARGIN:.3f} and {high - EDGE_MARGIN:.3f}")
 
-        for bit, port, title, track in slots:
-            along = round(low + offset + (first_track + track) * pitch, 3)
+        for bit, port, run, track in slots:
+            along = round(low + offset + track * pitch, 3)
             if edge == "W":
                 x, y = x0 + PIN_DEPTH / 2, along
             elif edge == "E":
@@ -222,7 +253,7 @@ def plan_pins(ports, die):
                 x, y = along, y0 + PIN_DEPTH / 2
             else:
                 x, y = along, y1 - PIN_DEPTH / 2
-            pins.append(Pin(bit, port, title, edge, layer, round(x, 3), y))
+            pins.append(Pin(bit, port, run["title"], edge, layer, round(x, 3), y))
     return runs, pins
 
 
@@ -269,14 +300,27 @@ def main():
     parser.add_argument("--interface", required=True, help="interface specification with the port table")
     parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--out", help="Tcl file of pin placements")
+    parser.add_argument("--keep-out", nargs=4, action="append", default=[], metavar=("LAYER", "FIRST", "PITCH", "WIDTH"),
+                        help="bands of a pin layer that no pin may overlap or come closer to than the layer's spacing, "
+                             "such as supply straps: "
+                             "WIDTH um wide, from FIRST um along the edge and every PITCH um")
     parser.add_argument("--table", action="store_true", help="print the run table of the interface specification")
     args = parser.parse_args()
     if not args.out and not args.table:
         parser.error("give --out, --table or both")
+    keep_outs = []
+    for layer, first, pitch, width in args.keep_out:
+        try:
+            keep_outs.append((layer, float(first), float(pitch), float(width)))
+        except ValueError:
+            parser.error(f"--keep-out {layer} {first} {pitch} {width}: FIRST, PITCH and WIDTH must be numbers")
+        if layer not in TRACKS or keep_outs[-1][2] <= keep_outs[-1][3] or keep_outs[-1][3] <= 0:
+            parser.error(f"--keep-out {layer} {first} {pitch} {width}: a pin layer ({', '.join(TRACKS)}) and bands "
+                         "narrower than their pitch")
 
     try:
         ports = read_ports(args.interface)
-        runs, pins = plan_pins(ports, args.die)
+        runs, pins = plan_pins(ports, args.die, keep_outs)
     except PlanError as error:
         print(f"pin_plan: error: {error}", file=sys.stderr)
         sys.exit(1)
