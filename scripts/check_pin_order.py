@@ -19,6 +19,9 @@ RUN_STEP_LIMIT = 1.0
 # A pin whose centre lies this close to a die edge stands on that edge (um)
 EDGE_REACH = 1.0
 
+# A strap of a pin's layer that starts within this distance of the pin's edge lies in the pin's way (um)
+STRAP_REACH = 5.0
+
 ORIENT_MATRIX = {
     "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, 1, -1, 0), "W": (0, -1, 1, 0),
     "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0), "FW": (0, -1, -1, 0),
@@ -86,10 +89,30 @@ def read_def(path):
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
         x = int(place.group(1)) + a * centre_x + b * centre_y
         y = int(place.group(2)) + c * centre_x + d * centre_y
-        pins[name] = {"layer": shape.group(1), "x": x / units, "y": y / units, "dbu": (x, y)}
+        half_x = abs(a * (x1 - x0) + b * (y1 - y0)) / 2 / units
+        half_y = abs(c * (x1 - x0) + d * (y1 - y0)) / 2 / units
+        pins[name] = {"layer": shape.group(1), "x": x / units, "y": y / units, "dbu": (x, y),
+                      "half_x": half_x, "half_y": half_y}
     if not pins:
         raise DefError("the PINS section holds no signal pin")
-    return {"units": units, "die": die, "tracks": tracks, "pins": pins}
+
+    # Straight special wires, such as supply straps, as (net, layer, width, x0, y0, x1, y1)
+    straps = None
+    special = re.search(r"^\s*SPECIALNETS\s+\d+\s*;(.*?)^\s*END\s+SPECIALNETS", text, re.S | re.M)
+    if special:
+        straps = []
+        for statement in re.split(r";\s*(?=-|\Z)", special.group(1)):
+            net = re.match(r"\s*-\s+(\S+)", statement)
+            if not net:
+                continue
+            for wire in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+(\d+)(?:\s+\+\s+(?:SHAPE|MASK|STYLE)\s+\w+)*"
+                                    r"\s*\(\s*(-?\d+)\s+(-?\d+)[^()]*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^()]*\)", statement):
+                layer, width, x0, y0, x1, y1 = wire.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                straps.append((net.group(1), layer, int(width) / units) +
+                              tuple(int(value) / units for value in (x0, y0, x1, y1)))
+    return {"units": units, "die": die, "tracks": tracks, "pins": pins, "straps": straps}
 
 
 def edge_of(pin, die):
@@ -255,10 +278,55 @@ def check_centres(report, runs, placed, die, tolerance):
                      f"{abs(centre - middle):.3f} um from the edge's middle at {middle:.3f}, within {tolerance:g}")
 
 
+def check_straps(report, runs, placed, design):
+    """No pin over, or closer than the layer's spacing to, a strap of its own layer that runs in from its edge."""
+    die = design["die"]
+    for edge in pin_plan.EDGE_LAYERS:
+        edge_runs = [run for run in runs if run["edge"] == edge]
+        if not edge_runs:
+            continue
+        layer = pin_plan.EDGE_LAYERS[edge]
+        clearance = pin_plan.SPACING[layer]
+        across = [strap for strap in design["straps"] if strap[1] == layer and is_across(strap, edge, die)]
+        faults = report.faults
+        for run in edge_runs:
+            for port in run["ports"]:
+                for bit in port.bits():
+                    pin = placed.get(bit)
+                    if pin is None:
+                        continue
+                    position = along(pin, edge)
+                    half = pin["half_y"] if edge in ("W", "E") else pin["half_x"]
+                    for net, _, width, x0, y0, x1, y1 in across:
+                        centre = y0 if edge in ("W", "E") else x0
+                        gap = abs(centre - position) - width / 2 - half
+                        if gap < clearance - 1e-6:
+                            where = "lies under" if gap < 0 else f"stands {gap:.3f} um from"
+                            report.check(False, f"pin {bit} at {axis_name(edge)} = {position:.3f} {where} the {layer} strap "
+                                                f"of {net} at {centre:.3f}, {width:g} um wide")
+                            break
+        if report.faults == faults:
+            report.check(True, f"every {pin_plan.EDGE_NAMES[edge]} pin keeps {clearance:g} um from the {len(across)} "
+                               f"{layer} straps that start within {STRAP_REACH:g} um of its edge")
+
+
+def is_across(strap, edge, die):
+    _, _, _, x0, y0, x1, y1 = strap
+    if edge in ("W", "E"):
+        if y0 != y1 or x0 == x1:
+            return False
+        return min(x0, x1) - die[0] <= STRAP_REACH if edge == "W" else die[2] - max(x0, x1) <= STRAP_REACH
+    if x0 != x1 or y0 == y1:
+        return False
+    return min(y0, y1) - die[1] <= STRAP_REACH if edge == "S" else die[3] - max(y0, y1) <= STRAP_REACH
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
     parser.add_argument("--interface", default=str(ROOT / "doc/interface.rst"))
+    parser.add_argument("--no-grid", action="store_true",
+                        help="the DEF holds no supply grid, as on a trial floorplan; say so and leave the straps unchecked")
     parser.add_argument("--tolerance", type=float, default=CENTRE_TOLERANCE,
                         help=f"distance of a group's centre from its edge's middle, um; default {CENTRE_TOLERANCE:g}")
     args = parser.parse_args()
@@ -286,6 +354,12 @@ def main():
     check_buses(report, runs, placed, order)
     check_beside(report, runs, placed, order)
     check_centres(report, runs, placed, design["die"], args.tolerance)
+    if args.no_grid:
+        print("check_pin_order: note the pins are not checked against supply straps (--no-grid)")
+    elif design["straps"] is None:
+        report.check(False, "the DEF has no SPECIALNETS section to check the pins against the supply straps")
+    else:
+        check_straps(report, runs, placed, design)
 
     if report.faults:
         print(f"check_pin_order: FAIL, {report.faults} faults")
