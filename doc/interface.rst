@@ -57,28 +57,30 @@ bus, in this order along the edge:
   ``out_rst_n``
 * south edge: ``scan_in``, ``scan_en``, then ``test_mode``, ``core_rst_n``, ``core_clk``, then ``scan_out``
 
-West and east pins are on M4 and south pins on M5, each on a routing track, four tracks apart within a run and
-1.92 um apart between runs. The buses of each edge are centred on the middle of the edge to within half a track
-(the CU and bin links together about y = 120.42 on the west edge), and ``core_clk`` stands within 0.3 um of the
-middle of the south edge.
-``python3 flow/pin_plan.py --interface doc/interface.rst --die 0 0 120.42 240.84 --table`` prints this table.
+West and east pins are on M4 and south pins on M5, each on a routing track, four tracks (0.192 um) apart within a
+run and 1.92 um apart between runs. A pin that would fall on an M5 strap pair of the core grid, or closer to it than
+the M5 spacing of 0.024 um, moves on to the next free track. The buses of each edge are centred on the middle of the
+edge as closely as the tracks allow, which puts the CU and bin links together about y = 120.42 on the west edge and
+``core_clk`` within 0.4 um of the middle of the south edge. ``make pin-plan`` writes the pins for the level, and the
+script's ``--table`` option prints this table from the same arguments.
 
-=====  ===========  ==============================  ===============================  ==========
-Edge   Run          First pin (um)                  Last pin (um)                    Pitch (um)
-=====  ===========  ==============================  ===============================  ==========
-west   bin link     ``bin_data[0]`` at y = 100.716  ``bin_ready`` at y = 113.196     0.192
-west   CU link      ``cu_ready`` at y = 115.308     ``cu_data[127]`` at y = 140.076  0.192
-east   bitstream    ``bs_tdata[0]`` at y = 114.348  ``out_rst_n`` at y = 129.324     0.192
-south  scan input   ``scan_in[0]`` at x = 56.46     ``scan_en`` at x = 57.996        0.192
-south  core clock   ``test_mode`` at x = 60.108     ``core_clk`` at x = 60.492       0.192
-south  scan output  ``scan_out[0]`` at x = 62.604   ``scan_out[7]`` at x = 63.948    0.192
-=====  ===========  ==============================  ===============================  ==========
+=====  ===========  ==============================  ==============================  ==========
+Edge   Run          First pin (um)                  Last pin (um)                   Pitch (um)
+=====  ===========  ==============================  ==============================  ==========
+west   bin link     ``bin_data[0]`` at y = 100.812  ``bin_ready`` at y = 113.292    0.192
+west   CU link      ``cu_ready`` at y = 115.212     ``cu_data[127]`` at y = 139.98  0.192
+east   bitstream    ``bs_tdata[0]`` at y = 114.348  ``out_rst_n`` at y = 129.324    0.192
+south  scan input   ``scan_in[0]`` at x = 56.748    ``scan_en`` at x = 58.284       0.192
+south  core clock   ``test_mode`` at x = 60.204     ``core_clk`` at x = 60.588      0.192
+south  scan output  ``scan_out[0]`` at x = 62.508   ``scan_out[7]`` at x = 63.852   0.192
+=====  ===========  ==============================  ==============================  ==========
 
 ``make check-pin-order`` checks a placed or routed DEF (``PIN_ORDER_DEF``) against these runs. Every port must stand
 on its edge, layer and track, no other pin may stand between the bits of a bus, the bits must follow each other in
-bit order, every other port of a run must reach its bus through pins of the same run with no gap over 1 um, and the
-centre of each edge's buses must lie within 5 um of the middle of the edge. The released levels keep the edges of the
-table above but not this order.
+bit order, every other port of a run must reach its bus through pins of the same run with no gap over 1 um, the
+centre of each edge's buses must lie within 5 um of the middle of the edge, and no pin may overlap or come closer
+than the layer's spacing to a strap of its layer that starts within 5 um of its edge. The released levels keep the
+edges of the table above but not this order.
 
 CU decision link
 ----------------
