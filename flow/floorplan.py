@@ -251,6 +251,191 @@ def build(args):
     }
 
 
+def band_plan():
+    """Macros of one lane's row from west to east, each with the side its pins face.
+
+    The bin buffer faces the west gap, context bank A stands back to back with it facing the bin loop's gap,
+    bank B faces that gap from the east, the snapshot stands back to back with bank B, and the byte FIFO faces
+    the snapshot's gap with its back on the east core edge.
+    """
+    return [("bin", "west"), ("context_a", "east"), ("context_b", "west"), ("snapshot", "east"), ("byte_fifo", "west")]
+
+
+def build_bands(args):
+    macros = dict(read_lef_macro(path) for path in args.lef)
+    lanes = args.lanes or count_lanes(args.netlist)
+    if lanes != 4:
+        sys.exit(f"floorplan: the band arrangement stacks four lanes with the above-flag macros across the middle "
+                 f"boundary, so {lanes} lanes have no plan")
+    if not args.die:
+        sys.exit("floorplan: the band arrangement takes a fixed die and core")
+    die, core = list(args.die), list(args.core)
+    if die[0] or die[1] or not all(die[i] < core[i] < core[i + 2] < die[i + 2] for i in (0, 1)):
+        sys.exit(f"floorplan: the core {core} does not lie inside the die {die} at the origin")
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    band_height = core_height / lanes
+    cell_area = args.cell_area if args.cell_area else read_cell_area(args.area_report)
+
+    # Row sum: macros, channels, three logic gaps and the grid allowance across the core
+    row = band_plan()
+    items = [(role, None, facing) for role, facing in row]
+    widths = [macros[ROLES[role][0]]["width"] + CHANNEL for role, _ in row]
+    weights = gap_weights(items)
+    gaps = [index for index, weight in enumerate(weights) if weight > 0]
+    minimum = MIN_ROW_FOR_TAPS - CHANNEL + 2 * ROW_HALO
+    free = core_width - sum(widths) - MACRO_X_GRID * len(items)
+    needed = sum(widths) + MACRO_X_GRID * len(items) + minimum * len(gaps)
+    print(f"floorplan: a lane's row of {len(items)} macros "
+          f"({sum(macros[ROLES[role][0]]['width'] for role, _ in row):.2f} um), {len(items)} channels of {CHANNEL:g} um, "
+          f"{len(gaps)} logic gaps of at least {minimum:.2f} um and {len(items)} x {MACRO_X_GRID:g} um of grid "
+          f"allowance needs {needed:.2f} um, the core is {core_width:.2f} um wide")
+    if free < minimum * len(gaps):
+        sys.exit(f"floorplan: a lane's row needs {needed:.2f} um, the core is {core_width:.2f} um wide")
+    spare = free - minimum * len(gaps)
+    total_weight = sum(weights[index] for index in gaps)
+    gap_width = [minimum + spare * weight / total_weight if weight > 0 else 0.0 for weight in weights]
+
+    # West edges of the row, the same in every band
+    lefts = []
+    x = core[0] + gap_width[0]
+    for index, (role, facing) in enumerate(row):
+        master = macros[ROLES[role][0]]
+        orient = orientation(master["pin_edge"], facing)
+        if facing == "west":
+            x += CHANNEL
+        left = snap(x, MACRO_X_GRID, "up")
+        if index == len(row) - 1 and facing == "west":
+            left = snap(core[2] - master["width"], MACRO_X_GRID, "down")
+        left = round(left + pin_column_shift(master, orient, left), 4)
+        if left + master["width"] > core[2]:
+            left = round(left - M5_PITCH, 4)
+        lefts.append(left)
+        x = left + master["width"] + (CHANNEL if facing == "east" else 0.0) + gap_width[index + 1]
+    for index in range(1, len(row)):
+        before = macros[ROLES[row[index - 1][0]][0]]["width"] + lefts[index - 1]
+        room = CHANNEL if row[index][1] == "west" or row[index - 1][1] == "east" else 0.0
+        if lefts[index] < before + room - 1e-6:
+            sys.exit(f"floorplan: the {row[index][0]} macro overlaps the one before it or its channel")
+
+    placed = []
+    channels = []
+    bands = []
+
+    def place(role, lane, facing, left, bottom, band_name):
+        master_name, path = ROLES[role]
+        master = macros[master_name]
+        orient = orientation(master["pin_edge"], facing)
+        if role == "above":
+            # stand on the grid under the row macro, with this master's own pin column off the tracks
+            grid = snap(left, MACRO_X_GRID, "down")
+            left = round(grid + pin_column_shift(master, orient, grid), 4)
+        top = round(bottom + master["height"], 4)
+        right = round(left + master["width"], 4)
+        channel = [left - CHANNEL, bottom, left, top] if facing == "west" else [right, bottom, right + CHANNEL, top]
+        channels.append([round(value, 4) for value in channel])
+        placed.append({
+            "role": role, "lane": lane, "row": band_name, "master": master_name,
+            "instance": path.format(lane=lane), "x": left, "y": bottom,
+            "width": master["width"], "height": master["height"],
+            "orient": orient, "facing": facing,
+        })
+
+    # A band a lane, north to south; each row stands on its band's outer edge, and the outer lanes' rows
+    # on the core edges or, in the inner variant, beside the middle lanes' rows
+    inner = args.arrangement == "bands-inner"
+    for lane in range(lanes):
+        band_top = core[3] - lane * band_height
+        band_bottom = band_top - band_height
+        name = f"lane{lane}"
+        if lane == 0:
+            flush = "south" if inner else "north"
+        elif lane == lanes - 1:
+            flush = "north" if inner else "south"
+        else:
+            flush = "north" if lane < lanes // 2 else "south"
+        bands.append({"lane": lane, "name": name, "bottom": round(band_bottom, 4), "top": round(band_top, 4),
+                      "flush": flush})
+        for (role, facing), left in zip(row, lefts):
+            height = macros[ROLES[role][0]]["height"]
+            if flush == "north":
+                edge = band_top - (2 * ROW_HALO if inner and lane == 1 else 0.0)
+                bottom = snap(edge - height, M4_PITCH, "down")
+            else:
+                edge = band_bottom + (2 * ROW_HALO if inner and lane == lanes - 2 else 0.0)
+                bottom = snap(edge, M4_PITCH, "up")
+            place(role, lane, facing, left, bottom, name)
+
+    # Above-flag macros in columns across the middle boundary: bank 0 between the middle lanes' bin buffers,
+    # facing west, and bank 1 between their context banks A, facing east
+    middle = [entry for entry in placed if entry["lane"] in (lanes // 2 - 1, lanes // 2)]
+    for bank, role, facing in ((0, "bin", "west"), (1, "context_a", "east")):
+        upper, lower = sorted((entry for entry in middle if entry["role"] == role), key=lambda entry: -entry["y"])
+        height = macros[ROLES["above"][0]]["height"]
+        room = upper["y"] - (lower["y"] + lower["height"])
+        if room - height < 2 * 2 * ROW_HALO - 1e-6:
+            sys.exit(f"floorplan: the column of above-flag bank {bank} has {room:.2f} um for a {height:g} um macro "
+                     f"and two {2 * ROW_HALO:g} um halo gaps")
+        bottom = snap(lower["y"] + lower["height"] + (room - height) / 2, M4_PITCH, "down")
+        column = upper["height"] + height + lower["height"] + 3 * 2 * ROW_HALO
+        print(f"floorplan: above-flag bank {bank} column needs {column:.2f} um of the middle bands' "
+              f"{2 * band_height:.2f} um, halo gaps {bottom - lower['y'] - lower['height']:.2f} and "
+              f"{upper['y'] - bottom - height:.2f} um")
+        place("above", bank, facing, upper["x"], bottom, f"lane{lanes // 2 - 1}-lane{lanes // 2}")
+
+    macro_area = sum(entry["width"] * entry["height"] for entry in placed)
+    # Back-to-back macros abut; macros of different rows keep two halos apart
+    def apart(a, b):
+        halo = 0.0 if a["row"] == b["row"] else 2 * ROW_HALO
+        return not (a["x"] < b["x"] + b["width"] + halo - 1e-6 and b["x"] < a["x"] + a["width"] + halo - 1e-6
+                    and a["y"] < b["y"] + b["height"] + halo - 1e-6 and b["y"] < a["y"] + a["height"] + halo - 1e-6)
+
+    clashes = [(a["instance"], b["instance"]) for i, a in enumerate(placed) for b in placed[i + 1:] if not apart(a, b)]
+    if clashes:
+        sys.exit(f"floorplan: macros overlap or stand closer than two halos: {clashes[:3]}")
+    for entry in placed:
+        if entry["x"] < core[0] - 1e-6 or entry["x"] + entry["width"] > core[2] + 1e-6 \
+                or entry["y"] < core[1] - 1e-6 or entry["y"] + entry["height"] > core[3] + 1e-6:
+            sys.exit(f"floorplan: {entry['instance']} leaves the core")
+
+    # East pins between the middle lanes' byte FIFOs
+    fifos = sorted((entry for entry in middle if entry["role"] == "byte_fifo"), key=lambda entry: entry["y"])
+    east_band = [round(fifos[0]["y"] + fifos[0]["height"], 4), round(fifos[1]["y"], 4)]
+
+    # Each lane's fence spans its band from the bin buffer's channel to the snapshot's. The west gap and the
+    # east strip stay outside every fence, for the queues and FIFOs at the lanes' edges and for the shared
+    # link input stage, above-flag port and output arbiter.
+    bin_entry = next(entry for entry in placed if entry["role"] == "bin")
+    snapshot = next(entry for entry in placed if entry["role"] == "snapshot")
+    fence_span = [round(bin_entry["x"] - CHANNEL, 4), round(snapshot["x"] + snapshot["width"] + CHANNEL, 4)]
+
+    return {
+        "design": "cabac",
+        "arrangement": args.arrangement,
+        "lanes": lanes,
+        "die": die,
+        "core": core,
+        "cell_area_um2": cell_area,
+        "macro_area_um2": round(macro_area, 3),
+        "utilization_target": UTILIZATION,
+        "utilization_planned": round((macro_area + cell_area) / (core_width * core_height), 4),
+        "channel_um": CHANNEL,
+        "row_halo_um": ROW_HALO,
+        "row_sum_um": round(needed, 3),
+        "gap_widths_um": [round(width, 3) for width in gap_width if width > 0],
+        "bands": bands,
+        "fence_span": fence_span,
+        "macros": placed,
+        "channels": channels,
+        "pin_sides": {
+            "west": ["cu_*", "bin_*"],
+            "east": ["bs_*", "out_clk", "out_rst_n"],
+            "south": ["core_clk", "core_rst_n", "scan_*", "test_mode"],
+        },
+        "east_pin_band": east_band,
+    }
+
+
 def write_tcl(plan, path):
     lines = [
         "# Generated by flow/floorplan.py",
@@ -266,6 +451,12 @@ def write_tcl(plan, path):
         lines.append(f"  {{{' '.join(f'{v:g}' for v in box)}}}")
     lines.append("}")
     lines.append(f"set floorplan_east_pin_band {{{plan['east_pin_band'][0]:g} {plan['east_pin_band'][1]:g}}}")
+    if "bands" in plan:
+        lines.append("set floorplan_bands {")
+        for band in plan["bands"]:
+            lines.append(f"  {{{band['name']} {band['bottom']:g} {band['top']:g}}}")
+        lines.append("}")
+        lines.append(f"set floorplan_fence_span {{{plan['fence_span'][0]:g} {plan['fence_span'][1]:g}}}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -278,6 +469,9 @@ def main():
     parser.add_argument("--cell-area", type=float, help="cell area in um2, in place of the report")
     parser.add_argument("--die", type=float, nargs=4, metavar="UM", help="frozen die: x0 y0 x1 y1")
     parser.add_argument("--core", type=float, nargs=4, metavar="UM", help="frozen core: x0 y0 x1 y1")
+    parser.add_argument("--arrangement", choices=("rows", "bands", "bands-inner"), default="rows",
+                        help="two macro rows in a 2:1 die, or a band a lane north to south in a 1:2 die with the outer "
+                             "lanes' rows on the core edges (bands) or beside the middle lanes' rows (bands-inner)")
     parser.add_argument("--out", required=True, help="folder for floorplan.json and floorplan.tcl")
     args = parser.parse_args()
     if not (args.area_report or args.cell_area):
@@ -287,7 +481,7 @@ def main():
     if not (args.lanes or args.netlist):
         parser.error("give --lanes or --netlist")
 
-    plan = build(args)
+    plan = build_bands(args) if args.arrangement.startswith("bands") else build(args)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")

@@ -1,0 +1,43 @@
+# Flow settings for the derivative in a 1:2 outline
+
+include $(FLOW_DIR)/updated_kit.mk
+
+# Outline
+# The 2:1 die turned, so the starting utilization follows from it (flow/floorplan.py prints it)
+export DIE_AREA = 0 0 120.42 240.84
+export CORE_AREA = 2.16 2.16 118.26 238.68
+
+# A band a lane, north to south, with the above-flag macros in columns across the middle boundary
+FLOORPLAN_ARRANGEMENT ?= bands
+
+# Fence each lane's cells into its band during global placement
+export LANE_GROUPS_FILE = $(FLOW_BUILD)/floorplan/lane_groups.txt
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/band_fences.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/band_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/band_place.tcl
+FLOW_LEVEL_SCRIPTS_place += $(LANE_GROUPS_FILE) $(addprefix $(FLOW_DIR)/,lane_fences.tcl band_fences.tcl band_stitch.tcl \
+  band_place.tcl)
+
+# Pins written from the interface table
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Timing repair, from the tree on
+# The link inputs must keep the hold of the same layout on the updated kit (+8.7 ps at FF), and sign-off's
+# extraction read them up to 6 ps below the global-route estimate, so they are padded to 15 ps. At 857 MHz
+# the setup that this costs is there.
+export HOLD_SLACK_MARGIN = 12
+export PORT_HOLD_SLACK_MARGIN = 15
+
+# Global and detailed route
+# Hold the spare groups' tie nets below M4 and the spare flops' scan hops below M6, so that a later
+# metal-only change can rewire any group without touching M6 and above
+export PRE_GLOBAL_ROUTE_TCL = $(SPARE_NET_LAYERS_TCL)
+export PRE_DETAIL_ROUTE_TCL = $(SPARE_NET_LAYERS_TCL)
+FLOW_LEVEL_SCRIPTS_grt += $(SPARE_NET_LAYERS_TCL)
+FLOW_LEVEL_SCRIPTS_route += $(SPARE_NET_LAYERS_TCL)
+
+# Hand-off views
+VIEWS_DIR = $(PROJECT_ROOT)/build/views_tall
+
+# Own checks in folders of their own
+CHECKS_BUILD = $(PROJECT_ROOT)/build/scansim_tall
