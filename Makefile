@@ -7,6 +7,8 @@ all: ci
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/pin_plan.mk
+-include scripts/pin_order.mk
 -include flow/views.mk
 -include flow/barred.mk
 -include signoff/signoff.mk

@@ -10,16 +10,8 @@ export CORE_AREA = 2.16 2.16 118.26 238.68
 # A band a lane, north to south, with the above-flag macros in columns across the middle boundary
 FLOORPLAN_ARRANGEMENT ?= bands
 
-# Fence each lane's cells into its band during global placement
-export LANE_GROUPS_FILE = $(FLOW_BUILD)/floorplan/lane_groups.txt
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/band_fences.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/band_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/band_place.tcl
-FLOW_LEVEL_SCRIPTS_place += $(LANE_GROUPS_FILE) $(addprefix $(FLOW_DIR)/,lane_fences.tcl band_fences.tcl band_stitch.tcl \
-  band_place.tcl)
-
 # Pins written from the interface table
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/pin_plan.tcl
 
 # Timing repair, from the tree on
 # The link inputs must keep the hold of the same layout on the updated kit (+8.7 ps at FF), and sign-off's

@@ -402,13 +402,6 @@ def build_bands(args):
     fifos = sorted((entry for entry in middle if entry["role"] == "byte_fifo"), key=lambda entry: entry["y"])
     east_band = [round(fifos[0]["y"] + fifos[0]["height"], 4), round(fifos[1]["y"], 4)]
 
-    # Each lane's fence spans its band from the bin buffer's channel to the snapshot's. The west gap and the
-    # east strip stay outside every fence, for the queues and FIFOs at the lanes' edges and for the shared
-    # link input stage, above-flag port and output arbiter.
-    bin_entry = next(entry for entry in placed if entry["role"] == "bin")
-    snapshot = next(entry for entry in placed if entry["role"] == "snapshot")
-    fence_span = [round(bin_entry["x"] - CHANNEL, 4), round(snapshot["x"] + snapshot["width"] + CHANNEL, 4)]
-
     return {
         "design": "cabac",
         "arrangement": args.arrangement,
@@ -424,7 +417,6 @@ def build_bands(args):
         "row_sum_um": round(needed, 3),
         "gap_widths_um": [round(width, 3) for width in gap_width if width > 0],
         "bands": bands,
-        "fence_span": fence_span,
         "macros": placed,
         "channels": channels,
         "pin_sides": {
@@ -456,7 +448,6 @@ def write_tcl(plan, path):
         for band in plan["bands"]:
             lines.append(f"  {{{band['name']} {band['bottom']:g} {band['top']:g}}}")
         lines.append("}")
-        lines.append(f"set floorplan_fence_span {{{plan['fence_span'][0]:g} {plan['fence_span'][1]:g}}}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 

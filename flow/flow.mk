@@ -76,14 +76,8 @@ $(FLOW_BUILD)/floorplan/floorplan.tcl: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.py
 	  $(if $(DIE_AREA),--die $(DIE_AREA) --core $(CORE_AREA)) \
 	  $(if $(FLOORPLAN_ARRANGEMENT),--arrangement $(FLOORPLAN_ARRANGEMENT)) --out $(FLOW_BUILD)/floorplan
 
-# Lane of every cell, for the placement fences of the band floorplan
-LANE_GROUPS = $(if $(filter bands%,$(FLOORPLAN_ARRANGEMENT)),$(FLOW_BUILD)/floorplan/lane_groups.txt)
-$(FLOW_BUILD)/floorplan/lane_groups.txt: $(SYNTH_NETLIST) $(FLOW_DIR)/lane_groups.py
-	mkdir -p $(dir $@)
-	python3 $(FLOW_DIR)/lane_groups.py --netlist $(SYNTH_NETLIST) --out $@
-
 # Hand the netlist to the flow, and drop every result made from an older one
-flow-netlist: $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan/floorplan.tcl $(LANE_GROUPS)
+flow-netlist: $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan/floorplan.tcl
 	@test -n "$(FLOW_SDC)" || { echo "flow: no constraints file"; exit 1; }
 	mkdir -p $(FLOW_RESULTS)
 	if ! cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \

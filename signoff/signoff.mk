@@ -22,11 +22,11 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal
+CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal tall
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
   $(LEVEL_FLOORPLAN_ARGS)
 
-.PHONY: signoff signoff-speed-grade signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
+.PHONY: signoff signoff-speed-grade signoff-tall signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
   signoff-ci signoff-early equivalence ci $(addprefix ci-,$(CI_STEPS))
 
 # Configuration and lock
@@ -67,6 +67,16 @@ signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
 	  $(LEVEL_FLOORPLAN_ARGS)
 
+# The derivative in the tall outline is built on its own, with the speed grade's kit checks, the spare report that
+# expects no spare wiring on M6 or above, and the pin order of its plan
+SIGNOFF_TALL_CONFIG ?= signoff/cabac_tall.toml
+SIGNOFF_TALL_RESULTS = $(PROJECT_ROOT)/build/cabac_tall/results/asap7/cabac/base
+SIGNOFF_TALL_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages spare-report \
+  check-pin-order
+SIGNOFF_TALL_ARGS = FLOW_LEVEL=cabac_tall SCAN_ODB=$(SIGNOFF_TALL_RESULTS)/6_final.odb \
+  SPARE_REPORT_BASE=$(SIGNOFF_TALL_RESULTS)/6_final.def SPARE_REPORT_EXPECT_NO_UPPER=1 \
+  PIN_ORDER_DEF=$(SIGNOFF_TALL_RESULTS)/6_final.def
+
 # The metal-only change is built on the speed grade's routed database. Its own checks run with the speed grade's
 # settings, which hold its floorplan, scan chains, SLVT share and utilization bound, on the change's layout.
 SIGNOFF_METAL_CONFIG ?= signoff/cabac_1ghz_metal_eco.toml
@@ -82,7 +92,8 @@ SIGNOFF_METAL_ARGS = FLOW_LEVEL=cabac_1ghz SCAN_ODB=$(METAL_LAYOUT_RESULTS)/6_fi
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
-	status=0; metal=built; \
+	status=0; metal=built; tall=built; \
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall flow-final || { tall=failed; status=1; }; \
 	for target in $(SIGNOFF_METAL_BUILD_TARGETS); do \
 	  echo "signoff: metal-only change $$target"; \
 	  $(MAKE) --no-print-directory $$target || { metal=failed; status=1; break; }; \
@@ -106,6 +117,23 @@ signoff:
 	else \
 	  echo "signoff: FAIL the metal-only change did not build, so its sign-off and own checks did not run"; \
 	fi; \
+	if [ $$tall = built ]; then \
+	  echo "signoff: tall outline"; \
+	  $(MAKE) --no-print-directory signoff-tall || status=1; \
+	else \
+	  echo "signoff: FAIL the tall outline did not build, so its sign-off and own checks did not run"; \
+	fi; \
+	exit $$status
+
+# The tall outline's sign-off and own checks on its built layout
+signoff-tall:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_TALL_CONFIG) \
+	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/tall) || status=1; \
+	for check in $(SIGNOFF_TALL_CHECKS); do \
+	  echo "signoff: tall outline $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_TALL_ARGS) || status=1; \
+	done; \
 	exit $$status
 
 # The speed grade's sign-off and own checks on its built layout
@@ -164,9 +192,21 @@ ci-speed:
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz ci-floorplan
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz check-barred-stages
 
+# The tall outline: its lock and description, its flow to a legal placement with the checks on it, the floorplan
+# check with the level's bound and the pin order of its plan on the placed design
+CI_TALL_CHECKS ?= lock,design
+ci-tall:
+	$(MAKE) --no-print-directory kit-update
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_TALL_CONFIG) SIGNOFF_CI_CHECKS=$(CI_TALL_CHECKS) \
+	  SIGNOFF_OUT=$(SIGNOFF_DEV)/tall
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall flow-ci
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall ci-floorplan
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall check-pin-order PIN_ORDER_DEF=$(PROJECT_ROOT)/build/cabac_tall/placed.def
+
 # The project's own checks on their broken inputs, and the late synchronizer runs
 CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test check-banned-cells-test \
-  check-macros-test check-barred-stages-test spare-report-test metal-eco-design-check-test bench-late-sync
+  check-macros-test check-barred-stages-test spare-report-test metal-eco-design-check-test check-pin-order-test \
+  bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
