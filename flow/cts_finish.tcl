@@ -4,6 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_DIR)/slack_table.tcl
 
+# Reorder the chains by clock leaf, where the level asks for it
+if {[info exists ::env(SCAN_REORDER_BY_LEAF)] && $::env(SCAN_REORDER_BY_LEAF) == 1} {
+  source $::env(FLOW_DIR)/scan_reorder.tcl
+}
+
 # Hang the macros on the tree
 source $::env(FLOW_DIR)/cts_macros.tcl
 

@@ -15,6 +15,9 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   error "scan enable tree: scan_en drives nothing"
 }
 set root [$port getNet]
+if {[info exists ::env(SCAN_ENABLE_TREE_ONLY)] && $::env(SCAN_ENABLE_TREE_ONLY) == 1} {
+  $root setDoNotTouch 0
+}
 
 # Order the loads along a serpentine, so that each group lies close together
 proc serpentine {iterms strip_height} {
