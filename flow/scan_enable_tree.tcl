@@ -15,9 +15,6 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   error "scan enable tree: scan_en drives nothing"
 }
 set root [$port getNet]
-if {[info exists ::env(SCAN_ENABLE_TREE_ONLY)] && $::env(SCAN_ENABLE_TREE_ONLY) == 1} {
-  $root setDoNotTouch 0
-}
 
 # Order the loads along a serpentine, so that each group lies close together
 proc serpentine {iterms strip_height} {
@@ -44,6 +41,46 @@ proc input_loads {net} {
   }
   return $loads
 }
+
+# Take out the buffers and inverters that timing-driven placement put on scan_en, where the level asks
+# for it, and hang every load on the port buffer's net again, so that the tree below is the whole tree.
+# Placement's own repair buffers the 12,000 loads in 17 levels. Keeping the net from that repair
+# during placement instead moved the cells and cost 60 ps of setup at global route on cabac.
+if {[info exists ::env(SCAN_ENABLE_TREE_REBUILD)] && $::env(SCAN_ENABLE_TREE_REBUILD) == 1} {
+  set loads [input_loads $root]
+  if {[llength $loads] == 1 && [regexp {^input[0-9]+$} [[[lindex $loads 0] getInst] getName]]} {
+    set root [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set nets [list [list $root 0]]
+  set cells {}
+  set leaves {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend cells $inst
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      } elseif {$inverted} {
+        error "scan enable tree: [$inst getName] takes scan_en inverted"
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach inst $cells {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $leaves {
+    $iterm connect $root
+  }
+  puts "scan enable tree: [llength $cells] buffers and inverters of placement taken out, [llength $leaves] loads on [$root getName]"
+}
+
 set nets [list $root]
 set heavy {}
 while {[llength $nets]} {

@@ -235,12 +235,3 @@ foreach {clock members} $chains {
 }
 close $chain_file
 puts "scan stitch: [dict size $first_stage] synchronizer first stages, $moved moved off a chain end"
-
-# Keep placement's own repair off the scan enable net, where the level asks for it. Its buffering of the
-# 12,000 loads during timing-driven placement left a tree of 17 levels; the tree step builds it after
-# global placement instead.
-if {[info exists ::env(SCAN_ENABLE_TREE_ONLY)] && $::env(SCAN_ENABLE_TREE_ONLY) == 1} {
-  [port_net scan_en] setDoNotTouch 1
-  puts "scan stitch: scan_en kept from repair until the scan enable tree is built"
-}
-
