@@ -6,7 +6,16 @@
 # its first and its last, so the ports, the chain lengths and the inversion at scan_out stay as stitched.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_height [expr {round(5.4 * $dbu)}]
+
+proc reorder_length {order} {
+  set total 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    lassign [[lindex $order $index] getLocation] x1 y1
+    lassign [[lindex $order [expr {$index - 1}]] getLocation] x2 y2
+    incr total [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  }
+  return $total
+}
 
 proc reorder_qn_net {inst} {
   set iterm [$inst findITerm QN]
@@ -18,15 +27,20 @@ proc reorder_qn_net {inst} {
   return $net
 }
 
-# Order keyed entries along a serpentine of strips
-proc reorder_serpentine {entries strip_height} {
-  set keyed {}
+# Take the nearest of a list of {x y item} entries to a point
+proc reorder_nearest {entries x y} {
+  set best 0
+  set best_distance {}
+  set index 0
   foreach entry $entries {
-    lassign $entry x y item
-    set strip [expr {$y / $strip_height}]
-    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $item]
+    set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  return $best
 }
 
 # Read the stitched chains
@@ -50,9 +64,11 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# Group each chain's inner flops by leaf, order the leaves by their centre and the flops within a leaf
+# Group each chain's inner flops by leaf
 set crossings_before 0
 set crossings_after 0
+set length_before 0
+set length_after 0
 set orders [dict create]
 dict for {chain entries} $chains {
   set members [lmap entry $entries {lindex $entry 1}]
@@ -65,6 +81,7 @@ dict for {chain entries} $chains {
       incr crossings_before
     }
   }
+  incr length_before [reorder_length $members]
   set groups [dict create]
   foreach inst [lrange $members 1 end-1] {
     lassign [$inst getLocation] x y
@@ -80,14 +97,25 @@ dict for {chain entries} $chains {
     }
     lappend leaves [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $leaf]
   }
+  # Walk from the first flop to the nearest leaf, through its flops nearest first, then on to the next leaf
   set order [list [lindex $members 0]]
-  foreach leaf [reorder_serpentine $leaves $strip_height] {
-    lappend order {*}[reorder_serpentine [dict get $groups $leaf] $strip_height]
+  lassign [[lindex $members 0] getLocation] x y
+  while {[llength $leaves]} {
+    set index [reorder_nearest $leaves $x $y]
+    set flops [dict get $groups [lindex [lindex $leaves $index] 2]]
+    set leaves [lreplace $leaves $index $index]
+    while {[llength $flops]} {
+      set next [reorder_nearest $flops $x $y]
+      lassign [lindex $flops $next] x y inst
+      lappend order $inst
+      set flops [lreplace $flops $next $next]
+    }
   }
   lappend order [lindex $members end]
   if {[llength $order] != [llength $members]} {
     error "scan reorder: chain $chain has [llength $members] flops but [llength $order] after ordering"
   }
+  incr length_after [reorder_length $order]
   for {set index 1} {$index < [llength $order]} {incr index} {
     if {[dict get $leaf_of [lindex $order $index]] ne [dict get $leaf_of [lindex $order [expr {$index - 1}]]]} {
       incr crossings_after
@@ -153,4 +181,6 @@ dict for {chain entry} $orders {
   }
 }
 close $handle
-puts "scan reorder: [dict size $orders] chains, hops between leaves $crossings_before before and $crossings_after after, $removed buffers left driving nothing removed"
+puts [format "scan reorder: %d chains, hops between leaves %d before and %d after, hop length %.0f um before and %.0f um after" \
+  [dict size $orders] $crossings_before $crossings_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
+puts "scan reorder: $removed buffers left driving nothing removed"
