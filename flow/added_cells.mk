@@ -8,8 +8,12 @@ ADDED_CELLS_LEVEL ?= $(FLOW_LEVEL)
 ADDED_CELLS_RESULTS = $(ADDED_CELLS_BUILD)/results/asap7/cabac/base
 ADDED_CELLS_LOGS = $(ADDED_CELLS_BUILD)/logs/asap7/cabac/base
 ADDED_CELLS_DIR ?= $(PROJECT_ROOT)/build/added_cells/$(ADDED_CELLS_LEVEL)
-ADDED_CELLS_STAGES = 2_1_floorplan 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp \
+ADDED_CELLS_ALL_STAGES = 2_1_floorplan 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp \
   3_4_place_resized 3_5_place_dp 4_cts 5_1_grt 5_route 6_final
+
+# A trial that stops early is counted through its last stage: ADDED_CELLS_THROUGH=5_1_grt
+ADDED_CELLS_THROUGH ?= 6_final
+ADDED_CELLS_STAGES = $(shell for stage in $(ADDED_CELLS_ALL_STAGES); do echo $$stage; [ $$stage = $(ADDED_CELLS_THROUGH) ] && break; done)
 
 # Two levels' counts side by side: make flow-added-cells-compare ADDED_CELLS_COMPARE="cabac cabac_1ghz"
 ADDED_CELLS_COMPARE ?= cabac cabac_1ghz
@@ -28,7 +32,7 @@ flow-added-cells:
 	  grep "^instance list:" $(ADDED_CELLS_DIR)/$$stage.log; \
 	done
 	python3 $(FLOW_DIR)/added_cells.py --level $(ADDED_CELLS_LEVEL) --results $(ADDED_CELLS_RESULTS) \
-	  --logs $(ADDED_CELLS_LOGS) --lists $(ADDED_CELLS_DIR) --json $(ADDED_CELLS_DIR)/added_cells.json \
+	  --logs $(ADDED_CELLS_LOGS) --lists $(ADDED_CELLS_DIR) --through $(ADDED_CELLS_THROUGH) --json $(ADDED_CELLS_DIR)/added_cells.json \
 	  --out $(ADDED_CELLS_DIR)/added_cells.rst
 
 flow-added-cells-compare:

@@ -148,13 +148,15 @@ def is_standard_cell(master):
     return not master.startswith(("TAPCELL", "FILLER", "DECAP", "fake"))
 
 
-def count_level(results, lists, logs, level):
+def count_level(results, lists, logs, level, through):
     table = OrderedDict()
     unclassified = Counter()
     previous = None
     cells = OrderedDict()
     swapped = 0
-    for stage in STAGES:
+    if through not in STAGES:
+        fail(f"--through must be one of {' '.join(STAGES)}")
+    for stage in STAGES[:STAGES.index(through) + 1]:
         if stage == "1_2_yosys":
             current = read_netlist(f"{results}/1_2_yosys.v")
         else:
@@ -186,8 +188,12 @@ def count_level(results, lists, logs, level):
         previous = current
         print(f"added cells: {level} {stage} +{len(added)} -{len(removed)} "
               f"({counts['unclassified']} unclassified)", file=sys.stderr)
-    return {"level": level, "stages": table, "cells": cells, "swapped": swapped,
+    return {"level": level, "stages": table, "cells": cells, "swapped": swapped, "through": through,
             "unclassified": dict(unclassified)}
+
+
+def stage_label(stage):
+    return ".".join(stage.split("_")[:2]) if stage.split("_")[1].isdigit() else stage.split("_")[0]
 
 
 def rst_table(header, rows):
@@ -212,7 +218,7 @@ def cause_totals(data):
 
 def level_report(data):
     stages = list(data["stages"])
-    header = ["Cause"] + [stage for stage in stages] + ["Total"]
+    header = ["Cause"] + [stage_label(stage) for stage in stages] + ["Total"]
     totals = cause_totals(data)
     rows = []
     for key, label in CAUSES:
@@ -223,10 +229,11 @@ def level_report(data):
     placed = [str(data["cells"][stage]) for stage in stages]
     rows.append(["Standard cells after the stage"] + placed + [""])
     first = data["cells"]["1_2_yosys"]
-    last = data["cells"][STAGES[-1]]
-    text = [f"Level {data['level']}: {first} cells from synthesis, {last} in the final layout "
-            f"(+{last - first}), taps, fill and macros left out; {data['swapped']} flops swapped for scan twins.", "",
-            rst_table(header, rows)]
+    last = data["cells"][data["through"]]
+    legend = ", ".join(f"{stage_label(stage)} {stage}" for stage in stages)
+    text = [f"Level {data['level']}: {first} standard cells from synthesis, {last} after {data['through']} "
+            f"(+{last - first}), taps, fill and macros left out. {data['swapped']} flops were swapped for their "
+            f"scan twins in the floorplan. Stages: {legend}.", "", rst_table(header, rows)]
     if data["unclassified"]:
         text += ["", "Unclassified cells:", ""]
         text += [f"* {count} {key}" for key, count in sorted(data["unclassified"].items())]
@@ -240,8 +247,11 @@ def compare_report(first, second):
     for key, label in CAUSES:
         a, b = totals[0][key], totals[1][key]
         rows.append([label, str(a), str(b), f"{b - a:+d}"])
-    cells = [data["cells"][STAGES[-1]] - data["cells"]["1_2_yosys"] for data in (first, second)]
-    rows.append(["Growth from synthesis", str(cells[0]), str(cells[1]), f"{cells[1] - cells[0]:+d}"])
+    if first["through"] != second["through"]:
+        fail(f"{first['level']} is counted through {first['through']} and {second['level']} through {second['through']}")
+    cells = [data["cells"][data["through"]] - data["cells"]["1_2_yosys"] for data in (first, second)]
+    rows.append([f"Growth from synthesis through {first['through']}", str(cells[0]), str(cells[1]),
+                 f"{cells[1] - cells[0]:+d}"])
     return rst_table(header, rows)
 
 
@@ -251,6 +261,7 @@ def main():
     parser.add_argument("--results", help="the level's results folder, for the synthesized netlist")
     parser.add_argument("--logs", help="the level's stage logs")
     parser.add_argument("--lists", help="folder of the instance lists, one per stage")
+    parser.add_argument("--through", default=STAGES[-1], help="last stage counted; every stage up to it is needed")
     parser.add_argument("--json", help="counts written for a later comparison")
     parser.add_argument("--out", help="table written as reStructuredText")
     parser.add_argument("--compare", nargs=2, metavar="JSON", help="put two levels' counts side by side")
@@ -263,7 +274,7 @@ def main():
         for option in ("level", "results", "logs", "lists"):
             if getattr(args, option) is None:
                 fail(f"--{option} is needed")
-        data = count_level(args.results, args.lists, args.logs, args.level)
+        data = count_level(args.results, args.lists, args.logs, args.level, args.through)
         if args.json:
             with open(args.json, "w") as handle:
                 json.dump(data, handle, indent=1)
