@@ -29,7 +29,7 @@ FLOW_SETTINGS_floorplan = ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLO
 FLOW_SCRIPTS_floorplan = $(FLOW_BUILD)/floorplan/floorplan.tcl $(addprefix $(FLOW_DIR)/,macro_place.tcl tapcell.tcl \
   pdn.tcl pins.tcl scan_swap.tcl layer_rc.tcl) $(FLOW_LEVEL_SCRIPTS_floorplan)
 FLOW_FIRST_place = 3_1_place_gp_skip_io
-FLOW_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END_PERCENT
+FLOW_SETTINGS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END_PERCENT $(FLOW_LEVEL_SETTINGS_place)
 FLOW_SCRIPTS_place = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl) $(FLOW_LEVEL_SCRIPTS_place)
 FLOW_FIRST_cts = 4_1_cts
 FLOW_SETTINGS_cts = CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_SLACK_MARGIN \
