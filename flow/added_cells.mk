@@ -51,3 +51,14 @@ flow-added-cells-test:
 	  echo "added cells test: the count passed without the global-route list"; exit 1; fi
 	grep -F "cannot read $(ADDED_CELLS_DIR)/test/5_1_grt.txt" $(ADDED_CELLS_DIR)/test/output.txt
 	echo "added cells test: the count fails on a missing stage"
+
+# Scan hops of a saved stage, with their hold buffers, lengths and clock leaves
+ADDED_CELLS_HOPS_STAGE ?= 5_1_grt
+.PHONY: flow-scan-hops
+flow-scan-hops:
+	@test -f $(ADDED_CELLS_RESULTS)/$(ADDED_CELLS_HOPS_STAGE).odb || { echo "scan hops: no $(ADDED_CELLS_RESULTS)/$(ADDED_CELLS_HOPS_STAGE).odb"; exit 1; }
+	mkdir -p $(ADDED_CELLS_DIR)
+	env HOPS_ODB=$(ADDED_CELLS_RESULTS)/$(ADDED_CELLS_HOPS_STAGE).odb HOPS_OUT=$(ADDED_CELLS_DIR)/$(ADDED_CELLS_HOPS_STAGE)_hops.txt \
+	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/scan_hops.tcl > $(ADDED_CELLS_DIR)/$(ADDED_CELLS_HOPS_STAGE)_hops.log 2>&1 \
+	  || { tail -20 $(ADDED_CELLS_DIR)/$(ADDED_CELLS_HOPS_STAGE)_hops.log; exit 1; }
+	python3 $(FLOW_DIR)/scan_hops.py $(ADDED_CELLS_DIR)/$(ADDED_CELLS_HOPS_STAGE)_hops.txt | tee $(ADDED_CELLS_DIR)/$(ADDED_CELLS_HOPS_STAGE)_hops_summary.txt
