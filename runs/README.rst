@@ -610,3 +610,25 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 / 56,368 / 58,713 / 58,713 placed
      - 6de15e9, ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_2.rst``
+   * - Scan chains reordered by clock leaf after the tree, copy of ``cabac``
+     - global route
+     - +111.3 / +448.2 (SS, global route)
+     - 0 / 0
+     - +10.0 at FF
+     - 0
+     - not run
+     - 8,667
+     - 52,975 at global route, 3,425 hold buffers against 6,740
+     - aaeb9da, ``SCAN_REORDER_BY_LEAF=1``, from ``4_1_cts``
+     - ``added_cells_by_cause.rst``
+   * - Scan chains reordered and scan enable tree rebuilt, copy of ``cabac``
+     - global route
+     - +57.4 / +488.2 (SS, global route)
+     - 0 / 0
+     - +11.4 at FF
+     - 0
+     - not run
+     - 8,572
+     - 52,019 at global route, 3,193 hold buffers, 547 tree cells against 975
+     - aaeb9da, ``SCAN_REORDER_BY_LEAF=1 SCAN_ENABLE_TREE_REBUILD=1``, from ``3_1_place_gp_skip_io``
+     - ``added_cells_by_cause.rst``
