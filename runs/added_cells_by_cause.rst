@@ -151,8 +151,13 @@ setup loss against the same level without it.
 Not run or not removed
 ----------------------
 
-No trial went past global route. No trial was extracted, signed off or simulated through its reordered chains. The
-speed grade was not rebuilt with either setting, and the new level does not exist yet. The count splits the hold
+The project's scan shift simulation passed on the global-route netlists of both reordered trials, with their
+rewritten chain lists (``make scan-shift SCAN_ODB=... SCAN_CHAINS=...``)::
+
+   SCAN SHIFT PASS: 8 chains, 12007 flops
+
+Its broken copy failed on chain 3 alone, as it should. No trial went past global route, and none was extracted or
+signed off. The speed grade was not rebuilt with either setting, and the new level does not exist yet. The count splits the hold
 buffers of one stage between its repairs by the order of their numbers. Some numbers in a stage's range belong to
 no hold buffer that the logs count (10 at global route in ``cabac``, 118 at global route in the speed grade), so the
 split between the repairs can be off by that many. The 1,133 buffers that the
