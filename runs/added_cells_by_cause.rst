@@ -156,7 +156,10 @@ rewritten chain lists (``make scan-shift SCAN_ODB=... SCAN_CHAINS=...``)::
 
    SCAN SHIFT PASS: 8 chains, 12007 flops
 
-Its broken copy failed on chain 3 alone, as it should. No trial went past global route, and none was extracted or
+Its broken copy failed on chain 3 alone, as it should. The chain list is rewritten at the tree, so it no longer
+matches the placed database: ``make scan-shift`` on ``3_place.odb`` of the combined trial failed on all 8 chains.
+A level with the reorder must therefore simulate its chains on a database from the tree on, as the sign-off already
+does on ``6_final.odb``. No trial went past global route, and none was extracted or
 signed off. The speed grade was not rebuilt with either setting, and the new level does not exist yet. The count splits the hold
 buffers of one stage between its repairs by the order of their numbers. Some numbers in a stage's range belong to
 no hold buffer that the logs count (10 at global route in ``cabac``, 118 at global route in the speed grade), so the
