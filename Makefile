@@ -7,6 +7,7 @@ all: ci
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/added_cells.mk
 -include flow/pin_plan.mk
 -include scripts/pin_order.mk
 -include flow/views.mk
