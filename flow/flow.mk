@@ -235,12 +235,15 @@ check-floorplan-test:
 WINDOW_LIBS_SS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 WINDOW_LIBS_FF = $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) $(SYNTH_MACRO_LIBS)
 WINDOW_PROPAGATED ?= 0
+# Folder of a sign-off run's extraction (SS.spef and FF.spef) of the same layout, in place of the placement estimate
+WINDOW_SPEF_DIR ?=
 .PHONY: flow-port-window
 flow-port-window:
 	mkdir -p $(FLOW_CHECKS)
 	for corner in SS FF; do \
 	  libs="$(WINDOW_LIBS_SS)"; [ $$corner = FF ] && libs="$(WINDOW_LIBS_FF)"; \
 	  (cd $(FLOW_BUILD) && env WINDOW_LIBS="$$libs" WINDOW_CORNER=$$corner WINDOW_PROPAGATED=$(WINDOW_PROPAGATED) \
+	    WINDOW_SPEF=$(if $(WINDOW_SPEF_DIR),$(WINDOW_SPEF_DIR)/$$corner.spef) \
 	    CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) \
 	    LAYER_PARASITICS_FILE=$(LAYER_PARASITICS_FILE) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/port_window.tcl \

@@ -19,7 +19,12 @@ source $::env(LAYER_PARASITICS_FILE)
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# Read a sign-off extraction of the same layout where one is given, else estimate from placement
+if {[info exists ::env(WINDOW_SPEF)] && $::env(WINDOW_SPEF) ne ""} {
+  read_spef $::env(WINDOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Worst setup and hold slack at each link port
 proc path_slack {paths} {
