@@ -18,9 +18,20 @@ LEVEL = "cabac"
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.0
+BAND_ASPECT = 0.5
 CHANNEL = 4.0
 LOGIC_REACH = 20.0
 LANE_HALF_SHARE = 0.90
+# The byte FIFO's read side and the CU queue lean out of the band to the east pins and the link stage at the
+# middle of the edges, 6 to 13% of a lane's named cells at the first placement, while a lane spread over two
+# bands would keep about half
+LANE_BAND_SHARE = 0.85
+BAND_ORDER = ["bin", "context_a", "context_b", "snapshot", "byte_fifo"]
+ABOVE_COLUMNS = {0: "bin", 1: "context_a"}
+MACRO_X_GRID = 0.432
+# A gap narrower than a tapped row of logic between two halos joins the macros on both sides into one column
+MIN_ROW_FOR_TAPS = 14.0
+BAND_COLUMN = 3
 ROLE_ORDER = {"above": 0, "bin": 1, "context_a": 2, "context_b": 2, "snapshot": 3, "byte_fifo": 4}
 SLVT_SHARE = 0.28
 CHAINS = 8
@@ -265,6 +276,10 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def banded(plan):
+    return str(plan.get("arrangement", "rows")).startswith("bands")
+
+
 def check_outline(report, design, plan, settings):
     die = design["die"]
     report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, plan["die"])),
@@ -279,7 +294,8 @@ def check_outline(report, design, plan, settings):
                      f"{name} in the settings is {' '.join(f'{v:g}' for v in frozen) or 'unset'}, "
                      f"the floorplan's is {' '.join(f'{v:g}' for v in box)}")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    report.check(abs(aspect - ASPECT) < 0.01, f"outline aspect {aspect:.3f}, target {ASPECT:.1f}")
+    target = BAND_ASPECT if banded(plan) else ASPECT
+    report.check(abs(aspect - target) < 0.01, f"outline aspect {aspect:.3f}, target {target:.1f}")
 
 
 def check_utilization(report, design, plan, masters, settings, allowance=None):
@@ -296,6 +312,10 @@ def check_utilization(report, design, plan, masters, settings, allowance=None):
             spare_count += 1
     if spare_count:
         print(f"check_floorplan: note {spare_count} spare cells, {spares:.1f} um2, counted in the starting utilization")
+    if banded(plan) and plan.get("cell_area_um2") is not None:
+        logic = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
+        print(f"check_floorplan: note starting utilization {logic:.3f} without spares (synthesized cells and macros "
+              f"over the core)")
     if plan.get("cell_area_um2") is None:
         report.check(False, "starting utilization: the floorplan holds no synthesized cell area")
     elif allowance is None:
@@ -357,11 +377,14 @@ def check_macros(report, design, plan, masters):
                      f"{name} fixed at the floorplan's ({entry['x']:.3f}, {entry['y']:.3f})")
         inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
         report.check(inside, f"{name} inside the core")
-        if entry["row"] == "north":
-            flush = core[3] - box[3]
+        if banded(plan):
+            check_band_edge(report, plan, entry, box)
         else:
-            flush = box[1] - core[1]
-        report.check(0 <= flush <= halo, f"{name} flush with the {entry['row']} core edge ({flush:.3f} um)")
+            if entry["row"] == "north":
+                flush = core[3] - box[3]
+            else:
+                flush = box[1] - core[1]
+            report.check(0 <= flush <= halo, f"{name} flush with the {entry['row']} core edge ({flush:.3f} um)")
 
         # the pins face the logic: a clear channel, then cells
         side = pin_side(master, component["orient"])
@@ -385,6 +408,9 @@ def check_macros(report, design, plan, masters):
     names = sorted(boxes)
     clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
     report.check(not clashes, f"macros overlap nowhere {clashes[:3] if clashes else ''}")
+    if banded(plan):
+        check_band_columns(report, plan, boxes)
+        return boxes
     edges = sorted({box[0] for box in boxes.values()} | {box[2] for box in boxes.values()})
     tallest = 0
     for left, right in zip(edges, edges[1:]):
@@ -423,14 +449,223 @@ def check_lanes(report, design, plan, masters):
                      f"{100 * share:.1f}%, at least {100 * LANE_HALF_SHARE:.0f}%)", key="floorplan-lane-halves")
 
 
+def band_by_lane(plan, lane):
+    return next((band for band in plan.get("bands", []) if band.get("lane") == lane), None)
+
+
+def middle_lanes(plan):
+    return plan["lanes"] // 2 - 1, plan["lanes"] // 2
+
+
+def logic_gap(plan):
+    """The least logic gap beside a channel: a row for taps between the channel and the next macro's halo."""
+    return MIN_ROW_FOR_TAPS - CHANNEL + 2 * plan["row_halo_um"]
+
+
+def check_band_edge(report, plan, entry, box):
+    name = entry["instance"]
+    halo = plan["row_halo_um"]
+    if entry["role"] == "above":
+        upper, lower = (band_by_lane(plan, lane) for lane in middle_lanes(plan))
+        if upper is None or lower is None:
+            report.check(False, f"{name} has no two middle bands to stand across")
+            return
+        boundary = upper["bottom"]
+        report.check(box[1] < boundary < box[3] and abs(lower["top"] - boundary) < 1e-3,
+                     f"{name} stands across the boundary of bands {upper['name']} and {lower['name']} at "
+                     f"{boundary:.3f} um ({box[1]:.3f} to {box[3]:.3f})")
+        return
+    band = band_by_lane(plan, entry["lane"])
+    if band is None or band.get("flush") not in ("north", "south"):
+        report.check(False, f"{name} has no band with a north or south edge to stand on")
+        return
+    flush = band["top"] - box[3] if band["flush"] == "north" else box[1] - band["bottom"]
+    report.check(0 <= flush <= halo, f"{name} flush with the {band['flush']} edge of band {band['name']} ({flush:.3f} um)")
+
+
+def check_band_columns(report, plan, boxes):
+    """Macros stacked with less than a logic gap between them form one column."""
+    gap = logic_gap(plan)
+    roles = {entry["instance"]: entry["role"] for entry in plan["macros"]}
+    edges = sorted({box[0] for box in boxes.values()} | {box[2] for box in boxes.values()})
+    columns = set()
+    for left, right in zip(edges, edges[1:]):
+        middle = (left + right) / 2
+        stack = sorted((box[1], box[3], name) for name, box in boxes.items() if box[0] < middle < box[2])
+        column = []
+        for bottom, top, name in stack:
+            if column and bottom - boxes[column[-1]][3] >= gap:
+                columns.add(tuple(column))
+                column = []
+            column.append(name)
+        if column:
+            columns.add(tuple(column))
+    tallest = max((len(column) for column in columns), default=0)
+    report.check(tallest <= BAND_COLUMN, f"no column holds more than {BAND_COLUMN} macros (most {tallest}, "
+                 f"macros less than {gap:.2f} um apart counted as one column)")
+    full = [column for column in columns if len(column) == BAND_COLUMN]
+    plain = [column for column in full if not any(roles.get(name) == "above" for name in column)]
+    report.check(not plain, f"every column of {BAND_COLUMN} macros holds an above-flag macro ({len(full)} such columns) "
+                 f"{[list(column) for column in plain][:2] if plain else ''}")
+
+
+def check_row_sums(report, plan, boxes):
+    """Macros, channels, logic gaps and grid allowance of each lane's row against the core width."""
+    core = plan["core"]
+    width = core[2] - core[0]
+    gap = logic_gap(plan)
+    needs = []
+    for band in plan.get("bands", []):
+        row = sorted(((boxes[entry["instance"]], entry["facing"]) for entry in plan["macros"]
+                      if entry["row"] == band["name"] and entry["instance"] in boxes), key=lambda item: item[0][0])
+        if not row:
+            report.check(False, f"band {band['name']} has no macro row")
+            continue
+        gaps = []
+        for index in range(len(row) + 1):
+            before = row[index - 1] if index else None
+            after = row[index] if index < len(row) else None
+            if before and after and before[1] == "west" and after[1] == "east":
+                continue
+            if (before is None and after[1] != "west") or (after is None and before[1] != "east"):
+                continue
+            left = core[0] if before is None else before[0][2] + (CHANNEL if before[1] == "east" else 0.0)
+            right = core[2] if after is None else after[0][0] - (CHANNEL if after[1] == "west" else 0.0)
+            gaps.append(right - left)
+        macros = sum(box[2] - box[0] for box, _ in row)
+        need = macros + len(row) * (CHANNEL + MACRO_X_GRID) + len(gaps) * gap
+        needs.append(need)
+        report.check(need <= width + 1e-6,
+                     f"lane {band['lane']} row of {len(row)} macros ({macros:.2f} um), {len(row)} channels of {CHANNEL:g} um, "
+                     f"{len(gaps)} logic gaps of at least {gap:.2f} um and {len(row)} x {MACRO_X_GRID:g} um of grid "
+                     f"allowance needs {need:.2f} um of the core's {width:.2f} um")
+        report.check(bool(gaps) and min(gaps) >= gap - 1e-6,
+                     f"lane {band['lane']} logic gaps {', '.join(f'{value:.2f}' for value in gaps)} um, "
+                     f"at least {gap:.2f} um")
+    planned = plan.get("row_sum_um")
+    report.check(planned is not None and bool(needs) and abs(planned - max(needs)) < 0.01,
+                 f"the floorplan's row sum {planned if planned is not None else 'unset'} um is the layout's "
+                 f"{max(needs, default=0):.2f} um")
+
+
+def check_bands(report, design, plan, masters, boxes):
+    """Each lane's macros in a row across its own band in data-flow order, and its logic in that band."""
+    core = plan["core"]
+    bands = sorted(plan.get("bands", []), key=lambda band: -band["top"])
+    tiled = [band["lane"] for band in bands] == list(range(plan["lanes"])) and bool(bands) \
+        and abs(bands[0]["top"] - core[3]) < 1e-3 and abs(bands[-1]["bottom"] - core[1]) < 1e-3 \
+        and all(abs(upper["bottom"] - lower["top"]) < 1e-3 for upper, lower in zip(bands, bands[1:]))
+    report.check(tiled, f"bands {', '.join(band['name'] for band in bands)} tile the core north to south")
+
+    def centre_band(box):
+        middle = (box[1] + box[3]) / 2
+        return next((band for band in bands if band["bottom"] <= middle < band["top"]), None)
+
+    for band in bands:
+        lane = band["lane"]
+        own = [entry for entry in plan["macros"] if entry["role"] != "above" and entry["lane"] == lane]
+        outside = [entry["role"] for entry in own if entry["instance"] not in boxes
+                   or entry["row"] != band["name"]
+                   or boxes[entry["instance"]][1] < band["bottom"] - 1e-6
+                   or boxes[entry["instance"]][3] > band["top"] + 1e-6]
+        report.check(bool(own) and not outside, f"lane {lane} macros stand in band {band['name']} "
+                     f"({band['bottom']:.2f} to {band['top']:.2f} um){' but ' + ', '.join(outside) if outside else ''}")
+        row = sorted((boxes[entry["instance"]][0], entry["role"], entry["lane"]) for entry in plan["macros"]
+                     if entry["role"] != "above" and entry["instance"] in boxes
+                     and centre_band(boxes[entry["instance"]]) is band)
+        order = [role if other == lane else f"{role} of lane {other}" for _, role, other in row]
+        report.check([role for _, role, _ in row] == BAND_ORDER and all(other == lane for _, _, other in row),
+                     f"{band['name']} row runs west to east in data-flow order ({', '.join(order) or 'none'})")
+
+    # Above-flag columns between the middle lanes' macros
+    upper_lane, lower_lane = middle_lanes(plan)
+    halo = plan["row_halo_um"]
+    for entry in plan["macros"]:
+        if entry["role"] != "above" or entry["instance"] not in boxes:
+            continue
+        partner = ABOVE_COLUMNS.get(entry["lane"])
+        ends = [next((boxes.get(other["instance"]) for other in plan["macros"]
+                      if other["role"] == partner and other["lane"] == lane), None) for lane in (upper_lane, lower_lane)]
+        box = boxes[entry["instance"]]
+        if partner is None or not all(ends):
+            report.check(False, f"{entry['instance']} has no {partner or 'partner'} macros of lanes {upper_lane} and "
+                         f"{lower_lane} above and below it")
+            continue
+        above, below = ends[0][1] - box[3], box[1] - ends[1][3]
+        aligned = all(abs(box[0] - end[0]) <= MACRO_X_GRID for end in ends)
+        report.check(aligned and min(above, below) >= 2 * halo - 1e-6,
+                     f"{entry['instance']} stands in the column of the {partner} macros of lanes {upper_lane} and "
+                     f"{lower_lane} (x {box[0]:.3f} against {ends[0][0]:.3f} and {ends[1][0]:.3f}, gaps {above:.3f} and "
+                     f"{below:.3f} um, at least {2 * halo:.2f})")
+
+    # Lane logic by its cell centres
+    span = plan.get("fence_span")
+    placed = defaultdict(Counter)
+    for name, component in design["components"].items():
+        match = re.match(r"gen_lanes\[(\d+)\]\.", unescape(name))
+        master = masters.get(component["master"])
+        if not match or not master or master["class"] == "BLOCK" or component["y"] is None:
+            continue
+        box = oriented_box(master, component["x"], component["y"], component["orient"])
+        band = centre_band(box)
+        lane = int(match.group(1))
+        if band is not None and band["lane"] == lane:
+            placed[lane]["inside"] += 1
+        elif span and (box[0] + box[2]) / 2 < span[0]:
+            placed[lane]["west gap"] += 1
+        elif span and (box[0] + box[2]) / 2 > span[1]:
+            placed[lane]["east strip"] += 1
+        else:
+            placed[lane]["fence span"] += 1
+    for band in bands:
+        lane = band["lane"]
+        counts = placed[lane]
+        total = sum(counts.values())
+        share = counts["inside"] / total if total else 0.0
+        away = ", ".join(f"{counts[zone]} in the {zone}" for zone in ("west gap", "fence span", "east strip") if counts[zone])
+        report.check(share >= LANE_BAND_SHARE, f"lane {lane} logic in band {band['name']} ({counts['inside']} of {total} "
+                     f"named cells, {100 * share:.1f}%, at least {100 * LANE_BAND_SHARE:.0f}%{'; outside: ' + away if away else ''})",
+                     key="floorplan-lane-bands")
+
+
+def check_east_domains(report, design, plan, masters, boxes):
+    """The gap between each band's snapshot channel and byte FIFO holds the FIFO's write and read sides."""
+    clock_of = design["clock_of"]
+    for band in sorted(plan.get("bands", []), key=lambda band: -band["top"]):
+        ends = {entry["role"]: boxes.get(entry["instance"]) for entry in plan["macros"]
+                if entry["lane"] == band["lane"] and entry["role"] in ("snapshot", "byte_fifo")}
+        if ends.get("snapshot") is None or ends.get("byte_fifo") is None:
+            report.check(False, f"band {band['name']} has no snapshot and byte FIFO around its east gap")
+            continue
+        gap = [ends["snapshot"][2] + CHANNEL, band["bottom"], ends["byte_fifo"][0], band["top"]]
+        counts = Counter()
+        for name, component in design["components"].items():
+            master = masters.get(component["master"])
+            if master is None or component["x"] is None or not re.match(r"(SDF|DFF|DHL|DLL)", component["master"]):
+                continue
+            box = oriented_box(master, component["x"], component["y"], component["orient"])
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            if gap[0] <= x < gap[2] and gap[1] <= y < gap[3]:
+                counts[clock_of(name) or "no clock"] += 1
+        others = ", ".join(f"{clock} {count}" for clock, count in sorted(counts.items()) if clock not in ("core_clk", "out_clk"))
+        report.check(counts["core_clk"] > 0 and counts["out_clk"] > 0,
+                     f"band {band['name']} east gap ({gap[0]:.2f} to {gap[2]:.2f} um) holds flops of both clocks "
+                     f"(core_clk {counts['core_clk']}, out_clk {counts['out_clk']}{', ' + others if others else ''})")
+
+
 def check_pins(report, design, plan):
     die = design["die"]
     band = plan.get("east_pin_band")
+    sides = PIN_SIDES
+    if banded(plan):
+        sides = plan.get("pin_sides") or {}
+        report.check(sides == PIN_SIDES, f"the floorplan's pin sides are the specification's "
+                     f"({', '.join(f'{side} {len(patterns)} groups' for side, patterns in sides.items()) or 'none'})")
     for name, pin in design["pins"].items():
         if pin["special"]:
             continue
         port = unescape(name)
-        wanted = [side for side, patterns in PIN_SIDES.items() if any(re.fullmatch(p.replace("*", ".*"), port) for p in patterns)]
+        wanted = [side for side, patterns in sides.items() if any(re.fullmatch(p.replace("*", ".*"), port) for p in patterns)]
         if not report.check(len(wanted) == 1, f"port {port} belongs to one interface"):
             continue
         if pin["x"] is None:
@@ -591,6 +826,7 @@ def check_scan(report, design, masters):
     report.check(bool(scan_flops), f"{len(scan_flops)} scan flops")
 
     clocks = {name: clock_of(name) for name in scan_flops}
+    design["clock_of"] = clock_of
     chained = set()
     lengths = {}
     for chain in range(CHAINS):
@@ -683,12 +919,18 @@ def main():
 
     check_outline(report, design, plan, settings)
     check_utilization(report, design, plan, masters, settings, args.density_allowance)
-    check_macros(report, design, plan, masters)
-    check_lanes(report, design, plan, masters)
+    boxes = check_macros(report, design, plan, masters)
+    if banded(plan):
+        check_row_sums(report, plan, boxes)
+        check_bands(report, design, plan, masters, boxes)
+    else:
+        check_lanes(report, design, plan, masters)
     check_pins(report, design, plan)
     check_layers(report, design, settings)
     check_flavours(report, design, masters)
     check_scan(report, design, masters)
+    if banded(plan):
+        check_east_domains(report, design, plan, masters, boxes)
     report.close_pending()
 
     if report.failures:
