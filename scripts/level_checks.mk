@@ -7,6 +7,10 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../flow/config.mk
 # layout (scan flops, sizing, hold and repair buffers, clock tree and taps, 0.074 of the core), and the same
 # growth from a starting utilization of 0.56 takes 0.083 of the core, so 0.09 is kept.
 LEVEL_DENSITY_ALLOWANCE_cabac_1ghz = 0.09
+# The tall outline holds the same synthesized cells (6,772 um2 against 6,764 um2) in a core of the same area, so
+# the same 30% growth again takes 0.074 of the core. Its clock trunk runs about 118 um instead of 58 um and its
+# spares stand in the layout from the start, so 0.09 is kept, which bounds it at 0.560 under PLACE_DENSITY 0.65.
+LEVEL_DENSITY_ALLOWANCE_cabac_tall = 0.09
 LEVEL_DENSITY_ALLOWANCE = $(LEVEL_DENSITY_ALLOWANCE_$(FLOW_LEVEL))
 LEVEL_FLOORPLAN_ARGS = --level $(FLOW_LEVEL) --config $(FLOW_DIR)/config.mk \
   $(if $(LEVEL_DENSITY_ALLOWANCE),--density-allowance $(LEVEL_DENSITY_ALLOWANCE))
