@@ -17,7 +17,7 @@ LEVEL_FLOORPLAN_ARGS = --level $(FLOW_LEVEL) --config $(FLOW_DIR)/config.mk \
 LEVEL_CHECK_STAGE ?= 3_place
 LEVEL_CHECK_DEF ?= $(FLOW_BUILD)/results/asap7/cabac/base/$(LEVEL_CHECK_STAGE).def
 
-.PHONY: check-floorplan-level check-floorplan-level-test check-floorplan-spares-test
+.PHONY: check-floorplan-level check-floorplan-level-test check-floorplan-spares-test check-floorplan-bands-test
 
 # Check the level's placed design, with its own utilization bound where it states one
 check-floorplan-level:
@@ -72,3 +72,38 @@ check-floorplan-spares-test:
 	echo "$$output" | grep -q "^check_floorplan: pass starting utilization 0.558 (synthesized cells and macros over the core), at most 0.560" \
 	  || { echo "check-floorplan-spares-test: the plan without spares did not pass the level's bound"; exit 1; }
 	@echo "check-floorplan-spares-test: the spare cells take the plan over the level's bound"
+
+# The band checks on a small layout of the tall outline: the clean copy must pass with every band item shown, and
+# the broken copy must fail on each planted fault
+BANDS_BAD = $(PROJECT_ROOT)/tests/cases/floorplan_bands_bad
+BANDS_BAD_RUN = python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(BANDS_BAD)/config.mk \
+  --density-allowance $(LEVEL_DENSITY_ALLOWANCE_cabac_tall)
+BANDS_CLEAN_ITEMS = "outline aspect 0.500, target 0.5" "no column holds more than 3 macros (most 3" \
+  "lane 3 row of 5 macros (50.16 um)" "lane 0 logic gaps 15.90, 14.78, 14.58 um" "lane2 row runs west to east" \
+  "lane 1 macros stand in band lane1" "lane 3 logic in band lane3 (4 of 4" "band lane2 east gap" \
+  "u_above_store.u_bank1.u_macro stands in the column of the context_a macros of lanes 1 and 2" \
+  "gen_lanes[2].u_lane.u_snapshot.u_store.u_macro flush with the south edge of band lane2"
+BANDS_BAD_FAULTS = "lane 1 macros stand in band lane1 (120.42 to 179.55 um) but byte_fifo" \
+  "lane0 row runs west to east in data-flow order (context_a, bin" "lane 3 logic in band lane3 (4 of 6" \
+  "no column holds more than 3 macros (most 4" "starting utilization 0.561" "lane 3 logic gaps 15.90, 7.97" \
+  "the floorplan's row sum 118.8 um is the layout's 108.80 um" "the floorplan's pin sides are the specification's" \
+  "band lane0 east gap (91.18 to 109.76 um) holds flops of both clocks (core_clk 1, out_clk 0)"
+
+check-floorplan-bands-test:
+	@echo "check-floorplan-bands-test: clean band layout"; \
+	output=$$($(BANDS_BAD_RUN) --def $(BANDS_BAD)/placed_clean.def --plan $(BANDS_BAD)/floorplan_clean.json 2>&1); status=$$?; \
+	echo "$$output" | grep -E "FAIL|PASS"; \
+	if [ $$status -ne 0 ]; then echo "check-floorplan-bands-test: the check gave $$status on the clean layout"; exit 1; fi; \
+	for item in $(BANDS_CLEAN_ITEMS); do \
+	  echo "$$output" | grep -F "check_floorplan: pass" | grep -qF "$$item" \
+	  || { echo "check-floorplan-bands-test: no passing item '$$item'"; exit 1; }; \
+	done
+	@echo "check-floorplan-bands-test: broken band layout"; \
+	output=$$($(BANDS_BAD_RUN) --def $(BANDS_BAD)/placed.def --plan $(BANDS_BAD)/floorplan.json 2>&1); status=$$?; \
+	echo "$$output" | grep FAIL; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-bands-test: the check gave $$status on the broken layout"; exit 1; fi; \
+	for fault in $(BANDS_BAD_FAULTS); do \
+	  echo "$$output" | grep -F "check_floorplan: FAIL" | grep -qF "$$fault" \
+	  || { echo "check-floorplan-bands-test: no fault '$$fault'"; exit 1; }; \
+	done
+	@echo "check-floorplan-bands-test: the clean layout passes and the broken one fails on every planted fault"

@@ -165,7 +165,8 @@ ci-speed:
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz check-barred-stages
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
-CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test check-banned-cells-test \
+CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test \
+  check-floorplan-bands-test check-banned-cells-test \
   check-macros-test check-barred-stages-test spare-report-test metal-eco-design-check-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
