@@ -598,8 +598,13 @@ def check_bands(report, design, plan, masters, boxes):
                      f"{lower_lane} (x {box[0]:.3f} against {ends[0][0]:.3f} and {ends[1][0]:.3f}, gaps {above:.3f} and "
                      f"{below:.3f} um, at least {2 * halo:.2f})")
 
-    # Lane logic by its cell centres
-    span = plan.get("fence_span")
+    # Lane logic by its cell centres, and where the rest stands across the rows
+    spans = {}
+    for lane in range(plan["lanes"]):
+        ends = {entry["role"]: boxes.get(entry["instance"]) for entry in plan["macros"]
+                if entry["lane"] == lane and entry["role"] in ("bin", "snapshot")}
+        if ends.get("bin") and ends.get("snapshot"):
+            spans[lane] = [ends["bin"][0] - CHANNEL, ends["snapshot"][2] + CHANNEL]
     placed = defaultdict(Counter)
     for name, component in design["components"].items():
         match = re.match(r"gen_lanes\[(\d+)\]\.", unescape(name))
@@ -609,20 +614,24 @@ def check_bands(report, design, plan, masters, boxes):
         box = oriented_box(master, component["x"], component["y"], component["orient"])
         band = centre_band(box)
         lane = int(match.group(1))
+        span = spans.get(lane)
         if band is not None and band["lane"] == lane:
             placed[lane]["inside"] += 1
-        elif span and (box[0] + box[2]) / 2 < span[0]:
+        elif span is None:
+            placed[lane]["rows"] += 1
+        elif (box[0] + box[2]) / 2 < span[0]:
             placed[lane]["west gap"] += 1
-        elif span and (box[0] + box[2]) / 2 > span[1]:
-            placed[lane]["east strip"] += 1
+        elif (box[0] + box[2]) / 2 > span[1]:
+            placed[lane]["east gap"] += 1
         else:
-            placed[lane]["fence span"] += 1
+            placed[lane]["row middle"] += 1
     for band in bands:
         lane = band["lane"]
         counts = placed[lane]
         total = sum(counts.values())
         share = counts["inside"] / total if total else 0.0
-        away = ", ".join(f"{counts[zone]} in the {zone}" for zone in ("west gap", "fence span", "east strip") if counts[zone])
+        away = ", ".join(f"{counts[zone]} in the {zone}" for zone in ("west gap", "row middle", "east gap", "rows")
+                         if counts[zone])
         report.check(share >= LANE_BAND_SHARE, f"lane {lane} logic in band {band['name']} ({counts['inside']} of {total} "
                      f"named cells, {100 * share:.1f}%, at least {100 * LANE_BAND_SHARE:.0f}%{'; outside: ' + away if away else ''})",
                      key="floorplan-lane-bands")

@@ -59,7 +59,7 @@ plan = {
     "design": "cabac", "arrangement": "bands", "lanes": 4, "die": die, "core": core, "cell_area_um2": 6771.9,
     "macro_area_um2": round(sum(entry["width"] * entry["height"] for entry in macros), 3),
     "utilization_target": 0.53, "channel_um": 4.0, "row_halo_um": 1.08, "row_sum_um": 108.8,
-    "bands": bands, "fence_span": [18.064, 91.176], "macros": macros,
+    "bands": bands, "macros": macros,
     "pin_sides": {"west": ["cu_*", "bin_*"], "east": ["bs_*", "out_clk", "out_rst_n"],
                   "south": ["core_clk", "core_rst_n", "scan_*", "test_mode"]},
     "east_pin_band": [89.296, 151.536],
