@@ -22,9 +22,7 @@ BAND_ASPECT = 0.5
 CHANNEL = 4.0
 LOGIC_REACH = 20.0
 LANE_HALF_SHARE = 0.90
-# The byte FIFO's read side and the CU queue lean out of the band to the east pins and the link stage at the
-# middle of the edges, 6 to 13% of a lane's named cells at the first placement, while a lane spread over two
-# bands would keep about half
+# FIFO read sides and CU queues lean to the pins at the edge middles (6 to 13% of a lane), a split lane keeps half
 LANE_BAND_SHARE = 0.85
 BAND_ORDER = ["bin", "context_a", "context_b", "snapshot", "byte_fifo"]
 ABOVE_COLUMNS = {0: "bin", 1: "context_a"}
