@@ -80,11 +80,11 @@ BANDS_BAD_RUN = python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(BA
   --density-allowance $(LEVEL_DENSITY_ALLOWANCE_cabac_tall)
 BANDS_CLEAN_ITEMS = "outline aspect 0.500, target 0.5" "no column holds more than 3 macros (most 3" \
   "lane 3 row of 5 macros (50.16 um)" "lane 0 logic gaps 15.90, 14.78, 14.58 um" "lane2 row runs west to east" \
-  "lane 1 macros stand in band lane1" "lane 3 logic in band lane3 (4 of 4" "band lane2 east gap" \
+  "lane 1 macros stand in band lane1" "lane 3 logic in the south half (4 of 4" "band lane2 east gap" \
   "u_above_store.u_bank1.u_macro stands in the column of the context_a macros of lanes 1 and 2" \
   "gen_lanes[2].u_lane.u_snapshot.u_store.u_macro flush with the south edge of band lane2"
 BANDS_BAD_FAULTS = "lane 1 macros stand in band lane1 (120.42 to 179.55 um) but byte_fifo" \
-  "lane0 row runs west to east in data-flow order (context_a, bin" "lane 3 logic in band lane3 (4 of 6" \
+  "lane0 row runs west to east in data-flow order (context_a, bin" "lane 3 logic in the south half (4 of 6" \
   "no column holds more than 3 macros (most 4" "starting utilization 0.561" "lane 3 logic gaps 15.90, 7.97" \
   "the floorplan's row sum 118.8 um is the layout's 108.80 um" "the floorplan's pin sides are the specification's" \
   "band lane0 east gap (91.18 to 109.76 um) holds flops of both clocks (core_clk 1, out_clk 0)"

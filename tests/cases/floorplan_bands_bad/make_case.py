@@ -132,7 +132,7 @@ def entry(plan, lane, role):
 
 # Break it: lanes 1 and 2 swap their byte FIFOs, lane 0's bin buffer and context bank A swap places, lane 3's
 # bin buffer stands under lane 2's to make a column of four, lane 3's bank B leaves a narrow bin loop gap, two
-# lane 3 cells stand in band lane2, lane 0's read flop leaves the east gap, and the plan raises the cell area
+# lane 3 cells stand in band lane1, lane 0's read flop leaves the east gap, and the plan raises the cell area
 # past the bound, gives the row sum of four logic gaps (118.8 um) and puts out_clk on the south edge
 broken = copy.deepcopy(plan)
 upper, lower = entry(broken, 1, "byte_fifo"), entry(broken, 2, "byte_fifo")
@@ -149,8 +149,8 @@ broken["pin_sides"] = {"west": ["cu_*", "bin_*"], "east": ["bs_*", "out_rst_n"],
                        "south": ["core_clk", "core_rst_n", "scan_*", "test_mode", "out_clk"]}
 broken_cells = [(name, master, 50.0 if name.endswith("[0\\].u_lane.u_byte_fifo.read_flop") else x, y)
                 for name, master, x, y in cells]
-broken_cells += [("gen_lanes\\[3\\].u_lane.u_config.stray_buffer_0", "BUFx2_ASAP7_75t_R", 50.0, 70.0),
-                 ("gen_lanes\\[3\\].u_lane.u_config.stray_buffer_1", "BUFx2_ASAP7_75t_R", 50.0, 72.0)]
+broken_cells += [("gen_lanes\\[3\\].u_lane.u_config.stray_buffer_0", "BUFx2_ASAP7_75t_R", 50.0, 170.0),
+                 ("gen_lanes\\[3\\].u_lane.u_config.stray_buffer_1", "BUFx2_ASAP7_75t_R", 50.0, 172.0)]
 
 write_def(HERE / "placed_clean.def", plan, cells)
 write_def(HERE / "placed.def", broken, broken_cells)

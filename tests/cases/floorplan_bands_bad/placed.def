@@ -49,8 +49,8 @@ COMPONENTS 45 ;
     - gen_lanes\[2\].u_lane.u_coder.state_flop SDFHx1_ASAP7_75t_R + PLACED ( 47000 75000 ) N ;
     - u_link_input.stage_buffer BUFx2_ASAP7_75t_R + PLACED ( 10000 120000 ) N ;
     - u_above_store.port_buffer BUFx2_ASAP7_75t_R + PLACED ( 50000 120000 ) N ;
-    - gen_lanes\[3\].u_lane.u_config.stray_buffer_0 BUFx2_ASAP7_75t_R + PLACED ( 50000 70000 ) N ;
-    - gen_lanes\[3\].u_lane.u_config.stray_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 50000 72000 ) N ;
+    - gen_lanes\[3\].u_lane.u_config.stray_buffer_0 BUFx2_ASAP7_75t_R + PLACED ( 50000 170000 ) N ;
+    - gen_lanes\[3\].u_lane.u_config.stray_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 50000 172000 ) N ;
 END COMPONENTS
 
 PINS 27 ;
