@@ -41,3 +41,9 @@ VIEWS_DIR = $(PROJECT_ROOT)/build/views_tall
 
 # Own checks in folders of their own
 CHECKS_BUILD = $(PROJECT_ROOT)/build/scansim_tall
+
+# Pictures for the documents, as wide as they are for the 2:1 outline's height
+DOC_IMAGE_WIDTH = 580
+PLAN_IMAGE_WIDTH = 640
+PLAN_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_tall_plan.png
+DOC_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_tall_$(if $(filter 6_final,$(FLOW_STAGE)),routed,placed).png

@@ -156,7 +156,8 @@ endef
 IMAGE_WIDTH ?= 2000
 IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
-DOC_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_$(if $(filter 6_final,$(FLOW_STAGE)),routed,placed).png
+DOC_IMAGE_WIDTH ?= 1100
+DOC_IMAGE ?= $(PROJECT_ROOT)/doc/images/cabac_$(if $(filter 6_final,$(FLOW_STAGE)),routed,placed).png
 
 define run_image
 cd $(FLOW_BUILD) && env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_STAGE).def IMAGE_LEFS="$(IMAGE_LEFS)" \
@@ -170,18 +171,19 @@ flow-image:
 
 # Small copy of the layout for the documents, on a palette of 256 colors
 flow-doc-image:
-	$(call run_image,1100,$(FLOW_BUILD)/$(FLOW_STAGE)_doc.png)
+	$(call run_image,$(DOC_IMAGE_WIDTH),$(FLOW_BUILD)/$(FLOW_STAGE)_doc.png)
 	mkdir -p $(dir $(DOC_IMAGE))
 	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/$(FLOW_STAGE)_doc.png $(DOC_IMAGE) --limit-kb 300
 
 # Floorplan picture of the routed layout: macros named by lane and role, cells colored by lane and
 # clock domain, no wires. KLayout's Python module draws it.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PLAN_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_plan.png
+PLAN_IMAGE_WIDTH ?= 1100
+PLAN_IMAGE ?= $(PROJECT_ROOT)/doc/images/cabac_plan.png
 
 flow-doc-plan-image:
 	cd $(FLOW_BUILD) && $(KLAYOUT_PYTHON) $(FLOW_DIR)/plan_image.py --def $(FLOW_RESULTS)/6_final.def \
-	  --lef $(IMAGE_LEFS) --plan $(FLOW_BUILD)/floorplan/floorplan.json --width 1100 --out $(FLOW_BUILD)/6_final_plan.png \
+	  --lef $(IMAGE_LEFS) --plan $(FLOW_BUILD)/floorplan/floorplan.json --width $(PLAN_IMAGE_WIDTH) --out $(FLOW_BUILD)/6_final_plan.png \
 	  2> $(FLOW_LOGS)/6_final_plan_image.log || { tail -20 $(FLOW_LOGS)/6_final_plan_image.log; exit 1; }
 	mkdir -p $(dir $(PLAN_IMAGE))
 	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/6_final_plan.png $(PLAN_IMAGE) --limit-kb 300
