@@ -55,3 +55,17 @@ cabac_eco,setup_slack_ns,0.102418
 cabac_eco,synth_cells,45144
 cabac_eco,timed_endpoints,52738
 cabac_eco,wire_length_um,371618
+cabac_tall,bench_cycles_per_ctu,5250
+cabac_tall,cell_area_um2,8606.33
+cabac_tall,core_area_um2,27460
+cabac_tall,die_area_um2,29002
+cabac_tall,excepted_endpoints,168
+cabac_tall,exceptions,11
+cabac_tall,hold_slack_ns,0.013496
+cabac_tall,max_delays_ns,1.167
+cabac_tall,period_ns,1.167
+cabac_tall,power_mw,142.182
+cabac_tall,setup_slack_ns,0.11907
+cabac_tall,synth_cells,45140
+cabac_tall,timed_endpoints,53012
+cabac_tall,wire_length_um,372596
