@@ -9,7 +9,10 @@ speed grade `cabac_1ghz` runs the same RTL at 1 GHz for an 8K70 chip, built afre
 kit in the same outline and with the same pins. From release 1.2 the speed grade carries 970 spare cells, and the
 level `cabac_1ghz_metal_eco` takes one late functional change on its routed database in metal alone:
 `mvd_l1_zero_flag` (ph_mvd_l1_zero_flag), bit 94 of the slice settings packet, with which a bi-predicted CU codes
-no list 1 motion vector differences.
+no list 1 motion vector differences. The level `cabac_tall` is a derivative for a chip floorplan whose slot is
+tall: the 857 MHz block in the 2:1 die turned (120.42 by 240.84 um), one band a lane north to south, with both
+links on the west long edge and the bitstream on the east long edge, built from synthesis on the updated kit with
+the speed grade's spare cells.
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
@@ -18,6 +21,20 @@ the west edge and the bitstream leaves on the east edge. `make flow-doc-plan-ima
 layout of `make flow-final` at cb1a2f2, the release 1.0 commit, which release 1.1 rebuilds unchanged, and
 [the routed layout with its wires](doc/images/cabac_routed.png) is kept beside it. The speed grade has the same
 floorplan and macro placement.
+
+## Tall outline
+
+![Floorplan of the tall outline: four lanes as bands north to south, each lane's macros in one row, the above-flag macros in two columns across the middle bands' boundary, the out_clk domain at the east edge between the middle byte FIFOs](doc/images/cabac_tall_plan.png)
+
+Each lane's macros stand in one row across its band in data-flow order, and the two above-flag macros stand in
+columns across the boundary of the middle bands (specification, section Derivative in a tall outline). A lane's row
+needs 108.80 um of the core's 116.10 um, and each column 115.68 um of the middle bands' 118.26 um; the floorplan
+generator checks both before placement. Each lane pair keeps its logic in its half of the core (96 to 98% of each
+lane's named cells), while the placer draws the outer lanes' coders towards the link stage and the above-flag
+columns in the middle. Fencing every lane into its own band held the bands but gave 63% more wire and overflow at
+global route, so the fences were dropped (runs/tall_outline_floorplan.rst). `make FLOW_LEVEL=cabac_tall
+flow-doc-plan-image` drew the picture from the routed layout built at 0c37df8, and
+[the routed layout with its wires](doc/images/cabac_tall_routed.png) is kept beside it.
 
 ## Release 1.2
 
@@ -40,26 +57,26 @@ patch.
 Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
 have no layout, so DRC and LVS treat them as black boxes.
 
-| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) |
-|---|---|---|---|---|---|
-| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps |
-| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met |
-| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps |
-| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold |
-| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases |
-| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used |
-| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 |
-| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps |
-| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% |
-| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate |
-| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned |
-| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted |
+| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) | `cabac_tall` (tall outline) |
+|---|---|---|---|---|---|---|
+| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps | setup +119.1 ps, hold +13.5 ps |
+| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met | met |
+| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps | setup +4.498 ns, hold +13.5 ps |
+| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold | met; `bin_data[34]` +119.1 ps setup, CU inputs +16.3 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) |
+| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases | 5,250 |
+| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used | 45,140 synthesized, 55,128 placed, of them 1,370 spares and 137 tie cells |
+| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.531 at the start, 0.537 with the spares (at most 0.56) |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 | 0 violations, 372,596 um, nothing above M7 |
+| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps | 26.5 ps, port skew 13.2 ps on `core_clk` and 20.5 ps on `out_clk`, insertion 373.7 ps at SS (315.7 ps in `cabac`) |
+| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% | 3,408 of 55,128, 6.2% |
+| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate | 1.53%, 1.48%, estimate |
+| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages |
+| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) |
 
 Every figure comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose layouts are the same, byte
 for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the recorded runs at 3527a81 and
@@ -69,6 +86,21 @@ Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
+
+Closed for the tall outline:
+
+- `cabac_tall` signs off under its locked limits (`signoff/cabac_tall.limits.toml`, the limits of `cabac` with the
+  1:2 die) with every own check: scan shift through all eight chains with the spare flops, the four-state reset
+  check, the floorplan check with the band items and the level's bound, the banned-cell check and the barred-master
+  count of every stage, the spare report, which expects no spare group wired on M6 or above, and the pin-order check
+  (runs/tall_outline_signoff.rst). Its link ports keep more setup and hold than `cabac_eco` on the same kit.
+- The floorplan generator, pin plan and settings take the level as a parameter: `flow/floorplan.py --arrangement
+  bands`, `flow/pin_plan.py` from the interface table, and `flow/updated_kit.mk`, which the speed grade shares.
+  The plan's arrangement was chosen over a second one at global route (runs/tall_outline_floorplan.rst).
+- The scan chains are walked again by clock leaf once the tree is built, which took the hold padding of scan hops
+  from 3,904 buffers in `cabac` to 380 and gained setup (runs/added_cells_by_cause.rst).
+- The spare groups' tie nets are held to M2 and M3 and the spare flops' scan hops to M2 to M5, so every group of the
+  tall outline can serve a change that keeps M6 to M9.
 
 Closed in release 1.2:
 
@@ -88,6 +120,15 @@ Closed in release 1.2:
 
 Open:
 
+- The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels where two levels of about 534
+  buffers would serve. Rebuilding it after global placement lost setup in every trial (28 ps alone and 76 ps beside
+  the chain reorder at global route), and keeping `scan_en` from placement's repair or building the tree at the
+  stitch failed on `cabac` (runs/tall_outline_floorplan.rst, runs/added_cells_by_cause.rst).
+- The tall outline's link inputs take 2,110 hold buffers of their own, because the clock reaches the port
+  registers 58 ps later than in `cabac` (a trunk from the south pin to the centre of a twice as tall core) and they
+  are padded to 15 ps for `cabac_eco`'s +8.7 ps. A lower margin was not tried.
+- In the tall outline each lane keeps to its pair's half of the core, but only 59 to 65% of a lane's named cells
+  stand in its own band.
 - Hold at FF is thin at both 1 GHz levels: +3.4 ps on `cu_data[34]` in the speed grade and +3.9 ps in the
   metal-only change, where release 1.1 had +6.7 ps. The CU link inputs are padded for hold to 8 ps at global
   route, and extraction reads them a few picoseconds worse, so the 6 ps that a top's flat timing may take is not
@@ -144,11 +185,13 @@ HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst
 | `make bench-4state` | sign-off's twelve runs and the late synchronizer runs in the four-state simulator |
 | `make bench-late-sync` | the late synchronizer runs alone |
 | `make packer-probe` | the bench on copies of the RTL whose byte packer loads a word over a waiting one, in each lane in turn |
-| `make synth` | synthesis of `cabac`; add `FLOW_LEVEL=cabac_1ghz` to this and the flow targets below for the speed grade, built in build/cabac_1ghz |
+| `make synth` | synthesis of `cabac`; add `FLOW_LEVEL=cabac_1ghz` or `FLOW_LEVEL=cabac_tall` to this and the flow targets below for the speed grade or the tall outline, built in build/cabac_1ghz and build/cabac_tall |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
-| `make views` | the hand-off views of the four layouts in build/views, build/views_eco, build/views_1ghz and build/views_metal_eco (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
+| `make pin-plan FLOW_LEVEL=cabac_tall`, `make check-pin-order` | the tall outline's pins written from the interface table, and their order checked on a placed or routed DEF (`PIN_ORDER_DEF=`) |
+| `make flow-added-cells ADDED_CELLS_BUILD=... ADDED_CELLS_LEVEL=...` | the cells that each stage of a built level adds, by cause; `make flow-added-cells-compare` puts two levels side by side |
+| `make views` | the hand-off views of the five layouts in build/views, build/views_eco, build/views_1ghz, build/views_metal_eco and build/views_tall (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
 | `make flow-port-window FLOW_LEVEL=cabac_1ghz` | setup at SS and hold at FF of the link ports at a saved stage, each corner in a session of its own |
 | `make check-barred-stages FLOW_LEVEL=cabac_1ghz` | counts banned and barred masters in every saved stage of a level |
 | `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
