@@ -1001,3 +1001,239 @@ Command                                 Bad input
 ``make metal-eco-views`` writes and checks the change's hand-off views in ``build/views_metal_eco`` from its own
 database, with the updated extraction rules and the speed grade's functional constraints, and ``make views`` makes
 them after those of the other three levels.
+
+Derivative in a tall outline
+----------------------------
+
+The level ``cabac_tall`` is the 857 MHz design of ``cabac`` for a chip floorplan whose slot for the block is tall.
+It has the same RTL (``design.json``), clocks, modes and port budgets in a 1:2 outline, half as wide as it is tall.
+Both upstream links enter on the west long edge, and the bitstream, ``out_clk`` and ``out_rst_n`` leave on the east
+long edge. The core clock, its reset and the test ports stay on the south edge, which is now a short one. The level
+is synthesized on the updated kit, with its banned masters barred at every step and its extraction rules in every
+corner, as the speed grade is, and it carries the spare scheme of the speed grade (section Spare cells) from the
+start. Its settings are ``flow/cabac_tall.mk``, which takes the updated kit's settings from ``flow/updated_kit.mk``
+as the speed grade does, and its floorplan is written by ``flow/floorplan.py --arrangement bands``. The released
+levels stay as they are.
+
+Outline
+~~~~~~~
+
+The die is the 2:1 die turned, and the core stands 2.16 um inside it on every side, as in ``cabac``. The starting
+utilization is the outcome of that die and not a target. The cell area is that of the level's own synthesis
+(45,140 cells) and the spares are those of the scheme below.
+
+::
+
+   die            = 120.42 x 240.84 um                          = 29,002 um2 (die_area_um2)
+   core           = 2.16 to 118.26 by 2.16 to 238.68 um         = 116.10 x 236.52 um = 27,460 um2
+   planned util   = (6,771.9 + 7,818.3) / 27,460                = 0.531
+   with spares    = (6,771.9 + 7,818.3 + 167.8) / 27,460        = 0.537
+   bound          = PLACE_DENSITY 0.65 - 0.09                   = 0.560
+
+The die area is the goal on ``die_area_um2`` in the level's own locked limits, ``signoff/cabac_tall.limits.toml``,
+whose other limits are those of ``cabac``. The bound takes the same 0.09 from the placement density as the speed
+grade (section Floorplan and cells), because the level holds the same synthesized cell area in a core of the same
+area.
+
+Floorplan
+~~~~~~~~~
+
+The two-row floorplan of ``cabac`` does not carry over. A macro cannot be turned, because its signal pins stand on
+one vertical edge on M4. A row of ``cabac`` stood along the long edge would need 42.0 + 6 x 33.6 + 2 x 42.0 + 2 x
+28.0 = 383.6 um of macro height alone, against a core 236.52 um high, and across the short edge it needs at least
+230.39 um against 116.10 um. The four lanes are therefore stacked as bands from north to south, each 236.52 / 4 =
+59.13 um high, and each lane's five macros stand in one row across its band in data-flow order. The tallest macro
+of a row is 42.0 um, so every band keeps at least 17.13 um of cell rows beside its row.
+
+============  ===================  =====================================================
+Band          y (um)               Row of macros
+============  ===================  =====================================================
+Lane 0        179.55 to 238.68     on the north core edge
+Lane 1        120.42 to 179.55     on the band's north edge
+Lane 2        61.29 to 120.42      on the band's south edge
+Lane 3        2.16 to 61.29        on the south core edge
+============  ===================  =====================================================
+
+Every lane has the same row. The LEF puts every macro's pins on its west edge, so R0 faces them west and MY east.
+
+=======================  ==================  =======  ========  =====================================================
+Macro                    Master              Faces    x (um)    Logic that it faces
+=======================  ==================  =======  ========  =====================================================
+Bin buffer               fakeregfile_128x64  west     22.064    west gap: the lane's bin queue
+Context bank A           fakeregfile_128x64  east     30.672    bin loop gap, back to back with the bin buffer
+Context bank B           fakeregfile_128x64  west     61.808    bin loop gap
+Snapshot                 fakeram_256x64      east     70.456    snapshot gap, back to back with bank B
+Byte FIFO                fakeregfile_64x64   west     109.760   snapshot gap, with its back on the east core edge
+=======================  ==================  =======  ========  =====================================================
+
+A logic gap must be at least 12.16 um wide (section Floorplan), and the generator allows 0.432 um of grid for each
+macro. With the byte FIFO facing west, a row has three gaps, and it needs::
+
+   macros             4 x 8.36 + 16.72                = 50.16 um
+   channels           5 x 4.0                         = 20.00 um
+   logic gaps         3 x 12.16                       = 36.48 um
+   grid allowance     5 x 0.432                       =  2.16 um
+   row                                                = 108.80 um of the core's 116.10 um
+
+A byte FIFO facing an ``out_clk`` strip at the east edge would add a fourth gap, 120.96 um in all, which does not fit
+(design review, finding T1). The 7.30 um left over go to the gaps in the weights 3, 2 and 1, west to east.
+
+=================  ===========  =============  ===============
+Logic gap          Weight       Planned (um)   In layout (um)
+=================  ===========  =============  ===============
+West gap           3            15.81          15.90
+Bin loop gap       2            14.59          14.78
+Snapshot gap       1            13.38          14.58
+=================  ===========  =============  ===============
+
+The layout's gaps are measured by the floorplan check on the final DEF. They are wider than planned, because each
+origin starts on the 0.432 um grid and its pin column is then moved off the M5 tracks as in ``cabac``, and the byte
+FIFO is pushed against the east core edge, which widens the snapshot gap most.
+
+The west gap holds the link input stage against the west pins and the lane's bin queue. The snapshot gap holds the
+snapshot copy and load and both sides of the byte FIFO. Each byte FIFO has all its pins on one edge, so this gap
+holds the FIFO's ``core_clk`` write side and its ``out_clk`` read side together. The output arbiter stands at the
+middle of the east edge, beside the FIFOs' backs, where the bitstream pins are.
+
+Above-flag columns
+~~~~~~~~~~~~~~~~~~
+
+A sixth macro does not fit in a row, and two macros cannot stand one above the other inside a 59.13 um band. The two
+above-flag macros (fakeram7_256x32, 8.36 x 42.0 um) therefore stand in columns across the boundary between the two
+middle bands, both with their origin at y = 99.408 um.
+
+===================  ========  =======  ===========================================
+Macro                x (um)    Faces    Column
+===================  ========  =======  ===========================================
+Above-flag bank 0    22.064    west     between the bin buffers of lanes 1 and 2
+Above-flag bank 1    30.672    east     between the context banks A of lanes 1 and 2
+===================  ========  =======  ===========================================
+
+Lanes 1 and 2 keep their rows at the outer edges of their bands, so each column holds::
+
+   macros             33.6 + 42.0 + 33.6              = 109.20 um
+   halo gaps          3 x 2.16                        =   6.48 um
+   column                                             = 115.68 um of the middle bands' 118.26 um
+
+In the layout the two gaps beside each above-flag macro are 4.51 um each. The west gap of the middle bands then
+holds the link input stage, the above-flag store's port and the bin queues of lanes 1 and 2, as the west gap of
+``cabac`` held them. No column holds more than three macros.
+
+This arrangement, with the outer rows on the core edges, was compared at global route with a second one that stands
+the outer lanes' rows beside the middle lanes' rows. The plan's arrangement came out better on wire length, setup,
+the bin link and the distance from the link stage to the farthest lane, and equal on overflow and hold (``runs/``,
+the record of the tall outline floorplan).
+
+Pins and clocks
+~~~~~~~~~~~~~~~
+
+Every bus is one run of pins in bit order with its handshake pins beside it. The CU and bin links are centred on the
+middle of the west edge (y = 120.42 um), the bitstream with ``out_clk`` and ``out_rst_n`` on the middle of the east
+edge, and the core clock, its reset and the test ports on the middle of the south edge. The runs and their pitches
+are in the interface specification, section Pin order of the tall outline, and ``flow/pin_plan.py`` writes the pins
+from that table.
+
+``core_clk`` enters at the middle of the south edge, and the tree root stands at the centre of the core (60.21,
+120.42 um), so the trunk from the pin is about 118 um long, against about 58 um in ``cabac``. The core reaches
+118.26 um north and south of the root. The figures below come from the level's sign-off run on the routed layout at
+0c37df8's settings (``build/so_tall2``), except the tree's arrivals, which are the flow's own report of its final
+stage, and ``cabac``'s from its released layout. The insertion delay is the mean clock arrival at the port
+registers, and the allowed port skew is 5% of the period.
+
+=====================================  ====================  ====================
+Figure                                 ``cabac``             ``cabac_tall``
+=====================================  ====================  ====================
+Trunk from the pin to the root         about 58 um           about 118 um
+Insertion delay, ``core_clk``, SS      315.7 ps              373.7 ps
+Insertion delay, ``core_clk``, TT      223.0 ps              269.5 ps
+Insertion delay, ``out_clk``, SS       190.2 ps              177.0 ps
+Port skew, ``core_clk``, SS            27.0 ps               13.2 ps of 58.35
+Port skew, ``out_clk``, SS             39.2 ps               20.5 ps of 83.3
+Tree arrivals, ``core_clk``            278.1 to 373.3 ps     325.2 to 429.5 ps
+Tree skew, ``core_clk``                95.2 ps               104.3 ps
+Tree arrivals, ``out_clk``             168.4 to 256.2 ps     151.2 to 213.2 ps
+Tree skew, ``out_clk``                 87.8 ps               62.0 ps
+Clock slew, TT                         27.2 ps               26.5 ps
+=====================================  ====================  ====================
+
+The longer trunk adds 58.0 ps to the insertion delay at SS. Port budgets get no credit for the common trunk, so
+the link inputs' window follows the later clock at their port registers, and the inputs need more hold delay at FF.
+They are padded for hold with SLVT buffers to 15 ps at global route (``PORT_HOLD_SLACK_MARGIN``, 2,110 buffers in
+the final layout), because the level must keep the hold of ``cabac_eco``, the same layout on the updated kit, and
+sign-off's extraction read these inputs up to 6 ps below the global-route estimate. The windows were read by ``make
+flow-port-window`` on the sign-off extraction of the same run (``WINDOW_SPEF_DIR``), setup at SS and hold at FF.
+
+=======================  ====================  ====================
+Port                     Setup at SS           Hold at FF
+=======================  ====================  ====================
+Bin inputs               +121.0 ps             +24.9 ps
+CU inputs                +320.2 ps             +16.3 ps
+``cu_ready``             +239.3 ps
+``cabac_eco``, worst     +102.4 ps             +8.7 ps
+``cabac``, worst         +103.6 ps             +7.5 ps
+=======================  ====================  ====================
+
+The worst setup and hold of ``cabac_eco`` are at ``bin_data[56]`` and ``cu_data[125]``. Sign-off's own worst
+setup path is a bin input too, ``bin_data[34]`` into its port register at +119.1 ps, and its worst output setup is
+``bin_ready`` at +150.8 ps.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare scheme is that of the speed grade: the same group of cells, in 20 um tiles over the core and 10 um tiles
+over each lane's motion logic. In the speed grade 20 of 97 groups had
+their tie wires on M6 and could not serve a change that keeps M6 to M9. The level therefore holds every spare
+group's tie nets below M4 and every spare flop's scan hop (its output to the next scan input) below M6, before the
+global route and again before the detailed route.
+
+=======================================  ==============  ================================================
+Item                                     Value           Basis
+=======================================  ==============  ================================================
+Groups in 20 um tiles                    60
+Groups over the lanes' motion logic      32, 19, 21, 5   10 um tiles over lanes 0 to 3
+Spare cells and ties                     1,370 + 137     137 groups of nine gates, a flop and a tie
+Area                                     167.8 um2       counted in the starting utilization, 0.537
+Tie nets                                 M2 and M3       held below M4, M1 to M3 in the final layout
+Spare flops' scan hops                   M2 to M5        held below M6, M1 to M5 in the final layout
+=======================================  ==============  ================================================
+
+The scan chains are stitched before the tree, so many hops join flops on different clock leaves, and the hold
+repair pads them. Once the tree is built, the level walks each chain leaf by leaf with its ends kept
+(``SCAN_REORDER_BY_LEAF``, ``flow/scan_reorder.tcl``). In the final layout this cut the hops between leaves from
+7,144 to 889, and the hold buffers on scan hops from 3,904 in ``cabac`` to 380 (``runs/``, the record of the added
+cells by cause). The chain list is written again at the tree, so the scan shift simulation reads a database from
+the tree on.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check holds the placed and routed layout of the level to these items, besides the pins, chains and
+routing layers that it checks at every level.
+
+============================================  =======================================================================
+Item                                          What must hold
+============================================  =======================================================================
+Outline                                       aspect 0.500, the die and core of the settings
+Starting utilization                          0.531, or 0.537 with the spares, at most 0.560
+Bands                                         four bands tile the core north to south, and each lane's macros stand
+                                              in its own band, flush with the band's outer edge
+Rows                                          each band's row runs west to east in data-flow order
+Row sum                                       recomputed from the placed macros, within the core width, and equal to
+                                              the floorplan's 108.80 um
+Logic gaps                                    every gap at least 12.16 um
+Columns                                       at most three macros in a column, with an above-flag macro in every
+                                              column of three, standing across the middle boundary at least two
+                                              halos from the macros above and below it
+Lane logic                                    at least 90% of each lane's named cells in its pair's half of the core,
+                                              as in ``cabac``; the share in the lane's own band is printed as a note
+East gap                                      each band's snapshot gap holds flops of both ``core_clk`` and
+                                              ``out_clk``
+Pin sides                                     the floorplan's pin sides are the specification's
+============================================  =======================================================================
+
+The lanes are not fenced into their bands. The placer draws the outer lanes' coders towards the link stage and the
+above-flag columns in the middle, and the fences that held the bands doubled the wire length and overflowed at
+global route. On the final layout the lanes keep 97.4, 97.3, 96.2 and 97.8% of their named cells in their pair's
+half, and 59 to 65% in their own band. ``make check-floorplan-bands-test`` runs the check on a small clean layout of
+the outline, where every band item must pass, and on a broken copy with nine planted faults, each of which must
+fail. ``make check-pin-order`` checks the pins against the interface table.
