@@ -628,13 +628,15 @@ across a hierarchy is needed. What is not met yet stands in ``signoff/pending`` 
 #. the speed grade's description and bench, its flow through placement with its early run, floorplan check and
    barred-master count,
 #. the metal-only change's patches, model tests and cases, its description and bench, and the patched RTL on the
-   released cases (section Metal-only change).
+   released cases (section Metal-only change),
+#. the tall outline's lock and description, its flow through placement, its floorplan check and its pin order
+   (section Derivative in a tall outline).
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the command and the project's scripts
 (the scan shift simulation of the routed netlist, the four-state reset check and the floorplan check). It then
 runs the kit-update ECO on that layout, the command with ``signoff/cabac_eco.toml`` and the ECO's own checks
-(integration notes, section Kit update), then the speed grade and the metal-only change on the speed grade's
-routed database, each with its own configuration and checks. It runs outside CI. The block is signed off when one such run
+(integration notes, section Kit update), then the speed grade, the metal-only change on the speed grade's
+routed database and the tall outline, each with its own configuration and checks. It runs outside CI. The block is signed off when one such run
 ends with SIGNOFF PASS and those scripts pass, which was first the case at fe68c48. The runs made so far, with their
 figures, are listed in ``runs/``.
 
