@@ -4,8 +4,9 @@ Integration notes
 The block is delivered as a hard macro named ``cabac``, one flat level on ASAP7 with four lanes and 22 SRAM macros.
 Its upstream links enter on the west edge, the bitstream leaves on the east edge, and clocks, the core reset and the
 test pins sit on the south edge. The supplies are on an M8 and M9 mesh over the whole block. The outline is a 2:1
-rectangle of 240.84 x 120.42 um, frozen at the first four-lane pass (specification, section Floorplan). The ports
-and everything seen at them are defined in the interface specification.
+rectangle of 240.84 x 120.42 um, frozen at the first four-lane pass (specification, section Floorplan), and one
+level has the same die turned for a tall slot (section Tall outline). The ports and everything seen at them are
+defined in the interface specification.
 
 Clocks
 ------
@@ -159,7 +160,7 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-Four routed databases are handed over, one for each speed grade, kit and function.
+Five routed databases are handed over, one for each speed grade, kit, function and outline.
 
 ========================  ===========  ==============  ===============================  ===========================
 Level                     Core clock   Kit             Database                         Views
@@ -168,6 +169,7 @@ Level                     Core clock   Kit             Database                 
 ``cabac_eco``             857 MHz      updated kit     ``build/cabac_eco``              ``build/views_eco/``
 ``cabac_1ghz``            1 GHz        updated kit     ``build/cabac_1ghz``             ``build/views_1ghz/``
 ``cabac_1ghz_metal_eco``  1 GHz        updated kit     ``build/cabac_1ghz_metal_eco``   ``build/views_metal_eco/``
+``cabac_tall``            857 MHz      updated kit     ``build/cabac_tall``             ``build/views_tall/``
 ========================  ===========  ==============  ===============================  ===========================
 
 The frozen design (level ``cabac``) is the layout that signed off on the installed kit. The ECO (level
@@ -178,6 +180,20 @@ in the same outline and with every pin where ``cabac`` has it, so it drops into 
 speed grade's views for a 1 GHz chip, the ECO's for an 857 MHz chip on the updated kit, and the frozen design's for
 one on the installed kit. The speed grade keeps the port budgets in picoseconds (section Port timing), so your
 side of each link is the same as at 857 MHz.
+
+The outline decides which slot of your chip floorplan a level fits. The level ``cabac_tall`` is the 857 MHz design
+on the updated kit in the same die turned, for a slot that is tall (section Tall outline).
+
+================================================  ==================  ===========  ======================================
+Level                                             Die (um)            Slot         Upstream links and bitstream
+================================================  ==================  ===========  ======================================
+``cabac``, ``cabac_eco``, ``cabac_1ghz``,         240.84 x 120.42     2:1, wide    west and east short edges
+``cabac_1ghz_metal_eco``
+``cabac_tall``                                    120.42 x 240.84     1:2, tall    west and east long edges
+================================================  ==================  ===========  ======================================
+
+The first four levels share every pin position, so they drop into the same slot. ``cabac_tall`` has the same ports
+and port budgets, but not the same pin positions or order.
 
 The speed grade carries 970 spare cells in 97 groups for later changes in metal alone (specification, section Spare
 cells). The level ``cabac_1ghz_metal_eco`` is the first such change, taken on the speed grade's routed database: it
@@ -199,9 +215,9 @@ figures are ``make spare-report`` on the final DEFs of the speed grade and of th
 1.2 run (6de15e9), which lists each such group with its nets and their highest layer. For a new level whose spares
 must all stay below M6, set ``SPARE_REPORT_EXPECT_NO_UPPER=1``, and the report fails on any such group.
 
-``make views`` writes the views of all four, which are not part of the repository. It runs ``make flow-final``,
-``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final`` and ``make metal-eco-layout`` first, so a clean checkout
-builds the four layouts (about 12 minutes with ``FLOW_THREADS=4`` for the first three, and about two more for the
+``make views`` writes the views of all five, which are not part of the repository. It runs ``make flow-final``,
+``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final``, ``make metal-eco-layout`` and ``make FLOW_LEVEL=cabac_tall
+flow-final`` first, so a clean checkout builds the five layouts (about 12 minutes with ``FLOW_THREADS=4`` for the first three, and about two more for the
 metal-only change on the speed grade's database), and then writes each database's views from that database and
 checks them, in about two minutes a database. Their logs stay in ``build/views_work/`` and
 ``build/views_eco_work/``. ``build/views_eco/kit_update/`` also holds the kit-update scripts and what they derived
@@ -322,6 +338,44 @@ sign-off was not measured. The speed grade with spares was placed afresh, and th
 The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
 through a macro are therefore estimates. No port arc passes through one, but the model's minimum period does.
 The abstract has not been tried in a top-level route.
+
+Tall outline
+~~~~~~~~~~~~
+
+The level ``cabac_tall`` has a die of 120.42 x 240.84 um (29,002 um2, as for the other levels), with its core
+2.16 um inside it on every side. The CU and bin links stand together at the middle of the west edge, the bitstream
+with ``out_clk`` and ``out_rst_n`` at the middle of the east edge, and ``core_clk``, ``core_rst_n`` and the test
+pins at the middle of the south edge, which is a short edge here. Every bus is one run of pins in bit order with its
+handshake pins beside it. The runs, their first and last pins and their pitch are in the interface specification,
+section Pin order of the tall outline. The edges, layers, budgets and scan chains are those of the other levels.
+
+The ``core_clk`` tree root stands at the centre of the core, so the trunk from the south pin is about 118 um long
+instead of about 58 um, and the block's insertion delay is larger (specification, section Derivative in a tall
+outline). On the level's signed-off layout (run folder ``build/so_tall2``, settings of 0c37df8) the mean
+``core_clk`` arrival at the port registers is 373.7 ps at SS, against 315.7 ps in ``cabac``, and that of
+``out_clk`` is 177.0 ps. Balance your tree to these arrivals, as described in section Clocks. The link ports'
+slack in that run, read from its sign-off extraction by ``make flow-port-window``, is as follows.
+
+=======================  ====================  ====================
+Port                     Setup at SS           Hold at FF
+=======================  ====================  ====================
+Bin inputs               +121.0 ps             +24.9 ps
+CU inputs                +320.2 ps             +16.3 ps
+``cu_ready``             +239.3 ps
+=======================  ====================  ====================
+
+These are at least the worst setup (+102.4 ps) and hold (+8.7 ps) of ``cabac_eco``, the same layout on the updated
+kit, so your side of each link is the same as for the other 857 MHz levels. Sign-off's worst output setup is
+``bin_ready`` at +150.8 ps.
+
+``make FLOW_LEVEL=cabac_tall views-files views-check`` writes the level's views into ``build/views_tall`` and checks
+them as above. Its abstract has the 120.42 x 240.84 um outline and the same 295 signal pins on M4 and M5. On the
+layout at 0c37df8's settings the checks passed, with each model within 2.0 ps of the layout. The figures of the
+tables above were not recorded for this level.
+
+The level carries 1,370 spare cells in 137 groups. Every group's tie net lies on M1 to M3 and every spare flop's
+scan output on M1 to M5, and no group has wiring on M6 or above, so every spare serves a change that keeps M6 to M9
+(``make spare-report`` with ``SPARE_REPORT_EXPECT_NO_UPPER=1`` on the final DEF).
 
 Kit update
 ----------
