@@ -512,3 +512,91 @@ command's help on frozen layouts. The findings carry the letter M.
        settings packet just before a PRED_BI CU, and a reset with the flag set
      - the change's sign-off bench passes its 12 runs. In the reset runs the flag is set in lanes 0 and 1 when
        the reset comes, but no PRED_BI CU has been coded with it yet (``runs/metal_eco_cases.rst``)
+
+Tall-outline review
+-------------------
+
+The plan's section on the derivative in a tall outline was reviewed once, from the requirements, that section, the
+released floorplan derivation and generator, the pin, spare and scan-enable scripts and the release figures. The
+floorplan arithmetic, the port budgets, the clock tree, the grid and the spare scheme were worked through the plan.
+The findings carry the letter T. The results come from the level's sign-off run with ``--record`` on the routed
+layout at 0c37df8's settings (``build/so_tall2``, SIGNOFF PASS with 28 checks passed) and its own checks, unless
+the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - With the byte FIFO facing an ``out_clk`` strip at the east edge, a lane's row needs four logic gaps: 50.16 um
+       of macros, 5 x 4.0 um of channels, 4 x 12.16 um of gaps and 5 x 0.432 um of grid allowance make 120.96 um
+       against a core 116.10 um wide. Pairing the bands changes their heights, not this width.
+     - Serious
+     - The byte FIFO faces west onto the snapshot's gap with its back on the east core edge, so the row has three
+       gaps and needs 108.80 um. The specification derives the sum (section Derivative in a tall outline).
+     - ``flow/floorplan.py``, which stops before placement when the row does not fit; the floorplan check's
+       row-sum and gap items, shown failing by ``make check-floorplan-bands-test``
+     - generator: 108.80 of 116.10 um. Final layout: row sum 108.80 um, gaps 15.90, 14.78 and 14.58 um, floorplan
+       check PASS
+   * - T2
+     - Both above-flag macros at the west end of the middle bands, beside the link input stage, make a row of six
+       macros, which needs at least 121.6 um with three gaps. Two macros one above the other need 28.0 + 33.6 =
+       61.6 um in a 59.13 um band.
+     - Serious
+     - Each above-flag macro stands in a column across the boundary of the two middle bands, bank 0 between the
+       bin buffers of lanes 1 and 2 and bank 1 between their context banks A: 115.68 um of 118.26 um. The west gap
+       of the middle bands holds the link stage, the above-flag port and two bin queues.
+     - the floorplan check's column items; the link ports' slack at global route (``runs/``, the record of the
+       tall outline floorplan)
+     - generator: 115.68 of 118.26 um, halo gaps 4.51 and 4.51 um. Global route at 94fef30: bin inputs +104.7 /
+       +27.8 ps, CU inputs +321.0 / +17.6 ps, overflow 0. Final layout: floorplan check PASS
+   * - T3
+     - Sizing the die from 53% at an aspect of 0.5 gives 120.555 x 241.11 um, 29,067 um2, over the 29,002 um2
+       goal and off the 0.054 um site grid.
+     - Minor
+     - The die is fixed at 120.42 x 240.84 um, the 2:1 die turned, and the starting utilization is its outcome.
+     - sign-off's goal ``die_area_um2`` = 29,002, and the floorplan check's utilization item
+     - goal passes at 29,002 um2; starting utilization 0.531, 0.537 with spares, against 0.560
+   * - T4
+     - The plan held the link ports to ``cabac``'s +103.6 ps setup and +7.5 ps hold, which come from the old kit.
+     - Minor
+     - The reference is the same layout on the updated kit, ``cabac_eco``: +102.4 ps setup and +8.7 ps hold.
+     - the link ports' slack from the sign-off run's extraction (``make flow-port-window``) against that row
+     - bin inputs +121.0 / +24.9 ps, CU inputs +320.2 / +16.3 ps; sign-off's worst +119.1 ps setup and +13.5 ps
+       hold
+   * - T5
+     - The trunk from the south pin to the centre root grows from about 58 um to about 118 um, and port budgets
+       get no credit for the common trunk, so the port windows lose part of the added insertion delay.
+     - Minor
+     - The specification states the insertion delay, skew and port windows against ``cabac``'s (section Derivative
+       in a tall outline), and the link inputs are padded for hold to 15 ps.
+     - sign-off's clock figures, and the link ports' slack at SS and FF
+     - ``core_clk`` insertion delay 373.7 ps at SS (``cabac`` 315.7), port skew 13.2 ps of 58.35 and 20.5 ps of
+       83.3 on ``out_clk``
+   * - T6
+     - Holding only the tie wiring low leaves a used spare flop's scan hop free to run on M6, which a metal-only
+       change that keeps M6 to M9 cannot reroute.
+     - Minor
+     - The spare flops' scan hops are held below M6, besides the tie nets below M4, before the global and detailed
+       route.
+     - the spare report with ``--expect-no-upper`` in ``make signoff`` (``SPARE_REPORT_EXPECT_NO_UPPER=1``)
+     - spare report PASS: 0 of 137 groups with wiring on M6 or above
+   * - T7
+     - Each byte FIFO has all its pins on one edge, so its gap holds the ``core_clk`` write side and the
+       ``out_clk`` read side together.
+     - Minor
+     - The specification says so, and the floorplan check expects flops of both clocks in each band's east gap.
+     - the floorplan check's east-gap items, and sign-off's crossing check
+     - floorplan check PASS; crossings pass
+   * - T8
+     - The locked ``signoff/cabac.limits.toml`` labels its die-area goal as the 2:1 outline.
+     - Minor
+     - The level has its own locked ``signoff/cabac_tall.limits.toml`` with the same limits and the 1:2 die.
+     - the lock check of ``signoff run``
+     - lock passes
