@@ -4,7 +4,7 @@ Runs
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
 to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
 trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. The kit update followed
-by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. Figures of placed
+by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. Figures of placed
 runs are at SS after placement repair, with ideal clocks. Figures of routed runs are the flow's own final timing on
 the extracted design, setup at SS and hold at FF, and those of whole runs are the sign-off's. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
@@ -632,3 +632,47 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 52,019 at global route, 3,193 hold buffers, 547 tree cells against 975
      - aaeb9da, ``SCAN_REORDER_BY_LEAF=1 SCAN_ENABLE_TREE_REBUILD=1``, from ``3_1_place_gp_skip_io``
      - ``added_cells_by_cause.rst``
+   * - Tall outline, lane fences against none, copies at global route
+     - global route
+     - +38.2 no fence, -68.5 and -3.7 fenced / not recorded (SS, global route)
+     - not recorded
+     - +15.0 at FF
+     - 0 without fences, 5,343 and 8,048 with them
+     - not run
+     - not recorded
+     - 45,140 synthesized
+     - 9a039f3, fences in global placement
+     - ``tall_outline_floorplan.rst``
+   * - Tall outline, plan's arrangement against rows beside the middle, pins from the interface table
+     - global route
+     - +73.4 against +63.2 / not recorded (SS, global route)
+     - not recorded
+     - +15.0 at FF
+     - 0
+     - not run
+     - not recorded
+     - 45,140 synthesized
+     - 94fef30, ``FLOORPLAN_ARRANGEMENT`` ``bands`` and ``bands-inner``
+     - ``tall_outline_floorplan.rst``
+   * - Tall outline before the chain reorder, whole run
+     - SIGNOFF FAIL: record alone (no row for the level in ``signoff.csv``)
+     - +92.7 / met (SS)
+     - 0 / 0
+     - +12.3 at FF
+     - not recorded
+     - drc pass
+     - 8,939
+     - 45,140 synthesized
+     - settings before 0c37df8, ``signoff run signoff/cabac_tall.toml``
+     - ``tall_outline_signoff.rst``
+   * - Tall outline, chains reordered by leaf, whole run with ``--record``
+     - SIGNOFF PASS, 28 checks, drop 1.53%, own checks pass
+     - +119.1 / met (SS)
+     - 0 / 0
+     - +13.5 at FF
+     - not recorded
+     - 0 router violations, drc pass
+     - 8,606
+     - 55,128 standard cells, 1,507 of them spares and ties
+     - 0c37df8's settings, ``signoff run signoff/cabac_tall.toml --record``
+     - ``tall_outline_signoff.rst``
