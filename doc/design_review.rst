@@ -540,7 +540,7 @@ the row says otherwise.
      - Serious
      - The byte FIFO faces west onto the snapshot's gap with its back on the east core edge, so the row has three
        gaps and needs 108.80 um. The specification derives the sum (section Derivative in a tall outline).
-     - ``flow/floorplan.py``, which stops before placement when the row does not fit; the floorplan check's
+     - ``flow/floorplan.py``, which stops before placement when the row does not fit, and the floorplan check's
        row-sum and gap items, shown failing by ``make check-floorplan-bands-test``
      - generator: 108.80 of 116.10 um. Final layout: row sum 108.80 um, gaps 15.90, 14.78 and 14.58 um, floorplan
        check PASS
@@ -552,7 +552,7 @@ the row says otherwise.
      - Each above-flag macro stands in a column across the boundary of the two middle bands, bank 0 between the
        bin buffers of lanes 1 and 2 and bank 1 between their context banks A: 115.68 um of 118.26 um. The west gap
        of the middle bands holds the link stage, the above-flag port and two bin queues.
-     - the floorplan check's column items; the link ports' slack at global route (``runs/``, the record of the
+     - the floorplan check's column items, and the link ports' slack at global route (``runs/``, the record of the
        tall outline floorplan)
      - generator: 115.68 of 118.26 um, halo gaps 4.51 and 4.51 um. Global route at 94fef30: bin inputs +104.7 /
        +27.8 ps, CU inputs +321.0 / +17.6 ps, overflow 0. Final layout: floorplan check PASS
@@ -562,13 +562,13 @@ the row says otherwise.
      - Minor
      - The die is fixed at 120.42 x 240.84 um, the 2:1 die turned, and the starting utilization is its outcome.
      - sign-off's goal ``die_area_um2`` = 29,002, and the floorplan check's utilization item
-     - goal passes at 29,002 um2; starting utilization 0.531, 0.537 with spares, against 0.560
+     - goal passes at 29,002 um2. Starting utilization 0.531, 0.537 with spares, against 0.560
    * - T4
      - The plan held the link ports to ``cabac``'s +103.6 ps setup and +7.5 ps hold, which come from the old kit.
      - Minor
      - The reference is the same layout on the updated kit, ``cabac_eco``: +102.4 ps setup and +8.7 ps hold.
      - the link ports' slack from the sign-off run's extraction (``make flow-port-window``) against that row
-     - bin inputs +121.0 / +24.9 ps, CU inputs +320.2 / +16.3 ps; sign-off's worst +119.1 ps setup and +13.5 ps
+     - bin inputs +121.0 / +24.9 ps, CU inputs +320.2 / +16.3 ps. Sign-off's worst +119.1 ps setup and +13.5 ps
        hold
    * - T5
      - The trunk from the south pin to the centre root grows from about 58 um to about 118 um, and port budgets
@@ -593,7 +593,7 @@ the row says otherwise.
      - Minor
      - The specification says so, and the floorplan check expects flops of both clocks in each band's east gap.
      - the floorplan check's east-gap items, and sign-off's crossing check
-     - floorplan check PASS; crossings pass
+     - floorplan check PASS, crossings pass
    * - T8
      - The locked ``signoff/cabac.limits.toml`` labels its die-area goal as the 2:1 outline.
      - Minor

@@ -1227,7 +1227,7 @@ Columns                                       at most three macros in a column, 
                                               column of three, standing across the middle boundary at least two
                                               halos from the macros above and below it
 Lane logic                                    at least 90% of each lane's named cells in its pair's half of the core,
-                                              as in ``cabac``; the share in the lane's own band is printed as a note
+                                              as in ``cabac``. The share in the lane's own band is printed as a note
 East gap                                      each band's snapshot gap holds flops of both ``core_clk`` and
                                               ``out_clk``
 Pin sides                                     the floorplan's pin sides are the specification's
