@@ -1045,7 +1045,8 @@ one vertical edge on M4. A row of ``cabac`` stood along the long edge would need
 28.0 = 383.6 um of macro height alone, against a core 236.52 um high, and across the short edge it needs at least
 230.39 um against 116.10 um. The four lanes are therefore stacked as bands from north to south, each 236.52 / 4 =
 59.13 um high, and each lane's five macros stand in one row across its band in data-flow order. The tallest macro
-of a row is 42.0 um, so every band keeps at least 17.13 um of cell rows beside its row.
+of a row is 42.0 um, so every band keeps at least 17.13 um of its height north or south of its row for cells,
+less where an above-flag column crosses it.
 
 ============  ===================  =====================================================
 Band          y (um)               Row of macros
