@@ -520,7 +520,7 @@ The plan's section on the derivative in a tall outline was reviewed once, from t
 released floorplan derivation and generator, the pin, spare and scan-enable scripts and the release figures. The
 floorplan arithmetic, the port budgets, the clock tree, the grid and the spare scheme were worked through the plan.
 The findings carry the letter T. The results come from the level's sign-off run with ``--record`` on the routed
-layout at 0c37df8's settings (``build/so_tall2``, SIGNOFF PASS with 28 checks passed) and its own checks, unless
+layout at 0c37df8's settings (the recorded run, SIGNOFF PASS with 28 checks passed) and its own checks, unless
 the row says otherwise.
 
 .. list-table::

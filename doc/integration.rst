@@ -351,7 +351,7 @@ section Pin order of the tall outline. The edges, layers, budgets and scan chain
 
 The ``core_clk`` tree root stands at the centre of the core, so the trunk from the south pin is about 118 um long
 instead of about 58 um, and the block's insertion delay is larger (specification, section Derivative in a tall
-outline). On the level's signed-off layout (run folder ``build/so_tall2``, settings of 0c37df8) the mean
+outline). On the level's signed-off layout (the recorded sign-off run, settings of 0c37df8) the mean
 ``core_clk`` arrival at the port registers is 373.7 ps at SS, against 315.7 ps in ``cabac``, and that of
 ``out_clk`` is 177.0 ps. Balance your tree to these arrivals, as described in section Clocks. The link ports'
 slack in that run, read from its sign-off extraction by ``make flow-port-window``, is as follows.

@@ -1139,8 +1139,8 @@ from that table.
 ``core_clk`` enters at the middle of the south edge, and the tree root stands at the centre of the core (60.21,
 120.42 um), so the trunk from the pin is about 118 um long, against about 58 um in ``cabac``. The core reaches
 118.26 um north and south of the root. The figures below come from the level's sign-off run on the routed layout at
-0c37df8's settings (``build/so_tall2``), except the tree's arrivals, which are the flow's own report of its final
-stage, and ``cabac``'s from its released layout. The insertion delay is the mean clock arrival at the port
+0c37df8's settings, the run that wrote the level's rows of ``runs/signoff.csv``, except the tree's arrivals, which
+are the flow's own report of its final stage, and ``cabac``'s come from the release 1.2 run at 6de15e9. The insertion delay is the mean clock arrival at the port
 registers, and the allowed port skew is 5% of the period.
 
 =====================================  ====================  ====================

@@ -3,7 +3,7 @@ Tall outline sign-off
 
 The level ``cabac_tall`` was built from synthesis on the updated kit to its routed layout by ``make
 FLOW_LEVEL=cabac_tall flow-final`` on 8 threads with the settings of 0c37df8, and signed off with ``--record``
-(run folder ``build/so_tall2``). That run ended in SIGNOFF PASS with 28 checks passed. Synthesis gave 45,140
+(the run that wrote the level's rows of ``signoff.csv``). That run ended in SIGNOFF PASS with 28 checks passed. Synthesis gave 45,140
 cells, and sign-off's size check counts 45,121 with buffers and ties aside. The floorplan and the choice of
 arrangement are recorded in ``tall_outline_floorplan.rst``.
 
@@ -112,8 +112,8 @@ placement built it again (984 cells in 15 levels).
 Failed on the way
 -----------------
 
-The first sign-off of the level ran on the layout built before the chain reorder (settings before 0c37df8, run
-folder ``build/so_tall1``), without ``--record``. It failed its record check alone, since ``runs/signoff.csv`` had
+The first sign-off of the level ran on the layout built before the chain reorder (settings before 0c37df8), without
+``--record``. It failed its record check alone, since ``runs/signoff.csv`` had
 no row for the level yet::
 
    runs/signoff.csv has no row for cabac_tall: run once with --record, and commit it
