@@ -86,4 +86,20 @@ Hold WNS at FF                                   +15.0 ps       +15.1 ps    +15.
 Walking each chain leaf by leaf after the tree (``SCAN_REORDER_BY_LEAF``) cut the hops between clock leaves from
 7,144 to 889 and gained setup, so the level takes it. Rebuilding the scan-enable tree after global placement
 (``SCAN_ENABLE_TREE_REBUILD``) lost 28 ps of setup alone and 76 ps with the reorder, as it lost 42 ps beside the
-reorder on the 857 MHz layout, so the level keeps placement's own tree (weak points in the README).
+reorder on the 857 MHz layout.
+
+Since one placement draw moves setup by tens of picoseconds, the rebuild was compared with the reorder on over two
+more draws of the placer (``GLOBAL_PLACEMENT_ARGS=-random_seed N``, copies restarted at global placement, 3 threads
+each). The rebuild gave 534 buffers in 2 levels in place of 960 in 15.
+
+===============================  ==========  ==========  ==========  ==========
+Setup WNS at SS, global route    Seed 1      Seed 2      Seed 3      Mean
+===============================  ==========  ==========  ==========  ==========
+Reorder                          +105.8 ps   +100.6 ps   +75.3 ps    +93.9 ps
+Reorder and tree rebuild         +30.2 ps    +85.8 ps    +113.5 ps   +76.5 ps
+===============================  ==========  ==========  ==========  ==========
+
+The best draw with the rebuild (seed 3) was taken on to the routed layout on 8 threads. The flow's final report gave
+setup +123.5 ps and hold +8.7 ps at FF (+7.8 ps in shift mode), against +117.1 ps and +14.0 ps for the level's
+layout, so it would give away 5 ps of hold for 6 ps of setup. The level keeps placement's own tree and the first
+draw (weak points in the README).

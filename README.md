@@ -121,9 +121,10 @@ Closed in release 1.2:
 Open:
 
 - The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels where two levels of about 534
-  buffers would serve. Rebuilding it after global placement lost setup in every trial (28 ps alone and 76 ps beside
-  the chain reorder at global route), and keeping `scan_en` from placement's repair or building the tree at the
-  stitch failed on `cabac` (runs/tall_outline_floorplan.rst, runs/added_cells_by_cause.rst).
+  buffers would serve. Rebuilding it after global placement lost 17 ps of setup at global route on the mean of three
+  placement draws, and the best draw, routed, gave away 5 ps of hold at FF for 6 ps of setup. Keeping `scan_en` from
+  placement's repair or building the tree at the stitch failed on `cabac` (runs/tall_outline_floorplan.rst,
+  runs/added_cells_by_cause.rst).
 - The tall outline's link inputs take 2,110 hold buffers of their own, because the clock reaches the port
   registers 58 ps later than in `cabac` (a trunk from the south pin to the centre of a twice as tall core) and they
   are padded to 15 ps for `cabac_eco`'s +8.7 ps. A lower margin was not tried.
