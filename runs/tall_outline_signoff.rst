@@ -104,8 +104,10 @@ root) and the level must keep ``cabac_eco``'s +8.7 ps hold. Sign-off reads +16.3
 cells count 1,370 spares and their 137 ties.
 
 The scan-enable tree was not removed. Placement's own tree has 949 cells in 17 levels, where 2 levels of about 534
-buffers would do. Rebuilding it after global placement lost setup in every trial: 28 ps alone and 76 ps with the
-reorder at global route on this level, and 42 ps with the reorder on a copy of ``cabac``. Keeping ``scan_en`` from
+buffers would do. Rebuilding it after global placement lost 28 ps of setup alone and 76 ps with the reorder at
+global route on this level, 17 ps on the mean of three placement draws, and 42 ps with the reorder on a copy of
+``cabac``. The best draw with the rebuild, routed, gave away 5 ps of hold at FF for 6 ps of setup (the record of the
+tall outline floorplan). Keeping ``scan_en`` from
 placement's repair lost 60 ps of setup on ``cabac``, and building the tree at the stitch did not help, because
 placement built it again (984 cells in 15 levels).
 
