@@ -5,7 +5,8 @@ The level ``cabac_tall`` was built from synthesis on the updated kit to its rout
 FLOW_LEVEL=cabac_tall flow-final`` on 8 threads with the settings of 0c37df8, and signed off with ``--record``
 (the run that wrote the level's rows of ``signoff.csv``). That run ended in SIGNOFF PASS with 28 checks passed. Synthesis gave 45,140
 cells, and sign-off's size check counts 45,121 with buffers and ties aside. The floorplan and the choice of
-arrangement are recorded in ``tall_outline_floorplan.rst``.
+arrangement are recorded in ``tall_outline_floorplan.rst``. A second build from synthesis in a folder of its own on
+4 threads, as ``make signoff`` runs it, gave the same routed DEF and netlist, byte for byte.
 
 Sign-off
 --------

@@ -33,8 +33,10 @@ generator checks both before placement. Each lane pair keeps its logic in its ha
 lane's named cells), while the placer draws the outer lanes' coders towards the link stage and the above-flag
 columns in the middle. Fencing every lane into its own band held the bands but gave 63% more wire and overflow at
 global route, so the fences were dropped (runs/tall_outline_floorplan.rst). `make FLOW_LEVEL=cabac_tall
-flow-doc-plan-image` drew the picture from the routed layout built at 0c37df8, and
-[the routed layout with its wires](doc/images/cabac_tall_routed.png) is kept beside it.
+flow-doc-plan-image` drew the picture from the routed layout built at 0c37df8, and `make FLOW_LEVEL=cabac_tall
+flow-doc-image FLOW_STAGE=6_final` drew the routed layout with its wires below.
+
+![Routed layout of the tall outline](doc/images/cabac_tall_routed.png)
 
 ## Release 1.2
 
@@ -78,9 +80,11 @@ have no layout, so DRC and LVS treat them as black boxes.
 | Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages |
 | Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) |
 
-Every figure comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose layouts are the same, byte
-for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the recorded runs at 3527a81 and
-47ee99c for the two 1 GHz levels. The SLVT counts are the floorplan check's on the final DEFs without fill and taps, and the 714 spares for a change that
+Every figure of the first four levels comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose
+layouts are the same, byte for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the
+recorded runs at 3527a81 and 47ee99c for the two 1 GHz levels. The figures of `cabac_tall` come from its recorded
+sign-off run on the layout built at 0c37df8's settings on 8 threads, which a build from synthesis on 4 threads
+reproduced byte for byte (runs/tall_outline_signoff.rst). The SLVT counts are the floorplan check's on the final DEFs without fill and taps, and the 714 spares for a change that
 keeps M6 to M9 are the spare report's count on the final DEFs of the two 1 GHz levels (integration notes, section
 Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
@@ -173,8 +177,10 @@ sign-off run on the placed design, the floorplan check, a step that shows the fl
 barred-stage checks failing on their broken inputs, with the spare report and the metal-only change's design file
 check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
 through placement, its early sign-off run, its floorplan check with its own bound and the barred-master count of every
-stage) and a last step for the metal-only change (its patches applied and refused on broken copies, the patched
-model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases). It took 14
+stage), a step for the metal-only change (its patches applied and refused on broken copies, the patched
+model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases) and a last
+step for the tall outline (its lock and design checks, its flow through placement, its floorplan check with the band
+items and its bound, and the pin order of the placed design). It took 14
 minutes (829 s, 109 s of them in the last step) from a clean checkout at 42f5f3f under `env -i` with an empty
 HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst). Other targets:
 
