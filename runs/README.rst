@@ -610,6 +610,17 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 / 56,368 / 58,713 / 58,713 placed
      - 6de15e9, ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_2.rst``
+   * - Release 1.3: all five levels, release bars, from a clean checkout
+     - SIGNOFF PASS at every level, drop 1.89%, 1.89%, 2.11%, 2.11% and 1.53%
+     - +103.6 / ECO +102.4 / speed grade +12.1 / change +14.2 / tall +119.1 (SS)
+     - 0 / 0
+     - +7.5 / +8.7 / +3.4 / +3.9 / +13.5 at FF
+     - 0
+     - 0 router markers, drc pass at every level
+     - 8,654 / 8,662 / 8,910 / 8,910 / 8,606
+     - 56,298 / 56,368 / 58,713 / 58,713 / 55,128 placed
+     - e483243, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_3.rst``
    * - Scan chains reordered by clock leaf after the tree, copy of ``cabac``
      - global route
      - +111.3 / +448.2 (SS, global route)

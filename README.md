@@ -38,17 +38,18 @@ flow-doc-image FLOW_STAGE=6_final` drew the routed layout with its wires below.
 
 ![Routed layout of the tall outline](doc/images/cabac_tall_routed.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 6de15e9. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
-the four levels from synthesis, the frozen design first, the ECO on its routed database, the speed grade with its
-spare cells, and the metal-only change on the speed grade's routed database, and ran the whole sign-off of each with
-the release bars, which allow no open item. All four ended in **SIGNOFF PASS**, and the project's own checks passed:
-the scan shift simulation, the floorplan check and the four-state reset check at every level, the banned-cell and
-macro checks on the ECO, the banned-cell check, the barred-master count of every stage and the spare report on the
-speed grade, and the banned-cell check, the design file check, the spare report and the patch points' cut test on
-the metal-only change. It took 68 minutes, run alone (runs/release_1_2.rst). `signoff/pending` is empty. `cabac` and
-`cabac_eco` came out byte for byte as in release 1.1 (5a3608e), and the two 1 GHz levels as in their recorded runs.
+Release 1.3 is commit e483243. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
+the five levels from synthesis, the frozen design first, the ECO on its routed database, the speed grade with its
+spare cells, the metal-only change on the speed grade's routed database, and the tall outline, and ran the whole
+sign-off of each with the release bars, which allow no open item. All five ended in **SIGNOFF PASS**, and the
+project's own checks passed: the scan shift simulation, the floorplan check and the four-state reset check at every
+level, the banned-cell and macro checks on the ECO, the banned-cell check, the barred-master count of every stage and
+the spare report on the speed grade and the tall outline, the design file check and the patch points' cut, pruning
+and splice tests on the metal-only change, and the pin-order check on the tall outline. It took 81 minutes, run
+alone (runs/release_1_3.rst). `signoff/pending` is empty. The first four levels came out byte for byte as in release
+1.2 (6de15e9), and `cabac_tall` as in its recorded run.
 
 ![Floorplan of the metal-only change: every spare cell in black, the 36 that the change wired in yellow, over the lanes' logic in their colours](doc/images/cabac_1ghz_metal_eco_spares.png)
 
@@ -84,14 +85,15 @@ Every figure of the first four levels comes from the release 1.2 run at 6de15e9 
 layouts are the same, byte for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the
 recorded runs at 3527a81 and 47ee99c for the two 1 GHz levels. The figures of `cabac_tall` come from its recorded
 sign-off run on the layout built at 0c37df8's settings on 8 threads, which a build from synthesis on 4 threads
-reproduced byte for byte (runs/tall_outline_signoff.rst). The SLVT counts are the floorplan check's on the final DEFs without fill and taps, and the 714 spares for a change that
+reproduced byte for byte (runs/tall_outline_signoff.rst). The release 1.3 run at e483243 rebuilt all five layouts
+byte for byte, and its record check matched every level's figures. The SLVT counts are the floorplan check's on the final DEFs without fill and taps, and the 714 spares for a change that
 keeps M6 to M9 are the spare report's count on the final DEFs of the two 1 GHz levels (integration notes, section
 Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
 
-Closed for the tall outline:
+Closed in release 1.3:
 
 - `cabac_tall` signs off under its locked limits (`signoff/cabac_tall.limits.toml`, the limits of `cabac` with the
   1:2 die) with every own check: scan shift through all eight chains with the spare flops, the four-state reset
@@ -213,7 +215,7 @@ HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst
 | `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed; in either case the groups whose tie net or spare flop's scan output is wired on M6 or above, and the spares left outside them; with `SPARE_REPORT_EXPECT_NO_UPPER=1` any such group fails it |
 | `make spare-report-upper-test` | the spare report with `--expect-no-upper` on the speed grade's layout, which must fail and name every group that it lists (22 groups on the release 1.2 layout) |
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
-| `make signoff` | rebuilds the layout, the ECO, the speed grade and the metal-only change, and runs the whole sign-off of all four and the project's own checks (68 minutes for all four in the release 1.2 run at 6de15e9, runs/release_1_2.rst; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change and the tall outline, and runs the whole sign-off of all five and the project's own checks (81 minutes for all five in the release 1.3 run at e483243, runs/release_1_3.rst; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
