@@ -182,9 +182,8 @@ through placement, its early sign-off run, its floorplan check with its own boun
 stage), a step for the metal-only change (its patches applied and refused on broken copies, the patched
 model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases) and a last
 step for the tall outline (its lock and design checks, its flow through placement, its floorplan check with the band
-items and its bound, and the pin order of the placed design). It took 14
-minutes (829 s, 109 s of them in the last step) from a clean checkout at 42f5f3f under `env -i` with an empty
-HOME, with 11 steps passed, and 12 minutes at 1c0fe4f (runs/metal_eco_checks.rst). Other targets:
+items and its bound, and the pin order of the placed design). It took 16 minutes (959 s, 98 s of them in the tall outline's step) from a clean checkout at 39cfc7d under
+`env -i` with an empty HOME, with 12 steps passed. Other targets:
 
 | Target | What it does |
 |---|---|
