@@ -7,6 +7,7 @@ all: ci
 -include model/model.mk
 -include tb/bench.mk
 -include rtl/power_recovery/power_recovery.mk
+-include scripts/gating/gating.mk
 -include flow/flow.mk
 -include flow/added_cells.mk
 -include flow/pin_plan.mk

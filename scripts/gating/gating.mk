@@ -1,0 +1,44 @@
+# Macro clock gating check
+
+GATING_BUILD ?= build/gating
+GATING_THREADS ?= 2
+GATING_DESIGN ?= $(POWER_RECOVERY_DESIGN)
+GATING_RUN ?= +figure
+GATING_MODELS = $(wildcard rtl/models/*.sv)
+GATING_CHECK = python3 scripts/gating/check_gating.py --models $(GATING_MODELS) --run=$(GATING_RUN) \
+  --threads $(GATING_THREADS)
+
+# Gate held open in the second failing case: the snapshot RAM's, one pin a lane
+GATING_OPEN_GATE ?= cabac_ram_256x64.sv:u_gate
+GATING_OPEN_PIN ?= u_snapshot.u_store.u_macro.clk
+
+.PHONY: check-gating check-gating-test
+
+# Count each macro clock pin's edges against its port's accesses on the workload
+check-gating: power-recovery-rtl
+	$(GATING_CHECK) --design $(GATING_DESIGN) --build $(GATING_BUILD)/cabac_lp
+
+# Require the check to fail on the released RTL, whose macros are clocked every cycle, and on a copy of the
+# power-recovery RTL with one gate held open, where only that gate's pins may fail
+check-gating-test: power-recovery-rtl
+	@echo "check-gating-test: released RTL"; \
+	output=$$($(GATING_CHECK) --design design.json --build $(GATING_BUILD)/released 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^check_gating: (FAIL|built)|^GATING"; \
+	if [ $$status -ne 1 ]; then echo "check-gating-test: the check gave $$status on the released RTL"; exit 1; fi; \
+	echo "$$output" | grep -Eq "^check_gating: FAIL ([0-9]+) of \1 pins: edges above accesses$$" \
+	  || { echo "check-gating-test: not every pin of the released RTL failed on edges above accesses"; exit 1; }; \
+	if echo "$$output" | grep -E "^check_gating: FAIL [0-9]+ of [0-9]+ pins:" | grep -vq "edges above accesses$$"; then \
+	  echo "check-gating-test: the released RTL failed for another reason too"; exit 1; fi
+	@echo "check-gating-test: power-recovery RTL with $(GATING_OPEN_GATE) held open"; \
+	output=$$($(GATING_CHECK) --design $(GATING_DESIGN) --build $(GATING_BUILD)/open_gate \
+	  --open-gate $(GATING_OPEN_GATE) 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^check_gating: (FAIL|built|line .* held open)|^GATING"; \
+	if [ $$status -ne 1 ]; then echo "check-gating-test: the check gave $$status with the gate held open"; exit 1; fi; \
+	failed=$$(echo "$$output" | grep -E "^check_gating: FAIL [^ ]+: [0-9]+ edges above [0-9]+ accesses$$" | wc -l); \
+	open=$$(echo "$$output" | grep -E "^check_gating: FAIL [^ ]+: " | grep -c "\.$(GATING_OPEN_PIN):"); \
+	lanes=$$(echo "$$output" | sed -n 's/^check_gating: \([0-9]*\) lanes,.*/\1/p'); \
+	if [ "$$failed" -ne "$$lanes" ] || [ "$$open" -ne "$$lanes" ]; then \
+	  echo "check-gating-test: $$failed pins failed, $$open of them at $(GATING_OPEN_PIN), against $$lanes lanes"; exit 1; fi; \
+	if echo "$$output" | grep -E "^check_gating: FAIL [0-9]+ of [0-9]+ pins:" | grep -vq "edges above accesses$$"; then \
+	  echo "check-gating-test: the copy failed for another reason too"; exit 1; fi
+	@echo "check-gating-test: PASS the check fails on ungated macros and on one gate held open, and only there"

@@ -205,6 +205,7 @@ items and its bound, and the pin order of the placed design). It took 16 minutes
 | `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
 | `make flow-pin-copy` | rewrites flow/cabac_pins.tcl, the speed grade's fixed pins, from the routed DEF of `cabac` |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
+| `make check-gating`, `make check-gating-test` | each of the 38 macro clock pins of the power-recovery RTL counted on the workload run, edges against its port's accesses, with the table and access rates in build/gating/cabac_lp/gating_table.txt; the test requires the check to fail on the released RTL and with the snapshot RAM's gate held open |
 | `make kit-update` | the updated kit in build/kit_update: banned cells, layer RC, extraction rules |
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
