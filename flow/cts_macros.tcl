@@ -44,12 +44,15 @@ foreach source_net $detached_nets {
   }
 }
 
-# Group the detached clock pins by macro and clock
+# Group the detached clock pins by macro and clock, each with the pin that goes back on the tree, its
+# own clock gate's clock input where it has one
 set groups [dict create]
+set hung_pins [dict create]
 foreach entry $::macro_clock_pins {
-  lassign $entry pin_name net_name clock
+  lassign $entry pin_name net_name clock hung_name
   set cell_name [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
   dict lappend groups [list $cell_name $clock] $pin_name
+  dict lappend hung_pins [list $cell_name $clock] $hung_name
 }
 set detached [lmap entry $::macro_clock_pins {lindex $entry 0}]
 
@@ -66,6 +69,7 @@ dict for {key pin_names} $groups {
   lassign $key cell_name clock
   set cell [get_cells $cell_name]
   set pins [get_pins $pin_names]
+  set hung [get_pins [dict get $hung_pins $key]]
 
   # Find the registers of this clock that feed the macro or take its data
   set inputs {}
@@ -115,9 +119,11 @@ dict for {key pin_names} $groups {
   set x [expr {$pin_x + $side * 5.0}]
 
   # Take the nets of the parent level nearest the buffer, and those of the level above, whose
-  # shorter path makes up for a long wire to a macro far from its flops
+  # shorter path makes up for a long wire to a macro far from its flops. A macro behind its own clock
+  # gate looks one level higher as well, to make up for the gate's delay.
   set parents [list $leaf_parent]
-  foreach up {0 1} {
+  set ups [expr {$hung eq $pins ? {0 1} : {0 1 2}}]
+  foreach up $ups {
     if {![dict exists $nets_at $clock,[expr {$level - $up}]]} {
       continue
     }
@@ -137,11 +143,20 @@ dict for {key pin_names} $groups {
     }
   }
 
+  # Put each clock gate beside its macro pin, so that the gated net stays short
+  foreach pin $pins hung_pin $hung {
+    if {$hung_pin ne $pin} {
+      lassign [pin_centre $pin] gate_x gate_y
+      [sta::sta_to_db_inst [get_cells -of_objects $hung_pin]] setLocation \
+        [expr {round(($gate_x + $side * 2.0) * $dbu)}] [expr {round($gate_y * $dbu)}]
+    }
+  }
+
   # Insert the buffer, then try each parent and size
-  foreach pin $pins {
+  foreach pin $hung {
     connect_pin $leaf_parent $pin
   }
-  set buffer [insert_buffer -buffer_cell $leaf_master -load_pins $pins -location [list $x $pin_y] \
+  set buffer [insert_buffer -buffer_cell $leaf_master -load_pins $hung -location [list $x $pin_y] \
     -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index]
   set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
   set family [expr {[string match INV* $leaf_master] ? "INVx*" : "BUFx*"}]
@@ -160,7 +175,7 @@ dict for {key pin_names} $groups {
       }
       replace_cell $buffer $master
       set gap [expr {[mean_arrival $pins] - $target}]
-      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      set slew [tcl::mathfunc::max {*}[lmap pin $hung {get_property $pin slew_max}]]
       set score [expr {abs($gap) + ($slew > $max_slew ? 1000 + $slew : 0)}]
       if {$best eq "" || $score < [lindex $best 2]} {
         set best [list $parent $master $score]

@@ -184,6 +184,7 @@ PLAN_IMAGE ?= $(PROJECT_ROOT)/doc/images/cabac_plan.png
 flow-doc-plan-image:
 	cd $(FLOW_BUILD) && $(KLAYOUT_PYTHON) $(FLOW_DIR)/plan_image.py --def $(FLOW_RESULTS)/6_final.def \
 	  --lef $(IMAGE_LEFS) --plan $(FLOW_BUILD)/floorplan/floorplan.json --width $(PLAN_IMAGE_WIDTH) --out $(FLOW_BUILD)/6_final_plan.png \
+	  $(if $(PLAN_IMAGE_GATES),--gates '$(PLAN_IMAGE_GATES)') \
 	  2> $(FLOW_LOGS)/6_final_plan_image.log || { tail -20 $(FLOW_LOGS)/6_final_plan_image.log; exit 1; }
 	mkdir -p $(dir $(PLAN_IMAGE))
 	python3 $(FLOW_DIR)/image_palette.py $(FLOW_BUILD)/6_final_plan.png $(PLAN_IMAGE) --limit-kb 300

@@ -2,6 +2,7 @@
 """Floorplan picture of a placed or routed layout."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -16,6 +17,7 @@ OUT_CLK_COLOR = 0xd7263d
 OTHER_COLOR = 0xa8a8a8
 SPARE_COLOR = 0x202020
 SPARE_USED_COLOR = 0xffd400
+GATE_COLOR = 0xffd400
 CORE_COLOR = 0xf1f1f1
 INK = 0x202020
 TEXT_HEIGHT = 2.4
@@ -123,6 +125,7 @@ def main():
     parser.add_argument("--out", required=True, help="PNG file to write")
     parser.add_argument("--spares", action="store_true", help="mark the spare cells apart from the logic")
     parser.add_argument("--used", help="spare cells that a change wired, one name a line, marked in red")
+    parser.add_argument("--gates", help="master name pattern of the macro clock gates, each marked apart from the logic")
     args = parser.parse_args()
     used = set()
     if args.used:
@@ -147,6 +150,8 @@ def main():
     counts = dict.fromkeys(groups, 0)
     spares = {"spare": db.Region(), "spare used": db.Region()}
     spare_counts = dict.fromkeys(spares, 0)
+    gates = db.Region()
+    gate_count = 0
     macros = []
     for instance in top.each_inst():
         name = instance.property("name")
@@ -170,6 +175,12 @@ def main():
             spares[kind].insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
             spare_counts[kind] += 1
             continue
+        if args.gates and fnmatch.fnmatchcase(master, args.gates):
+            half = round(SPARE_MARK_UM / 2 / dbu)
+            centre = box.center()
+            gates.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            gate_count += 1
+            continue
         group = group_of(name, master)
         if group not in (None, *groups):
             sys.exit(f"plan_image: {name} belongs to {group}, beyond the plan's {lanes} lanes")
@@ -183,6 +194,10 @@ def main():
         sys.exit(f"plan_image: no cells named for {', '.join(empty)}")
     print("plan_image: cells " + ", ".join(f"{group} {counts[group]}" for group in groups)
           + f", {len(macros)} macros", flush=True)
+    if args.gates:
+        if not gate_count:
+            sys.exit(f"plan_image: no instance of {args.gates} to mark")
+        print(f"plan_image: {gate_count} macro clock gates ({args.gates})", flush=True)
     if args.spares:
         print(f"plan_image: {spare_counts['spare']} spares, {spare_counts['spare used']} of them wired", flush=True)
         if used and spare_counts["spare used"] != len(used):
@@ -200,6 +215,7 @@ def main():
     styles["macro shared"] = (tint(INK, 0.08), INK, 2)
     styles["spare"] = (SPARE_COLOR, SPARE_COLOR, 0)
     styles["spare used"] = (SPARE_USED_COLOR, INK, 1)
+    styles["gate"] = (GATE_COLOR, INK, 1)
     styles["die"] = (None, INK, 1)
     styles["text"] = (INK, INK, 0)
     layers = {name: layout.layer(index + 1, 0, name) for index, name in enumerate(styles)}
@@ -211,6 +227,7 @@ def main():
         cell.shapes(layers[group]).insert(region.merged())
     for kind, region in spares.items():
         cell.shapes(layers[kind]).insert(region.merged())
+    cell.shapes(layers["gate"]).insert(gates)
 
     # Outline and name the macros, each lane's in its color and the shared above-flag banks in grey
     for macro, box in macros:
@@ -226,6 +243,8 @@ def main():
     legend += [("out_clk", "out_clk domain"), ("other", "other cells"), ("macro shared", "SRAM macro")]
     if args.spares:
         legend += [("spare", "spare cell")] + ([("spare used", "spare used")] if used else [])
+    if args.gates:
+        legend += [("gate", "macro clock gate")]
     swatch = 3.0
     legend_top = die.bottom - 3.0
     x = die.left

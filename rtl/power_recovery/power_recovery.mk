@@ -1,6 +1,6 @@
 # Power-recovery RTL: the released RTL with a clock gate on every macro clock pin
 
-POWER_RECOVERY_DIR = build/power_recovery
+POWER_RECOVERY_DIR = $(PROJECT_ROOT)/build/power_recovery
 POWER_RECOVERY_PATCH = rtl/power_recovery/rtl.patch
 POWER_RECOVERY_DESIGN = design_cabac_lp.json
 POWER_RECOVERY_RELEASED := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
