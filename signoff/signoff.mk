@@ -22,11 +22,11 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal tall
+CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal tall lp
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
   $(LEVEL_FLOORPLAN_ARGS)
 
-.PHONY: signoff signoff-speed-grade signoff-tall signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
+.PHONY: signoff signoff-speed-grade signoff-tall signoff-lp signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
   signoff-ci signoff-early equivalence ci $(addprefix ci-,$(CI_STEPS))
 
 # Configuration and lock
@@ -77,6 +77,13 @@ SIGNOFF_TALL_ARGS = FLOW_LEVEL=cabac_tall SCAN_ODB=$(SIGNOFF_TALL_RESULTS)/6_fin
   SPARE_REPORT_BASE=$(SIGNOFF_TALL_RESULTS)/6_final.def SPARE_REPORT_EXPECT_NO_UPPER=1 \
   PIN_ORDER_DEF=$(SIGNOFF_TALL_RESULTS)/6_final.def
 
+# The power-recovery revision is built on its own, with the speed grade's kit checks and the gating check on its
+# own RTL. Sign-off holds its outline, pins and pin order to the released ECO layout.
+SIGNOFF_LP_CONFIG ?= signoff/cabac_lp.toml
+SIGNOFF_LP_RESULTS = $(PROJECT_ROOT)/build/cabac_lp/results/asap7/cabac/base
+SIGNOFF_LP_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating
+SIGNOFF_LP_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SIGNOFF_LP_RESULTS)/6_final.odb
+
 # The metal-only change is built on the speed grade's routed database. Its own checks run with the speed grade's
 # settings, which hold its floorplan, scan chains, SLVT share and utilization bound, on the change's layout.
 SIGNOFF_METAL_CONFIG ?= signoff/cabac_1ghz_metal_eco.toml
@@ -92,8 +99,9 @@ SIGNOFF_METAL_ARGS = FLOW_LEVEL=cabac_1ghz SCAN_ODB=$(METAL_LAYOUT_RESULTS)/6_fi
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
-	status=0; metal=built; tall=built; \
+	status=0; metal=built; tall=built; lp=built; \
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall flow-final || { tall=failed; status=1; }; \
+	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_lp flow-final || { lp=failed; status=1; }; \
 	for target in $(SIGNOFF_METAL_BUILD_TARGETS); do \
 	  echo "signoff: metal-only change $$target"; \
 	  $(MAKE) --no-print-directory $$target || { metal=failed; status=1; break; }; \
@@ -123,6 +131,12 @@ signoff:
 	else \
 	  echo "signoff: FAIL the tall outline did not build, so its sign-off and own checks did not run"; \
 	fi; \
+	if [ $$lp = built ]; then \
+	  echo "signoff: power-recovery revision"; \
+	  $(MAKE) --no-print-directory signoff-lp || status=1; \
+	else \
+	  echo "signoff: FAIL the power-recovery revision did not build, so its sign-off and own checks did not run"; \
+	fi; \
 	exit $$status
 
 # The tall outline's sign-off and own checks on its built layout
@@ -133,6 +147,17 @@ signoff-tall:
 	for check in $(SIGNOFF_TALL_CHECKS); do \
 	  echo "signoff: tall outline $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_TALL_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+# The power-recovery revision's sign-off and own checks on its built layout
+signoff-lp:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_LP_CONFIG) \
+	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/lp) || status=1; \
+	for check in $(SIGNOFF_LP_CHECKS); do \
+	  echo "signoff: power-recovery revision $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LP_ARGS) || status=1; \
 	done; \
 	exit $$status
 
@@ -202,6 +227,18 @@ ci-tall:
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall flow-ci
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall ci-floorplan
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall check-pin-order PIN_ORDER_DEF=$(PROJECT_ROOT)/build/cabac_tall/placed.def
+
+# The power-recovery revision: its patch applied and refused on a shifted copy, its lock and description, and the
+# gating check on its RTL and on the released RTL, where it must fail
+CI_LP_CHECKS ?= lock,design
+ci-lp:
+	status=0; \
+	$(MAKE) --no-print-directory kit-update || status=1; \
+	$(MAKE) --no-print-directory -k power-recovery-rtl power-recovery-rtl-test || status=1; \
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_LP_CONFIG) SIGNOFF_CI_CHECKS=$(CI_LP_CHECKS) \
+	  SIGNOFF_OUT=$(SIGNOFF_DEV)/lp || status=1; \
+	$(MAKE) --no-print-directory -k check-gating check-gating-test || status=1; \
+	exit $$status
 
 # The project's own checks on their broken inputs, and the late synchronizer runs
 CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test \
