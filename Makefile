@@ -16,6 +16,7 @@ all: ci
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include scripts/level_checks.mk
+-include scripts/power.mk
 -include eco/kit_update.mk
 -include eco/eco.mk
 -include tests/unit/coder/unit.mk
