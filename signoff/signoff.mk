@@ -206,7 +206,7 @@ ci-tall:
 # The project's own checks on their broken inputs, and the late synchronizer runs
 CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test \
   check-floorplan-bands-test check-banned-cells-test check-macros-test check-barred-stages-test spare-report-test \
-  metal-eco-design-check-test check-pin-order-test bench-late-sync
+  metal-eco-design-check-test check-pin-order-test power-table-test bench-late-sync
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 

@@ -176,7 +176,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
-barred-stage checks failing on their broken inputs, with the spare report and the metal-only change's design file
+barred-stage checks and the power table failing on their broken inputs, with the spare report and the metal-only change's design file
 check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
 through placement, its early sign-off run, its floorplan check with its own bound and the barred-master count of every
 stage), a step for the metal-only change (its patches applied and refused on broken copies, the patched
@@ -214,6 +214,8 @@ items and its bound, and the pin order of the placed design). It took 16 minutes
 | `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed; in either case the groups whose tie net or spare flop's scan output is wired on M6 or above, and the spares left outside them; with `SPARE_REPORT_EXPECT_NO_UPPER=1` any such group fails it |
 | `make spare-report-upper-test` | the spare report with `--expect-no-upper` on the speed grade's layout, which must fail and name every group that it lists (22 groups on the release 1.2 layout) |
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
+| `make power-table POWER_SIGNOFF="before after"` | a level's power on the workload by group and by macro type, with each macro instance, from one sign-off folder or two (with a saving column), held to the report's totals within 0.1 mW; `POWER_LIMITS=` gives each folder's limits, which charge 2 mW a macro, and the table is written to build/power_table/ |
+| `make power-table-test` | the power table on a small clean case, alone and before and after, and on seven planted faults, each of which must fail with its cause; `POWER_TEST_BASE=` plants them in a real sign-off folder |
 | `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change and the tall outline, and runs the whole sign-off of all five and the project's own checks (81 minutes for all five in the release 1.3 run at e483243, runs/release_1_3.rst; run it alone, since two at once ran out of memory) |
 
 ## Documents
