@@ -81,7 +81,8 @@ SIGNOFF_TALL_ARGS = FLOW_LEVEL=cabac_tall SCAN_ODB=$(SIGNOFF_TALL_RESULTS)/6_fin
 # own RTL. Sign-off holds its outline, pins and pin order to the released ECO layout.
 SIGNOFF_LP_CONFIG ?= signoff/cabac_lp.toml
 SIGNOFF_LP_RESULTS = $(PROJECT_ROOT)/build/cabac_lp/results/asap7/cabac/base
-SIGNOFF_LP_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating
+SIGNOFF_LP_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating \
+  check-macro-gates
 SIGNOFF_LP_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SIGNOFF_LP_RESULTS)/6_final.odb
 
 # The metal-only change is built on the speed grade's routed database. Its own checks run with the speed grade's
@@ -237,7 +238,7 @@ ci-lp:
 	$(MAKE) --no-print-directory -k power-recovery-rtl power-recovery-rtl-test || status=1; \
 	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_LP_CONFIG) SIGNOFF_CI_CHECKS=$(CI_LP_CHECKS) \
 	  SIGNOFF_OUT=$(SIGNOFF_DEV)/lp || status=1; \
-	$(MAKE) --no-print-directory -k check-gating check-gating-test || status=1; \
+	$(MAKE) --no-print-directory -k check-gating check-gating-test check-macro-gates-test || status=1; \
 	exit $$status
 
 # The project's own checks on their broken inputs, and the late synchronizer runs

@@ -42,3 +42,27 @@ check-gating-test: power-recovery-rtl
 	if echo "$$output" | grep -E "^check_gating: FAIL [0-9]+ of [0-9]+ pins:" | grep -vq "edges above accesses$$"; then \
 	  echo "check-gating-test: the copy failed for another reason too"; exit 1; fi
 	@echo "check-gating-test: PASS the check fails on ungated macros and on one gate held open, and only there"
+
+# Every macro clock pin of a laid-out netlist on a strong gate of its own, whose test enable reaches scan_en
+MACRO_GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+MACRO_GATES_CHECK = python3 scripts/gating/check_macro_gates.py --gate 'ICGx8DC_*'
+MACRO_GATES_CASES = tests/cases/macro_gates
+
+.PHONY: check-macro-gates check-macro-gates-test
+
+check-macro-gates:
+	$(MACRO_GATES_CHECK) --netlist $(MACRO_GATES_NETLIST) --expect 38
+
+# The clean case must pass, and each broken copy must fail on its own fault alone
+check-macro-gates-test:
+	@$(MACRO_GATES_CHECK) --netlist $(MACRO_GATES_CASES)/good.v --expect 3 | tail -1 | grep "^MACRO GATES PASS" \
+	  || { echo "check-macro-gates-test: the clean case did not pass"; exit 1; }
+	@for case in "bypassed:rclk: driven by BUFx12f" "weak:is ICGx1_ASAP7_75t_R, not" "inverted_test_enable:test enable comes from not scan_en"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  output=$$($(MACRO_GATES_CHECK) --netlist $(MACRO_GATES_CASES)/$$name.v --expect 3); status=$$?; \
+	  echo "$$output" | grep "FAIL"; \
+	  if [ $$status -ne 1 ] || [ $$(echo "$$output" | grep -c "^check_macro_gates: FAIL") -ne 1 ] \
+	    || ! echo "$$output" | grep -q "$$message"; then \
+	    echo "check-macro-gates-test: the $$name case did not fail on its fault alone"; exit 1; fi; \
+	done
+	@echo "check-macro-gates-test: PASS the check fails on a bypassed gate, a weak gate and an inverted test enable"
