@@ -254,3 +254,30 @@ flow-port-window:
 	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_port_window_$$corner.log; exit 1; }; \
 	done
 	python3 $(FLOW_DIR)/port_window.py --ss $(FLOW_CHECKS)/port_window_SS.tsv --ff $(FLOW_CHECKS)/port_window_FF.tsv
+
+# Slew and arrival at the macro clock pins from a sign-off run's extraction, at TT against the clock slew limit
+MACRO_CLOCK_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/$(FLOW_LEVEL)/parasitics
+MACRO_CLOCK_CORNER ?= TT
+MACRO_CLOCK_MAX_SLEW ?= 60
+MACRO_CLOCK_PINS ?= 38
+MACRO_CLOCK_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(MACRO_CLOCK_CORNER)_nldm_2*.lib*))) \
+  $(SYNTH_MACRO_LIBS)
+.PHONY: flow-macro-clocks flow-macro-clocks-test
+flow-macro-clocks:
+	@test -f $(MACRO_CLOCK_SPEF_DIR)/$(MACRO_CLOCK_CORNER).spef || { echo "flow-macro-clocks: no $(MACRO_CLOCK_SPEF_DIR)/$(MACRO_CLOCK_CORNER).spef"; exit 1; }
+	mkdir -p $(FLOW_CHECKS)
+	cd $(FLOW_BUILD) && env MACRO_CLOCK_LIBS="$(MACRO_CLOCK_LIBS)" MACRO_CLOCK_CORNER=$(MACRO_CLOCK_CORNER) \
+	  MACRO_CLOCK_SPEF=$(MACRO_CLOCK_SPEF_DIR)/$(MACRO_CLOCK_CORNER).spef CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(FLOW_CHECKS) \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/macro_clocks.tcl \
+	  > $(FLOW_CHECKS)/macro_clocks_$(MACRO_CLOCK_CORNER).log 2>&1 \
+	  || { tail -20 $(FLOW_CHECKS)/macro_clocks_$(MACRO_CLOCK_CORNER).log; exit 1; }
+	python3 $(FLOW_DIR)/macro_clocks.py --table $(FLOW_CHECKS)/macro_clocks_$(MACRO_CLOCK_CORNER).tsv \
+	  --max-slew $(MACRO_CLOCK_MAX_SLEW) --expect $(MACRO_CLOCK_PINS)
+
+# The same table must fail against a bar below its largest slew
+flow-macro-clocks-test:
+	@output=$$(python3 $(FLOW_DIR)/macro_clocks.py --table $(FLOW_CHECKS)/macro_clocks_$(MACRO_CLOCK_CORNER).tsv \
+	  --max-slew 20 --expect $(MACRO_CLOCK_PINS)); status=$$?; echo "$$output" | tail -2; \
+	if [ $$status -ne 1 ]; then echo "flow-macro-clocks-test: the table passed a 20 ps bar"; exit 1; fi
+	@echo "flow-macro-clocks-test: PASS the table fails a 20 ps bar"

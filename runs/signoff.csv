@@ -55,6 +55,20 @@ cabac_eco,setup_slack_ns,0.102418
 cabac_eco,synth_cells,45144
 cabac_eco,timed_endpoints,52738
 cabac_eco,wire_length_um,371618
+cabac_lp,bench_cycles_per_ctu,5250
+cabac_lp,cell_area_um2,8422.11
+cabac_lp,core_area_um2,27460
+cabac_lp,die_area_um2,29002
+cabac_lp,excepted_endpoints,168
+cabac_lp,exceptions,11
+cabac_lp,hold_slack_ns,0.010311
+cabac_lp,max_delays_ns,1.167
+cabac_lp,period_ns,1.167
+cabac_lp,power_mw,73.7435
+cabac_lp,setup_slack_ns,0.101553
+cabac_lp,synth_cells,45312
+cabac_lp,timed_endpoints,52814
+cabac_lp,wire_length_um,372990
 cabac_tall,bench_cycles_per_ctu,5250
 cabac_tall,cell_area_um2,8606.33
 cabac_tall,core_area_um2,27460
