@@ -7,6 +7,10 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_LEVEL ?= cabac
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/$(FLOW_LEVEL)
 
+# Take the machine's flow folder where the environment names none, as CI does. Without it every kit path
+# starts at /platforms and synthesis stops on the first macro library.
+export FLOW_HOME ?= /opt/orfs/flow
+
 export DESIGN_NAME = cabac
 export DESIGN_NICKNAME = cabac
 export PLATFORM = asap7

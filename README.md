@@ -166,8 +166,9 @@ Open:
 ## Using the repository
 
 You need the machine's installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3, and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), with their versions and the steps each one runs.
+`$FLOW_HOME` (make takes /opt/orfs/flow where the environment sets none), OpenROAD, Verilator, KLayout, Python 3,
+and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with
+their versions and the steps each one runs.
 
 The test command, which CI runs through `.ci/run`, is:
 
