@@ -1159,12 +1159,15 @@ Tree skew, ``out_clk``                 87.8 ps               62.0 ps
 Clock slew, TT                         27.2 ps               26.5 ps
 =====================================  ====================  ====================
 
-The longer trunk adds 58.0 ps to the insertion delay at SS. Port budgets get no credit for the common trunk, so
-the link inputs' window follows the later clock at their port registers, and the inputs need more hold delay at FF.
-They are padded for hold with SLVT buffers to 15 ps at global route (``PORT_HOLD_SLACK_MARGIN``, 2,110 buffers in
-the final layout), because the level must keep the hold of ``cabac_eco``, the same layout on the updated kit, and
-sign-off's extraction read these inputs up to 6 ps below the global-route estimate. The windows were read by ``make
-flow-port-window`` on the sign-off extraction of the same run (``WINDOW_SPEF_DIR``), setup at SS and hold at FF.
+The longer trunk adds 58.0 ps to the insertion delay at SS. The port budgets count from a register near the mean
+arrival, which the trunk delays as much as the port registers, so their skew stays near 7 ps. The budgets get no
+credit for the common trunk, though, so the early and late derates act on the whole insertion delay of both, and at
+FF their spread on the CU inputs grows from 17.2 ps in ``cabac_eco`` to 21.0 ps (runs/tall_outline_link_hold.rst).
+The link inputs are padded for hold with SLVT buffers to 15 ps at global route (``PORT_HOLD_SLACK_MARGIN``, 1,094
+buffers in the final layout), because the level must keep the hold of ``cabac_eco``, the same layout on the updated
+kit, and sign-off's extraction read these inputs up to 6 ps below the global-route estimate. The windows were read
+by ``make flow-port-window`` on the sign-off extraction of the same run (``WINDOW_SPEF_DIR``), setup at SS and hold
+at FF.
 
 =======================  ====================  ====================
 Port                     Setup at SS           Hold at FF

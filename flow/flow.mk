@@ -253,3 +253,21 @@ flow-port-window:
 	  || { tail -20 $(FLOW_CHECKS)/$(FLOW_STAGE)_port_window_$$corner.log; exit 1; }; \
 	done
 	python3 $(FLOW_DIR)/port_window.py --ss $(FLOW_CHECKS)/port_window_SS.tsv --ff $(FLOW_CHECKS)/port_window_FF.tsv
+
+# Hold of the link inputs at FF on a routed layout, with the extraction and constraints of a sign-off run of the
+# same layout (LINK_HOLD_SIGNOFF, the level's folder of the run), timed with the derates and without them
+LINK_HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LINK_HOLD_SIGNOFF ?=
+LINK_HOLD_DIR ?= $(FLOW_CHECKS)/link_hold
+LINK_HOLD_INPUTS = $(LINK_HOLD_ODB) $(LINK_HOLD_SIGNOFF)/parasitics/FF.spef $(LINK_HOLD_SIGNOFF)/timing/func/FF/effective.sdc
+.PHONY: flow-link-hold
+flow-link-hold:
+	@test -n "$(LINK_HOLD_SIGNOFF)" || { echo "flow-link-hold: name the level's folder of a sign-off run as LINK_HOLD_SIGNOFF"; exit 1; }
+	@for file in $(LINK_HOLD_INPUTS) $(VIEWS_LIBS_ff); do test -f $$file || { echo "flow-link-hold: no $$file"; exit 1; }; done
+	mkdir -p $(LINK_HOLD_DIR)
+	cd $(LINK_HOLD_DIR) && env LINK_HOLD_LIBS="$(VIEWS_LIBS_ff)" LINK_HOLD_ODB=$(LINK_HOLD_ODB) \
+	  LINK_HOLD_SPEF=$(LINK_HOLD_SIGNOFF)/parasitics/FF.spef LINK_HOLD_SDC=$(LINK_HOLD_SIGNOFF)/timing/func/FF/effective.sdc \
+	  LINK_HOLD_DIR=$(LINK_HOLD_DIR) $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/link_hold.tcl \
+	  > $(LINK_HOLD_DIR)/link_hold.log 2>&1 || { tail -20 $(LINK_HOLD_DIR)/link_hold.log; exit 1; }
+	@grep "^link hold:" $(LINK_HOLD_DIR)/link_hold.log
+	@! grep -q "^link hold: FAIL" $(LINK_HOLD_DIR)/link_hold.log

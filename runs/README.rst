@@ -687,3 +687,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 55,128 standard cells, 1,507 of them spares and ties
      - 0c37df8's settings, ``signoff run signoff/cabac_tall.toml --record``
      - ``tall_outline_signoff.rst``
+   * - Tall outline link inputs, release 1.3 layouts timed again at FF against ``cabac_eco``
+     - routed layout, hold at FF only
+     - not timed
+     - not timed
+     - +18.8 on the CU inputs (``cabac_eco`` +8.7) at FF
+     - not run
+     - not run
+     - 8,606
+     - 1,094 link input hold buffers (``cabac_eco`` 541)
+     - e483243's layouts, ``make flow-link-hold``
+     - ``tall_outline_link_hold.rst``

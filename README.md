@@ -131,9 +131,12 @@ Open:
   placement draws, and the best draw, routed, gave away 5 ps of hold at FF for 6 ps of setup. Keeping `scan_en` from
   placement's repair or building the tree at the stitch failed on `cabac` (runs/tall_outline_floorplan.rst,
   runs/added_cells_by_cause.rst).
-- The tall outline's link inputs take 2,110 hold buffers of their own, because the clock reaches the port
-  registers 58 ps later than in `cabac` (a trunk from the south pin to the centre of a twice as tall core) and they
-  are padded to 15 ps for `cabac_eco`'s +8.7 ps. A lower margin was not tried.
+- The tall outline's link inputs keep 1,094 SLVT hold buffers of their own, against 541 in `cabac_eco` (the 2,110
+  that were inserted include the repair after the tree, which the repair at global route replaces). Their budgets
+  count from a register near the mean clock arrival, which the longer trunk delays as much as the port registers.
+  The trunk adds only the spread of the derates on its delay, 3.8 ps at FF, and the rest comes from the 15 ps
+  margin for `cabac_eco`'s +8.7 ps, a shorter path from pin to register and the SLVT buffers' smaller delay
+  (runs/tall_outline_link_hold.rst). A lower margin was not tried.
 - In the tall outline each lane keeps to its pair's half of the core, but only 59 to 65% of a lane's named cells
   stand in its own band.
 - Hold at FF is thin at both 1 GHz levels: +3.4 ps on `cu_data[34]` in the speed grade and +3.9 ps in the
