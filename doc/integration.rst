@@ -377,6 +377,40 @@ The level carries 1,370 spare cells in 137 groups. Every group's tie net lies on
 scan output on M1 to M5, and no group has wiring on M6 or above, so every spare serves a change that keeps M6 to M9
 (``make spare-report`` with ``SPARE_REPORT_EXPECT_NO_UPPER=1`` on the final DEF).
 
+A change of one lane's motion syntax is wired from the spares nearest the cells that it patches. The metal-only
+change of the speed grade was budgeted for hops of 20 um between spare stages (specification, section Gate-level
+patch). In lanes 0, 2 and 3 it took every spare within 16 um of the binarizer register that it rewired, and lane 1
+took two from 29 and 57 um away, because its nearer groups had tie wires on M6 (measured on that change's final DEF
+from the release 1.3 run). A spare group is therefore counted here as within reach of a lane when it stands within
+20 um, in x plus y, of one of the lane's 548 motion binarizer and configuration cells. ``make spare-reach
+FLOW_LEVEL=cabac_tall`` counts the groups on the level's final DEF, and on that of the release 1.3 run it gives the
+figures below. Each group holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, two buffers and a scan
+flop.
+
+====  ==========  ======  =========================================  =========  ================  ==============
+Lane  Own dense   Groups  Of them                                    INV, BUF   NAND2, NOR2,      Groups near one
+      groups      within                                             each       AOI21, OAI21,     cell, median
+                  20 um                                                         XOR2, flop each   (least)
+====  ==========  ======  =========================================  =========  ================  ==============
+0     32          51      26 own, 9 of lanes 1 and 2, 16 in 20 um    102        51                7 (2)
+                          tiles
+1     19          42      19 own, 12 of lane 0, 11 in 20 um tiles    84         42                8 (1)
+2     21          44      20 own, 7 of lanes 0 and 3, 17 in 20 um    88         44                9 (0)
+                          tiles
+3     5           28      5 own, 10 of lane 2, 13 in 20 um tiles     56         28                7 (1)
+====  ==========  ======  =========================================  =========  ================  ==============
+
+Lane 3 has few dense groups because the dense tiles cover the middle 80% of a lane's motion cells in x and in y
+(``flow/spare_cells.tcl``), and the placer puts lane 3's motion cells in the channel between its context banks (x
+from 39.0 to 61.8 um) and on up over its macro row into lane 2's band. When the tiles were cut, after the first
+global placement, the middle 80% of those cells was 11.9 um wide and 46.9 um tall, which takes one column of five
+10 um tiles, where the other lanes' boxes were 39 to 47 um wide. The box is small because the cells are packed
+closely, and a change in lane 3 is not short of spares. It finds 28 groups within 20 um, more than any lane of the
+speed grade had for the metal-only change (20 to 27 by the same count), and 7 within 20 um of a typical one of its
+cells (the median), as lane 0 has. Thirteen of them stand in 20 um tiles and ten are lane 2's dense groups, whose
+box reaches down over lane 3's channel, so a change in both lanes draws on those ten from both sides. Every group
+within reach serves a change that keeps M6 to M9, since no group of this level is wired above M5.
+
 Kit update
 ----------
 

@@ -24,7 +24,7 @@ METAL_LAYOUT_LEFS = $(IMAGE_LEFS)
 
 .PHONY: metal-eco-doc-image metal-eco-prune-test metal-eco-splice-test metal-eco-rtl metal-eco-bench-clear metal-eco-synth metal-eco-sums metal-eco-layout metal-eco-timing metal-eco-candidates metal-eco-clean \
   metal-eco-design-check metal-eco-design-check-test metal-eco-points-test metal-eco-views spare-report spare-report-test \
-  spare-report-upper-test
+  spare-report-upper-test spare-reach spare-reach-test
 
 # Patched copy of the RTL
 metal-eco-rtl:
@@ -243,6 +243,37 @@ spare-report-test:
 	if echo "$$output" | grep -q "or above: spare_lane1_002"; then \
 	  echo "spare-report-test: spare_lane1_002 was listed for its scan input, which a change does not rewire"; exit 1; fi
 	@echo "spare-report-test: the report fails on every planted fault and passes the clean change"
+
+# Spare groups within reach of each lane's motion binarizer and configuration cells in a level's layout. The reach
+# is the 20 um hop that the metal-only change's slack was budgeted for. With SPARE_REACH_LEAST a lane with fewer
+# groups within reach fails.
+SPARE_REACH = python3 $(METAL_LAYOUT_DIR)/spare_reach.py
+SPARE_REACH_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARE_REACH_UM ?= 20
+SPARE_REACH_LEAST ?= 0
+spare-reach:
+	$(SPARE_REACH) --def $(SPARE_REACH_DEF) --reach-um $(SPARE_REACH_UM) --least-groups $(SPARE_REACH_LEAST)
+
+# The count, shown failing on a layout whose lane 3 stands beyond every group and on one without lane cells
+SPARE_REACH_BAD = $(PROJECT_ROOT)/tests/cases/spare_reach_bad
+spare-reach-test:
+	@echo "spare-reach-test: lane 3 beyond every group"; \
+	output=$$($(SPARE_REACH) --def $(SPARE_REACH_BAD)/placed.def --least-groups 1 2>&1); status=$$?; \
+	echo "$$output" | grep -E "groups within reach [0-9]|FAIL"; \
+	if [ $$status -ne 1 ]; then echo "spare-reach-test: the count gave $$status with lane 3 out of reach"; exit 1; fi; \
+	for line in "lane 0: groups within reach 1, core 1" "lane 1: groups within reach 1, lane1 1" \
+	  "lane 2: groups within reach 1, lane2 1" "FAIL lane 3 has 0 spare groups within 20 um of its cells, fewer than 1"; do \
+	  echo "$$output" | grep -qxF "spare reach: $$line" || { echo "spare-reach-test: no line '$$line'"; exit 1; }; \
+	done; \
+	count=$$(echo "$$output" | grep -c "^spare reach: FAIL ."); \
+	if [ $$count -ne 1 ]; then echo "spare-reach-test: $$count lanes failed, 1 planted"; exit 1; fi
+	@echo "spare-reach-test: a layout without lane cells"; \
+	output=$$($(SPARE_REACH) --def $(SPARE_BAD)/base.def 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "spare-reach-test: the count gave $$status without lane cells"; exit 1; fi; \
+	echo "$$output" | grep -q "^spare reach: FAIL cannot run: no motion binarizer or configuration cells of lane 0" \
+	  || { echo "spare-reach-test: the missing lane cells were not reported"; exit 1; }
+	@echo "spare-reach-test: the count fails with a lane out of reach and without lane cells"
 
 # The bar on wiring above the change's top layer, shown failing on the speed grade's routed DEF, in which some tie
 # nets and scan outputs reach M6. It reads the whole DEF, so it stays out of CI, which routes nothing.
