@@ -32,6 +32,12 @@ def main():
               f"arrival {row['arrival_ps']:6.1f} ps, {offset:+6.1f} ps from the registers' mean")
         if row["slew_ps"] > args.max_slew:
             failures.append(f"{row['pin']}: slew {row['slew_ps']:.1f} ps over {args.max_slew:.1f} ps")
+    for field, corner_name in (("enable_setup_ps", "setup"), ("enable_hold_ps", "hold")):
+        values = [(float(row[field]), row["pin"]) for row in rows if row.get(field) not in (None, "-")]
+        if values:
+            worst = min(values)
+            print(f"macro_clocks: worst gate enable {corner_name} slack {worst[0]:.1f} ps, at the gate of {worst[1]}, "
+                  f"{len(values)} gates timed")
     if rows:
         worst = max(rows, key=lambda row: row["slew_ps"])
         print(f"macro_clocks: largest slew {worst['slew_ps']:.1f} ps at {worst['pin']}, limit {args.max_slew:.1f} ps")

@@ -32,7 +32,7 @@ foreach pin $register_pins {
 
 # Arrival and slew at each macro clock pin, with the cell that drives it
 set out [open $check_dir/macro_clocks_$corner.tsv w]
-puts $out "pin\tclock\tdriver\tarrival_ps\tslew_ps\tregister_mean_ps"
+puts $out "pin\tclock\tdriver\tarrival_ps\tslew_ps\tregister_mean_ps\tenable_setup_ps\tenable_hold_ps"
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -48,8 +48,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
-    puts $out [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" [get_full_name $pin] $clock [get_property $driver ref_name] \
-      [get_property $pin arrival_max_rise] [get_property $pin slew_max] $mean]
+
+    # Slack of the gate's enable check, where a gate drives the pin
+    set enable [get_pins -quiet [get_full_name $driver]/ENA]
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -to $enable -path_delay $delay]
+      lappend slacks [expr {[llength $enable] && [llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+    }
+    puts $out [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%s\t%s" [get_full_name $pin] $clock [get_property $driver ref_name] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max] $mean {*}$slacks]
   }
 }
 close $out
