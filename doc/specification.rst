@@ -1243,3 +1243,142 @@ global route. On the final layout the lanes keep 97.4, 97.3, 96.2 and 97.8% of t
 half, and 59 to 65% in their own band. ``make check-floorplan-bands-test`` runs the check on a small clean layout of
 the outline, where every band item must pass, and on a broken copy with nine planted faults, each of which must
 fail. ``make check-pin-order`` checks the pins against the interface table.
+
+Power-recovery revision
+-----------------------
+
+The level ``cabac_lp`` is ``cabac_eco`` with a clock gate in front of every macro clock pin, for the chips that
+take it. Its function, clocks, modes, port budgets, outline, pins and pin order are those of ``cabac_eco``, so it
+takes the same chip slot. It is built from synthesis on the updated kit, as the speed grade and the tall outline
+are, with the released floorplan and the pins of ``flow/cabac_pins.tcl``, and it carries no spare cells. Its
+settings are ``flow/cabac_lp.mk`` and its design file is ``design_cabac_lp.json``. The released levels keep their
+sources, netlists and layouts.
+
+Power of the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sustained workload at SS ``cabac_eco`` takes 141.98 mW (the release 1.3 sign-off run, read by ``make
+power-table``). The macros take 131.80 mW of it: the 44 mW that the limits charge, 2 mW for each of the 22 macros,
+and 87.80 mW of their own Liberty power.
+
+===============  ==========  ============
+Group            Power (mW)  Leakage (mW)
+===============  ==========  ============
+Macros, Liberty  87.80       2.84
+Macros, charge   44.00
+Clock tree       3.16        0.01
+Sequential       4.50        0.05
+Combinational    2.53        0.15
+Total            141.98      3.05
+===============  ==========  ============
+
+The macros' Liberty charges 1.345 pJ on both edges of a clock pin, whether or not the port reads or writes, so an
+ungated pin takes 2.305 mW at 857 MHz and 1.615 mW at 600 MHz. The RTL clocked all 38 macro clock pins on every
+cycle, which accounts for 84.90 mW of the macros' internal power.
+
+==================  =====  ===========  ===============  ========================
+Macro               Count  Clock pins   Liberty (mW)     Per macro
+==================  =====  ===========  ===============  ========================
+fakeregfile_128x64  12     24           57.00            4.750
+fakeregfile_64x64   4      8            16.20            4.050, read on ``out_clk``
+fakeram_256x64      4      4            9.74             2.434
+fakeram7_256x32     2      2            4.87             2.434
+==================  =====  ===========  ===============  ========================
+
+Access rates
+~~~~~~~~~~~~
+
+The gating check (``make check-gating``) runs the bench's workload run on the level's RTL and counts each port's
+accesses, the clock cycles in which its enable is asserted. The run takes 210,418 ``core_clk`` and 147,394
+``out_clk`` cycles.
+
+=====================  ==========  ======================================  ==========
+Port                   Clock       Lanes 0 to 3 (%)                        Mean (%)
+=====================  ==========  ======================================  ==========
+Bin buffer write       core_clk    17.71, 17.65, 11.98, 11.89              14.81
+Bin buffer read        core_clk    17.71, 17.65, 11.98, 11.89              14.81
+Context bank A write   core_clk    67.87, 67.65, 45.47, 45.35              56.59
+Context bank A read    core_clk    67.81, 67.59, 45.47, 45.35              56.56
+Context bank B write   core_clk    21.99, 21.85, 14.96, 14.73              18.38
+Context bank B read    core_clk    21.93, 21.79, 14.96, 14.73              18.35
+Snapshot               core_clk    0.61, 0.61, 0.49, 0.49                  0.55
+Byte FIFO write        core_clk    1.14, 1.16, 0.75, 0.75                  0.95
+Byte FIFO read         out_clk     1.63, 1.65, 1.08, 1.06                  1.36
+Above flags, bank 0    core_clk    0.31 (shared)
+Above flags, bank 1    core_clk    0.00 (shared)
+=====================  ==========  ======================================  ==========
+
+Bank A holds contexts 0 to 255, which the workload's syntax elements use most, so it is read and written in about
+57% of cycles and bank B in about 18%, not 38% each as a bank bit of even use would give. Gated on these rates the
+38 pins take 1,531,942 rising edges, 19.8% of the ungated count, and their internal power falls to an estimated
+16.78 mW. With the macros' leakage and the unchanged logic, the block is estimated at about 74 mW. Every macro
+figure rests on the macros' Liberty models, and a compiled SRAM that gates itself on its enables would save part of
+this by itself.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro wrapper gates each of its clock pins on exactly the access enable that the port already receives, in
+the domain of that pin, so no enable crosses a clock. Every enable comes from registers through a few gates. With
+its clock stopped a macro keeps its read data and its words, as the models do on an edge with
+the port's enable low, so the gates change no value that the RTL reads.
+
+==========================  ============================  =================================================
+Macro                       Gate                          Enable
+==========================  ============================  =================================================
+Bin buffer                  ``u_write_gate``              push into the queue
+                            ``u_read_gate``               issue of a word to the output slots
+Context banks A and B       ``u_write_gate``              state or bulk write with the bank bit
+                            ``u_read_gate``               state or bulk read with the bank bit
+Snapshot                    ``u_gate``                    copy write or snapshot read, the next lane's too
+Byte FIFO                   ``u_write_gate``              push, on ``core_clk``
+                            ``u_read_gate``               issue, on ``out_clk``
+Above-flag banks 0 and 1    ``u_gate``                    granted access with the bank bit
+==========================  ============================  =================================================
+
+The gate is ``cabac_macro_clock_gate``, an ``ICGx8DC`` cell named in the RTL, because the flow never resizes a
+clock gate. Into a 23 fF load its Liberty gives 28.5 ps of rise slew at TT and 45.7 ps at SS, where the ``ICGx1``
+of ``cabac_clock_gate`` gives 203 ps at TT. Each macro clock pin has 25 fF.
+
+The level's RTL is the released RTL with ``rtl/power_recovery/rtl.patch`` applied, which ``make
+power-recovery-rtl`` writes to ``build/power_recovery/rtl``, and the new file
+``rtl/power_recovery/cabac_macro_clock_gate.sv``. The patch gives the four macro wrappers and the context store a
+``scan_en`` input and takes it from the lane to each gate's test enable, as every other clock gate of the design
+has it. The patch must apply with no offset or fuzz, and ``make power-recovery-rtl-test`` shows it refusing a
+shifted copy.
+
+Test mode
+~~~~~~~~~
+
+In shift mode ``scan_en`` holds every macro gate open, so each macro is clocked on every shift edge with enables
+that follow the shifting scan data. The macros hold no scan state, so their words after a shift are undefined, as
+in the released levels, whose macros are clocked on every edge too. At the 10 ns shift period the 38 open pins
+take an estimated 10.2 mW (2 x 1.345 pJ a pin at 100 MHz), the same as in the released levels. The gates follow
+the rule of every other clock gate of the design. With the test enable tied low instead, the macro clocks in shift
+would follow enables computed from the shifting flops. Sign-off times the gates' enable checks in both modes at
+every corner.
+
+Clock tree
+~~~~~~~~~~
+
+As in the released levels, the macro clock pins leave the tree before it is built and come back behind leaf
+buffers of their own after it (``flow/cts_detach.tcl`` and ``flow/cts_macros.tcl``). Where a pin stands behind a
+gate of its own, the gate's clock input leaves the net instead, so the tree never bypasses the gate. After the tree
+each gate is placed 2 um from its pin, and its leaf buffer and that buffer's parent net are chosen to bring the
+macro pin nearest the mean arrival of the registers that the macro talks to. Since the gate adds its own delay, a
+gated macro may take its parent two levels up the tree rather than one. The released levels' layouts do not change,
+and a rebuild of ``cabac`` gave its released routed DEF byte for byte.
+
+==========================================  ===============================  =========================
+Figure                                      Value                            Source
+==========================================  ===============================  =========================
+Slew at the macro clock pins, TT            25.3 to 28.3 ps (at most 60)     ``make flow-macro-clocks``
+Macro pins against their clock's mean       -9.9 to +6.4 ps at TT            ``make flow-macro-clocks``
+Gate enable setup at SS                     +220.2 ps worst                  ``make flow-macro-clocks``
+Gate enable hold at FF                      +95.6 ps worst                   ``make flow-macro-clocks``
+Mean ``core_clk`` arrival, port registers   313.1 ps at SS                   sign-off
+==========================================  ===============================  =========================
+
+The arrival at the port registers is 5.2 ps below the 318.3 ps of ``cabac_eco`` in the release 1.3 sign-off run,
+and 2.6 ps below ``cabac``'s 315.7 ps, so a chip that balances its side of the links for ``cabac_eco`` keeps its
+balance. The scan chains are walked leaf by leaf after the tree, as in the tall outline.

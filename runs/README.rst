@@ -4,7 +4,7 @@ Runs
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
 to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
 trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. The kit update followed
-by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. Figures of placed
+by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. The power-recovery revision, with a clock gate on every macro clock pin, followed in the same way. Figures of placed
 runs are at SS after placement repair, with ideal clocks. Figures of routed runs are the flow's own final timing on
 the extracted design, setup at SS and hold at FF, and those of whole runs are the sign-off's. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
@@ -698,3 +698,36 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 1,094 link input hold buffers (``cabac_eco`` 541)
      - e483243's layouts, ``make flow-link-hold``
      - ``tall_outline_link_hold.rst``
+   * - Power recovery, macro gates hung with the released parent search (one level up)
+     - global route
+     - +95.7 / met (SS, global route)
+     - 0 / 0
+     - +15.1 at FF
+     - not recorded
+     - not run
+     - not recorded
+     - 45,312 synthesized; macros up to +47.6 ps from their registers at the tree
+     - 46cf8a8's flow before the two-level parent search
+     - ``power_recovery_trials.rst``
+   * - Power recovery, macro gates with parents two levels up, whole run with ``--record``
+     - SIGNOFF PASS, 29 checks, 73.74 mW, drop 1.20%, own checks pass
+     - +101.6 / met (SS)
+     - 0 / 0
+     - +10.3 at FF
+     - not recorded
+     - 0 router violations, drc pass
+     - 8,422
+     - 53,169 standard cells
+     - 46cf8a8, ``signoff run signoff/cabac_lp.toml --record``
+     - ``power_recovery_signoff.rst``
+   * - Power recovery with the byte FIFO side words and group FIFO entries gated too
+     - sign-off's power, slack and clocks only
+     - +67.8 / met (SS)
+     - 0 / 0
+     - +12.1 at FF
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - 45,135 synthesized; 71.69 mW
+     - ``power_recovery_bank_gates.patch`` on 46cf8a8, not kept
+     - ``power_recovery_trials.rst``
