@@ -600,3 +600,86 @@ the row says otherwise.
      - The level has its own locked ``signoff/cabac_tall.limits.toml`` with the same limits and the 1:2 die.
      - the lock check of ``signoff run``
      - lock passes
+
+Power-recovery review
+---------------------
+
+The plan's section on the power-recovery revision was reviewed once, from the requirements, that section, the
+macro wrappers, the context store, bin queue, byte FIFO, snapshot, above-flag store and coder, the clock-tree
+scripts, the flow's dont-use list and the macros' Liberty. The power arithmetic and the enable timing were worked
+through the plan. The findings carry the letter P. The results come from the level's sign-off run with
+``--record`` on the routed layout of 46cf8a8 (SIGNOFF PASS with 29 checks passed) and its own checks, unless the row
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - The clock-gate wrapper instantiates ``ICGx1``, which the flow bars from resizing, and it gives about 220 ps of
+       rise slew at TT into a 25 fF macro clock pin against the 60 ps limit. The tree scripts take every macro
+       clock pin off its net before the tree, so with a gate in front they would detach the gate's output, and
+       hanging the pin on the tree would bypass the gate.
+     - Serious
+     - The macro gate is ``cabac_macro_clock_gate``, an ``ICGx8DC`` named in its wrapper. The tree scripts take
+       the gate's clock input off the net instead of the pin, hang the gate behind a leaf buffer with the gate
+       2 um from its pin, and look up to two levels up the tree for a parent to make up for the gate's delay.
+     - ``make flow-macro-clocks`` (slew at TT on every macro clock pin), ``make check-macro-gates`` (each pin on
+       a strong gate of its own, nothing else on the gated net), the gating check, and the tree stage's log
+     - slew 25.3 to 28.3 ps at TT; MACRO GATES PASS on 38 pins, and the check fails the ECO layout on 38 of 38;
+       log: 38 pins taken off by their gates' clock inputs, every group within 10.2 ps of its registers
+   * - P2
+     - The macro wrappers and the context store have no ``scan_en`` port, so wrapper files alone could only tie
+       the test enable low, and the macro clocks in shift would follow enables computed from shifting scan data.
+     - Serious
+     - The patch ``rtl/power_recovery/rtl.patch`` threads ``scan_en`` from the lane to each macro's gate, so the
+       gates open in shift as every other clock gate does. The specification states the shift power (section
+       Power-recovery revision, Test mode). The released sources are not touched.
+     - sign-off's shift-mode timing, the scan shift simulation on the level's layout, the macro gate check's test
+       enable item, and the rebuild of ``cabac`` from the changed tree scripts
+     - shift setup +4.425 ns, SCAN SHIFT PASS through 8 chains and 12,007 flops, every gate's test enable reaches
+       ``scan_en``; ``cabac``'s routed DEF rebuilt byte for byte
+   * - P3
+     - The plan assumed that a context read waits for the coder's accept. The exact read enable comes from two
+       registers, so no superset is needed.
+     - Minor
+     - Each gate takes exactly its port's enable, and the macro gate check reports that each gate's enable shares
+       the net of its port's enable pin.
+     - the gating check (edges against accesses), sign-off's gating setup at SS
+     - GATING PASS on 38 pins; worst gate enable setup +220.2 ps at SS
+   * - P4
+     - The gates' enable checks must hold at FF as well as meet setup at SS, in every mode.
+     - Minor
+     - Sign-off times them in both modes at every corner, and ``make flow-macro-clocks`` lists each gate's worst
+       enable slack.
+     - sign-off timing
+     - slack check passes in both modes; worst gate enable hold +95.6 ps at FF
+   * - P5
+     - A rebuilt tree will not reproduce ``cabac_eco``'s mean arrival at the port registers, and ``cu_data`` holds
+       only +8.7 ps at FF there.
+     - Minor
+     - The level keeps the arrival within 10 ps, and the link inputs are padded for hold to 15 ps.
+     - the level's clock figures against ``cabac_eco``'s
+     - 313.1 ps at SS, against 318.3 ps in ``cabac_eco``'s release 1.3 run and 315.7 ps in ``cabac``; CU inputs'
+       hold +15.4 ps
+   * - P6
+     - At five bins a word the bin buffer's ports are active in about 15% of cycles, not 12%.
+     - Minor
+     - The plan's estimate is stated as 75 to 78 mW, and the specification gives the measured access rates.
+     - the power table by macro type and the gating check's access rates
+     - bin buffer ports 14.8% of cycles; the context banks 56.6% (bank A) and 18.4% (bank B), not 38% each; power
+       73.74 mW, macros' internal power 16.85 mW against 16.78 mW estimated
+   * - P7
+     - The check of edges against accesses needs a simulation of the workload of its own.
+     - Minor
+     - ``make check-gating`` binds a monitor into the macro wrappers and runs the bench's workload run on the
+       level's RTL.
+     - ``make check-gating-test``, in CI
+     - the check fails the released RTL on 38 of 38 pins and the RTL with the snapshot gate held open on exactly
+       the 4 snapshot pins

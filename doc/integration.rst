@@ -160,7 +160,7 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-Five routed databases are handed over, one for each speed grade, kit, function and outline.
+Six routed databases are handed over, one for each speed grade, kit, function, outline and power revision.
 
 ========================  ===========  ==============  ===============================  ===========================
 Level                     Core clock   Kit             Database                         Views
@@ -170,6 +170,7 @@ Level                     Core clock   Kit             Database                 
 ``cabac_1ghz``            1 GHz        updated kit     ``build/cabac_1ghz``             ``build/views_1ghz/``
 ``cabac_1ghz_metal_eco``  1 GHz        updated kit     ``build/cabac_1ghz_metal_eco``   ``build/views_metal_eco/``
 ``cabac_tall``            857 MHz      updated kit     ``build/cabac_tall``             ``build/views_tall/``
+``cabac_lp``              857 MHz      updated kit     ``build/cabac_lp``               ``build/views_lp/``
 ========================  ===========  ==============  ===============================  ===========================
 
 The frozen design (level ``cabac``) is the layout that signed off on the installed kit. The ECO (level
@@ -188,11 +189,11 @@ on the updated kit in the same die turned, for a slot that is tall (section Tall
 Level                                             Die (um)            Slot         Upstream links and bitstream
 ================================================  ==================  ===========  ======================================
 ``cabac``, ``cabac_eco``, ``cabac_1ghz``,         240.84 x 120.42     2:1, wide    west and east short edges
-``cabac_1ghz_metal_eco``
+``cabac_1ghz_metal_eco``, ``cabac_lp``
 ``cabac_tall``                                    120.42 x 240.84     1:2, tall    west and east long edges
 ================================================  ==================  ===========  ======================================
 
-The first four levels share every pin position, so they drop into the same slot. ``cabac_tall`` has the same ports
+The five wide levels share every pin position, so they drop into the same slot. ``cabac_tall`` has the same ports
 and port budgets, but not the same pin positions or order.
 
 The speed grade carries 970 spare cells in 97 groups for later changes in metal alone (specification, section Spare
@@ -410,6 +411,37 @@ speed grade had for the metal-only change (20 to 27 by the same count), and 7 wi
 cells (the median), as lane 0 has. Thirteen of them stand in 20 um tiles and ten are lane 2's dense groups, whose
 box reaches down over lane 3's channel, so a change in both lanes draws on those ten from both sides. Every group
 within reach serves a change that keeps M6 to M9, since no group of this level is wired above M5.
+
+Power-recovery revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``cabac_lp`` takes the slot of ``cabac_eco``. It has the same function, ports, pins, pin order, outline
+and port budgets, and it goes with the updated kit. Each macro clock pin stands behind a clock gate on its port's
+own access enable (specification, section Power-recovery revision), so on the sustained workload at SS the block
+takes 73.74 mW against ``cabac_eco``'s 141.98 mW, both with 2 mW charged to each macro. Budget your grid and your
+package for the lower figure only where the chip takes ``cabac_lp``. The static drop inside the block is 1.20% on
+``VDD`` and 1.09% on ``VSS`` at that power. Both power figures rest on the macros' Liberty models, so a compiled
+SRAM that gates its own clock would narrow the difference. In scan shift the gates are open, so the macros are
+clocked on every shift edge as in ``cabac_eco``.
+
+On the level's signed-off layout (the recorded sign-off run, layout of 46cf8a8) the clocks and the link ports read
+as follows, from the sign-off extraction by ``make flow-port-window``.
+
+=========================================  ====================  ====================================
+Figure                                     ``cabac_lp``          ``cabac_eco``, release 1.3 sign-off
+=========================================  ====================  ====================================
+Mean ``core_clk`` arrival at SS            313.1 ps              318.3 ps
+Mean ``out_clk`` arrival at SS             177.0 ps              192.3 ps
+Bin inputs, setup at SS / hold at FF       +102.5 / +21.7 ps     worst setup +102.4 ps (``bin_data[56]``)
+CU inputs, setup at SS / hold at FF        +321.4 / +15.4 ps     worst hold +8.7 ps (``cu_data[125]``)
+``bin_ready``, setup at SS                 +121.7 ps
+``cu_ready``, setup at SS                  +211.1 ps
+=========================================  ====================  ====================================
+
+The ``core_clk`` arrival is 5.2 ps earlier than in ``cabac_eco``, within the 10 ps that the revision allows, so a
+chip balanced for ``cabac_eco`` keeps its side of the links as it is. The ``out_clk`` arrival is 15.3 ps earlier.
+The level's sign-off counts the bitstream budgets from its own arrival, so a chip that balances ``out_clk`` to the
+block must use 177.0 ps for ``cabac_lp``.
 
 Kit update
 ----------
