@@ -12,7 +12,9 @@ level `cabac_1ghz_metal_eco` takes one late functional change on its routed data
 no list 1 motion vector differences. The level `cabac_tall` is a derivative for a chip floorplan whose slot is
 tall: the 857 MHz block in the 2:1 die turned (120.42 by 240.84 um), one band a lane north to south, with both
 links on the west long edge and the bitstream on the east long edge, built from synthesis on the updated kit with
-the speed grade's spare cells.
+the speed grade's spare cells. The level `cabac_lp` is a power-recovery revision of `cabac_eco` for the chips that
+take it: every macro clock pin stands behind a clock gate on its port's own access enable, which takes the block from
+142.0 mW to 73.7 mW on the sustained workload, in the same outline and with the same pins.
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
@@ -38,6 +40,33 @@ flow-doc-image FLOW_STAGE=6_final` drew the routed layout with its wires below.
 
 ![Routed layout of the tall outline](doc/images/cabac_tall_routed.png)
 
+## Power-recovery revision
+
+![Floorplan of the power-recovery revision: the released floorplan with the 38 macro clock gates marked in yellow beside their macros' clock pins](doc/images/cabac_lp_plan.png)
+
+The macros' Liberty charges 1.345 pJ on both edges of each of the 38 macro clock pins, and the released RTL clocks
+every macro on every cycle, so 84.9 mW of `cabac_eco`'s 142.0 mW went into macro clock pins whose port neither read
+nor wrote. In `cabac_lp` each pin is gated on exactly its port's enable by an `ICGx8DC` named in the macro wrapper,
+and `scan_en` opens the gates in shift, as it does every clock gate of the design. The RTL is the released RTL with
+a patch that make applies to a copy (`make power-recovery-rtl`), so the released levels keep their sources. The
+tree scripts hang each gate, 2 um from its pin, where they hung the pin, and the pins come within 10 ps of their
+registers' mean arrival. The project's gating check counts each pin's edges against its port's accesses on the
+workload run and fails on the released RTL. `make FLOW_LEVEL=cabac_lp flow-doc-plan-image` drew the picture from
+the routed layout of 46cf8a8, with each gate marked beside its pin (specification, section Power-recovery
+revision, and runs/power_recovery_signoff.rst).
+
+| Group | `cabac_eco` (mW) | `cabac_lp` (mW) |
+|---|---|---|
+| Macros, Liberty | 87.80 | 19.75 |
+| Macros, 2 mW charged to each | 44.00 | 44.00 |
+| Clock tree | 3.16 | 2.93 |
+| Sequential | 4.50 | 4.50 |
+| Combinational | 2.53 | 2.56 |
+| Total | 141.98 | 73.74 |
+
+Gating the byte FIFOs' side words and the group FIFOs' entries as well saved 2.05 mW more, but that build from
+synthesis lost 34 ps of setup on the coder, so it was measured and not kept (runs/power_recovery_trials.rst).
+
 ## Release 1.3
 
 Release 1.3 is commit e483243. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
@@ -60,26 +89,26 @@ patch.
 Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
 have no layout, so DRC and LVS treat them as black boxes.
 
-| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) | `cabac_tall` (tall outline) |
-|---|---|---|---|---|---|---|
-| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps | setup +119.1 ps, hold +13.5 ps |
-| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met | met |
-| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps | setup +4.498 ns, hold +13.5 ps |
-| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold | met; `bin_data[34]` +119.1 ps setup, CU inputs +16.3 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) |
-| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases | 5,250 |
-| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used | 45,140 synthesized, 55,128 placed, of them 1,370 spares and 137 tie cells |
-| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.531 at the start, 0.537 with the spares (at most 0.56) |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 | 0 violations, 372,596 um, nothing above M7 |
-| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps | 26.5 ps, port skew 13.2 ps on `core_clk` and 20.5 ps on `out_clk`, insertion 373.7 ps at SS (315.7 ps in `cabac`) |
-| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% | 3,408 of 55,128, 6.2% |
-| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate | 1.53%, 1.48%, estimate |
-| Power | | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages |
-| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) |
+| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) | `cabac_tall` (tall outline) | `cabac_lp` (power recovery) |
+|---|---|---|---|---|---|---|---|
+| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps | setup +119.1 ps, hold +13.5 ps | setup +101.6 ps, hold +10.3 ps |
+| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met | met | met |
+| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps | setup +4.498 ns, hold +13.5 ps | setup +4.425 ns, hold +10.3 ps |
+| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold | met; `bin_data[34]` +119.1 ps setup, CU inputs +16.3 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) | met; `bin_valid` +101.6 ps setup, CU inputs +15.4 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) |
+| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases | 5,250 | 5,250 |
+| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used | 45,140 synthesized, 55,128 placed, of them 1,370 spares and 137 tie cells | 45,312 synthesized, 53,169 placed |
+| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.531 at the start, 0.537 with the spares (at most 0.56) | the outline, pins and pin order of `cabac_eco` (0 changes), 0.532 at the start |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 | 0 violations, 372,596 um, nothing above M7 | 0 violations, 372,990 um, nothing above M7 |
+| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps | 26.5 ps, port skew 13.2 ps on `core_clk` and 20.5 ps on `out_clk`, insertion 373.7 ps at SS (315.7 ps in `cabac`) | 26.5 ps, macro clock pins 25.3 to 28.3 ps, port skew 13.9 ps on `core_clk` and 7.1 ps on `out_clk`, arrival 313.1 ps at SS (318.3 ps in `cabac_eco`) |
+| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% | 3,408 of 55,128, 6.2% | 2,522 of 53,169, 4.7% |
+| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate | 1.53%, 1.48%, estimate | 1.20%, 1.09%, estimate |
+| Power | at most 90 mW on the workload for `cabac_lp`, 2 mW a macro | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) | 73.7 mW (estimate), 63.7 mW of it in the macros |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) | 8 chains reordered by clock leaf; shift simulation passes (12,007 flops) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% | 99.5%, 98.6% on the level's RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass | pass |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 20 stages |
+| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells |
 
 Every figure of the first four levels comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose
 layouts are the same, byte for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the
@@ -92,6 +121,25 @@ Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- `cabac_lp` signs off under its locked limits (`signoff/cabac_lp.limits.toml`, the limits of `cabac` with a power
+  goal of at most 90 mW) at 73.7 mW, with the outline, pins and pin order of `cabac_eco` held by sign-off's frozen
+  check, and every own check: scan shift through all eight chains, the four-state reset check, the floorplan check,
+  the banned-cell check and the barred-master count of every stage, the gating check, the macro gate check and the
+  macro clock table (runs/power_recovery_signoff.rst).
+- Every one of the 38 macro clock pins is gated on exactly its port's enable, which the gating check shows on the
+  workload run, edge for edge, and each stands on an `ICGx8DC` of its own in the layout, with 25.3 to 28.3 ps of
+  slew at TT. The tree scripts hang the gates where they hung the pins, and the released levels' layouts do not
+  change (a rebuild of `cabac` gave its routed DEF byte for byte).
+- The power is reported by group and by macro type before and after (`make power-table`), and the specification
+  gives the baseline, the access rates, the estimate and the gate's drive (section Power-recovery revision).
+- make takes `FLOW_HOME` as /opt/orfs/flow where the environment sets none, as `.ci/run` does.
+- The tall outline's link-input hold was timed again at FF. Its budgets count from a register that the longer trunk
+  delays as much as the port registers, so the trunk is not the cause of its hold buffers (see Open), and the
+  integration notes count the spares within reach of each lane's motion logic and say why lane 3 has five dense
+  groups.
 
 Closed in release 1.3:
 
@@ -126,6 +174,18 @@ Closed in release 1.2:
 
 Open:
 
+- `cabac_lp`'s worst setup, +101.6 ps on `bin_valid`, is 0.8 ps under `cabac_eco`'s +102.4 ps. Its link inputs are
+  padded for hold to 15 ps, where `cabac_eco` keeps +8.7 ps, and each picosecond of hold there costs setup; the trade
+  was not tried back. Its hold at FF is +10.3 ps, and its CU inputs keep +15.4 ps.
+- `cabac_lp`'s `out_clk` arrives at the port registers 15.3 ps earlier than in `cabac_eco` (177.0 ps against 192.3
+  ps at SS), and the integration notes give the new arrival. The `core_clk` arrival is within 5.2 ps.
+- Gating the byte FIFOs' side words and the group FIFOs' entries on their writes saved 2.05 mW more, but its build
+  from synthesis lost 34 ps of setup on the coder, and whether the gates or the new synthesis cost it was not
+  separated (runs/power_recovery_trials.rst).
+- The above-flag bank 1 is not accessed on the workload run, so the gating check sees its gate shut and never
+  opening. The shift power with the macro gates open, about 10.2 mW at the 10 ns shift period, is computed from
+  the Liberty energy, not measured.
+- `cabac_lp` keeps placement's scan-enable tree too (942 cells).
 - The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels where two levels of about 534
   buffers would serve. Rebuilding it after global placement lost 17 ps of setup at global route on the mean of three
   placement draws, and the best draw, routed, gave away 5 ps of hold at FF for 6 ps of setup. Keeping `scan_en` from
@@ -197,19 +257,24 @@ items and its bound, and the pin order of the placed design). It took 16 minutes
 | `make bench-4state` | sign-off's twelve runs and the late synchronizer runs in the four-state simulator |
 | `make bench-late-sync` | the late synchronizer runs alone |
 | `make packer-probe` | the bench on copies of the RTL whose byte packer loads a word over a waiting one, in each lane in turn |
-| `make synth` | synthesis of `cabac`; add `FLOW_LEVEL=cabac_1ghz` or `FLOW_LEVEL=cabac_tall` to this and the flow targets below for the speed grade or the tall outline, built in build/cabac_1ghz and build/cabac_tall |
+| `make synth` | synthesis of `cabac`; add `FLOW_LEVEL=cabac_1ghz`, `FLOW_LEVEL=cabac_tall` or `FLOW_LEVEL=cabac_lp` to this and the flow targets below for the speed grade, the tall outline or the power-recovery revision, built in build/cabac_1ghz, build/cabac_tall and build/cabac_lp |
+| `make power-recovery-rtl`, `make power-recovery-rtl-test` | the power-recovery RTL in build/power_recovery/rtl, the released RTL with rtl/power_recovery/rtl.patch applied, refusing an offset or fuzz; the test shows the patch refused on a shifted copy |
 | `make flow-place` | synthesis, floorplan, grid, scan and placement |
 | `make flow-final` | the whole layout to GDS, DEF, netlist and parasitics |
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
 | `make pin-plan FLOW_LEVEL=cabac_tall`, `make check-pin-order` | the tall outline's pins written from the interface table, and their order checked on a placed or routed DEF (`PIN_ORDER_DEF=`) |
 | `make flow-added-cells ADDED_CELLS_BUILD=... ADDED_CELLS_LEVEL=...` | the cells that each stage of a built level adds, by cause; `make flow-added-cells-compare` puts two levels side by side |
-| `make views` | the hand-off views of the five layouts in build/views, build/views_eco, build/views_1ghz, build/views_metal_eco and build/views_tall (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
+| `make views` | the hand-off views of the six layouts in build/views, build/views_eco, build/views_1ghz, build/views_metal_eco, build/views_tall and build/views_lp (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
 | `make flow-port-window FLOW_LEVEL=cabac_1ghz` | setup at SS and hold at FF of the link ports at a saved stage, each corner in a session of its own |
 | `make check-barred-stages FLOW_LEVEL=cabac_1ghz` | counts banned and barred masters in every saved stage of a level |
 | `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
 | `make flow-pin-copy` | rewrites flow/cabac_pins.tcl, the speed grade's fixed pins, from the routed DEF of `cabac` |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make check-gating`, `make check-gating-test` | each of the 38 macro clock pins of the power-recovery RTL counted on the workload run, edges against its port's accesses, with the table and access rates in build/gating/cabac_lp/gating_table.txt; the test requires the check to fail on the released RTL and with the snapshot RAM's gate held open |
+| `make check-macro-gates FLOW_LEVEL=cabac_lp`, `make check-macro-gates-test` | each macro clock pin of the routed netlist on an `ICGx8DC` of its own, with nothing else on the gated net and a test enable that reaches `scan_en`; the test fails a bypassed gate, a weak gate and an inverted test enable |
+| `make flow-macro-clocks FLOW_LEVEL=cabac_lp` | slew and arrival at each macro clock pin and its gate's enable slack, from a sign-off run's extraction at `MACRO_CLOCK_CORNER` (TT by default), held to 60 ps; `make flow-macro-clocks-test` fails the same table at 20 ps |
+| `make flow-link-hold FLOW_LEVEL=cabac_tall` | the link inputs' hold at FF on a routed layout with a sign-off run's extraction and constraints, with and without derates |
+| `make spare-reach`, `make spare-reach-test` | the spare groups within 20 um of each lane's motion binarizer and configuration cells; the test fails a layout in which a lane has none |
 | `make kit-update` | the updated kit in build/kit_update: banned cells, layer RC, extraction rules |
 | `make eco` | the kit-update ECO on the frozen routed database, to GDS, DEF, netlists and SPEF in build/cabac_eco |
 | `make eco-checks`, `make eco-views` | the project's own checks on the ECO's layout, and its hand-off views in build/views_eco |
