@@ -240,14 +240,17 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
-barred-stage checks and the power table failing on their broken inputs, with the spare report and the metal-only change's design file
-check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
+barred-stage checks and the power table failing on their broken inputs, with the spare report and the metal-only
+change's design file check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
 through placement, its early sign-off run, its floorplan check with its own bound and the barred-master count of every
 stage), a step for the metal-only change (its patches applied and refused on broken copies, the patched
-model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases) and a last
-step for the tall outline (its lock and design checks, its flow through placement, its floorplan check with the band
-items and its bound, and the pin order of the placed design). It took 16 minutes (959 s, 98 s of them in the tall outline's step) from a clean checkout at 39cfc7d under
-`env -i` with an empty HOME, with 12 steps passed. Other targets:
+model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases), a step for
+the tall outline (its lock and design checks, its flow through placement, its floorplan check with the band
+items and its bound, and the pin order of the placed design) and a last step for the power-recovery revision (its
+patch applied and refused on a shifted copy, its lock and design checks, the gating check on its RTL and on the
+released RTL, where it must fail, and the macro gate check's test). It took 18 minutes (1,063 s, 90 s of them in the
+power-recovery step) from a clean checkout at 7ef5aa5 under `env -i` with an empty HOME, with 13 steps passed.
+Other targets:
 
 | Target | What it does |
 |---|---|
