@@ -216,10 +216,11 @@ figures are ``make spare-report`` on the final DEFs of the speed grade and of th
 1.2 run (6de15e9), which lists each such group with its nets and their highest layer. For a new level whose spares
 must all stay below M6, set ``SPARE_REPORT_EXPECT_NO_UPPER=1``, and the report fails on any such group.
 
-``make views`` writes the views of all five, which are not part of the repository. It runs ``make flow-final``,
-``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final``, ``make metal-eco-layout`` and ``make FLOW_LEVEL=cabac_tall
-flow-final`` first, so a clean checkout builds the five layouts (about 12 minutes with ``FLOW_THREADS=4`` for the first three, and about two more for the
-metal-only change on the speed grade's database), and then writes each database's views from that database and
+``make views`` writes the views of all six, which are not part of the repository. It runs ``make flow-final``,
+``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final``, ``make metal-eco-layout``, ``make FLOW_LEVEL=cabac_tall
+flow-final`` and ``make FLOW_LEVEL=cabac_lp flow-final`` first, so a clean checkout builds the six layouts (about 12
+minutes with ``FLOW_THREADS=4`` for the first three, about two more for the metal-only change on the speed grade's
+database, and about five for each of the last two), and then writes each database's views from that database and
 checks them, in about two minutes a database. Their logs stay in ``build/views_work/`` and
 ``build/views_eco_work/``. ``build/views_eco/kit_update/`` also holds the kit-update scripts and what they derived
 from the installed kit: the banned masters, the dont-use patterns, the layer RC and the extraction rules.
