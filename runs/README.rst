@@ -731,3 +731,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 45,135 synthesized; 71.69 mW
      - ``power_recovery_bank_gates.patch`` on 46cf8a8, not kept
      - ``power_recovery_trials.rst``
+   * - Release 1.4: all six levels, release bars, from a clean checkout
+     - SIGNOFF PASS at every level, drop 1.89%, 1.89%, 2.11%, 2.11%, 1.53% and 1.20%
+     - +103.6 / ECO +102.4 / speed grade +12.1 / change +14.2 / tall +119.1 / power recovery +101.6 (SS)
+     - 0 / 0
+     - +7.5 / +8.7 / +3.4 / +3.9 / +13.5 / +10.3 at FF
+     - 0
+     - 0 router markers, drc pass at every level
+     - 8,654 / 8,662 / 8,910 / 8,910 / 8,606 / 8,422
+     - 56,298 / 56,368 / 58,713 / 58,713 / 55,128 / 53,169 placed
+     - edb735f, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_4.rst``

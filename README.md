@@ -67,18 +67,20 @@ revision, and runs/power_recovery_signoff.rst).
 Gating the byte FIFOs' side words and the group FIFOs' entries as well saved 2.05 mW more, but that build from
 synthesis lost 34 ps of setup on the coder, so it was measured and not kept (runs/power_recovery_trials.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit e483243. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
-the five levels from synthesis, the frozen design first, the ECO on its routed database, the speed grade with its
-spare cells, the metal-only change on the speed grade's routed database, and the tall outline, and ran the whole
-sign-off of each with the release bars, which allow no open item. All five ended in **SIGNOFF PASS**, and the
-project's own checks passed: the scan shift simulation, the floorplan check and the four-state reset check at every
-level, the banned-cell and macro checks on the ECO, the banned-cell check, the barred-master count of every stage and
-the spare report on the speed grade and the tall outline, the design file check and the patch points' cut, pruning
-and splice tests on the metal-only change, and the pin-order check on the tall outline. It took 81 minutes, run
-alone (runs/release_1_3.rst). `signoff/pending` is empty. The first four levels came out byte for byte as in release
-1.2 (6de15e9), and `cabac_tall` as in its recorded run.
+Release 1.4 is commit edb735f. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
+the six levels from synthesis, the frozen design first, the ECO on its routed database, the speed grade with its
+spare cells, the metal-only change on the speed grade's routed database, the tall outline and the power-recovery
+revision, and ran the whole sign-off of each with the release bars, which allow no open item. All six ended in
+**SIGNOFF PASS**, and the project's own checks passed: the scan shift simulation, the floorplan check and the
+four-state reset check at every level, the banned-cell and macro checks on the ECO, the banned-cell check and the
+barred-master count of every stage on the speed grade, the tall outline and the power-recovery revision, the spare
+report on the speed grade and the tall outline, the design file check and the patch points' cut, pruning and splice
+tests on the metal-only change, the pin-order check on the tall outline, and the gating check, the macro gate check
+and the macro clock table on the power-recovery revision. It took 110 minutes, run alone (runs/release_1_4.rst).
+`signoff/pending` is empty. The first five levels came out byte for byte as in release 1.3 (e483243), and
+`cabac_lp` as in its recorded run.
 
 ![Floorplan of the metal-only change: every spare cell in black, the 36 that the change wired in yellow, over the lanes' logic in their colours](doc/images/cabac_1ghz_metal_eco_spares.png)
 
@@ -113,11 +115,12 @@ have no layout, so DRC and LVS treat them as black boxes.
 Every figure of the first four levels comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose
 layouts are the same, byte for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the
 recorded runs at 3527a81 and 47ee99c for the two 1 GHz levels. The figures of `cabac_tall` come from its recorded
-sign-off run on the layout built at 0c37df8's settings on 8 threads, which a build from synthesis on 4 threads
-reproduced byte for byte (runs/tall_outline_signoff.rst). The release 1.3 run at e483243 rebuilt all five layouts
-byte for byte, and its record check matched every level's figures. The SLVT counts are the floorplan check's on the final DEFs without fill and taps, and the 714 spares for a change that
-keeps M6 to M9 are the spare report's count on the final DEFs of the two 1 GHz levels (integration notes, section
-Hand-off views). The run table and the records of every run
+sign-off run on the layout built at 0c37df8's settings (runs/tall_outline_signoff.rst), and those of `cabac_lp` from
+its recorded sign-off run on the layout built by 46cf8a8's flow (runs/power_recovery_signoff.rst), each on 8 threads,
+which a build from synthesis on 4 threads reproduced byte for byte. The release 1.4 run at edb735f rebuilt all six
+layouts byte for byte, and its record check matched every level's figures. The SLVT counts are the floorplan check's
+on the final DEFs without fill and taps, and the 714 spares for a change that keeps M6 to M9 are the spare report's
+count on the final DEFs of the two 1 GHz levels (integration notes, section Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
@@ -289,7 +292,7 @@ Other targets:
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
 | `make power-table POWER_SIGNOFF="before after"` | a level's power on the workload by group and by macro type, with each macro instance, from one sign-off folder or two (with a saving column), held to the report's totals within 0.1 mW; `POWER_LIMITS=` gives each folder's limits, which charge 2 mW a macro, and the table is written to build/power_table/ |
 | `make power-table-test` | the power table on a small clean case, alone and before and after, and on seven planted faults, each of which must fail with its cause; `POWER_TEST_BASE=` plants them in a real sign-off folder |
-| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change and the tall outline, and runs the whole sign-off of all five and the project's own checks (81 minutes for all five in the release 1.3 run at e483243, runs/release_1_3.rst; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change, the tall outline and the power-recovery revision, and runs the whole sign-off of all six and the project's own checks (110 minutes for all six in the release 1.4 run at edb735f, runs/release_1_4.rst; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
