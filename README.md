@@ -251,8 +251,8 @@ model's tests and cases, its lock, design and bench checks, and the patched RTL 
 the tall outline (its lock and design checks, its flow through placement, its floorplan check with the band
 items and its bound, and the pin order of the placed design) and a last step for the power-recovery revision (its
 patch applied and refused on a shifted copy, its lock and design checks, the gating check on its RTL and on the
-released RTL, where it must fail, and the macro gate check's test). It took 18 minutes (1,063 s, 90 s of them in the
-power-recovery step) from a clean checkout at 7ef5aa5 under `env -i` with an empty HOME, with 13 steps passed.
+released RTL, where it must fail, and the macro gate check's test). It took 17 minutes (1,022 s, 91 s of them in the
+power-recovery step) from a clean checkout at 937ea4f under `env -i` with an empty HOME, with 13 steps passed.
 Other targets:
 
 | Target | What it does |
