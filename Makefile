@@ -26,3 +26,7 @@ all: ci
 -include flow/speed_grade.mk
 -include eco/metal_eco.mk
 -include eco/metal.mk
+-include eco/smvd.mk
+-include eco/smvd_model.mk
+-include eco/smvd_patch.mk
+-include eco/smvd_layout.mk
