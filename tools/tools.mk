@@ -72,6 +72,12 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 ECO_SETUP_REPAIR_ARGS = -few_cells
 ECO_HOLD_REPAIR_ARGS = -hold_missed_only
 
+# The symmetric-MVD change keeps the frozen placement and clock tree, so its repairs also move no cell and
+# take no last-gasp step, which may change the clock tree. Without -hold_missed_only, hold repair on the
+# extracted block padded 72 ends that met the margin and touched about 800 cells (RSZ-9495).
+SMVD_SETUP_REPAIR_ARGS = -few_cells -skip_cell_moves -skip_last_gasp
+SMVD_HOLD_REPAIR_ARGS = -hold_missed_only -skip_cell_moves
+
 # Nets that the speed grade's route repair takes up are routed again ahead of all others with this option of the
 # layout tool's router. Without it they are only routed again.
 export ROUTE_REPAIR_PRIORITY = -first_nets
