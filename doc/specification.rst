@@ -1315,6 +1315,13 @@ Bank A holds contexts 0 to 255, which the workload's syntax elements use most, s
 figure rests on the macros' Liberty models, and a compiled SRAM that gates itself on its enables would save part of
 this by itself.
 
+The workload is four CTUs wide, so it never reaches bank 1, which holds CTU columns 32 to 63, and that pin's gate
+stays shut on the run. ``make check-gating-above`` runs the same check on the ``cu_layout`` run, whose second
+picture is 34 CTUs wide, and also requires bank 1's clock pin to have edges. Bank 1 then takes 160 accesses, a load
+and a store of eight words for each of the ten CTUs in columns 32 and 33, and its pin takes 160 edges. Its test
+(``make check-gating-above-test``) puts that requirement on the workload run, which must then fail at that pin
+alone.
+
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 

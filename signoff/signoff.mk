@@ -82,7 +82,7 @@ SIGNOFF_TALL_ARGS = FLOW_LEVEL=cabac_tall SCAN_ODB=$(SIGNOFF_TALL_RESULTS)/6_fin
 SIGNOFF_LP_CONFIG ?= signoff/cabac_lp.toml
 SIGNOFF_LP_RESULTS = $(PROJECT_ROOT)/build/cabac_lp/results/asap7/cabac/base
 SIGNOFF_LP_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating \
-  check-macro-gates flow-macro-clocks flow-macro-clocks-test
+  check-gating-above check-macro-gates flow-macro-clocks flow-macro-clocks-test
 SIGNOFF_LP_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SIGNOFF_LP_RESULTS)/6_final.odb
 
 # The metal-only change is built on the speed grade's routed database. Its own checks run with the speed grade's

@@ -2,6 +2,7 @@
 """Macro clock gating check"""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -96,7 +97,7 @@ def open_gate(design_path, design, target, build_dir):
     return copy_design
 
 
-def run_workload(design_path, build_dir, models, threads, run):
+def run_bench(design_path, build_dir, models, threads, run):
     command = [sys.executable, "tb/run_bench.py", "--design", design_path, "--build", os.path.join(build_dir, "bench"),
                "--threads", str(threads), "--models"] + models + ["--bench-files", MONITOR,
                "--report-line", REPORT_PREFIX, "--only", run]
@@ -108,8 +109,8 @@ def run_workload(design_path, build_dir, models, threads, run):
     if result.returncode != 0 or "1 passed, 0 failed" not in lines:
         for line in lines[-15:]:
             print("  " + line)
-        raise CheckError("the workload run did not pass the bench (exit %d), see %s"
-                         % (result.returncode, os.path.join(build_dir, "bench.log")))
+        raise CheckError("the %s run did not pass the bench (exit %d), see %s"
+                         % (run, result.returncode, os.path.join(build_dir, "bench.log")))
     return [line for line in lines if line.startswith(REPORT_PREFIX)]
 
 
@@ -140,7 +141,17 @@ def clock_name(design, period_ps):
     return None
 
 
-def judge(design, counts, pins):
+def required_pins(patterns, pins):
+    required = []
+    for pattern in patterns:
+        matched = [name for name, _ in pins if fnmatch.fnmatchcase(name, pattern)]
+        if not matched:
+            raise CheckError("--require-edges %s matches no macro clock pin" % pattern)
+        required += [name for name in matched if name not in required]
+    return required
+
+
+def judge(design, counts, pins, required):
     rows = []
     faults = []
     expected = [name for name, _ in pins]
@@ -167,6 +178,12 @@ def judge(design, counts, pins):
             faults.append((verdict, "%s: %d edges below %d accesses" % (name, count["edges"], count["accesses"])))
         else:
             verdict = "pass"
+
+        # A required pin whose gate never opens fails even with no access to miss
+        if name in required and count["edges"] == 0:
+            faults.append(("no edges on a required pin", "%s: no edges, but this run must open its gate" % name))
+            if verdict == "pass":
+                verdict = "never opened"
         rate = 100.0 * count["accesses"] / count["cycles"] if count["cycles"] else 0.0
         rows.append((name, port, clock or "-", count["cycles"], count["accesses"], count["edges"], rate, verdict))
     return rows, faults
@@ -209,8 +226,10 @@ def main():
     parser.add_argument("--design", default="design_cabac_lp.json")
     parser.add_argument("--build", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="simulation models of the macros and clock gates")
-    parser.add_argument("--run", default="+figure", help="plusarg that selects the workload run of the design file")
+    parser.add_argument("--run", default="+figure", help="plusarg that selects one bench run of the design file")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--require-edges", action="append", default=[], metavar="PIN",
+                        help="fail unless every pin that this pattern matches has an edge; may be repeated")
     parser.add_argument("--open-gate", metavar="FILE:INSTANCE",
                         help="tie the enable of this clock gate high in a copy of the design, to show a failure")
     options = parser.parse_args()
@@ -229,10 +248,11 @@ def main():
         lanes = lane_count(design)
         pins = expected_pins(lanes)
         print("check_gating: %d lanes, %d macro clock pins expected" % (lanes, len(pins)), flush=True)
+        required = required_pins(options.require_edges, pins)
         runs = [plusargs for plusargs in design["bench"]["plusargs"] if options.run in plusargs.split()]
         if len(runs) != 1:
             raise CheckError("%d bench runs of %s have %s" % (len(runs), options.design, options.run))
-        counts = parse_counts(run_workload(design_path, options.build, options.models, options.threads, options.run))
+        counts = parse_counts(run_bench(design_path, options.build, options.models, options.threads, options.run))
         if not counts:
             raise CheckError("the monitor reported no pin")
     except (CheckError, OSError, KeyError, ValueError) as error:
@@ -241,7 +261,7 @@ def main():
         return 2
 
     # Compare edges with accesses and write the table
-    rows, faults = judge(design, counts, pins)
+    rows, faults = judge(design, counts, pins, required)
     lines = table_lines(rows)
     with open(table_path, "w") as handle:
         handle.write("Macro clock gating on the bench run %s of %s%s\n"
@@ -252,6 +272,12 @@ def main():
     print("\n".join(lines))
     print("check_gating: table in %s" % table_path)
     print("check_gating: built and ran in %.1f s" % (time.monotonic() - start))
+
+    # Show each pin whose gate must open
+    for name in required:
+        if name in counts:
+            print("check_gating: required to open %s: %d edges, %d accesses"
+                  % (name, counts[name]["edges"], counts[name]["accesses"]))
 
     for _, message in faults:
         print("check_gating: FAIL %s" % message)
@@ -264,6 +290,8 @@ def main():
         print("GATING FAIL")
         return 1
     print("check_gating: every one of the %d macro clock pins has exactly as many edges as accesses" % len(pins))
+    if required:
+        print("check_gating: %d required pin%s opened" % (len(required), "" if len(required) == 1 else "s"))
     print("GATING PASS")
     return 0
 

@@ -5,8 +5,8 @@ GATING_THREADS ?= 2
 GATING_DESIGN ?= $(POWER_RECOVERY_DESIGN)
 GATING_RUN ?= +figure
 GATING_MODELS = $(wildcard rtl/models/*.sv)
-GATING_CHECK = python3 scripts/gating/check_gating.py --models $(GATING_MODELS) --run=$(GATING_RUN) \
-  --threads $(GATING_THREADS)
+GATING_SCRIPT = python3 scripts/gating/check_gating.py --models $(GATING_MODELS) --threads $(GATING_THREADS)
+GATING_CHECK = $(GATING_SCRIPT) --run=$(GATING_RUN)
 
 # Gate held open in the second failing case: the snapshot RAM's, one pin a lane
 GATING_OPEN_GATE ?= cabac_ram_256x64.sv:u_gate
@@ -42,6 +42,40 @@ check-gating-test: power-recovery-rtl
 	if echo "$$output" | grep -E "^check_gating: FAIL [0-9]+ of [0-9]+ pins:" | grep -vq "edges above accesses$$"; then \
 	  echo "check-gating-test: the copy failed for another reason too"; exit 1; fi
 	@echo "check-gating-test: PASS the check fails on ungated macros and on one gate held open, and only there"
+
+# Above-flag bank 1 holds CTU columns 32 to 63, so only a row of more than 32 CTUs opens its gate. The workload is
+# 4 CTUs wide, and the second picture of cu_layout is 34 wide, which puts each of its five rows into bank 1 twice.
+GATING_ABOVE_RUN ?= +case=cu_layout
+GATING_ABOVE_PINS ?= u_above_store.u_bank1.*
+GATING_ABOVE_CHECK = $(GATING_SCRIPT) --require-edges '$(GATING_ABOVE_PINS)'
+
+.PHONY: check-gating-above check-gating-above-test
+
+# Count every pin on the cu_layout run and require bank 1's gate to open
+check-gating-above: power-recovery-rtl
+	$(GATING_ABOVE_CHECK) --run=$(GATING_ABOVE_RUN) --design $(GATING_DESIGN) --build $(GATING_BUILD)/cabac_lp_above
+
+# Require the workload run, which never reaches bank 1, to fail on bank 1 alone, and a pin pattern that matches
+# nothing to stop the check before it builds
+check-gating-above-test: power-recovery-rtl
+	@echo "check-gating-above-test: workload run with $(GATING_ABOVE_PINS) required to open"; \
+	output=$$($(GATING_ABOVE_CHECK) --run=$(GATING_RUN) --design $(GATING_DESIGN) \
+	  --build $(GATING_BUILD)/cabac_lp_above_test 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^check_gating: (FAIL|built|required)|^GATING"; \
+	if [ $$status -ne 1 ]; then echo "check-gating-above-test: the check gave $$status on the workload run"; exit 1; fi; \
+	echo "$$output" | grep -Eq "^check_gating: FAIL 1 of [0-9]+ pins: no edges on a required pin$$" \
+	  || { echo "check-gating-above-test: bank 1 did not fail as a required pin without edges"; exit 1; }; \
+	if [ $$(echo "$$output" | grep -Ec "^check_gating: FAIL [0-9]+ of [0-9]+ pins:") -ne 1 ] \
+	  || [ $$(echo "$$output" | grep -Ec "^check_gating: FAIL [^ ]+: ") -ne 1 ] \
+	  || ! echo "$$output" | grep -Eq "^check_gating: FAIL u_above_store\.u_bank1\.u_macro\.clk: no edges"; then \
+	  echo "check-gating-above-test: the workload run failed on more than bank 1's clock pin"; exit 1; fi
+	@echo "check-gating-above-test: a pin pattern that matches nothing"; \
+	output=$$($(GATING_SCRIPT) --require-edges 'u_above_store.u_bank2.*' --run=$(GATING_RUN) --design $(GATING_DESIGN) \
+	  --build $(GATING_BUILD)/cabac_lp_above_test 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^check_gating: |^GATING"; \
+	if [ $$status -ne 2 ] || ! echo "$$output" | grep -q "matches no macro clock pin"; then \
+	  echo "check-gating-above-test: the check gave $$status on a pattern that matches nothing"; exit 1; fi
+	@echo "check-gating-above-test: PASS the requirement fails where bank 1 is never opened, and on a pattern of no pin"
 
 # Every macro clock pin of a laid-out netlist on a strong gate of its own, whose test enable reaches scan_en
 MACRO_GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v
