@@ -77,6 +77,16 @@ check-gating-above-test: power-recovery-rtl
 	  echo "check-gating-above-test: the check gave $$status on a pattern that matches nothing"; exit 1; fi
 	@echo "check-gating-above-test: PASS the requirement fails where bank 1 is never opened, and on a pattern of no pin"
 
+# Symmetric-MVD level on its own RTL and cases. Set GATING_SMVD_DESIGN and GATING_SMVD_NEEDS to run the target on
+# another level's design file.
+GATING_SMVD_DESIGN ?= design_cabac_lp_smvd.json
+GATING_SMVD_NEEDS ?= smvd-rtl smvd-cases
+
+.PHONY: check-gating-smvd
+
+check-gating-smvd: $(GATING_SMVD_NEEDS)
+	$(GATING_CHECK) --design $(GATING_SMVD_DESIGN) --build $(GATING_BUILD)/cabac_lp_smvd
+
 # Every macro clock pin of a laid-out netlist on a strong gate of its own, whose test enable reaches scan_en
 MACRO_GATES_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 MACRO_GATES_CHECK = python3 scripts/gating/check_macro_gates.py --gate 'ICGx8DC_*'

@@ -189,6 +189,8 @@ Open:
   `make check-gating-above` counts 160 edges at bank 1's clock pin. `make signoff` runs it with the level's own
   checks, but CI runs neither it nor its test (about a minute each). The shift power with the macro gates open,
   about 10.2 mW at the 10 ns shift period, is computed from the Liberty energy, not measured.
+- `make check-gating-smvd` runs the gating check on the symmetric-MVD level, but it needs that level's cases
+  (`make smvd-cases`), so it has been run only with the power-recovery design in their place.
 - `cabac_lp` keeps placement's scan-enable tree too (942 cells).
 - The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels where two levels of about 534
   buffers would serve. Rebuilding it after global placement lost 17 ps of setup at global route on the mean of three
@@ -279,6 +281,7 @@ Other targets:
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make check-gating`, `make check-gating-test` | each of the 38 macro clock pins of the power-recovery RTL counted on the workload run, edges against its port's accesses, with the table and access rates in build/gating/cabac_lp/gating_table.txt; the test requires the check to fail on the released RTL and with the snapshot RAM's gate held open |
 | `make check-gating-above`, `make check-gating-above-test` | the gating check on the `cu_layout` run, whose 34-CTU rows reach above-flag bank 1, requiring bank 1's clock pin to have edges as well, with the table in build/gating/cabac_lp_above/gating_table.txt; the test puts the same requirement on the workload run, where it must fail at that pin alone |
+| `make check-gating-smvd` | the gating check on the workload run of the symmetric-MVD level (`design_cabac_lp_smvd.json`), after `make smvd-rtl` and `make smvd-cases` |
 | `make check-macro-gates FLOW_LEVEL=cabac_lp`, `make check-macro-gates-test` | each macro clock pin of the routed netlist on an `ICGx8DC` of its own, with nothing else on the gated net and a test enable that reaches `scan_en`; the test fails a bypassed gate, a weak gate and an inverted test enable |
 | `make flow-macro-clocks FLOW_LEVEL=cabac_lp` | slew and arrival at each macro clock pin and its gate's enable slack, from a sign-off run's extraction at `MACRO_CLOCK_CORNER` (TT by default), held to 60 ps; `make flow-macro-clocks-test` fails the same table at 20 ps |
 | `make flow-link-hold FLOW_LEVEL=cabac_tall` | the link inputs' hold at FF on a routed layout with a sign-off run's extraction and constraints, with and without derates |
