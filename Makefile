@@ -30,3 +30,4 @@ all: ci
 -include eco/smvd_model.mk
 -include eco/smvd_patch.mk
 -include eco/smvd_layout.mk
+-include eco/smvd_report.mk
