@@ -22,6 +22,11 @@ SMVD_SETUP_MARGIN ?= 50
 SMVD_HOLD_MARGIN ?= 10.3
 SMVD_SHIFT_HOLD_MARGIN ?= $(SHIFT_HOLD_SLACK_MARGIN)
 
+# Placement of the new cells, and the setup margin that their repair keeps on the global routes, above the
+# 50 ps that every changed path must keep at sign-off
+SMVD_PLACE_DENSITY ?= 0.75
+SMVD_PLACE_SETUP_MARGIN ?= 60
+
 # Options of the repairs that keep the change small, which the tools' own make include gives
 SMVD_SETUP_REPAIR_ARGS ?=
 SMVD_HOLD_REPAIR_ARGS ?=
@@ -55,7 +60,7 @@ endef
 
 SMVD_LOAD = $(PROJECT_ROOT)/eco/load.tcl $(FLOW_DIR)/shift_mode.tcl $(FLOW_DIR)/slack_table.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC_FILE)
 SMVD_INPUTS_patch = $(SMVD_BASE)/6_final.odb $(SMVD_PATCH_JSON) $(SMVD_LAYOUT_DIR)/patch.tcl $(SMVD_LAYOUT_DIR)/patch_to_tcl.py $(SMVD_LOAD)
-SMVD_INPUTS_place = $(SMVD_LAYOUT_DIR)/place.tcl
+SMVD_INPUTS_place = $(SMVD_LAYOUT_DIR)/place.tcl $(SMVD_SUMS)/settings.txt
 SMVD_INPUTS_route = $(SMVD_LAYOUT_DIR)/route.tcl
 SMVD_INPUTS_extract = $(SMVD_CONFIG) $(KIT_UPDATE_DIR)/rcx_patterns.rules
 SMVD_INPUTS_repair = $(SMVD_LAYOUT_DIR)/repair.tcl $(SMVD_SUMS)/settings.txt
@@ -67,7 +72,8 @@ smvd-layout-sums:
 	@mkdir -p $(SMVD_SUMS)
 	@printf '%s\n' 'SMVD_FILL_CELLS=$(SMVD_FILL_CELLS)' 'SMVD_SETUP_MARGIN=$(SMVD_SETUP_MARGIN)' \
 	  'SMVD_HOLD_MARGIN=$(SMVD_HOLD_MARGIN)' 'SMVD_SHIFT_HOLD_MARGIN=$(SMVD_SHIFT_HOLD_MARGIN)' \
-	  'SMVD_SETUP_REPAIR_ARGS=$(SMVD_SETUP_REPAIR_ARGS)' 'SMVD_HOLD_REPAIR_ARGS=$(SMVD_HOLD_REPAIR_ARGS)' > $(SMVD_SUMS)/settings.new
+	  'SMVD_SETUP_REPAIR_ARGS=$(SMVD_SETUP_REPAIR_ARGS)' 'SMVD_HOLD_REPAIR_ARGS=$(SMVD_HOLD_REPAIR_ARGS)' \
+	  'SMVD_PLACE_DENSITY=$(SMVD_PLACE_DENSITY)' 'SMVD_PLACE_SETUP_MARGIN=$(SMVD_PLACE_SETUP_MARGIN)' > $(SMVD_SUMS)/settings.new
 	@cmp -s $(SMVD_SUMS)/settings.new $(SMVD_SUMS)/settings.txt && rm $(SMVD_SUMS)/settings.new \
 	  || mv $(SMVD_SUMS)/settings.new $(SMVD_SUMS)/settings.txt
 	$(call smvd_sum,patch,$(SMVD_INPUTS_patch))
@@ -90,8 +96,11 @@ $(SMVD_RESULTS)/1_patch.odb: $(SMVD_SUMS)/patch.sum
 # 2. Legalization of the new cells with every other cell locked, and global route of the changed nets
 $(SMVD_RESULTS)/2_place.odb: $(SMVD_RESULTS)/1_patch.odb $(SMVD_SUMS)/place.sum
 	$(call smvd_run,place,2_place,SMVD_IN_DB=$< SMVD_IN_ADDED=$(SMVD_RESULTS)/1_patch_added.txt \
-	  SMVD_IN_NETS=$(SMVD_RESULTS)/1_patch_nets.txt SMVD_OUT_DB=$@,$(SMVD_LAYOUT_DIR)/place.tcl)
-	@grep -E "^smvd place:|^slack: .* all " $(SMVD_LOGS)/2_place.log
+	  SMVD_IN_NETS=$(SMVD_RESULTS)/1_patch_nets.txt SMVD_PLACE_DENSITY=$(SMVD_PLACE_DENSITY) \
+	  SMVD_PLACE_SETUP_MARGIN=$(SMVD_PLACE_SETUP_MARGIN) SMVD_SETUP_REPAIR_ARGS="$(SMVD_SETUP_REPAIR_ARGS)" \
+	  SMVD_OUT_NETS=$(SMVD_RESULTS)/2_place_nets.txt SMVD_OUT_REPAIRED=$(SMVD_RESULTS)/2_place_repaired.txt \
+	  SMVD_OUT_DB=$@,$(SMVD_LAYOUT_DIR)/place.tcl)
+	@grep -E "^smvd place:|^slack: place .* all " $(SMVD_LOGS)/2_place.log
 
 # 3. Detailed route of the changed nets
 $(SMVD_RESULTS)/3_route.odb: $(SMVD_RESULTS)/2_place.odb $(SMVD_SUMS)/route.sum
@@ -143,3 +152,9 @@ smvd-layout:
 
 smvd-clean-layout:
 	rm -rf $(SMVD_RESULTS) $(SMVD_SUMS) $(SMVD_LOGS) $(SMVD_REPORTS)
+
+# Run a script of your own on one of the change's databases, in the stages' session set-up
+# (make smvd-session SMVD_SESSION_DB=... SMVD_SESSION_SCRIPT=...)
+smvd-session:
+	cd $(SMVD_LAYOUT_BUILD) && $(SMVD_ENV) SMVD_IN_DB=$(SMVD_SESSION_DB) $(PNR_EXE) -exit -no_init -threads $(SMVD_THREADS) \
+	  $(SMVD_SESSION_SCRIPT)

@@ -3,13 +3,13 @@
 # The layout stages' variables (SMVD_RESULTS, SMVD_BASE, SMVD_PATCH_JSON, SMVD_REPORTS) come from
 # eco/smvd_layout.mk, which the Makefile includes first.
 SMVD_EXCEPT ?= $(PROJECT_ROOT)/signoff/cabac_lp_smvd_except.toml
-SMVD_EXCEPT_NAMES ?= def
+SMVD_EXCEPT_NAMES ?= plain
 SMVD_CHANGE_REPORT ?= $(SMVD_REPORTS)/change_report
 
 .PHONY: smvd-frozen-except smvd-change-report smvd-report-test
 
 # Sign-off's exceptions to the frozen placement and clock tree, rewritten from the change's last run and
-# committed with it. SMVD_EXCEPT_NAMES=plain writes the names without the DEF's backslashes.
+# committed with it. The frozen check prints names without the DEF's backslashes, and takes them so.
 SMVD_FROZEN_EXCEPT = python3 $(SMVD_LAYOUT_DIR)/frozen_except.py
 smvd-frozen-except:
 	$(SMVD_FROZEN_EXCEPT) --base $(SMVD_BASE)/6_final.def --final $(SMVD_RESULTS)/6_final.def --patch $(SMVD_PATCH_JSON) \

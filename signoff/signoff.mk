@@ -26,7 +26,7 @@ CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal ta
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
   $(LEVEL_FLOORPLAN_ARGS)
 
-.PHONY: signoff signoff-speed-grade signoff-tall signoff-lp signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
+.PHONY: signoff signoff-speed-grade signoff-tall signoff-lp signoff-smvd signoff-metal-eco signoff-metal-eco-checks signoff-floorplan signoff-run signoff-validate \
   signoff-ci signoff-early equivalence ci $(addprefix ci-,$(CI_STEPS))
 
 # Configuration and lock
@@ -85,6 +85,18 @@ SIGNOFF_LP_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells 
   check-gating-above check-macro-gates flow-macro-clocks flow-macro-clocks-test
 SIGNOFF_LP_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SIGNOFF_LP_RESULTS)/6_final.odb
 
+# The symmetric-MVD change is built on the power-recovery revision's routed database. Its own checks run with that
+# level's settings on the change's layout and RTL, with the patch script's and the change report's tests.
+SIGNOFF_SMVD_CONFIG ?= signoff/cabac_lp_smvd.toml
+SIGNOFF_SMVD_BUILD_TARGETS ?= smvd-cases smvd-synth smvd-layout
+SIGNOFF_SMVD_STAGES = 1_patch 2_place 3_route 5_repair 6_final
+SIGNOFF_SMVD_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating-smvd \
+  check-macro-gates smvd-change-report smvd-patch-test smvd-report-test
+SIGNOFF_SMVD_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SMVD_RESULTS)/6_final.odb CHECKS_BUILD=$(PROJECT_ROOT)/build/scansim_smvd \
+  FOUR_STATE_DESIGN=$(SMVD_DESIGN) BANNED_CHECK_NETLIST=$(SMVD_RESULTS)/6_final.v BANNED_CHECK_DEF=$(SMVD_RESULTS)/6_final.def \
+  FLOORPLAN_CHECK_DEF=$(SMVD_RESULTS)/6_final.def MACRO_GATES_NETLIST=$(SMVD_RESULTS)/6_final.v \
+  BARRED_RESULTS=$(SMVD_RESULTS) BARRED_STAGES="$(SIGNOFF_SMVD_STAGES)" BARRED_DIR=$(SMVD_LAYOUT_BUILD)/barred
+
 # The metal-only change is built on the speed grade's routed database. Its own checks run with the speed grade's
 # settings, which hold its floorplan, scan chains, SLVT share and utilization bound, on the change's layout.
 SIGNOFF_METAL_CONFIG ?= signoff/cabac_1ghz_metal_eco.toml
@@ -100,12 +112,16 @@ SIGNOFF_METAL_ARGS = FLOW_LEVEL=cabac_1ghz SCAN_ODB=$(METAL_LAYOUT_RESULTS)/6_fi
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_1ghz flow-final
-	status=0; metal=built; tall=built; lp=built; \
+	status=0; metal=built; tall=built; lp=built; smvd=built; \
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall flow-final || { tall=failed; status=1; }; \
 	$(MAKE) --no-print-directory FLOW_LEVEL=cabac_lp flow-final || { lp=failed; status=1; }; \
 	for target in $(SIGNOFF_METAL_BUILD_TARGETS); do \
 	  echo "signoff: metal-only change $$target"; \
 	  $(MAKE) --no-print-directory $$target || { metal=failed; status=1; break; }; \
+	done; \
+	for target in $(SIGNOFF_SMVD_BUILD_TARGETS); do \
+	  echo "signoff: symmetric-MVD change $$target"; \
+	  $(MAKE) --no-print-directory $$target || { smvd=failed; status=1; break; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -138,6 +154,12 @@ signoff:
 	else \
 	  echo "signoff: FAIL the power-recovery revision did not build, so its sign-off and own checks did not run"; \
 	fi; \
+	if [ $$smvd = built ]; then \
+	  echo "signoff: symmetric-MVD change"; \
+	  $(MAKE) --no-print-directory signoff-smvd || status=1; \
+	else \
+	  echo "signoff: FAIL the symmetric-MVD change did not build, so its sign-off and own checks did not run"; \
+	fi; \
 	exit $$status
 
 # The tall outline's sign-off and own checks on its built layout
@@ -159,6 +181,17 @@ signoff-lp:
 	for check in $(SIGNOFF_LP_CHECKS); do \
 	  echo "signoff: power-recovery revision $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LP_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+# The symmetric-MVD change's sign-off and own checks on its built layout
+signoff-smvd:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_SMVD_CONFIG) \
+	  SIGNOFF_OUT=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/smvd) || status=1; \
+	for check in $(SIGNOFF_SMVD_CHECKS); do \
+	  echo "signoff: symmetric-MVD change $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SMVD_ARGS) || status=1; \
 	done; \
 	exit $$status
 
