@@ -6,6 +6,7 @@ import fnmatch
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -97,7 +98,19 @@ def open_gate(design_path, design, target, build_dir):
     return copy_design
 
 
+def make_log_folders(design_path, bench_dir):
+    """The bench runner names each log after its run's plusargs, so a run that names its cases folder writes its
+    log below folders of that name, which must exist first."""
+    with open(design_path) as handle:
+        runs = json.load(handle)["bench"]["plusargs"]
+    for run in runs:
+        name = ",".join(word.lstrip("+") for word in shlex.split(run))
+        path = os.path.join(bench_dir, name.replace("=", "_").replace(",", "__"))
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+
+
 def run_bench(design_path, build_dir, models, threads, run):
+    make_log_folders(design_path, os.path.join(build_dir, "bench"))
     command = [sys.executable, "tb/run_bench.py", "--design", design_path, "--build", os.path.join(build_dir, "bench"),
                "--threads", str(threads), "--models"] + models + ["--bench-files", MONITOR,
                "--report-line", REPORT_PREFIX, "--only", run]
