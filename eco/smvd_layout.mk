@@ -22,10 +22,10 @@ SMVD_SETUP_MARGIN ?= 50
 SMVD_HOLD_MARGIN ?= 10.3
 SMVD_SHIFT_HOLD_MARGIN ?= $(SHIFT_HOLD_SLACK_MARGIN)
 
-# Placement of the new cells, and the setup margin that their repair keeps on the global routes, above the
-# 50 ps that every changed path must keep at sign-off
+# Placement of the new cells, and the setup margin that their repair keeps on the global routes. The base's worst
+# paths read 85 ps there and 102 ps at sign-off.
 SMVD_PLACE_DENSITY ?= 0.75
-SMVD_PLACE_SETUP_MARGIN ?= 60
+SMVD_PLACE_SETUP_MARGIN ?= 100
 
 # Options of the repairs that keep the change small, which the tools' own make include gives
 SMVD_SETUP_REPAIR_ARGS ?=

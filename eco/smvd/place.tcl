@@ -20,29 +20,36 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 slack_table placed
 
-# Size and buffer the new cones for their wires, where a path through them misses the setup margin that every
-# changed path must keep at sign-off, and legalize what changed with every other cell locked
+# Size and buffer the new cones for their wires, where a path through them misses the setup margin, with every
+# base cell left as it is. The margin on the global routes stands above the base's own worst paths, so that the
+# changed paths come out of extraction no worse than the paths that the change does not touch.
 global_route -start_incremental
 set before [eco_cell_state]
+set base_cells [get_cells [eco_not_in [dict keys $start] $added]]
+set_dont_touch $base_cells
+set locked [eco_lock_except $added]
 repair_design
 repair_timing -setup -setup_margin $::env(SMVD_PLACE_SETUP_MARGIN) {*}$::env(SMVD_SETUP_REPAIR_ARGS) -verbose
 set repaired [eco_changed_cells $before]
-set locked [eco_lock_except $repaired]
 detailed_placement
 eco_unlock $locked
+unset_dont_touch $base_cells
 check_placement -verbose
 puts "smvd place: wires taken off [eco_destroy_wires [eco_cell_nets $repaired]] nets of repaired cells"
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Stop if a step moved a cell of the base that the repair did not take up; those that it resized and
-# legalized again are listed as moved
-set moved [eco_changed_cells $start]
-set strays [eco_not_in [eco_not_in $moved $added] $repaired]
-if {[llength $strays]} {
-  error "smvd place: [llength $strays] locked cells moved, first [lindex $strays 0]"
+# Stop if a step changed a cell of the base
+set strays [eco_not_in [eco_not_in [eco_changed_cells $start] $added] $repaired]
+foreach name [eco_not_in $repaired $added] {
+  if {[dict exists $start $name]} {
+    lappend strays $name
+  }
 }
-puts "smvd place: [llength $added] new cells placed, [llength $repaired] cells added, resized or moved by repair"
+if {[llength $strays]} {
+  error "smvd place: [llength $strays] locked cells changed, first [lindex $strays 0]"
+}
+puts "smvd place: [llength $added] new cells placed, [llength $repaired] new cells added or resized by repair"
 
 # Nets whose pins changed since the patch, to be routed again with the patch's
 set nets [lsort -unique [concat [eco_read_list $::env(SMVD_IN_NETS)] [eco_cell_nets $repaired]]]
