@@ -134,12 +134,14 @@ Bits       Field                           Meaning
 69:66      ``ref_idx_l1``
 65         ``mvp_l0_flag``
 64         ``mvp_l1_flag``
+63         ``sym_mvd_flag``                ``cabac_lp_smvd`` only (see Symmetric MVD below)
 =========  ==============================  ===================================================================
 
 A non-merged inter CU has *n* = *c* x *l* motion vector differences, where *c* is 1, or 2 + ``cu_affine_type_flag``
 for an affine CU, and *l* is 2 for PRED_BI and 1 otherwise. They follow the CU packet in ceil(*n* / 3) MVD packets,
 in coding order: list 0 control points 0, 1, 2, then list 1 control points 0, 1, 2. While ``mvd_l1_zero_flag`` is
 set, *l* is 1 for PRED_BI as well, so a non-merged PRED_BI CU has *n* = *c* differences, all of list 0, in one MVD
+packet. In ``cabac_lp_smvd`` a CU that codes sym_mvd_flag as 1 has *n* = 1, its list 0 difference, in one MVD
 packet.
 
 MVD packet
@@ -180,10 +182,12 @@ Bits       Field                            Meaning
 96         ``mmvd_enabled``                 sps_mmvd_enabled_flag
 95         ``gpm_enabled``                  sps_gpm_enabled_flag
 94         ``mvd_l1_zero_flag``             ph_mvd_l1_zero_flag, ``cabac_1ghz_metal_eco`` only
+93         ``smvd_enabled``                 SMVD allowed in the slice, ``cabac_lp_smvd`` only
 =========  ===============================  ====================================================
 
 Bits not listed are zero. Every lane must receive a slice settings packet after reset and before its first CU
-packet or context init packet. CIIP, SMVD, AMVR, BCW, IBC and palette are off, so their syntax is never coded.
+packet or context init packet. CIIP, AMVR, BCW, IBC and palette are off, so their syntax is never coded. SMVD is
+off in every level but ``cabac_lp_smvd``.
 
 ``mvd_l1_zero_flag`` is taken by the level ``cabac_1ghz_metal_eco`` alone. Like every setting it is held for each
 lane and takes effect at the CU where its packet stands, and after a reset it is what the lane's next slice
@@ -191,6 +195,21 @@ settings packet gives. It changes only non-merged PRED_BI CUs, which then code n
 (below). The released levels ``cabac``, ``cabac_eco`` and ``cabac_1ghz`` ignore bit 94 and still expect both lists'
 differences, so you must leave it clear for them. With the bit clear, ``cabac_1ghz_metal_eco`` codes exactly as
 release 1.1 does for a sender that keeps every unlisted bit zero.
+
+Symmetric MVD
+~~~~~~~~~~~~~
+
+The level ``cabac_lp_smvd`` codes symmetric MVD. The block does not know the reference picture lists, so you
+derive for each slice whether SMVD may be used and set ``smvd_enabled`` (bit 93 of the slice settings) when
+sps_smvd_enabled_flag is 1 and both RefIdxSymL0 and RefIdxSymL1 were found. Like every setting it is held for each
+lane, takes effect at the CU where its packet stands, and after a reset is what the lane's next slice settings
+packet gives.
+
+The lane codes sym_mvd_flag, from bit 63 of the CU packet, for a non-merged PRED_BI CU with inter_affine_flag 0 in
+a B slice whose ``smvd_enabled`` is set (the AMVP data below). Everywhere else bit 63 must be zero, and the lane
+ignores it: the CU codes exactly as in ``cabac_lp``. ``mvd_l1_zero_flag`` is not taken by this level, so you must
+leave bit 94 clear. With ``smvd_enabled`` clear in every slice, or bit 63 clear in every CU, ``cabac_lp_smvd`` codes
+exactly as ``cabac_lp``.
 
 Context init
 ~~~~~~~~~~~~
@@ -318,17 +337,24 @@ Element                                 Condition                               
 inter_pred_idc                          B slice                                               see below
 inter_affine_flag                       ``affine_enabled``, *W* >= 16, *H* >= 16              FL 1, ctx
 cu_affine_type_flag                     affine, ``six_param_affine_enabled``                  FL 1, ctx
-ref_idx_l0                              not PRED_L1, ``num_ref_idx_active_l0`` > 1            TR, 2 ctx
+sym_mvd_flag                            ``cabac_lp_smvd``, ``smvd_enabled``, PRED_BI,         FL 1, ctx
+                                        not affine
+ref_idx_l0                              not PRED_L1, ``num_ref_idx_active_l0`` > 1,           TR, 2 ctx
+                                        sym_mvd_flag = 0
 mvd_coding, list 0, each control point  not PRED_L1
 mvp_l0_flag                             not PRED_L1                                           FL 1, ctx
-ref_idx_l1                              not PRED_L0, ``num_ref_idx_active_l1`` > 1            TR, 2 ctx
+ref_idx_l1                              not PRED_L0, ``num_ref_idx_active_l1`` > 1,           TR, 2 ctx
+                                        sym_mvd_flag = 0
 mvd_coding, list 1, each control point  not PRED_L0, not PRED_BI with
-                                        ``mvd_l1_zero_flag``
+                                        ``mvd_l1_zero_flag``, sym_mvd_flag = 0
 mvp_l1_flag                             not PRED_L0                                           FL 1, ctx
 ======================================  ====================================================  ==========
 
 A PRED_BI CU with ``mvd_l1_zero_flag`` set still codes ref_idx_l1 and mvp_l1_flag in their usual places. This is
-the coding unit syntax of VVC, in which MvdL1 is then zero and mvd_coding is not called for list 1.
+the coding unit syntax of VVC, in which MvdL1 is then zero and mvd_coding is not called for list 1. A CU with
+sym_mvd_flag 1 codes both mvp flags in their places but neither ref_idx, since RefIdxSymL0 and RefIdxSymL1 stand
+for them, and no list 1 difference, which is the negated list 0 difference. sym_mvd_flag is 0 wherever it is not
+coded.
 
 In a P slice inter_pred_idc is PRED_L0. inter_pred_idc is coded as ``1`` for PRED_BI, ``00`` for PRED_L0 and
 ``01`` for PRED_L1 when *W* + *H* > 12, and as one bin (0 for PRED_L0, 1 for PRED_L1) when *W* + *H* = 12, where
@@ -346,7 +372,9 @@ of up to four.
 Context indices
 ~~~~~~~~~~~~~~~
 
-Each lane holds 512 contexts. The motion syntax uses contexts 0 to 30. The non-motion stream may use any index.
+Each lane holds 512 contexts. The motion syntax uses contexts 0 to 30, and 0 to 31 in ``cabac_lp_smvd``, which
+reserves context 31 for sym_mvd_flag. The non-motion stream may use any index, and shares the state of any context
+that it has in common with the motion syntax.
 
 =======  ============================================  =====================================================
 Index    Element                                       ctxInc
@@ -369,6 +397,7 @@ Index    Element                                       ctxInc
 28       mvp_l0_flag, mvp_l1_flag
 29       abs_mvd_greater0_flag
 30       abs_mvd_greater1_flag
+31       sym_mvd_flag (``cabac_lp_smvd``)
 =======  ============================================  =====================================================
 
 The neighbours are the CUs that cover (x0 - 1, y0) on the left and (x0, y0 - 1) above, in sample positions. A

@@ -22,7 +22,7 @@ EQUIVALENCE_THREADS ?= 2
 
 # CI steps, in order
 CI_LOGS ?= $(SIGNOFF_DEV)/ci
-CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal tall lp
+CI_STEPS ?= model signoff flow equivalence early floorplan checks speed metal tall lp smvd
 CI_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
   $(LEVEL_FLOORPLAN_ARGS)
 
@@ -297,6 +297,24 @@ ci-metal:
 	  SIGNOFF_OUT=$(SIGNOFF_DEV)/metal || status=1; \
 	echo "ci: metal metal-eco-bench-clear"; \
 	$(MAKE) --no-print-directory metal-eco-bench-clear || status=1; \
+	exit $$status
+
+# The symmetric-MVD change: its RTL, model and case patches applied and refused on broken copies, the patched
+# model's tests and cases, the level's lock, description and bench on the patched copies, the gating check on its
+# RTL, and the tests of the netlist patch script and the change report on their broken inputs
+CI_SMVD_CHECKS ?= lock,design,bench
+CI_SMVD_TARGETS ?= smvd-rtl smvd-rtl-test smvd-apply-test smvd-model-test smvd-cases-test smvd-patch-unit-test \
+  smvd-report-test
+ci-smvd:
+	status=0; \
+	$(MAKE) --no-print-directory kit-update || status=1; \
+	echo "ci: smvd $(CI_SMVD_TARGETS)"; \
+	$(MAKE) --no-print-directory -k $(CI_SMVD_TARGETS) || status=1; \
+	echo "ci: smvd sign-off $(CI_SMVD_CHECKS)"; \
+	$(MAKE) --no-print-directory signoff-ci SIGNOFF_CONFIG=$(SIGNOFF_SMVD_CONFIG) SIGNOFF_CI_CHECKS=$(CI_SMVD_CHECKS) \
+	  SIGNOFF_OUT=$(SIGNOFF_DEV)/smvd || status=1; \
+	echo "ci: smvd check-gating-smvd"; \
+	$(MAKE) --no-print-directory check-gating-smvd || status=1; \
 	exit $$status
 
 # Run every step, even after a failure, so that the log shows which parts stand
