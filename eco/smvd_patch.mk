@@ -31,11 +31,11 @@ smvd-patch-test: smvd-patch-inputs
 	@$(SMVD_PATCH_RUN) --out $(SMVD_PATCH_TEST_DIR) --trust-net-names > $(SMVD_PATCH_TEST_DIR)/patch.log 2>&1; \
 	status=$$?; \
 	grep -E "names match|cones copied|FAIL" $(SMVD_PATCH_TEST_DIR)/patch.log; \
-	grep -E "self-check: .* (differs|undecided)" $(SMVD_PATCH_TEST_DIR)/patch.log | head -8; \
+	grep -E "self-check: .*(active_mask|mvds_owed).* (differs|is undecided)" $(SMVD_PATCH_TEST_DIR)/patch.log | head -6; \
 	if [ $$status -ne 1 ]; then echo "smvd-patch-test: FAIL the script gave $$status, not 1"; exit 1; fi; \
 	if [ -e $(SMVD_PATCH_TEST_DIR)/patch.json ]; then echo "smvd-patch-test: FAIL a patch was written"; exit 1; fi; \
 	grep -q "FAIL self-check" $(SMVD_PATCH_TEST_DIR)/patch.log \
 	  || { echo "smvd-patch-test: FAIL the script stopped before its self-check"; exit 1; }; \
-	grep -Eq "self-check: gen_lanes\[[0-3]\]\.u_lane\.u_binarizer\.[^ ]+ differs" $(SMVD_PATCH_TEST_DIR)/patch.log \
-	  || { echo "smvd-patch-test: FAIL no binarizer point named among the differences"; exit 1; }; \
+	grep -Eq "self-check: gen_lanes\[[0-3]\]\.u_lane\.u_binarizer\.(active_mask|mvds_owed)\[[0-9]+\][^ ]* differs" \
+	  $(SMVD_PATCH_TEST_DIR)/patch.log || { echo "smvd-patch-test: FAIL no mask or MVD count bit named among the differences"; exit 1; }; \
 	echo "smvd-patch-test: PASS the self-check refuses cuts at matching net names"
