@@ -40,7 +40,7 @@ SMVD_ENV = env ECO_DIR=$(PROJECT_ROOT)/eco FLOW_DIR=$(FLOW_DIR) KIT_UPDATE_DIR=$
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=M4 ECO_RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 
-.PHONY: smvd-layout smvd-layout-stages smvd-layout-sums smvd-timing smvd-clean-layout
+.PHONY: smvd-layout smvd-layout-stages smvd-layout-sums smvd-clean-layout smvd-session smvd-doc-image smvd-views
 
 # Write a stage's input sums, touched only when their content changes
 define smvd_sum
@@ -158,3 +158,25 @@ smvd-clean-layout:
 smvd-session:
 	cd $(SMVD_LAYOUT_BUILD) && $(SMVD_ENV) SMVD_IN_DB=$(SMVD_SESSION_DB) $(PNR_EXE) -exit -no_init -threads $(SMVD_THREADS) \
 	  $(SMVD_SESSION_SCRIPT)
+
+# Floorplan picture of the change, with the cells that it added in black and the base cells that its repair moved
+# or resized marked apart
+SMVD_IMAGE = $(PROJECT_ROOT)/doc/images/cabac_lp_smvd_plan.png
+smvd-doc-image:
+	cat $(SMVD_RESULTS)/1_patch_added.txt > $(SMVD_RESULTS)/image_added.txt
+	awk '$$3 == "new" {print $$1}' $(SMVD_RESULTS)/5_repair_touched.txt >> $(SMVD_RESULTS)/image_added.txt
+	grep -Fxvf $(SMVD_RESULTS)/1_patch_added.txt $(SMVD_RESULTS)/2_place_repaired.txt >> $(SMVD_RESULTS)/image_added.txt || true
+	sort -u -o $(SMVD_RESULTS)/image_added.txt $(SMVD_RESULTS)/image_added.txt
+	awk '$$3 != "new" {print $$1}' $(SMVD_RESULTS)/5_repair_touched.txt > $(SMVD_RESULTS)/image_moved.txt
+	cd $(SMVD_LAYOUT_BUILD) && $(KLAYOUT_PYTHON) $(FLOW_DIR)/plan_image.py --def $(SMVD_RESULTS)/6_final.def \
+	  --lef $(IMAGE_LEFS) --plan $(PROJECT_ROOT)/build/cabac_lp/floorplan/floorplan.json --width 1100 \
+	  --added $(SMVD_RESULTS)/image_added.txt --moved $(SMVD_RESULTS)/image_moved.txt --out $(SMVD_LAYOUT_BUILD)/6_final_plan.png \
+	  2> $(SMVD_LOGS)/6_final_image.log || { tail -20 $(SMVD_LOGS)/6_final_image.log; exit 1; }
+	mkdir -p $(dir $(SMVD_IMAGE))
+	python3 $(FLOW_DIR)/image_palette.py $(SMVD_LAYOUT_BUILD)/6_final_plan.png $(SMVD_IMAGE) --limit-kb 300
+
+# Hand-off views of the change, from its own database
+SMVD_VIEWS_DIR ?= $(PROJECT_ROOT)/build/views_lp_smvd
+smvd-views:
+	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_lp views-files views-check VIEWS_RESULTS=$(SMVD_RESULTS) \
+	  VIEWS_DIR=$(SMVD_VIEWS_DIR)

@@ -18,6 +18,8 @@ OTHER_COLOR = 0xa8a8a8
 SPARE_COLOR = 0x202020
 SPARE_USED_COLOR = 0xffd400
 GATE_COLOR = 0xffd400
+ADDED_COLOR = 0x111111
+MOVED_COLOR = 0x00b4d8
 CORE_COLOR = 0xf1f1f1
 INK = 0x202020
 TEXT_HEIGHT = 2.4
@@ -126,10 +128,18 @@ def main():
     parser.add_argument("--spares", action="store_true", help="mark the spare cells apart from the logic")
     parser.add_argument("--used", help="spare cells that a change wired, one name a line, marked in red")
     parser.add_argument("--gates", help="master name pattern of the macro clock gates, each marked apart from the logic")
+    parser.add_argument("--added", help="cells that a change added, one name first on a line, marked in black")
+    parser.add_argument("--moved", help="cells that a change moved or resized, one name first on a line, marked apart")
     args = parser.parse_args()
     used = set()
     if args.used:
         used = {line.split()[0] for line in Path(args.used).read_text().splitlines() if line.strip()}
+    changes = {}
+    for kind, path in (("added", args.added), ("moved", args.moved)):
+        if path:
+            for line in Path(path).read_text().splitlines():
+                if line.strip():
+                    changes[line.split()[0].replace("\\", "")] = kind
 
     plan = json.loads(Path(args.plan).read_text())
     lanes = plan["lanes"]
@@ -152,6 +162,8 @@ def main():
     spare_counts = dict.fromkeys(spares, 0)
     gates = db.Region()
     gate_count = 0
+    marks = {"added": db.Region(), "moved": db.Region()}
+    mark_counts = dict.fromkeys(marks, 0)
     macros = []
     for instance in top.each_inst():
         name = instance.property("name")
@@ -175,6 +187,12 @@ def main():
             spares[kind].insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
             spare_counts[kind] += 1
             continue
+        if name in changes:
+            kind = changes[name]
+            half = round(SPARE_MARK_UM / 2 / dbu)
+            centre = box.center()
+            marks[kind].insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            mark_counts[kind] += 1
         if args.gates and fnmatch.fnmatchcase(master, args.gates):
             half = round(SPARE_MARK_UM / 2 / dbu)
             centre = box.center()
@@ -198,6 +216,12 @@ def main():
         if not gate_count:
             sys.exit(f"plan_image: no instance of {args.gates} to mark")
         print(f"plan_image: {gate_count} macro clock gates ({args.gates})", flush=True)
+    for kind, path in (("added", args.added), ("moved", args.moved)):
+        listed = sum(1 for value in changes.values() if value == kind)
+        if path:
+            print(f"plan_image: {mark_counts[kind]} of {listed} {kind} cells marked", flush=True)
+            if mark_counts[kind] != listed:
+                sys.exit(f"plan_image: {listed - mark_counts[kind]} {kind} cells of {path} are not in the DEF")
     if args.spares:
         print(f"plan_image: {spare_counts['spare']} spares, {spare_counts['spare used']} of them wired", flush=True)
         if used and spare_counts["spare used"] != len(used):
@@ -216,6 +240,8 @@ def main():
     styles["spare"] = (SPARE_COLOR, SPARE_COLOR, 0)
     styles["spare used"] = (SPARE_USED_COLOR, INK, 1)
     styles["gate"] = (GATE_COLOR, INK, 1)
+    styles["added"] = (ADDED_COLOR, ADDED_COLOR, 0)
+    styles["moved"] = (MOVED_COLOR, INK, 1)
     styles["die"] = (None, INK, 1)
     styles["text"] = (INK, INK, 0)
     layers = {name: layout.layer(index + 1, 0, name) for index, name in enumerate(styles)}
@@ -228,6 +254,8 @@ def main():
     for kind, region in spares.items():
         cell.shapes(layers[kind]).insert(region.merged())
     cell.shapes(layers["gate"]).insert(gates)
+    for kind, region in marks.items():
+        cell.shapes(layers[kind]).insert(region.merged())
 
     # Outline and name the macros, each lane's in its color and the shared above-flag banks in grey
     for macro, box in macros:
@@ -245,6 +273,10 @@ def main():
         legend += [("spare", "spare cell")] + ([("spare used", "spare used")] if used else [])
     if args.gates:
         legend += [("gate", "macro clock gate")]
+    if args.added:
+        legend += [("added", "cell the change added")]
+    if args.moved and mark_counts["moved"]:
+        legend += [("moved", "cell the change moved or resized")]
     swatch = 3.0
     legend_top = die.bottom - 3.0
     x = die.left

@@ -27,8 +27,8 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,cabac.gds cabac.lef cabac.v cabac_func.s
 
 .PHONY: views views-files views-check views-check-test views-clean
 
-# Views of the six routed layouts, the frozen design's, the ECO's, the speed grade's, its metal-only change's, the
-# tall outline's and the power-recovery revision's, each built from its own database and shown to load before the
+# Views of the seven routed layouts, the frozen design's, the ECO's, the speed grade's, its metal-only change's, the
+# tall outline's, the power-recovery revision's and its symmetric-MVD change's, each built from its own database and shown to load before the
 # target ends. The ECO's folder also takes the kit-update scripts and what they derived.
 views: flow-final eco
 	+$(MAKE) --no-print-directory views-files views-check
@@ -41,6 +41,8 @@ views: flow-final eco
 	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_tall views-files views-check
 	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_lp flow-final
 	+$(MAKE) --no-print-directory FLOW_LEVEL=cabac_lp views-files views-check
+	+$(MAKE) --no-print-directory smvd-synth smvd-layout
+	+$(MAKE) --no-print-directory smvd-views
 
 views-files: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
