@@ -1389,3 +1389,109 @@ Mean ``core_clk`` arrival, port registers   313.1 ps at SS                   sig
 The arrival at the port registers is 5.2 ps below the 318.3 ps of ``cabac_eco`` in the release 1.3 sign-off run,
 and 2.6 ps below ``cabac``'s 315.7 ps, so a chip that balances its side of the links for ``cabac_eco`` keeps its
 balance. The scan chains are walked leaf by leaf after the tree, as in the tall outline.
+
+Symmetric-MVD change
+--------------------
+
+The level ``cabac_lp_smvd`` is ``cabac_lp`` with symmetric MVD (SMVD), taken as a functional ECO on the routed
+database of ``cabac_lp``. Its clocks, modes, port budgets, outline, pins and pin order are those of ``cabac_lp``,
+and every cell, wire and clock branch that the change does not need stays where it is. The interface gives the two
+new bits and the coding condition (Interface specification, section Symmetric MVD). Its design file is
+``design_cabac_lp_smvd.json`` and its sign-off configuration ``signoff/cabac_lp_smvd.toml``, which includes the
+locked limits of ``cabac_lp`` unchanged. The other six levels keep their sources and layouts.
+
+Function
+~~~~~~~~
+
+The RTL is the power-recovery RTL with ``eco/smvd/rtl.patch`` applied by ``make smvd-rtl`` (build/smvd/src/rtl).
+The reference model and the bench's case folders take ``eco/smvd/model.patch`` and ``eco/smvd/cases.patch`` in
+copies (``make smvd-cases``), as the metal-only change's do. The locked testbench runs its twelve runs on those
+copies. The patch adds two registers to each lane and renames or widens none.
+
+==================  ======================  ==============================  ==========================================
+Register            Unit                    Clock                           Content
+==================  ======================  ==============================  ==========================================
+``smvd_enabled``    lane configuration      ``u_settings_gate``             bit 93 of the lane's slice settings
+``active_sym_mvd``  motion binarizer        ``u_active_gate``               sym_mvd_flag of the CU being coded
+==================  ======================  ==============================  ==========================================
+
+The binarizer qualifies the packet's bit 63 once, at the queue head: the flag is coded when ``smvd_enabled`` is set,
+the slice is B, the CU is non-merged and PRED_BI and ``inter_affine_flag`` is 0, and it is set when bit 63 is set
+too. That one flag drives all three places that SMVD changes:
+
+* The slot mask. sym_mvd_flag takes slot 23, which it shares with cu_affine_type_flag, because a CU that codes one
+  never codes the other. The slot emits context 25 and the affine type for an affine CU, and context 31 and the
+  flag otherwise. The mask keeps its 38 slots, so no slot moves and the enables of the binarizer's mask, current
+  and run clock gates stay as they were.
+* The reference index and list 1 difference slots, which a set flag clears.
+* The count of differences owed to the MVD preparation, which is 1 for a set flag.
+
+A sender that sets bit 63 where the flag is not coded therefore cannot leave the count and the packets apart: the
+lane ignores the bit there and codes as ``cabac_lp`` does.
+
+A non-merged PRED_BI CU in a slice that allows SMVD codes one more context-coded bin than in ``cabac_lp`` when its
+flag is clear, and fewer when it is set, since it then drops the reference indices and list 1's difference, at
+least two context-coded bins. The bound of 7,000 cycles a CTU still stands, because rate
+control's cap of 16,000 bins a CTU counts every bin, this one included. The level's workload run, in which every
+slice allows SMVD and 40% of the CUs that may code the flag set it, takes 5,264 cycles a CTU.
+
+The ECO
+~~~~~~~
+
+No tool computes a functional patch, so the project's own script does, and each step after it is a scripted stage
+on the routed database that saves its own database (``eco/smvd_layout.mk``). ``make smvd-layout`` runs them all
+from ``cabac_lp``'s routed database as ``make FLOW_LEVEL=cabac_lp flow-final`` rebuilds it.
+
+================  ====================================================================================================
+Step              What it does
+================  ====================================================================================================
+Synthesis         ``make smvd-synth`` synthesizes the patched RTL with ``cabac_lp``'s settings. This netlist is the one
+                  that sign-off's equivalence check proves the layout equal to.
+Patch             ``make smvd-patch`` (``eco/smvd/patch_netlist.py``) compares ``cabac_lp``'s routed netlist with the new
+                  synthesis at every register's next state, clock-gate enable, macro input and output. Registers,
+                  gates and macros pair by name, and the rest by proof only: random simulation separates the points
+                  that differ, and a SAT solver proves the others equal or finds them changed. The fan-in cone of
+                  every changed point is copied from the new synthesis and cut only at registers, ports and base nets
+                  proved equal (or opposite, through an added inverter), never at a net because its name matches.
+                  Base cells that only the replaced cones used are removed. Before it writes the patch, the script
+                  applies it in memory and proves every point of the patched base equal to the new synthesis.
+1_patch           The layout takes the patch with the fill removed. Each new register is swapped to its scan twin,
+                  clocked from the leaf net below the same clock gate that clocks it in the new synthesis, whose
+                  registers lie nearest, and stitched into the chain just ahead of the nearest of them, with that
+                  flop's scan enable.
+2_place           The new cells are placed globally with every base cell locked, then legalized. Their cones are
+                  sized and buffered to a 100 ps setup margin on the global routes with every base cell locked and
+                  untouchable, and the changed nets are routed globally.
+3_route           The changed nets are routed in detail, the other nets' wires loaded as they stand.
+4_extract         Sign-off's own extraction of the routed database, at every corner.
+5_repair          The whole block is timed from that extraction at SS and FF, in both modes, and every end that
+                  misses 50 ps of setup, 10.3 ps of hold (``cabac_lp``'s worst end at FF) or the flow's 5 ps of
+                  shift hold is repaired, without moving a cell. The cells that the repair adds or resizes are
+                  listed, and their nets routed.
+6_final           Fill, the final database, DEF, netlists and extraction, and the GDS.
+================  ====================================================================================================
+
+A patch cone of a register's next state starts at the register's D pin, so a changed register keeps its base
+instance, place and clock, and only its D net moves onto the copied cone. The changed points are the same in every
+lane.
+
+============================  ================================================  =========
+Unit                          Changed points, each lane                         New flops
+============================  ================================================  =========
+Motion binarizer              48 bits of the 16 group FIFO entries and 3 of     ``active_sym_mvd``
+                              its head (the context and bin of slot 23), 12
+                              slot mask bits, 3 bits of the MVD count
+Lane configuration            none                                              ``smvd_enabled``
+CU queue, context selector,   none
+coder, macros, outputs
+============================  ================================================  =========
+
+The CU queue already stores bit 63 of every packet, since MVD packets carry data there, so the change adds no CU
+queue flop. No clock-gate enable and no macro input changes.
+
+Sign-off's frozen check holds the pins, pin order, outline, placement and clock tree of ``cabac_lp``'s routed DEF.
+Its exceptions (``signoff/cabac_lp_smvd_except.toml``) are the base cells that the patch removed and the new
+registers that the tree gains as sinks, together with any base cell that a repair moves or resizes; ``make
+smvd-frozen-except`` writes them from the stages' lists and checks them against both DEFs. ``make
+smvd-change-report`` gives the change's size by unit, its rerouted nets, its new flops with the chain each
+joined, and the wirelength before and after.

@@ -37,6 +37,28 @@ start = "build/cabac_lp/results/asap7/cabac/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on the routed database: the changed cones copied in, every unchanged cell locked in place"
 
+# Size of the change. The first runs added 891 cells, removed 664 and rerouted 3,074 nets, with no base cell resized
+# or moved; the bounds leave room for a repair round.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 700
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3600
+
 # Macros with the project's own simulation models
 [[macro]]
 name = "fakeregfile_128x64"
