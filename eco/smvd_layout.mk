@@ -15,6 +15,7 @@ SMVD_CONFIG = signoff/cabac_lp_smvd.toml
 # The base: the power-recovery revision's routed database, as make rebuilds it
 SMVD_BASE ?= $(PROJECT_ROOT)/build/cabac_lp/results/asap7/cabac/base
 SMVD_PATCH_JSON ?= $(SMVD_LAYOUT_BUILD)/patch/patch.json
+SMVD_BASE_CHAINS ?= $(PROJECT_ROOT)/build/cabac_lp/scan_chains.txt
 
 # Repair margins. Setup keeps the 50 ps that every changed path must hold, hold keeps the base's worst
 # end at FF, and shift hold keeps the flow's own margin.
@@ -93,6 +94,12 @@ $(SMVD_RESULTS)/1_patch.odb: $(SMVD_SUMS)/patch.sum
 	  SMVD_OUT_DB=$@,$(SMVD_LAYOUT_DIR)/patch.tcl)
 	@grep -E "^smvd patch:" $(SMVD_LOGS)/1_patch.log
 
+# Scan chain list of the change for the scan shift simulation, from the base's list and the patch's stitching
+$(SMVD_RESULTS)/scan_chains.txt: $(SMVD_RESULTS)/1_patch.odb $(SMVD_LAYOUT_DIR)/scan_chains.py $(SMVD_BASE_CHAINS)
+	python3 $(SMVD_LAYOUT_DIR)/scan_chains.py --base $(SMVD_BASE_CHAINS) --stitched $(SMVD_RESULTS)/1_patch_stitched.txt \
+	  --out $@ > $(SMVD_LOGS)/1_scan_chains.log || { tail -5 $(SMVD_LOGS)/1_scan_chains.log; exit 1; }
+	@tail -1 $(SMVD_LOGS)/1_scan_chains.log
+
 # 2. Legalization of the new cells with every other cell locked, and global route of the changed nets
 $(SMVD_RESULTS)/2_place.odb: $(SMVD_RESULTS)/1_patch.odb $(SMVD_SUMS)/place.sum
 	$(call smvd_run,place,2_place,SMVD_IN_DB=$< SMVD_IN_ADDED=$(SMVD_RESULTS)/1_patch_added.txt \
@@ -142,7 +149,7 @@ $(SMVD_RESULTS)/6_final.gds: $(SMVD_RESULTS)/6_final.odb
 	@test -s $@ && echo "smvd: $@"
 
 smvd-layout-stages: smvd-layout-sums
-	+$(MAKE) --no-print-directory $(SMVD_RESULTS)/6_final.gds
+	+$(MAKE) --no-print-directory $(SMVD_RESULTS)/6_final.gds $(SMVD_RESULTS)/scan_chains.txt
 
 # The change from the base's routed database; the base and the patch are made first
 smvd-layout:

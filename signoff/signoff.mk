@@ -92,7 +92,8 @@ SIGNOFF_SMVD_BUILD_TARGETS ?= smvd-cases smvd-synth smvd-layout
 SIGNOFF_SMVD_STAGES = 1_patch 2_place 3_route 5_repair 6_final
 SIGNOFF_SMVD_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating-smvd \
   check-macro-gates smvd-change-report smvd-patch-test smvd-report-test
-SIGNOFF_SMVD_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SMVD_RESULTS)/6_final.odb CHECKS_BUILD=$(PROJECT_ROOT)/build/scansim_smvd \
+SIGNOFF_SMVD_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SMVD_RESULTS)/6_final.odb SCAN_CHAINS=$(SMVD_RESULTS)/scan_chains.txt \
+  CHECKS_BUILD=$(PROJECT_ROOT)/build/scansim_smvd \
   FOUR_STATE_DESIGN=$(SMVD_DESIGN) BANNED_CHECK_NETLIST=$(SMVD_RESULTS)/6_final.v BANNED_CHECK_DEF=$(SMVD_RESULTS)/6_final.def \
   FLOORPLAN_CHECK_DEF=$(SMVD_RESULTS)/6_final.def MACRO_GATES_NETLIST=$(SMVD_RESULTS)/6_final.v \
   BARRED_RESULTS=$(SMVD_RESULTS) BARRED_STAGES="$(SIGNOFF_SMVD_STAGES)" BARRED_DIR=$(SMVD_LAYOUT_BUILD)/barred
