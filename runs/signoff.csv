@@ -69,6 +69,20 @@ cabac_lp,setup_slack_ns,0.101553
 cabac_lp,synth_cells,45312
 cabac_lp,timed_endpoints,52814
 cabac_lp,wire_length_um,372990
+cabac_lp_smvd,bench_cycles_per_ctu,5264
+cabac_lp_smvd,cell_area_um2,8439.53
+cabac_lp_smvd,core_area_um2,27460
+cabac_lp_smvd,die_area_um2,29002
+cabac_lp_smvd,excepted_endpoints,168
+cabac_lp_smvd,exceptions,11
+cabac_lp_smvd,hold_slack_ns,0.013027
+cabac_lp_smvd,max_delays_ns,1.167
+cabac_lp_smvd,period_ns,1.167
+cabac_lp_smvd,power_mw,73.7059
+cabac_lp_smvd,setup_slack_ns,0.102579
+cabac_lp_smvd,synth_cells,45195
+cabac_lp_smvd,timed_endpoints,52846
+cabac_lp_smvd,wire_length_um,375228
 cabac_tall,bench_cycles_per_ctu,5250
 cabac_tall,cell_area_um2,8606.33
 cabac_tall,core_area_um2,27460
