@@ -683,3 +683,78 @@ says otherwise.
      - ``make check-gating-test``, in CI
      - the check fails the released RTL on 38 of 38 pins and the RTL with the snapshot gate held open on exactly
        the 4 snapshot pins
+
+Symmetric-MVD review
+--------------------
+
+The plan's section on the functional ECO of symmetric MVD was reviewed once, from the requirements, that section,
+the interface's packets and context table, the lane configuration, CU queue, context selector and motion binarizer
+RTL, the power-recovery patch, the metal-only change's scripts and configuration, and the sign-off command's notes
+on ECOs and on the frozen and equivalence checks. The findings carry the letter E. The results come from the
+level's sign-off run with ``--record`` on the layout of the final netlist patch (runs/smvd_eco_signoff.rst) and its
+own checks, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The slice's new bit belongs behind each lane's settings clock gate, whose new synthesis gives its flop the
+       packet's bit as D with the enable in the gate. Hung on an ungated ``core_clk`` leaf, the flop reloads every
+       cycle and follows bit 93 of whatever packet stands at the queue head (``merge_idx[0]`` of a CU packet), so a
+       regular-merge CU with merge_idx 1 followed by a non-merged PRED_BI CU in a slice that forbids SMVD codes a
+       sym_mvd_flag.
+     - Serious
+     - Each new register is hung on a leaf below the same clock gate that clocks it in the new synthesis, found by
+       following that gate's output through the tree, never an ungated or a macro leaf, and is stitched just ahead
+       of the nearest flop of that leaf, with that flop's scan enable.
+     - the ``mvd_syntax`` case, in which such pairs stand with bit 63 clear and set; sign-off's equivalence check
+       on the new flops; the layout stage's log of each flop's leaf and neighbour
+     - the level's bench passes 12 of 12 runs; equivalence passes with every register proved; the 8 new flops
+       hang on leaves of ``u_settings_gate`` and ``u_active_gate``, each 0.3 to 1.7 um from its neighbour
+   * - E2
+     - Cut at a name-matched net (the binarizer's ``head_mvds``, the slot mask, the emitted payload), a copied cone
+       keeps the old function, and every later difference of the lane shifts. The plan's compare points also left
+       out clock-gate enables and macro inputs, and renumbering the mask would change the binarizer's gate enables.
+     - Serious
+     - The netlist patch cuts only at registers, ports and base nets proved equal, compares every register's next
+       state, every clock-gate enable, macro input and output, and proves its own result before it writes it.
+       sym_mvd_flag shares slot 23 with cu_affine_type_flag, so the mask and every gate enable stay.
+     - the patch's list of changed points; ``make smvd-patch-test`` and ``make smvd-patch-unit-test``, which cut
+       at matching net names and must fail the self-check; sign-off's equivalence check
+     - 264 changed points, all in the binarizers, no gate enable or macro input among them; both tests fail the
+       cuts at matching names, on ``active_mask[23]`` and the small case's flop; equivalence passes
+   * - E3
+     - If the MVD count follows the packet's bit while the mask follows the coded condition, an affine PRED_BI CU
+       with the bit set owes one difference in two packets, the lane stops, and the shared CU link stops once its
+       queue fills.
+     - Minor
+     - One qualified flag, from the slice's bit, a B slice, a non-merged PRED_BI CU that is not affine and bit 63,
+       drives the bin, the mask and the count. The interface says that bit 63 is zero where the flag is not coded.
+     - the ``mvd_syntax`` and ``short_b`` cases, which set bit 63 on CUs that do not code the flag (370 and 11 of
+       them), among them affine PRED_BI CUs and CUs in slices that forbid SMVD
+     - the level's bench passes; ``make smvd-cases`` shows every case written with the SMVD bits cleared equal to
+       the released bytes
+   * - E4
+     - A non-merged PRED_BI CU with the flag clear in a slice that allows SMVD codes one more context-coded bin.
+     - Minor
+     - The bound of 7,000 cycles a CTU stands because the 16,000-bin cap counts that bin.
+     - the level's workload run, with SMVD allowed in every slice
+     - 5,264 cycles a CTU, against 5,250 in ``cabac_lp``
+   * - E5
+     - The router moves neighbouring wires and clock trunks when it routes the changed nets, so a path outside the
+       changed cones can lose its hold margin and be left unrepaired.
+     - Minor
+     - After the route the whole block is timed at SS and FF in both modes from sign-off's extraction, every end
+       below 50 ps of setup or 10.3 ps of hold is repaired, and the cells that the repair touches are listed.
+     - sign-off timing of the level against ``cabac_lp``'s, and ``eco/smvd/slack_moves.py`` on the two runs'
+       timing tables
+     - setup +102.6 ps at SS (``cabac_lp`` +101.6 ps, the same ``pin_valid`` end), hold +13.0 ps at FF
+       (``cabac_lp`` +10.3 ps at lane 0's bin buffer input, which the repair padded with its 2 buffers); changed
+       cones' worst ends +114.0 ps setup and +18.8 ps hold

@@ -160,7 +160,7 @@ The drop is computed with 2 mW charged to each of the 22 macros, 44 mW in all, a
 Hand-off views
 --------------
 
-Six routed databases are handed over, one for each speed grade, kit, function, outline and power revision.
+Seven routed databases are handed over, one for each speed grade, kit, function, outline and power revision.
 
 ========================  ===========  ==============  ===============================  ===========================
 Level                     Core clock   Kit             Database                         Views
@@ -171,6 +171,7 @@ Level                     Core clock   Kit             Database                 
 ``cabac_1ghz_metal_eco``  1 GHz        updated kit     ``build/cabac_1ghz_metal_eco``   ``build/views_metal_eco/``
 ``cabac_tall``            857 MHz      updated kit     ``build/cabac_tall``             ``build/views_tall/``
 ``cabac_lp``              857 MHz      updated kit     ``build/cabac_lp``               ``build/views_lp/``
+``cabac_lp_smvd``         857 MHz      updated kit     ``build/cabac_lp_smvd``          ``build/views_lp_smvd/``
 ========================  ===========  ==============  ===============================  ===========================
 
 The frozen design (level ``cabac``) is the layout that signed off on the installed kit. The ECO (level
@@ -189,11 +190,12 @@ on the updated kit in the same die turned, for a slot that is tall (section Tall
 Level                                             Die (um)            Slot         Upstream links and bitstream
 ================================================  ==================  ===========  ======================================
 ``cabac``, ``cabac_eco``, ``cabac_1ghz``,         240.84 x 120.42     2:1, wide    west and east short edges
-``cabac_1ghz_metal_eco``, ``cabac_lp``
+``cabac_1ghz_metal_eco``, ``cabac_lp``,
+``cabac_lp_smvd``
 ``cabac_tall``                                    120.42 x 240.84     1:2, tall    west and east long edges
 ================================================  ==================  ===========  ======================================
 
-The five wide levels share every pin position, so they drop into the same slot. ``cabac_tall`` has the same ports
+The six wide levels share every pin position, so they drop into the same slot. ``cabac_tall`` has the same ports
 and port budgets, but not the same pin positions or order.
 
 The speed grade carries 970 spare cells in 97 groups for later changes in metal alone (specification, section Spare
@@ -216,11 +218,12 @@ figures are ``make spare-report`` on the final DEFs of the speed grade and of th
 1.2 run (6de15e9), which lists each such group with its nets and their highest layer. For a new level whose spares
 must all stay below M6, set ``SPARE_REPORT_EXPECT_NO_UPPER=1``, and the report fails on any such group.
 
-``make views`` writes the views of all six, which are not part of the repository. It runs ``make flow-final``,
+``make views`` writes the views of all seven, which are not part of the repository. It runs ``make flow-final``,
 ``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final``, ``make metal-eco-layout``, ``make FLOW_LEVEL=cabac_tall
-flow-final`` and ``make FLOW_LEVEL=cabac_lp flow-final`` first, so a clean checkout builds the six layouts (about 12
-minutes with ``FLOW_THREADS=4`` for the first three, about two more for the metal-only change on the speed grade's
-database, and about five for each of the last two), and then writes each database's views from that database and
+flow-final``, ``make FLOW_LEVEL=cabac_lp flow-final`` and ``make smvd-synth smvd-layout`` first, so a clean checkout
+builds the seven layouts (about 12 minutes with ``FLOW_THREADS=4`` for the first three, about two more for the
+metal-only change on the speed grade's database, about five for each of the next two, and about 25 for the
+symmetric-MVD change, whose stages include a sign-off extraction), and then writes each database's views from that database and
 checks them, in about two minutes a database. Their logs stay in ``build/views_work/`` and
 ``build/views_eco_work/``. ``build/views_eco/kit_update/`` also holds the kit-update scripts and what they derived
 from the installed kit: the banned masters, the dont-use patterns, the layer RC and the extraction rules.
@@ -443,6 +446,42 @@ The ``core_clk`` arrival is 5.2 ps earlier than in ``cabac_eco``, within the 10 
 chip balanced for ``cabac_eco`` keeps its side of the links as it is. The ``out_clk`` arrival is 15.3 ps earlier.
 The level's sign-off counts the bitstream budgets from its own arrival, so a chip that balances ``out_clk`` to the
 block must use 177.0 ps for ``cabac_lp``.
+
+Symmetric-MVD change
+~~~~~~~~~~~~~~~~~~~~
+
+The level ``cabac_lp_smvd`` takes the slot of ``cabac_lp``, with the same pins, pin order, outline, port budgets
+and clock tree, and it goes with the updated kit. It codes symmetric MVD, so a chip that takes it must change its
+sender in three ways (interface specification, section Symmetric MVD):
+
+* Set bit 93 of each slice settings packet (``smvd_enabled``) for a slice in which sps_smvd_enabled_flag is 1 and
+  RefIdxSymL0 and RefIdxSymL1 were both found, and keep bit 94 clear.
+* Carry sym_mvd_flag in bit 63 of the CU packet of a non-merged, non-affine PRED_BI CU in such a slice, zero
+  elsewhere, and send one MVD packet with list 0's difference alone for a CU that sets it.
+* Initialize context 31 for sym_mvd_flag in the context init packets. The motion syntax now uses contexts 0 to 31.
+
+With bit 93 clear in every slice the level codes as ``cabac_lp`` does, so the sender may enable SMVD later. Use
+the level's own timing models, LEF, netlist and SPEF from ``build/views_lp_smvd/``. Its power on the sustained
+workload is 73.71 mW, against ``cabac_lp``'s 73.74 mW, and the static drop inside the block is 1.20% on ``VDD``
+(the recorded sign-off run of the level, runs/smvd_eco_signoff.rst).
+
+The change keeps the link input stage and every clock tree cell, so the port windows stay those of ``cabac_lp``
+within 1.3 ps, from the two levels' sign-off extractions by ``make flow-port-window`` with propagated clocks.
+
+=========================================  ====================  ====================
+Figure                                     ``cabac_lp_smvd``     ``cabac_lp``
+=========================================  ====================  ====================
+Mean ``core_clk`` arrival at SS            313.2 ps              313.1 ps
+Mean ``out_clk`` arrival at SS             177.0 ps              177.0 ps
+Bin inputs, setup at SS / hold at FF       +102.4 / +21.6 ps     +102.5 / +21.7 ps
+CU inputs, setup at SS / hold at FF        +322.5 / +14.1 ps     +321.4 / +15.4 ps
+``bin_ready``, setup at SS                 +121.7 ps             +121.7 ps
+``cu_ready``, setup at SS                  +211.5 ps             +211.1 ps
+=========================================  ====================  ====================
+
+The CU inputs' worst hold end, ``cu_data[9]``, lost 1.3 ps. Its path and clock leaf are unchanged, and the router
+rerouted 100 nets beside the changed ones, so the difference comes from its wires' new neighbours. Your side of
+the CU link keeps the hold margin that it has for ``cabac_lp``.
 
 Kit update
 ----------

@@ -4,7 +4,7 @@ Runs
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
 to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
 trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. The kit update followed
-by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. The power-recovery revision, with a clock gate on every macro clock pin, followed in the same way. Figures of placed
+by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. The power-recovery revision, with a clock gate on every macro clock pin, followed in the same way, and then its symmetric-MVD change as a functional ECO on its routed database. Figures of placed
 runs are at SS after placement repair, with ideal clocks. Figures of routed runs are the flow's own final timing on
 the extracted design, setup at SS and hold at FF, and those of whole runs are the sign-off's. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
@@ -742,3 +742,58 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,298 / 56,368 / 58,713 / 58,713 / 55,128 / 53,169 placed
      - edb735f, ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_4.rst``
+   * - Symmetric-MVD change, stage trial on a three-cell patch
+     - GDS; layout tool's timing with sign-off's extraction only
+     - extracted +103.2 / met (SS)
+     - 0 / 0
+     - +8.0 at FF before repair; 549 buffers and 208 resized cells without the hold option, 2 buffers with it
+     - not recorded
+     - 0 router violations; 2 shorts after the first repair
+     - not recorded
+     - 3 cells added
+     - hand-written patch on ``cabac_lp``'s routed database
+     - ``smvd_eco_trials.rst``
+   * - Symmetric-MVD change, trial 1: new cells at their neighbours' mean place
+     - global route, stopped
+     - -910.7 / met (SS, global routes)
+     - -4,815.0 / 0
+     - +15.3 at FF
+     - not recorded
+     - not routed
+     - not recorded
+     - 884 added, 664 removed by the patch
+     - first netlist patch
+     - ``smvd_eco_trials.rst``
+   * - Symmetric-MVD change, trial 2: global placement of the new cells, repair to 60 ps
+     - GDS; layout tool's timing with sign-off's extraction
+     - extracted +96.1 / met (SS)
+     - 0 / 0
+     - +8.0 at FF
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - 884 added, 664 removed, 20 base cells resized
+     - 878dd9f
+     - ``smvd_eco_trials.rst``
+   * - Symmetric-MVD change, trial 3: base cells locked and untouchable, repair to 100 ps
+     - SIGNOFF FAIL on the record check alone (no row yet), 29 checks passed
+     - +102.5 / met (SS)
+     - 0 / 0
+     - +13.0 at FF
+     - not recorded
+     - 0 router violations, drc pass
+     - 8,444
+     - 53,396 placed; 891 added, 664 removed, 3,074 nets rerouted
+     - 27fcc77 with the first netlist patch
+     - ``smvd_eco_trials.rst``
+   * - Symmetric-MVD change, trial 4: final netlist patch, whole run with ``--record``
+     - SIGNOFF PASS, 29 checks, 73.71 mW, drop 1.20%, own checks pass
+     - +102.6 / met (SS)
+     - 0 / 0
+     - +13.0 at FF
+     - 1 after the incremental pass, rerouted
+     - 0 router violations, drc pass
+     - 8,440
+     - 53,396 placed; 829 added, 602 removed, 2,779 nets rerouted
+     - 33b5b43, ``signoff run signoff/cabac_lp_smvd.toml --record``
+     - ``smvd_eco_signoff.rst``
