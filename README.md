@@ -14,7 +14,10 @@ tall: the 857 MHz block in the 2:1 die turned (120.42 by 240.84 um), one band a 
 links on the west long edge and the bitstream on the east long edge, built from synthesis on the updated kit with
 the speed grade's spare cells. The level `cabac_lp` is a power-recovery revision of `cabac_eco` for the chips that
 take it: every macro clock pin stands behind a clock gate on its port's own access enable, which takes the block from
-142.0 mW to 73.7 mW on the sustained workload, in the same outline and with the same pins.
+142.0 mW to 73.7 mW on the sustained workload, in the same outline and with the same pins. The level
+`cabac_lp_smvd` takes symmetric MVD (SMVD) into `cabac_lp` as a functional ECO on its routed database: the block
+codes sym_mvd_flag, and for a CU that sets it neither reference index nor list 1's difference, with every cell, wire
+and clock branch that the change does not need left where it is.
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
@@ -67,6 +70,44 @@ revision, and runs/power_recovery_signoff.rst).
 Gating the byte FIFOs' side words and the group FIFOs' entries as well saved 2.05 mW more, but that build from
 synthesis lost 34 ps of setup on the coder, so it was measured and not kept (runs/power_recovery_trials.rst).
 
+## Symmetric-MVD change
+
+![Floorplan of the symmetric-MVD change: the power-recovery revision's floorplan with the 829 cells that the change added marked in black over each lane's motion binarizer](doc/images/cabac_lp_smvd_plan.png)
+
+The RTL change is a patch on a copy of the power-recovery RTL (`make smvd-rtl`): bit 93 of the slice settings
+(`smvd_enabled`) in each lane's configuration, behind its settings clock gate, and sym_mvd_flag from bit 63 of the
+CU packet, qualified once in the binarizer, where it shares slot 23 with cu_affine_type_flag and takes context 31.
+The mask keeps its 38 slots and every clock-gate enable stays. No tool computes a functional patch, so the project's
+netlist patch (`make smvd-patch`) finds the changed points of `cabac_lp`'s routed netlist against the new synthesis
+by simulation and SAT, copies their cones cut only at registers, ports and nets proved equal, removes the base cells
+that only the old cones used, and proves its own result. The layout stages then take the patch on a copy of the
+routed database, hang each new register on a leaf of its own clock gate beside a flop of that leaf, place the new
+cells with the base locked, route them, time the whole block from sign-off's extraction and repair what misses
+(specification, section Symmetric-MVD change). `make smvd-doc-image` drew the picture from the signed-off layout
+(the recorded run, runs/smvd_eco_signoff.rst).
+
+| Unit, each lane | Changed points | Cells added | Cells removed |
+|---|---|---|---|
+| Motion binarizer | 66 registers (48 group FIFO entry bits, 3 head bits, 12 mask bits, 3 MVD count bits), 1 new flop | 189 to 219 | 139 to 166 |
+| Lane configuration | 1 new flop | 1 | 0 |
+| CU queue, coder, macros, clock gates, outputs | none | 0 | 0 |
+| Placement's and sign-off repair (whole block) | | 3 and 2 buffers | 0 |
+
+| Figure | `cabac_lp` | `cabac_lp_smvd` |
+|---|---|---|
+| Setup at SS | +101.6 ps (`pin_valid`) | +102.6 ps (`pin_valid`); changed cones +114.0 ps |
+| Hold at FF | +10.3 ps (a bin buffer input) | +13.0 ps (`pin_word[9]`); changed cones +18.8 ps |
+| `context_state[24]` to `context_slice[1]`, lane 0 | +105.0 ps | +105.0 ps |
+| Power: macros, Liberty / charged / clock tree / sequential / combinational | 19.75 / 44.00 / 2.93 / 4.50 / 2.56 mW | 19.70 / 44.00 / 2.93 / 4.51 / 2.56 mW |
+| Power, total | 73.74 mW | 73.71 mW |
+| Wirelength | 372,990 um | 375,228 um |
+| Cells added, removed, resized, moved | | 829, 602, 0, 0 |
+| Nets rerouted | | 2,779 |
+| Scan | 12,007 flops in 8 chains | 12,015, the new flops on chains 2, 4 and 5 |
+
+The power of `cabac_lp` by group is its release 1.4 run's, that of `cabac_lp_smvd` its recorded run's, both by
+`make power-table`.
+
 ## Release 1.4
 
 Release 1.4 is commit edb735f. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
@@ -91,26 +132,26 @@ patch.
 Figures that rest on the macros' typical-only timing views or on their Liberty power are estimates. The macros
 have no layout, so DRC and LVS treat them as black boxes.
 
-| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) | `cabac_tall` (tall outline) | `cabac_lp` (power recovery) |
-|---|---|---|---|---|---|---|---|
-| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps | setup +119.1 ps, hold +13.5 ps | setup +101.6 ps, hold +10.3 ps |
-| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met | met | met |
-| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps | setup +4.498 ns, hold +13.5 ps | setup +4.425 ns, hold +10.3 ps |
-| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold | met; `bin_data[34]` +119.1 ps setup, CU inputs +16.3 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) | met; `bin_valid` +101.6 ps setup, CU inputs +15.4 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) |
-| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases | 5,250 | 5,250 |
-| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used | 45,140 synthesized, 55,128 placed, of them 1,370 spares and 137 tie cells | 45,312 synthesized, 53,169 placed |
-| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.531 at the start, 0.537 with the spares (at most 0.56) | the outline, pins and pin order of `cabac_eco` (0 changes), 0.532 at the start |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 | 0 violations, 372,596 um, nothing above M7 | 0 violations, 372,990 um, nothing above M7 |
-| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps | 26.5 ps, port skew 13.2 ps on `core_clk` and 20.5 ps on `out_clk`, insertion 373.7 ps at SS (315.7 ps in `cabac`) | 26.5 ps, macro clock pins 25.3 to 28.3 ps, port skew 13.9 ps on `core_clk` and 7.1 ps on `out_clk`, arrival 313.1 ps at SS (318.3 ps in `cabac_eco`) |
-| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% | 3,408 of 55,128, 6.2% | 2,522 of 53,169, 4.7% |
-| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate | 1.53%, 1.48%, estimate | 1.20%, 1.09%, estimate |
-| Power | at most 90 mW on the workload for `cabac_lp`, 2 mW a macro | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) | 73.7 mW (estimate), 63.7 mW of it in the macros |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) | 8 chains reordered by clock leaf; shift simulation passes (12,007 flops) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% | 99.5%, 98.6% on the level's RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL |
-| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass | pass |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 20 stages |
-| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells |
+| Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) | `cabac_tall` (tall outline) | `cabac_lp` (power recovery) | `cabac_lp_smvd` (symmetric MVD) |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps | setup +119.1 ps, hold +13.5 ps | setup +101.6 ps, hold +10.3 ps | setup +102.6 ps, hold +13.0 ps |
+| Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met | met | met | met |
+| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps | setup +4.498 ns, hold +13.5 ps | setup +4.425 ns, hold +10.3 ps | setup +4.425 ns, hold +13.0 ps |
+| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold | met; `bin_data[34]` +119.1 ps setup, CU inputs +16.3 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) | met; `bin_valid` +101.6 ps setup, CU inputs +15.4 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) | met; `bin_valid` +102.4 ps setup, CU inputs +14.1 ps hold (`cabac_lp`: +102.5 ps, +15.4 ps) |
+| Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases | 5,250 | 5,250 | 5,264 on the level's workload, with SMVD in every slice |
+| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used | 45,140 synthesized, 55,128 placed, of them 1,370 spares and 137 tie cells | 45,312 synthesized, 53,169 placed | 45,195 synthesized from the patched RTL, 53,396 placed; 829 cells added, 602 removed |
+| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.531 at the start, 0.537 with the spares (at most 0.56) | the outline, pins and pin order of `cabac_eco` (0 changes), 0.532 at the start | outline, pins, pin order, placement and clock tree of `cabac_lp` kept (frozen check, 602 removed cells and 8 new sinks excepted) |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 | 0 violations, 372,596 um, nothing above M7 | 0 violations, 372,990 um, nothing above M7 | 0 violations, 375,228 um, 2,779 nets rerouted, nothing above M7 |
+| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps | 26.5 ps, port skew 13.2 ps on `core_clk` and 20.5 ps on `out_clk`, insertion 373.7 ps at SS (315.7 ps in `cabac`) | 26.5 ps, macro clock pins 25.3 to 28.3 ps, port skew 13.9 ps on `core_clk` and 7.1 ps on `out_clk`, arrival 313.1 ps at SS (318.3 ps in `cabac_eco`) | 26.5 ps, port skew 14.0 ps, arrival 313.2 ps at SS |
+| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% | 3,408 of 55,128, 6.2% | 2,522 of 53,169, 4.7% | 2,526 of 53,396, 4.7% |
+| Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate | 1.53%, 1.48%, estimate | 1.20%, 1.09%, estimate | 1.20%, 1.10%, estimate |
+| Power | at most 90 mW on the workload for `cabac_lp`, 2 mW a macro | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) | 73.7 mW (estimate), 63.7 mW of it in the macros | 73.7 mW (estimate), 63.7 mW of it in the macros |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) | 8 chains reordered by clock leaf; shift simulation passes (12,007 flops) | the 8 new flops stitched beside flops of their own gated leaves; shift simulation passes (12,015 flops) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% | 99.5%, 98.6% on the level's RTL | 99.5%, 98.6% on the level's RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL | 100%, 95% on the level's RTL (one survivor, see Open) |
+| DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass | pass | pass |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 5 stages |
+| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells | none |
 
 Every figure of the first four levels comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose
 layouts are the same, byte for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the
@@ -118,12 +159,29 @@ recorded runs at 3527a81 and 47ee99c for the two 1 GHz levels. The figures of `c
 sign-off run on the layout built at 0c37df8's settings (runs/tall_outline_signoff.rst), and those of `cabac_lp` from
 its recorded sign-off run on the layout built by 46cf8a8's flow (runs/power_recovery_signoff.rst), each on 8 threads,
 which a build from synthesis on 4 threads reproduced byte for byte. The release 1.4 run at edb735f rebuilt all six
-layouts byte for byte, and its record check matched every level's figures. The SLVT counts are the floorplan check's
+layouts byte for byte, and its record check matched every level's figures. The figures of `cabac_lp_smvd` come
+from its recorded sign-off run at 33b5b43 on the layout of its stages on 4 threads, which a second build of the
+stages reproduced byte for byte (runs/smvd_eco_signoff.rst). The SLVT counts are the floorplan check's
 on the final DEFs without fill and taps, and the 714 spares for a change that keeps M6 to M9 are the spare report's
 count on the final DEFs of the two 1 GHz levels (integration notes, section Hand-off views). The run table and the records of every run
 that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
+
+Closed for `cabac_lp_smvd`:
+
+- `cabac_lp_smvd` signs off under `cabac_lp`'s locked limits, included unchanged, with the routed netlist proved
+  equal to the patched RTL's synthesis, the RTL check against the patched RTL, the frozen check on `cabac_lp`'s
+  pins, pin order, outline, placement and clock tree, the level's bench on the patched copies, coverage and mutants
+  on its RTL, and the change's size within its goals (runs/smvd_eco_signoff.rst). Its own checks pass: scan shift
+  through the eight chains with the eight new flops, the four-state reset check, the floorplan check, the
+  banned-cell check and the barred-master count of its five stages, the gating check on its workload, the macro gate
+  check, the change report, and the tests of the netlist patch and the change report.
+- Worst setup and hold are at least `cabac_lp`'s (+102.6 and +13.0 ps against +101.6 and +10.3 ps), every changed
+  cone keeps +114.0 ps of setup, and the coder's `context_state` to `context_slice` paths kept their slack.
+- The level's workload takes 5,264 cycles a CTU with SMVD in every slice, and 73.71 mW.
+- The gating check sees above-flag bank 1's gate open on the `cu_layout` run (`make check-gating-above`, 160 edges
+  for 160 accesses), and `make check-gating-smvd` passes on the level's workload (38 pins).
 
 Closed in release 1.4:
 
@@ -189,8 +247,23 @@ Open:
   `make check-gating-above` counts 160 edges at bank 1's clock pin. `make signoff` runs it with the level's own
   checks, but CI runs neither it nor its test (about a minute each). The shift power with the macro gates open,
   about 10.2 mW at the 10 ns shift period, is computed from the Liberty energy, not measured.
-- `make check-gating-smvd` runs the gating check on the symmetric-MVD level, but it needs that level's cases
-  (`make smvd-cases`), so it has been run only with the power-recovery design in their place.
+- One mutant of the level's draw survives, though its mutants check passes at 100% and 95%: in lane 2's byte
+  packer, `!fifo_valid` inverted in `output_free` (`cabac_byte_packer.sv` line 93). `cabac_lp`'s draw had no
+  survivor. No case of the level's bench kills it yet.
+- The netlist patch copies each changed register's cone from its D pin, so each lane's 48 group FIFO entry bits take
+  a copied write multiplexer of their own where one new payload net would do. A smaller patch would need cuts at
+  nets whose function changes, which the script does not find. The patch's test cuts at the changed points' own D
+  nets, not deeper in a cone.
+- The layout tool times the lane 0 bin buffer input `wdata_in[50]` at +8.0 ps of hold with sign-off's extraction,
+  where sign-off reads +10.3 ps, so the change's repair pads it with two buffers in every run.
+- The new flops took their clock leaf from their first place in the patch stage, before global placement moved
+  them. Each stays on a leaf of its own clock gate and beside its stitched neighbour in the chain.
+- `cu_data[9]`'s hold at FF is 1.3 ps lower than in `cabac_lp`, from the router's new neighbours of its wires,
+  and still the block's worst at +13.0 ps in sign-off.
+- The stage trial's first repair left two shorts that extraction refused; the repair that the level uses touches
+  two cells and left none, but its routed layout is checked by sign-off alone.
+- In `short_b`, lanes 0 and 2 go from allowing SMVD before the reset to forbidding it after, but code no CU that
+  could take the flag, so a stale setting across the reset would not show there.
 - `cabac_lp` keeps placement's scan-enable tree too (942 cells).
 - The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels where two levels of about 534
   buffers would serve. Rebuilding it after global placement lost 17 ps of setup at global route on the mean of three
@@ -273,7 +346,7 @@ Other targets:
 | `make flow-doc-plan-image` | the floorplan picture above, from the routed DEF |
 | `make pin-plan FLOW_LEVEL=cabac_tall`, `make check-pin-order` | the tall outline's pins written from the interface table, and their order checked on a placed or routed DEF (`PIN_ORDER_DEF=`) |
 | `make flow-added-cells ADDED_CELLS_BUILD=... ADDED_CELLS_LEVEL=...` | the cells that each stage of a built level adds, by cause; `make flow-added-cells-compare` puts two levels side by side |
-| `make views` | the hand-off views of the six layouts in build/views, build/views_eco, build/views_1ghz, build/views_metal_eco, build/views_tall and build/views_lp (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
+| `make views` | the hand-off views of the seven layouts in build/views, build/views_eco, build/views_1ghz, build/views_metal_eco, build/views_tall, build/views_lp and build/views_lp_smvd (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC), each checked, with the kit-update scripts beside the ECO's |
 | `make flow-port-window FLOW_LEVEL=cabac_1ghz` | setup at SS and hold at FF of the link ports at a saved stage, each corner in a session of its own |
 | `make check-barred-stages FLOW_LEVEL=cabac_1ghz` | counts banned and barred masters in every saved stage of a level |
 | `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
@@ -292,12 +365,19 @@ Other targets:
 | `make eco-frozen-except` | rewrites the moved frozen cells for the ECO's sign-off configuration |
 | `make metal-eco-cases`, `make metal-eco-synth`, `make metal-eco-layout` | the metal-only change's model and cases, the synthesis of its patched RTL, and its layout on the speed grade's routed database, in build/cabac_1ghz_metal_eco |
 | `make signoff-metal-eco-checks`, `make metal-eco-views` | the project's own checks on the metal-only change's layout, and its hand-off views in build/views_metal_eco |
+| `make smvd-rtl`, `make smvd-rtl-test` | the symmetric-MVD RTL in build/smvd/src/rtl, the power-recovery RTL with eco/smvd/rtl.patch applied, refusing an offset or fuzz; the test shows the patch refused on a shifted copy |
+| `make smvd-cases`, `make smvd-model-test`, `make smvd-apply-test`, `make smvd-cases-test` | the symmetric-MVD model and case folders in build/smvd/src from eco/smvd/model.patch and cases.patch, with the comparison against the released folders and every case again with the SMVD bits clear; the model's tests; the patches refused on broken copies; the comparison failing on planted faults |
+| `make smvd-bench`, `make smvd-bench-clear`, `make smvd-bench-release` | the level's twelve bench runs on its RTL and cases; its RTL on the released cases, which must give `cabac_lp`'s bytes; and `cabac_lp`'s RTL on the level's cases, whose runs with the flag's cases must fail |
+| `make smvd-synth`, `make smvd-patch`, `make smvd-layout` | the synthesis of the level's RTL with `cabac_lp`'s settings, the netlist patch against `cabac_lp`'s routed netlist (changed points by unit in build/cabac_lp_smvd/patch/report.txt), and the layout stages from `cabac_lp`'s routed database to GDS in build/cabac_lp_smvd |
+| `make smvd-patch-test`, `make smvd-patch-unit-test` | the netlist patch with cuts at matching net names, on the real netlists and on a small pair, each of which must fail the patch's self-check |
+| `make smvd-frozen-except`, `make smvd-change-report`, `make smvd-report-test` | rewrites the level's frozen exceptions from its stage lists; the change's size by unit, rerouted nets, new flops with their chains and wirelength; both scripts on a small change of known figures and on 14 planted faults |
+| `make smvd-doc-image`, `make smvd-views` | the level's floorplan picture with the change's cells marked, and its hand-off views in build/views_lp_smvd |
 | `make spare-report` | the spare cells of the speed grade's layout, logic and spares apart; with `SPARE_REPORT_ECO=` a changed layout's DEF, the spares it used and the layers it changed; in either case the groups whose tie net or spare flop's scan output is wired on M6 or above, and the spares left outside them; with `SPARE_REPORT_EXPECT_NO_UPPER=1` any such group fails it |
 | `make spare-report-upper-test` | the spare report with `--expect-no-upper` on the speed grade's layout, which must fail and name every group that it lists (22 groups on the release 1.2 layout) |
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
 | `make power-table POWER_SIGNOFF="before after"` | a level's power on the workload by group and by macro type, with each macro instance, from one sign-off folder or two (with a saving column), held to the report's totals within 0.1 mW; `POWER_LIMITS=` gives each folder's limits, which charge 2 mW a macro, and the table is written to build/power_table/ |
 | `make power-table-test` | the power table on a small clean case, alone and before and after, and on seven planted faults, each of which must fail with its cause; `POWER_TEST_BASE=` plants them in a real sign-off folder |
-| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change, the tall outline and the power-recovery revision, and runs the whole sign-off of all six and the project's own checks (110 minutes for all six in the release 1.4 run at edb735f, runs/release_1_4.rst; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change, the tall outline, the power-recovery revision and its symmetric-MVD change, and runs the whole sign-off of all seven and the project's own checks (110 minutes for all six in the release 1.4 run at edb735f, runs/release_1_4.rst; run it alone, since two at once ran out of memory) |
 
 ## Documents
 
