@@ -325,10 +325,14 @@ through placement, its early sign-off run, its floorplan check with its own boun
 stage), a step for the metal-only change (its patches applied and refused on broken copies, the patched
 model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases), a step for
 the tall outline (its lock and design checks, its flow through placement, its floorplan check with the band
-items and its bound, and the pin order of the placed design) and a last step for the power-recovery revision (its
+items and its bound, and the pin order of the placed design), a step for the power-recovery revision (its
 patch applied and refused on a shifted copy, its lock and design checks, the gating check on its RTL and on the
-released RTL, where it must fail, and the macro gate check's test). It took 17 minutes (1,022 s, 91 s of them in the
-power-recovery step) from a clean checkout at 937ea4f under `env -i` with an empty HOME, with 13 steps passed.
+released RTL, where it must fail, and the macro gate check's test) and a last step for the symmetric-MVD change (its
+RTL, model and case patches applied and refused on broken copies, the patched model's tests and cases, its lock,
+design and bench checks on the patched copies, the gating check on its workload, and the tests of the netlist patch
+and the change report on their broken inputs). It took 17 minutes (1,022 s) alone from a clean checkout at 937ea4f
+with 13 steps. From a clean checkout at 33b5b43 under `env -i` with an empty HOME it passed 14 of 14 in 40 minutes
+(2,387 s, 301 s of them in the symmetric-MVD step) while a release run shared the machine.
 Other targets:
 
 | Target | What it does |
