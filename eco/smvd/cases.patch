@@ -71,7 +71,21 @@ diff --git a/model/generate.py b/model/generate.py
          builder.context_init(lane, builder.init_table())
          for column in range(columns):
              builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
-@@ -1009,10 +1020,13 @@ def queue_tail_ctu(builder, lane, rng, head_words):
+@@ -960,6 +971,13 @@ def build_slices(align_bins):
+     first_p = len(b_slices)
+     last_p = first_p + LANES + 1
+ 
++    # Add four P rows to the symmetric-MVD case, in which lanes 2, 3 and 0 end a second substream in a waiting word
++    # and lane 1 a third. The symmetric CUs shorten the B rows of lanes 0 and 2, and at the slices run's seed the
++    # output then freed lane 2's slot before its row-6 word had a successor. With the SMVD bits clear the case
++    # keeps cabac_lp's six P rows.
++    if not builder.clear_smvd:
++        last_p += LANES
++
+     # Start a slice in the last CTU of every P row but the first, after a CTU of large motion vector differences
+     # whose substream fills the byte FIFO and ends in a one-byte word. Lane 1 ends the first of these words, when
+     # no other lane holds output to share the sparse bs_tready with it, so its second row does the same.
+@@ -1009,10 +1027,13 @@ def queue_tail_ctu(builder, lane, rng, head_words):
      before, after = non_motion_bins(rng, PRED_INTRA, True)
      builder.cu(lane, before=before, after=after, pred=PRED_INTRA, **geometry(x, 0, CTU_SIZE, 64))
      builder.filler(lane, head_words)
@@ -88,7 +102,7 @@ diff --git a/model/generate.py b/model/generate.py
  
  
  def alignment_bins(rng, count):
-@@ -1380,18 +1394,25 @@ def case_mvd_syntax():
+@@ -1380,18 +1401,25 @@ def case_mvd_syntax():
      """Every branch of the motion syntax, one slice of one or more rows for each set of slice settings, and then a
      slice of bursts."""
      builder = CaseBuilder("mvd_syntax", seed=311)
@@ -117,7 +131,7 @@ diff --git a/model/generate.py b/model/generate.py
          standard_settings(SLICE_I, 27),
      ]
      splits = [lambda w, h: 0.85 if w * h > 256 else 0.3, lambda w, h: 0.75 if w * h > 1024 else 0.25,
-@@ -1403,9 +1424,15 @@ def case_mvd_syntax():
+@@ -1403,9 +1431,15 @@ def case_mvd_syntax():
          row_in_slice = 0
          while specs or row_in_slice == 0:
              lane = builder.lane_of(row)
@@ -133,7 +147,7 @@ diff --git a/model/generate.py b/model/generate.py
              for column in range(columns):
                  builder.begin_ctu(row, column, int(column > 0), int(row_in_slice > 0),
                                    None if column else int(row_in_slice > 0))
-@@ -1422,13 +1449,18 @@ def case_mvd_syntax():
+@@ -1422,13 +1456,18 @@ def case_mvd_syntax():
                      # take the fitting decision that fits the fewest sizes
                      fitting = [(sum(fits(*size) for size in sizes), index)
                                 for index, (fits, _, _) in enumerate(specs) if fits(width, height)]
@@ -220,7 +234,7 @@ diff --git a/model/tests/test_smvd_cases.py b/model/tests/test_smvd_cases.py
 new file mode 100644
 --- /dev/null
 +++ b/model/tests/test_smvd_cases.py
-@@ -0,0 +1,213 @@
+@@ -0,0 +1,233 @@
 +"""Symmetric MVD case tests"""
 +
 +import unittest
@@ -229,6 +243,7 @@ new file mode 100644
 +from model.formats import (
 +    FIELD_CONTEXT, KIND_CU, KIND_SLICE, MERGE_REGULAR, PRED_BI, PRED_INTER, PRED_INTRA, PRED_L0, PRED_L1, PRED_SKIP, SLICE_B, SLICE_I,
 +    SLICE_P, CuPacket, SliceSettings, bin_word_fields, cu_word_kind, cu_word_lane)
++from model.generate import BYTE_FIFO_WORDS, LANES, start_init_packets
 +from model.lane import expand_bin_entries
 +from model.tests.case_store import case_names, load
 +
@@ -307,6 +322,16 @@ new file mode 100644
 +        else:
 +            previous.pop(lane, None)
 +    return found
++
++
++def waiting_rows(case, lane):
++    """Rows in which the lane ends a substream longer than its byte FIFO in a one-byte word, and then starts a
++    slice of one init packet and more than one word, as check_waiting_word requires."""
++    substreams = case.block.substreams_of(lane)
++    init_packets = start_init_packets(case, lane)
++    return [first.row for index, (first, second) in enumerate(zip(substreams, substreams[1:]), 1)
++            if first.row == second.row and len(first.data) > 8 * (BYTE_FIFO_WORDS + 2) and len(first.data) % 8 == 1
++            and init_packets[index] == 1 and len(second.data) > 8]
 +
 +
 +class CountTest(unittest.TestCase):
@@ -391,6 +416,15 @@ new file mode 100644
 +        flags = {(record.lane, record.cu.sym_mvd_flag) for record in case.block.cus
 +                 if record.cu.sym_mvd_coded(record.settings)}
 +        self.assertEqual({lane for lane, _ in flags}, {0, 2})
++
++    def test_two_waiting_words_in_every_lane(self):
++        # The shorter B rows of lanes 0 and 2 move every later word against the output's draws, so that one waiting
++        # word a lane can meet a slot freed too soon. Every lane therefore has two, and lane 1, whose row-5 word
++        # has the output to itself, has three.
++        case = load("slices")
++        rows = {lane: waiting_rows(case, lane) for lane in range(LANES)}
++        print(f"\n  rows that end in a waiting one-byte word, by lane: {rows}", end=" ")
++        self.assertEqual(rows, {0: [8, 12], 1: [5, 9, 13], 2: [6, 10], 3: [7, 11]})
 +
 +
 +class ResetCasesTest(unittest.TestCase):
