@@ -797,3 +797,15 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 53,396 placed; 829 added, 602 removed, 2,779 nets rerouted
      - 33b5b43, ``signoff run signoff/cabac_lp_smvd.toml --record``
      - ``smvd_eco_signoff.rst``
+   * - Symmetric-MVD level, byte packer mutant in lane 2, slices case with two waiting words a lane
+     - RTL simulation, 12 of 12 runs pass, every lane's fault caught on 40 seeds of 40, mutants 100% and 100%
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the slices case of eco/smvd/cases.patch, ``signoff run signoff/cabac_lp_smvd.toml --only mutants``, and a
+       repaired copy of the packer probe outside the repository
+     - ``smvd_packer_mutant.rst``
