@@ -148,7 +148,7 @@ have no layout, so DRC and LVS treat them as black boxes.
 | Power | at most 90 mW on the workload for `cabac_lp`, 2 mW a macro | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) | 73.7 mW (estimate), 63.7 mW of it in the macros | 73.7 mW (estimate), 63.7 mW of it in the macros |
 | Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) | 8 chains reordered by clock leaf; shift simulation passes (12,007 flops) | the 8 new flops stitched beside flops of their own gated leaves; shift simulation passes (12,015 flops) |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% | 99.5%, 98.6% on the level's RTL | 99.5%, 98.6% on the level's RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL | 100%, 95% on the level's RTL (one survivor, see Open) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL | 100%, 95% on the level's RTL at 33b5b43; 100%, 100% with the slices case of e60bf4a |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass | pass | pass |
 | Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 5 stages |
 | Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells | none |
@@ -180,6 +180,11 @@ Closed for `cabac_lp_smvd`:
 - Worst setup and hold are at least `cabac_lp`'s (+102.6 and +13.0 ps against +101.6 and +10.3 ps), every changed
   cone keeps +114.0 ps of setup, and the coder's `context_state` to `context_slice` paths kept their slack.
 - The level's workload takes 5,264 cycles a CTU with SMVD in every slice, and 73.71 mW.
+- The level's mutants check kills every mutant of its draw (30 of 30, and 20 of 20 in control logic). The recorded
+  run and the layout's figures came before the slices case gained four rows at e60bf4a, when one mutant of lane 2's
+  byte packer survived (`!fifo_valid` inverted in `output_free`, 95% of control mutants); `signoff run
+  signoff/cabac_lp_smvd.toml --only bench,coverage,mutants` on the new case passes 12 of 12 bench runs, with 99.5%
+  of lines, 98.6% of branches and mutants at 100% and 100% (runs/smvd_packer_mutant.rst).
 - The gating check sees above-flag bank 1's gate open on the `cu_layout` run (`make check-gating-above`, 160 edges
   for 160 accesses), and `make check-gating-smvd` passes on the level's workload (38 pins).
 
@@ -247,9 +252,11 @@ Open:
   `make check-gating-above` counts 160 edges at bank 1's clock pin. `make signoff` runs it with the level's own
   checks, but CI runs neither it nor its test (about a minute each). The shift power with the macro gates open,
   about 10.2 mW at the 10 ns shift period, is computed from the Liberty energy, not measured.
-- One mutant of the level's draw survives, though its mutants check passes at 100% and 95%: in lane 2's byte
-  packer, `!fifo_valid` inverted in `output_free` (`cabac_byte_packer.sv` line 93). `cabac_lp`'s draw had no
-  survivor. No case of the level's bench kills it yet.
+- The byte packer probe (`make packer-probe`) stops at its first build, because the locked probe calls the locked
+  bench runner's `build_verilator` and `judge` with their older arguments. Both files are locked, so a repaired copy
+  outside the repository gave the per-lane figures of runs/smvd_packer_mutant.rst, which the repository cannot
+  rebuild. The level's slices case kills the packer mutant in lane 2 on the slices run's own seed, but on the
+  output's random draws, not by construction.
 - The netlist patch copies each changed register's cone from its D pin, so each lane's 48 group FIFO entry bits take
   a copied write multiplexer of their own where one new payload net would do. A smaller patch would need cuts at
   nets whose function changes, which the script does not find. The patch's test cuts at the changed points' own D
