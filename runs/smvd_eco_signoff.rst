@@ -73,5 +73,6 @@ the level's workload (every one of the 38 macro clock pins with as many edges as
 macro gate check, the change report, and the tests of the netlist patch and the change report. All passed.
 
 One mutant survived, in control logic: ``cabac_byte_packer.sv`` line 93, ``!fifo_valid`` inverted in lane 2's
-``output_free``. ``cabac_lp``'s sign-off killed every mutant of its own draw. The check passes at 95% of control
-mutants, but the survivor has no test that kills it in this level yet (README, open items).
+``output_free``. ``cabac_lp``'s sign-off killed every mutant of its own draw. The check passed at 95% of control
+mutants. Four more rows of the level's slices case (e60bf4a) kill it, and the mutants check then passes at 100% and
+100% (``smvd_packer_mutant.rst``).
