@@ -809,3 +809,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - the slices case of eco/smvd/cases.patch, ``signoff run signoff/cabac_lp_smvd.toml --only mutants``, and a
        repaired copy of the packer probe outside the repository
      - ``smvd_packer_mutant.rst``
+   * - Release 1.5: all seven levels, release bars, from a clean checkout
+     - SIGNOFF PASS at every level, record 16 of 16 at each, own checks pass
+     - +103.6 / ECO +102.4 / speed grade +12.1 / change +14.2 / tall +119.1 / power recovery +101.6 / SMVD +102.6 (SS)
+     - 0 / 0
+     - +7.5 / +8.7 / +3.4 / +3.9 / +13.5 / +10.3 / +13.0 at FF
+     - 0
+     - 0 router markers, drc pass at every level
+     - as release 1.4; SMVD 8,440
+     - as release 1.4; SMVD 53,396 placed
+     - 33b5b43, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_5.rst``

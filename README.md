@@ -108,6 +108,20 @@ cells with the base locked, route them, time the whole block from sign-off's ext
 The power of `cabac_lp` by group is its release 1.4 run's, that of `cabac_lp_smvd` its recorded run's, both by
 `make power-table`.
 
+## Release 1.5
+
+Release 1.5 is commit 33b5b43. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
+the seven levels, the six of release 1.4 from synthesis and the symmetric-MVD change from `cabac_lp`'s routed
+database through its synthesis, netlist patch and layout stages, and ran the whole sign-off of each with the
+release bars. All seven ended in **SIGNOFF PASS**, with the record check at 16 of 16 figures at each, and the
+project's own checks passed, those of the symmetric-MVD change included: scan shift through 12,015 flops, the
+four-state reset check, the floorplan and banned-cell checks, no barred master in its five stages, the gating check
+on its workload, the macro gate check, the change report, and the tests of the netlist patch and the change report.
+It took 227 minutes, with CI and other runs beside it for about 50 of them (runs/release_1_5.rst). Every level's
+figures equal release 1.4's, and the symmetric-MVD layout is its recorded run's byte for byte. `signoff/pending`
+is empty. At the release commit the level's mutants check let one packer mutant survive while passing; the slices
+rows that kill it came after (e60bf4a).
+
 ## Release 1.4
 
 Release 1.4 is commit edb735f. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
@@ -388,7 +402,7 @@ Other targets:
 | `make metal-eco-candidates` | the setup slack of the ends and nets that the metal-only change reaches, from the speed grade's sign-off extraction |
 | `make power-table POWER_SIGNOFF="before after"` | a level's power on the workload by group and by macro type, with each macro instance, from one sign-off folder or two (with a saving column), held to the report's totals within 0.1 mW; `POWER_LIMITS=` gives each folder's limits, which charge 2 mW a macro, and the table is written to build/power_table/ |
 | `make power-table-test` | the power table on a small clean case, alone and before and after, and on seven planted faults, each of which must fail with its cause; `POWER_TEST_BASE=` plants them in a real sign-off folder |
-| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change, the tall outline, the power-recovery revision and its symmetric-MVD change, and runs the whole sign-off of all seven and the project's own checks (110 minutes for all six in the release 1.4 run at edb735f, runs/release_1_4.rst; run it alone, since two at once ran out of memory) |
+| `make signoff` | rebuilds the layout, the ECO, the speed grade, the metal-only change, the tall outline, the power-recovery revision and its symmetric-MVD change, and runs the whole sign-off of all seven and the project's own checks (227 minutes for all seven in the release 1.5 run at 33b5b43, with CI beside it for part of the time, runs/release_1_5.rst; 110 minutes for six, alone, in release 1.4; never run two at once, since two ran out of memory) |
 
 ## Documents
 
