@@ -37,8 +37,8 @@ module cabac_context_selector #(
 
   output logic [11:0] progress_row,
   output logic [6:0]  progress_columns,
-  input  logic [11:0] previous_row,
-  input  logic [6:0]  previous_columns
+  input  logic [LANES-1:0][11:0] lane_rows,
+  input  logic [LANES-1:0][6:0]  lane_columns
 );
 
   localparam logic [1:0] STATE_WAIT = 2'd0;
@@ -54,7 +54,7 @@ module cabac_context_selector #(
   logic [2:0]  received;
   logic        granted;
   logic        allowed;
-  logic [11:0] distance;
+  logic        allowed_registered;
 
   logic [31:0] left_skip_flags;
   logic [31:0] left_intra_flags;
@@ -122,9 +122,28 @@ module cabac_context_selector #(
     end
   end
 
-  // Check the predecessor's progress against the CTU above
-  assign distance = previous_row - (row - 12'd1);
-  assign allowed = (!distance[11] && distance != 12'd0) || (distance == 12'd0 && previous_columns > {1'b0, column});
+  // Wait until every earlier row has passed this column or ended
+  always_comb begin
+    logic [11:0] distance;
+
+    allowed = 1'b1;
+    for (int other = 0; other < LANES; other++) begin
+      distance = row - lane_rows[other];
+      if (other != LANE && !distance[11] && (distance >= 12'(LANES) || lane_columns[other] <= {1'b0, column})) begin
+        allowed = 1'b0;
+      end
+    end
+  end
+
+  // Register the check, whose inputs come from every lane. It counts only after a whole cycle in the wait state,
+  // because the column moves on the way in and the other lanes' progress only grows.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allowed_registered <= 1'b0;
+    end else begin
+      allowed_registered <= state == STATE_WAIT && allowed;
+    end
+  end
 
   // Load and store the eight above-flag words of the CTU
   assign above_request = (state == STATE_LOAD && !issued[3]) || state == STATE_STORE;
@@ -154,7 +173,7 @@ module cabac_context_selector #(
         STATE_WAIT: begin
           issued <= 4'd0;
           received <= 3'd0;
-          if (allowed) begin
+          if (allowed_registered) begin
             state <= STATE_LOAD;
           end
         end

@@ -24,8 +24,8 @@ module cabac_lane #(
   input  logic [31:0]  above_read_data,
   output logic [11:0]  progress_row,
   output logic [6:0]   progress_columns,
-  input  logic [11:0]  previous_row,
-  input  logic [6:0]   previous_columns,
+  input  logic [LANES-1:0][11:0] lane_rows,
+  input  logic [LANES-1:0][6:0]  lane_columns,
   output logic [11:0]  snapshot_tag,
   output logic         snapshot_complete,
   input  logic         snapshot_read_enable,
@@ -263,8 +263,8 @@ module cabac_lane #(
     .above_read_data    (above_read_data),
     .progress_row       (progress_row),
     .progress_columns   (progress_columns),
-    .previous_row       (previous_row),
-    .previous_columns   (previous_columns)
+    .lane_rows          (lane_rows),
+    .lane_columns       (lane_columns)
   );
 
   cabac_merge_stage u_merge (
