@@ -69,12 +69,16 @@ Non-motion bin link    ``bin_valid``, ``bin_ready``,           W      core_clk  
 Bitstream              ``bs_tvalid``, ``bs_tready``,           E      out_clk    667 ps       833 ps
                        ``bs_tdata[63:0]``, ``bs_tkeep[7:0]``,
                        ``bs_tlast``, ``bs_tid[1:0]``
-Test pins              ``scan_en``, ``test_mode``,             S                 50% of the   50% of the
-                       ``scan_in[7:0]``, ``scan_out[7:0]``                       period       period
+Scan data              ``scan_in[7:0]``, ``scan_out[7:0]``     S                 50% of the   50% of the
+                                                                                 period       period
+Test controls          ``scan_en``, ``test_mode``              S      none       Static, not
+                                                                                 timed
 Resets                 ``core_rst_n``, ``out_rst_n``           S, E   none       async
 =====================  ======================================  =====  =========  ===========  ============
 
-The delays are the time that your side of each link may take, outside the block. The minimum delays are 0 on
+``scan_en`` and ``test_mode`` are held constant in each mode by case analysis, so they are never timed and have
+no arcs in the timing models (section Hand-off views). The delays are the time that your side of each link may
+take, outside the block. The minimum delays are 0 on
 every clocked port. The block is timed for hold with inputs that change at the clock edge and with receiving flops
 that need no hold time, so any hold margin that your receiving flops need is for you to add.
 

@@ -208,8 +208,7 @@ packet gives.
 The lane codes sym_mvd_flag, from bit 63 of the CU packet, for a non-merged PRED_BI CU with inter_affine_flag 0 in
 a B slice whose ``smvd_enabled`` is set (the AMVP data below). Everywhere else bit 63 must be zero, and the lane
 ignores it: the CU codes exactly as in ``cabac_lp``. ``mvd_l1_zero_flag`` is not taken by this level, so you must
-leave bit 94 clear. With ``smvd_enabled`` clear in every slice, or bit 63 clear in every CU, ``cabac_lp_smvd`` codes
-exactly as ``cabac_lp``.
+leave bit 94 clear. With ``smvd_enabled`` clear in every slice, ``cabac_lp_smvd`` codes exactly as ``cabac_lp``.
 
 Context init
 ~~~~~~~~~~~~
@@ -225,8 +224,9 @@ Bits       Field           Meaning
 109:0      entries         Entry *i* in bits 109 - 10 *i* down to 100 - 10 *i*
 =========  ==============  ==========================================================
 
-An entry holds initValue in its upper 6 bits and shiftIdx in its lower 4. Entry *i* sets context ``first`` + *i*.
-The lane turns each entry into a state with the ``slice_qp`` of its current slice settings:
+An entry holds initValue in its upper 6 bits and shiftIdx in its lower 4. Entry *i* sets context ``first`` + *i*,
+and ``first`` + ``count`` must not exceed 512. The lane turns each entry into a state with the ``slice_qp`` of its
+current slice settings:
 
 ::
 
@@ -474,7 +474,7 @@ Byte FIFO, each lane                     64      Words of 8 bytes, two-clock mac
 =======================================  ======  ====================================
 
 A word for a lane whose queue is full waits in the skid buffer and stops its link for every lane, so a stalled
-lane holds its queue depth plus two words of its link. The byte FIFO's two output registers hold two more words
+lane holds at least its queue depth plus two words of its link. The byte FIFO's two output registers hold two more words
 beyond the macro's 64. With fewer than four lanes, a word whose lane field is ``LANES`` or more is accepted and dropped.
 
 Shared resources
