@@ -104,6 +104,9 @@ hold at all times. Rule 3 also orders the configuration and MVD packets, and it 
 markers of one bin word to four CU-queue entries. Rule 4 keeps all lanes fed, and the stated throughput holds only
 with it. In addition:
 
+* Rule 2 orders CTU (*r*, *c*) after CTU *c* of every earlier row that has one. Where a narrower picture lies
+  between two wider ones, the CTUs of the wider picture below must therefore follow those of the same column in
+  the wider picture above, even though the narrower rows between have no CTU there.
 * Each lane must receive a slice settings packet after reset and before its first CU packet or context init
   packet (interface specification, section Slice settings).
 * A substream may start with ``sync`` = 1 only when the previous row exists since the last reset, and one with

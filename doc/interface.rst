@@ -433,7 +433,9 @@ The senders upstream keep these rules. The first three keep the block free of de
 and the fourth keeps every lane fed.
 
 1. Each link carries each lane's items in that lane's syntax order.
-2. Each link carries every item of CTU (*r*, *c*) after every item of CTU (*r* - 1, *c*).
+2. Each link carries every item of CTU (*r*, *c*) after every item of CTU (*r'*, *c*) of every earlier row *r'*
+   that has a CTU *c*. Between pictures of one width this is row *r* - 1. Where a narrower picture lies between,
+   it is also the last earlier row that reaches column *c*.
 3. A bin word that holds a CU's marker, or follows it in that lane's stream, is sent only after that CU's packet,
    and its MVD packets, have been accepted. Every CU-link packet, of every kind, stands in the order in which the
    lanes reach the point where it is used on the bin link: a CU packet and its MVD packets at the CU's marker,
@@ -443,7 +445,12 @@ and the fourth keeps every lane fed.
 4. For throughput, both links interleave the lanes in the order in which the lanes will need the items.
 
 A lane's CU queue holds four packets and the shared skid buffer two more, and a full CU queue stops the CU link
-for every lane. Rule 3 closes four deadlocks that follow from these depths:
+for every lane. Rules 2 and 3 close five deadlocks that follow from these depths:
+
+* The CTU interlock holds CTU (*r*, *c*) until every earlier row has passed column *c*. Where row *r* - 1 is
+  narrower than column *c*, a sender that put all of CTU (*r*, *c*) ahead of CTU (*r* - 2, *c*) would fill the CU
+  queue of row *r*'s lane and stop the CU link for every lane, so CTU (*r* - 2, *c*) would never arrive. Rule 2
+  therefore names every earlier row that has a CTU *c*, not row *r* - 1 alone.
 
 * Without a common order, one lane's CU packets can fill the CU link while its bin words wait behind another
   lane's bin word, which in turn waits for a CU packet behind them.
@@ -481,15 +488,18 @@ Shared resources
 ----------------
 
 CTU interlock
-   A lane does not read the above flags of CTU (*r*, *c*) until the lane of row *r* - 1 has written those of CTU
-   (*r* - 1, *c*), and so has finished its CU packets. The first row of a picture reads no above flags but waits in
-   the same way, because it overwrites them. Where row *r* - 1 has no CTU *c* (a narrower picture above), CTU
-   (*r*, *c*) waits until row *r* - 1 has ended. The first row after a reset waits for nothing. Every later row
-   waits, including one whose number returns to 0 when the count wraps.
+   A lane does not read the above flags of CTU (*r*, *c*) until the lane of every earlier row *r'* has written
+   those of CTU (*r'*, *c*), and so has finished its CU packets, or has ended row *r'* where that row has no CTU
+   *c* (a narrower picture). Between pictures of one width only row *r* - 1 can still be short of column *c*.
+   After a narrower picture, older and wider rows that are still being coded hold the wait too. The first row of a
+   picture reads no above flags but waits in the same way, because it overwrites them. The first row after a reset
+   waits for nothing. Every later row waits, including one whose number returns to 0 when the count wraps.
 
 Above-flag store
-   When several lanes request it in one cycle, the order of service is free. The interlock keeps two lanes from
-   ever using the same column at once, so the order changes nothing that can be seen.
+   The store holds one set of flags for each CTU column. Through the interlock, the rows read and write each column
+   in row order: row *r* reads it after every earlier row has written it, and writes it before any later row
+   reads it. Two lanes therefore never use the same column at once, and when several lanes request the store in
+   one cycle, the order of service changes nothing that can be seen.
 
 Wavefront snapshot
    After the first CTU of row *r* the lane copies its 512 contexts into its own snapshot, tagged with *r*. The lane

@@ -75,8 +75,9 @@ rows each (540 CTUs) and lanes 2 and 3 eight. At 28,000 cycles a CTU in a lane, 
 million cycles a picture against 14.28 million, which is 56.7 pictures a second and 5.9% short. Three lanes fail
 in the same way, with 12 rows in lane 0 at 21,000 cycles a CTU. With continuous numbering the extra rows move from
 lane to lane, each lane codes 8.5 rows a picture on average, and the wavefront does not drain at the end of a
-picture, because the first row of a picture waits only on the CTU above it in the last row of the previous
-picture (interface specification, section Shared resources, CTU interlock).
+picture, because the first row of a picture waits only until the earlier rows have passed its column, which is
+the CTU above it in the last row of the previous picture when the two pictures have the same width (interface
+specification, section Shared resources, CTU interlock).
 
 Lane budget
 ~~~~~~~~~~~
@@ -275,10 +276,19 @@ before the lane of row *r* + 1 has started its row, with or without loading it. 
 states from context init packets instead (``sync`` = 0). Coding in the lane that copies or loads stops for the 256
 cycles that the copy or load takes.
 
-A lane does not read the above flags of CTU (*r*, *c*) until the lane of row *r* - 1 has written those of CTU
-(*r* - 1, *c*). The same wait holds across pictures, because the first row of a picture overwrites the flags that
-the last row of the previous picture wrote. Each lane publishes its progress as a row and a count of finished CTUs
-in it, and the next lane compares its position against that.
+A lane does not read the above flags of CTU (*r*, *c*) until every earlier row has passed column *c*: its lane has
+written the flags of its CTU *c*, or has ended the row where the row has no CTU *c*. The store holds one set of
+flags a column, so this keeps the reads and writes of each column in row order. Between pictures of one width the
+wait is on row *r* - 1 alone, since row *r* - 1 waits on the rows before it. After a narrower picture, older and
+wider rows that are still being coded hold the wait as well, because their flags would otherwise overwrite those
+of a newer row or be overwritten before their own row below had read them. The same wait holds across pictures,
+because the first row of a picture overwrites the flags that the last row of the previous picture wrote.
+
+Each lane publishes its position as a row number and a count of finished CTUs in that row. A lane compares its
+own position with every other lane's. A lane whose row is earlier must have finished more than *c* CTUs of it,
+and a lane that is still *LANES* or more rows behind holds the wait, because it has rows between to code first.
+The comparison reaches all four lanes, so its result is registered and a CTU starts one cycle after its wait
+ends.
 
 Memories
 --------
