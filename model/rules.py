@@ -238,11 +238,20 @@ def check_rule2(link, labels):
     for position, (_, row, column) in enumerate(labels):
         first.setdefault((row, column), position)
         last[(row, column)] = position
-    for (row, column), position in first.items():
-        earlier = last.get((row - 1, column))
-        if earlier is not None and earlier > position:
-            raise RuleError(2, f"{link} link: item {position} of CTU ({row}, {column}) comes before item "
-                               f"{earlier} of CTU ({row - 1}, {column})")
+
+    # Compare each CTU with the latest item of the CTUs above it in its column, in every earlier row
+    rows_by_column = defaultdict(list)
+    for row, column in first:
+        rows_by_column[column].append(row)
+    for column, rows in rows_by_column.items():
+        latest = None
+        for row in sorted(rows):
+            position = first[(row, column)]
+            if latest is not None and last[latest] > position:
+                raise RuleError(2, f"{link} link: item {position} of CTU ({row}, {column}) comes before item "
+                                   f"{last[latest]} of CTU ({latest[0]}, {column})")
+            if latest is None or last[(row, column)] > last[latest]:
+                latest = (row, column)
 
 
 def use_points(lanes, cu_words, bin_labels):
@@ -377,10 +386,15 @@ def need_times(lanes, cu_words, bin_entries, cu_labels, bin_labels, marker_cycle
     bin_need = [0] * len(bin_entries)
     ctu_start = {}
     finish = {}
+    row_end = {}
     lane_time = [0] * lanes
     for label in sorted(per_ctu, key=lambda item: (item[1], item[2])):
         lane, row, column = label
-        start = max(lane_time[lane], finish.get((row - 1, column), 0))
+
+        # Wait for every earlier row of the other lanes to pass this column, or to end where it is narrower
+        start = lane_time[lane]
+        for earlier in range(row - lanes + 1, row):
+            start = max(start, finish.get((earlier, column), row_end.get(earlier, 0)))
         if column == 0 and (row - 1, 0) in finish:
             start = max(start, finish[(row - 1, 0)] + SNAPSHOT_CYCLES)
         time = start
@@ -391,6 +405,7 @@ def need_times(lanes, cu_words, bin_entries, cu_labels, bin_labels, marker_cycle
         if column == 0:
             time += SNAPSHOT_CYCLES
         finish[(row, column)] = time
+        row_end[row] = time
         lane_time[lane] = time
 
     cu_need = [0] * len(cu_words)

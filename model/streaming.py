@@ -37,6 +37,7 @@ class LaneState:
         self.markers_in_ctu = 0
         self.init_open = False
         self.waiting = False
+        self.interlock_clear = False
         self.started_in_row = False
         self.copy_pending = None
         self.snapshot_row = None
@@ -49,7 +50,8 @@ class StreamEstimate:
     Both links offer one word a cycle in file order, a bin entry only once dep CU words are taken. A word is taken
     into the link's skid buffer when that has room, and leaves it for its lane's queue when the queue has room. A
     lane waits at a CU marker for the CU's packets, at a substream start for its init packets or the snapshot, and
-    before the first CU of CTU (r, c) for the end of CTU (r - 1, c), or of row r - 1 where that row is narrower.
+    before the first CU of CTU (r, c) until every other lane has ended its CTU in column c of an earlier row, or that
+    row, or has moved on to a row after r. The lane starts one cycle after that holds.
     After the first CTU of row r a lane waits to copy its snapshot until the row that it holds is released.
     StreamError is raised when nothing moves for STALL_LIMIT cycles. observer, when given, is called with the lane
     and its CU queue each time a CU link word enters the queue.
@@ -64,13 +66,10 @@ class StreamEstimate:
         self.observer = observer
         block = case.block if case.block is not None else case.run()
         self.lanes = [LaneState(lane.index, lane.marker_cycles) for lane in block.lane_models]
-        self.rows = {record.row for record in block.ctus}
         self.bin_words = []
         for dep, word in case.bin_entries:
             for expanded in (expand_filler(word) if is_filler(word) else [word]):
                 self.bin_words.append((dep, expanded))
-        self.finished = set()
-        self.rows_ended = set()
         self.started_rows = {}
         self.events = []
         self.cycle = 0
@@ -114,10 +113,23 @@ class StreamEstimate:
         lane.started_in_row = True
         return True
 
+    def interlock_allows(self, lane):
+        """Whether every other lane has passed the lane's column in an earlier row, or is on a later row."""
+        for other in self.lanes:
+            distance = lane.row - other.row
+            if other is not lane and distance > 0 and (distance >= len(self.lanes) or other.ctu <= lane.ctu):
+                return False
+        return True
+
     def take_marker(self, lane):
-        if (lane.markers_in_ctu == 0 and lane.row - 1 in self.rows and lane.row - 1 not in self.rows_ended
-                and (lane.row - 1, lane.ctu) not in self.finished):
-            return False
+        if lane.markers_in_ctu == 0:
+            # Count the check only from the cycle after it first holds, as the registered interlock does
+            if not self.interlock_allows(lane):
+                lane.interlock_clear = False
+                return False
+            if not lane.interlock_clear:
+                lane.interlock_clear = True
+                return False
         queue = lane.cu_queue
         while queue and cu_word_kind(queue[0]) == KIND_SLICE:
             queue.popleft()
@@ -129,6 +141,7 @@ class StreamEstimate:
         for _ in range(1 + needed):
             queue.popleft()
         lane.markers_in_ctu += 1
+        lane.interlock_clear = False
         lane.busy = lane.marker_cycles.popleft()
         return True
 
@@ -150,13 +163,11 @@ class StreamEstimate:
 
     def take_terminate(self, lane, field):
         if field & 2:
-            self.finished.add((lane.row, lane.ctu))
             if lane.ctu == 0:
                 lane.copy_pending = lane.row
             lane.ctu += 1
             lane.markers_in_ctu = 0
         if field & 4:
-            self.rows_ended.add(lane.row)
             lane.row += len(self.lanes)
             lane.ctu = 0
             lane.started_in_row = False
