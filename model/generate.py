@@ -330,9 +330,11 @@ class CaseBuilder:
     def bursts(self, items, longest):
         queues = defaultdict(list)
         remaining = defaultdict(int)
+        open_rows = defaultdict(set)
         for item in items:
             queues[item[0]].append(item)
             remaining[(item[1], item[2])] += 1
+            open_rows[item[2]].add(item[1])
         for lane in queues:
             queues[lane].sort(key=lambda item: item[1])
         heads = {lane: 0 for lane in queues}
@@ -342,7 +344,7 @@ class CaseBuilder:
             if heads[lane] >= len(queues[lane]):
                 return False
             _, row, column, _, _ = queues[lane][heads[lane]]
-            return remaining.get((row - 1, column), 0) == 0
+            return all(earlier >= row for earlier in open_rows[column])
 
         while len(order) < len(items):
             candidates = [lane for lane in sorted(queues) if ready(lane)]
@@ -353,6 +355,8 @@ class CaseBuilder:
                 item = queues[lane][heads[lane]]
                 heads[lane] += 1
                 remaining[(item[1], item[2])] -= 1
+                if not remaining[(item[1], item[2])]:
+                    open_rows[item[2]].discard(item[1])
                 order.append(item)
         return order
 
@@ -1395,6 +1399,150 @@ def case_mvd_syntax():
     return builder.build("need")
 
 
+# Interlock cases
+
+# Bypass bins that fill a lane's byte FIFO while the output stalls, with a few words left in its bin queue, and
+# the longer run that keeps a reading lane behind the writing lane once the output resumes
+INTERLOCK_TAIL_BINS = 4800
+INTERLOCK_LAG_BINS = 6800
+
+
+def bypass_run(rng, bins):
+    return [bypass_field([rng.randrange(2) for _ in range(4)]) for _ in range(bins // 4)]
+
+
+def skip_cu(builder, lane, x, y, width, height):
+    builder.cu(lane, pred=PRED_SKIP, merge_type=MERGE_REGULAR, merge_idx=0, **geometry(x, y, width, height))
+
+
+def intra_cu(builder, lane, rng, x, y, width, height):
+    before, after = non_motion_bins(rng, PRED_INTRA, False)
+    builder.cu(lane, pred=PRED_INTRA, before=before, after=after, **geometry(x, y, width, height))
+
+
+def held_cu(builder, lane, rng, x, y, width, height):
+    """A bi-predicted six-parameter affine CU with large MVDs, whose groups overfill the lane's group FIFO."""
+    settings = builder.state[lane].settings
+    fields = amvp_fields(rng, settings, width, height, direction=PRED_BI, affine=1, six=1)
+    before, after = non_motion_bins(rng, PRED_INTER, True)
+    builder.cu(lane, vectors=[large_vector(rng) for _ in range(6)], before=before, after=after,
+               **geometry(x, y, width, height), **fields)
+
+
+def narrow_rows(builder, rng, new_slice):
+    """Rows 0 to 3 of case A: P0 of 2 x 1 CTUs, P1 of 1 x 1 and P2 of 2 x 2.
+
+    Lane 0 stops in CTU (0, 1) with its coder in a long bypass run at the end of CTU (0, 0). Its binarizer waits at
+    the init packets of a new slice, or else inside the first CU of CTU (0, 1), whose groups fill the group FIFO.
+    Lane 3 stops the same way inside CTU (3, 0), behind a longer bypass run.
+    """
+    # P0, bottom CUs skip
+    builder.slice_settings(0, **standard_settings(SLICE_B, 30))
+    builder.context_init(0, builder.init_table())
+    builder.begin_ctu(0, 0, 0, 0, start=0)
+    held_cu(builder, 0, rng, 0, 0, 128, 64)
+    skip_cu(builder, 0, 0, 64, 128, 64)
+    builder.fields(0, bypass_run(rng, INTERLOCK_TAIL_BINS))
+    builder.end_ctu(0, end_of_slice=new_slice)
+    if new_slice:
+        builder.slice_settings(0, **standard_settings(SLICE_B, 34))
+        builder.context_init(0, builder.init_table(), count=ContextInit.MAX_ENTRIES)
+        builder.begin_ctu(0, 1, 0, 0, start=0)
+        skip_cu(builder, 0, CTU_SIZE, 0, 128, 64)
+    else:
+        builder.begin_ctu(0, 1, 1, 0)
+        held_cu(builder, 0, rng, CTU_SIZE, 0, 128, 64)
+    skip_cu(builder, 0, CTU_SIZE, 64, 128, 64)
+    builder.end_ctu(0, end_of_slice=True, last_in_row=True)
+
+    # P1
+    builder.slice_settings(1, **standard_settings(SLICE_P, 31))
+    builder.context_init(1, builder.init_table())
+    builder.begin_ctu(1, 0, 0, 0, start=0)
+    skip_cu(builder, 1, 0, 0, 128, 128)
+    builder.end_ctu(1, end_of_slice=True, last_in_row=True)
+
+    # P2, bottom CUs of row 2 intra
+    settings = standard_settings(SLICE_B, 29)
+    builder.slice_settings(2, **settings)
+    builder.context_init(2, builder.init_table())
+    for column in range(2):
+        builder.begin_ctu(2, column, int(column > 0), 0, None if column else 0)
+        intra_cu(builder, 2, rng, column * CTU_SIZE, 0, 128, 128)
+        builder.end_ctu(2, last_in_row=column == 1)
+    builder.slice_settings(3, **settings)
+    builder.begin_ctu(3, 0, 0, 1, start=1)
+    builder.fields(3, bypass_run(rng, INTERLOCK_LAG_BINS))
+    held_cu(builder, 3, rng, 0, 0, 128, 64)
+    skip_cu(builder, 3, 0, 64, 128, 64)
+    builder.end_ctu(3)
+
+    # Code the top-edge cu_skip_flag of CTU (3, 1) with the flags of row 2 above
+    builder.begin_ctu(3, 1, 1, 1)
+    skip_cu(builder, 3, CTU_SIZE, 0, 128, 128)
+    builder.end_ctu(3, end_of_slice=True, last_in_row=True)
+
+
+def case_interlock_narrow_a():
+    builder = CaseBuilder("interlock_narrow_a", seed=511)
+    narrow_rows(builder, builder.rng, new_slice=False)
+    return builder.build("rows")
+
+
+def case_interlock_held():
+    builder = CaseBuilder("interlock_held", seed=513)
+    narrow_rows(builder, builder.rng, new_slice=True)
+    return builder.build("rows")
+
+
+def case_interlock_narrow_b():
+    """P0 of 3 x 2 CTUs, P1 of 1 x 1 and P2 of 3 x 1, with lane 1 held in the last CU of CTU (1, 0).
+
+    Lane 1's coder stops in a long bypass run ahead of that CU's marker while the output stalls, and the CU's
+    groups fill the group FIFO, so CTU (1, 1) and its read of column 2 wait until the output resumes.
+    """
+    builder = CaseBuilder("interlock_narrow_b", seed=515)
+    rng = builder.rng
+
+    # P0, bottom CUs of row 0 skip
+    settings = standard_settings(SLICE_B, 32)
+    builder.slice_settings(0, **settings)
+    builder.context_init(0, builder.init_table())
+    for column in range(3):
+        builder.begin_ctu(0, column, int(column > 0), 0, None if column else 0)
+        intra_cu(builder, 0, rng, column * CTU_SIZE, 0, 128, 64)
+        skip_cu(builder, 0, column * CTU_SIZE, 64, 128, 64)
+        builder.end_ctu(0, last_in_row=column == 2)
+    builder.slice_settings(1, **settings)
+    builder.begin_ctu(1, 0, 0, 1, start=1)
+    intra_cu(builder, 1, rng, 0, 0, 128, 64)
+    builder.fields(1, bypass_run(rng, INTERLOCK_TAIL_BINS))
+    held_cu(builder, 1, rng, 0, 64, 128, 64)
+    builder.end_ctu(1)
+
+    # Code the cu_skip_flag of CTU (1, 2) with ctxInc 2, from its left and above skip neighbours
+    for column in (1, 2):
+        builder.begin_ctu(1, column, 1, 1)
+        skip_cu(builder, 1, column * CTU_SIZE, 0, 128, 128)
+        builder.end_ctu(1, end_of_slice=column == 2, last_in_row=column == 2)
+
+    # P1
+    builder.slice_settings(2, **standard_settings(SLICE_P, 31))
+    builder.context_init(2, builder.init_table())
+    builder.begin_ctu(2, 0, 0, 0, start=0)
+    skip_cu(builder, 2, 0, 0, 128, 128)
+    builder.end_ctu(2, end_of_slice=True, last_in_row=True)
+
+    # P2, bottom CUs intra
+    builder.slice_settings(3, **standard_settings(SLICE_B, 28))
+    builder.context_init(3, builder.init_table())
+    for column in range(3):
+        builder.begin_ctu(3, column, int(column > 0), 0, None if column else 0)
+        intra_cu(builder, 3, rng, column * CTU_SIZE, 0, 128, 128)
+        builder.end_ctu(3, end_of_slice=column == 2, last_in_row=column == 2)
+    return builder.build("rows")
+
+
 CASES = {
     "workload": case_workload,
     "cu_layout": case_cu_layout,
@@ -1406,6 +1554,9 @@ CASES = {
     "short_a": case_short_a,
     "short_b": case_short_b,
     "row_wrap": case_row_wrap,
+    "interlock_narrow_a": case_interlock_narrow_a,
+    "interlock_narrow_b": case_interlock_narrow_b,
+    "interlock_held": case_interlock_held,
 }
 
 

@@ -10,7 +10,7 @@ from model.tests.syntax_decoder import StreamDecoder
 
 THROUGHPUT_CASES = {"workload"}
 EXPECTED_CASES = {"workload", "cu_layout", "slices", "snapshot", "random_order", "shared_word", "mvd_syntax",
-                  "short_a", "short_b", "row_wrap"}
+                  "short_a", "short_b", "row_wrap", "interlock_narrow_a", "interlock_narrow_b", "interlock_held"}
 
 
 class CaseFilesTest(unittest.TestCase):
