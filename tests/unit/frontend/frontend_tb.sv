@@ -24,6 +24,13 @@ module frontend_tb #(
   int           init_count;
   int           rows;
   int           columns;
+  bit           publish_ahead;
+
+  // Written progress of every lane, the emulated ones and the lane under test
+  int           written_row [LANES];
+  int           written_column [LANES];
+  int           emulated_row [LANES];
+  int           emulated_column [LANES];
 
   logic clk;
   logic reset = 1'b1;
@@ -81,8 +88,8 @@ module frontend_tb #(
   logic [31:0]  above_read_data;
   logic [11:0]  progress_row;
   logic [6:0]   progress_columns;
-  logic [11:0]  previous_row;
-  logic [6:0]   previous_columns;
+  logic [LANES-1:0][11:0] lane_rows;
+  logic [LANES-1:0][6:0]  lane_columns;
 
   // Binarizer to merge stage to coder
   logic         motion_valid;
@@ -126,6 +133,7 @@ module frontend_tb #(
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 100;
     end
+    publish_ahead = $test$plusargs("publish_ahead");
     $readmemh({directory, "/meta.hex"}, meta);
     cu_count = int'(meta[0]);
     word_count = int'(meta[1]);
@@ -260,11 +268,16 @@ module frontend_tb #(
   assign above_read_valid = read_pipe[READ_LATENCY-1];
   assign above_read_data = read_data_pipe[READ_LATENCY-1];
 
-  function automatic logic interlock_allows(input logic [11:0] row, input logic [5:0] column);
-    logic [11:0] distance;
-
-    distance = previous_row - (row - 12'd1);
-    return (!distance[11] && distance != 12'd0) || (distance == 12'd0 && previous_columns > {1'b0, column});
+  // Check a lane's CTU against the written progress of every other lane
+  function automatic logic interlock_allows(input int lane, input int row, input int column);
+    for (int other = 0; other < LANES; other++) begin
+      int distance;
+      distance = row - written_row[other];
+      if (other != lane && distance > 0 && (distance >= LANES || written_column[other] <= column)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -280,9 +293,9 @@ module frontend_tb #(
         read_data_pipe[stage] <= read_data_pipe[stage - 1];
       end
       if (above_grant) begin
-        if (!interlock_allows(progress_row, above_address[8:3])) begin
-          $error("frontend: above access of CTU (%0d, %0d) before the predecessor at (%0d, %0d)",
-                 progress_row, above_address[8:3], previous_row, previous_columns);
+        if (!interlock_allows(LANE, int'(progress_row), int'(above_address[8:3]))) begin
+          $error("frontend: above access of CTU (%0d, %0d) before an earlier row has passed its column",
+                 progress_row, above_address[8:3]);
           store_errors <= store_errors + 1;
         end
         if (above_write) begin
@@ -302,35 +315,53 @@ module frontend_tb #(
     end
   end
 
-  // Emulate the predecessor lane, which finishes CTU (r, c) only after this lane finished (r - LANES + 1, c)
-  int predecessor_row;
-  int predecessor_column;
-
-  assign previous_row = 12'(predecessor_row);
-  assign previous_columns = 7'(predecessor_column);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      predecessor_row <= LANE == 0 ? LANES - 1 : LANE - 1;
-      predecessor_column <= 0;
-    end else if (above_grant && above_write) begin
-      store[above_address] <= above_write_data;
-    end else if (predecessor_row < rows && chance(ready_percent)) begin
-      if (int'(progress_row) > predecessor_row - LANES + 1
-          || (int'(progress_row) == predecessor_row - LANES + 1 && int'(progress_columns) > predecessor_column)) begin
-        for (int word = 0; word < 8; word++) begin
-          store[predecessor_column * 8 + word] <= above_words[(predecessor_row * columns + predecessor_column) * 8 + word];
-        end
-        if (predecessor_column == columns - 1) begin
-          predecessor_row <= predecessor_row + LANES;
-          predecessor_column <= 0;
-        end else begin
-          predecessor_column <= predecessor_column + 1;
-        end
+  // Emulate the other lanes, each of which writes CTU (r, c) once every earlier row has passed column c
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == LANE) begin
+        written_row[lane] = int'(progress_row);
+        written_column[lane] = int'(progress_columns);
+      end else begin
+        written_row[lane] = emulated_row[lane];
+        written_column[lane] = emulated_column[lane];
       end
     end
   end
 
+  // Publish the emulated lanes' progress, one column early with +publish_ahead to break the rule on purpose
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rows[lane] = 12'(written_row[lane]);
+      lane_columns[lane] = 7'(written_column[lane] + int'(publish_ahead && lane != LANE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        emulated_row[lane] <= lane;
+        emulated_column[lane] <= 0;
+      end
+    end else if (above_grant && above_write) begin
+      store[above_address] <= above_write_data;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != LANE && emulated_row[lane] < rows && chance(ready_percent)
+            && interlock_allows(lane, emulated_row[lane], emulated_column[lane])) begin
+          for (int word = 0; word < 8; word++) begin
+            store[emulated_column[lane] * 8 + word] <= above_words[(emulated_row[lane] * columns + emulated_column[lane]) * 8 + word];
+          end
+          if (emulated_column[lane] == columns - 1) begin
+            emulated_row[lane] <= emulated_row[lane] + LANES;
+            emulated_column[lane] <= 0;
+          end else begin
+            emulated_column[lane] <= emulated_column[lane] + 1;
+          end
+          break;
+        end
+      end
+    end
+  end
 
   // Check that no control output is unknown after reset, nor data while its valid is high
   int unknown_errors;

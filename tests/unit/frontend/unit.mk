@@ -6,6 +6,7 @@ FRONTEND_UNIT_BUILD ?= $(FRONTEND_UNIT_ROOT)/build/frontend/unit
 FRONTEND_UNIT_PYTHON ?= python3
 FRONTEND_UNIT_VERILATOR ?= verilator
 FRONTEND_UNIT_JOBS ?= 2
+FRONTEND_UNIT_LANES ?= 4
 
 FRONTEND_UNIT_RTL = models/ICGx1_ASAP7_75t_R.sv cabac_clock_gate.sv cabac_group_fifo.sv cabac_lane_config.sv \
   cabac_motion_binarizer.sv cabac_context_selector.sv cabac_merge_stage.sv
@@ -26,7 +27,7 @@ frontend-unit:
 	@set -e; for lane in 0 1 2; do \
 	  echo "frontend-unit: building the bench for lane $$lane"; \
 	  $(FRONTEND_UNIT_VERILATOR) --binary --timing -j $(FRONTEND_UNIT_JOBS) -Wall -Wno-PROCASSINIT -Wno-fatal \
-	    -GLANE=$$lane --top-module frontend_tb --Mdir $(FRONTEND_UNIT_BUILD)/obj$$lane -o frontend_tb \
+	    -GLANE=$$lane -GLANES=$(FRONTEND_UNIT_LANES) --top-module frontend_tb --Mdir $(FRONTEND_UNIT_BUILD)/obj$$lane -o frontend_tb \
 	    $(FRONTEND_UNIT_DIR)/frontend_tb.sv $(addprefix $(FRONTEND_UNIT_ROOT)/rtl/,$(FRONTEND_UNIT_RTL)) \
 	    > $(FRONTEND_UNIT_BUILD)/build$$lane.log 2>&1 || { tail -20 $(FRONTEND_UNIT_BUILD)/build$$lane.log; exit 1; }; \
 	done
@@ -35,7 +36,7 @@ frontend-unit:
 	  set -- $$(echo $$unit_case | tr : ' '); \
 	  stem=$(FRONTEND_UNIT_BUILD)/lane$$1-seed$$2; \
 	  echo "frontend-unit: lane $$1 seed $$2, $$3 pictures of $$4 x $$5 CTUs, ready $$8%"; \
-	  $(FRONTEND_UNIT_PYTHON) $(FRONTEND_UNIT_DIR)/generate.py $$stem --lane $$1 --seed $$2 --pictures $$3 \
+	  $(FRONTEND_UNIT_PYTHON) $(FRONTEND_UNIT_DIR)/generate.py $$stem --lanes $(FRONTEND_UNIT_LANES) --lane $$1 --seed $$2 --pictures $$3 \
 	    --rows $$4 --columns $$5 --empty-rate $$6 --quiet-words $$7 || { failed=$$((failed + 1)); continue; }; \
 	  if $(FRONTEND_UNIT_BUILD)/obj$$1/frontend_tb +case=$$stem +seed=$$2 +ready=$$8 > $$stem.log 2>&1 \
 	    && grep -q "^frontend: PASS" $$stem.log; then \
@@ -68,6 +69,13 @@ frontend-unit:
 	  echo "frontend-unit: FAIL the bench passed a corrupted case"; failed=$$((failed + 1)); \
 	else \
 	  grep -m1 "group 99 is" $$stem-bad.log && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	fi; \
+	echo "frontend-unit: publishing the other lanes' progress a column early, which the interlock check must reject"; \
+	stem=$(FRONTEND_UNIT_BUILD)/lane2-seed8; \
+	if $(FRONTEND_UNIT_BUILD)/obj2/frontend_tb +case=$$stem +seed=8 +ready=100 +publish_ahead > $$stem-ahead.log 2>&1; then \
+	  echo "frontend-unit: FAIL the bench passed a lane that read ahead of an earlier row"; failed=$$((failed + 1)); \
+	else \
+	  grep -m1 "before an earlier row has passed its column" $$stem-ahead.log && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
 	fi; \
 	echo "frontend-unit: $$passed passed, $$failed failed"; \
 	test $$failed = 0
