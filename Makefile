@@ -6,6 +6,7 @@ all: ci
 -include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/interlock.mk
 -include rtl/power_recovery/power_recovery.mk
 -include scripts/gating/gating.mk
 -include flow/flow.mk
