@@ -1,7 +1,7 @@
 diff --git a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -656,14 +656,14 @@ def small_split(width, height):
+@@ -660,14 +660,14 @@ def small_split(width, height):
      return 0.6 if width * height > 1024 else 0.2
  
  
@@ -18,7 +18,7 @@ diff --git a/model/generate.py b/model/generate.py
          if row == 0:
              builder.context_init(lane, builder.init_table())
          for column in range(columns):
-@@ -675,12 +675,14 @@ def case_short(name, seed, qp):
+@@ -679,12 +679,14 @@ def case_short(name, seed, qp):
      return builder.build("need")
  
  
@@ -35,7 +35,7 @@ diff --git a/model/generate.py b/model/generate.py
  
  
  def edge_partition(rng, ctu_x):
-@@ -914,9 +916,11 @@ def build_slices(align_bins):
+@@ -918,9 +920,11 @@ def build_slices(align_bins):
                  standard_settings(SLICE_B, 45, max_num_merge_cand=1, max_num_gpm_merge_cand=2,
                                    max_num_subblock_merge_cand=1),
                  standard_settings(SLICE_B, 27, max_num_merge_cand=4, num_ref_idx_active_l1=3)]
@@ -48,7 +48,7 @@ diff --git a/model/generate.py b/model/generate.py
          builder.context_init(lane, builder.init_table())
          for column in range(columns):
              builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
-@@ -954,14 +958,14 @@ def build_slices(align_bins):
+@@ -958,14 +962,14 @@ def build_slices(align_bins):
              settings = p_settings[number % len(p_settings)]
              start = None
              if column == 0:
@@ -65,7 +65,7 @@ diff --git a/model/generate.py b/model/generate.py
                  builder.context_init(lane, builder.init_table(), count=ContextInit.MAX_ENTRIES)
                  start = 0
              builder.begin_ctu(row, column, int(left_same), int(above_same), start)
-@@ -1359,16 +1363,21 @@ def case_mvd_syntax():
+@@ -1363,16 +1367,21 @@ def case_mvd_syntax():
      builder = CaseBuilder("mvd_syntax", seed=311)
      rng = builder.rng
      columns = 3

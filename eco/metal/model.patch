@@ -74,7 +74,7 @@ diff --git a/model/generate.py b/model/generate.py
          motion = MotionBinarizer(state.settings).cu_bins(packet, vectors, None, None)
          ordinal = state.cu_ordinal
          state.cu_ordinal += 1
-@@ -510,6 +515,19 @@ def random_decision(rng, settings, width, height, weights=(1, 3, 3, 3)):
+@@ -514,6 +519,19 @@ def random_decision(rng, settings, width, height, weights=(1, 3, 3, 3)):
      return fields, vectors
  
  
@@ -94,7 +94,7 @@ diff --git a/model/generate.py b/model/generate.py
  def geometry(x, y, width, height):
      return {"x0": (x % CTU_SIZE) // 4, "y0": (y % CTU_SIZE) // 4, "log2_width": log2(width),
              "log2_height": log2(height)}
-@@ -568,7 +586,8 @@ def random_ctu(builder, lane, rng, ctu_bins=None, terminate_bins=1, split_chance
+@@ -572,7 +590,8 @@ def random_ctu(builder, lane, rng, ctu_bins=None, terminate_bins=1, split_chance
          fields, vectors = random_decision(rng, state.settings, width, height, weights)
          before, after = non_motion_bins(rng, fields["pred"], bypass)
          packet = CuPacket(**geometry(x, y, width, height), **fields)
@@ -104,7 +104,7 @@ diff --git a/model/generate.py b/model/generate.py
          explicit += sum(field_bins(field) for field in before + after)
          plans.append((x, y, width, height, fields, vectors, before, after))
      shares = [0 if plan[4]["pred"] == PRED_SKIP else plan[2] * plan[3] for plan in plans]
-@@ -1412,11 +1431,15 @@ CASES = {
+@@ -1563,11 +1582,15 @@ CASES = {
  def main(argv=None):
      parser = argparse.ArgumentParser(description="Write the test cases.")
      parser.add_argument("--out", default="tests/cases")
@@ -229,7 +229,7 @@ diff --git a/model/streaming.py b/model/streaming.py
  
  SKID_DEPTH = 2
  CU_QUEUE_DEPTH = 4
-@@ -41,6 +41,7 @@ class LaneState:
+@@ -42,6 +42,7 @@ class LaneState:
          self.copy_pending = None
          self.snapshot_row = None
          self.snapshot_ready = 0
@@ -237,7 +237,7 @@ diff --git a/model/streaming.py b/model/streaming.py
  
  
  class StreamEstimate:
-@@ -102,6 +103,8 @@ class StreamEstimate:
+@@ -101,6 +102,8 @@ class StreamEstimate:
          else:
              while lane.cu_queue and cu_word_kind(lane.cu_queue[0]) in (KIND_SLICE, KIND_INIT):
                  word = lane.cu_queue.popleft()
@@ -246,8 +246,8 @@ diff --git a/model/streaming.py b/model/streaming.py
                  if cu_word_kind(word) == KIND_INIT and ContextInit.from_word(word).last:
                      lane.init_open = True
                      break
-@@ -120,10 +123,10 @@ class StreamEstimate:
-             return False
+@@ -132,10 +135,10 @@ class StreamEstimate:
+                 return False
          queue = lane.cu_queue
          while queue and cu_word_kind(queue[0]) == KIND_SLICE:
 -            queue.popleft()

@@ -1,7 +1,7 @@
 diff --git a/model/generate.py b/model/generate.py
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -653,6 +653,11 @@ def top_up(builder, lane, rng, ctu_bins, terminate_bins, bypass=False):
+@@ -657,6 +657,11 @@ def top_up(builder, lane, rng, ctu_bins, terminate_bins, bypass=False):
  def case_workload():
      builder = CaseBuilder("workload", seed=101)
      rng = builder.rng
@@ -13,7 +13,7 @@ diff --git a/model/generate.py b/model/generate.py
      rows_per_picture = 5
      columns = 4
      ctu_bins = 16000
-@@ -661,7 +666,7 @@ def case_workload():
+@@ -665,7 +670,7 @@ def case_workload():
          for row_in_picture in range(rows_per_picture):
              row = picture * rows_per_picture + row_in_picture
              lane = builder.lane_of(row)
@@ -22,7 +22,7 @@ diff --git a/model/generate.py b/model/generate.py
              if row_in_picture == 0:
                  builder.context_init(lane, builder.init_table())
              last_row = row_in_picture == rows_per_picture - 1
-@@ -679,14 +684,16 @@ def small_split(width, height):
+@@ -683,14 +688,16 @@ def small_split(width, height):
      return 0.6 if width * height > 1024 else 0.2
  
  
@@ -41,7 +41,7 @@ diff --git a/model/generate.py b/model/generate.py
          if row == 0:
              builder.context_init(lane, builder.init_table())
          for column in range(columns):
-@@ -698,12 +705,14 @@ def case_short(name, seed, qp):
+@@ -702,12 +709,14 @@ def case_short(name, seed, qp):
      return builder.build("need")
  
  
@@ -58,7 +58,7 @@ diff --git a/model/generate.py b/model/generate.py
  
  
  def edge_partition(rng, ctu_x):
-@@ -937,9 +946,11 @@ def build_slices(align_bins):
+@@ -941,9 +950,11 @@ def build_slices(align_bins):
                  standard_settings(SLICE_B, 45, max_num_merge_cand=1, max_num_gpm_merge_cand=2,
                                    max_num_subblock_merge_cand=1),
                  standard_settings(SLICE_B, 27, max_num_merge_cand=4, num_ref_idx_active_l1=3)]
@@ -71,7 +71,7 @@ diff --git a/model/generate.py b/model/generate.py
          builder.context_init(lane, builder.init_table())
          for column in range(columns):
              builder.begin_ctu(row, column, int(column > 0), 0, 0 if column == 0 else None)
-@@ -960,6 +971,13 @@ def build_slices(align_bins):
+@@ -964,6 +975,13 @@ def build_slices(align_bins):
      first_p = len(b_slices)
      last_p = first_p + LANES + 1
  
@@ -85,7 +85,7 @@ diff --git a/model/generate.py b/model/generate.py
      # Start a slice in the last CTU of every P row but the first, after a CTU of large motion vector differences
      # whose substream fills the byte FIFO and ends in a one-byte word. Lane 1 ends the first of these words, when
      # no other lane holds output to share the sparse bs_tready with it, so its second row does the same.
-@@ -1009,10 +1027,13 @@ def queue_tail_ctu(builder, lane, rng, head_words):
+@@ -1013,10 +1031,13 @@ def queue_tail_ctu(builder, lane, rng, head_words):
      before, after = non_motion_bins(rng, PRED_INTRA, True)
      builder.cu(lane, before=before, after=after, pred=PRED_INTRA, **geometry(x, 0, CTU_SIZE, 64))
      builder.filler(lane, head_words)
@@ -102,7 +102,7 @@ diff --git a/model/generate.py b/model/generate.py
  
  
  def alignment_bins(rng, count):
-@@ -1380,18 +1401,25 @@ def case_mvd_syntax():
+@@ -1384,18 +1405,25 @@ def case_mvd_syntax():
      """Every branch of the motion syntax, one slice of one or more rows for each set of slice settings, and then a
      slice of bursts."""
      builder = CaseBuilder("mvd_syntax", seed=311)
@@ -131,7 +131,7 @@ diff --git a/model/generate.py b/model/generate.py
          standard_settings(SLICE_I, 27),
      ]
      splits = [lambda w, h: 0.85 if w * h > 256 else 0.3, lambda w, h: 0.75 if w * h > 1024 else 0.25,
-@@ -1403,9 +1431,15 @@ def case_mvd_syntax():
+@@ -1407,9 +1435,15 @@ def case_mvd_syntax():
          row_in_slice = 0
          while specs or row_in_slice == 0:
              lane = builder.lane_of(row)
@@ -147,7 +147,7 @@ diff --git a/model/generate.py b/model/generate.py
              for column in range(columns):
                  builder.begin_ctu(row, column, int(column > 0), int(row_in_slice > 0),
                                    None if column else int(row_in_slice > 0))
-@@ -1422,13 +1456,18 @@ def case_mvd_syntax():
+@@ -1426,13 +1460,18 @@ def case_mvd_syntax():
                      # take the fitting decision that fits the fewest sizes
                      fitting = [(sum(fits(*size) for size in sizes), index)
                                 for index, (fits, _, _) in enumerate(specs) if fits(width, height)]
