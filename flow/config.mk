@@ -58,7 +58,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Pins where the released layout has them, so that the block keeps its place in the chip. flow/pins.tcl holds the
+# pin regions that first placed them.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cabac_pins.tcl
+FLOW_LEVEL_SCRIPTS_place = $(PRE_IO_PLACEMENT_TCL)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export MIN_ROUTING_LAYER = M2
@@ -95,6 +98,11 @@ export SHIFT_HOLD_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Detailed route and fill
+# Route the nets that the router left with markers again, ahead of the others. The repaired RTL's layout left 30
+# markers on M4 at bin-queue and context-store macro pins, one track from the macros' supply stripes, as the
+# updated-kit levels had.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+FLOW_LEVEL_SCRIPTS_route = $(FLOW_DIR)/route_repair.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
 # Final report
