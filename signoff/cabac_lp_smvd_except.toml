@@ -5,608 +5,590 @@
 [frozen]
 except = [
   # Base cells that the patch removed
-  '_051525_',
-  '_051687_',
-  '_063350_',
-  '_063355_',
-  '_063356_',
-  '_063417_',
-  '_063427_',
-  '_063434_',
-  '_063437_',
+  '_051937_',
+  '_063452_',
+  '_063457_',
   '_063458_',
-  '_063461_',
-  '_063462_',
+  '_063459_',
+  '_063494_',
+  '_063566_',
+  '_063568_',
+  '_063574_',
+  '_063577_',
   '_063578_',
   '_063579_',
   '_063580_',
-  '_063581_',
-  '_063583_',
-  '_063586_',
+  '_063589_',
+  '_063602_',
+  '_063603_',
   '_063604_',
-  '_063622_',
-  '_063623_',
-  '_063624_',
-  '_063625_',
-  '_063626_',
-  '_063629_',
-  '_063630_',
-  '_063631_',
-  '_063632_',
-  '_063633_',
-  '_063634_',
-  '_063664_',
-  '_063666_',
-  '_063667_',
-  '_063668_',
-  '_063669_',
-  '_063674_',
-  '_063676_',
-  '_063677_',
-  '_063678_',
-  '_063679_',
+  '_063605_',
   '_063680_',
-  '_063683_',
   '_063685_',
-  '_064348_',
-  '_064349_',
-  '_064373_',
-  '_064374_',
-  '_064387_',
-  '_064393_',
-  '_064403_',
-  '_064404_',
-  '_064405_',
-  '_064415_',
+  '_063687_',
+  '_063688_',
+  '_063692_',
+  '_063694_',
+  '_063695_',
+  '_063698_',
+  '_063699_',
+  '_063700_',
+  '_063701_',
+  '_063702_',
+  '_063712_',
+  '_063722_',
+  '_063723_',
+  '_063726_',
+  '_063729_',
+  '_063730_',
+  '_063731_',
+  '_063732_',
+  '_063733_',
+  '_064416_',
+  '_064417_',
   '_064418_',
-  '_064425_',
-  '_064428_',
-  '_064429_',
-  '_064729_',
-  '_064747_',
-  '_064748_',
-  '_064759_',
-  '_064760_',
-  '_064766_',
-  '_064767_',
-  '_064779_',
-  '_064780_',
-  '_064785_',
-  '_064786_',
-  '_064789_',
+  '_064419_',
+  '_064421_',
+  '_064422_',
+  '_064757_',
+  '_064798_',
   '_064799_',
-  '_064804_',
-  '_064811_',
-  '_064814_',
-  '_064815_',
-  '_064816_',
-  '_064818_',
-  '_064819_',
-  '_064820_',
-  '_064821_',
-  '_064825_',
-  '_064913_',
-  '_064914_',
-  '_064918_',
-  '_064919_',
-  '_064963_',
-  '_064965_',
-  '_064966_',
-  '_064967_',
-  '_064969_',
-  '_064970_',
-  '_064973_',
-  '_064974_',
-  '_064975_',
-  '_064976_',
-  '_064977_',
-  '_064978_',
-  '_064979_',
-  '_064982_',
-  '_064983_',
-  '_064987_',
-  '_064990_',
-  '_065009_',
-  '_065010_',
-  '_065012_',
-  '_065013_',
-  '_065014_',
-  '_065015_',
-  '_065016_',
-  '_065017_',
+  '_064800_',
+  '_064801_',
+  '_064823_',
+  '_064824_',
+  '_064851_',
   '_065020_',
-  '_065976_',
-  '_065977_',
-  '_065995_',
-  '_066004_',
-  '_066005_',
-  '_066018_',
+  '_065021_',
+  '_065023_',
+  '_065024_',
+  '_065025_',
+  '_065027_',
+  '_065029_',
+  '_065030_',
+  '_065031_',
+  '_065032_',
+  '_065037_',
+  '_065039_',
+  '_065040_',
+  '_065042_',
+  '_065043_',
+  '_065044_',
+  '_065046_',
+  '_065048_',
+  '_065050_',
+  '_065052_',
+  '_065053_',
+  '_065077_',
+  '_065078_',
+  '_065079_',
+  '_065080_',
+  '_065081_',
+  '_065082_',
+  '_065795_',
+  '_065855_',
+  '_065897_',
+  '_065900_',
+  '_065903_',
+  '_065921_',
+  '_065939_',
+  '_065940_',
+  '_065941_',
+  '_065947_',
+  '_065948_',
+  '_065965_',
+  '_065966_',
+  '_066014_',
+  '_066019_',
+  '_066021_',
+  '_066022_',
+  '_066023_',
+  '_066024_',
+  '_066025_',
   '_066026_',
-  '_066131_',
-  '_066136_',
-  '_066142_',
-  '_066143_',
-  '_066201_',
-  '_066202_',
-  '_066215_',
-  '_066219_',
-  '_066220_',
-  '_066222_',
-  '_066225_',
-  '_066260_',
-  '_066263_',
-  '_066264_',
-  '_066265_',
-  '_066266_',
-  '_066273_',
-  '_066275_',
-  '_066276_',
-  '_066280_',
-  '_066281_',
-  '_066283_',
-  '_066284_',
-  '_066305_',
-  '_066308_',
-  '_066309_',
-  '_066315_',
-  '_066318_',
-  '_066323_',
-  '_067032_',
+  '_066027_',
+  '_066028_',
+  '_066032_',
+  '_066033_',
+  '_066034_',
+  '_066039_',
+  '_066040_',
+  '_066041_',
+  '_066042_',
+  '_066063_',
+  '_066065_',
+  '_066067_',
+  '_066068_',
+  '_066069_',
+  '_066070_',
+  '_066072_',
+  '_066073_',
+  '_066074_',
+  '_066076_',
+  '_066078_',
+  '_066714_',
+  '_066736_',
+  '_066752_',
+  '_066753_',
+  '_066758_',
+  '_066759_',
+  '_066760_',
+  '_067039_',
   '_067040_',
+  '_067042_',
+  '_067043_',
+  '_067044_',
+  '_067045_',
+  '_067049_',
+  '_067050_',
+  '_067058_',
+  '_067063_',
   '_067064_',
-  '_067066_',
-  '_067067_',
-  '_067080_',
+  '_067071_',
   '_067081_',
-  '_067084_',
   '_067085_',
-  '_067087_',
-  '_067088_',
-  '_067094_',
-  '_067095_',
-  '_067359_',
-  '_067360_',
-  '_067379_',
-  '_067380_',
-  '_067383_',
-  '_067398_',
-  '_067399_',
-  '_067403_',
-  '_067404_',
-  '_067411_',
-  '_067412_',
-  '_067419_',
-  '_067420_',
-  '_067425_',
-  '_067426_',
-  '_067573_',
-  '_067575_',
-  '_067576_',
-  '_067577_',
-  '_067578_',
-  '_067584_',
-  '_067585_',
-  '_067588_',
-  '_067590_',
-  '_067591_',
-  '_067592_',
-  '_067593_',
-  '_067594_',
-  '_067595_',
-  '_067606_',
-  '_067627_',
-  '_067628_',
-  '_067629_',
-  '_067630_',
-  '_067631_',
-  '_067632_',
-  '_067633_',
-  '_067634_',
-  '_067635_',
-  '_067637_',
-  '_067641_',
-  '_067642_',
-  '_067643_',
-  '_067644_',
-  '_067648_',
-  '_067651_',
-  '_068182_',
+  '_067092_',
+  '_067096_',
+  '_067105_',
+  '_067106_',
+  '_067107_',
+  '_067122_',
+  '_067123_',
+  '_067128_',
+  '_067139_',
+  '_067142_',
+  '_067144_',
+  '_067145_',
+  '_067157_',
+  '_067185_',
+  '_067191_',
+  '_067194_',
+  '_067195_',
+  '_067196_',
+  '_067200_',
+  '_067203_',
+  '_067204_',
+  '_067205_',
+  '_067206_',
+  '_067209_',
+  '_067210_',
+  '_067211_',
+  '_067212_',
+  '_067214_',
+  '_067215_',
+  '_067216_',
+  '_067226_',
+  '_067300_',
+  '_067301_',
+  '_067302_',
+  '_067303_',
+  '_067306_',
+  '_067307_',
+  '_067310_',
+  '_067312_',
+  '_067313_',
+  '_067314_',
+  '_067321_',
+  '_067364_',
+  '_067366_',
+  '_067367_',
+  '_067368_',
+  '_067369_',
+  '_067370_',
+  '_067999_',
+  '_068002_',
+  '_068003_',
+  '_068004_',
+  '_068006_',
+  '_068007_',
+  '_068028_',
+  '_068031_',
+  '_068032_',
+  '_068034_',
+  '_068055_',
+  '_068058_',
+  '_068059_',
+  '_068061_',
+  '_068082_',
+  '_068085_',
+  '_068086_',
+  '_068088_',
+  '_068108_',
+  '_068111_',
+  '_068112_',
+  '_068114_',
+  '_068133_',
+  '_068136_',
+  '_068137_',
+  '_068139_',
+  '_068158_',
+  '_068161_',
+  '_068162_',
+  '_068164_',
   '_068183_',
+  '_068186_',
   '_068187_',
   '_068189_',
+  '_068207_',
   '_068209_',
+  '_068212_',
   '_068213_',
   '_068215_',
   '_068234_',
+  '_068237_',
   '_068238_',
   '_068240_',
   '_068259_',
+  '_068262_',
   '_068263_',
   '_068265_',
-  '_068285_',
+  '_068283_',
+  '_068286_',
+  '_068287_',
   '_068289_',
-  '_068291_',
-  '_068308_',
+  '_068309_',
   '_068312_',
-  '_068314_',
-  '_068331_',
-  '_068335_',
+  '_068313_',
+  '_068315_',
+  '_068333_',
+  '_068336_',
   '_068337_',
-  '_068354_',
+  '_068339_',
   '_068358_',
-  '_068360_',
-  '_068379_',
+  '_068361_',
+  '_068362_',
+  '_068364_',
+  '_068381_',
   '_068383_',
-  '_068385_',
-  '_068403_',
-  '_068406_',
-  '_068408_',
-  '_068424_',
-  '_068428_',
-  '_068430_',
-  '_068448_',
-  '_068452_',
-  '_068454_',
-  '_068473_',
-  '_068477_',
-  '_068479_',
-  '_068497_',
-  '_068501_',
-  '_068503_',
-  '_068521_',
-  '_068525_',
-  '_068527_',
-  '_068546_',
-  '_068550_',
-  '_068552_',
-  '_069250_',
-  '_069254_',
-  '_069256_',
-  '_069278_',
-  '_069279_',
-  '_069283_',
-  '_069285_',
-  '_069306_',
-  '_069310_',
-  '_069312_',
-  '_069332_',
-  '_069336_',
-  '_069338_',
-  '_069359_',
-  '_069363_',
+  '_068386_',
+  '_068387_',
+  '_068389_',
+  '_069108_',
+  '_069112_',
+  '_069113_',
+  '_069115_',
+  '_069137_',
+  '_069141_',
+  '_069143_',
+  '_069163_',
+  '_069167_',
+  '_069169_',
+  '_069189_',
+  '_069193_',
+  '_069195_',
+  '_069214_',
+  '_069218_',
+  '_069220_',
+  '_069239_',
+  '_069243_',
+  '_069245_',
+  '_069264_',
+  '_069268_',
+  '_069270_',
+  '_069289_',
+  '_069293_',
+  '_069295_',
+  '_069315_',
+  '_069319_',
+  '_069321_',
+  '_069340_',
+  '_069344_',
+  '_069346_',
   '_069365_',
-  '_069384_',
-  '_069388_',
+  '_069369_',
+  '_069371_',
   '_069390_',
-  '_069409_',
-  '_069413_',
-  '_069415_',
-  '_069434_',
-  '_069438_',
+  '_069394_',
+  '_069396_',
+  '_069416_',
+  '_069419_',
+  '_069420_',
+  '_069422_',
   '_069440_',
-  '_069461_',
-  '_069465_',
+  '_069444_',
+  '_069445_',
+  '_069446_',
+  '_069464_',
   '_069467_',
-  '_069486_',
-  '_069490_',
+  '_069468_',
+  '_069470_',
+  '_069488_',
+  '_069491_',
   '_069492_',
-  '_069511_',
-  '_069515_',
-  '_069517_',
-  '_069536_',
-  '_069540_',
-  '_069541_',
-  '_069542_',
-  '_069561_',
-  '_069565_',
-  '_069566_',
-  '_069567_',
-  '_069586_',
-  '_069590_',
-  '_069591_',
-  '_069592_',
-  '_069611_',
-  '_069615_',
-  '_069616_',
-  '_069617_',
-  '_069636_',
-  '_069640_',
-  '_069641_',
-  '_069642_',
-  '_070120_',
-  '_070125_',
-  '_070127_',
-  '_070150_',
-  '_070154_',
-  '_070156_',
-  '_070177_',
-  '_070181_',
-  '_070183_',
-  '_070203_',
-  '_070207_',
-  '_070209_',
-  '_070231_',
-  '_070235_',
-  '_070237_',
-  '_070256_',
+  '_069494_',
+  '_069958_',
+  '_069962_',
+  '_069964_',
+  '_069983_',
+  '_069987_',
+  '_069989_',
+  '_070007_',
+  '_070011_',
+  '_070013_',
+  '_070080_',
+  '_070084_',
+  '_070086_',
+  '_070104_',
+  '_070108_',
+  '_070110_',
+  '_070126_',
+  '_070130_',
+  '_070132_',
+  '_070149_',
+  '_070153_',
+  '_070155_',
+  '_070172_',
+  '_070176_',
+  '_070178_',
+  '_070196_',
+  '_070198_',
+  '_070199_',
+  '_070214_',
+  '_070216_',
+  '_070217_',
+  '_070232_',
+  '_070236_',
+  '_070238_',
+  '_070253_',
+  '_070255_',
   '_070259_',
   '_070261_',
-  '_070280_',
-  '_070284_',
-  '_070286_',
+  '_070279_',
+  '_070283_',
+  '_070285_',
+  '_070301_',
   '_070305_',
-  '_070309_',
-  '_070311_',
-  '_070331_',
-  '_070335_',
-  '_070337_',
-  '_070356_',
-  '_070360_',
-  '_070362_',
-  '_070381_',
-  '_070385_',
-  '_070387_',
-  '_070406_',
-  '_070410_',
-  '_070412_',
-  '_070432_',
-  '_070436_',
-  '_070438_',
-  '_070457_',
-  '_070461_',
-  '_070463_',
-  '_070482_',
-  '_070486_',
-  '_070488_',
-  '_070507_',
-  '_070511_',
-  '_070513_',
-  '_070909_',
-  '_070913_',
-  '_070915_',
-  '_070939_',
-  '_070943_',
-  '_070945_',
-  '_070967_',
-  '_070971_',
-  '_070973_',
-  '_070993_',
-  '_070997_',
-  '_070999_',
-  '_071020_',
-  '_071024_',
-  '_071026_',
-  '_071045_',
-  '_071049_',
-  '_071051_',
-  '_071070_',
-  '_071074_',
-  '_071076_',
-  '_071096_',
-  '_071100_',
-  '_071102_',
-  '_071124_',
-  '_071128_',
+  '_070307_',
+  '_070324_',
+  '_070328_',
+  '_070329_',
+  '_070330_',
+  '_070344_',
+  '_070346_',
+  '_070350_',
+  '_070352_',
+  '_070836_',
+  '_070840_',
+  '_070842_',
+  '_070865_',
+  '_070869_',
+  '_070871_',
+  '_070891_',
+  '_070895_',
+  '_070897_',
+  '_070914_',
+  '_070918_',
+  '_070920_',
+  '_070938_',
+  '_070942_',
+  '_070944_',
+  '_070962_',
+  '_070966_',
+  '_070968_',
+  '_070990_',
+  '_070992_',
+  '_071009_',
+  '_071013_',
+  '_071015_',
+  '_071034_',
+  '_071038_',
+  '_071040_',
+  '_071058_',
+  '_071062_',
+  '_071064_',
+  '_071082_',
+  '_071086_',
+  '_071088_',
+  '_071106_',
+  '_071110_',
+  '_071112_',
   '_071130_',
-  '_071143_',
-  '_071145_',
-  '_071149_',
-  '_071151_',
-  '_071166_',
-  '_071170_',
-  '_071172_',
-  '_071192_',
-  '_071196_',
+  '_071134_',
+  '_071136_',
+  '_071153_',
+  '_071157_',
+  '_071159_',
+  '_071176_',
+  '_071180_',
+  '_071182_',
   '_071198_',
-  '_071219_',
-  '_071223_',
-  '_071225_',
-  '_071244_',
-  '_071248_',
-  '_071250_',
-  '_071269_',
-  '_071273_',
-  '_071275_',
-  '_071292_',
-  '_071294_',
-  '_071297_',
-  '_071299_',
-  '_073215_',
-  '_073216_',
+  '_071201_',
+  '_071203_',
+  '_073166_',
+  '_073167_',
+  '_073168_',
+  '_073169_',
+  '_073170_',
+  '_073171_',
+  '_073174_',
+  '_073175_',
+  '_073177_',
+  '_073178_',
+  '_073179_',
+  '_073181_',
+  '_073182_',
+  '_073183_',
+  '_073184_',
+  '_073206_',
+  '_073207_',
+  '_073208_',
+  '_073210_',
+  '_073213_',
   '_073217_',
   '_073218_',
+  '_073219_',
   '_073220_',
+  '_073221_',
   '_073223_',
-  '_073227_',
-  '_073228_',
-  '_073229_',
-  '_073230_',
-  '_073232_',
-  '_073233_',
-  '_073234_',
-  '_073253_',
-  '_073254_',
-  '_073255_',
+  '_073224_',
+  '_073225_',
+  '_073241_',
+  '_073242_',
+  '_073243_',
+  '_073245_',
+  '_073246_',
+  '_073248_',
+  '_073250_',
   '_073256_',
+  '_073257_',
   '_073258_',
-  '_073259_',
-  '_073262_',
-  '_073264_',
-  '_073265_',
-  '_073266_',
-  '_073267_',
-  '_073268_',
   '_073270_',
   '_073271_',
   '_073272_',
-  '_073286_',
+  '_073273_',
+  '_073275_',
+  '_073277_',
+  '_073279_',
+  '_073281_',
+  '_073282_',
+  '_073283_',
+  '_073284_',
+  '_073285_',
   '_073287_',
-  '_073288_',
   '_073289_',
   '_073290_',
-  '_073291_',
-  '_073295_',
-  '_073296_',
-  '_073297_',
-  '_073298_',
-  '_073299_',
-  '_073301_',
-  '_073302_',
-  '_073303_',
-  '_073317_',
-  '_073318_',
-  '_073319_',
-  '_073322_',
-  '_073324_',
-  '_073326_',
-  '_073327_',
-  '_073329_',
-  '_073330_',
-  '_073331_',
-  '_073333_',
-  '_073334_',
-  '_073335_',
+  '_075906_',
+  '_075907_',
+  '_075908_',
+  '_075911_',
+  '_075912_',
+  '_075913_',
+  '_075914_',
+  '_075915_',
+  '_075916_',
+  '_075917_',
+  '_075918_',
+  '_075919_',
+  '_075922_',
+  '_075923_',
+  '_075925_',
+  '_075926_',
+  '_075928_',
+  '_075929_',
+  '_075930_',
+  '_075931_',
+  '_075932_',
+  '_075934_',
+  '_075935_',
+  '_076013_',
+  '_076014_',
+  '_076016_',
+  '_076017_',
+  '_076018_',
+  '_076019_',
+  '_076020_',
+  '_076021_',
+  '_076023_',
+  '_076024_',
+  '_076026_',
+  '_076027_',
+  '_076029_',
+  '_076030_',
+  '_076036_',
+  '_076037_',
+  '_076038_',
+  '_076039_',
+  '_076041_',
+  '_076044_',
+  '_076045_',
+  '_076046_',
+  '_076047_',
+  '_076048_',
+  '_076049_',
+  '_076050_',
+  '_076124_',
+  '_076126_',
+  '_076127_',
+  '_076128_',
+  '_076131_',
+  '_076132_',
+  '_076133_',
+  '_076134_',
+  '_076135_',
+  '_076138_',
+  '_076140_',
+  '_076141_',
+  '_076149_',
+  '_076151_',
+  '_076152_',
+  '_076153_',
+  '_076154_',
+  '_076157_',
+  '_076158_',
+  '_076159_',
+  '_076160_',
+  '_076161_',
+  '_076247_',
+  '_076248_',
+  '_076249_',
+  '_076252_',
+  '_076253_',
+  '_076254_',
+  '_076255_',
+  '_076256_',
+  '_076257_',
+  '_076258_',
+  '_076259_',
+  '_076263_',
+  '_076266_',
+  '_076273_',
+  '_076274_',
+  '_076275_',
+  '_076276_',
+  '_076277_',
   '_076279_',
-  '_076280_',
+  '_076282_',
   '_076283_',
   '_076284_',
   '_076285_',
   '_076286_',
   '_076287_',
-  '_076288_',
-  '_076290_',
-  '_076291_',
-  '_076292_',
-  '_076293_',
-  '_076297_',
-  '_076298_',
-  '_076301_',
-  '_076303_',
-  '_076304_',
-  '_076305_',
-  '_076307_',
-  '_076308_',
-  '_076392_',
-  '_076393_',
-  '_076397_',
-  '_076398_',
-  '_076400_',
-  '_076401_',
-  '_076404_',
-  '_076407_',
-  '_076408_',
-  '_076409_',
-  '_076411_',
-  '_076417_',
-  '_076418_',
-  '_076419_',
-  '_076420_',
-  '_076421_',
-  '_076422_',
-  '_076423_',
-  '_076425_',
-  '_076426_',
-  '_076427_',
-  '_076428_',
-  '_076429_',
-  '_076510_',
-  '_076511_',
-  '_076513_',
-  '_076516_',
-  '_076517_',
-  '_076518_',
-  '_076519_',
-  '_076523_',
-  '_076524_',
-  '_076525_',
-  '_076526_',
-  '_076527_',
-  '_076532_',
-  '_076533_',
-  '_076534_',
-  '_076535_',
-  '_076536_',
-  '_076537_',
-  '_076540_',
-  '_076541_',
-  '_076542_',
-  '_076544_',
-  '_076545_',
-  '_076546_',
-  '_076547_',
-  '_076619_',
-  '_076620_',
-  '_076624_',
-  '_076625_',
-  '_076626_',
-  '_076627_',
-  '_076630_',
-  '_076631_',
-  '_076633_',
-  '_076634_',
-  '_076640_',
-  '_076642_',
-  '_076643_',
-  '_076644_',
-  '_076645_',
-  '_076647_',
-  '_076650_',
-  '_076651_',
-  '_076652_',
-  'hold8521',
-  'hold8766',
-  'hold8774',
-  'hold8783',
-  'hold8822',
-  'hold9011',
-  'rebuffer3169',
-  'rebuffer3170',
-  'rebuffer3172',
-  'rebuffer3173',
-  'rebuffer3186',
-  'rebuffer3188',
-  'rebuffer3194',
-  'remap4851',
-  'remap4916',
-  'remap4936',
-  'remap4939',
-  'remap4940',
-  'remap4973',
-  'remap4974',
-  'remap4982',
-  'remap4983',
-  'remap4988',
-  'remap4989',
-  'remap4997',
-  'remap4998',
-  'remap4999',
-  'remap5000',
-  'remap5006',
-  'remap5019',
-  'remap5020',
-  'remap5022',
-  'remap5031',
-  'remap5032',
-  'remap5035',
-  'remap5036',
-  'remap5037',
-  'remap5038',
-  'remap5051',
-  'remap5052',
-  'remap5053',
-  'remap5057',
-  'remap5059',
-  'remap5060',
-  'remap5061',
-  'remap5074',
-  'remap5075',
-  'remap5076',
-  'remap5083',
-  'remap5084',
-  'remap5091',
-  'remap5092',
-  'remap5093',
-  'remap5096',
+  'rebuffer2991',
+  'rebuffer3000',
+  'rebuffer3002',
+  'rebuffer3010',
+  'rebuffer3011',
+  'rebuffer4123',
+  'rebuffer4130',
+  'rebuffer4135',
+  'remap4582',
+  'remap4707',
+  'remap4708',
+  'remap4710',
+  'remap4720',
+  'remap4721',
+  'remap4724',
+  'remap4725',
+  'remap4744',
+  'remap4745',
+  'remap4746',
+  'remap4754',
+  'remap4755',
+  'remap4771',
+  'remap4772',
+  'remap4773',
+  'remap4774',
+  'remap4781',
   # New registers on the clock tree
   'gen_lanes[0].u_lane.u_binarizer.active_sym_mvd$_DFF_P_',
   'gen_lanes[0].u_lane.u_config.smvd_enabled$_DFF_P_',
