@@ -275,10 +275,12 @@ ci-lp:
 	$(MAKE) --no-print-directory -k check-gating check-gating-test check-macro-gates-test || status=1; \
 	exit $$status
 
-# The project's own checks on their broken inputs, and the late synchronizer runs
+# The project's own checks on their broken inputs, the late synchronizer runs, and the interlock cases on the
+# released RTL and on every patched copy
 CI_CHECK_TARGETS ?= check-floorplan-test check-floorplan-level-test check-floorplan-spares-test \
   check-floorplan-bands-test check-banned-cells-test check-macros-test check-barred-stages-test spare-report-test \
-  metal-eco-design-check-test check-pin-order-test power-table-test bench-late-sync
+  metal-eco-design-check-test check-pin-order-test power-table-test bench-late-sync bench-interlock \
+  bench-interlock-levels
 ci-checks:
 	$(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS)
 
