@@ -99,7 +99,8 @@ Merge stage bubbles                 not yet measured                        wher
                                                                             cycle
 Terminate bin and flush             a few                                   each substream end
 Output back-pressure                none while ``bs_tready`` is high        while a byte FIFO is full
-CTU interlock                       the wavefront start                     after each reset
+CTU interlock                       the wavefront start, and one cycle      after each reset, and where a narrower
+                                    a CTU for the registered check          picture lets older rows hold newer ones
 ==================================  ======================================  ==========================================
 
 The copy and the load each take 256 cycles because the snapshot macro moves one 64-bit word a cycle and 512

@@ -13,6 +13,11 @@ FLOORPLAN_ARRANGEMENT ?= bands
 # Pins written from the interface table
 export PRE_IO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/pin_plan.tcl
 
+# Placement
+# Each lane's byte FIFO read pointers are moved into its band's east gap after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/band_place_end.tcl
+FLOW_LEVEL_SCRIPTS_place += $(addprefix $(FLOW_DIR)/,east_gap_guide.tcl band_place_end.tcl)
+
 # Timing repair, from the tree on
 # The link inputs must keep the hold of the same layout on the updated kit (+8.7 ps at FF), and sign-off's
 # extraction read them up to 6 ps below the global-route estimate, so they are padded to 15 ps. At 857 MHz
