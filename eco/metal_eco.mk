@@ -15,8 +15,11 @@ METAL_LAYOUT_THREADS ?= 4
 # The base: the speed grade's routed database, with its spare cells
 METAL_LAYOUT_BASE ?= $(PROJECT_ROOT)/build/cabac_1ghz/results/asap7/cabac/base
 
-# The changed nets are routed below M6, so that M6 to M9 keep the base's wires
-METAL_LAYOUT_ROUTING_LAYERS ?= M2-M5
+# The changed nets are routed on M2 to M6, so that M7 to M9 keep the base's wires. The speed grade's layout of
+# the interlock repair routes every net that could carry the flag's take strobe in lanes 0 and 3 on M6, so a tap on
+# it reroutes M6 wires. The spare report still counts the groups that a change keeping M6 to M9 could use.
+METAL_LAYOUT_ROUTING_LAYERS ?= M2-M6
+METAL_LAYOUT_ROUTE_TOP_LEVEL ?= 6
 METAL_LAYOUT_TOP_LEVEL ?= 5
 
 METAL_LAYOUT_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
@@ -77,7 +80,7 @@ $(METAL_LAYOUT_RESULTS)/2_patch.def: $(METAL_LAYOUT_RESULTS)/1_points.tcl $(META
 	$(call metal_layout_run,patch,2_patch,env METAL_IN_DB=$(METAL_LAYOUT_BASE)/6_final.odb METAL_POINTS=$< \
 	  METAL_OUT_NETS=$(METAL_LAYOUT_RESULTS)/2_patch_nets.txt METAL_OUT_PRUNED=$(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt \
 	  METAL_OUT_SPARES=$(METAL_LAYOUT_RESULTS)/2_patch_spares.txt \
-	  METAL_OUT_DB=$(METAL_LAYOUT_RESULTS)/2_patch.odb METAL_OUT_DEF=$@ METAL_TOP_LEVEL=$(METAL_LAYOUT_TOP_LEVEL) \
+	  METAL_OUT_DB=$(METAL_LAYOUT_RESULTS)/2_patch.odb METAL_OUT_DEF=$@ METAL_TOP_LEVEL=$(METAL_LAYOUT_ROUTE_TOP_LEVEL) \
 	  $(PNR_EXE) -exit -no_init $(METAL_LAYOUT_DIR)/patch.tcl)
 	@grep -E "^metal patch: [0-9]+ spares" $(METAL_LAYOUT_LOGS)/2_patch.log
 	python3 $(METAL_LAYOUT_DIR)/prune_def.py --def $@ --nets $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt \

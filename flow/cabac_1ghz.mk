@@ -15,10 +15,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cabac_pins.tcl
 # block should keep about 6 ps for the top's flat timing, so the speed grade repairs hold to 12 ps.
 export HOLD_SLACK_MARGIN = 12
 
-# The link inputs read 1.6 ps more hold at sign-off than at global route on the first routed layout, and every
-# picosecond of hold there costs about 1.65 ps of setup at SS, so their own margin keeps only the 6 ps for the
-# top's flat timing and 2 ps beside it.
-export PORT_HOLD_SLACK_MARGIN = 8
+# Every picosecond of hold at the link inputs costs about 1.65 ps of setup at SS, so their own margin keeps only
+# the 6 ps for the top's flat timing. The layout of the interlock repair, padded to 8 ps, read +23.3 ps of hold
+# on the bin inputs and +18.8 ps on the CU inputs in sign-off's extraction, and bin_valid's setup +0.4 ps.
+export PORT_HOLD_SLACK_MARGIN = 6
 
 # Hand-off views
 VIEWS_DIR = $(PROJECT_ROOT)/build/views_1ghz

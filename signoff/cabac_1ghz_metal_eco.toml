@@ -31,11 +31,11 @@ role = "fast"
 rcx = "$kit/rcx_patterns.rules"
 
 # Every base layer, the clock tree, the pins and the outline of the speed grade with spares. The changed nets
-# are routed on M2 to M5 alone, so the wires of M6 to M9 and the vias above M5 stay as the base has them.
+# are routed on M2 to M6 alone, so the wires of M7 to M9 and the vias above M6 stay as the base has them.
 [frozen]
 start = "build/cabac_1ghz/results/asap7/cabac/base/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "a metal-only change: spare cells wired in place of their ties, with every cell, the clock tree and the upper metal of the speed grade kept"
 
 # The change touches no cell
