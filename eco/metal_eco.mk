@@ -326,18 +326,29 @@ metal-eco-doc-image:
 	python3 $(FLOW_DIR)/image_palette.py $(METAL_LAYOUT_BUILD)/6_final_spares.png $(METAL_LAYOUT_IMAGE) --limit-kb 300
 
 # The pruning, shown failing on a copy of the patched DEF whose pruned nets lost their M6 wires, so that the wires
-# left no longer join their pins
+# left no longer join their pins. Where the patch pruned no net, five nets of the patched DEF with M6 wires between
+# cell pins stand in, and the pruning must first keep them whole.
 METAL_LAYOUT_PRUNE_BAD = $(METAL_LAYOUT_BUILD)/prune_bad
 metal-eco-prune-test:
-	@test -s $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt || { echo "metal-eco-prune-test: no pruned net; run make metal-eco-layout"; exit 1; }
+	@test -s $(METAL_LAYOUT_RESULTS)/2_patch.def || { echo "metal-eco-prune-test: no patched DEF; run make metal-eco-layout"; exit 1; }
 	rm -rf $(METAL_LAYOUT_PRUNE_BAD)
 	mkdir -p $(METAL_LAYOUT_PRUNE_BAD)
+	@if [ -s $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt ]; then \
+	  cp $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt $(METAL_LAYOUT_PRUNE_BAD)/nets.txt; \
+	else \
+	  echo "metal-eco-prune-test: the patch pruned no net"; \
+	  python3 $(METAL_LAYOUT_DIR)/prune_case.py --def $(METAL_LAYOUT_RESULTS)/2_patch.def --out $(METAL_LAYOUT_PRUNE_BAD)/nets.txt || exit 1; \
+	  python3 $(METAL_LAYOUT_DIR)/prune_def.py --def $(METAL_LAYOUT_RESULTS)/2_patch.def --nets $(METAL_LAYOUT_PRUNE_BAD)/nets.txt \
+	    --lef $(METAL_LAYOUT_LEFS) --out $(METAL_LAYOUT_PRUNE_BAD)/2_prune_whole.def > $(METAL_LAYOUT_PRUNE_BAD)/whole.log 2>&1 \
+	    || { tail -3 $(METAL_LAYOUT_PRUNE_BAD)/whole.log; echo "metal-eco-prune-test: the pruning failed on whole nets"; exit 1; }; \
+	  tail -1 $(METAL_LAYOUT_PRUNE_BAD)/whole.log; \
+	fi
 	awk 'NR == FNR { pruned[$$1] = 1; next } $$1 == "-" { inside = ($$2 in pruned) } \
 	  !(inside && $$1 == "NEW" && $$2 == "M6" && $$7 == "(") { print }' \
-	  $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt $(METAL_LAYOUT_RESULTS)/2_patch.def > $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def
+	  $(METAL_LAYOUT_PRUNE_BAD)/nets.txt $(METAL_LAYOUT_RESULTS)/2_patch.def > $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def
 	@echo "metal-eco-prune-test: $$(( $$(wc -l < $(METAL_LAYOUT_RESULTS)/2_patch.def) - $$(wc -l < $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def) )) M6 wires taken off the pruned nets"
 	@output=$$(python3 $(METAL_LAYOUT_DIR)/prune_def.py --def $(METAL_LAYOUT_PRUNE_BAD)/2_patch.def \
-	  --nets $(METAL_LAYOUT_RESULTS)/2_patch_pruned.txt --lef $(METAL_LAYOUT_LEFS) --out $(METAL_LAYOUT_PRUNE_BAD)/2_prune.def 2>&1); \
+	  --nets $(METAL_LAYOUT_PRUNE_BAD)/nets.txt --lef $(METAL_LAYOUT_LEFS) --out $(METAL_LAYOUT_PRUNE_BAD)/2_prune.def 2>&1); \
 	status=$$?; echo "$$output" | tail -2; \
 	if [ $$status -ne 1 ]; then echo "metal-eco-prune-test: the pruning gave $$status on wires that no longer join"; exit 1; fi; \
 	echo "$$output" | grep -q "^prune: FAIL net .*: the wires left do not join its pins" \
