@@ -83,7 +83,8 @@ SIGNOFF_LP_CONFIG ?= signoff/cabac_lp.toml
 SIGNOFF_LP_RESULTS = $(PROJECT_ROOT)/build/cabac_lp/results/asap7/cabac/base
 SIGNOFF_LP_CHECKS ?= scan-shift four-state signoff-floorplan check-banned-cells check-barred-stages check-gating \
   check-gating-above check-macro-gates flow-macro-clocks flow-macro-clocks-test
-SIGNOFF_LP_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SIGNOFF_LP_RESULTS)/6_final.odb
+SIGNOFF_LP_ARGS = FLOW_LEVEL=cabac_lp SCAN_ODB=$(SIGNOFF_LP_RESULTS)/6_final.odb \
+  $(if $(SIGNOFF_OUT),MACRO_CLOCK_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/lp/whole/parasitics)
 
 # The symmetric-MVD change is built on the power-recovery revision's routed database. Its own checks run with that
 # level's settings on the change's layout and RTL, with the patch script's and the change report's tests.
