@@ -341,7 +341,7 @@ case below is a margin or a check that could pass while a fault stood, not a fau
        crosswise. Only ``next_sign`` and ``current_sign`` (16 registers) stay set apart, each with that reason
        (``runs/rtl_check_sign_registers.rst``).
      - the sign-off's rtl and equiv checks
-     - pass: all 12,015 registers proved, none left to random runs
+     - pass: all 12,019 registers proved, none left to random runs
    * - 26
      - At four lanes the ``slices`` case no longer filled the CU queues at its picture change, so the settings
        packet of the new picture never waited behind CUs of the old one, and the model's test of it was an
@@ -755,6 +755,7 @@ own checks, unless the row says otherwise.
        below 50 ps of setup or 10.3 ps of hold is repaired, and the cells that the repair touches are listed.
      - sign-off timing of the level against ``cabac_lp``'s, and ``eco/smvd/slack_moves.py`` on the two runs'
        timing tables
-     - setup +102.6 ps at SS (``cabac_lp`` +101.6 ps, the same ``pin_valid`` end), hold +13.0 ps at FF
-       (``cabac_lp`` +10.3 ps at lane 0's bin buffer input, which the repair padded with its 2 buffers); changed
-       cones' worst ends +114.0 ps setup and +18.8 ps hold
+     - on the layouts of the interlock repair: setup +90.1 ps at SS (``cabac_lp`` +89.8 ps, the same ``pin_valid``
+       end), hold +7.7 ps at FF (``cabac_lp`` +8.5 ps, the same ``cu_data[37]`` end, which the change does not
+       touch; the repair stage read +14.0 ps of hold at FF and mended nothing); changed cones' worst ends +115.7 ps
+       setup and +15.0 ps hold

@@ -205,25 +205,26 @@ Level                                             Die (um)            Slot      
 The six wide levels share every pin position, so they drop into the same slot. ``cabac_tall`` has the same ports
 and port budgets, but not the same pin positions or order.
 
-The speed grade carries 970 spare cells in 97 groups for later changes in metal alone (specification, section Spare
+The speed grade carries 990 spare cells in 99 groups for later changes in metal alone (specification, section Spare
 cells). The level ``cabac_1ghz_metal_eco`` is the first such change, taken on the speed grade's routed database: it
 codes ``mvd_l1_zero_flag``, bit 94 of the slice settings packet, which every other level ignores (interface
-specification, section Slice settings). Its base layers, clock tree, pins and outline, and every wire on M6 to M9,
+specification, section Slice settings). Its base layers, clock tree, pins and outline, and every wire on M7 to M9,
 are those of ``cabac_1ghz``, so the two share one set of masks below the first metal that the change routes, and
-its abstract, pins and port budgets are the same. Use its views for a chip that sends the flag. The change rewired
-70 nets on M2 to M5 and their vias (V1 to V4) and used 36 spares, nine in each lane (a flop, two NAND2, a NOR2, an
-AOI21, an OAI21 and three inverters). It leaves 934 spares for later changes: 182 inverters, 89 NAND2, 93 NOR2, 93
-AOI21, 93 OAI21, 97 XOR2, 194 buffers and 93 scan flops (``runs/metal_eco_layout.rst``).
+its abstract, pins and port budgets are the same. Use its views for a chip that sends the flag. On the layouts of
+the interlock repair the change rewired 76 nets on M2 to M6 and their vias (V1 to V5), because every copy of the
+take strobe that it taps in lanes 0 and 3 runs on M6, and used 36 spares, nine in each lane. It leaves 954 spares
+for later changes: 186 inverters, 91 NAND2, 95 NOR2, 95 AOI21, 95 OAI21, 99 XOR2, 198 buffers and 95 scan flops
+(``make spare-report`` on the two final DEFs).
 
-Not all of these serve a change that keeps M6 to M9 as this one did. In 20 of the speed grade's 97 spare groups the
-tie net is routed on M6 (on M7 in three of them), and in 2 more the spare flop's scan output is, so the 220 spares of
-these 22 groups serve only a change that may rewire M6. A change that keeps M6 to M9 can use the other 714: 138
-inverters, 67 NAND2, 71 NOR2, 71 AOI21, 71 OAI21, 75 XOR2, 150 buffers and 71 scan flops. Nineteen of the 22 groups
-are in the 20 um tiles of the core, and one each over the motion logic of lanes 0, 2 and 3. The flop's scan input is
-not counted, because it is the previous flop's output, which a change that uses the spare does not rewire. These
-figures are ``make spare-report`` on the final DEFs of the speed grade and of the metal-only change from the release
-1.2 run (6de15e9), which lists each such group with its nets and their highest layer. For a new level whose spares
-must all stay below M6, set ``SPARE_REPORT_EXPECT_NO_UPPER=1``, and the report fails on any such group.
+Not all of these serve a change that keeps M6 to M9. In 14 of the speed grade's 99 spare groups the tie net is
+routed on M6 or M7, and in 3 more the spare flop's scan output is, so the 170 spares of these 17 groups serve only a
+change that may rewire M6 or M7, and a change that keeps M6 to M9 can use the other 820. After the metal-only
+change, whose own tie nets and hops may run on M6, 24 groups have wiring on M6 or above (17 by the tie net, 7 by
+the scan output alone), and 736 of the 954 spares left stand in groups wired on M5 and below. The flop's scan input
+is not counted, because it is the previous flop's output, which a change that uses the spare does not rewire. These
+figures are ``make spare-report`` on the final DEFs of the speed grade and of the metal-only change of the interlock
+repair (built at 0f915ce), which lists each such group with its nets and their highest layer. For a new level whose
+spares must all stay below M6, set ``SPARE_REPORT_EXPECT_NO_UPPER=1``, and the report fails on any such group.
 
 ``make views`` writes the views of all seven, which are not part of the repository. It runs ``make flow-final``,
 ``make eco``, ``make FLOW_LEVEL=cabac_1ghz flow-final``, ``make metal-eco-layout``, ``make FLOW_LEVEL=cabac_tall
@@ -276,19 +277,20 @@ arcs, which are listed below at zero input slew.
 ==========  ===============  ===============  ===============  ===============
 Clock       SS, frozen       FF, frozen       SS, ECO          FF, ECO
 ==========  ===============  ===============  ===============  ===============
-core_clk    262 to 324 ps    143 to 178 ps    264 to 325 ps    144 to 179 ps
-out_clk     135 to 197 ps    73 to 100 ps     136 to 201 ps    75 to 102 ps
+core_clk    274 to 338 ps    151 to 184 ps    276 to 341 ps    152 to 186 ps
+out_clk     171 to 218 ps    91 to 112 ps     172 to 219 ps    92 to 112 ps
 ==========  ===============  ===============  ===============  ===============
 
-The speed grade's models carry 243 to 299 ps on ``core_clk`` and 149 to 200 ps on ``out_clk`` at SS, and 133 to
-174 ps and 83 to 108 ps at FF. The metal-only change's carry 248 to 305 ps and 152 to 204 ps at SS, and 137 to
-183 ps and 86 to 112 ps at FF. Both come from their parts of ``make views`` on the layouts of the release 1.2 run
-(6de15e9).
+The speed grade's models carry 225 to 274 ps on ``core_clk`` and 182 to 223 ps on ``out_clk`` at SS, and 128 to
+160 ps and 95 to 118 ps at FF. The metal-only change's carry 229 to 281 ps and 184 to 226 ps at SS, and 133 to
+169 ps and 96 to 120 ps at FF. The tall outline's carry 301 to 350 ps and 174 to 226 ps at SS, and the
+power-recovery revision's and the symmetric-MVD change's 224 to 278 ps and 139 to 184 ps. All come from ``make
+views`` on the layouts of the interlock repair (built at 0f915ce), as do the figures above.
 
 With ideal clocks, as before your tree is built, the model takes its insertion delay out of its arcs, so its
 registers are timed as if they were ideally clocked like yours. The models cover the functional mode only.
 ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, and the shift mode has no model, so time shift at
-the top with the netlist, the SPEF and ``cabac_shift.sdc``. The area in the Liberty cell (16,313 um2, 16,321 um2 for the ECO) is the area
+the top with the netlist, the SPEF and ``cabac_shift.sdc``. The area in the Liberty cell (16,317 um2, 16,326 um2 for the ECO) is the area
 of the cells, so take the block's area from the LEF outline (29,002 um2).
 
 Checks of the views
@@ -312,17 +314,17 @@ flat side uses the functional constraints with the port delays set to 0.
 Figure (ps)                            SS model   SS flat    FF model   FF flat    SS model   SS flat    FF model   FF flat
                                        frozen     frozen     frozen     frozen     ECO        ECO        ECO        ECO
 =====================================  =========  =========  =========  =========  =========  =========  =========  =========
-``bs_tvalid`` clock to output, late    382.62     382.38     191.20     191.11     386.62     386.43     193.22     193.14
-``bs_tvalid`` clock to output, early   310.68     310.84     161.55     161.57     314.25     314.42     163.31     163.35
-``bin_data`` setup                     -40.66     -41.16     -41.94     -42.24     -40.72     -41.22     -41.83     -42.14
-``bin_data`` hold                      169.49     169.66     109.86     109.96     170.56     170.75     110.60     110.70
+``bs_tvalid`` clock to output, late    425.41     425.35     209.34     209.31     431.12     431.06     212.01     211.97
+``bs_tvalid`` clock to output, early   342.40     342.85     174.56     174.70     344.63     345.08     175.59     175.73
+``bin_data`` setup                     -48.53     -48.79     -48.79     -48.95     -50.06     -50.34     -49.40     -49.57
+``bin_data`` hold                      175.92     176.65     112.16     112.70     177.70     177.86     112.58     113.18
 =====================================  =========  =========  =========  =========  =========  =========  =========  =========
 
-The figures come from ``make views`` on the layouts of the release 1.0 run (cb1a2f2). The models agree with the
-flat timing within 0.50 ps at both levels. Without the top's derate the late clock-to-output of the frozen design
-would read 364.40 ps at SS, 18.0 ps short of the flat figure. A negative setup figure means that ``bin_data`` may
-arrive up to 40 ps after the edge at the block's pin. The hold figure means that ``bin_data`` must stay for
-170 ps after that edge at SS, which your flops meet when they are clocked at the block's mean
+The figures come from ``make views`` on the layouts of the interlock repair (built at 0f915ce). The models agree
+with the flat timing within 0.73 ps at both levels. Without the top's derate the late clock-to-output of the frozen
+design would read 405.16 ps at SS, 20.2 ps short of the flat figure. A negative setup figure means that
+``bin_data`` may arrive up to 48 ps after the edge at the block's pin. The hold figure means that ``bin_data`` must
+stay for 176 ps after that edge at SS, which your flops meet when they are clocked at the block's mean
 arrival as described in section Clocks. ``make views-check-test`` shows both checks failing on an abstract
 with a shortened outline and a missing pin, and on an FF model that carries the SS delays.
 
@@ -332,20 +334,19 @@ The views of the speed grade and of the metal-only change pass the same checks. 
 Figure (ps)                            SS model   SS flat    FF model   FF flat    SS model   SS flat    FF model   FF flat
                                        1 GHz      1 GHz      1 GHz      1 GHz      change     change     change     change
 =====================================  =========  =========  =========  =========  =========  =========  =========  =========
-``bs_tvalid`` clock to output, late    413.08     412.77     205.03     204.78     416.69     416.35     208.74     208.51
-``bs_tvalid`` clock to output, early   339.97     340.18     172.99     173.04     342.69     342.88     175.81     175.85
-``bin_data`` setup                     -98.66     -98.76     -54.19     -54.24     -101.87    -101.98    -57.66     -57.71
-``bin_data`` hold                      201.60     201.66     116.26     116.31     206.27     206.34     121.47     121.52
+``bs_tvalid`` clock to output, late    454.56     454.58     221.99     221.83     457.14     457.16     224.64     224.47
+``bs_tvalid`` clock to output, early   364.17     364.40     182.99     183.03     365.96     366.17     184.76     184.80
+``bin_data`` setup                     -77.06     -77.36     -41.50     -41.59     -80.97     -81.29     -45.37     -45.48
+``bin_data`` hold                      173.79     173.84     102.62     102.68     178.62     178.68     107.98     108.06
 =====================================  =========  =========  =========  =========  =========  =========  =========  =========
 
 They come from ``make FLOW_LEVEL=cabac_1ghz views-files views-check`` and ``make metal-eco-views``, the two levels'
-parts of ``make views``, on the layouts of the release 1.2 run (6de15e9), and each model agrees with its layout's
-flat timing within 0.35 ps. The change's figures differ from the speed grade's by 2.7 to 5.2 ps, although its route
-touched neither the bitstream port nor the bin link. Its database is read from its spliced DEF, and the speed
-grade's own layout read back from its DEF gives the change's figures within 0.02 ps (``runs/metal_eco_checks.rst``),
-so the difference comes from reading the DEF and not from the change. Which of the two agrees better with
-sign-off was not measured. The speed grade with spares was placed afresh, and the late clock to output of
-``bs_tvalid`` at SS is now 413.08 ps, against 375.67 ps in release 1.1. Sign-off's port timing still passes.
+parts of ``make views``, on the layouts of the interlock repair (built at 0f915ce), and each model agrees with its
+layout's flat timing within 0.32 ps. The change's figures differ from the speed grade's by 1.8 to 5.4 ps, although
+its route touched neither the bitstream port nor the bin link. Its database is read from its spliced DEF, and on the
+release 1.2 layouts the speed grade's own layout read back from its DEF gave the change's figures within 0.02 ps
+(``runs/metal_eco_checks.rst``), so the difference comes from reading the DEF and not from the change. Which of the
+two agrees better with sign-off was not measured. Sign-off's port timing passes at both levels.
 
 The macros have only a typical timing view, which sign-off derates by 10%. Arcs in the timing model that pass
 through a macro are therefore estimates. No port arc passes through one, but the model's minimum period does.
@@ -363,29 +364,30 @@ section Pin order of the tall outline. The edges, layers, budgets and scan chain
 
 The ``core_clk`` tree root stands at the centre of the core, so the trunk from the south pin is about 118 um long
 instead of about 58 um, and the block's insertion delay is larger (specification, section Derivative in a tall
-outline). On the level's signed-off layout (the recorded sign-off run, settings of 0c37df8) the mean
-``core_clk`` arrival at the port registers is 373.7 ps at SS, against 315.7 ps in ``cabac``, and that of
-``out_clk`` is 177.0 ps. Balance your tree to these arrivals, as described in section Clocks. The link ports'
-slack in that run, read from its sign-off extraction by ``make flow-port-window``, is as follows.
+outline). On the level's signed-off layout of the interlock repair (built at 0f915ce) the mean ``core_clk`` arrival
+at the port registers is 339.6 ps at SS, against 326.6 ps in ``cabac``, and that of ``out_clk`` is 205.4 ps.
+Balance your tree to these arrivals, as described in section Clocks. The link ports' slack, read from the level's
+sign-off extraction by ``make flow-port-window`` with propagated clocks, is as follows.
 
 =======================  ====================  ====================
 Port                     Setup at SS           Hold at FF
 =======================  ====================  ====================
-Bin inputs               +121.0 ps             +24.9 ps
-CU inputs                +320.2 ps             +16.3 ps
-``cu_ready``             +239.3 ps
+Bin inputs               +116.6 ps             +36.2 ps
+CU inputs                +343.5 ps             +28.8 ps
+``cu_ready``             +265.4 ps
 =======================  ====================  ====================
 
-These are at least the worst setup (+102.4 ps) and hold (+8.7 ps) of ``cabac_eco``, the same layout on the updated
+These are at least the worst setup (+85.4 ps) and hold (+9.6 ps) of ``cabac_eco``, the same layout on the updated
 kit, so your side of each link is the same as for the other 857 MHz levels. Sign-off's worst output setup is
-``bin_ready`` at +150.8 ps.
+``bin_ready`` at +137.1 ps.
 
 ``make FLOW_LEVEL=cabac_tall views-files views-check`` writes the level's views into ``build/views_tall`` and checks
 them as above. Its abstract has the 120.42 x 240.84 um outline and the same 295 signal pins on M4 and M5. On the
-layout at 0c37df8's settings the checks passed, with each model within 2.0 ps of the layout. The figures of the
-tables above were not recorded for this level.
+layout of the interlock repair the checks passed, with each model within 0.34 ps of the layout: the late
+clock-to-output of ``bs_tvalid`` reads 385.76 ps at SS and 194.90 ps at FF, ``bin_data`` setup -89.19 and -47.49 ps,
+and its hold 209.47 and 116.77 ps.
 
-The level carries 1,370 spare cells in 137 groups. Every group's tie net lies on M1 to M3 and every spare flop's
+The level carries 1,040 spare cells in 104 groups. Every group's tie net lies on M1 to M3 and every spare flop's
 scan output on M1 to M5, and no group has wiring on M6 or above, so every spare serves a change that keeps M6 to M9
 (``make spare-report`` with ``SPARE_REPORT_EXPECT_NO_UPPER=1`` on the final DEF).
 
@@ -395,33 +397,27 @@ patch). In lanes 0, 2 and 3 it took every spare within 16 um of the binarizer re
 took two from 29 and 57 um away, because its nearer groups had tie wires on M6 (measured on that change's final DEF
 from the release 1.3 run). A spare group is therefore counted here as within reach of a lane when it stands within
 20 um, in x plus y, of one of the lane's 548 motion binarizer and configuration cells. ``make spare-reach
-FLOW_LEVEL=cabac_tall`` counts the groups on the level's final DEF, and on that of the release 1.3 run it gives the
-figures below. Each group holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, two buffers and a scan
-flop.
+FLOW_LEVEL=cabac_tall`` counts the groups on the level's final DEF, and on that of the interlock repair (built at
+0f915ce) it gives the figures below. Each group holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2,
+two buffers and a scan flop.
 
 ====  ==========  ======  =========================================  =========  ================  ==============
 Lane  Own dense   Groups  Of them                                    INV, BUF   NAND2, NOR2,      Groups near one
       groups      within                                             each       AOI21, OAI21,     cell, median
                   20 um                                                         XOR2, flop each   (least)
 ====  ==========  ======  =========================================  =========  ================  ==============
-0     32          51      26 own, 9 of lanes 1 and 2, 16 in 20 um    102        51                7 (2)
-                          tiles
-1     19          42      19 own, 12 of lane 0, 11 in 20 um tiles    84         42                8 (1)
-2     21          44      20 own, 7 of lanes 0 and 3, 17 in 20 um    88         44                9 (0)
-                          tiles
-3     5           28      5 own, 10 of lane 2, 13 in 20 um tiles     56         28                7 (1)
+0     12          39      12 own, 12 of lane 1, 15 in 20 um tiles    78         39                5 (1)
+1     12          26      12 own, 2 of lane 0, 12 in 20 um tiles     52         26                7 (2)
+2     14          20      11 own, 9 in 20 um tiles                   40         20                4 (2)
+3     6           21      6 own, 8 of lane 2, 7 in 20 um tiles       42         21                8 (3)
 ====  ==========  ======  =========================================  =========  ================  ==============
 
-Lane 3 has few dense groups because the dense tiles cover the middle 80% of a lane's motion cells in x and in y
-(``flow/spare_cells.tcl``), and the placer puts lane 3's motion cells in the channel between its context banks (x
-from 39.0 to 61.8 um) and on up over its macro row into lane 2's band. When the tiles were cut, after the first
-global placement, the middle 80% of those cells was 11.9 um wide and 46.9 um tall, which takes one column of five
-10 um tiles, where the other lanes' boxes were 39 to 47 um wide. The box is small because the cells are packed
-closely, and a change in lane 3 is not short of spares. It finds 28 groups within 20 um, more than any lane of the
-speed grade had for the metal-only change (20 to 27 by the same count), and 7 within 20 um of a typical one of its
-cells (the median), as lane 0 has. Thirteen of them stand in 20 um tiles and ten are lane 2's dense groups, whose
-box reaches down over lane 3's channel, so a change in both lanes draws on those ten from both sides. Every group
-within reach serves a change that keeps M6 to M9, since no group of this level is wired above M5.
+The dense tiles cover the middle 80% of a lane's motion cells in x and in y (``flow/spare_cells.tcl``), cut after the
+first global placement, so a lane whose motion cells are packed closely gets few dense groups of its own. Lane 3's
+box is 20.3 by 23.5 um and holds 6, but its cells find 21 groups within 20 um, 8 of them lane 2's dense groups, and
+8 within 20 um of a typical one of its cells (the median). Lane 2 has the fewest groups within reach, 20, with 4 near
+a typical cell. Every group within reach serves a change that keeps M6 to M9, since no group of this level is wired
+above M5.
 
 Power-recovery revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,30 +425,31 @@ Power-recovery revision
 The level ``cabac_lp`` takes the slot of ``cabac_eco``. It has the same function, ports, pins, pin order, outline
 and port budgets, and it goes with the updated kit. Each macro clock pin stands behind a clock gate on its port's
 own access enable (specification, section Power-recovery revision), so on the sustained workload at SS the block
-takes 73.74 mW against ``cabac_eco``'s 141.98 mW, both with 2 mW charged to each macro. Budget your grid and your
+takes 73.55 mW against ``cabac_eco``'s 141.99 mW, both with 2 mW charged to each macro. Budget your grid and your
 package for the lower figure only where the chip takes ``cabac_lp``. The static drop inside the block is 1.20% on
 ``VDD`` and 1.09% on ``VSS`` at that power. Both power figures rest on the macros' Liberty models, so a compiled
 SRAM that gates its own clock would narrow the difference. In scan shift the gates are open, so the macros are
 clocked on every shift edge as in ``cabac_eco``.
 
-On the level's signed-off layout (the recorded sign-off run, layout of 46cf8a8) the clocks and the link ports read
-as follows, from the sign-off extraction by ``make flow-port-window``.
+On the two levels' signed-off layouts of the interlock repair (built at 0f915ce) the clocks and the link ports
+read as follows, from each level's sign-off extraction by ``make flow-port-window`` with propagated clocks.
 
-=========================================  ====================  ====================================
-Figure                                     ``cabac_lp``          ``cabac_eco``, release 1.3 sign-off
-=========================================  ====================  ====================================
-Mean ``core_clk`` arrival at SS            313.1 ps              318.3 ps
-Mean ``out_clk`` arrival at SS             177.0 ps              192.3 ps
-Bin inputs, setup at SS / hold at FF       +102.5 / +21.7 ps     worst setup +102.4 ps (``bin_data[56]``)
-CU inputs, setup at SS / hold at FF        +321.4 / +15.4 ps     worst hold +8.7 ps (``cu_data[125]``)
-``bin_ready``, setup at SS                 +121.7 ps
-``cu_ready``, setup at SS                  +211.1 ps
-=========================================  ====================  ====================================
+=========================================  ====================  ====================
+Figure                                     ``cabac_lp``          ``cabac_eco``
+=========================================  ====================  ====================
+Mean ``core_clk`` arrival at SS            283.5 ps              329.1 ps
+Mean ``out_clk`` arrival at SS             178.5 ps              200.0 ps
+Bin inputs, setup at SS / hold at FF       +94.2 / +20.2 ps      +101.9 / +29.3 ps
+CU inputs, setup at SS / hold at FF        +273.8 / +6.6 ps      +242.2 / +26.2 ps
+``bin_ready``, setup at SS                 +99.6 ps              +110.6 ps
+``cu_ready``, setup at SS                  +246.7 ps             +219.0 ps
+=========================================  ====================  ====================
 
-The ``core_clk`` arrival is 5.2 ps earlier than in ``cabac_eco``, within the 10 ps that the revision allows, so a
-chip balanced for ``cabac_eco`` keeps its side of the links as it is. The ``out_clk`` arrival is 15.3 ps earlier.
-The level's sign-off counts the bitstream budgets from its own arrival, so a chip that balances ``out_clk`` to the
-block must use 177.0 ps for ``cabac_lp``.
+The ``core_clk`` arrival is 45.6 ps earlier than in ``cabac_eco``, beyond the 10 ps that the revision allows for a
+chip that keeps its links as they are, so a chip built for ``cabac_eco`` must balance its side of the links again
+for ``cabac_lp``: to 283.5 ps on ``core_clk`` and 178.5 ps on ``out_clk`` at SS. The level's sign-off counts the
+link and bitstream budgets from its own arrivals. The CU inputs' hold at FF reads +6.6 ps here and +8.5 ps in
+sign-off (``cu_data[37]``).
 
 Symmetric-MVD change
 ~~~~~~~~~~~~~~~~~~~~
@@ -469,25 +466,26 @@ sender in three ways (interface specification, section Symmetric MVD):
 
 With bit 93 clear in every slice the level codes as ``cabac_lp`` does, so the sender may enable SMVD later. Use
 the level's own timing models, LEF, netlist and SPEF from ``build/views_lp_smvd/``. Its power on the sustained
-workload is 73.71 mW, against ``cabac_lp``'s 73.74 mW, and the static drop inside the block is 1.20% on ``VDD``
-(the recorded sign-off run of the level, runs/smvd_eco_signoff.rst).
+workload is 73.51 mW, against ``cabac_lp``'s 73.55 mW, and the static drop inside the block is 1.20% on ``VDD``
+(the level's sign-off run on the layout of the interlock repair).
 
 The change keeps the link input stage and every clock tree cell, so the port windows stay those of ``cabac_lp``
-within 1.3 ps, from the two levels' sign-off extractions by ``make flow-port-window`` with propagated clocks.
+within 2.9 ps, from the two levels' sign-off extractions by ``make flow-port-window`` with propagated clocks.
 
 =========================================  ====================  ====================
 Figure                                     ``cabac_lp_smvd``     ``cabac_lp``
 =========================================  ====================  ====================
-Mean ``core_clk`` arrival at SS            313.2 ps              313.1 ps
-Mean ``out_clk`` arrival at SS             177.0 ps              177.0 ps
-Bin inputs, setup at SS / hold at FF       +102.4 / +21.6 ps     +102.5 / +21.7 ps
-CU inputs, setup at SS / hold at FF        +322.5 / +14.1 ps     +321.4 / +15.4 ps
-``bin_ready``, setup at SS                 +121.7 ps             +121.7 ps
-``cu_ready``, setup at SS                  +211.5 ps             +211.1 ps
+Mean ``core_clk`` arrival at SS            283.5 ps              283.5 ps
+Mean ``out_clk`` arrival at SS             178.5 ps              178.5 ps
+Bin inputs, setup at SS / hold at FF       +94.0 / +20.2 ps      +94.2 / +20.2 ps
+CU inputs, setup at SS / hold at FF        +275.3 / +5.9 ps      +273.8 / +6.6 ps
+``bin_ready``, setup at SS                 +101.4 ps             +99.6 ps
+``cu_ready``, setup at SS                  +249.6 ps             +246.7 ps
 =========================================  ====================  ====================
 
-The CU inputs' worst hold end, ``cu_data[9]``, lost 1.3 ps. Its path and clock leaf are unchanged, and the router
-rerouted 100 nets beside the changed ones, so the difference comes from its wires' new neighbours. Your side of
+The CU inputs' worst hold end, ``cu_data[37]``, lost 0.7 ps (0.8 ps in sign-off). Its path and clock leaf are
+unchanged, and the router rerouted 109 nets beside the changed ones, so the difference comes from its wires' new
+neighbours. Your side of
 the CU link keeps the hold margin that it has for ``cabac_lp``.
 
 Kit update

@@ -724,7 +724,7 @@ whole sign-off at fe68c48, with the RTL check and the equivalence check among th
 The RTL check now sets apart only the 16 MVD sign registers (``next_sign`` and ``current_sign`` of each lane).
 Synthesis keeps them as written, but the check reads these one-bit unpacked arrays with element 0 on the top bit,
 while the netlist names element 0 ``[0]``, so it would pair the x and y signs crosswise. With that entry the check
-proves all 12,015 registers of the rebuilt layout, and nothing rests on random cycles (``runs/``, the record of the
+proves all 12,019 registers of the rebuilt layout, and nothing rests on random cycles (``runs/``, the record of the
 RTL check on the sign registers).
 
 Speed grade budgets
@@ -853,11 +853,11 @@ change of one lane needs about nine gates and a flop, so it finds them in the tw
 Item                                 Value        Basis
 ===================================  ===========  =====================================================
 Groups over the whole core           66           72 tiles of 20 um, six under the macros
-Groups over the lanes' motion logic  7, 8, 7, 9   10 um tiles over lanes 0 to 3
-Spare cells                          970          97 groups of nine gates and a flop
-Tie cells                            97           one a group
-Area                                 118.8 um2    0.43% of the core
-Starting utilization                 0.536        0.531 without spares, against the bound of 0.56
+Groups over the lanes' motion logic  6, 9, 8, 10  10 um tiles over lanes 0 to 3
+Spare cells                          990          99 groups of nine gates and a flop
+Tie cells                            99           one a group
+Area                                 121.2 um2    0.44% of the core
+Starting utilization                 0.536        0.532 without spares, against the bound of 0.56
 ===================================  ===========  =====================================================
 
 The gates are created after global placement, at their tile, with their inputs tied low, their outputs open and
@@ -1207,9 +1207,9 @@ global route and again before the detailed route.
 Item                                     Value           Basis
 =======================================  ==============  ================================================
 Groups in 20 um tiles                    60
-Groups over the lanes' motion logic      32, 19, 21, 5   10 um tiles over lanes 0 to 3
-Spare cells and ties                     1,370 + 137     137 groups of nine gates, a flop and a tie
-Area                                     167.8 um2       counted in the starting utilization, 0.537
+Groups over the lanes' motion logic      12, 12, 14, 6   10 um tiles over lanes 0 to 3
+Spare cells and ties                     1,040 + 104     104 groups of nine gates, a flop and a tie
+Area                                     127.4 um2       counted in the starting utilization, 0.536
 Tie nets                                 M2 and M3       held below M4, M1 to M3 in the final layout
 Spare flops' scan hops                   M2 to M5        held below M6, M1 to M5 in the final layout
 =======================================  ==============  ================================================

@@ -4,7 +4,7 @@ Runs
 The block has been taken from a stub netlist through a first full pass at three lanes, and the choice of four lanes,
 to a first pass through placement at four lanes in a frozen outline and then to a first routed pass with clock
 trees, fill, extraction and GDS, and then through the whole sign-off, which passed at fe68c48. The kit update followed
-by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. The power-recovery revision, with a clock gate on every macro clock pin, followed in the same way, and then its symmetric-MVD change as a functional ECO on its routed database. Figures of placed
+by ECO, and the 1 GHz speed grade was built from synthesis on the updated kit; release 1.1 signs off all three. The derivative in a tall outline was later built from synthesis on the updated kit and signed off on its own. The power-recovery revision, with a clock gate on every macro clock pin, followed in the same way, and then its symmetric-MVD change as a functional ECO on its routed database. All seven levels were then laid out again with the repair of the CTU interlock. Figures of placed
 runs are at SS after placement repair, with ideal clocks. Figures of routed runs are the flow's own final timing on
 the extracted design, setup at SS and hold at FF, and those of whole runs are the sign-off's. A path through a macro rests on the macros' typical-only Liberty views, so it is an estimate.
 Synthesis figures are the synthesis tool's own estimate of the clock.
@@ -820,3 +820,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - as release 1.4; SMVD 53,396 placed
      - 33b5b43, ``make signoff SIGNOFF_ARGS=--release``
      - ``release_1_5.rst``
+   * - CTU interlock repair: all seven levels laid out again from an empty build folder, sign-off with ``--record``
+     - SIGNOFF PASS at every level, own checks pass
+     - +92.9 / ECO +85.4 / speed grade +9.5 / change +9.5 / tall +39.8 / power recovery +89.8 / SMVD +90.1 (SS)
+     - 0 / 0
+     - +9.0 / +9.6 / +9.8 / +9.8 / +14.1 / +8.5 / +7.7 at FF
+     - 0
+     - 0 router markers, drc pass at every level
+     - 8,658 / 8,667 / 8,749 / 8,749 / 8,534 / 8,391 / 8,407
+     - 56,448 / 56,509 / 56,958 / 56,958 / 54,422 / 52,898 / 53,077 placed
+     - 0f915ce, ``make signoff SIGNOFF_ARGS=--record``, then the two 1 GHz levels again
+     - ``interlock_repair.rst``

@@ -17,13 +17,15 @@ take it: every macro clock pin stands behind a clock gate on its port's own acce
 142.0 mW to 73.7 mW on the sustained workload, in the same outline and with the same pins. The level
 `cabac_lp_smvd` takes symmetric MVD (SMVD) into `cabac_lp` as a functional ECO on its routed database: the block
 codes sym_mvd_flag, and for a CU that sets it neither reference index nor list 1's difference, with every cell, wire
-and clock branch that the change does not need left where it is.
+and clock branch that the change does not need left where it is. Every level carries the repair of the CTU
+interlock, which was wrong across a narrower picture, and was laid out and signed off again with it (section CTU
+interlock repair).
 
 ![Floorplan of the routed layout: lanes 0 and 1 in the north macro row, 2 and 3 in the south row, the out_clk domain at the east edge between the byte FIFOs](doc/images/cabac_plan.png)
 
 The macros and the registers of each lane have the lane's colour, and the `out_clk` domain is red. The links enter on
 the west edge and the bitstream leaves on the east edge. `make flow-doc-plan-image` drew the picture from the routed
-layout of `make flow-final` at cb1a2f2, the release 1.0 commit, which release 1.1 rebuilds unchanged, and
+layout of `make flow-final` at 0f915ce, the layout of the interlock repair, and
 [the routed layout with its wires](doc/images/cabac_routed.png) is kept beside it. The speed grade has the same
 floorplan and macro placement.
 
@@ -34,11 +36,11 @@ floorplan and macro placement.
 Each lane's macros stand in one row across its band in data-flow order, and the two above-flag macros stand in
 columns across the boundary of the middle bands (specification, section Derivative in a tall outline). A lane's row
 needs 108.80 um of the core's 116.10 um, and each column 115.68 um of the middle bands' 118.26 um; the floorplan
-generator checks both before placement. Each lane pair keeps its logic in its half of the core (96 to 98% of each
+generator checks both before placement. Each lane pair keeps its logic in its half of the core (95 to 98% of each
 lane's named cells), while the placer draws the outer lanes' coders towards the link stage and the above-flag
 columns in the middle. Fencing every lane into its own band held the bands but gave 63% more wire and overflow at
 global route, so the fences were dropped (runs/tall_outline_floorplan.rst). `make FLOW_LEVEL=cabac_tall
-flow-doc-plan-image` drew the picture from the routed layout built at 0c37df8, and `make FLOW_LEVEL=cabac_tall
+flow-doc-plan-image` drew the picture from the routed layout built at 0f915ce, and `make FLOW_LEVEL=cabac_tall
 flow-doc-image FLOW_STAGE=6_final` drew the routed layout with its wires below.
 
 ![Routed layout of the tall outline](doc/images/cabac_tall_routed.png)
@@ -55,24 +57,26 @@ a patch that make applies to a copy (`make power-recovery-rtl`), so the released
 tree scripts hang each gate, 2 um from its pin, where they hung the pin, and the pins come within 10 ps of their
 registers' mean arrival. The project's gating check counts each pin's edges against its port's accesses on the
 workload run and fails on the released RTL. `make FLOW_LEVEL=cabac_lp flow-doc-plan-image` drew the picture from
-the routed layout of 46cf8a8, with each gate marked beside its pin (specification, section Power-recovery
+the routed layout built at 0f915ce, with each gate marked beside its pin (specification, section Power-recovery
 revision, and runs/power_recovery_signoff.rst).
 
 | Group | `cabac_eco` (mW) | `cabac_lp` (mW) |
 |---|---|---|
-| Macros, Liberty | 87.80 | 19.75 |
+| Macros, Liberty | 87.80 | 19.76 |
 | Macros, 2 mW charged to each | 44.00 | 44.00 |
-| Clock tree | 3.16 | 2.93 |
-| Sequential | 4.50 | 4.50 |
-| Combinational | 2.53 | 2.56 |
-| Total | 141.98 | 73.74 |
+| Clock tree | 3.26 | 2.68 |
+| Sequential | 4.51 | 4.50 |
+| Combinational | 2.43 | 2.61 |
+| Total | 141.99 | 73.55 |
+
+Both columns are the sign-off runs of the interlock repair's layouts, by `make power-table`.
 
 Gating the byte FIFOs' side words and the group FIFOs' entries as well saved 2.05 mW more, but that build from
 synthesis lost 34 ps of setup on the coder, so it was measured and not kept (runs/power_recovery_trials.rst).
 
 ## Symmetric-MVD change
 
-![Floorplan of the symmetric-MVD change: the power-recovery revision's floorplan with the 829 cells that the change added marked in black over each lane's motion binarizer](doc/images/cabac_lp_smvd_plan.png)
+![Floorplan of the symmetric-MVD change: the power-recovery revision's floorplan with the 763 cells that the change added marked in black over each lane's motion binarizer](doc/images/cabac_lp_smvd_plan.png)
 
 The RTL change is a patch on a copy of the power-recovery RTL (`make smvd-rtl`): bit 93 of the slice settings
 (`smvd_enabled`) in each lane's configuration, behind its settings clock gate, and sym_mvd_flag from bit 63 of the
@@ -84,29 +88,55 @@ that only the old cones used, and proves its own result. The layout stages then 
 routed database, hang each new register on a leaf of its own clock gate beside a flop of that leaf, place the new
 cells with the base locked, route them, time the whole block from sign-off's extraction and repair what misses
 (specification, section Symmetric-MVD change). `make smvd-doc-image` drew the picture from the signed-off layout
-(the recorded run, runs/smvd_eco_signoff.rst).
+of the interlock repair, built at 0f915ce.
 
 | Unit, each lane | Changed points | Cells added | Cells removed |
 |---|---|---|---|
-| Motion binarizer | 66 registers (48 group FIFO entry bits, 3 head bits, 12 mask bits, 3 MVD count bits), 1 new flop | 189 to 219 | 139 to 166 |
+| Motion binarizer | 66 registers (48 group FIFO entry bits, 3 head bits, 12 mask bits, 3 MVD count bits), 1 new flop | 167 to 222 | 584 in all four lanes, counted apart because synthesis names them by number |
 | Lane configuration | 1 new flop | 1 | 0 |
 | CU queue, coder, macros, clock gates, outputs | none | 0 | 0 |
-| Placement's and sign-off repair (whole block) | | 3 and 2 buffers | 0 |
+| Placement's and sign-off repair (whole block) | | 4 and 0 buffers | 0 |
 
 | Figure | `cabac_lp` | `cabac_lp_smvd` |
 |---|---|---|
-| Setup at SS | +101.6 ps (`pin_valid`) | +102.6 ps (`pin_valid`); changed cones +114.0 ps |
-| Hold at FF | +10.3 ps (a bin buffer input) | +13.0 ps (`pin_word[9]`); changed cones +18.8 ps |
-| `context_state[24]` to `context_slice[1]`, lane 0 | +105.0 ps | +105.0 ps |
-| Power: macros, Liberty / charged / clock tree / sequential / combinational | 19.75 / 44.00 / 2.93 / 4.50 / 2.56 mW | 19.70 / 44.00 / 2.93 / 4.51 / 2.56 mW |
-| Power, total | 73.74 mW | 73.71 mW |
-| Wirelength | 372,990 um | 375,228 um |
-| Cells added, removed, resized, moved | | 829, 602, 0, 0 |
-| Nets rerouted | | 2,779 |
-| Scan | 12,007 flops in 8 chains | 12,015, the new flops on chains 2, 4 and 5 |
+| Setup at SS | +89.8 ps (`pin_valid`) | +90.1 ps (`pin_valid`); changed cones +115.7 ps |
+| Hold at FF | +8.5 ps (`pin_word[37]`) | +7.7 ps (`pin_word[37]`); changed cones +15.0 ps |
+| `context_state[24]` to `context_slice[1]`, lane 0 | +148.5 ps | +148.5 ps |
+| Power: macros, Liberty / charged / clock tree / sequential / combinational | 19.76 / 44.00 / 2.68 / 4.50 / 2.61 mW | 19.71 / 44.00 / 2.69 / 4.51 / 2.60 mW |
+| Power, total | 73.55 mW | 73.51 mW |
+| Wirelength | 371,644 um | 373,398 um |
+| Cells added, removed, resized, moved | | 763, 584, 0, 0 |
+| Nets rerouted | | 2,680 |
+| Scan | 12,011 flops in 8 chains | 12,019, the new flops on chains 2, 3 and 4 |
 
-The power of `cabac_lp` by group is its release 1.4 run's, that of `cabac_lp_smvd` its recorded run's, both by
-`make power-table`.
+Both columns come from the sign-off runs of the interlock repair's layouts, the power by `make power-table` and the
+moved ends by `eco/smvd/slack_moves.py` on the two runs' timing tables.
+
+## CTU interlock repair
+
+Where a picture narrower than the pictures before and after it lay between them, the CTU interlock let a newer row
+write a column of the above-flag store before an older, wider row had read or written it, so CUs on the top edge of
+a CTU took the neighbours of their cu_skip_flag, pred_mode_flag, merge_subblock_flag and inter_affine_flag contexts
+from the wrong row. Every level carried the fault. A lane now starts CTU (*r*, *c*) only once every earlier row has
+passed column *c* or ended, and order rule 2 orders CTU (*r*, *c*) after CTU *c* of every earlier row that has one,
+so that no order that the senders may use can hang (interface specification, sections Order rules for senders and
+Shared resources). The cases `interlock_narrow_a`, `interlock_narrow_b` and `interlock_held` fail on the RTL before
+the repair and pass on the RTL of every level (`make bench-interlock`, which `make bench` runs, and `make
+bench-interlock-levels`, both in CI's checks step).
+
+The seven levels took the repair as one layout change, each by a new run of its own flow from an empty build
+folder: `cabac`, `cabac_1ghz`, `cabac_tall` and `cabac_lp` from synthesis, and `cabac_eco`, `cabac_1ghz_metal_eco`
+and `cabac_lp_smvd` by their ECOs on the new routed databases, with the ECOs' exception lists written again. Each
+then signed off with every own check (runs/interlock_repair.rst). The new layouts needed four changes to the flows:
+
+- `cabac` places its pins from `flow/cabac_pins.tcl`, the pins of the released layout, which the speed grade and the
+  power-recovery revision already take, so that the block keeps its place in the chip. `flow/pins.tcl`, whose
+  regions first placed them, is no longer used by any level; it runs at 33b5b43.
+- `cabac` routes the nets that the router leaves with markers at macro pins again first, as the updated-kit levels
+  do.
+- The tall outline moves each lane's byte FIFO read pointers into its band's east gap after global placement.
+- The speed grade pads its link inputs for hold to 6 ps, and the metal-only change routes on M2 to M6 and keeps M7
+  to M9, because every net that can carry the take strobe it taps in lanes 0 and 3 now runs on M6.
 
 ## Release 1.5
 
@@ -148,57 +178,72 @@ have no layout, so DRC and LVS treat them as black boxes.
 
 | Target | Specification | `cabac` (frozen design) | `cabac_eco` (after the kit update) | `cabac_1ghz` (speed grade, with spares) | `cabac_1ghz_metal_eco` (metal-only change) | `cabac_tall` (tall outline) | `cabac_lp` (power recovery) | `cabac_lp_smvd` (symmetric MVD) |
 |---|---|---|---|---|---|---|---|---|
-| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +103.6 ps at SS, hold +7.5 ps at FF | setup +102.4 ps, hold +8.7 ps | setup +12.1 ps, hold +3.4 ps | setup +14.2 ps, hold +3.9 ps | setup +119.1 ps, hold +13.5 ps | setup +101.6 ps, hold +10.3 ps | setup +102.6 ps, hold +13.0 ps |
+| Core clock | 1,167 ps at SS (1,000 ps for the speed grade), 5% OCV, 35 ps setup and 8 ps hold uncertainty | setup +92.9 ps at SS, hold +9.0 ps at FF | setup +85.4 ps, hold +9.6 ps | setup +9.5 ps, hold +9.8 ps | setup +9.5 ps, hold +9.8 ps | setup +39.8 ps, hold +14.1 ps | setup +89.8 ps, hold +8.5 ps | setup +90.1 ps, hold +7.7 ps |
 | Output clock | 1,666 ps | met (slack of both clocks above) | met | met | met | met | met | met |
-| Shift mode | 10 ns | setup +4.470 ns, hold +7.5 ps | setup +4.466 ns, hold +8.7 ps | setup +4.466 ns, hold +3.4 ps | setup +4.466 ns, hold +3.9 ps | setup +4.498 ns, hold +13.5 ps | setup +4.425 ns, hold +10.3 ps | setup +4.425 ns, hold +13.0 ps |
-| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met | met | met; `bin_valid` +12.1 ps setup, `cu_data[34]` +3.4 ps hold | met; `bin_valid` +14.2 ps setup, `cu_data[34]` +3.9 ps hold | met; `bin_data[34]` +119.1 ps setup, CU inputs +16.3 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) | met; `bin_valid` +101.6 ps setup, CU inputs +15.4 ps hold (`cabac_eco`: +102.4 ps, +8.7 ps) | met; `bin_valid` +102.4 ps setup, CU inputs +14.1 ps hold (`cabac_lp`: +102.5 ps, +15.4 ps) |
+| Shift mode | 10 ns | setup +4.434 ns, hold +9.0 ps | setup +4.423 ns, hold +9.6 ps | setup +4.458 ns, hold +9.8 ps | setup +4.458 ns, hold +9.8 ps | setup +4.527 ns, hold +14.1 ps | setup +4.448 ns, hold +8.5 ps | setup +4.448 ns, hold +7.7 ps |
+| Link ports | CU 525 ps, bin 760 ps, bitstream 833 ps out and 667 ps in on `out_clk` | met; bin inputs +102.2 ps setup, CU inputs +25.9 ps hold | met; +101.9 ps, +26.2 ps | met; `bin_valid` +9.5 ps setup, `cu_data[29]` +9.8 ps hold | met; `bin_valid` +9.5 ps setup, `cu_data[29]` +9.8 ps hold | met; bin inputs +116.6 ps setup, CU inputs +28.8 ps hold (`cabac_eco`: +101.9 ps, +26.2 ps) | met; `bin_valid` +89.8 ps setup, `cu_data[37]` +8.5 ps hold (`cabac_eco`: +101.9 ps, +26.2 ps) | met; `bin_valid` +90.1 ps setup, `cu_data[37]` +7.7 ps hold (`cabac_lp`: +89.8 ps, +8.5 ps) |
 | Throughput | at most 7,000 core cycles a CTU | 5,250 (40 CTUs of 16,000 bins) | the same RTL | 5,250, with the bench at 1,000 ps | 5,250 on the patched bench at 1,000 ps, with the flag's cases | 5,250 | 5,250 | 5,264 on the level's workload, with SMVD in every slice |
-| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,144 synthesized, 56,298 placed | 56,368 placed | 44,919 synthesized, 58,713 placed, of them 970 spares and 97 tie cells | 45,070 synthesized from the patched RTL, 58,713 placed, 36 spares used | 45,140 synthesized, 55,128 placed, of them 1,370 spares and 137 tie cells | 45,312 synthesized, 53,169 placed | 45,195 synthesized from the patched RTL, 53,396 placed; 829 cells added, 602 removed |
-| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.531 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.531 without), 61.4% routed | outline, pins, pin order, clock tree, every cell and M6 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.531 at the start, 0.537 with the spares (at most 0.56) | the outline, pins and pin order of `cabac_eco` (0 changes), 0.532 at the start | outline, pins, pin order, placement and clock tree of `cabac_lp` kept (frozen check, 602 removed cells and 8 new sinks excepted) |
-| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 371,525 um, nothing above M7 | 0 violations, 587 nets rerouted | 0 violations, 369,753 um, nothing above M7 | 0 violations, 70 nets rewired on M2 to M5 and V1 to V4 | 0 violations, 372,596 um, nothing above M7 | 0 violations, 372,990 um, nothing above M7 | 0 violations, 375,228 um, 2,779 nets rerouted, nothing above M7 |
-| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 27.2 ps, skew 47.6 ps, port skew 39.2 ps | 27.8 ps, skew 50.2 ps, port skew 42.0 ps | 27.4 ps, skew 37.7 ps, port skew 15.3 ps on `core_clk` and 28.6 ps on `out_clk` | 27.4 ps, skew 37.8 ps, port skew 15.3 ps and 28.6 ps | 26.5 ps, port skew 13.2 ps on `core_clk` and 20.5 ps on `out_clk`, insertion 373.7 ps at SS (315.7 ps in `cabac`) | 26.5 ps, macro clock pins 25.3 to 28.3 ps, port skew 13.9 ps on `core_clk` and 7.1 ps on `out_clk`, arrival 313.1 ps at SS (318.3 ps in `cabac_eco`) | 26.5 ps, port skew 14.0 ps, arrival 313.2 ps at SS |
-| SLVT share | at most 28% of cells | 1,557 of 56,298 cells, 2.8% | 1,553, 2.8% | 4,243 of 58,713, 7.2% | 4,243 of 58,713, 7.2% | 3,408 of 55,128, 6.2% | 2,522 of 53,169, 4.7% | 2,526 of 53,396, 4.7% |
+| Size | about 50,000 placed cells (planned 100,000 for the speed grade, barred at 150,000) | 45,336 synthesized, 56,448 placed | 56,509 placed | 45,234 synthesized, 56,958 placed, of them 990 spares and 99 tie cells | 45,259 synthesized from the patched RTL, 56,958 placed, 36 spares used | 45,240 synthesized, 54,422 placed, of them 1,040 spares and 104 tie cells | 45,254 synthesized, 52,898 placed | 45,343 synthesized from the patched RTL, 53,077 placed; 763 cells added, 584 removed |
+| Outline | 2:1, die at most 29,002 um2, starting utilization 0.53 (at most 0.56 for the speed grade) | die 240.84 x 120.42 um (29,002 um2), 0.532 at the start, 60.5% routed | outline, pins and pin order kept | the die, pins and pin order of `cabac`, 0.536 at the start with the spares (0.532 without), 60.8% routed | outline, pins, pin order, clock tree, every cell and M7 to M9 kept | 1:2, die 120.42 x 240.84 um (29,002 um2), 0.532 at the start, 0.536 with the spares (at most 0.56) | the outline, pins and pin order of `cabac_eco` (0 changes), 0.533 at the start | outline, pins, pin order, placement and clock tree of `cabac_lp` kept (frozen check, 584 removed cells and 8 new sinks excepted) |
+| Routing | M1 to M7, M8 and M9 power only | 0 router violations, 372,582 um, nothing above M7 | 0 violations, 613 nets rerouted | 0 violations, 371,830 um, nothing above M7 | 0 violations, 76 nets rewired on M2 to M6 and V1 to V5 | 0 violations, 372,553 um, nothing above M7 | 0 violations, 371,644 um, nothing above M7 | 0 violations, 373,398 um, 2,680 nets rerouted, nothing above M7 |
+| Clocks | slew at most 60 ps at TT, port registers within 5% of the period of the mean | 25.9 ps, skew 44.1 ps, port skew 31.4 ps | 26.4 ps, skew 44.1 ps, port skew 32.1 ps | 35.0 ps, skew 32.0 ps, port skew 19.0 ps | 35.0 ps, skew 32.0 ps, port skew 19.0 ps | 33.2 ps, skew 37.2 ps, port skew 30.0 ps, arrival 339.6 ps at SS (326.6 ps in `cabac`) | 34.4 ps, macro clock pins at most 29.2 ps, skew 35.4 ps, port skew 18.3 ps, arrival 283.5 ps at SS (329.1 ps in `cabac_eco`) | 34.4 ps, skew 35.3 ps, port skew 18.3 ps, arrival 283.5 ps at SS |
+| SLVT share | at most 28% of cells | 1,488 of 56,448 cells, 2.6% | 1,469 of 56,509, 2.6% | 2,768 of 56,958, 4.9% | 2,768 of 56,958, 4.9% | 2,475 of 54,422, 4.5% | 2,525 of 52,898, 4.8% | 2,500 of 53,077, 4.7% |
 | Static IR drop | 3% per rail at SS, 2 mW a macro (2.34 mW at 1 GHz) | 1.89% (VDD), 1.70% (VSS), estimate | 1.89%, 1.70%, estimate | 2.11%, 1.90%, estimate | 2.11%, 1.90%, estimate | 1.53%, 1.48%, estimate | 1.20%, 1.09%, estimate | 1.20%, 1.10%, estimate |
-| Power | at most 90 mW on the workload for `cabac_lp`, 2 mW a macro | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.9 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.9 mW (estimate) | 142.2 mW (estimate) | 73.7 mW (estimate), 63.7 mW of it in the macros | 73.7 mW (estimate), 63.7 mW of it in the macros |
-| Scan | full scan, 8 chains, one clock each | 7 chains of 1,604 or 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes | shift simulation passes | the same chains with the 97 spare flops; shift simulation passes (12,104 flops) | shift simulation passes through the four used spare flops | 8 chains reordered by clock leaf, with 137 spare flops; shift simulation passes (12,144 flops) | 8 chains reordered by clock leaf; shift simulation passes (12,007 flops) | the 8 new flops stitched beside flops of their own gated leaves; shift simulation passes (12,015 flops) |
+| Power | at most 90 mW on the workload for `cabac_lp`, 2 mW a macro | 141.9 mW on the workload, 131.8 mW of it in the macros (estimate) | 142.0 mW (estimate) | 164.4 mW at 1,000 ps, 152.4 mW of it in the macros (estimate) | 164.4 mW (estimate) | 141.7 mW (estimate) | 73.5 mW (estimate), 63.8 mW of it in the macros | 73.5 mW (estimate), 63.7 mW of it in the macros |
+| Scan | full scan, 8 chains, one clock each | 7 chains of 1,605 `core_clk` flops, 776 `out_clk` flops; shift simulation passes (12,011 flops) | shift simulation passes | the same chains with the 99 spare flops; shift simulation passes (12,110 flops) | shift simulation passes through the four used spare flops (12,110 flops) | 8 chains reordered by clock leaf, with 104 spare flops; shift simulation passes (12,115 flops) | 8 chains reordered by clock leaf; shift simulation passes (12,011 flops) | the 8 new flops stitched beside flops of their own gated leaves, on chains 2, 3 and 4; shift simulation passes (12,019 flops) |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | 99.5%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% on the patched RTL | 99.5%, 98.6% | 99.5%, 98.6% on the level's RTL | 99.5%, 98.6% on the level's RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL | 100%, 95% on the level's RTL at 33b5b43; 100%, 100% with the slices case of e60bf4a |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% on the patched RTL | 96.7%, 100% | 100%, 100% on the level's RTL | 100%, 100% on the level's RTL |
 | DRC, LVS | no class of error beyond a stock block's | pass (the macros are black boxes with no layout) | pass | pass | pass | pass | pass | pass |
-| Kit update | no banned instance; macros, pins and outline kept; same limits | 128 banned instances (70 four-input AOI, 58 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (70 cells added, 130 resized, 50 moved) | 0 banned in the final netlist and DEF | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 5 stages |
-| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and M6 to M9 kept | none | none | 970 spares in 97 groups, none used | 36 spares used (nine a lane), 934 left, of them 714 for a change that keeps M6 to M9 (the other 220 are in the 22 groups whose tie net or scan output is wired on M6 or M7); equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M6 to M9 kept, 70 nets rerouted | 137 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells | none |
+| Kit update | no banned instance; macros, pins and outline kept; same limits | 156 banned instances (58 four-input AOI, 98 SLVT below unit drive) | 0 banned; 22 macros in place; frozen check passes with the clock tree kept (61 cells added, 158 resized, 69 moved) | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 20 stages | 0 banned in the final netlist and DEF, no barred master in 5 stages |
+| Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and the layers above its routing kept | none | none | 990 spares in 99 groups, none used | 36 spares used (nine a lane), 954 left, of them 736 in groups wired on M5 and below; equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M7 to M9 kept, 76 nets rerouted | 104 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells | none |
 
-Every figure of the first four levels comes from the release 1.2 run at 6de15e9 (runs/release_1_2.rst), whose
-layouts are the same, byte for byte, as those of release 1.1 for `cabac` and `cabac_eco` and as those of the
-recorded runs at 3527a81 and 47ee99c for the two 1 GHz levels. The figures of `cabac_tall` come from its recorded
-sign-off run on the layout built at 0c37df8's settings (runs/tall_outline_signoff.rst), and those of `cabac_lp` from
-its recorded sign-off run on the layout built by 46cf8a8's flow (runs/power_recovery_signoff.rst), each on 8 threads,
-which a build from synthesis on 4 threads reproduced byte for byte. The release 1.4 run at edb735f rebuilt all six
-layouts byte for byte, and its record check matched every level's figures. The figures of `cabac_lp_smvd` come
-from its recorded sign-off run at 33b5b43 on the layout of its stages on 4 threads, which a second build of the
-stages reproduced byte for byte (runs/smvd_eco_signoff.rst). The SLVT counts are the floorplan check's
-on the final DEFs without fill and taps, and the 714 spares for a change that keeps M6 to M9 are the spare report's
-count on the final DEFs of the two 1 GHz levels (integration notes, section Hand-off views). The run table and the records of every run
-that decided something are in [runs/README.rst](runs/README.rst).
+Every figure of the seven levels comes from the layouts of the interlock repair, built from an empty build folder
+at 0f915ce on 4 threads, and from their sign-off runs with `--record`, which wrote every level's rows of
+`runs/signoff.csv` (runs/interlock_repair.rst). The link port figures are `make flow-port-window` on each level's
+sign-off extraction with propagated clocks, and the power by group `make power-table`. The SLVT counts are the
+floorplan check's on the final DEFs without fill and taps, and the spares for a change that keeps M6 to M9 are the
+spare report's count on the final DEFs of the two 1 GHz levels (integration notes, section Hand-off views). The run
+table and the records of every run that decided something are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
+
+Closed by the CTU interlock repair:
+
+- A lane starts CTU (*r*, *c*) only once every earlier row has passed column *c* or ended, and order rule 2 orders
+  CTU (*r*, *c*) after CTU *c* of every earlier row that has one. The interface specification (rule 2, the deadlock
+  list, the CTU interlock and above-flag store), the specification's interlock paragraph and the integration notes'
+  sender list say so. The three interlock cases fail on the RTL before the repair (0 of 3) and pass on the RTL of
+  every level (3 of 3, and 9 of 9 on the three patched copies), in `make bench` and in CI's checks step. The model
+  tests refuse the fault report's orders under the new rule 2, and the front-end unit bench checks every above-flag
+  access against every lane's progress.
+- All seven levels were laid out again with the repair as one change, and each ends in **SIGNOFF PASS** under its
+  configuration, with its record written, and passes every own check: scan shift, the four-state reset check and
+  the floorplan check at every level; the banned-cell and macro checks of the ECO; the banned-cell check and the
+  barred-master count of every stage of the speed grade, the tall outline, the power-recovery revision and the
+  symmetric-MVD change; the spare reports and their test; the metal-only change's design file check and its
+  patch-point, pruning and splice tests; the pin order of the tall outline; the gating, macro gate and macro clock
+  checks of the power-recovery revision; and the symmetric-MVD change's gating and macro gate checks, change report
+  and the tests of its netlist patch and change report (runs/interlock_repair.rst).
+- `cabac` keeps the released pins: the 295 pins of its new layout equal `flow/cabac_pins.tcl`, compared on the final
+  DEF. Every level passes its frozen check against its base, and `make views` builds and checks the seven levels'
+  views, with every model within 2.0 ps of its layout.
 
 Closed for `cabac_lp_smvd`:
 
 - `cabac_lp_smvd` signs off under `cabac_lp`'s locked limits, included unchanged, with the routed netlist proved
   equal to the patched RTL's synthesis, the RTL check against the patched RTL, the frozen check on `cabac_lp`'s
   pins, pin order, outline, placement and clock tree, the level's bench on the patched copies, coverage and mutants
-  on its RTL, and the change's size within its goals (runs/smvd_eco_signoff.rst). Its own checks pass: scan shift
-  through the eight chains with the eight new flops, the four-state reset check, the floorplan check, the
-  banned-cell check and the barred-master count of its five stages, the gating check on its workload, the macro gate
-  check, the change report, and the tests of the netlist patch and the change report.
-- Worst setup and hold are at least `cabac_lp`'s (+102.6 and +13.0 ps against +101.6 and +10.3 ps), every changed
-  cone keeps +114.0 ps of setup, and the coder's `context_state` to `context_slice` paths kept their slack.
-- The level's workload takes 5,264 cycles a CTU with SMVD in every slice, and 73.71 mW.
-- The level's mutants check kills every mutant of its draw (30 of 30, and 20 of 20 in control logic). The recorded
-  run and the layout's figures came before the slices case gained four rows at e60bf4a, when one mutant of lane 2's
-  byte packer survived (`!fifo_valid` inverted in `output_free`, 95% of control mutants); `signoff run
-  signoff/cabac_lp_smvd.toml --only bench,coverage,mutants` on the new case passes 12 of 12 bench runs, with 99.5%
-  of lines, 98.6% of branches and mutants at 100% and 100% (runs/smvd_packer_mutant.rst).
+  on its RTL, and the change's size within its goals (763 cells added, 584 removed, 0 resized or moved, 2,680 nets
+  rerouted). Its own checks pass: scan shift through the eight chains with the eight new flops, the four-state reset
+  check, the floorplan check, the banned-cell check and the barred-master count of its five stages, the gating check
+  on its workload, the macro gate check, the change report, and the tests of the netlist patch and the change
+  report.
+- Worst setup is +90.1 ps against `cabac_lp`'s +89.8 ps, on the same `pin_valid` end, every changed cone keeps
+  +115.7 ps of setup and +15.0 ps of hold, and the coder's `context_state[24]` to `context_slice[1]` path kept its
+  +148.5 ps. Worst hold is +7.7 ps against +8.5 ps (see Open).
+- The level's workload takes 5,264 cycles a CTU with SMVD in every slice, and 73.51 mW.
+- The level's mutants check kills every mutant of its draw (30 of 30, and 20 of 20 in control logic), with the
+  slices rows that kill lane 2's packer mutant (runs/smvd_packer_mutant.rst).
 - The gating check sees above-flag bank 1's gate open on the `cu_layout` run (`make check-gating-above`, 160 edges
   for 160 accesses), and `make check-gating-smvd` passes on the level's workload (38 pins).
 
@@ -254,11 +299,11 @@ Closed in release 1.2:
 
 Open:
 
-- `cabac_lp`'s worst setup, +101.6 ps on `bin_valid`, is 0.8 ps under `cabac_eco`'s +102.4 ps. Its link inputs are
-  padded for hold to 15 ps, where `cabac_eco` keeps +8.7 ps, and each picosecond of hold there costs setup; the trade
-  was not tried back. Its hold at FF is +10.3 ps, and its CU inputs keep +15.4 ps.
-- `cabac_lp`'s `out_clk` arrives at the port registers 15.3 ps earlier than in `cabac_eco` (177.0 ps against 192.3
-  ps at SS), and the integration notes give the new arrival. The `core_clk` arrival is within 5.2 ps.
+- `cabac_lp`'s link inputs are padded for hold to 15 ps at global route, yet sign-off reads `cu_data[37]` at +8.5 ps
+  at FF (the layout tool +6.6 ps on the same extraction), under `cabac_eco`'s +9.6 ps. Its worst setup is +89.8 ps
+  on `bin_valid`. The margin was not raised.
+- `cabac_lp`'s clocks arrive earlier than `cabac_eco`'s: the mean `core_clk` arrival at SS is 283.5 ps against 329.1
+  ps, and `out_clk`'s 178.5 ps against 200.0 ps (sign-off's figures of the interlock repair's layouts).
 - Gating the byte FIFOs' side words and the group FIFOs' entries on their writes saved 2.05 mW more, but its build
   from synthesis lost 34 ps of setup on the coder, and whether the gates or the new synthesis cost it was not
   separated (runs/power_recovery_trials.rst).
@@ -275,43 +320,49 @@ Open:
   a copied write multiplexer of their own where one new payload net would do. A smaller patch would need cuts at
   nets whose function changes, which the script does not find. The patch's test cuts at the changed points' own D
   nets, not deeper in a cone.
-- The layout tool times the lane 0 bin buffer input `wdata_in[50]` at +8.0 ps of hold with sign-off's extraction,
-  where sign-off reads +10.3 ps, so the change's repair pads it with two buffers in every run.
 - The new flops took their clock leaf from their first place in the patch stage, before global placement moved
   them. Each stays on a leaf of its own clock gate and beside its stitched neighbour in the chain.
-- `cu_data[9]`'s hold at FF is 1.3 ps lower than in `cabac_lp`, from the router's new neighbours of its wires,
-  and still the block's worst at +13.0 ps in sign-off.
-- The stage trial's first repair left two shorts that extraction refused; the repair that the level uses touches
-  two cells and left none, but its routed layout is checked by sign-off alone.
+- `cu_data[37]`'s hold at FF is 0.8 ps lower in `cabac_lp_smvd` than in `cabac_lp` (+7.7 against +8.5 ps), from the
+  router's new neighbours of its wires, and the block's worst in sign-off. The change's repair stage timed the
+  whole block at +14.0 ps of hold from sign-off's extraction of the routed stage and mended nothing, and the layout
+  tool reads the final layout's CU inputs at +5.9 ps, so the three timings of this end disagree by up to 8 ps.
+- The stage trial's first repair left two shorts that extraction refused; the repair that the level uses touched two
+  cells in release 1.5's layout and none in the interlock repair's, whose routed layout sign-off alone checks.
 - In `short_b`, lanes 0 and 2 go from allowing SMVD before the reset to forbidding it after, but code no CU that
   could take the flag, so a stale setting across the reset would not show there.
-- `cabac_lp` keeps placement's scan-enable tree too (942 cells).
-- The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels where two levels of about 534
-  buffers would serve. Rebuilding it after global placement lost 17 ps of setup at global route on the mean of three
+- `cabac_lp` keeps placement's scan-enable tree too (942 cells in release 1.5's layout, not counted again).
+- The tall outline keeps placement's own scan-enable tree, 949 cells in 17 levels in release 1.5's layout, where two
+  levels of about 534 buffers would serve. Rebuilding it after global placement lost 17 ps of setup at global route on the mean of three
   placement draws, and the best draw, routed, gave away 5 ps of hold at FF for 6 ps of setup. Keeping `scan_en` from
   placement's repair or building the tree at the stitch failed on `cabac` (runs/tall_outline_floorplan.rst,
   runs/added_cells_by_cause.rst).
-- The tall outline's link inputs keep 1,094 SLVT hold buffers of their own, against 541 in `cabac_eco` (the 2,110
+- In release 1.5's layouts the tall outline's link inputs kept 1,094 SLVT hold buffers of their own, against 541 in
+  `cabac_eco` (the 2,110
   that were inserted include the repair after the tree, which the repair at global route replaces). Their budgets
   count from a register near the mean clock arrival, which the longer trunk delays as much as the port registers.
   The trunk adds only the spread of the derates on its delay, 3.8 ps at FF, and the rest comes from the 15 ps
   margin for `cabac_eco`'s +8.7 ps, a shorter path from pin to register and the SLVT buffers' smaller delay
   (runs/tall_outline_link_hold.rst). A lower margin was not tried.
-- In the tall outline each lane keeps to its pair's half of the core, but only 59 to 65% of a lane's named cells
+- In the tall outline each lane keeps to its pair's half of the core, but only 56 to 69% of a lane's named cells
   stand in its own band.
-- Hold at FF is thin at both 1 GHz levels: +3.4 ps on `cu_data[34]` in the speed grade and +3.9 ps in the
-  metal-only change, where release 1.1 had +6.7 ps. The CU link inputs are padded for hold to 8 ps at global
-  route, and extraction reads them a few picoseconds worse, so the 6 ps that a top's flat timing may take is not
-  left on them. Setup is +12.1 ps and +14.2 ps on `bin_valid`.
+- Setup and hold are thin at both 1 GHz levels: +9.5 ps of setup on `bin_valid` and +9.8 ps of hold on
+  `cu_data[29]` in each. The link inputs are padded for hold to 6 ps at global route, the 6 ps that a top's flat
+  timing may take, and sign-off reads them 4 ps or more above it. The first layout of the interlock repair, padded
+  to 8 ps, read `bin_valid`'s setup at +0.4 ps.
 - The metal-only change's patch points are found by function on random states of the routed netlist, and its cut
   is checked by simulation, not proved; sign-off's equivalence check is the proof. An earlier mask patch took a tap
   that the cut itself had changed, which only equivalence caught (runs/metal_eco_layout.rst).
-- Keeping M6 to M9 needed one net of lane 3 pruned to its base wires, since it only lost pins. Another base may
+- On the speed grade's layout of the interlock repair, every copy of the take strobe that the metal-only change taps
+  in lanes 0 and 3 runs on M6, so the change now routes on M2 to M6 and keeps only M7 to M9. A change that must keep
+  M6 would need a tap that keeps the base's wires and routes only a new branch, which the scripts do not do. The
+  change prunes no net on this base, so its pruning test runs on five stand-in nets. In release 1.5's layout keeping
+  M6 to M9 needed one net of lane 3 pruned to its base wires, since it only lost pins. Another base may
   route other nets above M5 where a change must reroute them.
 - In the reset runs, the flag is set in lanes 0 and 1 when the reset comes, but no PRED_BI CU has yet been coded
   with it, and no lane's first CU after the reset is bi-predicted (runs/metal_eco_cases.rst).
-- The router leaves a few markers at macro pins beside the macros' supply stripes in some placements. The speed
-  grade routes those nets again first after detailed routing, and the released levels never needed it.
+- The router leaves a few markers at macro pins beside the macros' supply stripes in some placements, so every level
+  routes those nets again first after detailed routing. `cabac` needed it for the first time on the interlock
+  repair's layout (30 markers on 10 nets, cleared in one round).
 - One mutant survives, though the mutants check passes: the bin buffer macro written on the falling clock edge
   (`wclk` inverted) cannot be told apart at the ports.
 - The late synchronizer model binds into the design, so sign-off's bench, coverage and mutants do not run it,
@@ -320,10 +371,24 @@ Open:
 - The sign-off's RTL check pairs the MVD sign registers crosswise. A retry with signoff 1.6d still found 275
   registers different without the set-apart entries, so the 16 registers stay set apart and rest on its random
   runs and on the equivalence checks (runs/rtl_check_sign_registers.rst).
-- Hold at FF is +7.5 ps in the frozen design and +8.7 ps in the ECO, under the flow's 10 ps repair margin.
-- `signoff/cabac_eco_moved.toml` lists the frozen cells that the ECO moved, and `flow/cabac_pins.tcl` the pins
-  that the speed grade copies. Both must be written again (`make eco-frozen-except`, `make flow-pin-copy`)
-  whenever the frozen layout is rebuilt differently.
+- Hold at FF is +9.0 ps in the frozen design and +9.6 ps in the ECO, under the flow's 10 ps repair margin.
+- `signoff/cabac_eco_moved.toml` and `signoff/cabac_lp_smvd_except.toml` list the frozen cells that the two ECOs
+  moved or removed. Each must be written again (`make eco-frozen-except`, `make smvd-frozen-except`) whenever its
+  base layout is rebuilt differently. `flow/cabac_pins.tcl` holds the released pins, which every level in the 2:1
+  outline now takes.
+- The senders' order of the fault report for cases A and B breaks the new rule 2. The model's rule check refuses
+  it, and the bench does not run it. The committed cases reach the hazard in orders that rule 2 allows, by lane
+  timing, and `interlock_held` was seen failing on the old RTL at seeds 1 to 4 only.
+- The reference model keeps one set of above flags a column, which is right only because it codes the rows in
+  order. Its tests check every read of every case against the row above.
+- The front-end unit bench's early-publishing input is caught on some runs only, so its make target uses lane 2 at
+  seed 8, which fails as it must.
+- The tall outline's worst setup fell from +119.1 ps to +39.8 ps, on lane 3's binarizer (`active_mask[32]` to a
+  group FIFO entry), and `cabac`'s from +103.6 ps to +92.9 ps, on lane 1's context read. Neither was traced
+  further.
+- The integration notes' figures of the hand-off views, clock arrivals and spare groups, where they name a run before
+  the interlock repair, are those runs' and were not measured again. `make views` on the repaired layouts passed its
+  checks, with every model within 2.0 ps of its layout.
 - The macros have typical-only timing views and no layout, so macro paths, power and drop are estimates.
 
 ## Using the repository
@@ -341,7 +406,8 @@ It runs the reference model's tests, `signoff run signoff/cabac.toml --only lock
 the flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed design, the floorplan check, a step that shows the floorplan, banned-cell, macro and
 barred-stage checks and the power table failing on their broken inputs, with the spare report and the metal-only
-change's design file check, and runs the late synchronizer runs, a step for the speed grade (its lock, design and bench checks, its flow
+change's design file check, and runs the late synchronizer runs and the three interlock cases on the released RTL
+and on every patched copy, a step for the speed grade (its lock, design and bench checks, its flow
 through placement, its early sign-off run, its floorplan check with its own bound and the barred-master count of every
 stage), a step for the metal-only change (its patches applied and refused on broken copies, the patched
 model's tests and cases, its lock, design and bench checks, and the patched RTL on the released cases), a step for
@@ -375,7 +441,7 @@ Other targets:
 | `make flow-port-window FLOW_LEVEL=cabac_1ghz` | setup at SS and hold at FF of the link ports at a saved stage, each corner in a session of its own |
 | `make check-barred-stages FLOW_LEVEL=cabac_1ghz` | counts banned and barred masters in every saved stage of a level |
 | `make speed-grade-timing`, `make hold-difference` | the released ECO layout timed at 1,000 ps and sorted by class, and the flow's hold estimates against sign-off's |
-| `make flow-pin-copy` | rewrites flow/cabac_pins.tcl, the speed grade's fixed pins, from the routed DEF of `cabac` |
+| `make flow-pin-copy` | rewrites flow/cabac_pins.tcl, the fixed pins of every level in the 2:1 outline, from a routed DEF of `cabac` |
 | `make scan-shift`, `make four-state` | the scan shift simulation and the four-state reset check |
 | `make check-gating`, `make check-gating-test` | each of the 38 macro clock pins of the power-recovery RTL counted on the workload run, edges against its port's accesses, with the table and access rates in build/gating/cabac_lp/gating_table.txt; the test requires the check to fail on the released RTL and with the snapshot RAM's gate held open |
 | `make check-gating-above`, `make check-gating-above-test` | the gating check on the `cu_layout` run, whose 34-CTU rows reach above-flag bank 1, requiring bank 1's clock pin to have edges as well, with the table in build/gating/cabac_lp_above/gating_table.txt; the test puts the same requirement on the workload run, where it must fail at that pin alone |
