@@ -952,12 +952,15 @@ flag and the slot come from nets that the layout already has (the settings clock
 head word and the enable of the CU load's clock gate).
 
 Each group's spares are wired where the nets they join are nearest, and a tap or a spare group whose wires reach
-above M5 in the base is passed over. The changed nets are routed in a session of their own below M6, with every
-other net held as special wiring, and their wiring is spliced into the patched DEF (design review, finding M1).
-A net that only loses pins and reaches above M5 keeps the base's wires that still join its other pins
-(``eco/metal/prune_def.py``). The setup slack of every end and net that the patch reaches was read in the base's
-sign-off timing before the patch was written. The least was 124.8 ps at SS, at the list 1 MVD slot of lane 2,
-against about 100 ps for two spare stages with 20 um hops (design review, finding M2).
+above the change's top layer in the base is passed over. The changed nets are routed in a session of their own on
+M2 to M6, with every other net held as special wiring, and their wiring is spliced into the patched DEF (design
+review, finding M1), so the change keeps M7 to M9. The top layer was M5 until the speed grade's layout of the
+interlock repair routed every copy of the take strobe that lanes 0 and 3 tap on M6. A net that only loses pins and
+reaches above the top layer keeps the base's wires that still join its other pins (``eco/metal/prune_def.py``);
+on that layout no net needs it. The setup slack of every end and net that the patch reaches was read in the base's
+sign-off timing before the patch was written. On the layouts of the interlock repair the least was 46.4 ps at SS,
+at lane 2's take strobe, against about 100 ps for two spare stages with 20 um hops (design review, finding M2), and
+the change still met timing with +9.5 ps at SS.
 
 Checks of the change
 ~~~~~~~~~~~~~~~~~~~~

@@ -225,7 +225,7 @@ Closed by the CTU interlock repair:
   checks of the power-recovery revision; and the symmetric-MVD change's gating and macro gate checks, change report
   and the tests of its netlist patch and change report (runs/interlock_repair.rst).
 - `cabac` keeps the released pins: the 295 pins of its new layout equal `flow/cabac_pins.tcl`, compared on the final
-  DEF. Every level passes its frozen check against its base, and `make views` builds and checks the seven levels'
+  DEF. Every level with a frozen check passes it against its base, and `make views` builds and checks the seven levels'
   views, with every model within 2.0 ps of its layout.
 
 Closed for `cabac_lp_smvd`:
@@ -355,7 +355,9 @@ Open:
 - On the speed grade's layout of the interlock repair, every copy of the take strobe that the metal-only change taps
   in lanes 0 and 3 runs on M6, so the change now routes on M2 to M6 and keeps only M7 to M9. A change that must keep
   M6 would need a tap that keeps the base's wires and routes only a new branch, which the scripts do not do. The
-  change prunes no net on this base, so its pruning test runs on five stand-in nets. In release 1.5's layout keeping
+  change prunes no net on this base, so its pruning test runs on five stand-in nets. Lane 2's take strobe, which the
+  change taps, had 46.4 ps of setup at SS in the base, under the 100 ps budgeted for two spare stages
+  (`make metal-eco-candidates`); the change still signs off, with +9.5 ps on `bin_valid` its worst. In release 1.5's layout keeping
   M6 to M9 needed one net of lane 3 pruned to its base wires, since it only lost pins. Another base may
   route other nets above M5 where a change must reroute them.
 - In the reset runs, the flag is set in lanes 0 and 1 when the reset comes, but no PRED_BI CU has yet been coded
