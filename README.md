@@ -420,8 +420,8 @@ released RTL, where it must fail, and the macro gate check's test) and a last st
 RTL, model and case patches applied and refused on broken copies, the patched model's tests and cases, its lock,
 design and bench checks on the patched copies, the gating check on its workload, and the tests of the netlist patch
 and the change report on their broken inputs). It took 17 minutes (1,022 s) alone from a clean checkout at 937ea4f
-with 13 steps. From a clean checkout at 33b5b43 under `env -i` with an empty HOME it passed 14 of 14 in 40 minutes
-(2,387 s, 301 s of them in the symmetric-MVD step) while a release run shared the machine.
+with 13 steps. From a clean checkout at 37f49ca under `env -i` with an empty HOME it passed 14 of 14 in 19 minutes
+(1,127 s, 151 s of them in the checks step with the interlock cases) while a release run shared the machine.
 Other targets:
 
 | Target | What it does |
