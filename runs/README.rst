@@ -831,3 +831,14 @@ Synthesis figures are the synthesis tool's own estimate of the clock.
      - 56,448 / 56,509 / 56,958 / 56,958 / 54,422 / 52,898 / 53,077 placed
      - 0f915ce, ``make signoff SIGNOFF_ARGS=--record``, then the two 1 GHz levels again
      - ``interlock_repair.rst``
+   * - Release 1.6: all seven levels, release bars, from a clean checkout
+     - SIGNOFF PASS at every level, record 16 of 16 at each, own checks pass
+     - as the interlock repair's recorded runs
+     - 0 / 0
+     - as the interlock repair's recorded runs
+     - 0
+     - 0 router markers, drc pass at every level
+     - as the interlock repair's
+     - as the interlock repair's, every final DEF byte for byte
+     - 37f49ca, ``make signoff SIGNOFF_ARGS=--release``
+     - ``release_1_6.rst``

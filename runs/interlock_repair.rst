@@ -112,9 +112,8 @@ way. The kit-update ECO changed 61 cells added, 158 resized and 69 moved, and th
 Not checked or weak
 -------------------
 
-* The release run (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout) was not run on the repaired
-  layouts. The layouts were built once from an empty build folder, and no second build compared them byte for
-  byte.
+* The layouts were built once from an empty build folder, and once more by the release 1.6 run from a clean
+  checkout (``release_1_6.rst``), which gave every final DEF byte for byte. No third thread count was tried.
 * The fault report's orders of cases A and B break the new rule 2 and are not run on the bench. The committed cases
   reach the hazard by lane timing in orders that rule 2 allows, and ``interlock_held`` was seen failing on the old
   RTL at seeds 1 to 4 only.

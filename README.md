@@ -138,6 +138,14 @@ then signed off with every own check (runs/interlock_repair.rst). The new layout
 - The speed grade pads its link inputs for hold to 6 ps, and the metal-only change routes on M2 to M6 and keeps M7
   to M9, because every net that can carry the take strobe it taps in lanes 0 and 3 now runs on M6.
 
+## Release 1.6
+
+Release 1.6 is commit 37f49ca, the CTU interlock repair. `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of that commit rebuilt all seven levels from an empty build folder and ran the whole sign-off of each with the
+release bars. All seven ended in **SIGNOFF PASS**, with the record check at 16 of 16 figures at each, and every own
+check passed. It took 112 minutes, with CI beside it for the first 19 (runs/release_1_6.rst). Every level's final
+DEF is the same, byte for byte, as that of the build whose figures the README gives. `signoff/pending` is empty.
+
 ## Release 1.5
 
 Release 1.5 is commit 33b5b43. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt
@@ -198,7 +206,7 @@ have no layout, so DRC and LVS treat them as black boxes.
 | Metal-only change | spare cells in the speed grade; the change in metal alone, equal to the patched RTL, with no cell added, removed, resized or moved and the layers above its routing kept | none | none | 990 spares in 99 groups, none used | 36 spares used (nine a lane), 954 left, of them 736 in groups wired on M5 and below; equivalence to the patched RTL's synthesis and the RTL check on the patched copy pass; frozen check passes with base layers, clock tree, pins, outline and M7 to M9 kept, 76 nets rerouted | 104 spare groups, none wired on M6 or above (tie nets on M1 to M3) | none, no spare cells | none |
 
 Every figure of the seven levels comes from the layouts of the interlock repair, built from an empty build folder
-at 0f915ce on 4 threads, and from their sign-off runs with `--record`, which wrote every level's rows of
+at 0f915ce on 4 threads and rebuilt byte for byte by the release 1.6 run at 37f49ca, and from their sign-off runs with `--record`, which wrote every level's rows of
 `runs/signoff.csv` (runs/interlock_repair.rst). The link port figures are `make flow-port-window` on each level's
 sign-off extraction with propagated clocks, and the power by group `make power-table`. The SLVT counts are the
 floorplan check's on the final DEFs without fill and taps, and the spares for a change that keeps M6 to M9 are the
